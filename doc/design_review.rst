@@ -1,0 +1,199 @@
+==========================
+cyanite-sync Design Review
+==========================
+
+.. sectnum::
+   :suffix: .
+
+
+Method
+======
+
+The specification of cyanite_sync was reviewed against the requirements before any
+design work, by reviewers who had no part in it and read only the requirements and the
+specification. They worked concrete cases through it in three passes, on ordinary
+operation, on limits, errors and mode changes, and on budgets. Each finding below
+carries the case that fails, checked against the specification and the PDK. The
+specification was then fixed, and no requirement was eased. A second review of the fixed
+specification worked the rate, timing loop and reset cases again and gave R11 to R15.
+Later changes of the architecture are reviewed in the same way. Each finding is covered
+by a testbench run or a sign-off check, named in the last column.
+
+
+First review
+============
+
+The findings of the first review are listed below. Where a later finding replaced a
+fix, the final fix is given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Configuration and status crossed by a request toggle. An APB reset after an odd
+       number of writes flips the toggle and loads defaults into the core, after an even
+       number it loads nothing. A core reset clears the core's copy and nothing
+       reloads it. A write during a core reset is lost, and a memory test's DONE can be
+       lost the same way.
+     - The register file in ``pclk`` is the one copy. Each write crosses as address
+       and data through a four-phase handshake, and the core reloads all registers
+       whenever either side leaves reset. Status returns through a second four-phase
+       handshake.
+     - ``apb_reset``, ``core_reset``, ``apb_write_in_core_reset``, each with readback
+       and a check of the core's behaviour
+   * - R2
+     - high
+     - A memory test started during traffic switches ``A_BIST_EN``, and with it port
+       A's clock and inputs, at a time unrelated to ``dc_clk``. Beats accepted during
+       the test are lost, and the detector later takes March patterns for samples and
+       sends wrong bits with lock flags set. Port A ``DOUT`` is not timed against
+       ``A_BIST_CLK``.
+     - The start is a flush cause held for the whole test (``s_axis_tready`` low, all
+       slots bubbles). BIST enables switch only after the input side acknowledges with
+       all ``A_MEN`` low. The 2P macros are read only through port B. The test ends with
+       a flush and re-acquisition.
+     - ``mbist_traffic``, ``mbist_pass_fail`` on the final netlist
+   * - R3
+     - medium
+     - The core reset reached the ``dc_clk`` side only through a synchronizer. Up to
+       three beats were accepted while the core was in reset, and a short core reset
+       could be missed, so the write pointer survived and 36 bits were delivered twice.
+     - Four-phase flush handshake (R13). ``flush_req`` is set asynchronously by
+       ``rst_n``, so a pulse of any length is caught, and beats accepted before
+       ``s_axis_tready`` falls are flushed.
+     - ``core_reset`` and ``dc_reset`` with short and long pulses, sign-off crossings
+       check
+   * - R4
+     - medium
+     - After an APB reset the core kept the old values until the first write, which
+       then loaded defaults into all eight channels at once. Readback meanwhile showed
+       values that the core was not using.
+     - As R1. The reload follows the APB reset at once, so readback matches the core.
+     - ``apb_reset``, readback of each register against the core's loop behaviour
+   * - R5
+     - medium
+     - A channel whose input stops keeps both lock flags, strands its partial word and
+       traceback bits, and later mixes old bits and stale loop state with the new
+       signal.
+     - Starvation count per channel. Past STARVE_LIMIT slots the lock flags clear, the
+       partial word is dropped, STARVED is set and acquisition restarts.
+     - ``starve``
+   * - R6
+     - high
+     - At 140 MHz, one channel 20 ppm fast fills its buffer in about 0.15 s. A global
+       ``s_axis_tready`` then paces all eight channels to it, and the downconverter
+       drops samples. Slots lost to output holds are not made up.
+     - A full channel's beats are discarded with a sticky OVERFLOW flag, so only that
+       channel slips. The specification states the maximum rate f_clk/8 (R15) and the
+       output hold-off that the buffers absorb (R11).
+     - ``pacing``, ``overflow``, throughput figure of ``workload``
+   * - R7
+     - medium
+     - The sixteen-stage timing recursion spends 2 stages on the read, 3 on
+       interpolation, 2 on the filters and 8 on the ring. One stage remains for
+       best-state selection, timing error, PI filter and NCO update.
+     - The timing error detector takes its inputs right after add-compare-select and
+       runs alongside the phase update. The NCO has its own final stage, the
+       specification tables all sixteen stages, and loop gains are shift values.
+     - Placed timing at the slow corner within 5% of the period (run records),
+       ``timing_offset``
+   * - R8
+     - high
+     - A TopMetal1 pitch of 39 um does not divide W/5 = 380 um at the planned outline.
+       Taps 1 and 2 miss the grid, and the VDD point of tap 3 lands on a VSS stripe.
+     - The pitch per rail is W/50, derived by the grid script from the outline, and
+       each VDD and VSS pair is placed from the tap points.
+     - Floorplan check (each tap on its rail's TopMetal1), sign-off grid and ir with
+       the five taps as sources
+   * - R9
+     - medium
+     - A 70 um survivor channel cannot hold the 3,000-cell traceback. It is about 80%
+       full before scan and over 100% after scan, clock tree and repair, with only the
+       west mouth to spill through.
+     - The channel is 80 um and holds only the registers beside the macro pins. The
+       traceback engines are placed north of TB4 to TB7.
+     - Placement density and global-route congestion of the survivor block (run
+       records)
+   * - R10
+     - low
+     - Centered on the centerline, the sample buffer column's halo overlaps the band of
+       the survivor block, and the two need 1,900 um across a 1,899 um outline.
+     - The column bottom is raised to y = 360 um, and neighbouring macros share halos.
+     - Floorplan check (no macro or halo overlap, macros inside the core), sign-off
+       macros check
+
+
+Second review
+=============
+
+The findings of the second review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R11
+     - high
+     - Output stalls that the core cannot win back. The specification absorbed an output hold-off
+       in the sample buffers. A 3 us hold-off of ``m_axis_tready`` stops the traceback
+       and costs each channel about 52 slots, which at full rate the 120 ppm margin
+       wins back only after about 25 ms. Holds repeated more often fill the sample
+       buffers and drop input.
+     - A 16-word output FIFO, and one finished word per channel in the traceback. A
+       hold-off of 3 us at full rate (13.1 words) makes no bubble, as the specification
+       derives.
+     - ``pacing``
+   * - R12
+     - high
+     - Two timing loops in a sixteen-stage ring. With the NCO state carried round the
+       sixteen-stage timing recursion, slots t and t+8 of a channel hold two separate
+       NCO positions and integrators. Each channel then runs two interleaved timing
+       loops on alternate bits, which drift apart, so consecutive bits get inconsistent
+       base indices and x(m-1) is wrong.
+     - One NCO position and one integrator per channel, recirculating in eight cycles.
+       Only the path from timing error to correction takes sixteen stages. Corrections
+       wait in a two-entry pending queue, so correction k steers bit k+2.
+     - Timing loop unit testbench, identical-samples check of ``pacing``
+   * - R13
+     - medium
+     - A core reset dropping ``s_axis_tready`` asynchronously. The fix of R3 cleared
+       the input side's flush synchronizer directly from ``rst_n``, so
+       ``s_axis_tready`` fell at a time unrelated to ``dc_clk``. A fall just before a
+       ``dc_clk`` edge breaks the downconverter's setup time, and the two sides can then
+       disagree on whether a beat was transferred.
+     - Four-phase flush handshake. ``flush_req`` is a ``clk`` flip-flop set
+       asynchronously by ``rst_n`` and synchronized into ``dc_clk`` by two flip-flops,
+       and ``s_axis_tready`` is registered. Beats accepted before it falls (at most
+       three ``dc_clk`` edges) are flushed. ``dc_rst_n`` reaches the core through
+       ``cys_reset_bridge``.
+     - ``core_reset``, ``dc_reset``
+   * - R14
+     - medium
+     - A bubble misplacing a timing correction. A correction applied to the channel's
+       slot sixteen cycles after its bit is lost when that slot is a bubble, or steers
+       the wrong bit. The output then depends on where bubbles fall and differs from
+       the model for the same samples.
+     - Only a valid slot pops the pending queue, and a bubble changes no context, so
+       correction k steers bit k+2 whatever bubbles fall between.
+     - Identical-samples check of ``pacing``
+   * - R15
+     - medium
+     - The 143 ppm figure is really 120 ppm. The specification rounded 1/7.142 ns to 140.02 MHz
+       and gave f_clk/8 as 17.5025 Mb/s, 143 ppm above nominal. The figures are
+       140.0168 MHz and 17.5021 Mb/s, 120 ppm, so a system budgeted on 143 ppm can
+       overflow a channel whose offset lies between the two.
+     - The specification states 17.5021 Mb/s and 120 ppm, and requires ``clk`` with its
+       oscillator error to be at least eight times the fastest channel's rate.
+     - *cyanite-sync Specification*, section 6, Throughput, and ``pacing``

@@ -1,0 +1,895 @@
+==========================
+cyanite-sync Specification
+==========================
+
+.. sectnum::
+   :suffix: .
+
+
+Design
+======
+
+cyanite_sync is the symbol synchronizer and reduced-state trellis detector of an
+eight-channel SOQPSK-TG telemetry receiver in IHP SG13G2. The downconverter delivers
+each channel at two complex samples per bit. One datapath serves the channels in turn,
+one bit of one channel per cycle of the 140 MHz core clock, so each channel runs at up
+to 17.5 Mb/s. Decided bits leave in order, 32 to a word, towards the frame
+synchronizer.
+
+The per-channel context (carrier phases and path metrics of the survivor states,
+timing loop state, interpolator and filter history) travels in the pipeline registers.
+A channel's context returns to the head of its loop when the channel's next slot
+arrives, eight cycles later. The units are listed below in data flow order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Unit
+     - Module
+     - Function
+   * - Sample buffer
+     - ``cys_sample_buffer``
+     - AXI4-Stream input registers, per-channel pointers, four 2P 256x32 macros
+   * - Timing recovery
+     - ``cys_timing_recovery``
+     - NCO, bubble decision, PI loop filter, starvation count
+   * - Interpolator
+     - ``cys_interpolator``
+     - piecewise-parabolic interpolation at the half-bit and on-time points
+   * - Matched filters
+     - ``cys_matched_filters``
+     - the two pulse filters (D0, D1) of the PAM approximation
+   * - Detector
+     - ``cys_detector``
+     - per state rotation, branch metrics, add-compare-select and carrier phase loop,
+       timing error and lock detectors
+   * - Traceback
+     - ``cys_traceback``
+     - survivor memory (one 1P 256x16 macro per channel), traceback, finished words
+   * - Output
+     - ``cys_output``
+     - 16-word FIFO and ``m_axis`` port
+   * - Control
+     - ``cys_apb_regs``, ``cys_cfg_bridge``, ``cys_status_bridge``,
+       ``cys_core_regs``, ``cys_flush_ctrl``, ``cys_mbist``
+     - APB slave, register file, crossings, flush control, memory test
+
+The block is implemented flat as one level, ``cyanite_sync``, of about 31,000 cells and
+twelve SRAM macros. Metal1 to TopMetal1 belong to the block and TopMetal2 belongs to
+the chip.
+
+
+Interfaces
+==========
+
+The block has four interfaces. Port lists, beat formats, registers and the outcome of
+concurrent requests are given in *cyanite-sync Interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 48
+
+   * - Interface
+     - Edge
+     - Clock
+     - Ports
+   * - Sample input, AXI4-Stream
+     - west
+     - ``dc_clk``
+     - ``dc_clk``, ``dc_rst_n``, ``s_axis_*``
+   * - Bit output, AXI4-Stream
+     - east
+     - ``clk``
+     - ``m_axis_*``
+   * - Control, APB3
+     - south
+     - ``pclk``
+     - ``pclk``, ``presetn``, ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``,
+       ``prdata``, ``pready``, ``pslverr``
+   * - Core clock and test
+     - south
+     - ``clk``
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+
+All outputs are driven directly from flip-flops. Inputs enter flip-flops
+before any deep logic, and ``m_axis_tready`` drives only a few gates.
+
+
+Clocks
+======
+
+The three clocks are mutually asynchronous. Their functional figures are given in the
+following table. Hold uncertainty is 50 ps for each clock, and hold is met at the fast
+corner as well as the slow one.
+
+==========  =====  =========  ===========  ======================  =================================
+Clock       Pin    Frequency  Period (ns)  Setup uncertainty (ns)  Domain
+==========  =====  =========  ===========  ======================  =================================
+``clk``     south  140 MHz    7.142        0.214                   datapath, traceback, output,
+                                                                   memory test, sample buffer read
+``dc_clk``  west   80 MHz     12.5         0.375                   input registers, sample buffer
+                                                                   write
+``pclk``    south  50 MHz     20.0         0.6                     APB slave and register file
+==========  =====  =========  ===========  ======================  =================================
+
+The signals that cross between the domains are listed below. Each crossing is
+constrained by a maximum delay with a hold false path, and no clock group is used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 46
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - Write word pointers, one per channel
+     - ``dc_clk`` to ``clk``
+     - Gray code, two flip-flops
+   * - Read word pointers, one per channel
+     - ``clk`` to ``dc_clk``
+     - Gray code, two flip-flops
+   * - ``flush_req`` and ``flush_ack``
+     - both ways
+     - two flip-flops each way (section `Resets`_)
+   * - Input reset
+     - ``dc_clk`` to ``clk``
+     - ``cys_reset_bridge``
+   * - Overflow events
+     - ``dc_clk`` to ``clk``
+     - four-phase request per channel
+   * - Register writes and reloads
+     - ``pclk`` to ``clk``
+     - ``cys_cfg_bridge``, four-phase handshake on held address and data
+   * - Status word
+     - ``clk`` to ``pclk``
+     - ``cys_status_bridge``, four-phase handshake on the held status word
+
+
+Resets
+======
+
+Each reset (``rst_n``, ``dc_rst_n``, ``presetn``) is active low. It is asserted
+asynchronously and released through two flip-flops of its domain's clock
+(``cys_reset_sync``). No port accepts a transfer while the logic behind it is in reset
+or flushing.
+
+Core reset
+----------
+
+``rst_n`` resets the ``clk`` registers. Channel contexts, lock flags, sticky flags,
+the memory test, the finished words and the output FIFO are cleared, and
+``m_axis_tvalid`` is low. ``rst_n`` also sets ``flush_req`` asynchronously, so the
+input side stops accepting beats and clears its write pointers. When the core leaves
+reset, ``cys_cfg_bridge`` reloads all core registers from the APB register file, and
+the flush completes as described below. The APB register file keeps its contents and
+APB accesses continue. A write to a core register during a core reset is held by the
+register file and reaches the core in the reload.
+
+Input reset
+-----------
+
+``dc_rst_n`` resets the input registers and write pointers, and ``s_axis_tready`` is
+low. The reset reaches the core through ``cys_reset_bridge``, a ``clk`` flip-flop set
+asynchronously by ``dc_rst_n`` and followed by two plain ``clk`` flip-flops, so no core
+register changes in mid-cycle. The bridge output is a flush cause. The core makes all
+slots bubbles until the flush ends, then restarts acquisition on all channels, whose
+lock flags clear. Partial output words are dropped, and words already finished are still delivered. Registers,
+sticky flags and the output FIFO are kept.
+
+APB reset
+---------
+
+``presetn`` returns the register file and the APB slave to their reset values, and the
+block ignores APB accesses while it is low. When ``presetn`` is released,
+``cys_cfg_bridge`` reloads all core registers from the register file, so the core runs
+on the reset values from then on and readback matches the core. Traffic continues
+without a flush.
+
+Flush handshake
+---------------
+
+The core and the input side are joined by a four-phase handshake. Neither side clears
+the other asynchronously.
+
+1. ``flush_req`` is a ``clk`` flip-flop. It is set asynchronously while ``rst_n`` is
+   low, so a reset pulse of any length is caught. It is set synchronously by a flush
+   cause, which is the input reset seen through ``cys_reset_bridge`` or a memory test,
+   held from its start to its end.
+2. The input side passes ``flush_req`` through two ``dc_clk`` flip-flops to
+   ``flush_ack``. While ``flush_ack`` is high, it holds ``s_axis_tready`` low, discards
+   beats and clears the write pointers. ``s_axis_tready`` is registered, so it changes
+   only on a ``dc_clk`` edge.
+3. The core sees ``flush_ack`` through two ``clk`` flip-flops. It clears ``flush_req``
+   only after it has seen ``flush_ack`` high and no cause is left.
+4. The core leaves the flush after it has seen ``flush_ack`` low again. It then clears
+   its read pointers and the context of each channel, and each channel restarts
+   acquisition.
+
+After ``rst_n`` falls, ``s_axis_tready`` is low by the third ``dc_clk`` edge at the
+latest. Beats accepted on those edges are discarded by the flush.
+
+The port behaviour while each reset is asserted is summarized below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Port
+     - ``rst_n`` low
+     - ``dc_rst_n`` low
+     - ``presetn`` low
+   * - ``s_axis_tready``
+     - low within three ``dc_clk`` edges, until the flush ends
+     - low, until the flush ends
+     - unchanged
+   * - ``m_axis_tvalid``
+     - low
+     - unchanged
+     - unchanged
+   * - APB
+     - normal, core writes reach the core in the reload
+     - normal
+     - accesses ignored, ``prdata`` = 0
+
+
+Modes
+=====
+
+Two modes are signed off. Their settings are given in the following table.
+
+=========  ===========  =============  ===========================================================
+Mode       ``scan_en``  ``test_mode``  Clocks
+=========  ===========  =============  ===========================================================
+``func``   0            0              as in section `Clocks`_
+``shift``  1            1              all three at 25 MHz (40 ns, setup uncertainty 1.2 ns)
+=========  ===========  =============  ===========================================================
+
+``test_mode`` forces the clock gates on and bypasses the reset synchronizers.
+
+
+Throughput
+==========
+
+Rate limit
+----------
+
+The core takes one bit of each channel in eight cycles, so the rate of a channel
+cannot exceed f_clk/8. At the signed-off period of 7.142 ns, f_clk is 140.0168 MHz
+and f_clk/8 is 17.5021 Mb/s, which is 120 ppm above the nominal 17.5 Mb/s. The actual
+``clk`` frequency, with its oscillator error, must be at least eight times the bit
+rate of the fastest channel. The rate offset of the transmitters and the error of the
+``clk`` oscillator must therefore stay within about 120 ppm together.
+
+At 17.5 Mb/s and two samples per bit, a channel sends 8.75 million beats per second,
+and the eight channels together occupy 87.5% of the ``dc_clk`` cycles.
+
+A channel's sample buffer holds 31 words ahead of the read word (124 samples, 62 bits,
+3.5 us at full rate). It absorbs bubbles for a while, but at full rate the core wins
+back lost slots only at the channel's margin below f_clk/8.
+
+Output hold-off
+---------------
+
+At full rate the eight channels together finish one 32-bit word every 32 cycles. The
+output FIFO holds 16 words, and the traceback of each channel holds one finished word
+besides. A hold-off of ``m_axis_tready`` of 3 us lasts 420 cycles, in which 13.1 words
+are finished, and an empty FIFO takes them with three words to spare. A hold-off of
+up to 3 us at full rate therefore makes no bubble. When ``m_axis_tready`` returns, the
+FIFO drains at one word per cycle and is empty again about 13 cycles later. A bubble for lack of room occurs only when a channel's
+finished word still waits and its next block is due, 256 cycles after the previous one.
+
+
+Pipeline
+========
+
+Slots and bubbles
+-----------------
+
+Slot t serves channel t mod 8. A valid bit travels with each slot, and a restart token
+(not valid) tells each unit to clear the channel's context as it passes. A slot is a
+bubble when its channel is not running (reset, flush, memory test, channel disabled),
+when fewer than four samples from m are present, or when the channel's traceback
+cannot take another step. A bubble changes no context anywhere, including the NCO,
+integrator, pending queue, interpolator and filter history, per-state phases and
+metrics, survivor memory and traceback counters. The datapath never stalls as a whole.
+
+Timing recursion
+----------------
+
+The timing recursion runs through sixteen stages, listed below. Stage Sn of a slot
+that starts in cycle t falls in cycle t+n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Stage
+     - Unit
+     - Work
+   * - S0
+     - timing recovery
+     - pop pending correction, NCO update, base index m and offset mu, bubble decision,
+       sample buffer read request
+   * - S1
+     - sample buffer
+     - port B read of all four macros, ``DOUT`` registered beside the pins
+   * - S2
+     - interpolator
+     - window in sample order, x(m-1) from context, a1 and a2
+   * - S3
+     - interpolator
+     - product a2 * mu and q
+   * - S4
+     - interpolator
+     - product q * mu, z_half and z_on saturated to 14 bits
+   * - S5
+     - matched filters
+     - sums of the new interpolants with history sums formed a cycle earlier
+   * - S6
+     - matched filters
+     - y0, y1 and ym, shifted and saturated to 16 bits
+   * - S7 to S10
+     - detector ring R0 to R3
+     - phase, rotation, branch metrics, add-compare-select (table below)
+   * - S11
+     - detector ring R4
+     - best state, per-state phase errors, timing error from the best state's decision
+       and rotated outputs
+   * - S12
+     - detector R5, timing recovery
+     - carrier loop filter, timing error scaled by the loop gains
+   * - S13
+     - detector R6, timing recovery
+     - phase update, survivor token to traceback, integrator update
+   * - S14
+     - detector R7, timing recovery
+     - context back to R0, correction formed and clamped
+   * - S15
+     - timing recovery
+     - correction pushed into the channel's pending queue, next increment formed
+
+Detector ring
+-------------
+
+The carrier phase and path metric recursion closes in eight stages, R0 to R7, which
+are pipeline stages S7 to S14. All NUM_STATES states are processed in parallel. The
+split is as follows.
+
+=====  =====  ==============================================================================
+Ring   Stage  Work
+=====  =====  ==============================================================================
+R0     S7     sine and cosine of each state's carrier phase
+R1     S8     rotation of y0, y1 and ym by each state's phase
+R2     S9     branch metrics of both branches into each state
+R3     S10    add-compare-select, decision bits, survivor phase selected with its metric
+R4     S11    best state, zero-delay phase error of each state from its decision
+R5     S12    carrier loop filter (shift gain)
+R6     S13    phase update, metric normalization, survivor token
+R7     S14    context registered for R0 of the channel's next bit, lock detectors
+=====  =====  ==============================================================================
+
+Timing loop
+-----------
+
+Each channel has one NCO position and one PI integrator. Both recirculate with the
+channel's context every eight cycles. Only the path from a timing error to its
+correction takes sixteen stages. Corrections wait in a two-entry pending queue in the
+channel's context. A valid slot pops the oldest entry at S0 and adds it, with the
+nominal rate, to the NCO position. The correction of bit k is pushed at S15, in cycle
+t+15, and bit k+2 reaches S0 in cycle t+16 at the earliest. The queue starts with two
+zero entries after a restart. Correction k therefore steers bit k+2, whatever
+bubbles fall in between.
+
+
+Arithmetic
+==========
+
+The model and the RTL follow the arithmetic below bit for bit. The operator ``>>>`` is
+an arithmetic right shift (floor). Products are full width and nothing is rounded
+unless written. The rotation, branch metrics, phase and timing error detectors, lock
+detectors, filter taps and loop defaults are defined by the reference model.
+
+NCO and bubble decision
+-----------------------
+
+The NCO position p has 24 bits, p[23:16] being the sample index modulo 256 and p[15:0]
+the fraction. In a valid slot of channel c::
+
+    m         = p[23:16]
+    mu        = p[15:8]
+    base_step = m - m_prev (mod 256), 0 on the first bit after a restart
+    inc       = clamp(RATE_c + pop(pending), 0x10000, 0x2FFFF)
+    p         = p + inc (mod 2^24)
+    m_prev    = m
+
+The slot is valid when the channel is running and enabled, ``tb_room[c]`` is high, and
+samples m to m+3 are present, that is when (``wr_word`` - ((m+3) >> 2)) mod 64 lies in
+1 to 32. A restart sets p = {``wr_word``, 2'b00, 16'h0000}, clears the integrator and
+the starvation count, fills the pending queue with two zeros and marks m_prev invalid.
+
+The PI filter works on a valid timing error e (signed, 12 bits)::
+
+    integ = sat24(integ + ((e <<< 8) >>> ki_shift))
+    corr  = clamp(((e <<< 8) >>> kp_shift) + integ, -0x8000, 0x8000)
+
+The correction is signed, 17 bits, in units of 2^-16 sample.
+
+Interpolator
+------------
+
+For I and Q separately, with 12-bit samples xm1 = x(m-1), x0 = x(m), x1 = x(m+1),
+x2 = x(m+2) and mu from 0 to 255::
+
+    a2 = xm1 - x0 - x1 + x2
+    a1 = -xm1 - x0 + 3*x1 - x2
+    q  = ((a2 * mu) >>> 8) + a1
+    z  = sat14(((q * mu) >>> 8) + 2*x0)
+
+z is the interpolant at m + mu/256 in units of half an input LSB. z_half uses x(m-1)
+to x(m+2) and z_on uses x(m) to x(m+3) with the same mu. x(m-1) is sample
+base_step - 1 of the channel's previous window, kept in context, and 0 on the first
+bit after a restart.
+
+Matched filters
+---------------
+
+The interpolant stream of a channel is u[2n] = z_half and u[2n+1] = z_on of bit n. With
+the taps of ``cys_coeff_pkg``, for I and Q::
+
+    y0[n] = sat16((sum_k D0_TAPS[k] * u[2n+1-k])          >>> MF_SHIFT)
+    y1[n] = sat16((sum_k D1_TAPS[k] * u[2n+1-D1_DELAY-k]) >>> MF_SHIFT)
+    ym[n] = sat16((sum_k D0_TAPS[k] * u[2n-k])            >>> MF_SHIFT)
+
+History older than the restart is 0.
+
+Trellis conventions
+-------------------
+
+Bit b stands for the symbol a = 2b - 1. With k = log2(NUM_STATES), the state after step
+n is {b_n, ..., b_(n-k+1)} with b_n in the MSB. From state s, deciding b_n gives
+s' = {b_n, s[k-1:1]}. The two predecessors of s' are {s'[k-2:0], d} for d = 0 and 1
+(for k = 1, simply {d}), and ``sv_bits[s']`` is the d of the surviving predecessor.
+The decided bit of a step is the MSB of its state.
+
+
+Special cases
+=============
+
+Starvation
+----------
+
+A running channel that lacks samples in its slot gets a bubble, and its starvation
+count advances. A valid slot clears the count. When the count exceeds STARVE_LIMIT
+(64 slots by default, 3.66 us at full rate), the channel clears both lock flags, drops
+its partial output word, which is not sent, sets its sticky STARVED flag and
+restarts. Acquisition starts again when samples return.
+
+Input overflow
+--------------
+
+A beat for a channel whose buffer is full is discarded and sets the channel's sticky
+OVERFLOW flag. ``s_axis_tready`` stays high, so only that channel slips. Its samples
+then have a gap of four samples per discarded beat, and its decisions around the gap
+may be wrong.
+
+Channel enable
+--------------
+
+A channel whose CTRL enable bit is 0 is not running, and its slots are bubbles. It
+reads no samples, so its buffer fills and its beats are then discarded and flagged as
+for a full channel. Setting the bit restarts the channel at the next word to be
+written. The restart also moves the channel's read word to that point, so the buffer
+accepts beats again.
+
+
+Memories
+========
+
+The block contains twelve SRAM macros, all instantiated through ``cys_sram_2p`` and
+``cys_sram_1p``.
+
+================  ================================  =====  ================  ==============================
+Use               Macro                             Count  Size (um)         Ports
+================  ================================  =====  ================  ==============================
+Sample buffer     RM_IHPSG13_2P_256x32_c2_bm_bist   4      702.83 x 136.97   A write on ``dc_clk``,
+                                                                             B read on ``clk``
+Survivor memory   RM_IHPSG13_1P_256x16_c2_bm_bist   8      236.80 x 118.78   one port on ``clk``
+================  ================================  =====  ================  ==============================
+
+Read access at the slow corner is 5.3 ns (2P) and 5.0 ns (1P) of the 7.142 ns period,
+so ``DOUT`` goes straight into flip-flops beside the pins. All ``*_DLY`` pins are tied
+to 1. A macro does not define a read and a write of one address in the same cycle, and
+the rules below keep them apart.
+
+Sample buffer
+-------------
+
+The four macros SB0 to SB3 hold 32 words of four samples for each channel, at address
+{channel[2:0], word[4:0]}. Word w of a channel's beats goes to word w of every macro,
+sample j of the beat to macro j, stored as {8'h00, Q[11:0], I[11:0]}. Four consecutive
+samples of a channel therefore lie in four different macros, and one read of all four
+returns a window. For the window x(m) to x(m+3), macro j reads sample
+s_j = m + ((j - m) mod 4) at word s_j >> 2. That is word m >> 2 when j >= m mod 4 and
+word (m >> 2) + 1 otherwise.
+
+Word pointers count modulo 64 and sample indices modulo 256 (128 samples a channel).
+The write side accepts a beat for a channel when (``wr_word`` - ``rd_word``) mod 64 is
+less than 31, where ``rd_word`` is m >> 2 of the channel's last valid read, or of the
+restart point after a restart. The write pointer advances only after its word has been
+written. The read side takes a window only when it has been written completely (section `NCO and bubble
+decision`_). Each side sees the other's pointer late through a synchronizer, which
+only makes its test stricter. A read therefore touches words 1 to 30 behind the word
+being written, and the one word of guard keeps a read from ever entering it.
+
+Survivor memory
+---------------
+
+Each channel has one macro, TB0 to TB7. A trellis step leaves NUM_STATES decision
+bits (``sv_bits``), and a word holds STEPS_PER_WORD = 16/NUM_STATES steps. Step j,
+counted from the channel's restart, goes to word (j / STEPS_PER_WORD) mod 256, field
+f = j mod STEPS_PER_WORD, bits [NUM_STATES*(f+1)-1 : NUM_STATES*f], written with a
+bit mask. The write takes the channel's own slot at the macro, and traceback reads use
+the other seven.
+
+Traceback
+---------
+
+The traceback block is 32 steps, one output word, and the depth is 64 steps. Block b
+is traced as soon as steps 0 to 95+32b exist. The trace starts from the best state of
+step 95+32b and runs back to step 32b, reading 96/STEPS_PER_WORD complete words. The
+decided bits of steps 32b to 32b+31 form the word, bit 31 being step 32b. The word's
+lock flags are those of the channel when its trace starts. The first word after a
+restart thus covers the first 32 bits and leaves after bit 96. The finished word waits
+in the channel's traceback until the output FIFO takes it. The FIFO takes finished
+words round robin over the channels, and words of one channel leave in order.
+
+
+Sizing parameter
+================
+
+NUM_STATES, the survivor state count in ``cys_pkg``, may be 2, 4 or 8. It is chosen
+after the first synthesis as the value whose cell count lies nearest 31,000. It
+changes the detector and the survivor word packing, not the throughput of one bit
+per cycle. Its effect on the survivor memory is shown below.
+
+==========  ==========  ==============  ===================
+NUM_STATES  State bits  STEPS_PER_WORD  Words per traceback
+==========  ==========  ==============  ===================
+2           1           8               12
+4           2           4               24
+8           3           2               48
+==========  ==========  ==============  ===================
+
+NUM_STATES is 4.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 3:2 rectangle, long side east-west, sized from the first area
+estimate at a starting utilization of 53%. The estimate is 0.600 mm2 of standard
+cells and 0.610 mm2 of macros (4 x 96,267 um2 and 8 x 28,127 um2). Utilization counts
+both against the core area less the keep-out, which takes a twentieth of the outline.
+The outline therefore needs 1.210 / 0.53 / 0.95 = 2.403 mm2, which at 3:2 gives the
+figures below. The outline is fixed at the first synthesis from its cell area, and the
+figures of the implemented floorplan are those of the run records.
+
+=================================  ==========================================
+Item                               Value
+=================================  ==========================================
+Outline W x H                      1,899 x 1,266 um
+Keep-out (northeast, W/5 x H/4)    379.8 x 316.5 um, x >= 1,519.2, y >= 949.5
+Centerline                         y = 633.0 um
+Core margin                        7.56 um (two rows) on each side
+Macro halo                         20 um, neighbouring macros share it
+=================================  ==========================================
+
+The keep-out holds the sample-clock PLL. It carries placement and routing blockages on
+all layers and no supply straps.
+
+Placement
+---------
+
+The floorplan follows the data flow from west to east. Its regions are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - Region
+     - Place
+     - Contents
+   * - Input strip
+     - west edge, 90 um wide, about the centerline
+     - AXI input registers, write pointers, ``dc_clk`` logic
+   * - Sample buffer column
+     - x 90 to 833, y 340 to 1,088 (with halos)
+     - SB0 to SB3 and their channels
+   * - Datapath
+     - center, east of the column
+     - interpolator at the channels' east mouths, matched filters, detector ring,
+       timing recovery
+   * - Survivor block
+     - southeast, flush with the south and east edges
+     - TB0 to TB7 and the registers beside their pins
+   * - Traceback
+     - north of TB4 to TB7
+     - traceback engines and word delivery
+   * - Output
+     - east edge, between the survivor block and the keep-out
+     - output FIFO and ``m_axis`` registers
+   * - Control
+     - southwest, below the column
+     - APB, registers, crossings, memory test, reset synchronizers
+
+Macros are placed R0 or MX only, with their pins (on the lower edge in R0) facing
+their channel. The macro places follow from the outline and are given below as the
+lower-left corner of each placed macro.
+
+=======  ===========  ======================  ====================
+Macro    Orientation  Lower-left corner (um)  Pins face
+=======  ===========  ======================  ====================
+SB0      MX           110.00, 360.00          up, channel A
+SB1      R0           110.00, 566.97          down, channel A
+SB2      MX           110.00, 723.94          up, channel B
+SB3      R0           110.00, 930.91          down, channel B
+TB0      MX           891.80, 0.00            up, survivor channel
+TB1      MX           1,148.60, 0.00          up, survivor channel
+TB2      MX           1,405.40, 0.00          up, survivor channel
+TB3      MX           1,662.20, 0.00          up, survivor channel
+TB4      R0           891.80, 198.78          down, survivor channel
+TB5      R0           1,148.60, 198.78        down, survivor channel
+TB6      R0           1,405.40, 198.78        down, survivor channel
+TB7      R0           1,662.20, 198.78        down, survivor channel
+=======  ===========  ======================  ====================
+
+The column bottom at y = 360 keeps its halo (y >= 340) clear of the survivor block's
+halo (y <= 337.6). The survivor block spans x 891.8 to 1,899, with its halo reaching
+x = 871.8, east of the column's halo at x = 832.8.
+
+Channels
+--------
+
+The channel widths are derived as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Channel
+     - Width
+     - Derivation
+   * - A (SB0, SB1) and B (SB2, SB3)
+     - 70 um
+     - About 210 signals of each macro pair run along the channel, the write side from
+       the input strip and the read side from the east mouth. Metal3 and Metal5
+       (horizontal, 0.42 um pitch) give about 330 tracks in 70 um, about 64% used
+       before the Metal5 stripes. The channel also holds the write drivers and the
+       read registers of its two macros.
+   * - Survivor (TB0-TB3, TB4-TB7)
+     - 80 um
+     - The registers beside the pins, about 460 flip-flops, fill about 30% of the
+       80 x 1,007 um channel. The 3,000-cell traceback would take it past 100% after
+       scan and repair, so the engines are placed north of TB4 to TB7.
+
+Soft placement blockages are placed at the channel mouths.
+
+Pins
+----
+
+The pins are placed on three edges, as listed below. Signal routing uses Metal2 to
+TopMetal1.
+
+=====  ===================================================  =====  ==========================
+Edge   Ports                                                Pins   Span (um)
+=====  ===================================================  =====  ==========================
+West   ``dc_clk``, ``dc_rst_n``, ``s_axis_*``               103    about the centerline
+East   ``m_axis_*``                                         39     y 338 to 949
+South  ``clk``, ``rst_n``, APB, ``test_mode``, ``scan_*``   103    x 0 to 870, west of TB0
+North  none                                                 0
+=====  ===================================================  =====  ==========================
+
+
+Clock tree
+==========
+
+The ``clk`` tree is built from its south pin with a fanout limit of 8 and leaf
+clusters of at most 8 sinks. Every clock net above the last buffer level is routed with
+a non-default rule of double width and double spacing, with trunks on Metal3 and
+Metal4. The clock pins of the twelve macros may be taken from an earlier branch to
+gain time on the read paths, and hold at the macro inputs is then repaired. The
+``dc_clk`` tree starts at the west pin and the ``pclk`` tree at the south pin, with the
+same rules.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``cys_clock_gate``. Their test enable
+is high when ``scan_en`` or ``test_mode`` is high. Levels, insertion delay and skew of
+each tree are those of the run records.
+
+
+Power grid
+==========
+
+Structure
+---------
+
+VDD and VSS run on Metal1 rails, horizontal Metal5 stripes and vertical TopMetal1
+stripes. The Metal1 rails are tied by via stacks to each TopMetal1 stripe of their
+net that crosses them. The Metal5 stripes cross the Metal4 supply pins of the SRAMs.
+Over the logic they are narrow enough to leave most Metal5 tracks to signals. No
+stripe enters the keep-out.
+
+The chip's TopMetal2 straps feed each rail at five taps on the east-west centerline,
+at x = (2i+1)W/10 for i = 0 to 4, with VDD just west and VSS just east of each point.
+The TopMetal1 pitch of each rail is therefore W/50, and each VDD and VSS stripe pair is
+placed from the tap points, so that a stripe of each rail lies on every tap. The grid
+script derives both from the outline. The taps are given to sign-off as the supply
+sources on TopMetal1. The figures at the planned outline are given below.
+
+=====================  =================================================
+Item                   Value
+=====================  =================================================
+Tap x (um)             189.9, 569.7, 949.5, 1,329.3, 1,709.1
+Tap y (um)             633.0
+TopMetal1              5 um wide, 37.98 um pitch per rail (W/50)
+TopMetal1 pair         VDD and VSS 2 um apart, straddling each tap
+Metal5                 3 um wide, 50.4 um pitch per rail
+Metal1 rails           0.44 um, along the rows
+=====================  =================================================
+
+Static drop
+-----------
+
+The static drop is held to 2% of the supply per rail at 1.25 times the peak-workload
+power. The drop is linear in current, so the limit at the workload's own power is
+1.6%, or 19.2 mV at 1.20 V. The block is one level, and the whole limit belongs to its
+grid from the taps down. A first resistive estimate of the top grid gives about 5 mV at
+75 mA. The measured power and drop are those of the run records.
+
+Electromigration
+----------------
+
+Supply electromigration is checked for 125 C and 15 years of continuous duty against
+half the technology LEF's DC limits. The project's check scales the per-segment
+currents of sign-off by 1.25. The limits and the first estimate at 1.25 times the
+estimated current are given below.
+
+================  ==============  ==============  ========================================
+Layer             LEF DC limit    Derated limit   First estimate
+================  ==============  ==============  ========================================
+Metal1            1 mA/um         0.5 mA/um
+Metal2 to Metal5  2 mA/um         1 mA/um         Metal5: 2.0 mA in 3 um, 0.67 mA/um
+TopMetal1         15 mA/um        7.5 mA/um       7.9 mA in 5 um, 1.58 mA/um
+Via1 to Via4      0.4 mA a cut    0.2 mA a cut
+TopVia1           1.4 mA a cut    0.7 mA a cut    3.9 mA at a tap, at least 6 cuts
+================  ==============  ==============  ========================================
+
+Current crowds at the taps and along the keep-out edge, where the TopMetal1 stripes
+end. The via arrays there are sized for current. The checked figures are those of the
+run records.
+
+
+Scan
+====
+
+Full scan uses eight chains, each within one clock domain. They are listed below.
+
+=======  ==============  ===============  ==========
+Chain    ``scan_in``     ``scan_out``     Clock
+=======  ==============  ===============  ==========
+0 to 5   [5:0]           [5:0]            ``clk``
+6        [6]             [6]              ``dc_clk``
+7        [7]             [7]              ``pclk``
+=======  ==============  ===============  ==========
+
+The scan ports stand in the RTL with ``scan_out`` tied low, and the chains are
+stitched after placement, balanced within each domain. Chain lengths are those of
+the run records. In shift mode ``test_mode``
+forces the clock gates on and bypasses the reset synchronizers. The macros are not on
+a chain and are tested by the memory test.
+
+
+Memory test
+===========
+
+``cys_mbist`` on ``clk`` tests all twelve macros in parallel through their BIST ports,
+256 words each, with March C-::
+
+    up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); down(r0)
+
+The 0 and 1 data backgrounds are all zeros and all ones. Each macro has a fail bit,
+set on any mismatch. The 2P macros are written through ``A_BIST_*`` and read
+through ``B_BIST_*``, because port A's ``DOUT`` is timed only against ``A_CLK``. The 1P
+macros use ``A_BIST_*``. All BIST clock pins are driven from ``clk``.
+
+A test is started through MBIST_CTRL. The start is a flush cause held for the whole
+test, so ``s_axis_tready`` is low and all slots are bubbles. The controller switches
+the BIST enables only after the input side acknowledges (``flush_ack`` high, so all
+``A_MEN`` pins of the sample buffer are low) and the pipeline has drained. When the
+test ends, the controller switches the BIST enables off, sets DONE and PASS and
+releases the flush, and all channels restart. When INJECT is set at the start, bit 0 of
+the write data of SB0 is inverted during the test, so that the comparator path can be
+shown to catch a fault.
+
+
+Reference model
+===============
+
+The bit-true model ``model/cyanite_model.py`` computes one channel as the RTL does,
+following section `Arithmetic`_ and defining what that section leaves to it. It does
+not model slots or bubbles, which change no result. It generates ``cys_coeff_pkg``
+with the matched filter taps and the loop defaults, and its bit error rate run measures
+the detector at the workload's Eb/N0.
+
+
+Test plan
+=========
+
+The self-checking testbench ``cyanite_sync_tb`` is written from this specification. It
+generates SOQPSK-TG at two samples per bit for all eight channels, with a random
+payload, random timing and carrier phase, small rate offsets and noise at 6 dB Eb/N0.
+It aligns each channel's words with the payload and fails on a slip, a repeated or lost
+word, or a bit error rate above 1e-2. Each run is chosen by ``+test=NAME``, and all
+runs together take less than 40 s on the RTL. The runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Stimulus and check
+   * - ``workload``
+     - All eight channels at 17.5 Mb/s within 40 ppm, in real time. All channels lock,
+       no beat is held off and no flag is set. Prints ``FIGURE bits_per_kcycle N``
+       (delivered bits per 1,000 core cycles over 300 us, between output beat
+       boundaries, at least 995) and gives the activity for power.
+   * - ``pacing``
+     - One channel 100 ppm fast, ``m_axis_tready`` random at 50% for 40 us and then
+       held off five times for 3 us. No beat is held off and no flag is set. Two
+       channels carry identical samples, one of them in bursts of four beats that put
+       bubbles in its slots, and must deliver identical words and lock flags.
+   * - ``overflow``
+     - One channel 10% fast. Only that channel sets OVERFLOW, the flag stays set after
+       the channel is back at its rate, a W1C write clears it, and the other channels
+       are unaffected.
+   * - ``core_reset``
+     - ``rst_n`` alone in mid-traffic, 2 ns and 5 us long. ``s_axis_tready`` falls
+       within three ``dc_clk`` edges, all channels re-acquire, a written register
+       survives, and a beat and an APB read are presented in the first cycle after the
+       release.
+   * - ``dc_reset``
+     - ``dc_rst_n`` alone in mid-traffic, 3 ns and 5 us long. ``s_axis_tready`` falls
+       at once and stays low in the first ``dc_clk`` cycle after the release, all
+       channels re-acquire, and an APB read in the first ``pclk`` cycle completes.
+   * - ``apb_reset``
+     - Register map, unmapped addresses, read-only and writable bits, W1C. A disabled
+       channel stops sending. ``presetn`` alone in mid-traffic then restores the reset
+       values, the core follows them (the channel runs again), and a read in the first
+       ``pclk`` cycle after the release completes.
+   * - ``apb_write_in_core_reset``
+     - RATE of one channel written while ``rst_n`` is low and of another in the first
+       ``pclk`` cycle after its release. Both channels then run at the written rate.
+   * - ``starve``
+     - A 2 us input gap sets no flag at the default limit and sets STARVED at a limit
+       of 16 slots. A channel without input for 30 us loses its lock flags while the
+       others keep theirs, and re-acquires when its input returns.
+   * - ``mbist_traffic``
+     - START during traffic. START reads 1 at once, ``s_axis_tready`` stays low during
+       the test, DONE and PASS are set, and all channels re-acquire.
+   * - ``mbist_pass_fail``
+     - A test passes, a test with INJECT sets only the fail bit of SB0 and clears PASS,
+       and a further test without INJECT passes.
+   * - ``timing_offset``
+     - Two channels whose RATE is 1% away from the true samples per bit, starting a
+       quarter and a half sample late. All channels lock within 1.2 ms, with
+       ``m_axis_tready`` random at 80%.
+
+A unit testbench of the timing loop checks, with random bubble patterns, that
+correction k steers bit k+2. Sign-off runs the testbench on the synthesized and final
+netlists, so ``mbist_pass_fail`` also runs on the final netlist. The project's
+checks add a scan shift simulation through every chain, a four-state simulation in
+which no control output is unknown after reset, the floorplan check and the
+electromigration check.
