@@ -1,0 +1,118 @@
+{
+  "top": "cyanite_sync",
+  "files": [
+    "rtl/cys_pkg.sv",
+    "rtl/cys_coeff_pkg.sv",
+    "rtl/cys_sync_flop.sv",
+    "rtl/cys_reset_sync.sv",
+    "rtl/cys_reset_bridge.sv",
+    "rtl/cys_clock_gate.sv",
+    "rtl/cys_sram_2p.sv",
+    "rtl/cys_sram_1p.sv",
+    "rtl/cys_flush_ctrl.sv",
+    "rtl/cys_sample_buffer.sv",
+    "rtl/cys_timing_recovery.sv",
+    "rtl/cys_interpolator.sv",
+    "rtl/cys_matched_filters.sv",
+    "rtl/cys_detector_sincos.sv",
+    "rtl/cys_detector_rotator.sv",
+    "rtl/cys_detector_dot.sv",
+    "rtl/cys_detector_branch.sv",
+    "rtl/cys_detector_select.sv",
+    "rtl/cys_detector_phase.sv",
+    "rtl/cys_detector_ted.sv",
+    "rtl/cys_detector_best.sv",
+    "rtl/cys_detector_lock.sv",
+    "rtl/cys_detector.sv",
+    "rtl/cys_traceback_engine.sv",
+    "rtl/cys_traceback.sv",
+    "rtl/cys_output.sv",
+    "rtl/cys_apb_regs.sv",
+    "rtl/cys_cfg_bridge.sv",
+    "rtl/cys_status_bridge.sv",
+    "rtl/cys_core_regs.sv",
+    "rtl/cys_mbist.sv",
+    "rtl/cyanite_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "dc_clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "dc_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cyanite_sync_tb",
+    "files": [
+      "tb/cys_tb_pkg.sv",
+      "tb/cys_tb_source.sv",
+      "tb/cys_tb_monitor.sv",
+      "tb/cyanite_sync_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=pacing",
+      "+test=overflow",
+      "+test=core_reset",
+      "+test=dc_reset",
+      "+test=apb_reset",
+      "+test=apb_write_in_core_reset",
+      "+test=starve",
+      "+test=mbist_traffic",
+      "+test=mbist_pass_fail",
+      "+test=timing_offset"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/cyanite_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/cyanite_sync.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bits_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
