@@ -92,6 +92,7 @@ module cys_timing_recovery
   logic                    lacking;
   logic                    starve_restart;
   logic                    slot_restart;
+  logic                    idle_restart;
   logic                    slot_valid;
 
   assign next_slot = slot + 3'd1;
@@ -110,7 +111,12 @@ module cys_timing_recovery
   assign restart_request = running && (restart_pending[slot] || core_restart);
   assign lacking         = running && !restart_request && !head_present;
   assign starve_restart  = lacking && head_starve_due;
-  assign slot_restart    = restart_request || starve_restart;
+
+  // A disabled channel restarts in every one of its slots, so its read
+  // pointer follows the write pointer and its input is dropped without an
+  // overflow, and its lock flags and partial word are cleared.
+  assign idle_restart    = core_run && !chan_enable[slot];
+  assign slot_restart    = restart_request || starve_restart || idle_restart;
   assign slot_valid      = running && !restart_request && head_present && tb_room[slot];
 
   // Pending restarts
