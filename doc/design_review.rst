@@ -10,14 +10,14 @@ Method
 ======
 
 The specification of cyanite_sync was reviewed against the requirements before any
-design work, by reviewers who had no part in it and read only the requirements and the
-specification. They worked concrete cases through it in three passes, on ordinary
-operation, on limits, errors and mode changes, and on budgets. Each finding below
-carries the case that fails, checked against the specification and the PDK. The
-specification was then fixed, and no requirement was eased. A second review of the fixed
-specification worked the rate, timing loop and reset cases again and gave R11 to R15.
-Later changes of the architecture are reviewed in the same way. Each finding is covered
-by a testbench run or a sign-off check, named in the last column.
+design work, from the requirements and the specification alone. Concrete cases were
+worked through it in three passes, on ordinary operation, on limits, errors and mode
+changes, and on budgets. Each finding below carries the case that fails, checked
+against the specification and the PDK. The specification was then fixed, and no
+requirement was eased. A second review of the fixed specification worked the rate,
+timing loop and reset cases again and gave R11 to R15. Findings on the RTL after the
+first synthesis are R16 and R17. Each finding is covered by a testbench run or a
+sign-off check, named in the last column.
 
 
 First review
@@ -146,10 +146,10 @@ The findings of the second review are listed below.
      - Covered by
    * - R11
      - high
-     - Output stalls that the core cannot win back. The specification absorbed an output hold-off
-       in the sample buffers. A 3 us hold-off of ``m_axis_tready`` stops the traceback
-       and costs each channel about 52 slots, which at full rate the 120 ppm margin
-       wins back only after about 25 ms. Holds repeated more often fill the sample
+     - Output stalls that the core cannot win back. The specification absorbed an
+       output hold-off in the sample buffers. A 3 us hold-off of ``m_axis_tready``
+       stops the traceback and costs each channel about 52 slots, which at full rate
+       the 120 ppm margin wins back only after about 25 ms. Holds repeated more often fill the sample
        buffers and drop input.
      - A 16-word output FIFO, and one finished word per channel in the traceback. A
        hold-off of 3 us at full rate (13.1 words) makes no bubble, as the specification
@@ -190,10 +190,46 @@ The findings of the second review are listed below.
      - Identical-samples check of ``pacing``
    * - R15
      - medium
-     - The 143 ppm figure is really 120 ppm. The specification rounded 1/7.142 ns to 140.02 MHz
-       and gave f_clk/8 as 17.5025 Mb/s, 143 ppm above nominal. The figures are
-       140.0168 MHz and 17.5021 Mb/s, 120 ppm, so a system budgeted on 143 ppm can
-       overflow a channel whose offset lies between the two.
+     - The 143 ppm figure is really 120 ppm. The specification rounded 1/7.142 ns to
+       140.02 MHz and gave f_clk/8 as 17.5025 Mb/s, 143 ppm above nominal. The
+       figures are 140.0168 MHz and 17.5021 Mb/s, 120 ppm, so a system budgeted on
+       143 ppm can overflow a channel whose offset lies between the two.
      - The specification states 17.5021 Mb/s and 120 ppm, and requires ``clk`` with its
        oscillator error to be at least eight times the fastest channel's rate.
      - *cyanite-sync Specification*, section 6, Throughput, and ``pacing``
+
+
+After the first synthesis
+=========================
+
+The findings on the RTL and its testbench after the first synthesis are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R16
+     - medium
+     - Input of channels that do not run. A disabled channel read no samples, so its
+       buffer filled and its beats set OVERFLOW. After a core reset every channel
+       waited for the register reload with ``s_axis_tready`` high, and all eight set
+       OVERFLOW.
+     - A disabled channel restarts in each of its slots, so its read word follows the
+       write word and its beats are dropped without a flag. After a core reset every
+       channel stays disabled until the reload, which sends CTRL last, has delivered
+       CTRL.
+     - ``core_reset`` and ``apb_reset``, each with a check of FLAGS
+   * - R17
+     - medium
+     - Bit polarity after acquisition. The specification gave a bit of 1 as the
+       symbol +1, but the detector finds the carrier phase only to a quarter turn. A
+       channel can lock with its bits inverted or with alternate bits inverted.
+     - The specification states the ambiguity, and the frame synchronizer downstream
+       resolves it.
+     - ``workload``, which aligns each channel in any of the four patterns, and the
+       model's bit error rate run

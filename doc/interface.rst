@@ -198,8 +198,11 @@ Beats of one channel must arrive in sample order. Beats of different channels ma
 interleave in any order. ``s_axis_tready`` does not depend on ``s_axis_tvalid`` or
 ``s_axis_tid``. It is low while the input side or the core is in reset, during a flush
 and during a memory test, and high otherwise. A transferred beat for a channel whose
-buffer is full is discarded and sets the channel's OVERFLOW flag. At the nominal rate
-the eight channels need 70 million beats per second, 87.5% of the ``dc_clk`` cycles.
+buffer is full is discarded and sets the channel's OVERFLOW flag. Beats of a disabled
+channel are accepted and dropped without a flag. After a core reset every channel is
+disabled until the register reload has delivered CTRL (section `Crossing and
+latency`_). At the nominal rate the eight channels need 70 million beats per second, 87.5% of the
+``dc_clk`` cycles.
 
 
 Bit output
@@ -221,7 +224,11 @@ Field                 Meaning
 ``m_axis_tuser[1]``   phase lock of the channel when the word's traceback started
 ====================  ==================================================================
 
-A bit of 1 is the symbol +1. Words of one channel leave in order and cover its bits
+A bit of 1 stands for the symbol +1, but the block resolves no quarter-turn
+ambiguity of the carrier phase. After each restart the bits of a channel may
+therefore come out as sent, inverted, or with alternate bits inverted, and the frame
+synchronizer downstream must resolve this (*cyanite-sync Specification*, section 9.1,
+Carrier phase ambiguity). Words of one channel leave in order and cover its bits
 without gap from its last restart, up to its last finished word. Finished words of
 several channels are taken in round robin. ``m_axis_tready`` may be held low for up
 to 3 us at full rate without any loss (*cyanite-sync Specification*, section 6,
@@ -259,14 +266,15 @@ Address             Register          Access  Reset
 0x014               MBIST_CTRL        RW      0x00000000
 0x018               MBIST_STATUS      RO      0x00000000
 0x100 + 0x20*c      RATE_c            RW      0x00020000
-0x104 + 0x20*c      TIMING_GAIN_c     RW      0x00000D07
-0x108 + 0x20*c      PHASE_GAIN_c      RW      0x00000003
-0x10C + 0x20*c      LOCK_LEVEL_c      RW      0x03E803E8
+0x104 + 0x20*c      TIMING_GAIN_c     RW      0x00000B04
+0x108 + 0x20*c      PHASE_GAIN_c      RW      0x00000001
+0x10C + 0x20*c      LOCK_LEVEL_c      RW      0x06400B40
 ==================  ================  ======  ===========
 
 The reset values of TIMING_GAIN_c, PHASE_GAIN_c and LOCK_LEVEL_c are the loop defaults
-of the reference model, which its generator writes into ``cys_coeff_pkg``. The fields
-are described in the following table.
+of the reference model, which its generator writes into ``cys_coeff_pkg``. The table
+gives the values of the present package. The fields are described in the following
+table.
 
 .. list-table::
    :header-rows: 1
@@ -287,12 +295,15 @@ are described in the following table.
      - ENABLE
      - RW
      - Channel c runs when bit c is 1. Setting a bit restarts the channel. A disabled
-       channel's slots are bubbles
+       channel restarts in each of its slots, so its lock flags are clear, its
+       partial word is dropped and its beats are dropped without OVERFLOW
    * - STARVE_LIMIT
      - [15:0]
      - LIMIT
      - RW
-     - Slots without input samples after which a running channel restarts
+     - A running channel restarts in its (LIMIT+1)th slot without input samples
+       since its last valid slot, and again every LIMIT+1 slots while its input
+       stays away
    * - LOCK_STATUS
      - [7:0]
      - TIMING_LOCK
@@ -312,7 +323,7 @@ are described in the following table.
      - [15:8]
      - STARVED
      - RW1C
-     - Channel c restarted after STARVE_LIMIT slots without samples
+     - Channel c restarted for lack of input samples
    * - MBIST_CTRL
      - [0]
      - START
@@ -384,13 +395,18 @@ register (CTRL, STARVE_LIMIT, MBIST_CTRL, FLAGS and the per-channel registers) c
 to the core as address and data through ``cys_cfg_bridge``, one register at a time,
 and changes only that register. It takes effect in the core within 16 ``pclk``
 cycles of its access phase when no other core write is waiting. When writes follow
-faster, each waiting register crosses once with its latest value, W1C writes to FLAGS
-that wait together are merged, and the order between different registers is free.
-Software that needs one write to take effect before another leaves 16 ``pclk`` cycles
-between them. When either side leaves reset, the bridge reloads the 35 configuration
-registers (CTRL, STARVE_LIMIT, INJECT and the 32 per-channel registers) from the
-register file in the same way. A reload never starts a memory test and never
-clears a flag.
+faster, each waiting register crosses once with its latest value, and W1C writes to
+FLAGS that wait together are merged. Registers that wait together cross in a fixed
+order, the 32 per-channel registers first, then MBIST_CTRL, FLAGS and STARVE_LIMIT,
+and CTRL last, so settings written together with an enable reach the core ahead of
+it. Software that needs any other order leaves 16 ``pclk`` cycles between the writes.
+
+When either side leaves reset, the bridge reloads every core register from the
+register file in the same way and in the same order. A reload carries no START and no
+flag clear other than those written and not yet sent. A core reset disables every
+channel in the core until the reload has delivered CTRL, so no channel runs on values
+that the register file does not hold. While ``presetn`` is low no reload takes place,
+and the channels stay disabled.
 
 LOCK_STATUS, FLAGS, MBIST_STATUS and the running state of the memory test form a
 status word, which ``cys_status_bridge`` samples as a whole in ``clk`` and loads at

@@ -19,45 +19,82 @@ synchronizer.
 The per-channel context (carrier phases and path metrics of the survivor states,
 timing loop state, interpolator and filter history) travels in the pipeline registers.
 A channel's context returns to the head of its loop when the channel's next slot
-arrives, eight cycles later. The units are listed below in data flow order.
+arrives, eight cycles later. The units are listed below in data flow order, with the
+cell count of each module synthesized on its own at NUM_STATES 2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 52
+   :widths: 20 24 44 12
 
    * - Unit
      - Module
      - Function
+     - Cells
    * - Sample buffer
      - ``cys_sample_buffer``
      - AXI4-Stream input registers, per-channel pointers, four 2P 256x32 macros
+     - 1,840
    * - Timing recovery
      - ``cys_timing_recovery``
      - NCO, bubble decision, PI loop filter, starvation count
+     - 2,309
    * - Interpolator
      - ``cys_interpolator``
      - piecewise-parabolic interpolation at the half-bit and on-time points
+     - 7,063
    * - Matched filters
      - ``cys_matched_filters``
      - the two pulse filters (D0, D1) of the PAM approximation
+     - 9,932
    * - Detector
      - ``cys_detector``
      - per state rotation, branch metrics, add-compare-select and carrier phase loop,
        timing error and lock detectors
+     - 7,382
    * - Traceback
      - ``cys_traceback``
      - survivor memory (one 1P 256x16 macro per channel), traceback, finished words
+     - 2,950
    * - Output
      - ``cys_output``
      - 16-word FIFO and ``m_axis`` port
-   * - Control
-     - ``cys_apb_regs``, ``cys_cfg_bridge``, ``cys_status_bridge``,
-       ``cys_core_regs``, ``cys_flush_ctrl``, ``cys_mbist``
-     - APB slave, register file, crossings, flush control, memory test
+     - 1,939
+   * - APB register file
+     - ``cys_apb_regs``
+     - APB slave and the register file that software reads
+     - 2,408
+   * - Configuration bridge
+     - ``cys_cfg_bridge``
+     - register writes and reloads into the core
+     - 475
+   * - Status bridge
+     - ``cys_status_bridge``
+     - status word into the APB domain
+     - 215
+   * - Core registers
+     - ``cys_core_regs``
+     - core copy of the configuration, sticky flags
+     - 886
+   * - Flush control
+     - ``cys_flush_ctrl``
+     - flush handshake with the input side
+     - 14
+   * - Memory test
+     - ``cys_mbist``
+     - March C- controller for the twelve macros
+     - 500
 
-The block is implemented flat as one level, ``cyanite_sync``, of about 31,000 cells and
-twelve SRAM macros. Metal1 to TopMetal1 belong to the block and TopMetal2 belongs to
-the chip.
+The sample buffer and traceback counts are approximate, and the sample buffer count
+includes its four macro instances. The interpolator and the matched filters are about
+twice their first estimate, because the interpolator holds eight real multipliers,
+the filters hold 1,568 history flip-flops, and the kit has no full-adder cell. The
+per-module counts do not add up exactly to the flat block.
+
+The block is implemented flat as one level, ``cyanite_sync``, with twelve SRAM
+macros. Its first synthesis gave 39,035 cells before scan insertion, against the
+31,000 cells planned, because about 9,000 flip-flops hold the channel contexts. The
+flat counts are those of *Sizing of NUM_STATES from the first synthesis*. Metal1 to
+TopMetal1 belong to the block and TopMetal2 belongs to the chip.
 
 
 Interfaces
@@ -160,11 +197,18 @@ Core reset
 ``rst_n`` resets the ``clk`` registers. Channel contexts, lock flags, sticky flags,
 the memory test, the finished words and the output FIFO are cleared, and
 ``m_axis_tvalid`` is low. ``rst_n`` also sets ``flush_req`` asynchronously, so the
-input side stops accepting beats and clears its write pointers. When the core leaves
-reset, ``cys_cfg_bridge`` reloads all core registers from the APB register file, and
-the flush completes as described below. The APB register file keeps its contents and
-APB accesses continue. A write to a core register during a core reset is held by the
-register file and reaches the core in the reload.
+input side stops accepting beats and clears its write pointers. The core registers
+return to their reset values, except that every channel is disabled.
+
+When the core leaves reset, the flush completes as described below, and
+``cys_cfg_bridge`` reloads all core registers from the APB register file. The reload
+sends the per-channel registers first and CTRL last, so every channel stays disabled
+until CTRL has arrived and never runs on values that the register file does not
+hold. Until then the input of every channel is dropped as for a disabled channel
+(section `Channel enable`_). While ``presetn`` is held low no reload takes place, and
+the core stays idle. The APB register file keeps its contents and APB accesses
+continue. A write to a core register during a core reset is held by the register file
+and reaches the core in the reload.
 
 Input reset
 -----------
@@ -174,17 +218,17 @@ low. The reset reaches the core through ``cys_reset_bridge``, a ``clk`` flip-flo
 asynchronously by ``dc_rst_n`` and followed by two plain ``clk`` flip-flops, so no core
 register changes in mid-cycle. The bridge output is a flush cause. The core makes all
 slots bubbles until the flush ends, then restarts acquisition on all channels, whose
-lock flags clear. Partial output words are dropped, and words already finished are still delivered. Registers,
-sticky flags and the output FIFO are kept.
+lock flags clear. Partial output words are dropped, and words already finished are
+still delivered. Registers, sticky flags and the output FIFO are kept.
 
 APB reset
 ---------
 
 ``presetn`` returns the register file and the APB slave to their reset values, and the
 block ignores APB accesses while it is low. When ``presetn`` is released,
-``cys_cfg_bridge`` reloads all core registers from the register file, so the core runs
-on the reset values from then on and readback matches the core. Traffic continues
-without a flush.
+``cys_cfg_bridge`` reloads all core registers from the register file in the same
+order, so the core runs on the reset values from then on and readback matches the
+core. Traffic continues without a flush.
 
 Flush handshake
 ---------------
@@ -276,8 +320,9 @@ output FIFO holds 16 words, and the traceback of each channel holds one finished
 besides. A hold-off of ``m_axis_tready`` of 3 us lasts 420 cycles, in which 13.1 words
 are finished, and an empty FIFO takes them with three words to spare. A hold-off of
 up to 3 us at full rate therefore makes no bubble. When ``m_axis_tready`` returns, the
-FIFO drains at one word per cycle and is empty again about 13 cycles later. A bubble for lack of room occurs only when a channel's
-finished word still waits and its next block is due, 256 cycles after the previous one.
+FIFO drains at one word per cycle and is empty again about 13 cycles later. A bubble
+for lack of room occurs only when a channel's finished word still waits and its next
+block is due, 256 cycles after the previous one.
 
 
 Pipeline
@@ -290,7 +335,8 @@ Slot t serves channel t mod 8. A valid bit travels with each slot, and a restart
 (not valid) tells each unit to clear the channel's context as it passes. A slot is a
 bubble when its channel is not running (reset, flush, memory test, channel disabled),
 when fewer than four samples from m are present, or when the channel's traceback
-cannot take another step. A bubble changes no context anywhere, including the NCO,
+cannot take another step. Every slot of a disabled channel carries a restart token
+(section `Channel enable`_). A bubble changes no context anywhere, including the NCO,
 integrator, pending queue, interpolator and filter history, per-state phases and
 metrics, survivor memory and traceback counters. The datapath never stalls as a whole.
 
@@ -329,19 +375,30 @@ that starts in cycle t falls in cycle t+n.
    * - S6
      - matched filters
      - y0, y1 and ym, shifted and saturated to 16 bits
-   * - S7 to S10
-     - detector ring R0 to R3
-     - phase, rotation, branch metrics, add-compare-select (table below)
+   * - S7
+     - detector R0
+     - filter outputs scaled to 9 bits, sine and cosine of each state's phase, restart
+       context
+   * - S8
+     - detector R1
+     - rotation
+   * - S9
+     - detector R2
+     - branch metrics and candidates
+   * - S10
+     - detector R3
+     - add-compare-select, phase errors, timing error decision
    * - S11
-     - detector ring R4
-     - best state, per-state phase errors, timing error from the best state's decision
-       and rotated outputs
+     - detector R4
+     - phase update, timing error out (valid during S12), first level of the
+       best-state search
    * - S12
      - detector R5, timing recovery
-     - carrier loop filter, timing error scaled by the loop gains
+     - rest of the best-state search, lock averages, survivor token out (valid during
+       S13), timing error scaled by the loop gains
    * - S13
      - detector R6, timing recovery
-     - phase update, survivor token to traceback, integrator update
+     - lock flags, integrator update
    * - S14
      - detector R7, timing recovery
      - context back to R0, correction formed and clamped
@@ -359,15 +416,20 @@ split is as follows.
 =====  =====  ==============================================================================
 Ring   Stage  Work
 =====  =====  ==============================================================================
-R0     S7     sine and cosine of each state's carrier phase
-R1     S8     rotation of y0, y1 and ym by each state's phase
-R2     S9     branch metrics of both branches into each state
-R3     S10    add-compare-select, decision bits, survivor phase selected with its metric
-R4     S11    best state, zero-delay phase error of each state from its decision
-R5     S12    carrier loop filter (shift gain)
-R6     S13    phase update, metric normalization, survivor token
-R7     S14    context registered for R0 of the channel's next bit, lock detectors
+R0     S7     scaling of y0, y0 + y1 and ym, sine and cosine of each state's phase, restart
+              context inserted
+R1     S8     rotation by each state's phase
+R2     S9     branch metrics and the two candidate metrics of each state
+R3     S10    add-compare-select, decision bits, phase error of each state, timing error
+              decision of the previous best state
+R4     S11    phase update, timing error out, first level of the best-state search
+R5     S12    rest of the best-state search, lock averages, survivor token out
+R6     S13    lock flags
+R7     S14    context back to the ring head
 =====  =====  ==============================================================================
+
+No stage normalizes the path metrics, because they are compared modulo 2^13 (section
+`Detector`_).
 
 Timing loop
 -----------
@@ -387,8 +449,9 @@ Arithmetic
 
 The model and the RTL follow the arithmetic below bit for bit. The operator ``>>>`` is
 an arithmetic right shift (floor). Products are full width and nothing is rounded
-unless written. The rotation, branch metrics, phase and timing error detectors, lock
-detectors, filter taps and loop defaults are defined by the reference model.
+unless written. The symbol mapping of the branches, the sine and cosine tables, the
+phase and timing error detectors, the lock detectors, the restart phases, the filter
+taps and the loop defaults are defined by the reference model.
 
 NCO and bubble decision
 -----------------------
@@ -452,18 +515,56 @@ s' = {b_n, s[k-1:1]}. The two predecessors of s' are {s'[k-2:0], d} for d = 0 an
 (for k = 1, simply {d}), and ``sv_bits[s']`` is the d of the surviving predecessor.
 The decided bit of a step is the MSB of its state.
 
+Detector
+--------
+
+The detector works on the two-pulse PAM approximation of SOQPSK-TG. With the
+precoded symbols alpha_n in {-1, 0, +1}, the two pseudo-symbols are::
+
+    b0[n] = exp(j pi/2 sum_{i<=n} alpha_i)
+    b1[n] = j alpha_n exp(j pi/2 sum_{i<n} alpha_i)
+
+With real pulses D0 and D1 this pair fits SOQPSK-TG to -28 dB, against -16 dB for
+the form of b1 without the factor j. Each state carries its own phase, which holds
+the carrier phase and the data phase up to the previous step. Before the rotation the
+filter outputs are scaled to 9 bits, for I and Q::
+
+    y0d = sat9(y0 >>> 6)
+    vd  = sat9((y0 + y1) >>> 6)
+    ymd = sat9(ym >>> 6)
+
+With Y0 and Y1 the filter outputs rotated by the phase of the predecessor state, a
+branch with symbol alpha has the metric::
+
+    Re{Y0 exp(-j pi alpha/2)} + alpha Im{Y1}
+
+This is Re{Y0} for alpha = 0 and alpha Im{Y0 + Y1} otherwise, so each state needs
+one rotation of y0d and one of vd. Path metrics have 13 bits and wrap modulo 2^13. A
+metric x is greater than a metric y when (x - y) mod 2^13 lies in 1 to 4095.
+
 
 Special cases
 =============
+
+Carrier phase ambiguity
+-----------------------
+
+The detector resolves the carrier phase only to a quarter turn, and the block does
+not resolve the rest. After each restart the decided bits may come out as sent,
+inverted, or with alternate bits inverted (the even or the odd steps). The frame
+synchronizer downstream resolves this from its frame marker. The model's bit error
+rate run and the testbench compare the bits with the payload in the same way.
 
 Starvation
 ----------
 
 A running channel that lacks samples in its slot gets a bubble, and its starvation
-count advances. A valid slot clears the count. When the count exceeds STARVE_LIMIT
-(64 slots by default, 3.66 us at full rate), the channel clears both lock flags, drops
-its partial output word, which is not sent, sets its sticky STARVED flag and
-restarts. Acquisition starts again when samples return.
+count advances. A valid slot clears the count. In the (STARVE_LIMIT+1)th slot
+without samples since its last valid slot (65 slots or 3.71 us at full rate by
+default), the channel clears both lock flags, drops its partial output word, which is
+not sent, sets its sticky STARVED flag and restarts. A channel that stays without
+input therefore restarts every STARVE_LIMIT+1 of its slots, and software sees one
+STARVED flag. Acquisition starts again when samples return.
 
 Input overflow
 --------------
@@ -476,11 +577,11 @@ may be wrong.
 Channel enable
 --------------
 
-A channel whose CTRL enable bit is 0 is not running, and its slots are bubbles. It
-reads no samples, so its buffer fills and its beats are then discarded and flagged as
-for a full channel. Setting the bit restarts the channel at the next word to be
-written. The restart also moves the channel's read word to that point, so the buffer
-accepts beats again.
+A channel whose CTRL enable bit is 0 is not running, and each of its slots carries
+a restart token. The restart moves the channel's read word to the word being written,
+clears its lock flags and drops its partial output word. Its beats are therefore
+accepted and dropped without setting OVERFLOW. Setting the bit restarts the channel
+at the next word to be written, and acquisition starts from there.
 
 
 Memories
@@ -517,10 +618,11 @@ Word pointers count modulo 64 and sample indices modulo 256 (128 samples a chann
 The write side accepts a beat for a channel when (``wr_word`` - ``rd_word``) mod 64 is
 less than 31, where ``rd_word`` is m >> 2 of the channel's last valid read, or of the
 restart point after a restart. The write pointer advances only after its word has been
-written. The read side takes a window only when it has been written completely (section `NCO and bubble
-decision`_). Each side sees the other's pointer late through a synchronizer, which
-only makes its test stricter. A read therefore touches words 1 to 30 behind the word
-being written, and the one word of guard keeps a read from ever entering it.
+written. The read side takes a window only when it has been written completely
+(section `NCO and bubble decision`_). Each side sees the other's pointer late through
+a synchronizer, which only makes its test stricter. A read therefore touches words 1
+to 30 behind the word being written, and the one word of guard keeps a read from ever
+entering it.
 
 Survivor memory
 ---------------
@@ -548,20 +650,25 @@ words round robin over the channels, and words of one channel leave in order.
 Sizing parameter
 ================
 
-NUM_STATES, the survivor state count in ``cys_pkg``, may be 2, 4 or 8. It is chosen
-after the first synthesis as the value whose cell count lies nearest 31,000. It
-changes the detector and the survivor word packing, not the throughput of one bit
-per cycle. Its effect on the survivor memory is shown below.
+NUM_STATES, the survivor state count in ``cys_pkg``, may be 2, 4 or 8. It changes the
+detector and the survivor word packing, not the throughput of one bit per cycle. It
+was chosen after the first synthesis as the value whose cell count lies nearest
+31,000. The counts of that synthesis (*Sizing of NUM_STATES from the first
+synthesis*) and the survivor memory at each value are given below.
 
-==========  ==========  ==============  ===================
-NUM_STATES  State bits  STEPS_PER_WORD  Words per traceback
-==========  ==========  ==============  ===================
-2           1           8               12
-4           2           4               24
-8           3           2               48
-==========  ==========  ==============  ===================
+==========  ==========  ==============  =================  ===================  ======
+NUM_STATES  State bits  STEPS_PER_WORD  Steps per channel  Words per traceback  Cells
+==========  ==========  ==============  =================  ===================  ======
+2           1           8               2,048              12                   39,035
+4           2           4               1,024              24                   43,595
+8           3           2               512                48                   52,973
+==========  ==========  ==============  =================  ===================  ======
 
-NUM_STATES is 4.
+NUM_STATES is 2. The two-state trellis keeps the oldest precoder bit of each survivor
+beside its state instead of in it, and this costs detection performance. With the
+loop defaults of *Model bit error rate at 6 dB Eb/N0*, the model's bit error rate at
+6 dB Eb/N0 is 1.36e-2 at two states against 4.75e-3 at four. The two-state loop
+defaults are not final, and that record holds the current figures.
 
 
 Floorplan
@@ -831,9 +938,10 @@ Test plan
 The self-checking testbench ``cyanite_sync_tb`` is written from this specification. It
 generates SOQPSK-TG at two samples per bit for all eight channels, with a random
 payload, random timing and carrier phase, small rate offsets and noise at 6 dB Eb/N0.
-It aligns each channel's words with the payload and fails on a slip, a repeated or lost
-word, or a bit error rate above 1e-2. Each run is chosen by ``+test=NAME``, and all
-runs together take less than 40 s on the RTL. The runs are listed below.
+It aligns each channel's words with the payload, in any of the patterns of section
+`Carrier phase ambiguity`_, and fails on a slip, a repeated or lost word, or a bit
+error rate above 1e-2. Each run is chosen by ``+test=NAME``, and all runs together
+take less than 40 s on the RTL. The runs are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -857,18 +965,18 @@ runs together take less than 40 s on the RTL. The runs are listed below.
        are unaffected.
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic, 2 ns and 5 us long. ``s_axis_tready`` falls
-       within three ``dc_clk`` edges, all channels re-acquire, a written register
-       survives, and a beat and an APB read are presented in the first cycle after the
-       release.
+       within three ``dc_clk`` edges, all channels re-acquire without setting a flag,
+       a written register survives, and a beat and an APB read are presented in the
+       first cycle after the release.
    * - ``dc_reset``
      - ``dc_rst_n`` alone in mid-traffic, 3 ns and 5 us long. ``s_axis_tready`` falls
        at once and stays low in the first ``dc_clk`` cycle after the release, all
        channels re-acquire, and an APB read in the first ``pclk`` cycle completes.
    * - ``apb_reset``
      - Register map, unmapped addresses, read-only and writable bits, W1C. A disabled
-       channel stops sending. ``presetn`` alone in mid-traffic then restores the reset
-       values, the core follows them (the channel runs again), and a read in the first
-       ``pclk`` cycle after the release completes.
+       channel stops sending and sets no flag. ``presetn`` alone in mid-traffic then
+       restores the reset values, the core follows them (the channel runs again), and a
+       read in the first ``pclk`` cycle after the release completes.
    * - ``apb_write_in_core_reset``
      - RATE of one channel written while ``rst_n`` is low and of another in the first
        ``pclk`` cycle after its release. Both channels then run at the written rate.
