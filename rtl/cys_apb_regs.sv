@@ -41,8 +41,8 @@ module cys_apb_regs
   localparam logic [5:0] INDEX_CTRL         = 6'd35;
 
   logic [9:0]  word;
-  logic        setup;
   logic        access;
+  logic        capture;
   logic        is_channel;
   logic        mapped;
   logic        writable;
@@ -81,8 +81,12 @@ module cys_apb_regs
   // ---------------------------------------------------------------------------
 
   assign word       = paddr;
-  assign setup      = psel & ~penable;
   assign access     = psel & penable;
+
+  // Read data and error are loaded in the setup phase and again in every wait
+  // state. A transfer that starts while the reset synchronizer still holds the
+  // slave waits for pready and then gets its data, instead of stale zeros.
+  assign capture    = psel & ~(penable & pready);
   assign is_channel = word[9:6] == ADDR_CHANNEL_BASE[9:6] && word[2] == 1'b0;
   assign mapped     = word <= ADDR_MBIST_STATUS || is_channel;
   assign writable   = is_channel
@@ -107,7 +111,7 @@ module cys_apb_regs
 
   // Every accepted write to a core register marks it for transfer in the
   // same edge that updates the file, so a launch in that edge is repeated.
-  assign write_pulse  = access & pwrite & writable;
+  assign write_pulse  = access & pready & pwrite & writable;
   assign write_index  = index;
   assign write_ctrl   = write_pulse & (word == ADDR_CTRL);
   assign write_starve = write_pulse & (word == ADDR_STARVE_LIMIT);
@@ -333,8 +337,8 @@ module cys_apb_regs
       prdata  <= '0;
     end else begin
       pready  <= 1'b1;
-      pslverr <= setup & ~mapped;
-      if (setup) begin
+      pslverr <= capture & ~mapped;
+      if (capture) begin
         prdata <= (pwrite || !mapped) ? 32'h0000_0000 : read_value;
       end
     end
