@@ -21,6 +21,7 @@ import soqpsk
 
 RUN_BITS = 5000
 WINDOW = 200
+LIMIT = 1500                      # bits allowed for acquisition
 
 
 def trial(job):
@@ -85,17 +86,19 @@ def main():
     print(f"NUM_STATES {args.states}, Eb/N0 {args.ebn0:.1f} dB, random carrier phase and "
           f"start, {args.trials} trials per clock offset, {RUN_BITS} bits each")
     print(f"{'clock offset':>14s} {'flags p50':>10s} {'p90':>6s} {'max':>6s} "
-          f"{'bits p50':>9s} {'p90':>6s} {'max':>6s} {'never':>6s} {'held':>6s}")
+          f"{'bits p50':>9s} {'p90':>6s} {'max':>6s} {'never':>6s} {'late':>6s} {'held':>6s}")
     for ppm in offsets:
         flags = [r[1] for r in results if r[0] == ppm]
         bits = [r[2] for r in results if r[0] == ppm]
         never = sum(1 for f, b in zip(flags, bits) if f is None or b is None)
+        late = sum(1 for f, b in zip(flags, bits)
+                   if f is None or b is None or f > LIMIT or b > LIMIT)
         held = np.mean([r[3] for r in results if r[0] == ppm])
         flags = np.array([f for f in flags if f is not None])
         bits = np.array([b for b in bits if b is not None])
         print(f"{ppm:11.0f} ppm {np.median(flags):10.0f} {np.percentile(flags, 90):6.0f} "
               f"{flags.max():6d} {np.median(bits):9.0f} {np.percentile(bits, 90):6.0f} "
-              f"{bits.max():6d} {never:6d} {held:6.3f}")
+              f"{bits.max():6d} {never:6d} {late:6d} {held:6.3f}")
 
 
 if __name__ == "__main__":

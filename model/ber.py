@@ -88,7 +88,7 @@ def model_chunk(job):
 
 
 # ---------------------------------------------------------------------------
-# Floating-point reference: four states, ideal timing and phase
+# Floating-point references: ideal timing, carrier phase and bit parity
 # ---------------------------------------------------------------------------
 
 @functools.lru_cache(maxsize=1)
@@ -96,8 +96,7 @@ def reference_pulses():
     return pam.pulse_samples()
 
 
-def reference_chunk(job):
-    bits, ebn0, seed = job
+def reference_signal(bits, ebn0, seed):
     s0, s1, center, shift, _ = reference_pulses()
     payload = soqpsk.random_bits(bits, seed)
     alpha = soqpsk.precode(payload)
@@ -115,25 +114,33 @@ def reference_chunk(job):
     start1 = start0 - shift
     y0 = sum(s0[j] * received[start0 + j] for j in range(length))
     y1 = sum(s1[j] * received[start1 + j] for j in range(len(s1)))
+    return payload, symbols, y0, y1
 
+
+def branch(y0, y1, n, bit, last, earlier):
+    odd = n % 2
+    a = cyanite_model.alpha_of(bit, last, earlier, odd)
+    quarter = cyanite_model.QUARTER
+    phase0 = cyanite_model.data_phase(bit, last, odd) / quarter
+    phase1 = cyanite_model.data_phase(last, earlier, 1 - odd) / quarter
+    b0 = np.exp(0.5j * np.pi * phase0)
+    b1 = 1j * a * np.exp(0.5j * np.pi * phase1)
+    return (y0 * np.conj(b0)).real + (y1 * np.conj(b1)).real
+
+
+def reference_chunk(job):
+    bits, ebn0, seed = job
+    payload, symbols, y0, y1 = reference_signal(bits, ebn0, seed)
     metric = np.full(4, -1e18)
     metric[(payload[symbols[0] - 1] << 1) | payload[symbols[0] - 2]] = 0.0
     choice = np.zeros((len(symbols), 4), dtype=int)
-    quarter = cyanite_model.QUARTER
     for step, n in enumerate(symbols):
-        odd = n % 2
         new_metric = np.full(4, -1e18)
         for state in range(4):
             last = state >> 1
             earlier = state & 1
             for bit in (0, 1):
-                a = cyanite_model.alpha_of(bit, last, earlier, odd)
-                phase0 = cyanite_model.data_phase(bit, last, odd) / quarter
-                phase1 = cyanite_model.data_phase(last, earlier, 1 - odd) / quarter
-                b0 = np.exp(0.5j * np.pi * phase0)
-                b1 = 1j * a * np.exp(0.5j * np.pi * phase1)
-                value = metric[state] + (y0[step] * np.conj(b0)).real \
-                    + (y1[step] * np.conj(b1)).real
+                value = metric[state] + branch(y0[step], y1[step], n, bit, last, earlier)
                 new = (bit << 1) | last
                 if value > new_metric[new]:
                     new_metric[new] = value
@@ -146,6 +153,43 @@ def reference_chunk(job):
         state = choice[step, state]
     decided = np.array(decided[::-1])
     errors = int(np.sum(decided[100:] != payload[symbols][100:]))
+    return errors, len(decided) - 100
+
+
+# Two states keep b(n-2) per survivor. With look-ahead, the compare also sees
+# the best D1 term of the next step, as the bit-true detector does.
+def two_state_chunk(job):
+    bits, ebn0, seed, look = job
+    payload, symbols, y0, y1 = reference_signal(bits, ebn0, seed)
+    steps = len(symbols) - 1
+    metric = np.full(2, -1e18)
+    metric[payload[symbols[0] - 1]] = 0.0
+    extra = [payload[symbols[0] - 2]] * 2
+    choice = np.zeros((steps, 2), dtype=int)
+    for step in range(steps):
+        n = symbols[step]
+        new_metric = np.full(2, -1e18)
+        ahead = np.full(2, -1e18)
+        for bit in (0, 1):
+            for last in (0, 1):
+                value = metric[last] + branch(y0[step], y1[step], n, bit, last, extra[last])
+                bonus = 0.0
+                if look:
+                    bonus = max(branch(0.0, y1[step + 1], n + 1, following, bit, last)
+                                for following in (0, 1))
+                if value + bonus > ahead[bit]:
+                    ahead[bit] = value + bonus
+                    new_metric[bit] = value
+                    choice[step, bit] = last
+        metric = new_metric
+        extra = [choice[step, 0], choice[step, 1]]
+    state = int(np.argmax(metric))
+    decided = []
+    for step in range(steps - 1, -1, -1):
+        decided.append(state)
+        state = choice[step, state]
+    decided = np.array(decided[::-1])
+    errors = int(np.sum(decided[100:] != payload[symbols[:steps]][100:]))
     return errors, len(decided) - 100
 
 
@@ -179,12 +223,15 @@ def main():
             print(f"{'bit-true, NUM_STATES ' + str(states):34s} {counted:8d} {errors:7d} "
                   f"{errors / counted:10.2e}", flush=True)
         if args.reference:
-            jobs = [(args.chunk, args.ebn0, 5000 + k) for k in range(chunks)]
-            results = pool.map(reference_chunk, jobs)
-            errors = sum(r[0] for r in results)
-            counted = sum(r[1] for r in results)
-            print(f"{'float, 4 states, ideal sync':34s} {counted:8d} {errors:7d} "
-                  f"{errors / counted:10.2e}", flush=True)
+            references = [("float, 4 states, ideal sync", reference_chunk, ()),
+                          ("float, 2 states, ideal sync", two_state_chunk, (False,)),
+                          ("float, 2 states, look-ahead", two_state_chunk, (True,))]
+            for name, chunk, extra in references:
+                jobs = [(args.chunk, args.ebn0, 5000 + k, *extra) for k in range(chunks)]
+                results = pool.map(chunk, jobs)
+                errors = sum(r[0] for r in results)
+                counted = sum(r[1] for r in results)
+                print(f"{name:34s} {counted:8d} {errors:7d} {errors / counted:10.2e}", flush=True)
 
 
 if __name__ == "__main__":

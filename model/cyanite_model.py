@@ -36,6 +36,13 @@ def metric_greater(a, b):
     return 0 < difference < METRIC_HALF
 
 
+def select_greater(a, b):
+    # The compare-select takes the sign of a - b - 1, which saves a zero test
+    # in the ring. It differs from metric_greater only at a lead of exactly
+    # half the range, which the metrics never reach.
+    return ((a - b - 1) & METRIC_MASK) < METRIC_HALF
+
+
 def sincos(phase):
     index = phase >> (f.PHASE_BITS - f.SINCOS_INDEX_BITS)
     return COS_TABLE[index], SIN_TABLE[index]
@@ -205,6 +212,7 @@ class Detector:
         self.phase = self.trellis.start_phases()
         self.metric = [0] * n
         self.extra = [0] * n
+        self.held = (0, 0)
         self.odd = 0
         self.best = 0
         self.timing_average = 0
@@ -216,11 +224,13 @@ class Detector:
         n = self.num_states
         trellis = self.trellis
 
-        # input scaling
+        # input scaling, with the early y1 held for the next step
         y0r = scale_input(y0[0])
         y0i = scale_input(y0[1])
-        vr = scale_input(y0[0] + y1[0])
-        vi = scale_input(y0[1] + y1[1])
+        early = (saturate(y1[0] >> f.DET_SHIFT, f.HOLD_BITS),
+                 saturate(y1[1] >> f.DET_SHIFT, f.HOLD_BITS))
+        vr = saturate(y0r + self.held[0], f.DET_BITS)
+        vi = saturate(y0i + self.held[1], f.DET_BITS)
         ymr = scale_input(ym[0])
         ymi = scale_input(ym[1])
 
@@ -250,12 +260,16 @@ class Detector:
                 candidates[new][d] = (self.metric[previous] + branch) & METRIC_MASK
                 alphas[new][d] = a
 
+        look = self.look_ahead(early, alphas)
+
         new_metric = [0] * n
         new_phase = [0] * n
         new_extra = [0] * n
         survivors = 0
         for new in range(n):
-            d = 1 if metric_greater(candidates[new][1], candidates[new][0]) else 0
+            biased = [(candidates[new][d] + (look[new][d] << f.LOOK_DROP)) & METRIC_MASK
+                      for d in (0, 1)]
+            d = 1 if select_greater(biased[1], biased[0]) else 0
             previous = trellis.predecessors[new][d]
             a = alphas[new][d]
             if a == 0:
@@ -318,6 +332,7 @@ class Detector:
         self.metric = new_metric
         self.phase = new_phase
         self.extra = new_extra
+        self.held = early
         self.odd ^= 1
         self.best = best
 
@@ -327,6 +342,52 @@ class Detector:
                           timing_average=self.timing_average,
                           phase_average=self.phase_average)
         return ted, survivors, best
+
+    def look_ahead(self, early, alphas):
+        # With two states the survivors into a state differ in b(n-1), and the
+        # D1 term of the next step, where b(n+1) may leave b(n-1), would come
+        # only after the choice. The early y1 holds that term now. Each
+        # candidate gets the larger of 0 and its value for b(n+1) = not b(n-1),
+        # in the compare only and never in the metric.
+        n = self.num_states
+        look = [[0, 0] for _ in range(n)]
+        if self.trellis.order != 1:
+            return look
+        best = self.best
+        look_real, look_imag = look_rotate(early, self.phase[best])
+        odd = self.odd
+        for previous in (0, 1):
+            offset = 0
+            if previous != best:
+                offset = quarter_offset(self.phase[previous], self.phase[best])
+            for new in (0, 1):
+                a = alphas[new][previous]
+                turn = (offset + a) & 3
+                value = look_imag if turn % 2 == 0 else look_real
+                flip = turn in (1, 2)
+                if alpha_of(1 - previous, new, previous, 1 - odd) < 0:
+                    flip = not flip
+                if flip:
+                    value = ~value
+                look[new][previous] = max(0, value)
+        return look
+
+
+def look_rotate(early, phase):
+    c, s = sincos(phase)
+    shift = f.SINCOS_BITS - f.LOOK_SINCOS_BITS
+    c >>= shift
+    s >>= shift
+    e_i = saturate(early[0] >> f.LOOK_SHIFT, f.LOOK_BITS)
+    e_q = saturate(early[1] >> f.LOOK_SHIFT, f.LOOK_BITS)
+    return (e_i * c + e_q * s) >> f.LOOK_DROP, (e_q * c - e_i * s) >> f.LOOK_DROP
+
+
+def quarter_offset(phase, reference):
+    # nearest whole number of quarter turns, modulo four, from the top bits
+    drop = f.PHASE_BITS - f.OFFSET_BITS
+    top = (phase >> drop) - (reference >> drop) + (1 << (f.OFFSET_BITS - 3))
+    return (top >> (f.OFFSET_BITS - 2)) & 3
 
 
 def to_signed16(value):

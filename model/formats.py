@@ -21,12 +21,26 @@ NOMINAL_AMPLITUDE = 600           # input magnitude the defaults assume
 
 DET_SHIFT = 6                     # y >>> DET_SHIFT before the rotators
 DET_BITS = 9
+D1_HOLD = 2                       # half-bits of y1 delay kept in the detector
+HOLD_BITS = 8                     # held y1 after input scaling
 PHASE_BITS = 14                   # per-state phase, full turn = 2^PHASE_BITS
 SINCOS_INDEX_BITS = 6
 SINCOS_BITS = 8
 ROT_SHIFT = SINCOS_BITS - 1
 BRANCH_BITS = 10
 METRIC_BITS = 13
+
+# ---------------------------------------------------------------------------
+# Two-state look-ahead
+# ---------------------------------------------------------------------------
+
+LOOK_SHIFT = 3                    # early y1 >>> LOOK_SHIFT for the look-ahead
+LOOK_BITS = 4
+LOOK_SINCOS_BITS = 4
+LOOK_SUM_BITS = LOOK_BITS + LOOK_SINCOS_BITS + 1
+LOOK_DROP = 2                     # look-ahead values in units of four
+LOOK_VALUE_BITS = LOOK_SUM_BITS - LOOK_DROP
+OFFSET_BITS = 4                   # phase bits that refer a state to the best one
 
 # ---------------------------------------------------------------------------
 # Timing error detector and loops

@@ -62,6 +62,16 @@ def package_text(taps0, taps1, delay):
         f"  localparam int ROT_SHIFT         = {f.ROT_SHIFT};",
         f"  localparam int BRANCH_BITS       = {f.BRANCH_BITS};",
         f"  localparam int METRIC_BITS       = {f.METRIC_BITS};",
+        f"  localparam int HOLD_BITS         = {f.HOLD_BITS};",
+        "",
+        "  // Two-state look-ahead",
+        f"  localparam int LOOK_SHIFT        = {f.LOOK_SHIFT};",
+        f"  localparam int LOOK_BITS         = {f.LOOK_BITS};",
+        f"  localparam int LOOK_SINCOS_BITS  = {f.LOOK_SINCOS_BITS};",
+        f"  localparam int LOOK_SUM_BITS     = {f.LOOK_SUM_BITS};",
+        f"  localparam int LOOK_DROP         = {f.LOOK_DROP};",
+        f"  localparam int LOOK_VALUE_BITS   = {f.LOOK_VALUE_BITS};",
+        f"  localparam int OFFSET_BITS       = {f.OFFSET_BITS};",
         "",
         "  // Sine and cosine at the middle of each phase bin",
         sv_array("COS_TABLE", cos, f.SINCOS_BITS),
@@ -110,7 +120,11 @@ def main():
     if formats.TED_KAPPA != 21:
         sys.exit("TED_KAPPA is built into cys_detector_ted.sv as 16 + 4 + 1")
 
+    # The detector holds y1 for one bit, so the filters give it one bit early.
     taps0, taps1, delay, _ = pam.matched_taps()
+    delay -= formats.D1_HOLD
+    if delay < 0:
+        sys.exit("D1 pulse offset shorter than the detector's hold")
     limit = 1 << (formats.TAP_BITS - 1)
     if max(abs(v) for v in taps0 + taps1) >= limit:
         sys.exit("tap outside TAP_BITS")

@@ -128,7 +128,7 @@ if __name__ == "__main__":
     print("D0", np.round(s0, 4))
     print("D1", np.round(s1, 4))
     taps0, taps1, delay, scale = matched_taps()
-    print("D0_TAPS", taps0, "D1_TAPS", taps1, "D1_DELAY", delay)
+    print("D0_TAPS", taps0, "D1_TAPS", taps1, "D1 offset (half-bits)", delay)
     kept0 = np.sum(s0 ** 2) / (np.sum(d0 ** 2) / FIT_RATE * 2)
     kept1 = np.sum(s1 ** 2) / (np.sum(d1 ** 2) / FIT_RATE * 2)
     print(f"energy kept D0 {kept0:.4f} D1 {kept1:.4f}")

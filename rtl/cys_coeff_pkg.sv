@@ -13,7 +13,7 @@ package cys_coeff_pkg;
   // Matched filter taps, tap k weights the sample k half-bits back
   localparam int D0_LEN     = 7;
   localparam int D1_LEN     = 7;
-  localparam int D1_DELAY   = 2;
+  localparam int D1_DELAY   = 0;
   localparam logic signed [7:0] D0_TAPS [7] = '{-5, 23, 86, 127, 87, 20, 0};
   localparam logic signed [7:0] D1_TAPS [7] = '{-12, 14, 61, 67, 22, -11, -11};
 
@@ -26,6 +26,16 @@ package cys_coeff_pkg;
   localparam int ROT_SHIFT         = 7;
   localparam int BRANCH_BITS       = 10;
   localparam int METRIC_BITS       = 13;
+  localparam int HOLD_BITS         = 8;
+
+  // Two-state look-ahead
+  localparam int LOOK_SHIFT        = 3;
+  localparam int LOOK_BITS         = 4;
+  localparam int LOOK_SINCOS_BITS  = 4;
+  localparam int LOOK_SUM_BITS     = 9;
+  localparam int LOOK_DROP         = 2;
+  localparam int LOOK_VALUE_BITS   = 7;
+  localparam int OFFSET_BITS       = 4;
 
   // Sine and cosine at the middle of each phase bin
   localparam logic signed [7:0] COS_TABLE [64] = '{

@@ -53,6 +53,8 @@ module cys_detector
     logic [NUM_STATES-1:0][PHASE_BITS-1:0]  phase;
     logic [NUM_STATES-1:0][METRIC_BITS-1:0] metric;
     logic [NUM_STATES-1:0]                  extra;
+    logic [HOLD_BITS-1:0]                   held_i;
+    logic [HOLD_BITS-1:0]                   held_q;
     logic                                   odd;
     logic [STATE_BITS-1:0]                  best;
     logic [LOCK_AVG_BITS-1:0]               timing_average;
@@ -143,7 +145,43 @@ module cys_detector
     return shifted[DET_BITS-1:0];
   endfunction
 
+  function automatic logic signed [HOLD_BITS-1:0] hold(input logic signed [Y_BITS-1:0] value);
+    logic signed [Y_BITS-1:0] shifted;
+    shifted = value >>> DET_SHIFT;
+    if (shifted > Y_BITS'((1 << (HOLD_BITS - 1)) - 1)) begin
+      return {1'b0, {(HOLD_BITS - 1){1'b1}}};
+    end else if (shifted < -Y_BITS'(1 << (HOLD_BITS - 1))) begin
+      return {1'b1, {(HOLD_BITS - 1){1'b0}}};
+    end
+    return shifted[HOLD_BITS-1:0];
+  endfunction
+
+  function automatic logic signed [DET_BITS-1:0] add(input logic signed [DET_BITS-1:0]  a,
+                                                     input logic signed [HOLD_BITS-1:0] b);
+    logic signed [DET_BITS:0] sum;
+    sum = (DET_BITS+1)'(a) + (DET_BITS+1)'(b);
+    if (sum[DET_BITS] != sum[DET_BITS-1]) begin
+      return {sum[DET_BITS], {(DET_BITS - 1){!sum[DET_BITS]}}};
+    end
+    return sum[DET_BITS-1:0];
+  endfunction
+
+  function automatic logic signed [LOOK_BITS-1:0] shorten(input logic signed [HOLD_BITS-1:0] value);
+    logic signed [HOLD_BITS-1:0] shifted;
+    shifted = value >>> LOOK_SHIFT;
+    if (shifted > HOLD_BITS'((1 << (LOOK_BITS - 1)) - 1)) begin
+      return {1'b0, {(LOOK_BITS - 1){1'b1}}};
+    end else if (shifted < -HOLD_BITS'(1 << (LOOK_BITS - 1))) begin
+      return {1'b1, {(LOOK_BITS - 1){1'b0}}};
+    end
+    return shifted[LOOK_BITS-1:0];
+  endfunction
+
   context_t                                     head_context;
+  logic signed [DET_BITS-1:0]                   head_y0_i;
+  logic signed [DET_BITS-1:0]                   head_y0_q;
+  logic signed [HOLD_BITS-1:0]                  head_y1_i;
+  logic signed [HOLD_BITS-1:0]                  head_y1_q;
   logic [NUM_STATES-1:0][SINCOS_BITS-1:0]       head_cosine;
   logic [NUM_STATES-1:0][SINCOS_BITS-1:0]       head_sine;
   logic signed [DET_BITS-1:0]                   s8_y0_i;
@@ -166,12 +204,23 @@ module cys_detector
     );
   end
 
+  // y1 arrives one bit early. It is held in the context and added to the
+  // next bit's y0, and the two-state look-ahead uses the early value.
+  assign head_y0_i = scale((Y_BITS+1)'(y0_i));
+  assign head_y0_q = scale((Y_BITS+1)'(y0_q));
+  assign head_y1_i = hold(y1_i);
+  assign head_y1_q = hold(y1_q);
+
   always_ff @(posedge clk) begin
     s8_context <= head_context;
-    s8_y0_i    <= scale((Y_BITS+1)'(y0_i));
-    s8_y0_q    <= scale((Y_BITS+1)'(y0_q));
-    s8_sum_i   <= scale((Y_BITS+1)'(y0_i) + (Y_BITS+1)'(y1_i));
-    s8_sum_q   <= scale((Y_BITS+1)'(y0_q) + (Y_BITS+1)'(y1_q));
+    if (y_valid) begin
+      s8_context.held_i <= head_y1_i;
+      s8_context.held_q <= head_y1_q;
+    end
+    s8_y0_i    <= head_y0_i;
+    s8_y0_q    <= head_y0_q;
+    s8_sum_i   <= add(head_y0_i, head_context.held_i);
+    s8_sum_q   <= add(head_y0_q, head_context.held_q);
     s8_mid_i   <= scale((Y_BITS+1)'(ym_i));
     s8_mid_q   <= scale((Y_BITS+1)'(ym_q));
     s8_cosine  <= head_cosine;
@@ -235,6 +284,9 @@ module cys_detector
   logic signed [SINCOS_BITS-1:0]               s10_best_sine;
   logic [3:0]                                  s10_shift;
 
+  logic [NUM_STATES-1:0][LOOK_VALUE_BITS-1:0]  look_bias;
+  logic [NUM_STATES-1:0][LOOK_VALUE_BITS-1:0]  s10_look_bias;
+
   cys_detector_branch u_branch (
     .valid          (s9_token.valid),
     .odd            (s9_context.odd),
@@ -247,11 +299,127 @@ module cys_detector
     .alpha_negative (alpha_negative)
   );
 
+  // ---------------------------------------------------------------------------
+  // S8 and S9 two-state look-ahead
+  // ---------------------------------------------------------------------------
+
+  // With two states the survivors into a state differ in b(n-1), and the D1
+  // term of the next step, present only when b(n+1) leaves b(n-1), would come
+  // after the choice. Each candidate's compare gets the larger of 0 and that
+  // term for b(n+1) = not b(n-1), from the early y1. It never enters a metric.
+  if (K == 1) begin : g_look
+    localparam int MAGNITUDE_BITS = LOOK_VALUE_BITS - 1;
+
+    logic signed [LOOK_SINCOS_BITS-1:0] short_cosine;
+    logic signed [LOOK_SINCOS_BITS-1:0] short_sine;
+    logic signed [LOOK_SUM_BITS-1:0]    rotated_real;
+    logic signed [LOOK_SUM_BITS-1:0]    rotated_imag;
+    logic signed [LOOK_VALUE_BITS-1:0]  s9_look_real;
+    logic signed [LOOK_VALUE_BITS-1:0]  s9_look_imag;
+
+    // S8 rotation of the early y1 by the best state's phase
+    assign short_cosine = s8_cosine[s8_context.best][SINCOS_BITS-1 -: LOOK_SINCOS_BITS];
+    assign short_sine   = s8_sine[s8_context.best][SINCOS_BITS-1 -: LOOK_SINCOS_BITS];
+
+    cys_detector_dot #(
+      .A_BITS   (LOOK_BITS),
+      .B_BITS   (LOOK_SINCOS_BITS),
+      .SUM_BITS (LOOK_SUM_BITS)
+    ) u_look_real (
+      .a0      (shorten(s8_context.held_i)),
+      .b0      (short_cosine),
+      .a1      (shorten(s8_context.held_q)),
+      .b1      (short_sine),
+      .addend0 (1'b0),
+      .addend1 (1'b0),
+      .addend2 (1'b0),
+      .sum     (rotated_real)
+    );
+
+    cys_detector_dot #(
+      .A_BITS   (LOOK_BITS),
+      .B_BITS   (LOOK_SINCOS_BITS),
+      .SUM_BITS (LOOK_SUM_BITS),
+      .SUBTRACT (1'b1)
+    ) u_look_imag (
+      .a0      (shorten(s8_context.held_q)),
+      .b0      (short_cosine),
+      .a1      (shorten(s8_context.held_i)),
+      .b1      (short_sine),
+      .addend0 (1'b0),
+      .addend1 (1'b0),
+      .addend2 (1'b0),
+      .sum     (rotated_imag)
+    );
+
+    always_ff @(posedge clk) begin
+      s9_look_real <= rotated_real[LOOK_SUM_BITS-1:LOOK_DROP];
+      s9_look_imag <= rotated_imag[LOOK_SUM_BITS-1:LOOK_DROP];
+    end
+
+    // At S9 the other state is referred to the best one in whole quarter
+    // turns, from the top OFFSET_BITS of both phases, so one rotation serves
+    // both predecessors.
+    logic [OFFSET_BITS-1:0] difference;
+    logic [1:0]             offset;
+
+    assign difference = s9_context.phase[!s9_context.best][PHASE_BITS-1 -: OFFSET_BITS]
+                      - s9_context.phase[s9_context.best][PHASE_BITS-1 -: OFFSET_BITS]
+                      + OFFSET_BITS'(1 << (OFFSET_BITS - 3));
+    assign offset     = difference[OFFSET_BITS-1 -: 2];
+
+    // max(0, w) and max(0, ~w) are the ones' complement magnitude of w or zero,
+    // depending on the sign of w, so each candidate only selects a magnitude.
+    logic                      real_negative;
+    logic                      imag_negative;
+    logic [MAGNITUDE_BITS-1:0] real_magnitude;
+    logic [MAGNITUDE_BITS-1:0] imag_magnitude;
+
+    assign real_negative  = s9_look_real[LOOK_VALUE_BITS-1];
+    assign imag_negative  = s9_look_imag[LOOK_VALUE_BITS-1];
+    assign real_magnitude = s9_look_real[MAGNITUDE_BITS-1:0] ^ {MAGNITUDE_BITS{real_negative}};
+    assign imag_magnitude = s9_look_imag[MAGNITUDE_BITS-1:0] ^ {MAGNITUDE_BITS{imag_negative}};
+
+    for (genvar s = 0; s < 2; s++) begin : g_state
+      logic [1:0][LOOK_VALUE_BITS-1:0] value;
+
+      for (genvar p = 0; p < 2; p++) begin : g_previous
+        logic [1:0] turn;
+        logic       flip;
+        logic       negative;
+
+        always_comb begin
+          turn = (p == s9_context.best) ? 2'd0 : offset;
+          if (alpha_nonzero[s][p]) begin
+            turn = alpha_negative[s][p] ? turn - 2'd1 : turn + 2'd1;
+          end
+        end
+
+        // The next step's alpha for b(n+1) = not b(n-1) is negative exactly
+        // when (b(n-1) == b(n)) differs from the parity.
+        assign flip     = (turn == 2'd1 || turn == 2'd2) != ((p == s) != s9_context.odd);
+        assign negative = turn[0] ? real_negative : imag_negative;
+
+        always_comb begin
+          value[p] = '0;
+          if (flip == negative) begin
+            value[p] = LOOK_VALUE_BITS'(turn[0] ? real_magnitude : imag_magnitude);
+          end
+        end
+      end
+
+      assign look_bias[s] = value[1] - value[0];
+    end
+  end else begin : g_no_look
+    assign look_bias = '0;
+  end
+
   always_ff @(posedge clk) begin
     s10_context        <= s9_context;
     s10_candidate      <= candidate;
     s10_alpha_nonzero  <= alpha_nonzero;
     s10_alpha_negative <= alpha_negative;
+    s10_look_bias      <= look_bias;
     s10_real0          <= s9_real0;
     s10_imag01         <= s9_imag01;
     s10_mid_i          <= s9_mid_i;
@@ -285,6 +453,7 @@ module cys_detector
     .imag01         (s10_imag01),
     .phase          (s10_context.phase),
     .extra          (s10_context.extra),
+    .bias           (s10_look_bias),
     .decision       (decision),
     .metric_next    (metric_next),
     .phase_base     (phase_base),

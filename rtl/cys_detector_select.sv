@@ -14,6 +14,7 @@ module cys_detector_select
   input  logic [NUM_STATES-1:0][BRANCH_BITS-1:0]      imag01,
   input  logic [NUM_STATES-1:0][PHASE_BITS-1:0]       phase,
   input  logic [NUM_STATES-1:0]                       extra,
+  input  logic [NUM_STATES-1:0][LOOK_VALUE_BITS-1:0]  bias,
   output logic [NUM_STATES-1:0]                       decision,
   output logic [NUM_STATES-1:0][METRIC_BITS-1:0]      metric_next,
   output logic [NUM_STATES-1:0][PHASE_BITS-1:0]       phase_base,
@@ -24,11 +25,24 @@ module cys_detector_select
   localparam int K = STATE_BITS;
   localparam logic [PHASE_BITS-1:0] QUARTER = PHASE_BITS'(1) << (PHASE_BITS - 2);
 
-  function automatic logic greater(input logic [METRIC_BITS-1:0] a,
-                                   input logic [METRIC_BITS-1:0] b);
-    logic [METRIC_BITS-1:0] difference;
-    difference = a - b;
-    return (difference != '0) && !difference[METRIC_BITS-1];
+  // Candidate 1 wins when c1 + bias - c0 - 1 is non-negative modulo
+  // 2^METRIC_BITS, so one carry-save row and the sign of one sum decide
+  // without a zero test. The bias is the two-state look-ahead in units of
+  // 2^LOOK_DROP and is zero with more states.
+  function automatic logic greater(input logic [METRIC_BITS-1:0]     a,
+                                   input logic [METRIC_BITS-1:0]     b,
+                                   input logic [LOOK_VALUE_BITS-1:0] offset);
+    logic [METRIC_BITS-1:0] inverted;
+    logic [METRIC_BITS-1:0] shifted;
+    logic [METRIC_BITS-1:0] sum_bits;
+    logic [METRIC_BITS-1:0] carry_bits;
+    logic [METRIC_BITS-1:0] total;
+    inverted   = ~b;
+    shifted    = METRIC_BITS'($signed(offset)) << LOOK_DROP;
+    sum_bits   = a ^ inverted ^ shifted;
+    carry_bits = ((a & inverted) | (a & shifted) | (inverted & shifted)) << 1;
+    total      = sum_bits + carry_bits;
+    return !total[METRIC_BITS-1];
   endfunction
 
   for (genvar s = 0; s < NUM_STATES; s++) begin : g_state
@@ -42,7 +56,7 @@ module cys_detector_select
     logic signed [BRANCH_BITS-1:0] real_previous;
     logic signed [BRANCH_BITS-1:0] imag_previous;
 
-    assign choose         = valid && greater(candidate[s][1], candidate[s][0]);
+    assign choose         = valid && greater(candidate[s][1], candidate[s][0], bias[s]);
     assign nonzero        = alpha_nonzero[s][choose];
     assign negative       = alpha_negative[s][choose];
     assign phase_previous = choose ? phase[PREVIOUS1] : phase[PREVIOUS0];
