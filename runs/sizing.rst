@@ -23,6 +23,8 @@ NUM_STATES is therefore 2. All three counts lie above the plan's figure, because
 9,000 flip-flops carry the channel context and the flop is the largest common cell of
 the kit. The detector alone is 7,382 cells at two states and 11,683 at four.
 
-The choice costs detection performance. The model gives a bit error rate of 1.36e-2 at
-6 dB Eb/N0 with two states, against 4.75e-3 with four (runs/model_ber.rst), because the
-two-state trellis keeps the oldest precoder bit per survivor instead of in the state.
+The choice costs detection performance. With the one-step D1 look-ahead that was
+added for two states afterwards, the model gives a bit error rate of 6.85e-3 at 6 dB
+Eb/N0 with two states, against 4.73e-3 with four, which is about 0.5 dB (runs/model_ber.rst).
+The look-ahead grew the detector from 7,382 to 8,057 cells and took one history entry
+from the matched filters, so the total at two states moved by about 100 cells.
