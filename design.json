@@ -78,7 +78,11 @@
       "tb/cyanite_sync_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/tb_vectors_beats.hex",
+      "tests/cases/tb_vectors_words.hex",
+      "tests/cases/tb_vectors_setup.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -91,7 +95,8 @@
       "+test=starve",
       "+test=mbist_traffic",
       "+test=mbist_pass_fail",
-      "+test=timing_offset"
+      "+test=timing_offset",
+      "+test=vectors"
     ]
   },
   "spec": "doc/specification.rst",

@@ -940,8 +940,10 @@ generates SOQPSK-TG at two samples per bit for all eight channels, with a random
 payload, random timing and carrier phase, small rate offsets and noise at 6 dB Eb/N0.
 It aligns each channel's words with the payload, in any of the patterns of section
 `Carrier phase ambiguity`_, and fails on a slip, a repeated or lost word, or a bit
-error rate above 1e-2. Each run is chosen by ``+test=NAME``, and all runs together
-take less than 40 s on the RTL. The runs are listed below.
+error rate above 1e-2. The ``vectors`` run instead compares every output word and its
+``m_axis_tuser`` exactly with the reference model. Each run is chosen by
+``+test=NAME``, and all runs together take less than 40 s on the RTL. The runs are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -973,10 +975,16 @@ take less than 40 s on the RTL. The runs are listed below.
        at once and stays low in the first ``dc_clk`` cycle after the release, all
        channels re-acquire, and an APB read in the first ``pclk`` cycle completes.
    * - ``apb_reset``
-     - Register map, unmapped addresses, read-only and writable bits, W1C. A disabled
-       channel stops sending and sets no flag. ``presetn`` alone in mid-traffic then
-       restores the reset values, the core follows them (the channel runs again), and a
-       read in the first ``pclk`` cycle after the release completes.
+     - Register map, unmapped addresses and read-only registers. Every read-write
+       register is written with its own pattern in address order and with the
+       complement in reverse order, and all registers are read back after each pass,
+       so a write that changes another register is found. A W1C clear of one STARVED
+       flag leaves the others set, and a starvation after the clear sets the flag
+       again. The highest LOCK_LEVEL on one channel at a time clears the lock flags of
+       that channel only. A disabled channel stops sending and sets no flag.
+       ``presetn`` alone in mid-traffic then restores the reset values, the core
+       follows them (the channel runs again), and a read in the first ``pclk`` cycle
+       after the release completes.
    * - ``apb_write_in_core_reset``
      - RATE of one channel written while ``rst_n`` is low and of another in the first
        ``pclk`` cycle after its release. Both channels then run at the written rate.
@@ -994,6 +1002,25 @@ take less than 40 s on the RTL. The runs are listed below.
      - Two channels whose RATE is 1% away from the true samples per bit, starting a
        quarter and a half sample late. All channels lock within 1.2 ms, with
        ``m_axis_tready`` random at 80%.
+   * - ``vectors``
+     - Recorded beats of eight channels, each with its own Eb/N0 (3 to 10 dB), carrier
+       phase, timing offset, clock offset and values in all four channel registers,
+       none of them a reset value. STARVE_LIMIT is 0xFFFF, so each channel starts at
+       its first beat. The beats arrive 3% below the core's rate, with jitter and
+       pauses of up to 1.5 us, and ``m_axis_tready`` is random with holds of up to
+       3 us and an occasional hold of up to 4.5 us, so bubbles for lack of input
+       and of room fall at random. Every word
+       and its lock flags equal the
+       model's, no other word is sent, no flag is set, and LOCK_STATUS ends with the
+       flags of each channel's last step.
+
+The files of the ``vectors`` run, ``tests/cases/tb_vectors_beats.hex``,
+``tb_vectors_words.hex`` and ``tb_vectors_setup.hex``, are written by the reference
+model with ``python3 model/gen_vectors.py`` from the project's root. It runs the
+transmitter of ``model/soqpsk.py`` and the bit-true receiver from its restart state,
+and must be run again whenever the model, the coefficient package or NUM_STATES
+changes. The word of block b carries the lock flags after step 95+32b, the step
+that starts its trace.
 
 A unit testbench of the timing loop checks, with random bubble patterns, that
 correction k steers bit k+2. Sign-off runs the testbench on the synthesized and final
