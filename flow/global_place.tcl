@@ -1,0 +1,199 @@
+# ---------------------------------------------------------------------------
+# global_place.tcl   Global placement and scan stitching by location
+# ---------------------------------------------------------------------------
+
+source flow/common.tcl
+
+load_stage grid
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Ties
+# ---------------------------------------------------------------------------
+
+# One tie cell for each constant pin, placed with its load. Registers
+# without a reset tie their RESET_B high, so there are thousands.
+repair_tie_fanout -separation 5 [lindex $::env(TIE_HIGH) 0]/[lindex $::env(TIE_HIGH) 1]
+repair_tie_fanout -separation 5 [lindex $::env(TIE_LOW) 0]/[lindex $::env(TIE_LOW) 1]
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+# Cells first with the floorplan's pins, then the pins again along their
+# edges from where their cells landed, then the final placement.
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+restore_pin_constraints
+place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V)
+global_placement -density $::env(PLACE_DENSITY) -timing_driven
+
+# ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+
+# Clock port that reaches a pin, through buffers and clock gates
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# A register whose output feeds exactly one register input may be a
+# synchronizer stage, so no chain ends on it.
+proc may_end_chain {inst} {
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set bterms [$net getBTerms]
+  if {[llength $loads] == 1 && [llength $bterms] == 0} {
+    set load [lindex $loads 0]
+    if {[[$load getMTerm] getName] eq "D" && [[$load getInst] findITerm SCE] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Scan flops by clock domain, with their places
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  set root [clock_root [$inst findITerm CLK]]
+  if {$root eq ""} {
+    error "scan flop [$inst getName] has no clock from a port"
+  }
+  set box [$inst getBBox]
+  dict lappend domains $root [list $inst [$box xMin] [$box yMin]]
+}
+
+# The chains of a domain split its flops into bands of equal count from west
+# to east. Each band is walked in strips of two rows from south to north,
+# turning at the end of every strip.
+set chain_clocks $::env(SCAN_CHAINS)
+set strip [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set chains [dict create]
+foreach clock [lsort -unique $chain_clocks] {
+  set indices [lsearch -all $chain_clocks $clock]
+  if {![dict exists $domains $clock]} {
+    error "no scan flops on $clock"
+  }
+  set flops [lsort -integer -index 1 [dict get $domains $clock]]
+  set count [llength $flops]
+  set bands [llength $indices]
+  foreach chain $indices band [lsearch -all $indices *] {
+    set first [expr {$band * $count / $bands}]
+    set last  [expr {($band + 1) * $count / $bands - 1}]
+    set strips [dict create]
+    foreach flop [lrange $flops $first $last] {
+      dict lappend strips [expr {[lindex $flop 2] / $strip}] $flop
+    }
+    set order {}
+    set turn 0
+    foreach row [lsort -integer [dict keys $strips]] {
+      set along [lsort -integer -index 1 [dict get $strips $row]]
+      if {$turn} {
+        set along [lreverse $along]
+      }
+      set turn [expr {!$turn}]
+      foreach flop $along {
+        lappend order [lindex $flop 0]
+      }
+    }
+    dict set chains $chain $order
+  }
+}
+foreach clock [dict keys $domains] {
+  if {$clock ni $chain_clocks} {
+    error "scan flops on $clock belong to no chain"
+  }
+}
+
+# Stitch: scan_in[k], then each flop's output into the next flop's SCD, and
+# the last flop's output to scan_out[k], which leaves its tie cell.
+set summary {}
+dict for {chain order} $chains {
+  for {set end [expr {[llength $order] - 1}]} {$end >= 0} {incr end -1} {
+    if {[may_end_chain [lindex $order $end]]} {
+      break
+    }
+  }
+  if {$end < 0} {
+    error "chain $chain has no register that may end it"
+  }
+  set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
+
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $port connect $net
+  }
+  foreach inst $order {
+    [$inst findITerm SCD] connect $net
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan"]
+      [$inst findITerm Q] connect $net
+    }
+  }
+
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set old [$port getNet]
+  $port disconnect
+  if {$old ne "NULL"} {
+    foreach iterm [$old getITerms] {
+      set tie [$iterm getInst]
+      if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+      }
+    }
+    if {[llength [$old getITerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  $port connect $net
+  lappend summary [format "chain %d  %-7s %5d flops  ends at %s" $chain [lindex $chain_clocks $chain] \
+    [llength $order] [[lindex $order end] getName]]
+}
+
+# Legal placement, so that the checkpoint can be checked against the floorplan
+detailed_placement
+check_placement
+
+puts [join $summary "\n"]
+write_stage global_place

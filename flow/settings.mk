@@ -1,0 +1,93 @@
+# ---------------------------------------------------------------------------
+# settings.mk   Flow settings by stage
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------------
+
+export KIT_REF            = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export TECH_LEF           = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export CELL_LEF           = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export MACROS             = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+export MACRO_LEFS         = $(foreach m,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
+export SLOW_LIBS          = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                            $(foreach m,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIBS          = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                            $(foreach m,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+
+# Clock gates come only from their wrapper and scan flops only from the scan
+# stage. Latches, tri-state drivers and bus keepers are not used.
+export DONT_USE           = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
+                            sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*
+export THREADS            = 8
+export CONSTRAINTS        = constraints/cyanite_sync.sdc
+export WIRE_RC_TCL        = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+export DESIGN_JSON        = design.json
+export TOP                = cyanite_sync
+export SYNTH_CARRY        = han-carlson
+# ABC maps each stage to 5.0 ns, which leaves 0.8 ns of the 5.8 ns budget
+# for wires.
+export ABC_DELAY_PS       = 5000
+export ABC_DRIVER         = sg13g2_buf_4
+export ABC_LOAD_FF        = 10
+export TIE_HIGH           = sg13g2_tiehi L_HI
+export TIE_LOW            = sg13g2_tielo L_LO
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Distances in um, the column's and strip's from the core's south-west corner
+export UTILIZATION        = 0.53
+export ASPECT_RATIO       = 1.5
+export CORE_MARGIN        = 7.56
+export KEEPOUT_WIDTH      = 0.20
+export KEEPOUT_HEIGHT     = 0.25
+export MACRO_HALO         = 20
+export INPUT_STRIP        = 90
+export COLUMN_BOTTOM      = 360
+export BUFFER_CHANNEL     = 70
+export SURVIVOR_CHANNEL   = 80
+export PINS_WEST          = s_axis_* dc_clk dc_rst_n
+export PINS_EAST          = m_axis_*
+export PINS_SOUTH         = clk rst_n pclk presetn paddr* psel penable pwrite pwdata* prdata* pready \
+                            pslverr test_mode scan_*
+export PIN_LAYER_H        = Metal3
+export PIN_LAYER_V        = Metal2
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = TopMetal1
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+export RAIL_WIDTH         = 0.44
+export M5_WIDTH           = 1.2
+export M5_PITCH_ROWS      = 6
+export MACRO_M5_WIDTH     = 2.0
+export MACRO_M5_PITCH     = 12.0
+export TM1_WIDTH          = 5.0
+export TM1_SPACING        = 2.0
+# TopMetal1 stripe pairs from one tap to the next, so the pitch is W/50
+export TAP_COUNT          = 5
+export TM1_PER_TAP        = 10
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+export SCAN_CHAINS        = clk clk clk clk clk clk dc_clk pclk
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export PLACE_DENSITY      = 0.62
+export HOLD_MARGIN        = 0.03
+export SETUP_MARGIN       = 0.0
