@@ -15,6 +15,7 @@
     "rtl/cys_interpolator.sv",
     "rtl/cys_matched_filters.sv",
     "rtl/cys_detector_sincos.sv",
+    "rtl/cys_detector_booth.sv",
     "rtl/cys_detector_rotator.sv",
     "rtl/cys_detector_dot.sv",
     "rtl/cys_detector_branch.sv",

@@ -134,6 +134,8 @@ module cys_detector
   // S7 input scaling and sine lookup
   // ---------------------------------------------------------------------------
 
+  localparam int SINCOS_DIGITS = (SINCOS_BITS + 1) / 2;
+
   function automatic logic signed [DET_BITS-1:0] scale(input logic signed [Y_BITS:0] value);
     logic signed [Y_BITS:0] shifted;
     shifted = value >>> DET_SHIFT;
@@ -184,23 +186,43 @@ module cys_detector
   logic signed [HOLD_BITS-1:0]                  head_y1_q;
   logic [NUM_STATES-1:0][SINCOS_BITS-1:0]       head_cosine;
   logic [NUM_STATES-1:0][SINCOS_BITS-1:0]       head_sine;
+  logic [NUM_STATES-1:0][SINCOS_DIGITS-1:0][2:0] head_cosine_digits;
+  logic [NUM_STATES-1:0][SINCOS_DIGITS-1:0][2:0] head_sine_digits;
   logic signed [DET_BITS-1:0]                   s8_y0_i;
   logic signed [DET_BITS-1:0]                   s8_y0_q;
   logic signed [DET_BITS-1:0]                   s8_sum_i;
   logic signed [DET_BITS-1:0]                   s8_sum_q;
   logic signed [DET_BITS-1:0]                   s8_mid_i;
   logic signed [DET_BITS-1:0]                   s8_mid_q;
-  logic [NUM_STATES-1:0][SINCOS_BITS-1:0]       s8_cosine;
-  logic [NUM_STATES-1:0][SINCOS_BITS-1:0]       s8_sine;
+  logic [NUM_STATES-1:0][SINCOS_DIGITS-1:0][2:0] s8_cosine_digits;
+  logic [NUM_STATES-1:0][SINCOS_DIGITS-1:0][2:0] s8_sine_digits;
+  logic signed [SINCOS_BITS-1:0]                s8_best_cosine;
+  logic signed [SINCOS_BITS-1:0]                s8_best_sine;
   logic [3:0]                                   s8_shift;
 
   assign head_context = y_restart ? START : ring_context;
 
+  // The rotators take the sine and cosine as registered Booth digits, which
+  // keeps the encoding and its fanout out of the S8 products.
   for (genvar s = 0; s < NUM_STATES; s++) begin : g_lookup
     cys_detector_sincos u_sincos (
       .phase  (head_context.phase[s]),
       .cosine (head_cosine[s]),
       .sine   (head_sine[s])
+    );
+
+    cys_detector_booth #(
+      .B_BITS (SINCOS_BITS)
+    ) u_cosine (
+      .b      (head_cosine[s]),
+      .digits (head_cosine_digits[s])
+    );
+
+    cys_detector_booth #(
+      .B_BITS (SINCOS_BITS)
+    ) u_sine (
+      .b      (head_sine[s]),
+      .digits (head_sine_digits[s])
     );
   end
 
@@ -223,9 +245,11 @@ module cys_detector
     s8_sum_q   <= add(head_y0_q, head_context.held_q);
     s8_mid_i   <= scale((Y_BITS+1)'(ym_i));
     s8_mid_q   <= scale((Y_BITS+1)'(ym_q));
-    s8_cosine  <= head_cosine;
-    s8_sine    <= head_sine;
-    s8_shift   <= phase_shift[4*y_channel +: 4];
+    s8_cosine_digits <= head_cosine_digits;
+    s8_sine_digits   <= head_sine_digits;
+    s8_best_cosine   <= head_cosine[head_context.best];
+    s8_best_sine     <= head_sine[head_context.best];
+    s8_shift         <= phase_shift[4*y_channel +: 4];
   end
 
   // ---------------------------------------------------------------------------
@@ -236,10 +260,6 @@ module cys_detector
   logic [NUM_STATES-1:0][BRANCH_BITS-1:0] rotated_imag;
   logic [NUM_STATES-1:0][BRANCH_BITS-1:0] s9_real0;
   logic [NUM_STATES-1:0][BRANCH_BITS-1:0] s9_imag01;
-  logic signed [DET_BITS-1:0]             s9_mid_i;
-  logic signed [DET_BITS-1:0]             s9_mid_q;
-  logic signed [SINCOS_BITS-1:0]          s9_best_cosine;
-  logic signed [SINCOS_BITS-1:0]          s9_best_sine;
   logic [3:0]                             s9_shift;
 
   for (genvar s = 0; s < NUM_STATES; s++) begin : g_rotate
@@ -248,8 +268,8 @@ module cys_detector
       .y0_q   (s8_y0_q),
       .sum_i  (s8_sum_i),
       .sum_q  (s8_sum_q),
-      .cosine (s8_cosine[s]),
-      .sine   (s8_sine[s]),
+      .cosine (s8_cosine_digits[s]),
+      .sine   (s8_sine_digits[s]),
       .real0  (rotated_real[s]),
       .imag01 (rotated_imag[s])
     );
@@ -259,10 +279,6 @@ module cys_detector
     s9_context     <= s8_context;
     s9_real0       <= rotated_real;
     s9_imag01      <= rotated_imag;
-    s9_mid_i       <= s8_mid_i;
-    s9_mid_q       <= s8_mid_q;
-    s9_best_cosine <= s8_cosine[s8_context.best];
-    s9_best_sine   <= s8_sine[s8_context.best];
     s9_shift       <= s8_shift;
   end
 
@@ -278,10 +294,6 @@ module cys_detector
   logic [NUM_STATES-1:0][1:0]                  s10_alpha_negative;
   logic [NUM_STATES-1:0][BRANCH_BITS-1:0]      s10_real0;
   logic [NUM_STATES-1:0][BRANCH_BITS-1:0]      s10_imag01;
-  logic signed [DET_BITS-1:0]                  s10_mid_i;
-  logic signed [DET_BITS-1:0]                  s10_mid_q;
-  logic signed [SINCOS_BITS-1:0]               s10_best_cosine;
-  logic signed [SINCOS_BITS-1:0]               s10_best_sine;
   logic [3:0]                                  s10_shift;
 
   logic [NUM_STATES-1:0][LOOK_VALUE_BITS-1:0]  look_bias;
@@ -309,6 +321,7 @@ module cys_detector
   // term for b(n+1) = not b(n-1), from the early y1. It never enters a metric.
   if (K == 1) begin : g_look
     localparam int MAGNITUDE_BITS = LOOK_VALUE_BITS - 1;
+    localparam int LOOK_DIGITS    = (LOOK_SINCOS_BITS + 1) / 2;
 
     logic signed [LOOK_SINCOS_BITS-1:0] short_cosine;
     logic signed [LOOK_SINCOS_BITS-1:0] short_sine;
@@ -318,8 +331,25 @@ module cys_detector
     logic signed [LOOK_VALUE_BITS-1:0]  s9_look_imag;
 
     // S8 rotation of the early y1 by the best state's phase
-    assign short_cosine = s8_cosine[s8_context.best][SINCOS_BITS-1 -: LOOK_SINCOS_BITS];
-    assign short_sine   = s8_sine[s8_context.best][SINCOS_BITS-1 -: LOOK_SINCOS_BITS];
+    assign short_cosine = s8_best_cosine[SINCOS_BITS-1 -: LOOK_SINCOS_BITS];
+    assign short_sine   = s8_best_sine[SINCOS_BITS-1 -: LOOK_SINCOS_BITS];
+
+    logic [LOOK_DIGITS-1:0][2:0] cosine_digits;
+    logic [LOOK_DIGITS-1:0][2:0] sine_digits;
+
+    cys_detector_booth #(
+      .B_BITS (LOOK_SINCOS_BITS)
+    ) u_cosine (
+      .b      (short_cosine),
+      .digits (cosine_digits)
+    );
+
+    cys_detector_booth #(
+      .B_BITS (LOOK_SINCOS_BITS)
+    ) u_sine (
+      .b      (short_sine),
+      .digits (sine_digits)
+    );
 
     cys_detector_dot #(
       .A_BITS   (LOOK_BITS),
@@ -327,9 +357,9 @@ module cys_detector
       .SUM_BITS (LOOK_SUM_BITS)
     ) u_look_real (
       .a0      (shorten(s8_context.held_i)),
-      .b0      (short_cosine),
+      .digits0 (cosine_digits),
       .a1      (shorten(s8_context.held_q)),
-      .b1      (short_sine),
+      .digits1 (sine_digits),
       .addend0 (1'b0),
       .addend1 (1'b0),
       .addend2 (1'b0),
@@ -343,9 +373,9 @@ module cys_detector
       .SUBTRACT (1'b1)
     ) u_look_imag (
       .a0      (shorten(s8_context.held_q)),
-      .b0      (short_cosine),
+      .digits0 (cosine_digits),
       .a1      (shorten(s8_context.held_i)),
-      .b1      (short_sine),
+      .digits1 (sine_digits),
       .addend0 (1'b0),
       .addend1 (1'b0),
       .addend2 (1'b0),
@@ -422,10 +452,6 @@ module cys_detector
     s10_look_bias      <= look_bias;
     s10_real0          <= s9_real0;
     s10_imag01         <= s9_imag01;
-    s10_mid_i          <= s9_mid_i;
-    s10_mid_q          <= s9_mid_q;
-    s10_best_cosine    <= s9_best_cosine;
-    s10_best_sine      <= s9_best_sine;
     s10_shift          <= s9_shift;
   end
 
@@ -464,6 +490,10 @@ module cys_detector
   cys_detector_ted u_ted (
     .clk            (clk),
     .rst_n          (rst_n),
+    .best_cosine    (s8_best_cosine),
+    .best_sine      (s8_best_sine),
+    .mid_i          (s8_mid_i),
+    .mid_q          (s8_mid_q),
     .valid          (s10_token.valid),
     .channel        (s10_token.channel),
     .best           (s10_context.best),
@@ -472,10 +502,6 @@ module cys_detector
     .alpha_negative (s10_alpha_negative),
     .real0          (s10_real0),
     .imag01         (s10_imag01),
-    .best_cosine    (s10_best_cosine),
-    .best_sine      (s10_best_sine),
-    .mid_i          (s10_mid_i),
-    .mid_q          (s10_mid_q),
     .along          (along),
     .across         (across),
     .ted_valid      (ted_valid),

@@ -5,14 +5,14 @@
 module cys_detector_rotator
   import cys_coeff_pkg::*;
 (
-  input  logic signed [DET_BITS-1:0]    y0_i,
-  input  logic signed [DET_BITS-1:0]    y0_q,
-  input  logic signed [DET_BITS-1:0]    sum_i,
-  input  logic signed [DET_BITS-1:0]    sum_q,
-  input  logic signed [SINCOS_BITS-1:0] cosine,
-  input  logic signed [SINCOS_BITS-1:0] sine,
-  output logic signed [BRANCH_BITS-1:0] real0,
-  output logic signed [BRANCH_BITS-1:0] imag01
+  input  logic signed [DET_BITS-1:0]          y0_i,
+  input  logic signed [DET_BITS-1:0]          y0_q,
+  input  logic signed [DET_BITS-1:0]          sum_i,
+  input  logic signed [DET_BITS-1:0]          sum_q,
+  input  logic [(SINCOS_BITS+1)/2-1:0][2:0]   cosine,
+  input  logic [(SINCOS_BITS+1)/2-1:0][2:0]   sine,
+  output logic signed [BRANCH_BITS-1:0]       real0,
+  output logic signed [BRANCH_BITS-1:0]       imag01
 );
 
   localparam int PRODUCT_BITS = DET_BITS + SINCOS_BITS + 1;
@@ -20,16 +20,16 @@ module cys_detector_rotator
   logic signed [PRODUCT_BITS-1:0] real_sum;
   logic signed [PRODUCT_BITS-1:0] imag_sum;
 
-  // Re{y0 exp(-j phase)}
+  // Re{y0 exp(-j phase)}, with the sine and cosine as Booth digits
   cys_detector_dot #(
     .A_BITS   (DET_BITS),
     .B_BITS   (SINCOS_BITS),
     .SUM_BITS (PRODUCT_BITS)
   ) u_real (
     .a0      (y0_i),
-    .b0      (cosine),
+    .digits0 (cosine),
     .a1      (y0_q),
-    .b1      (sine),
+    .digits1 (sine),
     .addend0 (1'b0),
     .addend1 (1'b0),
     .addend2 (1'b0),
@@ -44,9 +44,9 @@ module cys_detector_rotator
     .SUBTRACT (1'b1)
   ) u_imag (
     .a0      (sum_q),
-    .b0      (cosine),
+    .digits0 (cosine),
     .a1      (sum_i),
-    .b1      (sine),
+    .digits1 (sine),
     .addend0 (1'b0),
     .addend1 (1'b0),
     .addend2 (1'b0),
