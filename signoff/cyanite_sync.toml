@@ -53,3 +53,13 @@ sources.VDD = [["TopMetal1",  201.700, 684.180], ["TopMetal1",  612.100, 684.180
 sources.VSS = [["TopMetal1",  208.700, 684.180], ["TopMetal1",  619.100, 684.180],
                ["TopMetal1", 1029.500, 684.180], ["TopMetal1", 1439.900, 684.180],
                ["TopMetal1", 1850.300, 684.180]]
+
+# ---------------------------------------------------------------------------
+# Faults of this project
+# ---------------------------------------------------------------------------
+
+# The plan's first reset bridge dropped s_axis_tready asynchronously on a core
+# reset; the bench must see it.
+[[fault]]
+patch = "tests/faults/async_ready.patch"
+fails = "bench"
