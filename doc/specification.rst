@@ -377,20 +377,21 @@ that starts in cycle t falls in cycle t+n.
      - y0, y1 and ym, shifted and saturated to 16 bits
    * - S7
      - detector R0
-     - filter outputs scaled to 9 bits, sine and cosine of each state's phase, restart
-       context
+     - filter outputs scaled to 9 bits, sine and cosine of each state's phase
+       registered as Booth digits, restart context
    * - S8
      - detector R1
-     - rotation
+     - rotation, Booth digits of the previous best state's c + s and c - s
    * - S9
      - detector R2
-     - branch metrics and candidates
+     - branch metrics and candidates, both signs of the timing error product
    * - S10
      - detector R3
-     - add-compare-select, phase errors, timing error decision
+     - add-compare-select, phase errors, timing error decision, bias term and
+       saturation of both timing errors
    * - S11
      - detector R4
-     - phase update, timing error out (valid during S12), first level of the
+     - phase update, timing error selected (valid during S12), first level of the
        best-state search
    * - S12
      - detector R5, timing recovery
@@ -416,13 +417,14 @@ split is as follows.
 =====  =====  ==============================================================================
 Ring   Stage  Work
 =====  =====  ==============================================================================
-R0     S7     scaling of y0, y0 + y1 and ym, sine and cosine of each state's phase, restart
-              context inserted
+R0     S7     scaling of y0, y0 + y1 and ym, sine and cosine of each state's phase as
+              Booth digits, restart context inserted
 R1     S8     rotation by each state's phase
-R2     S9     branch metrics and the two candidate metrics of each state
+R2     S9     branch metrics and the two candidate metrics of each state, timing error
+              products for both decisions of the previous best state
 R3     S10    add-compare-select, decision bits, phase error of each state, timing error
-              decision of the previous best state
-R4     S11    phase update, timing error out, first level of the best-state search
+              decision, bias and saturation
+R4     S11    phase update, timing error selected, first level of the best-state search
 R5     S12    rest of the best-state search, lock averages, survivor token out
 R6     S13    lock flags
 R7     S14    context back to the ring head

@@ -70,75 +70,120 @@ module cys_matched_filters
   localparam int LARGEST_GAIN = (magnitude_sum(0) > magnitude_sum(1)) ? magnitude_sum(0) : magnitude_sum(1);
   localparam int SUM_BITS     = 14 + $clog2(LARGEST_GAIN + 1);
 
+  // Bits of each sum that S5 resolves, the dropped ones and eight more
+  localparam int LOW_BITS     = (MF_SHIFT + 8 < SUM_BITS - 1) ? MF_SHIFT + 8 : SUM_BITS - 2;
+
   // ---------------------------------------------------------------------------
   // Signed-digit arithmetic
   // ---------------------------------------------------------------------------
 
-  // Constant coefficients are expanded into signed digits, so every tap is a
-  // few shifted additions and subtractions.
-  function automatic logic signed [SUM_BITS-1:0] tap_product(
-    input logic signed [13:0] sample,
-    input int                 coefficient
-  );
-    logic signed [SUM_BITS-1:0] extended;
-    int                         remaining;
-    extended    = SUM_BITS'(sample);
-    remaining   = coefficient;
-    tap_product = '0;
-    for (int b = 0; b < SUM_BITS; b++) begin
-      if (remaining[1:0] == 2'b01) begin
-        tap_product = tap_product + (extended <<< b);
-        remaining   = remaining - 1;
-      end else if (remaining[1:0] == 2'b11) begin
-        tap_product = tap_product - (extended <<< b);
-        remaining   = remaining + 1;
-      end
-      remaining = remaining >>> 1;
-    end
-  endfunction
+  // Constant coefficients are recoded into signed digits, so every tap is a
+  // few shifted copies of its sample. The copies of a filter are added in a
+  // carry-save tree, and a carry-propagate adder follows only once per sum.
+  // Synthesis keeps the trees, whereas a chain of plain additions is mapped
+  // to rippling carries that fill the whole stage.
 
-  function automatic int digit_count(input int coefficient);
+  // Digit (-1, 0 or +1) of a coefficient at bit b
+  function automatic int digit(input int coefficient, input int b);
     int remaining;
-    remaining   = coefficient;
-    digit_count = 0;
-    for (int b = 0; b < 32; b++) begin
-      if (remaining[0]) begin
-        digit_count = digit_count + 1;
-        remaining   = remaining[1] ? remaining + 1 : remaining - 1;
+    remaining = coefficient;
+    digit     = 0;
+    for (int k = 0; k <= b; k++) begin
+      if (remaining[1:0] == 2'b01) begin
+        digit     = 1;
+        remaining = remaining - 1;
+      end else if (remaining[1:0] == 2'b11) begin
+        digit     = -1;
+        remaining = remaining + 1;
+      end else begin
+        digit = 0;
       end
       remaining = remaining >>> 1;
     end
   endfunction
 
-  // Largest history distance of the near group. The far group takes the
-  // oldest taps while it holds at most one digit more than the near group,
-  // which also adds the far sum.
-  function automatic int split_distance(input int filter);
-    int total;
-    int far;
-    total = 0;
-    for (int r = 2; r <= MAX_DISTANCE; r++) begin
-      total = total + digit_count(tap(filter, r));
-    end
-    far            = 0;
-    split_distance = MAX_DISTANCE;
-    for (int r = MAX_DISTANCE; r >= 2; r--) begin
-      far = far + digit_count(tap(filter, r));
-      if (far <= total - far + 1) begin
-        split_distance = r - 1;
+  // Position of the digit at (r, b) among the nonzero digits of a filter's
+  // taps from distance first on, and the count of them up to distance last
+  function automatic int digit_index(input int filter, input int first, input int r, input int b);
+    digit_index = 0;
+    for (int rr = first; rr <= r; rr++) begin
+      for (int bb = 0; bb < SUM_BITS; bb++) begin
+        if ((rr < r || bb < b) && digit(tap(filter, rr), bb) != 0) begin
+          digit_index = digit_index + 1;
+        end
       end
     end
   endfunction
 
-  function automatic logic signed [15:0] scale(input logic signed [SUM_BITS-1:0] sum);
-    logic signed [SUM_BITS-1:0] shifted;
-    shifted = sum >>> MF_SHIFT;
-    if (shifted > SUM_BITS'(32767)) begin
-      scale = 16'sh7fff;
-    end else if (shifted < -SUM_BITS'(32768)) begin
-      scale = -16'sh8000;
+  function automatic int digit_count(input int filter, input int first, input int last);
+    digit_count = digit_index(filter, first, last + 1, 0);
+  endfunction
+
+  // A positive digit enters a tree as its sample with the sign bit inverted,
+  // which is the sample plus 2^13. A negative digit inverts the other bits
+  // instead, which gives 2^13 - 1 minus the sample. The offsets of all the
+  // digits of a filter add up to one constant row.
+  function automatic logic [SUM_BITS-1:0] digit_row(input logic [13:0] sample, input int sign, input int b);
+    logic [13:0] flipped;
+    flipped   = (sign > 0) ? {~sample[13], sample[12:0]} : {sample[13], ~sample[12:0]};
+    digit_row = SUM_BITS'(flipped) << b;
+  endfunction
+
+  function automatic logic [SUM_BITS-1:0] offset_row(input int filter);
+    offset_row = '0;
+    for (int r = 0; r <= MAX_DISTANCE; r++) begin
+      for (int b = 0; b < SUM_BITS; b++) begin
+        if (digit(tap(filter, r), b) != 0) begin
+          offset_row = offset_row - (SUM_BITS'(1) << (13 + b));
+        end
+        if (digit(tap(filter, r), b) < 0) begin
+          offset_row = offset_row + (SUM_BITS'(1) << b);
+        end
+      end
+    end
+  endfunction
+
+  // Word-level 3:2 compressor
+  function automatic logic [1:0][SUM_BITS-1:0] compress(
+    input logic [SUM_BITS-1:0] a,
+    input logic [SUM_BITS-1:0] b,
+    input logic [SUM_BITS-1:0] c
+  );
+    compress[0] = a ^ b ^ c;
+    compress[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // Kogge-Stone sum of two words and a carry
+  function automatic logic [SUM_BITS-1:0] prefix_sum(
+    input logic [SUM_BITS-1:0] a,
+    input logic [SUM_BITS-1:0] b,
+    input logic                carry_in
+  );
+    logic [SUM_BITS-1:0] half;
+    logic [SUM_BITS-1:0] g;
+    logic [SUM_BITS-1:0] p;
+    half = a ^ b;
+    g    = a & b;
+    p    = half;
+    g[0] = g[0] | (p[0] & carry_in);
+    for (int level = 0; (1 << level) < SUM_BITS; level++) begin
+      for (int i = SUM_BITS - 1; i >= (1 << level); i--) begin
+        g[i] = g[i] | (p[i] & g[i - (1 << level)]);
+        p[i] = p[i] & p[i - (1 << level)];
+      end
+    end
+    prefix_sum = half ^ {g[SUM_BITS-2:0], carry_in};
+  endfunction
+
+  function automatic logic [15:0] scale(input logic [SUM_BITS-1:MF_SHIFT] shifted);
+    logic signed [31:0] value;
+    value = 32'($signed(shifted));
+    if (value > 32767) begin
+      scale = 16'h7fff;
+    end else if (value < -32768) begin
+      scale = 16'h8000;
     end else begin
-      scale = shifted[15:0];
+      scale = value[15:0];
     end
   endfunction
 
@@ -214,49 +259,98 @@ module cys_matched_filters
   // Filter lanes
   // ---------------------------------------------------------------------------
 
-  // The history part of every sum is formed ahead of S5 while the channel's
-  // entry passes through the ring, the far taps from entry 5 and the near taps
-  // from entry 6, so S5 adds only the two new interpolants. S6 scales and
-  // saturates.
+  // The history part of every sum is reduced to two carry-save words from
+  // entry 6 while the channel's entry passes through the ring, so S5 only
+  // compresses the two new interpolants into them. S5 also adds the low
+  // bits of the two words, and S6 adds the rest, scales and saturates.
+  // Trees take their rows in order, three at a time, and put the two
+  // results at the end.
   logic [2:0][1:0][15:0] filtered;
 
   for (genvar f = 0; f < 3; f++) begin : g_filter
-    localparam int NEAR_LIMIT = split_distance(f);
+    localparam int PAST_DIGITS = digit_count(f, 2, MAX_DISTANCE);
+    localparam int NEW_DIGITS  = digit_count(f, 0, 1);
+    localparam int PAST_ROWS   = (PAST_DIGITS + 1 > 2) ? PAST_DIGITS + 1 : 2;
+    localparam int NEW_ROWS    = NEW_DIGITS + 2;
+    localparam logic [SUM_BITS-1:0] OFFSET = offset_row(f);
 
     for (genvar c = 0; c < 2; c++) begin : g_component
-      logic [MAX_DISTANCE:1][SUM_BITS-1:0] far_partial;
-      logic [MAX_DISTANCE:1][SUM_BITS-1:0] near_partial;
-      logic [SUM_BITS-1:0]                 far_sum;
-      logic [SUM_BITS-1:0]                 past_sum;
-      logic [SUM_BITS-1:0]                 s6_sum;
-      logic [15:0]                         scaled;
+      logic [3*PAST_ROWS-5:0][SUM_BITS-1:0] past_rows;
+      logic [3*NEW_ROWS-5:0][SUM_BITS-1:0]  new_rows;
+      logic [SUM_BITS-1:0]                  past_sum;
+      logic [SUM_BITS-1:0]                  past_carry;
+      logic [SUM_BITS-1:0]                  low_total;
+      logic [SUM_BITS-1:LOW_BITS]           s6_sum;
+      logic [SUM_BITS-1:LOW_BITS]           s6_carry;
+      logic [LOW_BITS-1:MF_SHIFT]           s6_low;
+      logic                                 s6_low_carry;
+      logic [SUM_BITS-1:0]                  total;
+      logic [SUM_BITS-1:MF_SHIFT]           shifted;
+      logic [15:0]                          scaled;
 
-      assign far_partial[1]  = '0;
-      assign near_partial[1] = far_sum;
+      // History rows from entry 6
+      for (genvar r = 2; r <= MAX_DISTANCE; r++) begin : g_past_distance
+        for (genvar b = 0; b < SUM_BITS; b++) begin : g_bit
+          if (digit(tap(f, r), b) != 0) begin : g_digit
+            localparam int SIGN  = digit(tap(f, r), b);
+            localparam int INDEX = digit_index(f, 2, r, b);
 
-      for (genvar r = 2; r <= MAX_DISTANCE; r++) begin : g_distance
-        if (r > NEAR_LIMIT) begin : g_far
-          assign far_partial[r]  = far_partial[r-1] + tap_product(history[5][c][r-2], tap(f, r));
-          assign near_partial[r] = near_partial[r-1];
-        end else begin : g_near
-          assign far_partial[r]  = far_partial[r-1];
-          assign near_partial[r] = near_partial[r-1] + tap_product(history[6][c][r-2], tap(f, r));
+            assign past_rows[INDEX] = digit_row(history[6][c][r-2], SIGN, b);
+          end
         end
       end
 
-      always_ff @(posedge clk) begin
-        far_sum  <= far_partial[MAX_DISTANCE];
-        past_sum <= near_partial[MAX_DISTANCE];
+      assign past_rows[PAST_DIGITS] = OFFSET;
+
+      if (PAST_DIGITS == 0) begin : g_no_past
+        assign past_rows[1] = '0;
       end
 
-      // S5 sum
-      always_ff @(posedge clk) begin
-        s6_sum <= past_sum + tap_product(on_time[c], tap(f, 0)) + tap_product(half_bit[c], tap(f, 1));
+      for (genvar j = 0; j < PAST_ROWS - 2; j++) begin : g_past_tree
+        assign past_rows[PAST_ROWS+2*j +: 2] = compress(past_rows[3*j], past_rows[3*j+1], past_rows[3*j+2]);
       end
 
-      // S6 scaling
       always_ff @(posedge clk) begin
-        scaled <= scale(s6_sum);
+        past_sum   <= past_rows[3*PAST_ROWS-6];
+        past_carry <= past_rows[3*PAST_ROWS-5];
+      end
+
+      // S5 rows of the two new interpolants, then the history words
+      for (genvar r = 0; r < 2; r++) begin : g_new_distance
+        for (genvar b = 0; b < SUM_BITS; b++) begin : g_bit
+          if (digit(tap(f, r), b) != 0) begin : g_digit
+            localparam int SIGN  = digit(tap(f, r), b);
+            localparam int INDEX = digit_index(f, 0, r, b);
+
+            assign new_rows[INDEX] = digit_row((r == 0) ? on_time[c] : half_bit[c], SIGN, b);
+          end
+        end
+      end
+
+      assign new_rows[NEW_DIGITS]     = past_sum;
+      assign new_rows[NEW_DIGITS + 1] = past_carry;
+
+      for (genvar j = 0; j < NEW_ROWS - 2; j++) begin : g_new_tree
+        assign new_rows[NEW_ROWS+2*j +: 2] = compress(new_rows[3*j], new_rows[3*j+1], new_rows[3*j+2]);
+      end
+
+      assign low_total = prefix_sum(SUM_BITS'(new_rows[3*NEW_ROWS-6][LOW_BITS-1:0]),
+                                    SUM_BITS'(new_rows[3*NEW_ROWS-5][LOW_BITS-1:0]), 1'b0);
+
+      always_ff @(posedge clk) begin
+        s6_sum       <= new_rows[3*NEW_ROWS-6][SUM_BITS-1:LOW_BITS];
+        s6_carry     <= new_rows[3*NEW_ROWS-5][SUM_BITS-1:LOW_BITS];
+        s6_low       <= low_total[LOW_BITS-1:MF_SHIFT];
+        s6_low_carry <= low_total[LOW_BITS];
+      end
+
+      // S6 sum, scaling and saturation. The low carry enters below the upper
+      // bits and passes up through a run of ones.
+      assign total   = prefix_sum({s6_sum, {LOW_BITS{1'b1}}}, {s6_carry, {LOW_BITS{1'b0}}}, s6_low_carry);
+      assign shifted = {total[SUM_BITS-1:LOW_BITS], s6_low};
+
+      always_ff @(posedge clk) begin
+        scaled <= scale(shifted);
       end
 
       assign filtered[f][c] = scaled;

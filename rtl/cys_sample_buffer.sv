@@ -81,8 +81,8 @@ module cys_sample_buffer (
   logic [5:0]       s1_word;
   logic [5:0]       s1_restart_word;
   logic [1:0]       s1_rotation;
-  logic [1:0]       s2_rotation;
   logic [3:0][31:0] dout_q;
+  logic [3:0][1:0][3:0] s2_select;
   logic [7:0][5:0]  rd_target;
   logic [7:0][5:0]  rd_gray;
   logic [7:0][5:0]  rd_word;
@@ -278,7 +278,6 @@ module cys_sample_buffer (
       s1_word         <= '0;
       s1_restart_word <= '0;
       s1_rotation     <= '0;
-      s2_rotation     <= '0;
     end else begin
       s1_valid        <= rd_req_valid;
       s1_restart      <= rd_req_restart;
@@ -286,7 +285,6 @@ module cys_sample_buffer (
       s1_word         <= rd_req_base[7:2];
       s1_restart_word <= sb_wr_word[rd_req_channel];
       s1_rotation     <= rd_req_base[1:0];
-      s2_rotation     <= s1_rotation;
     end
   end
 
@@ -299,11 +297,36 @@ module cys_sample_buffer (
 
   assign sb_bist_rd_data = dout_q;
 
-  for (genvar i = 0; i < 4; i++) begin : g_window
-    logic [1:0] source;
+  // Window order
+  // Each window sample and component has its own one-hot macro select,
+  // decoded at S1, so that a select flop drives only twelve data bits. The
+  // keep attribute stops synthesis from merging the copies again.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_select <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        for (int c = 0; c < 2; c++) begin
+          s2_select[i][c] <= 4'b0001 << 2'(s1_rotation + 2'(i));
+        end
+      end
+    end
+  end
 
-    assign source      = s2_rotation + 2'(i);
-    assign win_data[i] = 24'(dout_q[source]);
+  for (genvar i = 0; i < 4; i++) begin : g_window
+    for (genvar c = 0; c < 2; c++) begin : g_component
+      logic [11:0] picked;
+
+      always_comb begin
+        picked = '0;
+        for (int j = 0; j < 4; j++) begin
+          picked = picked | (dout_q[j][12*c +: 12] & {12{s2_select[i][c][j]}});
+        end
+      end
+
+      assign win_data[i][12*c +: 12] = picked;
+    end
   end
 
   // Read pointers

@@ -42,14 +42,43 @@ module cys_timing_recovery
 );
 
   // ---------------------------------------------------------------------------
+  // Arithmetic
+  // ---------------------------------------------------------------------------
+
+  // Loop sums use a Kogge-Stone adder written out gate by gate. Synthesis
+  // keeps this structure, whereas a plain addition is mapped to a rippling
+  // carry that fills the whole stage before any wire.
+  function automatic logic [24:0] prefix_sum(
+    input logic [24:0] a,
+    input logic [24:0] b,
+    input logic        carry_in
+  );
+    logic [24:0] half;
+    logic [24:0] g;
+    logic [24:0] p;
+    half = a ^ b;
+    g    = a & b;
+    p    = half;
+    g[0] = g[0] | (p[0] & carry_in);
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 24; i >= (1 << level); i--) begin
+        g[i] = g[i] | (p[i] & g[i - (1 << level)]);
+        p[i] = p[i] & p[i - (1 << level)];
+      end
+    end
+    prefix_sum = half ^ {g[23:0], carry_in};
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Channel context ring
   // ---------------------------------------------------------------------------
 
   // The ring holds one context per channel and turns once every eight
-  // cycles. Entry 7 is read at S0 and its successor enters entry 0, the loop
-  // integral is updated between entries 4 and 5 (S13), and corrections are
-  // pushed between entries 6 and 7 (S15). The ring has no reset, because
-  // every channel restarts before its first valid slot.
+  // cycles. Entry 7 is read at S0 and its successor enters entry 0, the
+  // position step of S0 is added between entries 0 and 2, the loop integral
+  // is updated between entries 4 and 5 (S13), and corrections are pushed
+  // between entries 6 and 7 (S15). The ring has no reset, because every
+  // channel restarts before its first valid slot.
   typedef struct packed {
     logic [23:0]        position;
     logic [1:0]         last_base;
@@ -63,12 +92,16 @@ module cys_timing_recovery
 
   context_t [7:0] ring;
   context_t       slot_context;
+  context_t       stepped_context;
+  context_t       raised_context;
   context_t       integral_context;
   context_t       queue_context;
 
   always_ff @(posedge clk) begin
     ring[0]   <= slot_context;
-    ring[4:1] <= ring[3:0];
+    ring[1]   <= stepped_context;
+    ring[2]   <= raised_context;
+    ring[4:3] <= ring[3:2];
     ring[5]   <= integral_context;
     ring[6]   <= ring[5];
     ring[7]   <= queue_context;
@@ -164,6 +197,14 @@ module cys_timing_recovery
   // S0 NCO step
   // ---------------------------------------------------------------------------
 
+  // S0 only chooses the step. The position takes its low half between
+  // entries 0 and 1 and its high half between entries 1 and 2, because
+  // nothing reads the position before entry 6.
+  logic [17:0] position_step;
+  logic [24:0] low_position;
+  logic [5:0]  upper_step;
+  logic        upper_carry;
+
   always_comb begin
     slot_context = head;
     if (slot_restart) begin
@@ -175,7 +216,6 @@ module cys_timing_recovery
       slot_context.integral     = '0;
       slot_context.starve_count = '0;
     end else if (slot_valid) begin
-      slot_context.position     = head.position + {6'd0, head_increment};
       slot_context.last_base    = head.position[17:16];
       slot_context.first_bit    = 1'b0;
       slot_context.queue_count  = head.queue_count - 2'd1;
@@ -184,6 +224,27 @@ module cys_timing_recovery
     end else if (lacking) begin
       slot_context.starve_count = head.starve_count + 16'd1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    position_step <= slot_valid ? head_increment : '0;
+  end
+
+  assign low_position = prefix_sum(25'(ring[0].position[11:0]), 25'(position_step[11:0]), 1'b0);
+
+  always_comb begin
+    stepped_context                = ring[0];
+    stepped_context.position[11:0] = low_position[11:0];
+  end
+
+  always_ff @(posedge clk) begin
+    upper_step  <= position_step[17:12];
+    upper_carry <= low_position[12];
+  end
+
+  always_comb begin
+    raised_context                 = ring[1];
+    raised_context.position[23:12] = 12'(prefix_sum(25'(ring[1].position[23:12]), 25'(upper_step), upper_carry));
   end
 
   // ---------------------------------------------------------------------------
@@ -229,8 +290,12 @@ module cys_timing_recovery
   logic [3:0]         integral_shift;
   logic [3:0]         proportional_shift;
   logic signed [19:0] error_scaled;
+  logic signed [19:0] integral_step;
+  logic [24:0]        low_integral;
   logic               s13_valid;
-  logic signed [19:0] s13_integral_step;
+  logic [11:0]        s13_integral_low;
+  logic               s13_integral_carry;
+  logic signed [7:0]  s13_step_upper;
   logic signed [19:0] s13_proportional;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -254,28 +319,36 @@ module cys_timing_recovery
     end
   end
 
+  // The low twelve bits of the integral are added here, from entry 3,
+  // which holds the same integral as entry 4 does at S13.
+  assign integral_step = error_scaled >>> integral_shift;
+  assign low_integral  = prefix_sum(25'(ring[3].integral[11:0]), 25'(integral_step[11:0]), 1'b0);
+
   always_ff @(posedge clk) begin
-    s13_integral_step <= error_scaled >>> integral_shift;
-    s13_proportional  <= error_scaled >>> proportional_shift;
+    s13_integral_low   <= low_integral[11:0];
+    s13_integral_carry <= low_integral[12];
+    s13_step_upper     <= integral_step[19:12];
+    s13_proportional   <= error_scaled >>> proportional_shift;
   end
 
   // ---------------------------------------------------------------------------
   // S13 integral
   // ---------------------------------------------------------------------------
 
-  logic signed [24:0] integral_sum;
+  logic signed [12:0] integral_upper;
   logic signed [23:0] integral_next;
   logic               s14_valid;
   logic signed [23:0] s14_integral;
   logic signed [19:0] s14_proportional;
 
-  assign integral_sum = 25'(ring[4].integral) + 25'(s13_integral_step);
+  // High bits 24:12 of the 25-bit sum
+  assign integral_upper = 13'(prefix_sum(25'($signed(ring[4].integral[23:12])), 25'(s13_step_upper), s13_integral_carry));
 
   always_comb begin
-    if (integral_sum[24] != integral_sum[23]) begin
-      integral_next = integral_sum[24] ? 24'sh800000 : 24'sh7fffff;
+    if (integral_upper[12] != integral_upper[11]) begin
+      integral_next = integral_upper[12] ? 24'sh800000 : 24'sh7fffff;
     end else begin
-      integral_next = integral_sum[23:0];
+      integral_next = {integral_upper[11:0], s13_integral_low};
     end
   end
 
@@ -306,9 +379,10 @@ module cys_timing_recovery
   logic signed [24:0] loop_sum;
   logic signed [16:0] correction;
   logic               s15_valid;
+  logic               s15_to_head;
   logic signed [16:0] s15_correction;
 
-  assign loop_sum = 25'(s14_proportional) + 25'(s14_integral);
+  assign loop_sum = prefix_sum(25'(s14_proportional), 25'(s14_integral), 1'b0);
 
   always_comb begin
     if (loop_sum > 25'sh0008000) begin
@@ -320,11 +394,15 @@ module cys_timing_recovery
     end
   end
 
+  // Whether the correction becomes the queue head is decided here, from
+  // entry 5, which holds the queue count that entry 6 has at S15.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s15_valid <= 1'b0;
+      s15_valid   <= 1'b0;
+      s15_to_head <= 1'b0;
     end else begin
-      s15_valid <= s14_valid;
+      s15_valid   <= s14_valid;
+      s15_to_head <= s14_valid && ring[5].queue_count == 2'd0;
     end
   end
 
@@ -342,26 +420,26 @@ module cys_timing_recovery
 
   always_comb begin
     queue_context = ring[6];
+    if (s15_to_head) begin
+      queue_context.queue_head = s15_correction;
+    end else if (s15_valid) begin
+      queue_context.queue_tail = s15_correction;
+    end
     if (s15_valid) begin
-      if (ring[6].queue_count == 2'd0) begin
-        queue_context.queue_head = s15_correction;
-      end else begin
-        queue_context.queue_tail = s15_correction;
-      end
       queue_context.queue_count = ring[6].queue_count + 2'd1;
     end
   end
 
   // The increment of the next slot is formed here from the queue head, one
-  // cycle ahead of S0, to keep the position update to a single add. The rate
-  // is selected a further cycle earlier.
+  // cycle ahead of S0, so that S0 only chooses the step. The rate is
+  // selected a further cycle earlier.
   assign upcoming_slot = slot + 3'd2;
 
   always_ff @(posedge clk) begin
     upcoming_rate <= rate[18*upcoming_slot +: 18];
   end
 
-  assign rate_sum = $signed({2'b00, upcoming_rate}) + 20'(queue_context.queue_head);
+  assign rate_sum = 20'(prefix_sum(25'({2'b00, upcoming_rate}), 25'(queue_context.queue_head), 1'b0));
 
   always_ff @(posedge clk) begin
     if (rate_sum < 20'sh10000) begin
