@@ -18,14 +18,14 @@ far. Each figure names the run record under runs/ and the commit whose sources m
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, placed | 7.142 ns; WNS at placement at least -0.357 ns (5% of the period) | WNS -0.912 ns, TNS -24.1 ns, 66 endpoints | runs/place_ba46e67.rst, ba46e67 |
-| `dc_clk` and `pclk`, placed | 12.5 ns and 20 ns | WNS +1.103 ns and +0.991 ns | runs/place_ba46e67.rst, ba46e67 |
-| Hold, fast corner, placed (ideal clocks) | 50 ps uncertainty, no negative slack | +0.028 ns | runs/place_ba46e67.rst, ba46e67 |
+| Core clock, slow corner, placed | 7.142 ns; WNS at placement at least -0.357 ns (5% of the period) | WNS -0.100 ns, TNS -0.301 ns, 4 endpoints | runs/place_745496f.rst, 745496f |
+| `dc_clk` and `pclk`, placed | 12.5 ns and 20 ns | WNS +0.842 ns and +1.053 ns | runs/place_745496f.rst, 745496f |
+| Hold, fast corner, placed (ideal clocks) | 50 ps uncertainty, no negative slack | +0.024 ns | runs/place_745496f.rst, 745496f |
 | Throughput, peak workload | at least 995 bits per 1,000 cycles | 999.9 | bench run `workload`, bf8b723 |
 | Bit error rate at 6 dB Eb/N0 | bench bound 1e-2 | model 6.85e-3 (NUM_STATES 2); bench 6.8e-3 | runs/model_ber.rst, d8cd3b8; bench `workload`, bf8b723 |
-| Size | about 31,000 cells (bar 62,000) | 39,280 cells at NUM_STATES 2 | runs/sizing.rst, runs/place_ba46e67.rst |
-| Starting utilization | 53% | 52.80% | runs/place_ba46e67.rst, ba46e67 |
-| Outline | 3:2, long side east-west | 2052.00 x 1368.36 um | runs/place_ba46e67.rst, ba46e67 |
+| Size | about 31,000 cells (bar 62,000) | 39,035 cells at the sizing synthesis, 40,635 at 745496f (NUM_STATES 2) | runs/sizing.rst, runs/place_745496f.rst |
+| Starting utilization | 53% | 52.90% | runs/place_745496f.rst, 745496f |
+| Outline | 3:2, long side east-west | 2052.00 x 1368.36 um (not frozen) | runs/place_745496f.rst, 745496f |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | `signoff --only mutants`, bf8b723 |
 | Coverage | 90% of lines and branches | 99.0% and 97.3% | `signoff --only coverage`, bf8b723 |
 | Static IR drop | at most 1.6% at the workload's power | not run | |
@@ -50,12 +50,15 @@ Closed:
 - constraints for `func` and `shift`, the flow through detailed placement, and the
   floorplan and scan check, which CI runs.
 
+- core clock at placement within 5% of the period: WNS -0.100 ns against the -0.357 ns
+  bar (runs/place_745496f.rst).
+
 Open:
-- core clock timing at placement: WNS -0.912 ns against the -0.357 ns bar
-  (runs/place_ba46e67.rst); the detector's timing error stage and the matched filters'
-  history sum need another pipeline split;
+- four endpoints of the detector's timing error products still miss by up to 0.100 ns
+  at placement, before the clock tree;
 - clock tree, routing, GDS, drop, electromigration, DRC and LVS: not run;
-- the items in signoff/pending.
+- the outline is not frozen yet, since the RTL is not frozen;
+- RTL freeze, the tree, routing and the whole sign-off run are the next pass.
 
 The design is flat, so its flat timing is the sign-off timing itself.
 
