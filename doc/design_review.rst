@@ -165,7 +165,8 @@ The findings of the second review are listed below.
      - One NCO position and one integrator per channel, recirculating in eight cycles.
        Only the path from timing error to correction takes sixteen stages. Corrections
        wait in a two-entry pending queue, so correction k steers bit k+2.
-     - Timing loop unit testbench, identical-samples check of ``pacing``
+     - ``vectors`` (every word against the model under random bubbles),
+       identical-samples check of ``pacing``
    * - R13
      - medium
      - A core reset dropping ``s_axis_tready`` asynchronously. The fix of R3 cleared
@@ -178,7 +179,8 @@ The findings of the second review are listed below.
        and ``s_axis_tready`` is registered. Beats accepted before it falls (at most
        three ``dc_clk`` edges) are flushed. ``dc_rst_n`` reaches the core through
        ``cys_reset_bridge``.
-     - ``core_reset``, ``dc_reset``
+     - ``core_reset``, ``dc_reset``, and the bench's input port watch, which fails a
+       change of ``s_axis_tready`` off a ``dc_clk`` edge
    * - R14
      - medium
      - A bubble misplacing a timing correction. A correction applied to the channel's
@@ -187,7 +189,7 @@ The findings of the second review are listed below.
        the model for the same samples.
      - Only a valid slot pops the pending queue, and a bubble changes no context, so
        correction k steers bit k+2 whatever bubbles fall between.
-     - Identical-samples check of ``pacing``
+     - ``vectors``, identical-samples check of ``pacing``
    * - R15
      - medium
      - The 143 ppm figure is really 120 ppm. The specification rounded 1/7.142 ns to

@@ -1024,9 +1024,12 @@ and must be run again whenever the model, the coefficient package or NUM_STATES
 changes. The word of block b carries the lock flags after step 95+32b, the step
 that starts its trace.
 
-A unit testbench of the timing loop checks, with random bubble patterns, that
-correction k steers bit k+2. Sign-off runs the testbench on the synthesized and final
-netlists, so ``mbist_pass_fail`` also runs on the final netlist. The project's
-checks add a scan shift simulation through every chain, a four-state simulation in
-which no control output is unknown after reset, the floorplan check and the
-electromigration check.
+The ``vectors`` run checks, under random bubbles, that correction k steers bit k+2,
+since the model applies each correction exactly so. The bench's input port watch
+fails any change of ``s_axis_tready`` off a rising ``dc_clk`` edge outside the input
+reset; it was seen to fail on the deliberate fault ``tests/faults/async_ready.patch``.
+Sign-off runs the testbench on the synthesized and final netlists, so
+``mbist_pass_fail`` also runs on the final netlist. The project's checks planned for
+the routed design are a scan shift simulation through every chain, a four-state
+simulation in which no control output is unknown after reset and the
+electromigration check; of these only the floorplan check exists so far.
