@@ -62,6 +62,21 @@ Open:
 
 The design is flat, so its flat timing is the sign-off timing itself.
 
+Known weaknesses, found by runs or by reading, and not yet answered:
+- Mutant survivors at 745496f: two datapath faults below the rounding point (a carry bit
+  in the matched filters' tree, a partial-sum bit in a rotator), which the `vectors`
+  run's 1,600 bits a channel do not reach; a survivor RAM read enable that is stuck on
+  while idle; one or two extra traceback reads after a trace; a status word that arrives
+  a few cycles early. The bars pass (27 of 30, 18 of 20); each still wants a better test.
+- Acquisition with a 2% nominal-rate error has a rare tail: 2 of 1,200 model runs at two
+  states locked after more than 1,500 bits (runs/model_ber.rst).
+- The lock thresholds and the phase loop gain scale with the input level; only the
+  nominal level was run. The timing lock flag is a weak indicator at low Eb/N0.
+- Hold repair at placement is provisional until the clock tree exists.
+- The flow takes the wire RC of the kit's flow scripts from `$FLOW_HOME` at run time.
+- Metal5 over the logic is 1.2 um every 22.68 um, narrower than the specification's
+  first estimate; drop and electromigration have not been checked.
+
 ## Layout of the repository
 
 | Path | Contents |
