@@ -355,14 +355,15 @@ that starts in cycle t falls in cycle t+n.
      - Work
    * - S0
      - timing recovery
-     - pop pending correction, NCO update, base index m and offset mu, bubble decision,
-       sample buffer read request
+     - pop pending correction, base index m and offset mu, bubble decision, sample
+       buffer read request; the position sum completes over the next two cycles
    * - S1
      - sample buffer
      - port B read of all four macros, ``DOUT`` registered beside the pins
    * - S2
      - interpolator
-     - window in sample order, x(m-1) from context, a1 and a2
+     - window in sample order, x(m-1) from context, a2 and s2 - s1 (a1 is not formed,
+       since a1 = 2(s2 - s1) - a2)
    * - S3
      - interpolator
      - product a2 * mu and q
