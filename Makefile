@@ -8,7 +8,7 @@ PYTHON      ?= python3
 
 .PHONY: all test ci model signoff clean
 
-all: gds
+all: gds views
 
 # ---------------------------------------------------------------------------
 # Function

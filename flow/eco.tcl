@@ -16,21 +16,25 @@ foreach {corner libraries} [list slow $::env(SLOW_LIBS) typical $::env(TYPICAL_L
     read_liberty -corner $corner $lib
   }
 }
-read_db $flow_dir/route/$top.odb
+# The rounds chain: the caller names the database to repair as ECO_INPUT
+# and the stage to write as ECO_STAGE.
+set input $::env(ECO_INPUT)
+set stage $::env(ECO_STAGE)
+read_db $flow_dir/$input/$top.odb
 read_constraints
 set_wire_model
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE)
-set_thread_count $::env(ROUTE_THREADS)
-file mkdir $flow_dir/eco
+set_thread_count $::env(ECO_THREADS)
+file mkdir $flow_dir/$stage
 
 # ---------------------------------------------------------------------------
 # Extracted timing
 # ---------------------------------------------------------------------------
 
 foreach corner {slow typical fast} {
-  read_spef -corner $corner $flow_dir/parasitics/$top.spef
+  read_spef -corner $corner $flow_dir/parasitics/$input/$corner.spef
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -60,7 +64,7 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -ski
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Nets that the routed wires leave over the antenna ratio get a diode
-repair_antennas $::env(ANTENNA_CELL) -iterations 3 -ratio_margin $::env(ANTENNA_MARGIN) -allow_congestion
+repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN) -allow_congestion
 detailed_placement
 check_placement -verbose
 
@@ -98,6 +102,48 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The router mends routed nets of a non-default rule badly when it reads them
+# back: the first round left 335 of them open and others short of minimum
+# area. Those nets are routed again from their guides. A leaf net whose only
+# other load is a dummy load of the tree builder is no trunk and drops the
+# rule.
+proc is_dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set leaves 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  lappend touched $net
+  set trunk 0
+  foreach iterm [$net getITerms] {
+    if {!([$iterm isInputSignal] || [$iterm getIoType] eq "INPUT")} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [get_lib_pins -quiet "[[$inst getMaster] getName]/[[$iterm getMTerm] getName]"]
+    if {[[$inst getMaster] isBlock] || ([llength $pin] && [get_property [lindex $pin 0] is_register_clock])} {
+      continue
+    }
+    if {![is_dummy_load $inst]} {
+      set trunk 1
+      break
+    }
+  }
+  if {!$trunk} {
+    $net setNonDefaultRule NULL
+    incr leaves
+  }
+}
+puts "leaf nets without the double rule: $leaves"
+
 set touched [lsort -unique $touched]
 foreach net $touched {
   set wire [$net getWire]
@@ -114,13 +160,29 @@ global_route -end_incremental
 
 detailed_route \
   -droute_end_iter $::env(ROUTE_END_ITERATION) \
-  -output_drc $flow_dir/eco/drc.rpt \
+  -output_drc $flow_dir/$stage/drc.rpt \
   -verbose 1
+
+# Diodes planned on the global routes leave a few nets over the ratio once
+# they are routed in detail. Diodes go in on the detailed routes, each round
+# followed by a detailed route of the changed nets, in this session, since
+# read back from the database the router rejects its jogs to off-grid pins.
+set rounds 0
+while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
+  repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+  detailed_route \
+    -droute_end_iter $::env(ROUTE_END_ITERATION) \
+    -output_drc $flow_dir/$stage/drc.rpt \
+    -verbose 1
+  incr rounds
+}
+puts "antenna rounds after detailed routing: $rounds"
+
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
-check_antennas -report_file $flow_dir/eco/antenna.rpt
+check_antennas -report_file $flow_dir/$stage/antenna.rpt
 connect_supplies
 check_supplies
 
-write_stage eco
+write_stage $stage
 

@@ -21,7 +21,6 @@ PLACE_DB       := $(FLOW_DIR)/place/$(TOP).odb
 CTS_DB         := $(FLOW_DIR)/cts/$(TOP).odb
 GROUTE_DB      := $(FLOW_DIR)/global_route/$(TOP).odb
 ROUTE_DB       := $(FLOW_DIR)/route/$(TOP).odb
-ECO_DB         := $(FLOW_DIR)/eco/$(TOP).odb
 FINAL_DB       := $(FLOW_DIR)/final/$(TOP).odb
 FINAL_GDS      := $(FLOW_DIR)/final/$(TOP).gds
 FLOW_COMMON    := flow/common.tcl flow/report.tcl flow/repair.tcl $(CONSTRAINTS)
@@ -39,7 +38,7 @@ $(FLOW_DIR)/stamps/%.md5: FORCE
 
 FORCE:
 
-.PHONY: synth floorplan scan grid global_place place cts global_route route eco final gds check_floorplan \
+.PHONY: synth floorplan scan grid global_place place cts global_route route eco1 eco2 final gds views check_floorplan \
         check_floorplan_bad flow_clean
 
 synth: $(SYNTH_NETLIST)
@@ -51,7 +50,8 @@ place: $(PLACE_DB)
 cts: $(CTS_DB)
 global_route: $(GROUTE_DB)
 route: $(ROUTE_DB)
-eco: $(ECO_DB)
+eco1: $(ECO1_DB)
+eco2: $(ECO2_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
@@ -66,6 +66,14 @@ define run_stage
 	@rm -f $@
 	$(OPENROAD) flow/$(1).tcl > $(dir $@)$(1).log 2>&1; \
 	  status=$$?; tail -n 16 $(dir $@)$(1).log; if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
+	@test -f $@
+endef
+
+define run_eco
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	ECO_INPUT=$(1) ECO_STAGE=$(2) $(OPENROAD) flow/eco.tcl > $(dir $@)eco.log 2>&1; \
+	  status=$$?; tail -n 16 $(dir $@)eco.log; if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 	@test -f $@
 endef
 
@@ -101,20 +109,26 @@ $(GROUTE_DB): $(call STAMP,global_route) $(CTS_DB)
 $(ROUTE_DB): $(call STAMP,route) $(GROUTE_DB)
 	$(call run_stage,route)
 
-ROUTE_SPEF     := $(FLOW_DIR)/parasitics/$(TOP).spef
+# Routed repair in two rounds, each on the extracted parasitics of the
+# database before it: the first mends what routing left, the second what the
+# first round's new wires changed.
+ECO1_DB        := $(FLOW_DIR)/eco1/$(TOP).odb
+ECO2_DB        := $(FLOW_DIR)/eco2/$(TOP).odb
+PARASITICS      = $(FLOW_DIR)/parasitics/$(1)/slow.spef
 
-$(ROUTE_SPEF): $(call STAMP,parasitics) $(ROUTE_DB)
+$(FLOW_DIR)/parasitics/%/slow.spef: $(call STAMP,parasitics) $(FLOW_DIR)/%/$(TOP).odb
 	@mkdir -p $(dir $@)
 	@rm -f $@
-	$(OPENROAD) flow/parasitics.tcl > $(dir $@)parasitics.log 2>&1 || { tail -n 16 $(dir $@)parasitics.log; exit 1; }
+	PARASITICS_STAGE=$* $(OPENROAD) flow/parasitics.tcl > $(dir $@)parasitics.log 2>&1 || { tail -n 16 $(dir $@)parasitics.log; exit 1; }
 	@test -f $@
 
-$(ECO_DB): $(call STAMP,eco) $(ROUTE_SPEF)
-	$(call run_stage,eco)
+$(ECO1_DB): $(call STAMP,eco) $(call PARASITICS,route)
+	$(call run_eco,route,eco1)
 
-# The routed repair broke 335 clock nets on its first run (runs/route_first_pass.rst),
-# so the final stage takes the routed database until it is mended.
-$(FINAL_DB): $(call STAMP,final) $(ROUTE_DB)
+$(ECO2_DB): $(call STAMP,eco) $(call PARASITICS,eco1)
+	$(call run_eco,eco1,eco2)
+
+$(FINAL_DB): $(call STAMP,final) $(ECO2_DB)
 	$(call run_stage,final)
 
 # The DEF is streamed with the kit's cell and macro layouts; the macros' bit
@@ -129,6 +143,23 @@ $(FINAL_GDS): scripts/stream_gds.py $(FINAL_DB)
 	  --out $(FLOW_DIR)/final/partial.gds > $(FLOW_DIR)/final/stream.log 2>&1 || { tail -n 20 $(FLOW_DIR)/final/stream.log; exit 1; }
 	@mv $(FLOW_DIR)/final/partial.gds $@
 	@tail -n 1 $(FLOW_DIR)/final/stream.log
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# Liberty per corner, each from a session of its own, and the abstract,
+# netlist, SPEF and SDC from the typical corner's session
+VIEW_CORNERS := slow typical fast
+VIEWS        := $(foreach c,$(VIEW_CORNERS),$(FLOW_DIR)/views/$(TOP)_$(c).lib)
+
+views: $(VIEWS) $(FINAL_GDS)
+
+$(FLOW_DIR)/views/$(TOP)_%.lib: $(call STAMP,views) $(FINAL_DB) $(call PARASITICS,final)
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(dir $@)views_$*.log 2>&1 || { tail -n 16 $(dir $@)views_$*.log; exit 1; }
+	@test -f $@
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan check

@@ -127,6 +127,8 @@ export ROUTE_THREADS       = 14
 export ECO_ELECTRICAL_MARGIN = 20
 export ECO_SETUP_MARGIN    = 0.10
 export ECO_HOLD_MARGIN     = 0.05
+export ECO_THREADS         = 8
+export ANTENNA_ROUNDS      = 3
 
 # The typical corner, loaded by the routed repair alone
 export TYPICAL_LIBS        = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
