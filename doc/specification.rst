@@ -852,18 +852,23 @@ at x = (2i+1)W/10 for i = 0 to 4, with VDD just west and VSS just east of each p
 The TopMetal1 pitch of each rail is therefore W/50, and each VDD and VSS stripe pair is
 placed from the tap points, so that a stripe of each rail lies on every tap. The grid
 script derives both from the outline. The taps are given to sign-off as the supply
-sources on TopMetal1. The figures at the planned outline are given below.
+sources on TopMetal1. The figures at the frozen outline are given below.
 
 =====================  =================================================
 Item                   Value
 =====================  =================================================
-Tap x (um)             189.9, 569.7, 949.5, 1,329.3, 1,709.1
-Tap y (um)             633.0
-TopMetal1              5 um wide, 37.98 um pitch per rail (W/50)
+Tap x (um)             205.2, 615.6, 1,026.0, 1,436.4, 1,846.8
+Tap y (um)             684.18
+TopMetal1              5 um wide, 41.04 um pitch per rail (W/50)
 TopMetal1 pair         VDD and VSS 2 um apart, straddling each tap
-Metal5                 3 um wide, 50.4 um pitch per rail
+Metal5 over logic      1.2 um wide, 22.68 um pitch per rail (six rows)
+Metal5 over SRAMs      2 um wide, 12 um pitch
 Metal1 rails           0.44 um, along the rows
 =====================  =================================================
+
+Metal5 over the logic stays under the 1.4 um at which a via needs two cuts, and each
+stripe lies between two rails, so that the rails' via stacks to TopMetal1 pass beside
+it. Its narrower width is made up by the closer pitch.
 
 Static drop
 -----------

@@ -133,9 +133,13 @@ def gap(box, x, y):
 
 
 def wire_width(index, layer, x, y, horizontal):
-    """Narrowest wire or pin over a point, across the segment."""
-    sides = [box[3] - box[1] if horizontal else box[2] - box[0] for box, _ in index.near(layer, x, y)]
-    return min(sides, default=0)
+    """Joined wires and pins over a point, across the segment.
+
+    A cell's supply pin lies inside the row's rail, and the current at the
+    point runs through both, so the narrower pin alone would overstate it.
+    """
+    sides = [(box[1], box[3]) if horizontal else (box[0], box[2]) for box, _ in index.near(layer, x, y)]
+    return max(side[1] for side in sides) - min(side[0] for side in sides) if sides else 0
 
 
 def via_width(index, layer, x, y, horizontal):
