@@ -66,6 +66,17 @@ proc is_sink {iterm} {
   if {[$master isBlock]} {
     return 1
   }
+  # A dummy load of the tree builder (no output connected) balances a leaf
+  # net and makes no trunk of it.
+  set dummy 1
+  foreach other [[$iterm getInst] getITerms] {
+    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+      set dummy 0
+    }
+  }
+  if {$dummy} {
+    return 1
+  }
   set mterm [$iterm getMTerm]
   set pin [get_lib_pins -quiet "[$master getName]/[$mterm getName]"]
   return [expr {[llength $pin] && [get_property [lindex $pin 0] is_register_clock]}]

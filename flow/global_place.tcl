@@ -103,6 +103,65 @@ proc has_reset {inst} {
   return 1
 }
 
+# The last register of a chain must also stay known after the reset while no
+# scan shift runs: every register in its functional input cone, followed back
+# through registers as well as gates, has a reset, and no memory output or
+# undriven net feeds it. Ports and tie cells are known. A cone larger than
+# the limit counts as open.
+proc closed_reset_cone {inst limit} {
+  set visited [dict create]
+  set stack [list $inst]
+  while {[llength $stack]} {
+    set current [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    set name [$current getName]
+    if {[dict exists $visited $name]} {
+      continue
+    }
+    dict set visited $name 1
+    if {[dict size $visited] > $limit} {
+      return 0
+    }
+    set master [$current getMaster]
+    if {[$master isBlock] || [string match sg13g2_dl* [$master getName]]} {
+      return 0
+    }
+    if {[$current findITerm CLK] ne "NULL"} {
+      if {![has_reset $current] || [$current findITerm D] eq "NULL"} {
+        return 0
+      }
+      set inputs [list [$current findITerm D]]
+    } else {
+      set inputs {}
+      foreach iterm [$current getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+    }
+    foreach iterm $inputs {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        return 0
+      }
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set driven [llength [$net getBTerms]]
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          lappend stack [$candidate getInst]
+          set driven 1
+        }
+      }
+      if {!$driven} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # A net left without loads loses its driver, and so on up the driver's
 # inputs, so that no cell keeps driving a net that carries a port's name.
 proc remove_dead_drivers {net} {
@@ -192,14 +251,20 @@ foreach clock [dict keys $domains] {
 # the last flop's output to scan_out[k], whose constant driver is removed.
 set summary {}
 dict for {chain order} $chains {
-  for {set end [expr {[llength $order] - 1}]} {$end >= 0} {incr end -1} {
-    set inst [lindex $order $end]
+  set end -1
+  set tried 0
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0 && $tried < 400} {incr index -1} {
+    set inst [lindex $order $index]
     if {[may_end_chain $inst] && [has_reset $inst]} {
-      break
+      incr tried
+      if {[closed_reset_cone $inst 3000]} {
+        set end $index
+        break
+      }
     }
   }
   if {$end < 0} {
-    error "chain $chain has no register with a reset that may end it"
+    error "chain $chain has no register with a closed reset cone that may end it"
   }
   set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
 
