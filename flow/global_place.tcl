@@ -247,25 +247,69 @@ foreach clock [dict keys $domains] {
   }
 }
 
+# Chain ends. Each chain ends on the last register of its own walk that may
+# end it. Registers with a closed reset cone are few outside the register
+# file, so a chain whose band holds none takes the nearest one of its clock
+# from another chain, which then runs without it.
+proc may_end {inst} {
+  global cone_cache
+  set name [$inst getName]
+  if {![info exists cone_cache($name)]} {
+    set cone_cache($name) [expr {[may_end_chain $inst] && [has_reset $inst] && [closed_reset_cone $inst 3000]}]
+  }
+  return $cone_cache($name)
+}
+
+set ends [dict create]
+dict for {chain order} $chains {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {[may_end [lindex $order $index]]} {
+      dict set ends $chain [lindex $order $index]
+      break
+    }
+  }
+}
+dict for {chain order} $chains {
+  if {[dict exists $ends $chain]} {
+    continue
+  }
+  set clock [lindex $chain_clocks $chain]
+  set last [[lindex $order end] getBBox]
+  set best ""
+  set best_distance 0
+  dict for {other other_order} $chains {
+    if {$other == $chain || [lindex $chain_clocks $other] ne $clock} {
+      continue
+    }
+    foreach inst $other_order {
+      if {$inst in [dict values $ends] || ![may_end $inst]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set distance [expr {abs([$box xMin] - [$last xMin]) + abs([$box yMin] - [$last yMin])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+        set owner $other
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "chain $chain has no register of $clock with a closed reset cone that may end it"
+  }
+  set other_order [dict get $chains $owner]
+  dict set chains $owner [lreplace $other_order [lsearch -exact $other_order $best] [lsearch -exact $other_order $best]]
+  dict set chains $chain [concat $order [list $best]]
+  dict set ends $chain $best
+  puts [format "chain %d ends on %s from chain %d, %.1f um from its walk's end" $chain [$best getName] $owner \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
 # Stitch: scan_in[k], then each flop's output into the next flop's SCD, and
 # the last flop's output to scan_out[k], whose constant driver is removed.
 set summary {}
 dict for {chain order} $chains {
-  set end -1
-  set tried 0
-  for {set index [expr {[llength $order] - 1}]} {$index >= 0 && $tried < 400} {incr index -1} {
-    set inst [lindex $order $index]
-    if {[may_end_chain $inst] && [has_reset $inst]} {
-      incr tried
-      if {[closed_reset_cone $inst 3000]} {
-        set end $index
-        break
-      }
-    }
-  }
-  if {$end < 0} {
-    error "chain $chain has no register with a closed reset cone that may end it"
-  }
+  set end [lsearch -exact $order [dict get $ends $chain]]
   set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
 
   set port [$block findBTerm "scan_in\[$chain\]"]
