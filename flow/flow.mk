@@ -38,7 +38,7 @@ $(FLOW_DIR)/stamps/%.md5: FORCE
 
 FORCE:
 
-.PHONY: synth floorplan scan grid global_place place cts global_route route eco1 eco2 final gds views check_floorplan \
+.PHONY: synth floorplan scan grid global_place place cts global_route route eco1 eco2 mend final gds views check_floorplan \
         check_floorplan_bad flow_clean
 
 synth: $(SYNTH_NETLIST)
@@ -52,6 +52,7 @@ global_route: $(GROUTE_DB)
 route: $(ROUTE_DB)
 eco1: $(ECO1_DB)
 eco2: $(ECO2_DB)
+mend: $(MEND_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
@@ -128,7 +129,13 @@ $(ECO1_DB): $(call STAMP,eco) $(call PARASITICS,route)
 $(ECO2_DB): $(call STAMP,eco) $(call PARASITICS,eco1)
 	$(call run_eco,eco1,eco2)
 
-$(FINAL_DB): $(call STAMP,final) $(ECO2_DB)
+# Nets that the second round left without wires are routed on their own.
+MEND_DB        := $(FLOW_DIR)/mend/$(TOP).odb
+
+$(MEND_DB): $(call STAMP,mend) $(ECO2_DB)
+	$(call run_stage,mend)
+
+$(FINAL_DB): $(call STAMP,final) $(MEND_DB)
 	$(call run_stage,final)
 
 # The DEF is streamed with the kit's cell and macro layouts; the macros' bit
@@ -190,4 +197,5 @@ check_floorplan_bad: $(CHECK_DB)
 flow_clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/scan $(FLOW_DIR)/grid \
 	       $(FLOW_DIR)/global_place $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/global_route \
-	       $(FLOW_DIR)/route $(FLOW_DIR)/eco $(FLOW_DIR)/final $(CHECK_DIR)
+	       $(FLOW_DIR)/route $(FLOW_DIR)/eco1 $(FLOW_DIR)/eco2 $(FLOW_DIR)/mend $(FLOW_DIR)/final \
+	       $(FLOW_DIR)/parasitics $(FLOW_DIR)/views $(FLOW_DIR)/stamps $(CHECK_DIR)
