@@ -4,12 +4,16 @@
 
 source flow/common.tcl
 
-# The second round of the routed repair once left 12 of its new nets (hold
-# and repair buffers' outputs) with neither guides nor wires: the incremental
-# global route did not take them up, and the detailed router does not route a
-# net without guides. Each such net is marked for the incremental global
-# route by reconnecting one of its pins, then routed in detail. The stage
-# stops if any net is still without wires.
+# The second round of the routed repair left 12 of its new nets (hold and
+# repair buffers' outputs) with neither guides nor wires. The routed repair
+# reads its database back and calls the incremental global route, which has
+# then routed nothing: the detailed router takes the touched nets along
+# their old guides, and new nets get guides only where antenna repair routes
+# globally, as it did in the first round. Here the whole design is routed
+# globally again with the settings of the global route stage, which gives
+# every net a guide, and the detailed router then routes the nets that have
+# no wires and keeps the others. The stage stops if any net is still without
+# wires.
 set ::clock_tree_built 1
 load_stage eco2
 set block [ord::get_db_block]
@@ -39,13 +43,18 @@ foreach net $open {
 }
 
 if {[llength $open]} {
-  global_route -start_incremental
-  foreach net $open {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
+  foreach {layer adjustment} {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15} {
+    set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -end_incremental
+  global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $flow_dir/mend/congestion.rpt
+  foreach net $open {
+    if {![llength [$net getGuides]]} {
+      error "global route gave no guide to [$net getName]"
+    }
+  }
 
   detailed_route \
     -droute_end_iter $::env(ROUTE_END_ITERATION) \
