@@ -42,7 +42,42 @@ foreach net $open {
   puts "  [$net getName]"
 }
 
+# Read back, routed nets of ports, macro pins and the clock trunk rule come
+# out of the detailed router broken (the first try of this stage left dc_clk
+# without a pin contact), as the routed repair found, so their wires are
+# routed again as well.
 if {[llength $open]} {
+  set again $open
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] ne "NULL" && ![[$bterm getNet] isSpecial]} {
+      lappend again [$bterm getNet]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend again $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend again $net
+    }
+  }
+  set again [lsort -unique $again]
+  foreach net $again {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "nets routed again: [llength $again]"
+
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
   foreach {layer adjustment} {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15} {
@@ -50,7 +85,7 @@ if {[llength $open]} {
   }
   global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $flow_dir/mend/congestion.rpt
-  foreach net $open {
+  foreach net $again {
     if {![llength [$net getGuides]]} {
       error "global route gave no guide to [$net getName]"
     }
