@@ -69,7 +69,13 @@ if {[llength $open]} {
       lappend again $net
     }
   }
-  set again [lsort -unique $again]
+  set nets {}
+  foreach net [lsort -unique $again] {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend nets $net
+    }
+  }
+  set again $nets
   foreach net $again {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
