@@ -47,6 +47,8 @@ foreach net $open {
 # without a pin contact), as the routed repair found, so their wires are
 # routed again as well.
 if {[llength $open]} {
+  # Diodes for the new routes need room, so the fill goes out and back in.
+  remove_fillers
   set again $open
   foreach bterm [$block getBTerms] {
     if {[$bterm getNet] ne "NULL" && ![[$bterm getNet] isSpecial]} {
@@ -112,6 +114,8 @@ if {[llength $open]} {
     incr rounds
   }
   puts "antenna rounds after detailed routing: $rounds"
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
 }
 
 set left [unrouted_nets $block]
