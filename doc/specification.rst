@@ -917,7 +917,12 @@ Chain    ``scan_in``     ``scan_out``     Clock
 
 The scan ports stand in the RTL with ``scan_out`` tied low, and the chains are
 stitched after placement, balanced within each domain. Chain lengths are those of
-the run records. In shift mode ``test_mode``
+the run records. Outside shift, each ``scan_out[k]`` shows the last register of its
+chain, so that register must be known from the end of reset on: it is never a
+synchronizer's first stage, and every register in its functional input cone,
+followed back through registers as well as gates, has a reset. Where a chain's own
+band holds no such register, it takes the nearest one of its clock from another
+chain. In shift mode ``test_mode``
 forces the clock gates on and bypasses the reset synchronizers. The macros are not on
 a chain and are tested by the memory test.
 

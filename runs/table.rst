@@ -2,7 +2,9 @@ Runs
 ====
 
 Each row is one run that decided something. Times are in ns at the slow corner for
-setup and the fast corner for hold; the area is the standard-cell area.
+setup and the fast corner for hold; the area is the standard-cell area. The route and
+eco1 rows are the flow's own figures on its per-corner extraction of that database,
+read at the start of the next repair round.
 
 ======================  =============  =========  =========  ========  ==========  =====  ===========  =======================
 Run                     Stage reached  WNS clk    TNS clk    Hold      Overflow    DRC    Area (um2)   Record
@@ -17,4 +19,9 @@ cts, 3df3900            clock tree     -0.013     -0.028     0.020     not run  
 global route, 3df3900   global route   -0.812     -13.913    0.026     0           n/a    1,102,629    route_first_pass.rst
 route, 3df3900          routing        -1.011     -4.568     -0.010    0           0      1,101,776    route_first_pass.rst
 eco, first run          routed ECO     -0.061     -0.061     -0.110    0           9      1,104,683    route_first_pass.rst
+cts, 21386e0            clock tree     -0.014     -0.031     0.019     not run     n/a    1,097,565    pass_274e66a.rst
+global route, 21386e0   global route   -0.776     -19.144    -0.047    0           n/a    1,101,872    pass_274e66a.rst
+route, 21386e0          routing        -1.894     not read   -0.071    0           0      not read     pass_274e66a.rst
+eco1, 21386e0           routed ECO     -0.471     not read   0.006     0           0      not read     pass_274e66a.rst
+sign-off, 274e66a       GDS            -0.318     -0.318     0.017     0           0      1,106,412    pass_274e66a.rst
 ======================  =============  =========  =========  ========  ==========  =====  ===========  =======================
