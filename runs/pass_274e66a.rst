@@ -225,7 +225,9 @@ workload, of which 39.7 mW in the clock network; 2,604,507 um of signal wire and
 
 After signoff/pending was brought to these results (499f374, no change to the
 layout), a second whole run with ``--record`` was made on the same GDS
-(build/signoff/full2). @@SECOND
+(build/signoff/full2). It gave the same figures and the verdict SIGNOFF OPEN: 27 checks
+passed, and slack, clocks and electrical failed only on items of signoff/pending; the
+record check was not applicable, since the run wrote its figures to runs/signoff.csv.
 
 The project's own checks
 ------------------------

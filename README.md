@@ -55,8 +55,10 @@ from synthesis to a routed GDS and made the whole `signoff run` on it in both mo
 the slow, typical and fast corners with extracted parasitics, then the project's own
 checks (runs/pass_274e66a.rst). Its verdict was SIGNOFF FAIL: besides the open items below, two pending rows had gone
 stale (fast-corner hold and antenna, now met) and the recorded setup figure had moved.
-Every failing item now stands in signoff/pending with its figure and cause, and a
-second whole run with `--record` on the same GDS is recorded in runs/pass_274e66a.rst.
+With signoff/pending brought to those results (499f374, no change to the layout), a
+second whole run with `--record` on the same GDS gave the same figures and SIGNOFF OPEN:
+27 checks pass, and slack, clocks and electrical fail only on pending items. Its
+figures are in runs/signoff.csv.
 
 RTL freeze is declared: the RTL is that of commit 7040774, and the outline is fixed at
 2,052.00 x 1,368.36 um from a starting utilization of 52.90%. Later RTL changes need a
@@ -106,6 +108,9 @@ Known weaknesses, found by runs or by reading, and not yet answered:
   trunk-rule nets, whose read-back wires the detailed router breaks. Every such
   reroute moves the extracted figures again, which is what leaves the setup and slew
   misses above.
+  A probe on the mend stage's database that replaced the round's incremental global
+  route by a whole global route stopped the detailed router (DRT-0206, connectivity
+  break on 7 nets); it is not in the flow.
 - Three clk chains end on registers taken from chain 2, 1.3 to 1.6 mm from their walks'
   ends, because few registers outside the register file have a closed reset cone.
 - The five mutant survivors of the first draws remain without a better test: two
