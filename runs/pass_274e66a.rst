@@ -128,8 +128,8 @@ Mend stage
 ----------
 
 The first whole sign-off run on the second round's GDS found 12 open nets, all new in
-that round (outputs of hold and repair buffers), and stopped at its routing and LVS
-checks; it was ended there. Those nets had neither guides nor wires. The incremental
+that round (outputs of hold and repair buffers), in its routing and LVS checks, and was
+stopped during DRC. Those nets had neither guides nor wires. The incremental
 global route that the repair calls after reading its database back had routed no net
 at all, so the detailed router took every touched net along its old guides, and new
 nets got guides only where antenna repair routed globally, as it did in the first
@@ -138,9 +138,11 @@ round. It removes the fill, routes the wireless nets and, as the repair does, th
 of ports, macro pins and the trunk rule again (2,411 nets, all of them given guides by
 a whole global route, which leaves routed nets alone), routes them in detail, runs the
 antenna rounds, places the fill again and stops if any net is still without wires.
-Two tries of the stage failed before this one and were fixed: routed in detail as read
-back, ``dc_clk`` lost its pin contact, and the first antenna diodes found no room
-among the fill cells (DPL-0036).
+Four tries of the stage failed before this one, each fixed in the script: marking the
+nets for the incremental global route by reconnecting a pin routed none of them;
+routed in detail as read back, ``dc_clk`` lost its pin contact; an unused port's
+one-terminal net got no guide and stopped the guide check; and the first antenna
+diodes found no room among the fill cells (DPL-0036).
 
 In the run that counts, the stage found the 12 nets without wires, routed 2,411 nets
 again (the whole global route routed exactly those and no other), and the detailed
