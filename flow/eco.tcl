@@ -46,7 +46,10 @@ report_worst_slack -min -digits 3
 # Cells are resized and hold buffers added on the extracted figures. Every
 # cell keeps its place but those that legalization has to move or flip, and
 # each net of a resized, added, moved or flipped cell loses its wires, so that
-# the incremental global route and detailed route rebuild only those nets.
+# the detailed route rebuilds only those nets. It does so along their old
+# guides: once the database has been read back, the incremental global route
+# below routes nothing, and a new net gets a guide only if antenna repair
+# routes globally; the mend stage routes the rest.
 remove_fillers
 set places [dict create]
 foreach inst [$block getInsts] {
