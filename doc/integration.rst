@@ -65,9 +65,8 @@ deep logic. The three clocks are asynchronous to each other, and every crossing 
 synchronized inside the block.
 
 ``scan_en`` and ``test_mode`` must be held low in functional operation. In shift mode
-the three clocks run at 25 MHz. Outside shift, each ``scan_out[k]`` shows the last
-register of chain k, a register whose whole input cone has a reset, so it is known from
-the end of reset on and may be left unconnected or taken to a test pad.
+the three clocks run at 25 MHz. Each ``scan_out[k]`` is gated by ``test_mode``, so it
+is low in functional operation and may be left unconnected or taken to a test pad.
 
 Open items at hand-off
 ======================

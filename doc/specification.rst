@@ -916,14 +916,13 @@ Chain    ``scan_in``     ``scan_out``     Clock
 =======  ==============  ===============  ==========
 
 The scan ports stand in the RTL with ``scan_out`` tied low, and the chains are
-stitched after placement, balanced within each domain. Chain lengths are those of
-the run records. Outside shift, each ``scan_out[k]`` shows the last register of its
-chain, so that register must be known from the end of reset on: it is never a
-synchronizer's first stage, and every register in its functional input cone,
-followed back through registers as well as gates, has a reset. Where a chain's own
-band holds no such register, it takes the nearest one of its clock from another
-chain. In shift mode ``test_mode``
-forces the clock gates on and bypasses the reset synchronizers. The macros are not on
+stitched after placement, balanced within each domain. Each chain walks its own band
+of the domain's registers and ends on the last register of the walk that is not a
+synchronizer's first stage. Chain lengths are those of the run records. Each
+``scan_out[k]`` is driven by an AND gate of the chain's last register and
+``test_mode``, so it is low in the functional mode from power-up on, whatever the
+last register holds after reset. In shift mode ``test_mode`` passes the chain to
+``scan_out``, forces the clock gates on and bypasses the reset synchronizers. The macros are not on
 a chain and are tested by the memory test.
 
 

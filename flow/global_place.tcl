@@ -87,81 +87,6 @@ proc may_end_chain {inst} {
   return 1
 }
 
-# The last register of a chain drives scan_out in functional mode too, so it
-# must leave the functional reset with a known value: its reset pin is on a
-# net that no tie cell drives.
-proc has_reset {inst} {
-  set reset [$inst findITerm RESET_B]
-  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
-    return 0
-  }
-  foreach iterm [[$reset getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# The last register of a chain must also stay known after the reset while no
-# scan shift runs: every register in its functional input cone, followed back
-# through registers as well as gates, has a reset, and no memory output or
-# undriven net feeds it. Ports and tie cells are known. A cone larger than
-# the limit counts as open.
-proc closed_reset_cone {inst limit} {
-  set visited [dict create]
-  set stack [list $inst]
-  while {[llength $stack]} {
-    set current [lindex $stack end]
-    set stack [lrange $stack 0 end-1]
-    set name [$current getName]
-    if {[dict exists $visited $name]} {
-      continue
-    }
-    dict set visited $name 1
-    if {[dict size $visited] > $limit} {
-      return 0
-    }
-    set master [$current getMaster]
-    if {[$master isBlock] || [string match sg13g2_dl* [$master getName]]} {
-      return 0
-    }
-    if {[$current findITerm CLK] ne "NULL"} {
-      if {![has_reset $current] || [$current findITerm D] eq "NULL"} {
-        return 0
-      }
-      set inputs [list [$current findITerm D]]
-    } else {
-      set inputs {}
-      foreach iterm [$current getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend inputs $iterm
-        }
-      }
-    }
-    foreach iterm $inputs {
-      set net [$iterm getNet]
-      if {$net eq "NULL"} {
-        return 0
-      }
-      if {[$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set driven [llength [$net getBTerms]]
-      foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} {
-          lappend stack [$candidate getInst]
-          set driven 1
-        }
-      }
-      if {!$driven} {
-        return 0
-      }
-    }
-  }
-  return 1
-}
-
 # A net left without loads loses its driver, and so on up the driver's
 # inputs, so that no cell keeps driving a net that carries a port's name.
 proc remove_dead_drivers {net} {
@@ -248,65 +173,27 @@ foreach clock [dict keys $domains] {
 }
 
 # Chain ends. Each chain ends on the last register of its own walk that may
-# end it. Registers with a closed reset cone are few outside the register
-# file, so a chain whose band holds none takes the nearest one of its clock
-# from another chain, which then runs without it.
-proc may_end {inst} {
-  global cone_cache
-  set name [$inst getName]
-  if {![info exists cone_cache($name)]} {
-    set cone_cache($name) [expr {[may_end_chain $inst] && [has_reset $inst] && [closed_reset_cone $inst 3000]}]
-  }
-  return $cone_cache($name)
-}
-
+# end it.
 set ends [dict create]
 dict for {chain order} $chains {
   for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-    if {[may_end [lindex $order $index]]} {
+    if {[may_end_chain [lindex $order $index]]} {
       dict set ends $chain [lindex $order $index]
       break
     }
   }
-}
-dict for {chain order} $chains {
-  if {[dict exists $ends $chain]} {
-    continue
+  if {![dict exists $ends $chain]} {
+    error "chain $chain has no register that may end it"
   }
-  set clock [lindex $chain_clocks $chain]
-  set last [[lindex $order end] getBBox]
-  set best ""
-  set best_distance 0
-  dict for {other other_order} $chains {
-    if {$other == $chain || [lindex $chain_clocks $other] ne $clock} {
-      continue
-    }
-    foreach inst $other_order {
-      if {$inst in [dict values $ends] || ![may_end $inst]} {
-        continue
-      }
-      set box [$inst getBBox]
-      set distance [expr {abs([$box xMin] - [$last xMin]) + abs([$box yMin] - [$last yMin])}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $inst
-        set best_distance $distance
-        set owner $other
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "chain $chain has no register of $clock with a closed reset cone that may end it"
-  }
-  set other_order [dict get $chains $owner]
-  dict set chains $owner [lreplace $other_order [lsearch -exact $other_order $best] [lsearch -exact $other_order $best]]
-  dict set chains $chain [concat $order [list $best]]
-  dict set ends $chain $best
-  puts [format "chain %d ends on %s from chain %d, %.1f um from its walk's end" $chain [$best getName] $owner \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 # Stitch: scan_in[k], then each flop's output into the next flop's SCD, and
 # the last flop's output to scan_out[k], whose constant driver is removed.
+# Each scan_out[k] is gated by test_mode, so it stays low in the functional
+# mode whatever reset state its register holds, and every chain can end in
+# its own band.
+set gate_master [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)]
+set test_mode [[$block findBTerm test_mode] getNet]
 set summary {}
 dict for {chain order} $chains {
   set end [lsearch -exact $order [dict get $ends $chain]]
@@ -333,6 +220,14 @@ dict for {chain order} $chains {
   if {$old ne "NULL"} {
     remove_dead_drivers $old
   }
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set box [[lindex $order end] getBBox]
+  $gate setLocation [$box xMin] [$box yMin]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $test_mode
+  set net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm X] connect $net
   $port connect $net
   lappend summary [format "chain %d  %-7s %5d flops  ends at %s" $chain [lindex $chain_clocks $chain] \
     [llength $order] [[lindex $order end] getName]]

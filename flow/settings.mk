@@ -83,6 +83,7 @@ export TM1_PER_TAP        = 10
 # ---------------------------------------------------------------------------
 
 export SCAN_CHAINS        = clk clk clk clk clk clk dc_clk pclk
+export SCAN_OUT_GATE      = sg13g2_and2_1
 
 # ---------------------------------------------------------------------------
 # Placement

@@ -18,6 +18,7 @@ OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "Z", "GCLK", "L_HI", "L_LO", "A_DOUT", "B_D
 BUFFER      = re.compile(r"assign$|sg13g2_(buf|dlygate\w+)_\d+$")
 INVERTER    = re.compile(r"sg13g2_inv_\d+$")
 CLOCK_GATE  = re.compile(r"sg13g2_s?lgcp_\d+$")
+AND2        = re.compile(r"sg13g2_and2_\d+$")
 NO_LOGIC    = re.compile(r"sg13g2_(fill|decap|antennanp)\w*$")
 
 # Flop output delay in the run-time models, far below any half period

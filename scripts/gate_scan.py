@@ -7,7 +7,7 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from gate_common import BUFFER, CLOCK_GATE, INVERTER, CheckError, Netlist, finish, simulate
+from gate_common import AND2, BUFFER, CLOCK_GATE, INVERTER, CheckError, Netlist, finish, simulate
 
 CHAINS       = 8
 CHAIN_CLOCKS = ["clk"] * 6 + ["dc_clk", "pclk"]
@@ -21,8 +21,9 @@ TIMEOUT      = 900
 # ---------------------------------------------------------------------------
 
 def next_stops(netlist, net, inverted):
-    # Scan inputs and scan_out ports reached from a net through buffers and
-    # inverters; functional loads are ignored
+    # Scan inputs and scan_out ports reached from a net through buffers,
+    # inverters and the test_mode gates ahead of scan_out; functional loads
+    # are ignored
     stops = []
     pending = [(net, inverted)]
     seen = set()
@@ -40,6 +41,10 @@ def next_stops(netlist, net, inverted):
                 pending.append((instance.net("X"), inverted))
             elif pin == "A" and INVERTER.match(instance.cell):
                 pending.append((instance.net("Y"), not inverted))
+            elif pin in ("A", "B") and AND2.match(instance.cell):
+                other = instance.net("B" if pin == "A" else "A")
+                if netlist.clock_source(other) == "test_mode":
+                    pending.append((instance.net("X"), inverted))
     return stops
 
 
