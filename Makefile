@@ -36,7 +36,7 @@ model:
 # the clock check on sign-off's own extraction. Every step runs even when an
 # earlier one fails; the target fails if any did.
 SIGNOFF_OUT := build/signoff/full
-OWN_CHECKS  := gate_scan gate_xcheck gate_mbist check_em check_clocks
+OWN_CHECKS  := gate_scan gate_xcheck gate_mbist check_em check_clocks check_floorplan
 
 signoff: $(FINAL_GDS)
 	@status=0; failed=""; \
@@ -44,7 +44,7 @@ signoff: $(FINAL_GDS)
 	tail -n 60 build/signoff_full.log; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
-	  $(MAKE) --no-print-directory $$check SIGNOFF_OUT=$(SIGNOFF_OUT) \
+	  $(MAKE) --no-print-directory $$check SIGNOFF_OUT=$(SIGNOFF_OUT) CHECK_DB=$(FINAL_DB) \
 	    SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	    SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || { status=1; failed="$$failed $$check"; }; \
 	done; \

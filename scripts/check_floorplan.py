@@ -103,6 +103,21 @@ def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+# dbWire.getBBox returns a type that the Python binding does not wrap, so the
+# routed shapes are walked path by path
+def wire_boxes(net):
+    wire = net.getWire()
+    if wire is None:
+        return
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            yield shape.shape.getBox()
+
+
 def box_um(box, dbu):
     return (box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu)
 
@@ -165,11 +180,8 @@ def check_keepout(block, dbu, keepout):
                 if overlap(box_um(shape, dbu), keepout):
                     fail(f"keep-out: supply shape of {net.getName()} lies in it")
                     break
-        wire = net.getWire()
-        if wire is not None:
-            box = wire.getBBox()
-            if box is not None and overlap(box_um(box, dbu), keepout):
-                fail(f"keep-out: wire of {net.getName()} lies in it")
+        if any(overlap(box_um(box, dbu), keepout) for box in wire_boxes(net)):
+            fail(f"keep-out: wire of {net.getName()} lies in it")
     for bterm in block.getBTerms():
         for pin in bterm.getBPins():
             for box in pin.getBoxes():
