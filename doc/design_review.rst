@@ -235,3 +235,71 @@ The findings on the RTL and its testbench after the first synthesis are listed b
        resolves it.
      - ``workload``, which aligns each channel in any of the four patterns, and the
        model's bit error rate run
+
+
+After the first full pass
+=========================
+
+The plan's revision after the first whole sign-off run (GDS of 274e66a) was read
+against that run's figures. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R18
+     - high
+     - Supply rails at the taps after a wider Metal5 band. Metal1 and Metal5 join only
+       at the TopMetal1 stripes, so between two stripes they share the lateral current
+       from a tap in proportion to their sheet conductance. Widening Metal5 alone
+       leaves the rails next to each tap over the derated limit (0.59 mA/um at 4.3 um
+       Metal5, 0.43 even with Metal5 on every track, against 0.45 with 10% margin).
+     - Near each tap the rails are not stacked onto the tap's own two stripes, so
+       they are fed from the stripes one pitch away and carry only their own cells'
+       current. Metal5 is widened in a window around each tap to carry the lateral
+       current. Each window is sized from its own tap's current.
+     - ``check_em`` per layer and via, with the current map around the centre tap,
+       and sign-off's grid and drop checks
+   * - R19
+     - medium
+     - Clock insertion after the pin move. A shorter trunk still leaves five buffer
+       levels at the Liberty fanout limit of 8 (about 1.56 ns at the slow corner), and
+       a clock gate driving eight registers adds about 0.2 ns and 0.29 ns of slew.
+       Gated branches then reach 1.72 to 1.79 ns against the 1.786 ns bar, and more
+       with derate.
+     - The specification gives an insertion budget per level, and each clock gate
+       drives at most about four registers or one leaf buffer.
+     - ``check_clocks`` skew and insertion at the slow and fast corners, sign-off's
+       clock slew check
+   * - R20
+     - medium
+     - Narrow trunk tapers. Exempting the last segment into a pin from the
+       double-width rule would hide the 21 narrow segments of the first pass, out of
+       more than 1,300 trunk connections.
+     - No exemption. Each narrow segment is traced to its cause and routed at full
+       width with a double-cut landing, and any remainder is listed with its length.
+     - ``check_clocks`` trunk rule
+   * - R21
+     - medium
+     - A timing gate at global route inside ``make signoff``. At the first pass's
+       -0.776 ns estimate the build would have stopped without a GDS, so drop, EM,
+       DRC and LVS would not have run at all.
+     - Starting detailed routing only on a met estimate is a working rule while
+       closing. ``make signoff`` always continues to GDS and records the estimate.
+     - ``make signoff`` from a clean clone reaching GDS
+   * - R22
+     - low
+     - Memory test results after the compare is registered at each macro. The fail
+       flag settles two or three cycles after the last read, so a done reported at
+       the last read can show a pass for a failing macro. The per-pair BIST address
+       registers sit beside macros whose address hold time exceeds a register's
+       clock-to-output.
+     - Done is reported only after the fail flag has settled, and hold repair covers
+       the per-pair registers.
+     - Bench memory test pass and fail runs, ``gate_mbist`` on the final netlist,
+       sign-off hold at the fast corner
