@@ -949,6 +949,69 @@ releases the flush, and all channels restart. When INJECT is set at the start, b
 the write data of SB0 is inverted during the test, so that the comparator path can be
 shown to catch a fault.
 
+The controller's bus registers drive the survivor macros directly. The sample buffer
+macros take every BIST pin, ``A_BIST_EN`` and ``B_BIST_EN`` included, through one
+register set for each macro pair (SB0 and SB1, SB2 and SB3), placed beside the pair,
+so address, data and enables reach each macro one cycle later but in their original
+order. Each macro's read data is compared with the expected background beside the
+macro and the result is registered there as the macro's flag. The flags are combined
+into the fail bits one cycle later.
+
+The pair registers and the per-macro flags are a change of the RTL after freeze. Its
+reason is the sign-off report of *Second pass to GDS: routed repair in two rounds and
+the mend stage*, section Sign-off: the compare across all four sample buffer macros
+into one fail register missed setup at the slow corner by 0.318 ns, and the shared
+BIST address net broke the slew limit at the macro pins at the typical and fast
+corners. The register names below are those of the synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 48
+
+   * - Register
+     - Function
+   * - ``u_sample_buffer.g_pair[P].bist_en_q``, ``bist_wr_en_q``, ``bist_rd_en_q``,
+       ``bist_addr_q[7:0]``, ``bist_data_q``
+     - BIST enable, write, read, address and write data of pair P (0 or 1)
+   * - ``u_sample_buffer.g_pair[0].g_inject.bist_data_sb0_q``
+     - write data of SB0, which carries INJECT
+   * - ``u_mbist.sb_flag[3:0]``, ``u_mbist.sv_flag[7:0]``
+     - mismatch flag of each sample buffer and survivor macro
+
+The timing at the end of a test is given below in ``clk`` edges after the edge at
+which the bus registers issue the last read of ``down(r0)``. DONE is set two cycles
+after BIST_EN has fallen at the last macro, and five cycles after the last fail bit
+has settled, so PASS and the fail bits are final when DONE is read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Event
+     - Survivor macros
+     - Sample buffer macros
+   * - Last read taken by the macro
+     - 1
+     - 2
+   * - Read data registered beside the macro
+     - 2
+     - 3
+   * - Flag set
+     - 3
+     - 4
+   * - Fail bit settled
+     - 4
+     - 5
+   * - BIST_EN low at the macro
+     - 7
+     - 8
+   * - DONE and PASS set, flush released
+     - 10
+     - 10
+
+A test takes three ``clk`` cycles longer than at freeze, when DONE came seven edges
+after the last read. The registers and their behaviour as seen from APB are unchanged.
+
 
 Reference model
 ===============

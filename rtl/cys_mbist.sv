@@ -24,9 +24,13 @@ module cys_mbist (
   output logic             running
 );
 
+  // FINISH lasts until the last sample buffer flag has reached fail, five
+  // edges after the last read leaves the bus flops, plus the original margin.
+  // LEAVE has one cycle more than ENTER for the pair registers' bist_en.
   localparam int DRAIN_CYCLES  = 64;
   localparam int SETTLE_CYCLES = 2;
-  localparam int FINISH_CYCLES = 4;
+  localparam int FINISH_CYCLES = 6;
+  localparam int LEAVE_CYCLES  = 3;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -57,10 +61,15 @@ module cys_mbist (
   logic        expect_bit;
   logic        read_d1;
   logic        read_d2;
+  logic        read_d3;
   logic        expect_q;
   logic        expect_d1;
   logic        expect_d2;
-  logic [11:0] mismatch;
+  logic        expect_d3;
+  logic [3:0]  sb_mismatch;
+  logic [7:0]  sv_mismatch;
+  logic [3:0]  sb_flag;
+  logic [7:0]  sv_flag;
 
   // ---------------------------------------------------------------------------
   // Start and clock gate
@@ -143,7 +152,7 @@ module cys_mbist (
         FINISH: begin
           if (count_done) begin
             state   <= LEAVE;
-            count   <= 7'(SETTLE_CYCLES - 1);
+            count   <= 7'(LEAVE_CYCLES - 1);
             bist_en <= 1'b0;
           end else begin
             count <= count - 7'd1;
@@ -244,38 +253,57 @@ module cys_mbist (
   // Compare
   // ---------------------------------------------------------------------------
 
-  // A read issued from the bus flops is taken by the macro one edge later
-  // and its DOUT is registered beside the pins one edge after that, so the
-  // expected value is delayed by two more cycles.
+  // A survivor macro takes a read from the bus flops one edge later and its
+  // DOUT is registered beside the pins one edge after that, so its expected
+  // value is delayed by two cycles. The sample buffer macros take the bus
+  // through their own pair registers, one edge later again.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_d1   <= 1'b0;
       read_d2   <= 1'b0;
+      read_d3   <= 1'b0;
       expect_d1 <= 1'b0;
       expect_d2 <= 1'b0;
+      expect_d3 <= 1'b0;
     end else begin
       read_d1   <= bist_rd_en;
       read_d2   <= read_d1;
+      read_d3   <= read_d2;
       expect_d1 <= expect_q;
       expect_d2 <= expect_d1;
+      expect_d3 <= expect_d2;
     end
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_sample_compare
-    assign mismatch[k] = sb_bist_rd_data[k] != {32{expect_d2}};
+    assign sb_mismatch[k] = sb_bist_rd_data[k] != {32{expect_d3}};
   end
 
   for (genvar k = 0; k < 8; k++) begin : g_survivor_compare
-    assign mismatch[4+k] = sv_bist_rd_data[k] != {16{expect_d2}};
+    assign sv_mismatch[k] = sv_bist_rd_data[k] != {16{expect_d2}};
   end
 
+  // Flags
+  // One flag register per macro, so that each compare stays beside its own
+  // macro's read registers and only twelve single bits travel to fail.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sb_flag <= '0;
+      sv_flag <= '0;
+    end else begin
+      sb_flag <= sb_mismatch & {4{read_d3}};
+      sv_flag <= sv_mismatch & {8{read_d2}};
+    end
+  end
+
+  // Fail bits
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= '0;
     end else if (state == IDLE && start_edge) begin
       fail <= '0;
-    end else if (read_d2) begin
-      fail <= fail | mismatch;
+    end else begin
+      fail <= fail | {sv_flag, sb_flag};
     end
   end
 

@@ -207,6 +207,49 @@ module cys_sample_buffer (
   // m + ((j - m) mod 4), which is one word beyond m >> 2 when j < m mod 4.
   assign wrap = (4'b0001 << rd_req_base[1:0]) - 4'd1;
 
+  // BIST bus per macro pair
+  // One register set beside each pair of macros, so that no net carries the
+  // bus along the whole column. Pair 0 also holds the write data of SB0. The
+  // keep attribute on the process stops synthesis from merging the two sets
+  // again, and on the nets it gives the registers these names.
+  for (genvar p = 0; p < 2; p++) begin : g_pair
+    (* keep *) logic        bist_en_q;
+    (* keep *) logic        bist_wr_en_q;
+    (* keep *) logic        bist_rd_en_q;
+    (* keep *) logic [7:0]  bist_addr_q;
+    (* keep *) logic [31:0] bist_data_q;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bist_en_q    <= 1'b0;
+        bist_wr_en_q <= 1'b0;
+        bist_rd_en_q <= 1'b0;
+        bist_addr_q  <= '0;
+        bist_data_q  <= '0;
+      end else begin
+        bist_en_q    <= bist_en;
+        bist_wr_en_q <= bist_wr_en;
+        bist_rd_en_q <= bist_rd_en;
+        bist_addr_q  <= bist_addr;
+        bist_data_q  <= bist_wr_data;
+      end
+    end
+
+    if (p == 0) begin : g_inject
+      (* keep *) logic [31:0] bist_data_sb0_q;
+
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          bist_data_sb0_q <= '0;
+        end else begin
+          bist_data_sb0_q <= bist_wr_data_sb0;
+        end
+      end
+    end
+  end
+
   for (genvar j = 0; j < 4; j++) begin : g_macro
     logic [4:0]  word;
     logic [31:0] bist_data;
@@ -215,9 +258,9 @@ module cys_sample_buffer (
     assign rd_addr[j] = {rd_req_channel, word};
 
     if (j == 0) begin : g_inject
-      assign bist_data = bist_wr_data_sb0;
+      assign bist_data = g_pair[0].g_inject.bist_data_sb0_q;
     end else begin : g_plain
-      assign bist_data = bist_wr_data;
+      assign bist_data = g_pair[j/2].bist_data_q;
     end
 
     cys_sram_2p u_sram (
@@ -230,10 +273,10 @@ module cys_sample_buffer (
       .rd_addr      (rd_addr[j]),
       .rd_data      (rd_data[j]),
       .bist_clk     (clk),
-      .bist_en      (bist_en),
-      .bist_wr_en   (bist_wr_en),
-      .bist_rd_en   (bist_rd_en),
-      .bist_addr    (bist_addr),
+      .bist_en      (g_pair[j/2].bist_en_q),
+      .bist_wr_en   (g_pair[j/2].bist_wr_en_q),
+      .bist_rd_en   (g_pair[j/2].bist_rd_en_q),
+      .bist_addr    (g_pair[j/2].bist_addr_q),
       .bist_wr_data (bist_data)
     );
   end
