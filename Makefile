@@ -20,6 +20,34 @@ test:
 model:
 	$(PYTHON) model/ber.py
 
+# Memory test with a fault at the last read of each macro, on the RTL with
+# the kit's SRAM models. The bad input makes DONE come before the last fail
+# bit settles, and the check must then fail.
+MBIST_DIR   ?= build/mbist_faults
+MBIST_RTL   ?= rtl
+SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+                 RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_1P_256x16_c2_bm_bist.v \
+                 RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+
+.PHONY: mbist_faults mbist_faults_bad
+
+mbist_faults:
+	@rm -rf $(MBIST_DIR) && mkdir -p $(MBIST_DIR)
+	verilator --binary --timing --build-jobs 1 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+	  --top-module mbist_fault_tb --Mdir $(MBIST_DIR)/obj -o mbist_fault_tb \
+	  $(SRAM_MODELS) $(patsubst rtl/%,$(MBIST_RTL)/%,$(RTL_FILES)) tb/mbist_fault_tb.sv \
+	  > $(MBIST_DIR)/build.log 2>&1 || { tail -n 20 $(MBIST_DIR)/build.log; exit 1; }
+	$(MBIST_DIR)/obj/mbist_fault_tb > $(MBIST_DIR)/run.log 2>&1; grep -E "^(MBIST|FAIL)" $(MBIST_DIR)/run.log; \
+	  grep -qx "MBIST FAULTS PASS" $(MBIST_DIR)/run.log && ! grep -q "^FAIL" $(MBIST_DIR)/run.log
+
+mbist_faults_bad:
+	@rm -rf $(MBIST_DIR)_bad && mkdir -p $(MBIST_DIR)_bad && cp -r rtl $(MBIST_DIR)_bad/rtl
+	patch -s -d $(MBIST_DIR)_bad -p1 < tests/cases/mbist_early_done.patch
+	@! $(MAKE) --no-print-directory mbist_faults MBIST_DIR=$(MBIST_DIR)_bad/run MBIST_RTL=$(MBIST_DIR)_bad/rtl
+	@grep -qF "macro 0: PASS 1, fail bits 001" $(MBIST_DIR)_bad/run/run.log
+	@echo "mbist_faults failed on its bad input, as it must"
+
 # ---------------------------------------------------------------------------
 # Flow
 # ---------------------------------------------------------------------------

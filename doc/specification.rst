@@ -1120,6 +1120,17 @@ reset; it was seen to fail on the deliberate fault ``tests/faults/async_ready.pa
 Sign-off runs the testbench on the synthesized and final netlists, so
 ``mbist_pass_fail`` also runs on the final netlist.
 
+``make mbist_faults`` checks the memory test's compare and its DONE timing at every
+macro, which the testbench can't do because INJECT reaches SB0 alone and the
+testbench stays outside the design. It runs the RTL in Verilator with the kit's SRAM
+models, once without a fault and then once for each macro with bit 0 of that macro's
+last read inverted at the compare input. Every run must compare 1,280 reads, the run
+without a fault must pass, and each of the others must end with DONE, PASS clear and
+exactly the fail bit of its macro. ``make mbist_faults_bad`` applies
+``tests/cases/mbist_early_done.patch``, which shortens FINISH to one cycle so that DONE
+comes before the sample buffer flags of the last read reach the fail bits, and the
+check must then fail on SB0 to SB3.
+
 The project's own checks of the routed design cover what sign-off does not measure.
 ``make signoff`` runs them after the sign-off command, each on the final netlist or
 database, and each was seen to fail on a bad input of its own in tests/cases/. They are
