@@ -957,8 +957,8 @@ order. Each macro's read data is compared with the expected background beside th
 macro and the result is registered there as the macro's flag. The flags are combined
 into the fail bits one cycle later.
 
-The pair registers and the per-macro flags are a change of the RTL after freeze. Its
-reason is the sign-off report of *Second pass to GDS: routed repair in two rounds and
+The pair registers and the per-macro flags are a change of the RTL after freeze, and
+its reason is the sign-off report of *Second pass to GDS: routed repair in two rounds and
 the mend stage*, section Sign-off: the compare across all four sample buffer macros
 into one fail register missed setup at the slow corner by 0.318 ns, and the shared
 BIST address net broke the slew limit at the macro pins at the typical and fast
@@ -977,6 +977,12 @@ corners. The register names below are those of the synthesized netlist.
      - write data of SB0, which carries INJECT
    * - ``u_mbist.sb_flag[3:0]``, ``u_mbist.sv_flag[7:0]``
      - mismatch flag of each sample buffer and survivor macro
+
+Synthesis merges the bits of a write data word that always carry the same value, so
+``bist_data_q[0]`` stands for the whole word of its pair and
+``bist_data_sb0_q[1]`` for bits 31 to 1 of SB0's. The pair registers need hold
+buffers, because the BIST address hold time at the macro is longer than a register's
+clock-to-output.
 
 The timing at the end of a test is given below in ``clk`` edges after the edge at
 which the bus registers issue the last read of ``down(r0)``. DONE is set two cycles
