@@ -266,6 +266,62 @@ set pin_regions [dict create \
   west  [list left   [expr {$core_y0 + $::env(COLUMN_BOTTOM)}] $column_y1] \
   east  [list right  [expr {$survivor_y1 + $halo}] [expr {$keepout_y0 - $halo}]] \
   south [list bottom [expr {$core_x0 + $halo}] [expr {$survivor_x0 - $halo}]]]
+
+# Core clock pin below the centroid of its sinks, at most as far east as the
+# south region reaches. Registers are not placed yet and spread over the rows,
+# so the centroid of the row area stands in for them, while the macro clock
+# pins count at their own places. place_pin leaves the pin FIRM, so the pin
+# placer keeps it here in this stage and in global placement.
+proc clock_sinks {net registers_name macro_pins_name} {
+  upvar $registers_name registers $macro_pins_name macro_pins
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set gated [$inst findITerm GCLK]
+    if {$gated ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+      if {[$gated getNet] ne "NULL"} {
+        clock_sinks [$gated getNet] registers macro_pins
+      }
+    } elseif {[[$inst getMaster] isBlock]} {
+      lappend macro_pins [lrange [$iterm getAvgXY] 1 2]
+    } else {
+      incr registers
+    }
+  }
+}
+
+set registers  0
+set macro_pins {}
+clock_sinks [[$block findBTerm clk] getNet] registers macro_pins
+
+set row_area 0.0
+set row_x    0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set area [expr {double([$box dx]) * [$box dy]}]
+  set row_area [expr {$row_area + $area}]
+  set row_x [expr {$row_x + $area * ([$box xMin] + [$box xMax]) / 2.0}]
+}
+set sum_x [expr {$registers * $row_x / $row_area}]
+foreach point $macro_pins {
+  set sum_x [expr {$sum_x + [lindex $point 0]}]
+}
+set centroid_x [expr {$sum_x / ($registers + [llength $macro_pins]) / $dbu}]
+
+set pin_layer    [$tech findLayer $::env(PIN_LAYER_V)]
+set pin_pitch    [expr {double([$pin_layer getPitchX]) / $dbu}]
+set pin_width    [expr {2.0 * [$pin_layer getWidth] / $dbu}]
+set pin_depth    [expr {double($::env(CLOCK_PIN_DEPTH))}]
+set south_east   [expr {[lindex [dict get $pin_regions south] 2] - $pin_pitch}]
+set clock_pin_x  [expr {floor(min($centroid_x, $south_east) / $pin_pitch) * $pin_pitch}]
+place_pin -pin_name clk -layer $::env(PIN_LAYER_V) \
+  -location [list $clock_pin_x [expr {$pin_depth / 2}]] \
+  -pin_size [list $pin_width $pin_depth]
+puts [format "clk pin at x = %.2f um: sink centroid %.2f um (%d registers, %d macro pins), region ends at %.2f um" \
+  $clock_pin_x $centroid_x $registers [llength $macro_pins] [lindex [dict get $pin_regions south] 2]]
+
 constrain_pins $pin_regions
 place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V)
 

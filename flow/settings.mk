@@ -60,6 +60,8 @@ export PINS_SOUTH         = clk rst_n pclk presetn paddr* psel penable pwrite pw
                             pslverr test_mode scan_*
 export PIN_LAYER_H        = Metal3
 export PIN_LAYER_V        = Metal2
+# clk pin: double Metal2 width, and deep enough for a double-cut landing
+export CLOCK_PIN_DEPTH    = 1.44
 export MIN_ROUTING_LAYER  = Metal2
 export MAX_ROUTING_LAYER  = TopMetal1
 
