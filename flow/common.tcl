@@ -44,8 +44,9 @@ proc write_stage {stage} {
   write_db $::flow_dir/$stage/$::top.odb
 }
 
-# Per-layer wire resistance and capacitance, correlated by the installed flow
-# for this kit, since the tech LEF's figures leave out vias and coupling.
+# Per-layer wire resistance and capacitance per corner, fitted to the
+# extraction of a routed database of this block (make wire_rc_fit), since
+# the tech LEF's figures leave out vias, coupling and routing detours.
 proc set_wire_model {} {
   source $::env(WIRE_RC_TCL)
 }

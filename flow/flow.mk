@@ -23,7 +23,7 @@ GROUTE_DB      := $(FLOW_DIR)/global_route/$(TOP).odb
 ROUTE_DB       := $(FLOW_DIR)/route/$(TOP).odb
 FINAL_DB       := $(FLOW_DIR)/final/$(TOP).odb
 FINAL_GDS      := $(FLOW_DIR)/final/$(TOP).gds
-FLOW_COMMON    := flow/common.tcl flow/report.tcl flow/repair.tcl $(CONSTRAINTS)
+FLOW_COMMON    := flow/common.tcl flow/report.tcl flow/repair.tcl $(WIRE_RC_TCL) $(CONSTRAINTS)
 
 # Each stage depends on the content stamp of its script, the common scripts,
 # the constraints and the settings they read; the stamps are remade on every
@@ -39,7 +39,7 @@ $(FLOW_DIR)/stamps/%.md5: FORCE
 FORCE:
 
 .PHONY: synth floorplan scan grid global_place place cts global_route route eco1 eco2 mend final gds views check_floorplan \
-        check_floorplan_bad flow_clean
+        check_floorplan_bad flow_clean wire_rc_fit wire_rc_correlate
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -167,6 +167,37 @@ $(FLOW_DIR)/views/$(TOP)_%.lib: $(call STAMP,views) $(FINAL_DB) $(call PARASITIC
 	@rm -f $@
 	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(dir $@)views_$*.log 2>&1 || { tail -n 16 $(dir $@)views_$*.log; exit 1; }
 	@test -f $@
+
+# ---------------------------------------------------------------------------
+# Wire model fit
+# ---------------------------------------------------------------------------
+
+# Fits the global route's wire model to the extraction of a routed database,
+# by default this build's final database and the whole sign-off run's SPEF.
+# The fit is printed as flow/wire_rc.tcl, which is committed by hand, since a
+# clean checkout has no routed database.
+WIRE_RC_DB    ?= $(FINAL_DB)
+WIRE_RC_SPEF  ?= build/signoff/full/parasitics
+WIRE_RC_OUT   := $(FLOW_DIR)/wire_rc
+WIRE_RC_SOURCE ?= $(WIRE_RC_DB)
+WIRE_RC_DATA   = WIRE_RC_DB=$(WIRE_RC_DB) WIRE_RC_SPEF=$(WIRE_RC_SPEF) WIRE_RC_OUT=$(WIRE_RC_OUT) \
+                 $(OPENROAD) scripts/wire_rc_data.tcl
+
+wire_rc_fit:
+	@mkdir -p $(WIRE_RC_OUT)
+	WIRE_RC_STEP=lengths $(WIRE_RC_DATA) > $(WIRE_RC_OUT)/lengths.log 2>&1 || { tail -n 20 $(WIRE_RC_OUT)/lengths.log; exit 1; }
+	$(PYTHON) scripts/wire_rc_fit.py fit --data $(WIRE_RC_OUT) --extracted $(WIRE_RC_SPEF)/typ_1p20V_25C.spef \
+	  --source "$(WIRE_RC_SOURCE)" --model $(WIRE_RC_OUT)/wire_rc.tcl
+
+# Endpoint slack under the installed flow's model, the committed one and the
+# extraction, on the same global route
+WIRE_RC_MODELS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl flow/wire_rc.tcl
+
+wire_rc_correlate:
+	@mkdir -p $(WIRE_RC_OUT)
+	WIRE_RC_STEP=slacks WIRE_RC_MODEL="$(WIRE_RC_MODELS)" $(WIRE_RC_DATA) > $(WIRE_RC_OUT)/slacks.log 2>&1 || { tail -n 20 $(WIRE_RC_OUT)/slacks.log; exit 1; }
+	$(PYTHON) scripts/wire_rc_fit.py correlate --data $(WIRE_RC_OUT) \
+	  --models $(foreach m,$(WIRE_RC_MODELS),$(basename $(notdir $(m)))) | tee $(WIRE_RC_OUT)/correlation.rpt
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan check

@@ -22,7 +22,7 @@ export DONT_USE           = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_d
                             sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*
 export THREADS            = 8
 export CONSTRAINTS        = constraints/cyanite_sync.sdc
-export WIRE_RC_TCL        = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+export WIRE_RC_TCL        = flow/wire_rc.tcl
 
 # ---------------------------------------------------------------------------
 # Synthesis
