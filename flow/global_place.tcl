@@ -17,6 +17,50 @@ repair_tie_fanout -separation 5 [lindex $::env(TIE_HIGH) 0]/[lindex $::env(TIE_H
 repair_tie_fanout -separation 5 [lindex $::env(TIE_LOW) 0]/[lindex $::env(TIE_LOW) 1]
 
 # ---------------------------------------------------------------------------
+# Macro pin fanout
+# ---------------------------------------------------------------------------
+
+# The memory test's pair registers drive up to 64 macro data pins with one
+# flop, since every bit of a word carries the same value, and the resizer's
+# buffering stops on such a net (RSZ-2008, wire step options empty). Macro
+# pins of a net beyond the fanout limit are therefore split into groups of
+# eight in pin order, each behind its own buffer, before any repair.
+set buffer_master [[ord::get_db] findMaster $::env(MACRO_FANOUT_BUFFER)]
+set fanout_limit  8
+set split_nets    0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] <= $fanout_limit} {
+    continue
+  }
+  set pins [lsort -command {apply {{a b} {
+    expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+  }}} $pins]
+  set name [$net getName]
+  for {set first 0} {$first < [llength $pins]} {incr first $fanout_limit} {
+    set group [expr {$first / $fanout_limit}]
+    set buffer [odb::dbInst_create $block $buffer_master "macro_fanout_${split_nets}_$group"]
+    set branch [odb::dbNet_create $block "macro_fanout_${split_nets}_${group}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach iterm [lrange $pins $first [expr {$first + $fanout_limit - 1}]] {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+  }
+  puts [format "macro pin fanout: %s split into %d groups" $name [expr {($group + 1)}]]
+  incr split_nets
+}
+
+# ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
 

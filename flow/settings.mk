@@ -86,6 +86,7 @@ export TM1_PER_TAP        = 10
 
 export SCAN_CHAINS        = clk clk clk clk clk clk dc_clk pclk
 export SCAN_OUT_GATE      = sg13g2_and2_1
+export MACRO_FANOUT_BUFFER = sg13g2_buf_4
 
 # ---------------------------------------------------------------------------
 # Placement
