@@ -1031,10 +1031,12 @@ listed below.
        quarter and a half sample late. All channels lock within 1.2 ms, with
        ``m_axis_tready`` random at 80%.
    * - ``vectors``
-     - Recorded beats of eight channels, each with its own Eb/N0 (3 to 10 dB), carrier
-       phase, timing offset, clock offset and values in all four channel registers,
-       none of them a reset value. STARVE_LIMIT is 0xFFFF, so each channel starts at
-       its first beat. The beats arrive 3% below the core's rate, with jitter and
+     - Recorded beats of eight channels, each with its own Eb/N0 (3 to 10 dB), input
+       level (300 to 1,000), carrier phase, timing offset, clock offset and values in
+       all four channel registers, none of them a reset value. Each LOCK_LEVEL lies
+       at the median of the channel's own lock averages, so the flags change often
+       and an error in the low bits of the detector shows in ``m_axis_tuser``.
+       STARVE_LIMIT is 0xFFFF, so each channel starts at its first beat. The beats arrive 3% below the core's rate, with jitter and
        pauses of up to 1.5 us, and ``m_axis_tready`` is random with holds of up to
        3 us and an occasional hold of up to 4.5 us, so bubbles for lack of input
        and of room fall at random. Every word
