@@ -95,8 +95,8 @@
       "+test=apb_write_in_core_reset",
       "+test=starve",
       "+test=mbist_traffic",
-      "+test=mbist_pass_fail",
       "+test=timing_offset",
+      "+test=input_level",
       "+test=vectors"
     ]
   },

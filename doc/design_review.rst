@@ -59,7 +59,7 @@ fix, the final fix is given.
        slots bubbles). BIST enables switch only after the input side acknowledges with
        all ``A_MEN`` low. The 2P macros are read only through port B. The test ends with
        a flush and re-acquisition.
-     - ``mbist_traffic``, ``mbist_pass_fail`` on the final netlist
+     - ``mbist_traffic``, with its pass and fail tests, on the final netlist
    * - R3
      - medium
      - The core reset reached the ``dc_clk`` side only through a synchronizer. Up to

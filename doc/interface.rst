@@ -411,7 +411,13 @@ and the channels stay disabled.
 LOCK_STATUS, FLAGS, MBIST_STATUS and the running state of the memory test form a
 status word, which ``cys_status_bridge`` samples as a whole in ``clk`` and loads at
 once in ``pclk``. A change in the core is seen by a read that starts 32 ``pclk`` cycles
-or more after it. While the core is in reset, the status word keeps its last value.
+or more after it. The word is sampled once, held until ``pclk`` has loaded it, and
+loaded two synchronizer cycles after its request, so a read returns the status word as
+it was sampled more than three ``pclk`` cycles before the read's access phase began.
+The OVERFLOW flag of a discarded beat enters the status word one ``dc_clk`` cycle and
+four ``clk`` cycles after the beat's transfer at the earliest. A read whose access
+phase begins within 101 ns of that transfer therefore never shows the flag. While the
+core is in reset, the status word keeps its last value.
 
 These bounds hold with ``clk`` at 140 MHz and ``pclk`` at 50 MHz.
 

@@ -549,6 +549,64 @@ This is Re{Y0} for alpha = 0 and alpha Im{Y0 + Y1} otherwise, so each state need
 one rotation of y0d and one of vd. Path metrics have 13 bits and wrap modulo 2^13. A
 metric x is greater than a metric y when (x - y) mod 2^13 lies in 1 to 4095.
 
+Input level
+-----------
+
+The input level A is the magnitude of the signal in one complex input sample, in
+input LSB, without the noise. The block accepts levels from 300 to 1,000 (16.7 to
+6.2 dB below full scale) with noise at the workload's 6 dB Eb/N0, which adds A/2 rms
+to each component at two samples per bit. The register defaults serve levels from 660
+up. The testbench runs at A = 819 (0.4 of full scale) unless a run says otherwise.
+
+Every value from the interpolants to the detector input is proportional to A. The
+peaks of a noiseless signal are listed below with the level at which each one
+saturates. The detector input vd = sat9((y0 + y1) >>> 6), formed with the held y1,
+saturates first.
+
+==========================  ==========  ==========  =================
+Value                       Width       Peak        Saturates from A
+==========================  ==========  ==========  =================
+Input sample, I or Q        12 bits     A           2,047
+z_half, z_on                14 bits     2.13A       3,850
+y0, ym                      16 bits     10.5A       3,120
+y1 held, y1 >>> 6           8 bits      0.078A      1,620
+y0d, ymd                    9 bits      0.165A      1,550
+vd                          9 bits      0.237A      1,080
+==========================  ==========  ==========  =================
+
+The top of the range is set by vd. At A = 1,000 with noise at 6 dB, 9.0% of the vd
+values and 1.4% of the input samples saturate, and the model's bit error rate is
+9.2e-3 against 6.6e-3 at A = 600. At A = 1,100 it is 9.6e-3, too close to the bench
+bound of 1e-2 to count as accepted.
+
+The bottom of the range is set by the two level-dependent settings. The lock
+averages, compared with LOCK_LEVEL, are proportional to A. Locked at 6 dB, the
+timing average is 5.2A and the phase average 3.3A, and they dip to 0.90 and 0.84 of
+that. The default thresholds (2,880 and 1,600) therefore hold lock from A = 660 with
+about 7% and 12% to spare, and at A = 600 the model's timing flag already drops in
+0.2% of its steps. Below A = 660 software sets TIMING_LEVEL to 4.4A and PHASE_LEVEL to
+2.4A, which keeps the same margins. The carrier phase error is also proportional to
+A, so the gain of each state's phase loop is A/2^PHASE_SHIFT. PHASE_SHIFT 0 restores the gain of the default shift
+of 1 at A = 600 down to A = 300, and below that it can only fall. At A = 300, y0d
+peaks at about 50 and the model's bit error rate is 7.0e-3. The model still decodes
+further down (8.2e-3 at A = 150), but with the phase loops below their designed gain,
+so the range ends at 300. The timing loop gains stay at their defaults over the whole
+range, so the timing loop bandwidth follows A (in the model, both lock flags are set
+after at most 322 steps at A = 300 and 137 at A = 1,000).
+
+The settings for each part of the range are given below.
+
+==============  ======================================  ===========
+Level A         LOCK_LEVEL                              PHASE_SHIFT
+==============  ======================================  ===========
+300 to 425      PHASE_LEVEL 2.4A, TIMING_LEVEL 4.4A     0
+425 to 660      PHASE_LEVEL 2.4A, TIMING_LEVEL 4.4A     1
+660 to 1,000    0x06400B40 (default)                    1
+==============  ======================================  ===========
+
+The figures are those of *Model input level range*, eight runs of 6,000 bits at each
+level with ``model/levels.py``.
+
 
 Special cases
 =============
@@ -639,14 +697,17 @@ bits (``sv_bits``), and a word holds STEPS_PER_WORD = 16/NUM_STATES steps. Step 
 counted from the channel's restart, goes to word (j / STEPS_PER_WORD) mod 256, field
 f = j mod STEPS_PER_WORD, bits [NUM_STATES*(f+1)-1 : NUM_STATES*f], written with a
 bit mask. The write takes the channel's own slot at the macro, and traceback reads use
-the other seven.
+the other seven. The macro is enabled only for the step write and for trace reads, and
+``A_REN`` is low in a write cycle, so a write does not change ``DOUT``.
 
 Traceback
 ---------
 
 The traceback block is 32 steps, one output word, and the depth is 64 steps. Block b
 is traced as soon as steps 0 to 95+32b exist. The trace starts from the best state of
-step 95+32b and runs back to step 32b, reading 96/STEPS_PER_WORD complete words. The
+step 95+32b and runs back to step 32b, reading 96/STEPS_PER_WORD complete words (12 at
+NUM_STATES 2) from the newest down. It issues exactly that many reads, none after its
+last word, and the macro is not read between traces. The
 decided bits of steps 32b to 32b+31 form the word, bit 31 being step 32b. The word's
 lock flags are those of the channel when its trace starts. The first word after a
 restart thus covers the first 32 bits and leaves after bit 96. The finished word waits
@@ -968,7 +1029,8 @@ generates SOQPSK-TG at two samples per bit for all eight channels, with a random
 payload, random timing and carrier phase, small rate offsets and noise at 6 dB Eb/N0.
 It aligns each channel's words with the payload, in any of the patterns of section
 `Carrier phase ambiguity`_, and fails on a slip, a repeated or lost word, or a bit
-error rate above 1e-2. The ``vectors`` run instead compares every output word and its
+error rate above 1e-2. Below 20,000 checked bits the bound is 2e-2, because errors
+come in bursts and a short count scatters. The ``vectors`` run instead compares every output word and its
 ``m_axis_tuser`` exactly with the reference model. Each run is chosen by
 ``+test=NAME``, and all runs together take less than 40 s on the RTL. The runs are
 listed below.
@@ -992,7 +1054,11 @@ listed below.
    * - ``overflow``
      - One channel 10% fast. Only that channel sets OVERFLOW, the flag stays set after
        the channel is back at its rate, a W1C write clears it, and the other channels
-       are unaffected.
+       are unaffected. Then, with every buffer full, the output held off and the input
+       stopped, 96 single beats of one channel are discarded at known ``dc_clk`` edges
+       and FLAGS is read 56 to 244 ns after each. No read whose access phase begins
+       within one ``dc_clk``, four ``clk`` and three ``pclk`` cycles of its beat
+       (101 ns) may show the flag, and a read 1 us after the beat must show it.
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic, 2 ns and 5 us long. ``s_axis_tready`` falls
        within three ``dc_clk`` edges, all channels re-acquire without setting a flag,
@@ -1022,14 +1088,19 @@ listed below.
        others keep theirs, and re-acquires when its input returns.
    * - ``mbist_traffic``
      - START during traffic. START reads 1 at once, ``s_axis_tready`` stays low during
-       the test, DONE and PASS are set, and all channels re-acquire.
-   * - ``mbist_pass_fail``
-     - A test passes, a test with INJECT sets only the fail bit of SB0 and clears PASS,
-       and a further test without INJECT passes.
+       the test, DONE and PASS are set, and all channels re-acquire. Then a test
+       passes, a test with INJECT sets only the fail bit of SB0 and clears PASS, and a
+       further test without INJECT passes.
    * - ``timing_offset``
      - Two channels whose RATE is 1% away from the true samples per bit, starting a
        quarter and a half sample late. All channels lock within 1.2 ms, with
        ``m_axis_tready`` random at 80%.
+   * - ``input_level``
+     - Four channels at A = 300 with LOCK_LEVEL 0x02D00528 and PHASE_SHIFT 0, and four
+       at A = 1,000 with the defaults (section `Input level`_). All channels lock
+       within 800 us and no flag is set. Over the next 200 us, ten reads of
+       LOCK_STATUS show every lock flag set, no word carries a cleared flag, and the
+       bit error rate of each group of four (14,000 bits) stays below 2e-2.
    * - ``vectors``
      - Recorded beats of eight channels, each with its own Eb/N0 (3 to 10 dB), input
        level (300 to 1,000), carrier phase, timing offset, clock offset and values in
@@ -1044,6 +1115,33 @@ listed below.
        model's, no other word is sent, no flag is set, and LOCK_STATUS ends with the
        flags of each channel's last step.
 
+Sign-off's mutants check runs these runs on mutants of the RTL. Two mutants of the
+traceback of channel 5 change nothing that a port can see, so no run catches them.
+They are listed below with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no port sees it
+   * - ``read_enable`` of the survivor macro wrapper stuck at 1
+     - ``A_REN`` is then also high in write cycles, and the macro writes through to
+       ``DOUT``. A write is issued only in the channel's own slot, which issues no trace
+       read, so the written word reaches the register beside the pins in a cycle whose
+       data the trace does not take, and the next read replaces it. In idle cycles
+       ``A_MEN`` is low and ``A_REN`` has no effect, and during a memory test the BIST
+       port drives the macro.
+   * - bit 0 of the trace's remaining read count stuck at 1
+     - The count never reaches zero, so the trace goes on reading until its last word
+       has arrived, up to three reads beyond its 12. These reads go to older words,
+       their data arrives after the trace has ended and is not taken, and the next
+       trace reloads the count and its first word.
+
+Both are of the kinds that the check sets aside once its analysis finishes (a RAM's
+pins while idle, reads that no output uses), which it does not do on this design, so
+they count as survivors.
+
 The files of the ``vectors`` run, ``tests/cases/tb_vectors_beats.hex``,
 ``tb_vectors_words.hex`` and ``tb_vectors_setup.hex``, are written by the reference
 model with ``python3 model/gen_vectors.py`` from the project's root. It runs the
@@ -1055,9 +1153,14 @@ that starts its trace.
 The ``vectors`` run checks, under random bubbles, that correction k steers bit k+2,
 since the model applies each correction exactly so. The bench's input port watch
 fails any change of ``s_axis_tready`` off a rising ``dc_clk`` edge outside the input
-reset; it was seen to fail on the deliberate fault ``tests/faults/async_ready.patch``.
-Sign-off runs the testbench on the synthesized and final netlists, so
-``mbist_pass_fail`` also runs on the final netlist.
+reset; it was seen to fail on the deliberate fault ``tests/faults/async_ready.patch``. The
+``input_level`` run was seen to fail outside the range, with ``+level_high=1400`` (the
+high group slips) and with ``+low_lock_level=06400B40`` (the default thresholds, which
+the low group never reaches). The status timing check of ``overflow`` fails on the
+status bridge sampling again while its request is open, and the ``vectors`` run on a
+stuck low bit in the matched filter trees or in the rotator sums.
+Sign-off runs the testbench on the synthesized and final netlists, so the memory
+test pass and fail sequence of ``mbist_traffic`` also runs on the final netlist.
 
 The project's own checks of the routed design cover what sign-off does not measure.
 ``make signoff`` runs them after the sign-off command, each on the final netlist or

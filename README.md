@@ -113,13 +113,13 @@ Known weaknesses, found by runs or by reading, and not yet answered:
   break on 7 nets); it is not in the flow.
 - Three clk chains end on registers taken from chain 2, 1.3 to 1.6 mm from their walks'
   ends, because few registers outside the register file have a closed reset cone.
-- The five mutant survivors of the first draws remain without a better test: two
-  datapath faults below the rounding point, a survivor RAM read enable stuck on while
-  idle, extra traceback reads after a trace, and a status word that arrives early.
+- Two mutant survivors of the draw change nothing at the ports and stay survivors: a
+  survivor RAM read enable stuck on, and extra traceback reads after a trace. The
+  specification's test plan gives the reason for each.
 - Acquisition with a 2% nominal-rate error has a rare tail: 2 of 1,200 model runs at
   two states locked after more than 1,500 bits (runs/model_ber.rst).
-- The lock thresholds and the phase loop gain scale with the input level; only the
-  nominal level was run.
+- The input level range (300 to 1,000 LSB) was run in the model at 6 dB Eb/N0 only,
+  without a carrier frequency offset (runs/model_levels.rst).
 - The flow takes the wire RC, extraction rules and GDS layer map of the kit's platform
   files from `$FLOW_HOME` at run time.
 - The congestion map is drawn from the global router's guides, which are widened by a
