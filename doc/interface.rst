@@ -419,7 +419,7 @@ four ``clk`` cycles after the beat's transfer at the earliest. A read whose acce
 phase begins within 101 ns of that transfer therefore never shows the flag. While the
 core is in reset, the status word keeps its last value.
 
-These bounds hold with ``clk`` at 140 MHz and ``pclk`` at 50 MHz.
+These bounds hold with ``clk`` at 140 MHz, ``dc_clk`` at 80 MHz and ``pclk`` at 50 MHz.
 
 
 Concurrent requests

@@ -579,20 +579,20 @@ values and 1.4% of the input samples saturate, and the model's bit error rate is
 9.2e-3 against 6.6e-3 at A = 600. At A = 1,100 it is 9.6e-3, too close to the bench
 bound of 1e-2 to count as accepted.
 
-The bottom of the range is set by the two level-dependent settings. The lock
-averages, compared with LOCK_LEVEL, are proportional to A. Locked at 6 dB, the
-timing average is 5.2A and the phase average 3.3A, and they dip to 0.90 and 0.84 of
-that. The default thresholds (2,880 and 1,600) therefore hold lock from A = 660 with
-about 7% and 12% to spare, and at A = 600 the model's timing flag already drops in
-0.2% of its steps. Below A = 660 software sets TIMING_LEVEL to 4.4A and PHASE_LEVEL to
-2.4A, which keeps the same margins. The carrier phase error is also proportional to
-A, so the gain of each state's phase loop is A/2^PHASE_SHIFT. PHASE_SHIFT 0 restores the gain of the default shift
-of 1 at A = 600 down to A = 300, and below that it can only fall. At A = 300, y0d
-peaks at about 50 and the model's bit error rate is 7.0e-3. The model still decodes
-further down (8.2e-3 at A = 150), but with the phase loops below their designed gain,
-so the range ends at 300. The timing loop gains stay at their defaults over the whole
-range, so the timing loop bandwidth follows A (in the model, both lock flags are set
-after at most 322 steps at A = 300 and 137 at A = 1,000).
+The bottom of the range is set by the two level-dependent settings. The lock averages,
+compared with LOCK_LEVEL, are proportional to A. Locked at 6 dB, the timing average is
+5.2A and the phase average 3.3A, and they dip to 0.90 and 0.84 of that. The default
+thresholds (2,880 and 1,600) therefore hold lock from A = 660 with about 7% and 12% to
+spare, and at A = 600 the model's timing flag already drops in 0.2% of its steps.
+Below A = 660 software sets TIMING_LEVEL to 4.4A and PHASE_LEVEL to 2.4A, which keeps
+the same margins. The carrier phase error is also proportional to A, so the gain of
+each state's phase loop is A/2^PHASE_SHIFT. PHASE_SHIFT 0 restores the gain of the
+default shift of 1 at A = 600 down to A = 300, and below that it can only fall. At
+A = 300, y0d peaks at about 50 and the model's bit error rate is 7.0e-3. The model still
+decodes further down (8.2e-3 at A = 150), but with the phase loops below their
+designed gain, so the range ends at 300. The timing loop gains stay at their defaults
+over the whole range, so the timing loop bandwidth follows A (in the model, both lock
+flags are set after at most 322 steps at A = 300 and 137 at A = 1,000).
 
 The settings for each part of the range are given below.
 
@@ -1030,10 +1030,10 @@ payload, random timing and carrier phase, small rate offsets and noise at 6 dB E
 It aligns each channel's words with the payload, in any of the patterns of section
 `Carrier phase ambiguity`_, and fails on a slip, a repeated or lost word, or a bit
 error rate above 1e-2. Below 20,000 checked bits the bound is 2e-2, because errors
-come in bursts and a short count scatters. The ``vectors`` run instead compares every output word and its
-``m_axis_tuser`` exactly with the reference model. Each run is chosen by
-``+test=NAME``, and all runs together take less than 40 s on the RTL. The runs are
-listed below.
+come in bursts and a short count scatters. The ``vectors`` run instead compares every
+output word and its ``m_axis_tuser`` exactly with the reference model. Each run is
+chosen by ``+test=NAME``, and all runs together take less than 40 s on the RTL. The
+runs are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1104,16 +1104,15 @@ listed below.
    * - ``vectors``
      - Recorded beats of eight channels, each with its own Eb/N0 (3 to 10 dB), input
        level (300 to 1,000), carrier phase, timing offset, clock offset and values in
-       all four channel registers, none of them a reset value. Each LOCK_LEVEL lies
-       at the median of the channel's own lock averages, so the flags change often
-       and an error in the low bits of the detector shows in ``m_axis_tuser``.
-       STARVE_LIMIT is 0xFFFF, so each channel starts at its first beat. The beats arrive 3% below the core's rate, with jitter and
-       pauses of up to 1.5 us, and ``m_axis_tready`` is random with holds of up to
-       3 us and an occasional hold of up to 4.5 us, so bubbles for lack of input
-       and of room fall at random. Every word
-       and its lock flags equal the
-       model's, no other word is sent, no flag is set, and LOCK_STATUS ends with the
-       flags of each channel's last step.
+       all four channel registers, none of them a reset value. Each LOCK_LEVEL lies at
+       the median of the channel's own lock averages, so the flags change often and an
+       error in the low bits of the detector shows in ``m_axis_tuser``. STARVE_LIMIT
+       is 0xFFFF, so each channel starts at its first beat. The beats arrive 3% below
+       the core's rate, with jitter and pauses of up to 1.5 us, and ``m_axis_tready``
+       is random with holds of up to 3 us and an occasional hold of up to 4.5 us, so
+       bubbles for lack of input and of room fall at random. Every word and its lock
+       flags equal the model's, no other word is sent, no flag is set, and LOCK_STATUS
+       ends with the flags of each channel's last step.
 
 Sign-off's mutants check runs these runs on mutants of the RTL. Two mutants of the
 traceback of channel 5 change nothing that a port can see, so no run catches them.
@@ -1151,16 +1150,16 @@ changes. The word of block b carries the lock flags after step 95+32b, the step
 that starts its trace.
 
 The ``vectors`` run checks, under random bubbles, that correction k steers bit k+2,
-since the model applies each correction exactly so. The bench's input port watch
-fails any change of ``s_axis_tready`` off a rising ``dc_clk`` edge outside the input
-reset; it was seen to fail on the deliberate fault ``tests/faults/async_ready.patch``. The
+since the model applies each correction exactly so. The bench's input port watch fails
+any change of ``s_axis_tready`` off a rising ``dc_clk`` edge outside the input reset;
+it was seen to fail on the deliberate fault ``tests/faults/async_ready.patch``. The
 ``input_level`` run was seen to fail outside the range, with ``+level_high=1400`` (the
 high group slips) and with ``+low_lock_level=06400B40`` (the default thresholds, which
 the low group never reaches). The status timing check of ``overflow`` fails on the
 status bridge sampling again while its request is open, and the ``vectors`` run on a
 stuck low bit in the matched filter trees or in the rotator sums.
-Sign-off runs the testbench on the synthesized and final netlists, so the memory
-test pass and fail sequence of ``mbist_traffic`` also runs on the final netlist.
+Sign-off runs the testbench on the synthesized and final netlists, so the memory test
+pass and fail sequence of ``mbist_traffic`` also runs on the final netlist.
 
 The project's own checks of the routed design cover what sign-off does not measure.
 ``make signoff`` runs them after the sign-off command, each on the final netlist or
