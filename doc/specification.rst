@@ -1018,7 +1018,8 @@ The bit-true model ``model/cyanite_model.py`` computes one channel as the RTL do
 following section `Arithmetic`_ and defining what that section leaves to it. It does
 not model slots or bubbles, which change no result. It generates ``cys_coeff_pkg``
 with the matched filter taps and the loop defaults, and its bit error rate run measures
-the detector at the workload's Eb/N0.
+the detector at the workload's Eb/N0. ``model/levels.py`` runs it over the input level
+range (section `Input level`_).
 
 
 Test plan

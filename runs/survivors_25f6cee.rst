@@ -116,9 +116,22 @@ twice in the first 33 us and reaches 1.28e-2, with ``+level_high=1800`` it sends
 that match no payload, and with ``+low_lock_level=06400B40`` the low group never
 locks.
 
-5 Not run
+5 Gate simulation
+-----------------
+
+The whole bench of this commit was also run by the gate simulation check on the
+synthesized and final netlists of the reference build of 274e66a, whose RTL is the
+same (``signoff run ... --only gatesim -j 2``, with the build's flow folder pointing at
+that build)::
+
+    PASS  gatesim      24 of 24 items passed, 290 s
+
+Every run passed from three random starts and from all ones on both netlists, the
+status timing check with its earliest read 148.7 ns after the beat.
+
+6 Not run
 ---------
 
-Gate simulation of the new runs on the synthesized and final netlists was not run; it
-needs the flow's netlists, which this build folder does not hold. The lock check was
-not applicable, because the build had no locked limits to compare.
+The rest of sign-off was not run on this commit, since no flow input changed. The lock
+check was not applicable, because the worktree has no locked limits beside it to
+compare.
