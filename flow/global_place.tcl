@@ -24,7 +24,8 @@ repair_tie_fanout -separation 5 [lindex $::env(TIE_LOW) 0]/[lindex $::env(TIE_LO
 # flop, since every bit of a word carries the same value, and the resizer's
 # buffering stops on such a net (RSZ-2008, wire step options empty). Macro
 # pins of a net beyond the fanout limit are therefore split into groups of
-# eight in pin order, each behind its own buffer, before any repair.
+# eight in pin order, each behind its own buffer, before any repair. Only
+# register outputs are split: the clock and the tie cells are left alone.
 set buffer_master [[ord::get_db] findMaster $::env(MACRO_FANOUT_BUFFER)]
 set fanout_limit  8
 set split_nets    0
@@ -33,12 +34,15 @@ foreach net [$block getNets] {
     continue
   }
   set pins {}
+  set registered 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
       lappend pins $iterm
+    } elseif {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "Q"} {
+      set registered 1
     }
   }
-  if {[llength $pins] <= $fanout_limit} {
+  if {!$registered || [llength $pins] <= $fanout_limit} {
     continue
   }
   set pins [lsort -command {apply {{a b} {
