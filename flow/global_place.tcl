@@ -29,6 +29,7 @@ repair_tie_fanout -separation 5 [lindex $::env(TIE_LOW) 0]/[lindex $::env(TIE_LO
 set buffer_master [[ord::get_db] findMaster $::env(MACRO_FANOUT_BUFFER)]
 set fanout_limit  8
 set split_nets    0
+set split_list    {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
     continue
@@ -61,6 +62,7 @@ foreach net [$block getNets] {
     }
   }
   puts [format "macro pin fanout: %s split into %d groups" $name [expr {($group + 1)}]]
+  lappend split_list $net
   incr split_nets
 }
 
@@ -73,7 +75,17 @@ foreach net [$block getNets] {
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 restore_pin_constraints
 place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V)
+
+# The timing-driven rebuffering stops on the split nets' drivers as well
+# (RSZ-2008), so they are held for this step only. Their branches have
+# fanout 8 and the trunk four loads.
+foreach net $split_list {
+  $net setDoNotTouch 1
+}
 global_placement -density $::env(PLACE_DENSITY) -timing_driven
+foreach net $split_list {
+  $net setDoNotTouch 0
+}
 
 # ---------------------------------------------------------------------------
 # Scan chains
