@@ -863,12 +863,65 @@ TopMetal1              5 um wide, 41.04 um pitch per rail (W/50)
 TopMetal1 pair         VDD and VSS 2 um apart, straddling each tap
 Metal5 over logic      1.2 um wide, 22.68 um pitch per rail (six rows)
 Metal5 over SRAMs      2 um wide, 12 um pitch
+Metal5 in windows      6.4 um wide, centred on a rail of its own net
 Metal1 rails           0.44 um, along the rows
 =====================  =================================================
 
 Metal5 over the logic stays under the 1.4 um at which a via needs two cuts, and each
 stripe lies between two rails, so that the rails' via stacks to TopMetal1 pass beside
 it. Its narrower width is made up by the closer pitch.
+
+Tap windows
+-----------
+
+Each tap feeds its own TopMetal1 stripe directly. The other nine stripes of its rail in
+its span draw their current from it through the horizontal metal, four or five on
+either side. Metal1 and Metal5 meet only at the TopMetal1 stripes, so between two
+stripes they share that lateral current by their conductance. Over one Metal5 pitch
+(22.68 um) each rail has three Metal1 rails (0.102 ohm/um together at 0.135 ohm/sq) and
+one narrow Metal5 stripe (0.086 ohm/um at 0.103 ohm/sq), so the Metal1 rails carry
+about 46% of it. The first pass measured up to 1.073 mA/um on the rails beside the
+taps, against the derated limit of 0.5 mA/um.
+
+The grid script therefore opens a window around each tap that lies over the logic.
+Within it the rails are not stacked onto the tap's own two stripes, so they are fed
+from the stripes one pitch away, and Metal5 is widened to 6.4 um over three TopMetal1
+pitches either side of the tap's stripes. A wide stripe (0.016 ohm/um) leaves the
+rails about 14% of the lateral current. It is centred on a rail of its own net, whose
+neighbours of the other net lie 3.78 um away and keep their via stacks with Metal5
+pads 0.62 um high. With the Metal5 spacing of 0.24 um the stripe can be at most
+2 x (3.78 - 0.31 - 0.24) = 6.46 um wide. Each crossing of a wide stripe with a
+TopMetal1 stripe of its net carries a TopVia1 array of 7 by 5 cuts in place of the
+narrow stripe's 5.
+
+The half-height of each window is taken from its own tap's current in the first pass.
+It is the distance from the centerline of the farthest rail within three pitches of
+the tap that carried more than 0.45 mA/um (the derated limit less 10%), plus two
+rows. Taps 0 and 1 lie over the sample-buffer macro SB1, with no rail within 126 um,
+and their current spreads on the macro grid, so they have no window. The windows are
+given below, with each tap's current at the workload power.
+
+====  ============  ==============  ===================  ============
+Tap   x (um)        First pass      Farthest rail over   Half-height
+                    VDD / VSS (mA)  0.45 mA/um (um)      (um)
+====  ============  ==============  ===================  ============
+0     205.2         26.9 / 26.6     none                 no window
+1     615.6         27.2 / 26.5     none                 no window
+2     1,026.0       25.0 / 25.8     71.8                 80
+3     1,436.4       22.3 / 22.9     68.0                 76
+4     1,846.8       18.7 / 17.4     68.0                 76
+====  ============  ==============  ===================  ============
+
+Two other places carry lateral current on their rails. The rows in the channels
+between the macros of the sample-buffer column carry tap 0's current west to the input
+strip, and the rows below the keep-out's south-west corner carry current around the
+keep-out, where the stripes end. In each channel Metal5 is widened from the core's
+west edge to tap 0's stripe pair, and below the keep-out corner over 24 um and three
+pitches either side of its west edge, in the same way and without taking rails off a
+stripe.
+
+The wide Metal5 takes about 62,000 um2 of Metal5 tracks from signal routing, mostly
+in the three tap windows.
 
 Static drop
 -----------

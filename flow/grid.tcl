@@ -72,6 +72,201 @@ add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
 pdngen
 
 # ---------------------------------------------------------------------------
+# Wide Metal5 windows
+# ---------------------------------------------------------------------------
+
+# Each tap feeds the other stripes of its span through horizontal metal, and
+# the rails beside it would carry about half of that current. Within a tap's
+# window the rails are not stacked onto the two tap stripes, so they are fed
+# from the stripes one pitch away, and Metal5 is widened to carry the lateral
+# current. A wide stripe is centred on a rail of its own net, which keeps it
+# clear of the other net's via stacks one row away.
+set tech       [ord::get_db_tech]
+set metal5     [$tech findLayer Metal5]
+set tap_pitches $::env(TAP_M5_PITCHES)
+set tap_width  [expr {round($::env(TAP_M5_WIDTH) * $dbu)}]
+set row        [expr {round($row_height * $dbu)}]
+
+proc via_bottom {sbox} {
+  set via [$sbox getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$sbox getTechVia]
+  }
+  return [[$via getBottomLayer] getName]
+}
+
+# One via array for every crossing of a wide stripe with TopMetal1, from
+# pdngen's own array on the narrow stripes with as many rows as fit
+set narrow_name [format "via5_6_%d_%d_*" [expr {round($tm1_width * $dbu)}] [expr {round($m5_width * $dbu)}]]
+set narrow_via [lsearch -inline -glob [lmap via [$block getVias] {list [$via getName] $via}] "$narrow_name *"]
+if {$narrow_via eq ""} {
+  error "grid: no pdngen via $narrow_name between the Metal5 and TopMetal1 stripes"
+}
+set params     [[lindex $narrow_via 1] getViaParams]
+$params setYBottomEnclosure [$params getXBottomEnclosure]
+set via_rows   [expr {($tap_width - 2 * [$params getYBottomEnclosure] + [$params getYCutSpacing]) / \
+  ([$params getYCutSize] + [$params getYCutSpacing])}]
+$params setNumCutRows $via_rows
+set wide_via   [odb::dbVia_create $block [format "via5_6_tap_%d_%d" $tap_width $via_rows]]
+$wide_via setViaParams $params
+
+# Window from x0 to x1 and y0 to y1 on one net. Narrow Metal5 stripes whose
+# middle lies in it are widened, and with a tap stripe given, the rails are
+# taken off that stripe.
+proc open_window {net x0 x1 y0 y1 {tap_x ""}} {
+  global block metal5 m5_width tap_width row wide_via
+  set narrow [expr {round($m5_width * [$block getDbUnitsPerMicron])}]
+
+  # Vias and their fill by position, rails and narrow Metal5 stripes
+  set at      {}
+  set rails   {}
+  set stripes {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        dict lappend at [join [$sbox getViaXY] ,] $sbox
+        continue
+      }
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      switch [$sbox getWireShapeType] {
+        DRCFILL   { dict lappend at $x,$y $sbox }
+        FOLLOWPIN { dict set rails $y 1 }
+        STRIPE {
+          if {[[$sbox getTechLayer] getName] eq "Metal5" && [$sbox getDY] == $narrow &&
+              $y >= $y0 && $y <= $y1 && [$sbox xMin] < $x1 && [$sbox xMax] > $x0} {
+            lappend stripes [list $y [expr {max([$sbox xMin], $x0)}] [expr {min([$sbox xMax], $x1)}]]
+          }
+        }
+      }
+    }
+  }
+
+  # Rail stacks on the tap stripe
+  set stacks 0
+  if {$tap_x ne ""} {
+    dict for {place shapes} $at {
+      lassign [split $place ,] x y
+      if {$x != $tap_x || $y < $y0 || $y > $y1} {
+        continue
+      }
+      if {"Metal1" in [lmap sbox $shapes {expr {[$sbox isVia] ? [via_bottom $sbox] : ""}}]} {
+        foreach sbox $shapes {
+          odb::dbSBox_destroy $sbox
+        }
+        dict unset at $place
+        incr stacks
+      }
+    }
+  }
+
+  # Wide Metal5 on the rail beside each narrow stripe. Each crossing with a
+  # TopMetal1 stripe gets the large array in place of the stripe's and the
+  # rail's own TopVia1.
+  set wide [odb::dbSWire_create $net ROUTED]
+  foreach stripe $stripes {
+    lassign $stripe y wide_x0 wide_x1
+    set rail_y [expr {$y - $row / 2}]
+    if {![dict exists $rails $rail_y]} {
+      set rail_y [expr {$y + $row / 2}]
+    }
+    odb::dbSBox_create $wide $metal5 $wide_x0 [expr {$rail_y - $tap_width / 2}] $wide_x1 \
+      [expr {$rail_y + $tap_width / 2}] STRIPE
+    set crossings {}
+    dict for {place shapes} $at {
+      lassign [split $place ,] x via_y
+      if {$via_y == $y && $x > $wide_x0 && $x < $wide_x1 &&
+          "Metal5" in [lmap sbox $shapes {expr {[$sbox isVia] ? [via_bottom $sbox] : ""}}]} {
+        lappend crossings $x
+      }
+    }
+    foreach x $crossings {
+      foreach place [list $x,$y $x,$rail_y] {
+        if {![dict exists $at $place]} {
+          continue
+        }
+        set kept {}
+        foreach sbox [dict get $at $place] {
+          if {[$sbox isVia] && [via_bottom $sbox] eq "Metal5"} {
+            odb::dbSBox_destroy $sbox
+          } else {
+            lappend kept $sbox
+          }
+        }
+        dict set at $place $kept
+      }
+      odb::dbSBox_create $wide $wide_via $x $rail_y STRIPE
+    }
+  }
+  return [list $stacks [llength $stripes]]
+}
+
+# Taps, a set number of TopMetal1 pitches either side of their own stripes
+set pitch   [expr {round($tm1_pitch * $dbu)}]
+set reach   [expr {$tap_pitches * $pitch + round($tm1_width * $dbu / 2)}]
+set offset  [expr {round(($tm1_space + $tm1_width) / 2.0 * $dbu)}]
+foreach point $tap_points half $::env(TAP_WINDOWS) {
+  if {$half <= 0} {
+    continue
+  }
+  lassign $point x y
+  set x  [expr {round($x * $dbu)}]
+  set y0 [expr {round(($y - $half) * $dbu)}]
+  set y1 [expr {round(($y + $half) * $dbu)}]
+  set report {}
+  foreach net {VDD VSS} stripe_x [list [expr {$x - $offset}] [expr {$x + $offset}]] {
+    lappend report {*}[open_window [$block findNet $net] [expr {$stripe_x - $reach}] \
+      [expr {$stripe_x + $reach}] $y0 $y1 $stripe_x]
+  }
+  puts [format "tap at %.3f: %d VDD and %d VSS rail stacks removed, %d VDD and %d VSS Metal5 stripes widened" \
+    [expr {double($x) / $dbu}] [lindex $report 0] [lindex $report 2] [lindex $report 1] [lindex $report 3]]
+}
+
+# Column channels: the rows between two macros of the west column carry the
+# first tap's current to the input strip, so their Metal5 is widened from the
+# core's west edge to the first tap's stripe pair.
+set column_x1 [expr {round([lindex $tap_points 0 0] * $dbu) + $offset + round($tm1_width * $dbu / 2)}]
+set halo      [expr {round($::env(MACRO_HALO) * $dbu)}]
+set column    {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box xMin] < $column_x1 && [$box xMax] > $column_x1} {
+    lappend column [list [$box yMin] [$box yMax]]
+  }
+}
+set column [lsort -integer -index 0 $column]
+foreach lower [lrange $column 0 end-1] upper [lrange $column 1 end] {
+  set y0 [expr {[lindex $lower 1] + $halo}]
+  set y1 [expr {[lindex $upper 0] - $halo}]
+  if {$y1 <= $y0} {
+    continue
+  }
+  set widened 0
+  foreach net {VDD VSS} {
+    incr widened [lindex [open_window [$block findNet $net] [$core xMin] $column_x1 $y0 $y1] 1]
+  }
+  puts [format "channel %.2f to %.2f: %d Metal5 stripes widened" \
+    [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}] $widened]
+}
+
+# Keep-out corner: the stripes end at the keep-out, and the rows below its
+# south-west corner carry current around it, so Metal5 is widened there too.
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+    continue
+  }
+  set y0  [expr {[$box yMin] - round($::env(KEEPOUT_M5_HEIGHT) * $dbu)}]
+  set widened 0
+  foreach net {VDD VSS} {
+    incr widened [lindex [open_window [$block findNet $net] [expr {[$box xMin] - $reach}] \
+      [expr {[$box xMin] + $reach}] $y0 [$box yMin]] 1]
+  }
+  puts [format "keep-out corner at %.2f, %.2f: %d Metal5 stripes widened" \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $widened]
+}
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 

@@ -77,6 +77,12 @@ export TM1_SPACING        = 2.0
 # TopMetal1 stripe pairs from one tap to the next, so the pitch is W/50
 export TAP_COUNT          = 5
 export TM1_PER_TAP        = 10
+# Half-height of each tap's window from the west, sized from the tap's own
+# current; a window of 0 leaves the tap's grid as pdngen made it
+export TAP_WINDOWS        = 0 0 80 76 76
+export TAP_M5_WIDTH       = 6.4
+export TAP_M5_PITCHES     = 3
+export KEEPOUT_M5_HEIGHT  = 24
 
 # ---------------------------------------------------------------------------
 # Scan
