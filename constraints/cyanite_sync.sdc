@@ -151,6 +151,10 @@ if {$mode eq "flow"} {
   set_input_delay -clock clk -min 0.0                         $test_controls
   set_max_delay -ignore_clock_latency $period(clk) -from $test_controls
   set_false_path -hold -from $test_controls
+
+  # test_mode reaches scan_out through the chain end gates. Both sign-off
+  # modes hold it constant, so this path exists in the flow alone.
+  set_false_path -from [get_ports test_mode] -to [get_ports {scan_out[*]}]
 } else {
   set_input_delay {*}$on_clk -max [expr {0.4 * $period(clk)}] $test_controls
   set_input_delay {*}$on_clk -min 0.0                         $test_controls

@@ -1036,7 +1036,10 @@ synchronizer's first stage. Chain lengths are those of the run records. Each
 ``scan_out[k]`` is driven by an AND gate of the chain's last register and
 ``test_mode``, so it is low in the functional mode from power-up on, whatever the
 last register holds after reset. In shift mode ``test_mode`` passes the chain to
-``scan_out``, forces the clock gates on and bypasses the reset synchronizers. The macros are not on
+``scan_out``, forces the clock gates on and bypasses the reset synchronizers. The
+implementation constraints leave ``test_mode`` free and do not time its path through
+the gates to ``scan_out``, because the functional and shift modes both hold
+``test_mode`` constant, so the path exists in neither. The macros are not on
 a chain and are tested by the memory test.
 
 
