@@ -155,18 +155,77 @@ $(FINAL_GDS): scripts/stream_gds.py $(FINAL_DB)
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# Liberty per corner, each from a session of its own, and the abstract,
-# netlist, SPEF and SDC from the typical corner's session
-VIEW_CORNERS := slow typical fast
-VIEWS        := $(foreach c,$(VIEW_CORNERS),$(FLOW_DIR)/views/$(TOP)_$(c).lib)
+# Abstract, netlist and parasitics from one session, the constraints of each
+# mode from one, and each timing model from a session of its own. The shift
+# mode is modelled at the slow and fast corners only.
+VIEW_DIR    := $(FLOW_DIR)/views
+VIEW_MODELS := func_slow func_typical func_fast shift_slow shift_fast
+VIEW_LEF    := $(VIEW_DIR)/$(TOP).lef
+VIEW_SDCS   := $(VIEW_DIR)/$(TOP)_func.sdc $(VIEW_DIR)/$(TOP)_shift.sdc
+VIEW_LIBS   := $(foreach m,$(VIEW_MODELS),$(VIEW_DIR)/$(TOP)_$(m).lib)
+VIEWS       := $(VIEW_LEF) $(VIEW_DIR)/$(TOP).v $(foreach c,slow typical fast,$(VIEW_DIR)/$(TOP)_$(c).spef) \
+               $(VIEW_SDCS) $(VIEW_LIBS)
 
 views: $(VIEWS) $(FINAL_GDS)
 
-$(FLOW_DIR)/views/$(TOP)_%.lib: $(call STAMP,views) $(FINAL_DB) $(call PARASITICS,final)
+# The shift mode's second SDC is read by name, so it joins the stamp
+$(FLOW_DIR)/stamps/views.md5: FORCE
+	@flow/inputs.sh $@ flow/views.tcl $(FLOW_COMMON) constraints/shift_resets.sdc
+
+$(VIEW_LEF): $(call STAMP,views) $(FINAL_DB)
 	@mkdir -p $(dir $@)
 	@rm -f $@
-	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(dir $@)views_$*.log 2>&1 || { tail -n 16 $(dir $@)views_$*.log; exit 1; }
+	VIEW_STEP=layout $(OPENROAD) flow/views.tcl > $(VIEW_DIR)/layout.log 2>&1 || { tail -n 16 $(VIEW_DIR)/layout.log; exit 1; }
 	@test -f $@
+
+$(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_slow.spef $(VIEW_DIR)/$(TOP)_typical.spef $(VIEW_DIR)/$(TOP)_fast.spef: $(VIEW_LEF)
+	@test -f $@
+
+$(VIEW_SDCS): $(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_LEF)
+	@rm -f $@
+	VIEW_STEP=constraints VIEW_MODE=$* $(OPENROAD) flow/views.tcl > $(VIEW_DIR)/constraints_$*.log 2>&1 || { tail -n 16 $(VIEW_DIR)/constraints_$*.log; exit 1; }
+	@test -f $@
+
+$(VIEW_LIBS): $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_SDCS)
+	@rm -f $@
+	VIEW_STEP=model VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(OPENROAD) flow/views.tcl > $(VIEW_DIR)/model_$*.log 2>&1 || { tail -n 16 $(VIEW_DIR)/model_$*.log; exit 1; }
+	@test -f $@
+
+# ---------------------------------------------------------------------------
+# View check
+# ---------------------------------------------------------------------------
+
+# The views read back against the specification and the whole sign-off run
+# of the same layout. Every part runs even after another has failed.
+VIEW_SIGNOFF ?= build/signoff/full
+VIEW_CHECK   := $(PYTHON) scripts/check_views.py
+VIEW_BAD_DIR := $(FLOW_DIR)/check_views
+
+.PHONY: check_views check_views_bad
+
+check_views: $(VIEWS)
+	@status=0; \
+	$(VIEW_CHECK) abstract $(VIEW_LEF) signoff/$(TOP).toml doc/specification.rst || status=1; \
+	$(VIEW_CHECK) models $(VIEW_DIR) $(VIEW_SIGNOFF) || status=1; \
+	for mode in func shift; do \
+	  $(VIEW_CHECK) constraints $$mode slow $(VIEW_DIR) $(VIEW_SIGNOFF) $(SLOW_LIBS) || status=1; \
+	  $(VIEW_CHECK) constraints $$mode fast $(VIEW_DIR) $(VIEW_SIGNOFF) $(FAST_LIBS) || status=1; \
+	done; \
+	exit $$status
+
+# The abstract check must fail on an abstract whose VDD stripe at the centre
+# tap has moved and whose m_axis_tvalid pin has moved to the north edge, and
+# name both; a crash or a pass fails the target.
+check_views_bad: $(VIEW_LEF)
+	@mkdir -p $(VIEW_BAD_DIR)
+	$(PYTHON) tests/cases/views_bad_abstract.py $(VIEW_LEF) $(VIEW_BAD_DIR)/moved.lef
+	@$(VIEW_CHECK) abstract $(VIEW_BAD_DIR)/moved.lef signoff/$(TOP).toml doc/specification.rst \
+	  > $(VIEW_BAD_DIR)/abstract_bad.log 2>&1; status=$$?; grep '^FAIL' $(VIEW_BAD_DIR)/abstract_bad.log; \
+	  test $$status -eq 1 && \
+	  grep -q '^FAIL VDD tap source .* lands on no VDD TopMetal1 stripe' $(VIEW_BAD_DIR)/abstract_bad.log && \
+	  grep -q '^FAIL pin m_axis_tvalid is on the north edge' $(VIEW_BAD_DIR)/abstract_bad.log
+	@echo "view check failed on its bad abstract, as it must"
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan check
