@@ -19,6 +19,8 @@ Pins lie on the west, east and south edges, on Metal2 (south) and Metal3 (west a
 east), as listed in *cyanite-sync Specification*, section Pins. The north edge has no
 pin.
 
+.. include:: integration_pins.inc
+
 Supplies
 ========
 
@@ -28,6 +30,8 @@ on the centerline (y = 684.18 um), at x = 205.2, 615.6, 1,026.0, 1,436.4 and 1,8
 VDD on the stripe just west of each point (centre x - 3.5 um) and VSS on the stripe
 just east (centre x + 3.5 um). The block's drop and electromigration figures hold only
 for this feed. The supply is 1.20 V nominal.
+
+.. include:: integration_taps.inc
 
 Views
 =====
@@ -40,20 +44,59 @@ File                                   Content
 =====================================  =================================================
 final/cyanite_sync.gds                 layout, with the kit's cell and SRAM layouts
 views/cyanite_sync.lef                 abstract: pins, supply stripes, obstructions
-views/cyanite_sync_slow.lib            timing model, slow corner (1.08 V, 125 C)
-views/cyanite_sync_typical.lib         timing model, typical corner (1.20 V, 25 C)
-views/cyanite_sync_fast.lib            timing model, fast corner (1.32 V, -40 C)
-views/cyanite_sync.v                   netlist of the final database
-views/cyanite_sync_CORNER.spef         parasitics per corner, as the repair read them
-views/cyanite_sync.sdc                 constraints of the functional mode, as applied
+views/cyanite_sync_func_slow.lib       timing model, functional, slow (1.08 V, 125 C)
+views/cyanite_sync_func_typical.lib    timing model, functional, typical (1.20 V, 25 C)
+views/cyanite_sync_func_fast.lib       timing model, functional, fast (1.32 V, -40 C)
+views/cyanite_sync_shift_slow.lib      timing model, scan shift, slow
+views/cyanite_sync_shift_fast.lib      timing model, scan shift, fast
+views/cyanite_sync.v                   netlist of the final database, macros as instances
+views/cyanite_sync_CORNER.spef         parasitics at the slow, typical and fast corners
+views/cyanite_sync_func.sdc            constraints of the functional mode, as applied
+views/cyanite_sync_shift.sdc           constraints of the scan shift mode, as applied
 =====================================  =================================================
 
+The abstract holds the signal pins, the VDD and VSS TopMetal1 stripes as pins, and
+obstructions on Metal1 to TopMetal1 over the whole outline except the pins and the
+keep-out. It has nothing on TopMetal2. The parasitics are extracted with the settings of
+sign-off: the kit's nominal rules, the tech LEF's cut resistances, and the capacitance
+scaled by 1.12 at the slow corner and 0.88 at the fast one.
+
+Each SDC is written from the final layout with the source constraints of its mode
+(constraints/cyanite_sync.sdc, with constraints/shift_resets.sdc in shift mode). Clocks
+are propagated, and each port budget is resolved to a reference register of its clock,
+so that the file reads in any timer and sources nothing. Read with the netlist and SPEF
+in OpenSTA, with on-chip variation and recovery and removal checks on as at sign-off,
+it gives the sign-off worst slack.
+
 Each timing model is written in a session that loads its own corner alone, so that the
-fast model carries fast clock-to-output delays. The models are made in the functional
-mode (``scan_en`` and ``test_mode`` low) with propagated clocks, from ports driven
-with a 0.1 ns slew rather than a driving cell, so that no port driver is counted into
-the arcs. The source constraints are constraints/cyanite_sync.sdc, which also holds the
-shift mode.
+fast model carries fast clock-to-output delays. The models start at the pins, driven
+with a 0.1 ns slew rather than the SDC's driving cell, so that no port driver is counted
+into the arcs. The chip's own driver and load add to them. The timer writes the models
+without the block's 5% on-chip variation derates, so the chip's timing must apply
+them to the model's arcs (late 1.05, early 0.95). The models and the view check use
+sign-off's libraries: the installed flow's copy of the kit's standard cell Liberty and
+the kit's SRAM Liberty.
+
+The scan shift models are delivered at the slow and fast corners because the chip
+stitches the block's eight chains into its own and must time shift at 25 MHz across the
+boundary. In shift mode every reset synchronizer is bypassed, so the resets become
+ordinary inputs of their domains with setup and hold arcs of their own.
+``scan_en`` and ``test_mode`` are held high in the shift models and low in the
+functional ones.
+
+View check
+==========
+
+``make check_views`` reads the views back and fails on a supply stripe of the abstract
+that misses a tap source of the sign-off configuration or the tap points
+x = (2i+1)W/10 on the centerline, on a pin that breaks the specification's pin table or
+edges, on a shape on TopMetal2 or in the keep-out, on a layer left open outside the
+keep-out, on a model port that differs from the abstract and netlist, on a derated
+model arc more than 0.15 ns from the sign-off timing at its corner (sign-off's driver
+on the ``clk`` port adds 0.16 ns at the slow corner), and on an SDC that does not read
+in OpenSTA or misses the sign-off worst setup or hold slack by more than 0.01 ns at the
+slow and fast corners of either mode. ``make check_views_bad`` shows the abstract
+check failing on an abstract with a moved stripe and a moved pin.
 
 Timing at the ports
 ===================

@@ -159,6 +159,16 @@ $(FINAL_GDS): scripts/stream_gds.py $(FINAL_DB)
 # mode from one, and each timing model from a session of its own. The shift
 # mode is modelled at the slow and fast corners only.
 VIEW_DIR    := $(FLOW_DIR)/views
+
+# Sign-off times the standard cells with the installed flow's copy of the
+# kit's Liberty, an older revision than the kit's own files that the flow
+# reads, and the SRAMs with the kit's. The views take sign-off's libraries,
+# so that they give the chip the timing that was signed off.
+VIEW_CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
+                $(foreach m,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_$(2).lib)
+export VIEW_SLOW_LIBS    = $(call VIEW_CELL_LIB,slow_1p08V_125C,slow_1p08V_125C)
+export VIEW_TYPICAL_LIBS = $(call VIEW_CELL_LIB,typ_1p20V_25C,typ_1p20V_25C)
+export VIEW_FAST_LIBS    = $(call VIEW_CELL_LIB,fast_1p32V_m40C,fast_1p32V_m55C)
 VIEW_MODELS := func_slow func_typical func_fast shift_slow shift_fast
 VIEW_LEF    := $(VIEW_DIR)/$(TOP).lef
 VIEW_SDCS   := $(VIEW_DIR)/$(TOP)_func.sdc $(VIEW_DIR)/$(TOP)_shift.sdc
@@ -209,10 +219,20 @@ check_views: $(VIEWS)
 	$(VIEW_CHECK) abstract $(VIEW_LEF) signoff/$(TOP).toml doc/specification.rst || status=1; \
 	$(VIEW_CHECK) models $(VIEW_DIR) $(VIEW_SIGNOFF) || status=1; \
 	for mode in func shift; do \
-	  $(VIEW_CHECK) constraints $$mode slow $(VIEW_DIR) $(VIEW_SIGNOFF) $(SLOW_LIBS) || status=1; \
-	  $(VIEW_CHECK) constraints $$mode fast $(VIEW_DIR) $(VIEW_SIGNOFF) $(FAST_LIBS) || status=1; \
+	  $(VIEW_CHECK) constraints $$mode slow $(VIEW_DIR) $(VIEW_SIGNOFF) $(VIEW_SLOW_LIBS) || status=1; \
+	  $(VIEW_CHECK) constraints $$mode fast $(VIEW_DIR) $(VIEW_SIGNOFF) $(VIEW_FAST_LIBS) || status=1; \
 	done; \
 	exit $$status
+
+# Pin and tap current tables of the integration notes, from the final
+# database and the sign-off run of the same layout
+PIN_TABLE_RUN ?= $(shell git rev-parse --short HEAD)
+
+.PHONY: pin_table
+
+pin_table: $(FINAL_DB)
+	openroad -no_init -no_splash -threads 1 -exit -python scripts/pin_table.py $(FINAL_DB) $(VIEW_SIGNOFF) \
+	  signoff/$(TOP).toml $(PIN_TABLE_RUN) doc/integration_pins.inc doc/integration_taps.inc
 
 # The abstract check must fail on an abstract whose VDD stripe at the centre
 # tap has moved and whose m_axis_tvalid pin has moved to the north edge, and

@@ -13,7 +13,7 @@ set step   $::env(VIEW_STEP)
 set folder $flow_dir/views
 file mkdir $folder
 
-set libraries [dict create slow $::env(SLOW_LIBS) typical $::env(TYPICAL_LIBS) fast $::env(FAST_LIBS)]
+set libraries [dict create slow $::env(VIEW_SLOW_LIBS) typical $::env(VIEW_TYPICAL_LIBS) fast $::env(VIEW_FAST_LIBS)]
 set mode_files [dict create \
   func  [list $::env(CONSTRAINTS)] \
   shift [list $::env(CONSTRAINTS) constraints/shift_resets.sdc]]
@@ -158,10 +158,19 @@ if {![dict exists $mode_files $mode]} {
   error "views: unknown mode $mode"
 }
 
+# Sign-off's analysis settings: on-chip variation, so that the derates of
+# the SDC apply, and recovery, removal and clock gating checks.
+proc analysis_settings {} {
+  sta::set_analysis_type_cmd on_chip_variation
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
+}
+
 if {$step eq "constraints"} {
   read_corner typical
   read_db $flow_dir/final/$top.odb
   read_spef $folder/${top}_typical.spef
+  analysis_settings
   set ::clock_tree_built 1
   set ::sdc_mode $mode
   foreach file [dict get $mode_files $mode] {
@@ -181,7 +190,7 @@ if {$step ne "model"} {
 set corner $::env(VIEW_CORNER)
 read_corner $corner
 read_db $flow_dir/final/$top.odb
-read_spef $folder/${top}_$corner.spef
+analysis_settings
 
 # The SDC's driving cell would count into every arc of the model, the clock
 # port's included, and a later set_input_transition does not replace it. The
@@ -201,5 +210,8 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 set_input_transition 0.1 [all_inputs]
+
+# The SDC's loads reach only nets annotated after them
+read_spef $folder/${top}_$corner.spef
 
 write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $folder/${top}_${mode}_$corner.lib

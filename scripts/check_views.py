@@ -17,18 +17,19 @@ from pathlib import Path
 # Tolerances
 # ---------------------------------------------------------------------------
 
-# The models start at the pins with a 0.1 ns slew, while sign-off drives
-# every port with an sg13g2_buf_4. On the clock ports that driver adds 0.15
-# to 0.23 ns at the slow corner, so clock-to-output may differ by up to the
-# tolerance either way. The sign-off table gives a path from an input only
-# where it is the worst path of its endpoint, so its setup figure is a lower
-# bound and the model may exceed it.
-ARC_TOLERANCE_NS = 0.25
+# The timer writes the models without the SDC's derates, so the check
+# applies the late derate to each arc, as the chip's timing must. The models
+# start at the pins with a 0.1 ns slew, while sign-off drives every port with
+# an sg13g2_buf_4, which adds 0.16 ns at the slow corner on the clk port. The
+# sign-off table gives a path from an input only where it is the worst path
+# of its endpoint, so its setup figure is a lower bound and the model may
+# exceed it.
+ARC_TOLERANCE_NS = 0.15
 
 # The written SDC names one reference register for each clock, chosen at the
 # typical corner, where sign-off takes the register nearest the mean arrival
-# at each corner. Both read the same parasitics.
-SLACK_TOLERANCE_NS = 0.02
+# at each corner. Both read the same parasitics and libraries.
+SLACK_TOLERANCE_NS = 0.01
 
 POSITION_TOLERANCE_UM = 0.005
 SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
@@ -219,7 +220,10 @@ def read_sdc(path):
     for value, ports in re.findall(r"^set_load -pin_load (\S+) \[get_ports \{([^}]+)\}\]", text, re.M):
         for port in ports.split():
             loads[port] = float(value)
-    return periods, uncertainty, delays, loads
+    late = re.findall(r"^set_timing_derate -late (\S+)\s*$", text, re.M)
+    if len(late) != 1:
+        raise ValueError(f"{path}: {len(late)} design-wide late derates, against one")
+    return periods, uncertainty, delays, loads, float(late[0])
 
 
 def read_signoff(path):
@@ -410,7 +414,7 @@ def check_models(views, signoff):
 
         timing = signoff / "timing" / mode / SIGNOFF_CORNERS[corner] / "sta.tsv"
         references, _, rows = read_signoff(timing)
-        periods, uncertainty, delays, loads = read_sdc(views / f"{header[1]}_{mode}.sdc")
+        periods, uncertainty, delays, loads, late = read_sdc(views / f"{header[1]}_{mode}.sdc")
 
         # Sign-off figures at the ports: clock-to-output of each output, and
         # setup before the clock of each input that starts a reported path
@@ -427,31 +431,34 @@ def check_models(views, signoff):
                 value = periods[clock] - uncertainty[clock] - references[clock] - delay - slack
                 setup[start] = max(setup.get(start, value), value)
 
-        compared, worst = 0, (0.0, "")
+        differences = {"rising_edge": [], "setup_rising": []}
         for port, groups in arcs.items():
             for related, kind, tables in groups:
                 if kind == "rising_edge" and port in arrival and related == delays[("output", port)][0]:
-                    model = max(lookup(tables[group], loads.get(port, 0.0)) for group in ("cell_rise", "cell_fall") if group in tables)
+                    model = late * max(lookup(tables[group], loads.get(port, 0.0))
+                                       for group in ("cell_rise", "cell_fall") if group in tables)
                     figure = arrival[port]
                     wrong = abs(model - figure) > ARC_TOLERANCE_NS
                 elif kind == "setup_rising" and port in setup and related == delays[("input", port)][0]:
-                    model = max(values[-1] for values in (table[1] for table in tables.values()))
+                    model = late * max(values[-1] for values in (table[1] for table in tables.values()))
                     figure = setup[port]
                     wrong = model < figure - ARC_TOLERANCE_NS
                 else:
                     continue
-                compared += 1
-                if abs(model - figure) > abs(worst[0]):
-                    worst = (model - figure, port)
+                differences[kind].append((model - figure, port))
                 if wrong:
                     fail(f"{path.name}: {kind} {related} to {port} {model:.3f} ns, sign-off {figure:.3f} ns")
+        outputs, inputs = sorted(differences["rising_edge"]), sorted(differences["setup_rising"])
+        if outputs and inputs:
+            print(f"{path.name}: clock-to-output of {len(outputs)} outputs {outputs[0][0]:+.3f} ({outputs[0][1]}) "
+                  f"to {outputs[-1][0]:+.3f} ns from sign-off, setup of {len(inputs)} inputs {inputs[0][0]:+.3f} "
+                  f"({inputs[0][1]}) to {inputs[-1][0]:+.3f} ns")
         missing = [port for port in sorted(arrival) if not any(kind == "rising_edge" for _, kind, _ in arcs.get(port, []))]
         missing += [port for port in sorted(setup) if not any(kind == "setup_rising" for _, kind, _ in arcs.get(port, []))]
         for port in missing:
             fail(f"{path.name}: no arc for {port}, which sign-off times")
-        print(f"{path.name}: {len(model_pins)} ports, {compared} arcs against sign-off, largest difference "
-              f"{worst[0]:+.3f} ns at {worst[1] or '-'}; {len(ports & {p for (k, p) in delays if k == 'input'}) - len(setup)} "
-              f"inputs start no path of their own in the sign-off table and are not compared")
+        print(f"{path.name}: {len(ports & {p for (k, p) in delays if k == 'input'}) - len(setup)} inputs start no "
+              "path of their own in the sign-off table and are not compared")
     done("models")
 
 
@@ -470,11 +477,17 @@ def check_constraints(mode, corner, views, signoff, libraries):
     if re.search(r"^\s*source\b", sdc.read_text(), re.M):
         fail(f"{sdc.name} sources another file")
 
+    # Sign-off's own settings of the timer. The SPEF is read after the SDC,
+    # because the SDC's loads would not reach nets annotated before.
     script = "\n".join([*(f"read_liberty {lib}" for lib in libraries),
                         f"read_verilog {views / (top + '.v')}", f"link_design {top}",
-                        f"read_spef {spef}", f"read_sdc {sdc}",
-                        "puts \"RESULT max [format %.4f [sta::worst_slack_cmd max]]\"",
-                        "puts \"RESULT min [format %.4f [sta::worst_slack_cmd min]]\"",
+                        f"read_sdc {sdc}",
+                        "sta::set_analysis_type_cmd on_chip_variation",
+                        "sta::set_recovery_removal_checks_enabled 1",
+                        "sta::set_gated_clk_checks_enabled 1",
+                        f"read_spef {spef}",
+                        "report_worst_slack -max -digits 4",
+                        "report_worst_slack -min -digits 4",
                         "report_checks -path_delay max -group_path_count 1 -format end",
                         "puts \"RESULT done\""])
     log = views / f"check_{mode}_{corner}.log"
@@ -488,9 +501,9 @@ def check_constraints(mode, corner, views, signoff, libraries):
         fail(f"sta stopped on {sdc.name} at {corner} (see {log})")
         done("constraints")
     for line in output.splitlines():
-        if re.match(r"^(Error|Warning)", line) and "RESULT" not in line:
+        if re.match(r"^(Error|Warning|\[ERROR|\[WARNING)", line):
             fail(f"sta: {line.strip()}")
-    found = dict(re.findall(r"^RESULT (max|min) (\S+)", output, re.M))
+    found = dict(re.findall(r"^worst slack (max|min) (\S+)", output, re.M))
     _, worst, _ = read_signoff(signoff / "timing" / mode / SIGNOFF_CORNERS[corner] / "sta.tsv")
     for side, name in (("max", "setup"), ("min", "hold")):
         if side not in found or side not in worst:
