@@ -234,18 +234,25 @@ pin_table: $(FINAL_DB)
 	openroad -no_init -no_splash -threads 1 -exit -python scripts/pin_table.py $(FINAL_DB) $(VIEW_SIGNOFF) \
 	  signoff/$(TOP).toml $(PIN_TABLE_RUN) doc/integration_pins.inc doc/integration_taps.inc
 
-# The abstract check must fail on an abstract whose VDD stripe at the centre
-# tap has moved and whose m_axis_tvalid pin has moved to the north edge, and
-# name both; a crash or a pass fails the target.
-check_views_bad: $(VIEW_LEF)
-	@mkdir -p $(VIEW_BAD_DIR)
+# Each part must fail on its bad input and name what the input holds; a
+# crash or a pass fails the target. The abstract's VDD stripe at the centre
+# tap has moved and its m_axis_tvalid pin has moved to the north edge; the
+# slow functional model has lost m_axis_tvalid, and the clock-to-output of
+# m_axis_tdata[0] is 0.5 ns later.
+check_views_bad: $(VIEWS)
+	@rm -rf $(VIEW_BAD_DIR) && mkdir -p $(VIEW_BAD_DIR)
 	$(PYTHON) tests/cases/views_bad_abstract.py $(VIEW_LEF) $(VIEW_BAD_DIR)/moved.lef
 	@$(VIEW_CHECK) abstract $(VIEW_BAD_DIR)/moved.lef signoff/$(TOP).toml doc/specification.rst \
 	  > $(VIEW_BAD_DIR)/abstract_bad.log 2>&1; status=$$?; grep '^FAIL' $(VIEW_BAD_DIR)/abstract_bad.log; \
 	  test $$status -eq 1 && \
 	  grep -q '^FAIL VDD tap source .* lands on no VDD TopMetal1 stripe' $(VIEW_BAD_DIR)/abstract_bad.log && \
 	  grep -q '^FAIL pin m_axis_tvalid is on the north edge' $(VIEW_BAD_DIR)/abstract_bad.log
-	@echo "view check failed on its bad abstract, as it must"
+	$(PYTHON) tests/cases/views_bad_model.py $(VIEW_DIR) $(VIEW_BAD_DIR)/models
+	@$(VIEW_CHECK) models $(VIEW_BAD_DIR)/models $(VIEW_SIGNOFF) > $(VIEW_BAD_DIR)/models_bad.log 2>&1; status=$$?; \
+	  grep '^FAIL' $(VIEW_BAD_DIR)/models_bad.log; test $$status -eq 1 && \
+	  grep -q '^FAIL $(TOP)_func_slow.lib: .*ports differ .*m_axis_tvalid' $(VIEW_BAD_DIR)/models_bad.log && \
+	  grep -q '^FAIL $(TOP)_func_slow.lib: rising_edge clk to m_axis_tdata\[0\] ' $(VIEW_BAD_DIR)/models_bad.log
+	@echo "view check failed on its bad abstract and model, as it must"
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan check
@@ -277,4 +284,4 @@ flow_clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/scan $(FLOW_DIR)/grid \
 	       $(FLOW_DIR)/global_place $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/global_route \
 	       $(FLOW_DIR)/route $(FLOW_DIR)/eco1 $(FLOW_DIR)/eco2 $(FLOW_DIR)/mend $(FLOW_DIR)/final \
-	       $(FLOW_DIR)/parasitics $(FLOW_DIR)/views $(FLOW_DIR)/stamps $(CHECK_DIR)
+	       $(FLOW_DIR)/parasitics $(FLOW_DIR)/views $(FLOW_DIR)/stamps $(CHECK_DIR) $(VIEW_BAD_DIR)
