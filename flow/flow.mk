@@ -238,7 +238,8 @@ pin_table: $(FINAL_DB)
 # crash or a pass fails the target. The abstract's VDD stripe at the centre
 # tap has moved and its m_axis_tvalid pin has moved to the north edge; the
 # slow functional model has lost m_axis_tvalid, and the clock-to-output of
-# m_axis_tdata[0] is 0.5 ns later.
+# m_axis_tdata[0] is 0.5 ns later; the functional SDC sources a file and
+# gives clk a period 0.5 ns longer.
 check_views_bad: $(VIEWS)
 	@rm -rf $(VIEW_BAD_DIR) && mkdir -p $(VIEW_BAD_DIR)
 	$(PYTHON) tests/cases/views_bad_abstract.py $(VIEW_LEF) $(VIEW_BAD_DIR)/moved.lef
@@ -252,7 +253,13 @@ check_views_bad: $(VIEWS)
 	  grep '^FAIL' $(VIEW_BAD_DIR)/models_bad.log; test $$status -eq 1 && \
 	  grep -q '^FAIL $(TOP)_func_slow.lib: .*ports differ .*m_axis_tvalid' $(VIEW_BAD_DIR)/models_bad.log && \
 	  grep -q '^FAIL $(TOP)_func_slow.lib: rising_edge clk to m_axis_tdata\[0\] ' $(VIEW_BAD_DIR)/models_bad.log
-	@echo "view check failed on its bad abstract and model, as it must"
+	$(PYTHON) tests/cases/views_bad_constraints.py $(VIEW_DIR) $(VIEW_BAD_DIR)/constraints
+	@$(VIEW_CHECK) constraints func slow $(VIEW_BAD_DIR)/constraints $(VIEW_SIGNOFF) $(VIEW_SLOW_LIBS) \
+	  > $(VIEW_BAD_DIR)/constraints_bad.log 2>&1; status=$$?; \
+	  grep '^FAIL' $(VIEW_BAD_DIR)/constraints_bad.log; test $$status -eq 1 && \
+	  grep -q '^FAIL $(TOP)_func.sdc sources another file' $(VIEW_BAD_DIR)/constraints_bad.log && \
+	  grep -q '^FAIL func slow setup: ' $(VIEW_BAD_DIR)/constraints_bad.log
+	@echo "view check failed on its bad abstract, model and constraints, as it must"
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan check
