@@ -87,16 +87,26 @@ functional ones.
 View check
 ==========
 
-``make check_views`` reads the views back and fails on a supply stripe of the abstract
-that misses a tap source of the sign-off configuration or the tap points
-x = (2i+1)W/10 on the centerline, on a pin that breaks the specification's pin table or
-edges, on a shape on TopMetal2 or in the keep-out, on a layer left open outside the
-keep-out, on a model port that differs from the abstract and netlist, on a derated
-model arc more than 0.15 ns from the sign-off timing at its corner (sign-off's driver
-on the ``clk`` port adds 0.16 ns at the slow corner), and on an SDC that does not read
-in OpenSTA or misses the sign-off worst setup or hold slack by more than 0.01 ns at the
-slow and fast corners of either mode. ``make check_views_bad`` shows the abstract
-check failing on an abstract with a moved stripe and a moved pin.
+``make check_views`` reads the views back against the specification and the whole
+sign-off run of the same layout. Its three parts fail on the findings below, and
+``make check_views_bad`` shows each part failing on a bad input of its own
+(tests/cases/).
+
+===========  ==========================================================================
+Part         Fails on
+===========  ==========================================================================
+abstract     a tap source of the sign-off configuration off the tap points
+             x = (2i+1)W/10 on the centerline, or on no stripe of its rail; a pin off
+             the specification's pin table or edges; a shape on TopMetal2 or in the
+             keep-out; a block layer left open outside the keep-out
+models       a port that differs from the abstract and netlist; a derated
+             clock-to-output more than 0.15 ns from the sign-off figure at its corner,
+             or a derated setup more than 0.15 ns below it (sign-off's driver on the
+             ``clk`` port adds 0.16 ns at the slow corner)
+constraints  an SDC that sources a file or does not read in OpenSTA with the netlist
+             and SPEF, or a worst setup or hold slack more than 0.01 ns from sign-off's,
+             at the slow and fast corners of either mode
+===========  ==========================================================================
 
 Timing at the ports
 ===================
