@@ -36,6 +36,9 @@ SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 BLOCK_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 CHIP_LAYERS = ["TopVia2", "TopMetal2"]
 
+# Four sample-buffer and eight survivor macros
+MACRO_COUNT = 12
+
 SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "typical": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 MODELS = [("func", "slow"), ("func", "typical"), ("func", "fast"), ("shift", "slow"), ("shift", "fast")]
 
@@ -399,8 +402,8 @@ def check_models(views, signoff):
         fail(f"netlist and abstract ports differ: {sorted(ports ^ signals)[:8]}")
     macros = re.findall(r"^\s*(RM_IHPSG13_\w+)\s+\S+\s*\(", text, re.M)
     print(f"netlist {netlist[0].name}: {len(ports)} ports, {len(macros)} macro instances")
-    if len(macros) != 12:
-        fail(f"netlist has {len(macros)} macro instances, against 12")
+    if len(macros) != MACRO_COUNT:
+        fail(f"netlist has {len(macros)} macro instances, against {MACRO_COUNT}")
 
     for mode, corner in MODELS:
         path = views / f"{header[1]}_{mode}_{corner}.lib"
@@ -449,7 +452,9 @@ def check_models(views, signoff):
                 if wrong:
                     fail(f"{path.name}: {kind} {related} to {port} {model:.3f} ns, sign-off {figure:.3f} ns")
         outputs, inputs = sorted(differences["rising_edge"]), sorted(differences["setup_rising"])
-        if outputs and inputs:
+        if not outputs or not inputs:
+            fail(f"{path.name}: {len(outputs)} outputs and {len(inputs)} inputs compared with sign-off")
+        else:
             print(f"{path.name}: clock-to-output of {len(outputs)} outputs {outputs[0][0]:+.3f} ({outputs[0][1]}) "
                   f"to {outputs[-1][0]:+.3f} ns from sign-off, setup of {len(inputs)} inputs {inputs[0][0]:+.3f} "
                   f"({inputs[0][1]}) to {inputs[-1][0]:+.3f} ns")
