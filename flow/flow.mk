@@ -155,11 +155,6 @@ $(FINAL_GDS): scripts/stream_gds.py $(FINAL_DB)
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# Abstract, netlist and parasitics from one session, the constraints of each
-# mode from one, and each timing model from a session of its own. The shift
-# mode is modelled at the slow and fast corners only.
-VIEW_DIR    := $(FLOW_DIR)/views
-
 # Sign-off times the standard cells with the installed flow's copy of the
 # kit's Liberty, an older revision than the kit's own files that the flow
 # reads, and the SRAMs with the kit's. The views take sign-off's libraries,
@@ -169,6 +164,11 @@ VIEW_CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
 export VIEW_SLOW_LIBS    = $(call VIEW_CELL_LIB,slow_1p08V_125C,slow_1p08V_125C)
 export VIEW_TYPICAL_LIBS = $(call VIEW_CELL_LIB,typ_1p20V_25C,typ_1p20V_25C)
 export VIEW_FAST_LIBS    = $(call VIEW_CELL_LIB,fast_1p32V_m40C,fast_1p32V_m55C)
+
+# Abstract, netlist and parasitics from one session, the constraints of each
+# mode from one, and each timing model from a session of its own. The shift
+# mode is modelled at the slow and fast corners only.
+VIEW_DIR    := $(FLOW_DIR)/views
 VIEW_MODELS := func_slow func_typical func_fast shift_slow shift_fast
 VIEW_LEF    := $(VIEW_DIR)/$(TOP).lef
 VIEW_SDCS   := $(VIEW_DIR)/$(TOP)_func.sdc $(VIEW_DIR)/$(TOP)_shift.sdc
@@ -291,4 +291,5 @@ flow_clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/scan $(FLOW_DIR)/grid \
 	       $(FLOW_DIR)/global_place $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/global_route \
 	       $(FLOW_DIR)/route $(FLOW_DIR)/eco1 $(FLOW_DIR)/eco2 $(FLOW_DIR)/mend $(FLOW_DIR)/final \
-	       $(FLOW_DIR)/parasitics $(FLOW_DIR)/views $(FLOW_DIR)/stamps $(CHECK_DIR) $(VIEW_BAD_DIR)
+	       $(FLOW_DIR)/parasitics $(FLOW_DIR)/views $(FLOW_DIR)/views_check $(FLOW_DIR)/stamps $(CHECK_DIR) \
+	       $(VIEW_BAD_DIR)

@@ -495,8 +495,11 @@ def check_constraints(mode, corner, views, signoff, libraries):
                         "report_worst_slack -min -digits 4",
                         "report_checks -path_delay max -group_path_count 1 -format end",
                         "puts \"RESULT done\""])
-    log = views / f"check_{mode}_{corner}.log"
-    command = views / f"check_{mode}_{corner}.tcl"
+    # The session's script and log go beside the views, not among them
+    folder = views.parent / f"{views.name}_check"
+    folder.mkdir(exist_ok=True)
+    log = folder / f"{mode}_{corner}.log"
+    command = folder / f"{mode}_{corner}.tcl"
     command.write_text(script + "\n")
     result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(command)],
                             capture_output=True, text=True, timeout=3600)
