@@ -98,7 +98,8 @@ Part         Fails on
 abstract     a tap source of the sign-off configuration off the tap points
              x = (2i+1)W/10 on the centerline, or on no stripe of its rail; a pin off
              the specification's pin table or edges; a shape on TopMetal2 or in the
-             keep-out; a block layer left open outside the keep-out
+             keep-out; an obstruction over a pin; a block layer left open outside the
+             keep-out
 models       a port that differs from the abstract and netlist; a derated
              clock-to-output more than 0.15 ns from the sign-off figure at its corner,
              or a derated setup more than 0.15 ns below it (sign-off's driver on the

@@ -309,7 +309,14 @@ def check_abstract(lef_path, config_path, specification_path):
         if overlaps(rect, keepout_box):
             fail(f"{layer} shape {rect} enters the keep-out")
 
-    # Obstructions: every block layer covered outside the keep-out, pins aside
+    # Obstructions: none over a pin, every block layer covered outside the
+    # keep-out, pins aside
+    pin_shapes = [(layer, rect, name) for name, (_, _, found) in pins.items() for layer, rect in found]
+    covered_pins = sorted({name for layer, rect, name in pin_shapes
+                           for found, other in obstructions if found == layer and overlaps(rect, other)})
+    if covered_pins:
+        fail(f"obstructions cover {len(covered_pins)} pins ({', '.join(covered_pins[:6])}"
+             f"{', ...' if len(covered_pins) > 6 else ''})")
     free = width * height - (keepout_box[2] - keepout_box[0]) * (keepout_box[3] - keepout_box[1])
     for layer in BLOCK_LAYERS:
         rects = [rect for found, rect in obstructions if found == layer]
