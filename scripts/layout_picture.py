@@ -178,6 +178,8 @@ if root is not None:
     ring(*root_point, 9, (0, 0, 0), 3)
     print(f"clock root {root.getName()} ({root.getMaster().getName()}) at "
           f"({root_point[0] / units_per_um:.1f}, {root_point[1] / units_per_um:.1f}) um")
+else:
+    print("clock root: the clk pin drives its sinks directly, no tree yet")
 square(*pin_point, 5, (255, 255, 255))
 print(f"clk pin at ({pin_point[0] / units_per_um:.1f}, {pin_point[1] / units_per_um:.1f}) um")
 
