@@ -155,18 +155,111 @@ $(FINAL_GDS): scripts/stream_gds.py $(FINAL_DB)
 # Hand-off views
 # ---------------------------------------------------------------------------
 
-# Liberty per corner, each from a session of its own, and the abstract,
-# netlist, SPEF and SDC from the typical corner's session
-VIEW_CORNERS := slow typical fast
-VIEWS        := $(foreach c,$(VIEW_CORNERS),$(FLOW_DIR)/views/$(TOP)_$(c).lib)
+# Sign-off times the standard cells with the installed flow's copy of the
+# kit's Liberty, an older revision than the kit's own files that the flow
+# reads, and the SRAMs with the kit's. The views take sign-off's libraries,
+# so that they give the chip the timing that was signed off.
+VIEW_CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
+                $(foreach m,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_$(2).lib)
+export VIEW_SLOW_LIBS    = $(call VIEW_CELL_LIB,slow_1p08V_125C,slow_1p08V_125C)
+export VIEW_TYPICAL_LIBS = $(call VIEW_CELL_LIB,typ_1p20V_25C,typ_1p20V_25C)
+export VIEW_FAST_LIBS    = $(call VIEW_CELL_LIB,fast_1p32V_m40C,fast_1p32V_m55C)
+
+# Abstract, netlist and parasitics from one session, the constraints of each
+# mode from one, and each timing model from a session of its own. The shift
+# mode is modelled at the slow and fast corners only.
+VIEW_DIR    := $(FLOW_DIR)/views
+VIEW_MODELS := func_slow func_typical func_fast shift_slow shift_fast
+VIEW_LEF    := $(VIEW_DIR)/$(TOP).lef
+VIEW_SDCS   := $(VIEW_DIR)/$(TOP)_func.sdc $(VIEW_DIR)/$(TOP)_shift.sdc
+VIEW_LIBS   := $(foreach m,$(VIEW_MODELS),$(VIEW_DIR)/$(TOP)_$(m).lib)
+VIEWS       := $(VIEW_LEF) $(VIEW_DIR)/$(TOP).v $(foreach c,slow typical fast,$(VIEW_DIR)/$(TOP)_$(c).spef) \
+               $(VIEW_SDCS) $(VIEW_LIBS)
 
 views: $(VIEWS) $(FINAL_GDS)
 
-$(FLOW_DIR)/views/$(TOP)_%.lib: $(call STAMP,views) $(FINAL_DB) $(call PARASITICS,final)
+# The shift mode's second SDC is read by name, so it joins the stamp
+$(FLOW_DIR)/stamps/views.md5: FORCE
+	@flow/inputs.sh $@ flow/views.tcl $(FLOW_COMMON) constraints/shift_resets.sdc
+
+$(VIEW_LEF): $(call STAMP,views) $(FINAL_DB)
 	@mkdir -p $(dir $@)
 	@rm -f $@
-	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(dir $@)views_$*.log 2>&1 || { tail -n 16 $(dir $@)views_$*.log; exit 1; }
+	VIEW_STEP=layout $(OPENROAD) flow/views.tcl > $(VIEW_DIR)/layout.log 2>&1 || { tail -n 16 $(VIEW_DIR)/layout.log; exit 1; }
 	@test -f $@
+
+$(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_slow.spef $(VIEW_DIR)/$(TOP)_typical.spef $(VIEW_DIR)/$(TOP)_fast.spef: $(VIEW_LEF)
+	@test -f $@
+
+$(VIEW_SDCS): $(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_LEF)
+	@rm -f $@
+	VIEW_STEP=constraints VIEW_MODE=$* $(OPENROAD) flow/views.tcl > $(VIEW_DIR)/constraints_$*.log 2>&1 || { tail -n 16 $(VIEW_DIR)/constraints_$*.log; exit 1; }
+	@test -f $@
+
+$(VIEW_LIBS): $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_SDCS)
+	@rm -f $@
+	VIEW_STEP=model VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(OPENROAD) flow/views.tcl > $(VIEW_DIR)/model_$*.log 2>&1 || { tail -n 16 $(VIEW_DIR)/model_$*.log; exit 1; }
+	@test -f $@
+
+# ---------------------------------------------------------------------------
+# View check
+# ---------------------------------------------------------------------------
+
+# The views read back against the specification and the whole sign-off run
+# of the same layout. Every part runs even after another has failed.
+VIEW_SIGNOFF ?= build/signoff/full
+VIEW_CHECK   := $(PYTHON) scripts/check_views.py
+VIEW_BAD_DIR := $(FLOW_DIR)/check_views
+
+.PHONY: check_views check_views_bad
+
+check_views: $(VIEWS)
+	@status=0; \
+	$(VIEW_CHECK) abstract $(VIEW_LEF) signoff/$(TOP).toml doc/specification.rst || status=1; \
+	$(VIEW_CHECK) models $(VIEW_DIR) $(VIEW_SIGNOFF) || status=1; \
+	for mode in func shift; do \
+	  $(VIEW_CHECK) constraints $$mode slow $(VIEW_DIR) $(VIEW_SIGNOFF) $(VIEW_SLOW_LIBS) || status=1; \
+	  $(VIEW_CHECK) constraints $$mode fast $(VIEW_DIR) $(VIEW_SIGNOFF) $(VIEW_FAST_LIBS) || status=1; \
+	done; \
+	exit $$status
+
+# Pin and tap current tables of the integration notes, from the final
+# database and the sign-off run of the same layout
+PIN_TABLE_RUN ?= $(shell git rev-parse --short HEAD)
+
+.PHONY: pin_table
+
+pin_table: $(FINAL_DB)
+	openroad -no_init -no_splash -threads 1 -exit -python scripts/pin_table.py $(FINAL_DB) $(VIEW_SIGNOFF) \
+	  signoff/$(TOP).toml $(PIN_TABLE_RUN) doc/integration_pins.inc doc/integration_taps.inc
+
+# Each part must fail on its bad input and name what the input holds; a
+# crash or a pass fails the target. The abstract's VDD stripe at the centre
+# tap has moved and its m_axis_tvalid pin has moved to the north edge; the
+# slow functional model has lost m_axis_tvalid, and the clock-to-output of
+# m_axis_tdata[0] is 0.5 ns later; the functional SDC sources a file and
+# gives clk a period 0.5 ns longer.
+check_views_bad: $(VIEWS)
+	@rm -rf $(VIEW_BAD_DIR) && mkdir -p $(VIEW_BAD_DIR)
+	$(PYTHON) tests/cases/views_bad_abstract.py $(VIEW_LEF) $(VIEW_BAD_DIR)/moved.lef
+	@$(VIEW_CHECK) abstract $(VIEW_BAD_DIR)/moved.lef signoff/$(TOP).toml doc/specification.rst \
+	  > $(VIEW_BAD_DIR)/abstract_bad.log 2>&1; status=$$?; grep '^FAIL' $(VIEW_BAD_DIR)/abstract_bad.log; \
+	  test $$status -eq 1 && \
+	  grep -q '^FAIL VDD tap source .* lands on no VDD TopMetal1 stripe' $(VIEW_BAD_DIR)/abstract_bad.log && \
+	  grep -q '^FAIL pin m_axis_tvalid is on the north edge' $(VIEW_BAD_DIR)/abstract_bad.log
+	$(PYTHON) tests/cases/views_bad_model.py $(VIEW_DIR) $(VIEW_BAD_DIR)/models
+	@$(VIEW_CHECK) models $(VIEW_BAD_DIR)/models $(VIEW_SIGNOFF) > $(VIEW_BAD_DIR)/models_bad.log 2>&1; status=$$?; \
+	  grep '^FAIL' $(VIEW_BAD_DIR)/models_bad.log; test $$status -eq 1 && \
+	  grep -q '^FAIL $(TOP)_func_slow.lib: .*ports differ .*m_axis_tvalid' $(VIEW_BAD_DIR)/models_bad.log && \
+	  grep -q '^FAIL $(TOP)_func_slow.lib: rising_edge clk to m_axis_tdata\[0\] ' $(VIEW_BAD_DIR)/models_bad.log
+	$(PYTHON) tests/cases/views_bad_constraints.py $(VIEW_DIR) $(VIEW_BAD_DIR)/constraints
+	@$(VIEW_CHECK) constraints func slow $(VIEW_BAD_DIR)/constraints $(VIEW_SIGNOFF) $(VIEW_SLOW_LIBS) \
+	  > $(VIEW_BAD_DIR)/constraints_bad.log 2>&1; status=$$?; \
+	  grep '^FAIL' $(VIEW_BAD_DIR)/constraints_bad.log; test $$status -eq 1 && \
+	  grep -q '^FAIL $(TOP)_func.sdc sources another file' $(VIEW_BAD_DIR)/constraints_bad.log && \
+	  grep -q '^FAIL func slow setup: ' $(VIEW_BAD_DIR)/constraints_bad.log
+	@echo "view check failed on its bad abstract, model and constraints, as it must"
 
 # ---------------------------------------------------------------------------
 # Wire model fit
@@ -229,4 +322,5 @@ flow_clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/scan $(FLOW_DIR)/grid \
 	       $(FLOW_DIR)/global_place $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/global_route \
 	       $(FLOW_DIR)/route $(FLOW_DIR)/eco1 $(FLOW_DIR)/eco2 $(FLOW_DIR)/mend $(FLOW_DIR)/final \
-	       $(FLOW_DIR)/parasitics $(FLOW_DIR)/views $(FLOW_DIR)/stamps $(CHECK_DIR)
+	       $(FLOW_DIR)/parasitics $(FLOW_DIR)/views $(FLOW_DIR)/views_check $(FLOW_DIR)/stamps $(CHECK_DIR) \
+	       $(VIEW_BAD_DIR)
