@@ -786,7 +786,7 @@ The floorplan follows the data flow from west to east. Its regions are listed be
      - west edge, 90 um wide, about the centerline
      - AXI input registers, write pointers, ``dc_clk`` logic
    * - Sample buffer column
-     - x 90 to 833, y 340 to 1,088 (with halos)
+     - x 78 to 821, y 350 to 1,102 (with halos)
      - SB0 to SB3 and their channels
    * - Datapath
      - center, east of the column
@@ -812,23 +812,24 @@ lower-left corner of each placed macro.
 =======  ===========  ======================  ====================
 Macro    Orientation  Lower-left corner (um)  Pins face
 =======  ===========  ======================  ====================
-SB0      MX           110.00, 360.00          up, channel A
-SB1      R0           110.00, 566.97          down, channel A
-SB2      MX           110.00, 723.94          up, channel B
-SB3      R0           110.00, 930.91          down, channel B
-TB0      MX           891.80, 0.00            up, survivor channel
-TB1      MX           1,148.60, 0.00          up, survivor channel
-TB2      MX           1,405.40, 0.00          up, survivor channel
-TB3      MX           1,662.20, 0.00          up, survivor channel
-TB4      R0           891.80, 198.78          down, survivor channel
-TB5      R0           1,148.60, 198.78        down, survivor channel
-TB6      R0           1,405.40, 198.78        down, survivor channel
-TB7      R0           1,662.20, 198.78        down, survivor channel
+SB0      MX           97.92, 370.44           up, channel A
+SB1      R0           97.92, 578.34           down, channel A
+SB2      MX           97.92, 737.10           up, channel B
+SB3      R0           97.92, 945.00           down, channel B
+TB0      MX           1,036.80, 7.56          up, survivor channel
+TB1      MX           1,293.60, 7.56          up, survivor channel
+TB2      MX           1,550.40, 7.56          up, survivor channel
+TB3      MX           1,807.20, 7.56          up, survivor channel
+TB4      R0           1,036.80, 207.90        down, survivor channel
+TB5      R0           1,293.60, 207.90        down, survivor channel
+TB6      R0           1,550.40, 207.90        down, survivor channel
+TB7      R0           1,807.20, 207.90        down, survivor channel
 =======  ===========  ======================  ====================
 
-The column bottom at y = 360 keeps its halo (y >= 340) clear of the survivor block's
-halo (y <= 337.6). The survivor block spans x 891.8 to 1,899, with its halo reaching
-x = 871.8, east of the column's halo at x = 832.8.
+The column bottom at y = 370.44 keeps its halo (y >= 350.44) clear of the survivor
+block's halo (y <= 346.68). The survivor block spans x 1,036.8 to 2,044.0 at the core's
+south-east corner, with its halo reaching x = 1,016.8, east of the column's halo at
+x = 820.75.
 
 Channels
 --------
@@ -868,7 +869,7 @@ Edge   Ports                                                Pins   Span (um)
 =====  ===================================================  =====  ==========================
 West   ``dc_clk``, ``dc_rst_n``, ``s_axis_*``               103    about the centerline
 East   ``m_axis_*``                                         39     y 338 to 949
-South  ``clk``, ``rst_n``, APB, ``test_mode``, ``scan_*``   103    x 0 to 870, west of TB0
+South  ``clk``, ``rst_n``, APB, ``test_mode``, ``scan_*``   103    x 28 to 1,016, west of TB0
 North  none                                                 0
 =====  ===================================================  =====  ==========================
 
