@@ -79,6 +79,28 @@ Tap     274e66a         400a289 grid
 4       18.7 / 17.4     18.2 / 18.0
 ======  ==============  ==============
 
+Global route
+------------
+
+The flow ran on from the new grid stage to global route (``make global_route``, 4
+threads) on the RTL and settings of 274e66a. Placement came out equal to the reference
+build's. The router's own reports (build/flow/global_route/global_route.log) give the
+Metal5 figures below, before and after.
+
+=========================  ============  ============
+Metal5 at global route     274e66a       400a289 grid
+=========================  ============  ============
+Original resources         650,654       629,913
+Derated resources          526,230       508,938
+Demand                     59,718        61,186
+Usage                      11.35%        12.02%
+Overflow, all layers       0             0
+=========================  ============  ============
+
+The windows take 3.2% of the Metal5 tracks, and the router found no overflow. The
+clk setup estimate at global route read -0.761 ns on 84 endpoints, against -0.776 ns
+on 89 in the reference build.
+
 Trials
 ------
 
