@@ -124,8 +124,12 @@ Metal5 was widened.
 Not checked
 -----------
 
-The wide Metal5 was checked against the kit's spacing by construction only (0.27 um
-to the other net's via pads, against 0.24). DRC, LVS and routing were not run on it.
+The wide Metal5 keeps 0.27 um to the other net's via pads, against 0.24. The kit's own
+DRC deck (its BEOL tables, without density) ran on the supply shapes of three areas cut
+from the grid stage: the window of tap 2, the west end of the SB0/SB1 channel and the
+keep-out corner. It found no violation except one Metal5 sliver made by the cut at
+the edge of an area. Sign-off's grid and macros checks pass on the database of the
+drop run. The sign-off DRC, LVS and routing checks were not run on the new grid.
 The supply Metal5 alone covers 50.6% of a 200 by 200 um window centred on a tap,
 against the LEF's maximum density of 60%, so the routed density there needs the DRC
 deck. The windows take about 62,000 um2 of Metal5 from signal routing. The VSS Metal1
