@@ -79,6 +79,28 @@ Tap     274e66a         400a289 grid
 4       18.7 / 17.4     18.2 / 18.0
 ======  ==============  ==============
 
+Global route
+------------
+
+The flow ran on from the new grid stage to global route (``make global_route``, 4
+threads) on the RTL and settings of 274e66a. Placement came out equal to the reference
+build's. The router's own reports (build/flow/global_route/global_route.log) give the
+Metal5 figures below, before and after.
+
+=========================  ============  ============
+Metal5 at global route     274e66a       400a289 grid
+=========================  ============  ============
+Original resources         650,654       629,913
+Derated resources          526,230       508,938
+Demand                     59,718        61,186
+Usage                      11.35%        12.02%
+Overflow, all layers       0             0
+=========================  ============  ============
+
+The windows take 3.2% of the Metal5 tracks, and the router found no overflow. The
+clk setup estimate at global route read -0.761 ns on 84 endpoints, against -0.776 ns
+on 89 in the reference build.
+
 Trials
 ------
 
@@ -102,8 +124,12 @@ Metal5 was widened.
 Not checked
 -----------
 
-The wide Metal5 was checked against the kit's spacing by construction only (0.27 um
-to the other net's via pads, against 0.24). DRC, LVS and routing were not run on it.
+The wide Metal5 keeps 0.27 um to the other net's via pads, against 0.24. The kit's own
+DRC deck (its BEOL tables, without density) ran on the supply shapes of three areas cut
+from the grid stage: the window of tap 2, the west end of the SB0/SB1 channel and the
+keep-out corner. It found no violation except one Metal5 sliver made by the cut at
+the edge of an area. Sign-off's grid and macros checks pass on the database of the
+drop run. The sign-off DRC, LVS and routing checks were not run on the new grid.
 The supply Metal5 alone covers 50.6% of a 200 by 200 um window centred on a tap,
 against the LEF's maximum density of 60%, so the routed density there needs the DRC
 deck. The windows take about 62,000 um2 of Metal5 from signal routing. The VSS Metal1
