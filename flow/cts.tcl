@@ -10,13 +10,239 @@ set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE)
 
 # ---------------------------------------------------------------------------
-# Trees
+# Core clock tree
+# ---------------------------------------------------------------------------
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# Nodes are {x y object}. Groups of at most limit nodes by recursive cuts
+# across the longer side. An even cut keeps the counts as even as the limit
+# allows, and fills the leaf clusters. A middle cut goes through the middle
+# of the side, so that a trunk group in a sparse area holds fewer nodes
+# rather than reaching further, but it leaves at least half the limit on
+# either side, since a lightly loaded buffer runs early.
+proc split_nodes {nodes limit cut} {
+  set count [llength $nodes]
+  if {$count <= $limit} {
+    return [list $nodes]
+  }
+  lassign [bounds $nodes] x0 y0 x1 y1
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+  set sorted [lsort -real -index $axis $nodes]
+  if {$cut eq "even"} {
+    set groups [expr {($count + $limit - 1) / $limit}]
+    set first [expr {round(double($count) * (($groups + 1) / 2) / $groups)}]
+  } else {
+    set middle [expr {$axis ? ($y0 + $y1) / 2.0 : ($x0 + $x1) / 2.0}]
+    set first 0
+    while {$first < $count - 1 && [lindex $sorted $first $axis] <= $middle} {
+      incr first
+    }
+    set least [expr {min($count / 2, ($limit + 1) / 2)}]
+    set first [expr {min(max($first, $least), $count - $least)}]
+  }
+  return [concat [split_nodes [lrange $sorted 0 [expr {$first - 1}]] $limit $cut] \
+    [split_nodes [lrange $sorted $first end] $limit $cut]]
+}
+
+proc bounds {nodes} {
+  set xs [lmap node $nodes {lindex $node 0}]
+  set ys [lmap node $nodes {lindex $node 1}]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# A driver stands at the middle of its loads' bounding box, which keeps its
+# longest branch as short as it can be.
+proc middle {nodes} {
+  lassign [bounds $nodes] x0 y0 x1 y1
+  return [list [expr {round(($x0 + $x1) / 2.0)}] [expr {round(($y0 + $y1) / 2.0)}]]
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# One buffer for each group, at the group's middle, driving it. Returns the
+# buffers' inputs as nodes of the next level.
+proc drive_groups {groups master level} {
+  set block [ord::get_db_block]
+  set inputs {}
+  set index 0
+  foreach group $groups {
+    set name "clock_${level}_$index"
+    set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+    set net [clock_net "${name}_net"]
+    [$buffer findITerm X] connect $net
+    foreach node $group {
+      [lindex $node 2] disconnect
+      [lindex $node 2] connect $net
+    }
+    lassign [middle $group] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend inputs [list $x $y [$buffer findITerm A]]
+    incr index
+  }
+  return $inputs
+}
+
+set db [ord::get_db]
+set fanout       $::env(CTS_CLUSTER_SIZE)
+set leaf_master  [$db findMaster $::env(CLOCK_LEAF_BUFFER)]
+set trunk_master [$db findMaster $::env(CLOCK_TRUNK_BUFFER)]
+
+# Clock gates: each drives one leaf buffer and at most a cluster of
+# registers behind it. A gate with more registers is cloned by location,
+# with the same enable and test enable, and each clone takes one cluster.
+# A gate then delays its registers about as much as a first trunk buffer,
+# so its clock pin is a load of the second trunk level.
+set gates {}
+set gated_leaves {}
+set clones 0
+foreach gate [$block getInsts] {
+  set output [$gate findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set registers {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend registers [concat [iterm_xy $iterm] [list $iterm]]
+    }
+  }
+  set index 0
+  foreach group [split_nodes $registers $fanout even] {
+    if {$index == 0} {
+      set cell $gate
+    } else {
+      set cell [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$index"]
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$cell findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      [$cell findITerm GCLK] connect [clock_net "[[$output getNet] getName]_clone_$index"]
+      incr clones
+    }
+    set leaf [lindex [drive_groups [list $group] $leaf_master "gated_[llength $gates]"] 0]
+    [lindex $leaf 2] disconnect
+    [lindex $leaf 2] connect [[$cell findITerm GCLK] getNet]
+    $cell setLocation {*}[lrange $leaf 0 1]
+    $cell setPlacementStatus PLACED
+    lappend gates [concat [lrange $leaf 0 1] [list [$cell findITerm CLK]]]
+    lappend gated_leaves $leaf
+    incr index
+  }
+}
+puts "clock gates: [llength $gates], $clones of them clones, each driving one leaf buffer"
+
+# Ungated sinks: the tree is built level by level from the sinks upwards.
+# Registers and macro clock pins are cut into clusters within the fanout
+# limit, each with a leaf buffer. The leaf buffers form the next level, the
+# clock gates join the one above, and so on up to one root. Every sink thus
+# lies behind the same number of drivers, and every net above the leaves
+# drives buffers or gates only. The upper levels take fewer loads a buffer
+# (CLOCK_LEVEL_FANOUT) to keep their long nets short.
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+$port_net setSigType CLOCK
+
+set sinks {}
+set late_sinks {}
+foreach iterm [$port_net getITerms] {
+  if {![$iterm isInputSignal] || [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+    continue
+  }
+  set node [concat [iterm_xy $iterm] [list $iterm]]
+  set late 0
+  foreach pattern $::env(LATE_CLOCK_REGISTERS) {
+    if {[string match $pattern [[$iterm getInst] getName]]} {
+      set late 1
+    }
+  }
+  if {$late} {
+    lappend late_sinks $node
+  } else {
+    lappend sinks $node
+  }
+}
+if {![llength $late_sinks]} {
+  error "no clk sinks match LATE_CLOCK_REGISTERS"
+}
+
+# The detector's timing error products fill the whole stage from S9 to S10,
+# while the stage after them has over 0.7 ns to spare, so the S10 product
+# registers take their clock about 0.4 ns late. They form leaf clusters of
+# their own, and each leaf buffer has a delay cell and a buffer ahead of it,
+# so the delay sits on no net that also clocks registers. Hold into these
+# registers is repaired below.
+set late_master  [$db findMaster $::env(LATE_CLOCK_BUFFER)]
+set delay_master [$db findMaster $::env(LATE_CLOCK_DELAY)]
+set late_nodes {}
+foreach leaf [drive_groups [split_nodes $late_sinks $fanout even] $late_master late] {
+  set index [llength $late_nodes]
+  set stage [lindex [drive_groups [list [list $leaf]] $late_master "late_stage_$index"] 0]
+  lappend late_nodes [lindex [drive_groups [list [list $stage]] $delay_master "late_delay_$index"] 0]
+}
+
+set leaf_nodes [drive_groups [split_nodes $sinks $fanout even] $leaf_master leaf]
+set nodes [concat $leaf_nodes $late_nodes]
+set counts [list [llength $sinks] [llength $nodes]]
+set level 1
+while {[llength $nodes] > 1} {
+  set limit [lindex $::env(CLOCK_LEVEL_FANOUT) [expr {min($level, [llength $::env(CLOCK_LEVEL_FANOUT)]) - 1}]]
+  if {$level == 2} {
+    set nodes [concat $nodes $gates]
+    set gates_and_trunk1 $nodes
+  }
+  set nodes [drive_groups [split_nodes $nodes $limit middle] $trunk_master trunk$level]
+  lappend counts [llength $nodes]
+  incr level
+}
+
+# Pin trunk: a buffer beside the pin drives the wire to the root, so that
+# the port's driver sees a short net.
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set pin_buffer [odb::dbInst_create $block $trunk_master clock_pin_buffer]
+set root_net [clock_net clock_root_net]
+[$pin_buffer findITerm X] connect $root_net
+[lindex $nodes 0 2] connect $root_net
+[$pin_buffer findITerm A] connect $port_net
+$pin_buffer setLocation [$pin_box xMin] [$core yMin]
+$pin_buffer setPlacementStatus PLACED
+puts "clk tree: [llength $sinks] ungated sinks and [llength $gates] gates, nodes by level $counts,\
+  root at [format "%.1f %.1f" [um [lindex $nodes 0 0]] [um [lindex $nodes 0 1]]] um"
+
+detailed_placement
+
+# ---------------------------------------------------------------------------
+# Other trees
 # ---------------------------------------------------------------------------
 
 # Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold at
 # most 8 sinks. The tree builder's own rules are left off: trunks get the
-# double width and spacing rule below, and leaf nets keep the default.
+# double width and spacing rule below, and leaf nets keep the default. Only
+# the listed nets get a tree, so clk keeps its own.
+set other_nets {}
+foreach clock {dc_clk pclk} {
+  lappend other_nets [[[$block findBTerm $clock] getNet] getName]
+}
 clock_tree_synthesis \
+  -clk_nets $other_nets \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable \
@@ -25,32 +251,6 @@ clock_tree_synthesis \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
   -apply_ndr none \
   -repair_clock_nets
-
-# ---------------------------------------------------------------------------
-# Useful skew
-# ---------------------------------------------------------------------------
-
-# The detector's timing error products fill the whole stage from S9 to S10,
-# while the stage after them has over 0.7 ns to spare, so the S10 product
-# registers take their clock about 0.4 ns late. Each of their leaf nets gets
-# a buffer for slew and a delay cell ahead of it. Hold into these registers
-# is repaired below.
-set late_nets [dict create]
-foreach cell [get_cells $::env(LATE_CLOCK_REGISTERS)] {
-  set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
-  dict lappend late_nets [get_full_name [get_nets -of_objects $pin]] $pin
-}
-set index 0
-dict for {net pins} $late_nets {
-  insert_buffer -buffer_cell $::env(LATE_CLOCK_BUFFER) -load_pins $pins \
-    -buffer_name late_clock_buffer_$index -net_name late_clock_$index
-  set buffer [get_cells late_clock_buffer_${index}*]
-  insert_buffer -buffer_cell $::env(LATE_CLOCK_DELAY) \
-    -load_pins [get_pins -of_objects $buffer -filter "direction == input"] \
-    -buffer_name late_clock_delay_$index -net_name late_clock_delayed_$index
-  incr index
-}
-puts "late clock branches: $index"
 
 # ---------------------------------------------------------------------------
 # Trunk rule
@@ -84,27 +284,152 @@ proc is_sink {iterm} {
 
 set trunks 0
 set leaves 0
+set mixed {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
   set trunk 0
+  set sinks_on_net 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
       if {![is_sink $iterm]} {
         set trunk 1
-        break
+      } else {
+        incr sinks_on_net
       }
     }
   }
   if {$trunk} {
     $net setNonDefaultRule $ndr
     incr trunks
+    if {$sinks_on_net} {
+      lappend mixed "[$net getName] ($sinks_on_net sinks)"
+    }
   } else {
     incr leaves
   }
 }
 puts "clock nets: $trunks trunks with the double rule, $leaves leaf nets"
+
+# A sink on a trunk net sees the trunk's slew, so it is listed
+puts "trunk nets with register or macro sinks: [llength $mixed]"
+foreach entry [lrange $mixed 0 20] {
+  puts "  $entry"
+}
+
+# ---------------------------------------------------------------------------
+# Core clock balance
+# ---------------------------------------------------------------------------
+
+# Branches that run short of the sparse areas' long wires arrive early, as
+# the estimate with the trunks' own rule shows. A branch whose registers
+# arrive more than the balance target ahead of the latest one gets a pad
+# cell ahead of it: the shortest that lifts its earliest register to the
+# target, within the room that its own latest register leaves.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+proc judged_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match RM_* [get_property $cell ref_name]]} {
+      continue
+    }
+    set late 0
+    foreach pattern $::env(LATE_CLOCK_REGISTERS) {
+      if {[string match $pattern [get_full_name $cell]]} {
+        set late 1
+      }
+    }
+    if {!$late} {
+      dict set arrivals [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+# Register clock pins below a clock cell, through buffers, delay cells and gates
+proc branch_sinks {inst} {
+  set found {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[$load findITerm GCLK] ne "NULL" || [$load findITerm X] ne "NULL"} {
+        set found [concat $found [branch_sinks $load]]
+      } else {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc pad_branches {nodes} {
+  global block db ndr pads
+  set arrivals [judged_arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set floor [expr {$latest - $::env(CLOCK_BALANCE_TARGET)}]
+  foreach node $nodes {
+    set input [lindex $node 2]
+    set inst [$input getInst]
+    set times {}
+    foreach sink [branch_sinks $inst] {
+      if {[dict exists $arrivals $sink]} {
+        lappend times [dict get $arrivals $sink]
+      }
+    }
+    if {![llength $times]} {
+      continue
+    }
+    set early [expr {$floor - [tcl::mathfunc::min {*}$times]}]
+    set room  [expr {$latest - [tcl::mathfunc::max {*}$times]}]
+    if {$early <= 0} {
+      continue
+    }
+    set chosen ""
+    foreach {cell delay} $::env(CLOCK_PAD_CELLS) {
+      if {$delay <= $room} {
+        set chosen $cell
+        if {$delay >= $early} {
+          break
+        }
+      }
+    }
+    if {$chosen eq ""} {
+      continue
+    }
+    set pad [odb::dbInst_create $block [$db findMaster $chosen] "clock_pad_${pads}_buffer"]
+    set net [clock_net "clock_pad_${pads}_net"]
+    $net setNonDefaultRule $ndr
+    set parent [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$pad findITerm X] connect $net
+    [$pad findITerm A] connect $parent
+    $pad setLocation {*}[$inst getLocation]
+    $pad setPlacementStatus PLACED
+    incr pads
+  }
+  puts "clk balance: $pads pad cells, latest arrival [format %.3f $latest] ns, floor [format %.3f $floor] ns"
+}
+
+# First trunk buffers and gates first, then the leaf buffers, whose own
+# registers lie close together and leave a pad more room
+set pads 0
+pad_branches $gates_and_trunk1
+detailed_placement
+estimate_parasitics -placement
+pad_branches [concat $leaf_nodes $gated_leaves]
+detailed_placement
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -142,3 +467,40 @@ write_summary cts
 report_clock_skew -setup -corner slow > $flow_dir/cts/skew.rpt
 report_clock_skew -hold -corner fast >> $flow_dir/cts/skew.rpt
 report_clock_min_period >> $flow_dir/cts/skew.rpt
+
+# clk tree: arrivals at the register clock pins at the slow corner (the
+# latest of both), as the clock check judges them, without macros and the
+# late branch
+set arrivals {}
+set worst_slew 0.0
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  set slew [get_property $pin slew_max_rise]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+  set cell [get_cells -of_objects $pin]
+  if {[string match RM_* [get_property $cell ref_name]]} {
+    continue
+  }
+  set late 0
+  foreach pattern $::env(LATE_CLOCK_REGISTERS) {
+    if {[string match $pattern [get_full_name $cell]]} {
+      set late 1
+    }
+  }
+  if {!$late} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set arrivals [lsort -real $arrivals]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set report [open $flow_dir/cts/clock_tree.rpt w]
+puts $report "clk nodes by level, sinks first: $counts"
+puts $report "clk clock gates:                 [llength $gates] ($clones clones)"
+puts $report [format "clk arrivals at slow (ns):       %d pins, min %.3f, mean %.3f, max %.3f, skew %.3f" \
+  [llength $arrivals] [lindex $arrivals 0] $mean [lindex $arrivals end] \
+  [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+puts $report [format "clock pin slew, worst (ns):      %.3f at %s" $worst_slew $worst_pin]
+close $report
+puts [exec cat $flow_dir/cts/clock_tree.rpt]

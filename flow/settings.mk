@@ -104,6 +104,15 @@ export CTS_BUFFERS         = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE    = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUFFER_DISTANCE = 200
+# Own clk tree: buffers, and loads a trunk buffer drives at each level from
+# the leaves up (the last entry holds for the levels above)
+export CLOCK_LEAF_BUFFER   = sg13g2_buf_8
+export CLOCK_TRUNK_BUFFER  = sg13g2_buf_16
+export CLOCK_LEVEL_FANOUT  = 8
+# clk balance: spread aimed at (ns), and pad cells with their delay at the
+# slow corner (ns), shortest first
+export CLOCK_BALANCE_TARGET = 0.22
+export CLOCK_PAD_CELLS     = sg13g2_buf_2 0.12 sg13g2_dlygate4sd1_1 0.22 sg13g2_dlygate4sd2_1 0.30
 export LATE_CLOCK_REGISTERS = u_detector.u_ted.s10_product_*_reg
 export LATE_CLOCK_BUFFER   = sg13g2_buf_4
 export LATE_CLOCK_DELAY    = sg13g2_dlygate4sd1_1
