@@ -50,18 +50,26 @@ report_worst_slack -min -digits 3
 # Repair
 # ---------------------------------------------------------------------------
 
-# Slew and capacitance on the routed lengths, then setup and hold again.
-# Setup is repaired by sizing alone here: buffering leaves rebuffer chains,
-# and removing them on a routed database crashes the global router.
-# The global router follows every change from here and reroutes the touched
-# nets at the end.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffering
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $flow_dir/global_route/congestion_repair.rpt
+# Slew, capacitance, setup and hold are repaired on the routed lengths with
+# the margins of the routing settings, so the estimate meets timing before
+# detailed routing. The global router follows every change and reroutes the
+# touched nets at the end of each round. Legalization after the first round
+# moves some upsized cells in the crowded channels by up to 160 um, so a
+# second round repairs what the new routes show. Rebuffer chains are left in
+# place: removing them once the design is routed globally crashes the router,
+# and inside the incremental route it grows past 30 GB.
+foreach round {1 2} {
+  global_route -start_incremental
+  repair_design -slew_margin $::env(GROUTE_ELECTRICAL_MARGIN) -cap_margin $::env(GROUTE_ELECTRICAL_MARGIN)
+  repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -repair_tns 100
+  repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN)
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $flow_dir/global_route/congestion_repair$round.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
 
 # Each antenna violation gets a diode; the reroute is incremental.
 repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
@@ -90,3 +98,19 @@ write_guides $flow_dir/global_route/route.guide
 
 source flow/report.tcl
 write_summary global_route
+
+# Worst slack of the estimate, which the routed repair prints again
+set estimate [open $flow_dir/global_route/estimate.rpt w]
+foreach {delay corner} {max slow max fast min slow min fast} {
+  set check [expr {$delay eq "max" ? "setup" : "hold"}]
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -corner $corner] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  puts $estimate [format "global route estimate  %-5s %-4s %8.3f ns" $check $corner $worst]
+}
+close $estimate
+puts [exec cat $flow_dir/global_route/estimate.rpt]

@@ -118,6 +118,12 @@ export FILL_CELLS          = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fi
 export ROUTE_END_ITERATION = 64
 export ROUTE_THREADS       = 14
 
+# Margins of the repair on the global routes: percent of the slew and
+# capacitance limits, and ns of setup and hold slack
+export GROUTE_ELECTRICAL_MARGIN = 15
+export GROUTE_SETUP_MARGIN = 0.10
+export GROUTE_HOLD_MARGIN  = 0.05
+
 # ---------------------------------------------------------------------------
 # Routed repair
 # ---------------------------------------------------------------------------
