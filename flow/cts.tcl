@@ -25,21 +25,23 @@ proc iterm_xy {iterm} {
   return [list $x $y]
 }
 
-# Nodes are {x y object}. Groups of at most limit nodes by recursive cuts
-# across the longer side. An even cut keeps the counts as even as the limit
-# allows, and fills the leaf clusters. A middle cut goes through the middle
+# Nodes are {x y object}. Groups of at most limit nodes, and no wider than
+# reach (dbu) where one is given, by recursive cuts across the longer side.
+# An even cut keeps the counts as even as the limit allows, and fills the
+# leaf clusters. A middle cut goes through the middle
 # of the side, so that a trunk group in a sparse area holds fewer nodes
 # rather than reaching further, but it leaves at least half the limit on
 # either side, since a lightly loaded buffer runs early.
-proc split_nodes {nodes limit cut} {
+proc split_nodes {nodes limit cut {reach 0}} {
   set count [llength $nodes]
-  if {$count <= $limit} {
+  lassign [bounds $nodes] x0 y0 x1 y1
+  set side [expr {max($x1 - $x0, $y1 - $y0)}]
+  if {$count <= $limit && ($reach == 0 || $side <= $reach || $count == 1)} {
     return [list $nodes]
   }
-  lassign [bounds $nodes] x0 y0 x1 y1
   set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
   set sorted [lsort -real -index $axis $nodes]
-  if {$cut eq "even"} {
+  if {$cut eq "even" && $count > $limit} {
     set groups [expr {($count + $limit - 1) / $limit}]
     set first [expr {round(double($count) * (($groups + 1) / 2) / $groups)}]
   } else {
@@ -51,8 +53,8 @@ proc split_nodes {nodes limit cut} {
     set least [expr {min($count / 2, ($limit + 1) / 2)}]
     set first [expr {min(max($first, $least), $count - $least)}]
   }
-  return [concat [split_nodes [lrange $sorted 0 [expr {$first - 1}]] $limit $cut] \
-    [split_nodes [lrange $sorted $first end] $limit $cut]]
+  return [concat [split_nodes [lrange $sorted 0 [expr {$first - 1}]] $limit $cut $reach] \
+    [split_nodes [lrange $sorted $first end] $limit $cut $reach]]
 }
 
 proc bounds {nodes} {
@@ -101,6 +103,11 @@ proc drive_groups {groups master level} {
 
 set db [ord::get_db]
 set fanout       $::env(CTS_CLUSTER_SIZE)
+
+# Leaf clusters are held to a reach, since clock nets keep to Metal3 and
+# Metal4, which the macros block, and a wide cluster's wire detours around
+# them.
+set reach [expr {round($::env(CLOCK_LEAF_REACH) * [$block getDbUnitsPerMicron])}]
 set leaf_master  [$db findMaster $::env(CLOCK_LEAF_BUFFER)]
 set trunk_master [$db findMaster $::env(CLOCK_TRUNK_BUFFER)]
 
@@ -124,7 +131,7 @@ foreach gate [$block getInsts] {
     }
   }
   set index 0
-  foreach group [split_nodes $registers $fanout even] {
+  foreach group [split_nodes $registers $fanout even $reach] {
     if {$index == 0} {
       set cell $gate
     } else {
@@ -162,11 +169,16 @@ $port_net setSigType CLOCK
 
 set sinks {}
 set late_sinks {}
+set macro_sinks [dict create]
 foreach iterm [$port_net getITerms] {
   if {![$iterm isInputSignal] || [[$iterm getInst] findITerm GCLK] ne "NULL"} {
     continue
   }
   set node [concat [iterm_xy $iterm] [list $iterm]]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    dict lappend macro_sinks [[$iterm getInst] getName] $node
+    continue
+  }
   set late 0
   foreach pattern $::env(LATE_CLOCK_REGISTERS) {
     if {[string match $pattern [[$iterm getInst] getName]]} {
@@ -192,14 +204,18 @@ if {![llength $late_sinks]} {
 set late_master  [$db findMaster $::env(LATE_CLOCK_BUFFER)]
 set delay_master [$db findMaster $::env(LATE_CLOCK_DELAY)]
 set late_nodes {}
-foreach leaf [drive_groups [split_nodes $late_sinks $fanout even] $late_master late] {
+foreach leaf [drive_groups [split_nodes $late_sinks $fanout even $reach] $late_master late] {
   set index [llength $late_nodes]
   set stage [lindex [drive_groups [list [list $leaf]] $late_master "late_stage_$index"] 0]
   lappend late_nodes [lindex [drive_groups [list [list $stage]] $delay_master "late_delay_$index"] 0]
 }
 
-set leaf_nodes [drive_groups [split_nodes $sinks $fanout even] $leaf_master leaf]
-set nodes [concat $leaf_nodes $late_nodes]
+# Each macro's clock pins lie together on its pin edge and get a leaf
+# buffer of their own, so no register cluster reaches round a macro.
+set macro_nodes [drive_groups [dict values $macro_sinks] $leaf_master macro]
+
+set leaf_nodes [drive_groups [split_nodes $sinks $fanout even $reach] $leaf_master leaf]
+set nodes [concat $leaf_nodes $late_nodes $macro_nodes]
 set counts [list [llength $sinks] [llength $nodes]]
 set level 1
 while {[llength $nodes] > 1} {

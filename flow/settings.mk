@@ -109,6 +109,8 @@ export CTS_BUFFER_DISTANCE = 200
 export CLOCK_LEAF_BUFFER   = sg13g2_buf_8
 export CLOCK_TRUNK_BUFFER  = sg13g2_buf_16
 export CLOCK_LEVEL_FANOUT  = 8
+# Longest side of a leaf cluster's bounding box (um)
+export CLOCK_LEAF_REACH    = 150
 # clk balance: spread aimed at (ns), and pad cells with their delay at the
 # slow corner (ns), shortest first
 export CLOCK_BALANCE_TARGET = 0.22
