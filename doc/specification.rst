@@ -815,25 +815,73 @@ North  none                                                 0
 Clock tree
 ==========
 
-The ``clk`` tree is built from its south pin with a fanout limit of 8 and leaf
-clusters of at most 8 sinks. Every clock net above the last buffer level is routed with
-a non-default rule of double width and double spacing, with trunks on Metal3 and
-Metal4. The clock pins of the twelve macros may be taken from an earlier branch to
-gain time on the read paths, and hold at the macro inputs is then repaired. The
-``dc_clk`` tree starts at the west pin and the ``pclk`` tree at the south pin, with the
-same rules.
+The ``clk`` pin is placed by the floorplan script on the south edge, below the
+centroid of the clock sinks and as far east as the south pin span reaches. The
+centroid is estimated from the row area and the macro clock pins at x = 1,045 um, east
+of the span's end at the survivor block's halo, so the pin stands at x = 1,016.16 um.
+It is twice the Metal2 width and 1.44 um deep, so a trunk of double width can land on
+it.
+
+The tree is built by the clock tree script from the sinks upwards, one level at a
+time. Registers are cut into clusters of at most 8, no wider than 150 um, each driven
+by a ``sg13g2_buf_8`` leaf buffer at the middle of its cluster. The clock pins of each
+macro get a leaf buffer of their own. Clock nets keep to Metal3 and Metal4, which the
+macros block, so a wide cluster would detour round them. Each higher level cuts the
+drivers below it into groups of at most 8 through the middle of their longer side, so
+that a group in a sparse area holds fewer drivers rather than reaching further, and
+drives each group from a ``sg13g2_buf_16`` at its middle. The last group is the root,
+and a ``sg13g2_buf_16`` beside the pin drives the wire to it. Every register therefore
+lies behind the same number of drivers, and no net above the leaf buffers clocks a
+register or macro. The ``dc_clk`` and ``pclk`` trees are built by the tree builder
+with the same fanout limit.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``cys_clock_gate``. Their test enable
+is high when ``scan_en`` or ``test_mode`` is high. Each gate drives one leaf buffer
+and at most 8 registers behind it, and stands in place of a first trunk buffer. A
+gate with more registers, or with registers spread wider than a leaf cluster, is
+cloned by location, and every clone keeps the gate's enable and test enable.
 
 The detector's timing error products (``u_detector.u_ted.s10_product_*``) take the
 whole stage from S9 to S10, while the stage that follows them has over 0.7 ns to spare.
-Their registers are therefore clocked about 0.4 ns late: each of their leaf nets gets a
-``sg13g2_dlygate4sd1_1`` delay cell and a ``sg13g2_buf_4`` of its own after the tree is
-built, and hold into them is repaired with the rest. The late branch is excluded from
-the skew figure of the tree.
+Their registers are therefore clocked about 0.4 ns late. They form leaf clusters of
+their own, each behind a ``sg13g2_dlygate4sd1_1`` delay cell and a ``sg13g2_buf_4``,
+and hold into them is repaired with the rest. The late branch is excluded from the
+skew figure of the tree.
 
-Clock gates are ``sg13g2_slgcp_1`` cells behind ``cys_clock_gate``. Their test enable
-is high when ``scan_en`` or ``test_mode`` is high. Levels, insertion delay and skew of
-each tree are those of the run records.
+Branches in dense areas have short wires and arrive early. After the tree is built,
+each first trunk buffer, gate or leaf buffer whose registers arrive more than 0.22 ns
+ahead of the latest register gets a pad cell (``sg13g2_buf_2`` or a delay cell) ahead
+of it, within the room that its own latest register leaves.
 
+The insertion budget of the ``clk`` tree is given below for the slow corner before
+derate, wire included, next to the latest path of the clock tree stage (placement of
+commit ab4b253, tree of commit 579c5b2, placement parasitics with the trunks' rule,
+late derate of 5% included).
+
+=================  ================  =======  ======  ===========  ===============
+Level              Cell              Drivers  Loads   Budget (ns)  Latest path (ns)
+=================  ================  =======  ======  ===========  ===============
+Port and pin       ``buf_16``        1        1       0.21         0.213
+Root               ``buf_16``        1        3       0.22         0.228
+Trunk 4            ``buf_16``        3        8       0.28         0.286
+Trunk 3            ``buf_16``        14       8       0.34         0.357
+Trunk 2            ``buf_16``        78       8       0.26         0.264
+Trunk 1 or gate    ``buf_16``, gate  413      8, 1    0.17         0.170
+Leaf               ``buf_8``         1,110    8       0.16         0.137
+Total                                                 1.64         1.655
+=================  ================  =======  ======  ===========  ===============
+
+The budget of 1.64 ns is 1.72 ns with the late derate, within the insertion bar of
+1.786 ns (25% of the period). Five levels follow the root at the fanout limit of 8, and
+a gate with its leaf buffer takes the place of a first trunk buffer and a leaf buffer
+(0.168 and 0.154 ns before derate on a gated path of the same run). The skew bar of
+0.357 ns (5% of the period) is held by the equal depth and the pads. The stage read a
+spread of 0.229 ns (1.426 to 1.655 ns). With the parasitics of a global route of the
+same database the spread was 0.317 ns (1.418 to 1.736 ns), where the tree of 274e66a
+read 0.424 ns against 0.409 ns at its sign-off.
+
+Every clock net above the leaf buffers is routed with a non-default rule of double
+width and double spacing, with trunks on Metal3 and Metal4.
 
 Power grid
 ==========
