@@ -112,8 +112,9 @@ set leaf_master  [$db findMaster $::env(CLOCK_LEAF_BUFFER)]
 set trunk_master [$db findMaster $::env(CLOCK_TRUNK_BUFFER)]
 
 # Clock gates: each drives one leaf buffer and at most a cluster of
-# registers behind it. A gate with more registers is cloned by location,
-# with the same enable and test enable, and each clone takes one cluster.
+# registers behind it. A gate with more registers, or with registers beyond
+# a cluster's reach, is cloned by location, with the same enable and test
+# enable, and each clone takes one cluster.
 # A gate then delays its registers about as much as a first trunk buffer,
 # so its clock pin is a load of the second trunk level.
 set gates {}
@@ -157,12 +158,11 @@ foreach gate [$block getInsts] {
 puts "clock gates: [llength $gates], $clones of them clones, each driving one leaf buffer"
 
 # Ungated sinks: the tree is built level by level from the sinks upwards.
-# Registers and macro clock pins are cut into clusters within the fanout
-# limit, each with a leaf buffer. The leaf buffers form the next level, the
-# clock gates join the one above, and so on up to one root. Every sink thus
-# lies behind the same number of drivers, and every net above the leaves
-# drives buffers or gates only. The upper levels take fewer loads a buffer
-# (CLOCK_LEVEL_FANOUT) to keep their long nets short.
+# Registers are cut into clusters within the fanout limit, each with a leaf
+# buffer. The leaf buffers form the next level, the clock gates join the one
+# above, and so on up to one root, each level within its load limit
+# (CLOCK_LEVEL_FANOUT). Every sink thus lies behind the same number of
+# drivers, and every net above the leaves drives buffers or gates only.
 set clock_port [$block findBTerm clk]
 set port_net [$clock_port getNet]
 $port_net setSigType CLOCK
