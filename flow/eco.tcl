@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# eco.tcl   Timing repair on the routed database
+# eco.tcl   Routed timing repair on the detailed route
 # ---------------------------------------------------------------------------
 
 source flow/common.tcl
@@ -16,40 +16,54 @@ foreach {corner libraries} [list slow $::env(SLOW_LIBS) typical $::env(TYPICAL_L
     read_liberty -corner $corner $lib
   }
 }
-# The rounds chain: the caller names the database to repair as ECO_INPUT
-# and the stage to write as ECO_STAGE.
-set input $::env(ECO_INPUT)
-set stage $::env(ECO_STAGE)
-read_db $flow_dir/$input/$top.odb
+read_db $flow_dir/route/$top.odb
 read_constraints
 set_wire_model
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE)
 set_thread_count $::env(ECO_THREADS)
-file mkdir $flow_dir/$stage
+file mkdir $flow_dir/eco
 
 # ---------------------------------------------------------------------------
 # Extracted timing
 # ---------------------------------------------------------------------------
 
 foreach corner {slow typical fast} {
-  read_spef -corner $corner $flow_dir/parasitics/$input/$corner.spef
+  read_spef -corner $corner $flow_dir/parasitics/route/$corner.spef
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# Worst slack per corner, for the stage's closing lines
+proc worst_slacks {label} {
+  set line [format "%-24s" $label]
+  foreach {delay corner} {max slow max fast min slow min fast} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $delay -corner $corner] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    append line [format " %8.3f" $worst]
+  }
+  return $line
+}
+set entry [worst_slacks "extracted, on entry"]
 
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
 
-# Cells are resized and hold buffers added on the extracted figures. Every
-# cell keeps its place but those that legalization has to move or flip, and
-# each net of a resized, added, moved or flipped cell loses its wires, so that
-# the detailed route rebuilds only those nets. It does so along their old
-# guides: once the database has been read back, the incremental global route
-# below routes nothing, and a new net gets a guide only if antenna repair
-# routes globally; the mend stage routes the rest.
+# Cells are resized, a few buffers added and hold buffers added on the
+# extracted figures. Every cell keeps its place but those that legalization
+# has to move or flip, and each net of a resized, added, moved or flipped cell
+# loses its wires. Read back from the database, the incremental global route
+# routes nothing, so the whole design is routed globally again below, which
+# gives a guide to every net without wires and leaves the others alone, and
+# the detailed router then routes only those nets.
 remove_fillers
 set places [dict create]
 foreach inst [$block getInsts] {
@@ -65,9 +79,7 @@ global_route -start_incremental
 repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-
-# Nets that the routed wires leave over the antenna ratio get a diode
-repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN) -allow_congestion
+set repaired [worst_slacks "estimated, after repair"]
 detailed_placement
 check_placement -verbose
 
@@ -157,17 +169,28 @@ foreach net $touched {
 puts "nets rerouted: [llength $touched]"
 global_route -end_incremental
 
+# Whole global route with the settings of the global route stage
+foreach {layer adjustment} {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $flow_dir/eco/congestion.rpt
+foreach net $touched {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![llength [$net getGuides]]} {
+    error "global route gave no guide to [$net getName]"
+  }
+}
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 
 detailed_route \
   -droute_end_iter $::env(ROUTE_END_ITERATION) \
-  -output_drc $flow_dir/$stage/drc.rpt \
+  -output_drc $flow_dir/eco/drc.rpt \
   -verbose 1
 
-# Diodes planned on the global routes leave a few nets over the ratio once
-# they are routed in detail. Diodes go in on the detailed routes, each round
+# Nets over the antenna ratio get diodes on the detailed routes, each round
 # followed by a detailed route of the changed nets, in this session, since
 # read back from the database the router rejects its jogs to off-grid pins.
 set rounds 0
@@ -175,7 +198,7 @@ while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
   repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_route \
     -droute_end_iter $::env(ROUTE_END_ITERATION) \
-    -output_drc $flow_dir/$stage/drc.rpt \
+    -output_drc $flow_dir/eco/drc.rpt \
     -verbose 1
   incr rounds
 }
@@ -183,9 +206,38 @@ puts "antenna rounds after detailed routing: $rounds"
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
-check_antennas -report_file $flow_dir/$stage/antenna.rpt
+
+# Every net with two pins or more must have wires
+set open {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    lappend open [$net getName]
+  }
+}
+if {[llength $open]} {
+  puts [join [lrange $open 0 20] "\n"]
+  error "[llength $open] nets without wires"
+}
+
+check_antennas -report_file $flow_dir/eco/antenna.rpt
 connect_supplies
 check_supplies
 
-write_stage $stage
+write_stage eco
+
+# ---------------------------------------------------------------------------
+# Summary
+# ---------------------------------------------------------------------------
+
+# The estimate of the global route stage comes first, for comparison with
+# the extraction of the detailed route. The final stage times the routed
+# repair on its own extraction.
+puts [exec cat $flow_dir/global_route/estimate.rpt]
+puts [format "%-24s %8s %8s %8s %8s" "worst slack (ns)" "setup" "setup" "hold" "hold"]
+puts [format "%-24s %8s %8s %8s %8s" "" "slow" "fast" "slow" "fast"]
+puts $entry
+puts $repaired
 

@@ -21,6 +21,7 @@ PLACE_DB       := $(FLOW_DIR)/place/$(TOP).odb
 CTS_DB         := $(FLOW_DIR)/cts/$(TOP).odb
 GROUTE_DB      := $(FLOW_DIR)/global_route/$(TOP).odb
 ROUTE_DB       := $(FLOW_DIR)/route/$(TOP).odb
+ECO_DB         := $(FLOW_DIR)/eco/$(TOP).odb
 FINAL_DB       := $(FLOW_DIR)/final/$(TOP).odb
 FINAL_GDS      := $(FLOW_DIR)/final/$(TOP).gds
 FLOW_COMMON    := flow/common.tcl flow/report.tcl flow/repair.tcl $(WIRE_RC_TCL) $(CONSTRAINTS)
@@ -38,7 +39,7 @@ $(FLOW_DIR)/stamps/%.md5: FORCE
 
 FORCE:
 
-.PHONY: synth floorplan scan grid global_place place cts global_route route eco1 eco2 mend final gds views check_floorplan \
+.PHONY: synth floorplan scan grid global_place place cts global_route route eco final gds views check_floorplan \
         check_floorplan_bad flow_clean wire_rc_fit wire_rc_correlate
 
 synth: $(SYNTH_NETLIST)
@@ -50,9 +51,7 @@ place: $(PLACE_DB)
 cts: $(CTS_DB)
 global_route: $(GROUTE_DB)
 route: $(ROUTE_DB)
-eco1: $(ECO1_DB)
-eco2: $(ECO2_DB)
-mend: $(MEND_DB)
+eco: $(ECO_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
@@ -67,14 +66,6 @@ define run_stage
 	@rm -f $@
 	$(OPENROAD) flow/$(1).tcl > $(dir $@)$(1).log 2>&1; \
 	  status=$$?; tail -n 16 $(dir $@)$(1).log; if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
-	@test -f $@
-endef
-
-define run_eco
-	@mkdir -p $(dir $@)
-	@rm -f $@
-	ECO_INPUT=$(1) ECO_STAGE=$(2) $(OPENROAD) flow/eco.tcl > $(dir $@)eco.log 2>&1; \
-	  status=$$?; tail -n 16 $(dir $@)eco.log; if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 	@test -f $@
 endef
 
@@ -110,11 +101,7 @@ $(GROUTE_DB): $(call STAMP,global_route) $(CTS_DB)
 $(ROUTE_DB): $(call STAMP,route) $(GROUTE_DB)
 	$(call run_stage,route)
 
-# Routed repair in two rounds, each on the extracted parasitics of the
-# database before it: the first mends what routing left, the second what the
-# first round's new wires changed.
-ECO1_DB        := $(FLOW_DIR)/eco1/$(TOP).odb
-ECO2_DB        := $(FLOW_DIR)/eco2/$(TOP).odb
+# One routed repair on the extracted parasitics of the detailed route
 PARASITICS      = $(FLOW_DIR)/parasitics/$(1)/slow.spef
 
 $(FLOW_DIR)/parasitics/%/slow.spef: $(call STAMP,parasitics) $(FLOW_DIR)/%/$(TOP).odb
@@ -123,19 +110,10 @@ $(FLOW_DIR)/parasitics/%/slow.spef: $(call STAMP,parasitics) $(FLOW_DIR)/%/$(TOP
 	PARASITICS_STAGE=$* $(OPENROAD) flow/parasitics.tcl > $(dir $@)parasitics.log 2>&1 || { tail -n 16 $(dir $@)parasitics.log; exit 1; }
 	@test -f $@
 
-$(ECO1_DB): $(call STAMP,eco) $(call PARASITICS,route)
-	$(call run_eco,route,eco1)
+$(ECO_DB): $(call STAMP,eco) $(call PARASITICS,route)
+	$(call run_stage,eco)
 
-$(ECO2_DB): $(call STAMP,eco) $(call PARASITICS,eco1)
-	$(call run_eco,eco1,eco2)
-
-# Nets that the second round left without wires are routed on their own.
-MEND_DB        := $(FLOW_DIR)/mend/$(TOP).odb
-
-$(MEND_DB): $(call STAMP,mend) $(ECO2_DB)
-	$(call run_stage,mend)
-
-$(FINAL_DB): $(call STAMP,final) $(MEND_DB)
+$(FINAL_DB): $(call STAMP,final) $(ECO_DB)
 	$(call run_stage,final)
 
 # The DEF is streamed with the kit's cell and macro layouts; the macros' bit
@@ -228,5 +206,5 @@ check_floorplan_bad: $(CHECK_DB)
 flow_clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/scan $(FLOW_DIR)/grid \
 	       $(FLOW_DIR)/global_place $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/global_route \
-	       $(FLOW_DIR)/route $(FLOW_DIR)/eco1 $(FLOW_DIR)/eco2 $(FLOW_DIR)/mend $(FLOW_DIR)/final \
+	       $(FLOW_DIR)/route $(FLOW_DIR)/eco $(FLOW_DIR)/final \
 	       $(FLOW_DIR)/parasitics $(FLOW_DIR)/views $(FLOW_DIR)/stamps $(CHECK_DIR)
