@@ -161,10 +161,14 @@ check, and ends with a line `N passed, N failed`. Other targets:
 | Target | Result |
 |---|---|
 | `make test` | lock, design and bench checks of `signoff` |
-| `make synth` ... `make eco2`, `make mend`, `make final`, `make gds` | flow stages, each leaving a checkpoint under build/flow/ |
+| `make synth` ... `make route`, `make eco`, `make final`, `make gds` | flow stages, each leaving a checkpoint under build/flow/ |
 | `make views` | hand-off views of the final database under build/flow/views/ (doc/integration.rst) |
-| `make signoff` | the flow to GDS, the whole `signoff run`, then the project's own checks |
-| `make gate`, `make check_em`, `make check_clocks` | the project's own checks, one at a time |
+| `make check_views`, `make check_views_bad` | the views read back against the specification and the sign-off run, and the same check on bad views |
+| `make pin_table` | the pin and tap current tables of doc/integration.rst, from the final database and the sign-off run |
+| `make mbist_faults`, `make mbist_faults_bad` | the memory test with a fault at the last read of each macro, on the RTL |
+| `make wire_rc_fit`, `make wire_rc_correlate` | the wire model fitted to a routed database's extraction, and its correlation |
+| `make signoff` | the flow to GDS and the views, the whole `signoff run`, then the project's own checks |
+| `make gate`, `make check_em`, `make check_clocks`, `make check_floorplan` | the project's own checks, one at a time |
 | `make gate_bad`, `make check_layout_bad` | the same checks on their bad inputs, which must fail |
 | `make check_floorplan` | floorplan and scan targets on the placed database |
 | `make model` | the reference model's BER run |
