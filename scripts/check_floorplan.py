@@ -343,8 +343,31 @@ def is_buffer(inst):
     return master.getName().startswith(("sg13g2_buf_", "sg13g2_dlygate")) and inst.findITerm("A") is not None
 
 
+def driven_by_port(net, name):
+    """Whether the port drives the net through buffers."""
+    for _ in range(32):
+        if any(bterm.getName() == name for bterm in net.getBTerms()):
+            return True
+        driver = driver_of(net)
+        if driver is None or not is_buffer(driver.getInst()):
+            return False
+        net = driver.getInst().findITerm("A").getNet()
+        if net is None:
+            return False
+    return False
+
+
+def is_test_mode_gate(inst, pin):
+    """An AND gate ahead of scan_out whose other input is test_mode."""
+    if not inst.getMaster().getName().startswith("sg13g2_and2_") or pin not in ("A", "B"):
+        return False
+    other = inst.findITerm("B" if pin == "A" else "A").getNet()
+    return other is not None and driven_by_port(other, "test_mode")
+
+
 def scan_loads(net, seen=None):
-    """SCD pins and output ports reached from a net through buffers."""
+    """SCD pins and output ports reached from a net through buffers and the
+    test_mode gates ahead of scan_out."""
     seen = seen or set()
     pins = []
     ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getName().startswith("scan_out")]
@@ -352,7 +375,8 @@ def scan_loads(net, seen=None):
         inst = iterm.getInst()
         if iterm.getMTerm().getName() == "SCD" and is_scan_flop(inst):
             pins.append(inst)
-        elif is_buffer(inst) and iterm.getMTerm().getName() == "A" and inst.getName() not in seen:
+        elif (is_buffer(inst) and iterm.getMTerm().getName() == "A" or
+              is_test_mode_gate(inst, iterm.getMTerm().getName())) and inst.getName() not in seen:
             seen.add(inst.getName())
             output = inst.findITerm("X")
             if output is not None and output.getNet() is not None:
