@@ -869,7 +869,7 @@ Edge   Ports                                                Pins   Span (um)
 =====  ===================================================  =====  ==========================
 West   ``dc_clk``, ``dc_rst_n``, ``s_axis_*``               103    about the centerline
 East   ``m_axis_*``                                         39     y 338 to 949
-South  ``clk``, ``rst_n``, APB, ``test_mode``, ``scan_*``   103    x 28 to 1,016, west of TB0
+South  ``clk``, ``rst_n``, APB, ``test_mode``, ``scan_*``   103    x 28 to 1,017, west of TB0
 North  none                                                 0
 =====  ===================================================  =====  ==========================
 
