@@ -303,3 +303,11 @@ against that run's figures. The findings are listed below.
        the per-pair registers.
      - Bench memory test pass and fail runs, ``gate_mbist`` on the final netlist,
        sign-off hold at the fast corner
+
+The covering runs are those of the third pass (runs/pass_ff167f3.rst). In it,
+``check_em`` passes on every layer and via (R18), insertion meets its bar at both
+corners while skew misses it at the slow corner (R19), 13 trunk segments remain under
+double width and are listed (R20), and ``make signoff`` reached GDS from a global
+route estimate of -0.726 ns (R21). For R22 the bench memory test runs pass and
+``gate_mbist`` on the final netlist passes, while sign-off hold at the fast corner
+misses by 7 ps on two timing recovery endpoints, not at the per-pair registers.

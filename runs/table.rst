@@ -4,7 +4,8 @@ Runs
 Each row is one run that decided something. Times are in ns at the slow corner for
 setup and the fast corner for hold; the area is the standard-cell area. The route and
 eco1 rows are the flow's own figures on its per-corner extraction of that database,
-read at the start of the next repair round.
+read at the start of the next repair round, and the final row those of the final
+stage's own extraction.
 
 ======================  =============  =========  =========  ========  ==========  =====  ===========  =======================
 Run                     Stage reached  WNS clk    TNS clk    Hold      Overflow    DRC    Area (um2)   Record
@@ -24,4 +25,11 @@ global route, 21386e0   global route   -0.776     -19.144    -0.047    0        
 route, 21386e0          routing        -1.894     not read   -0.071    0           0      not read     pass_274e66a.rst
 eco1, 21386e0           routed ECO     -0.471     not read   0.006     0           0      not read     pass_274e66a.rst
 sign-off, 274e66a       GDS            -0.318     -0.318     0.017     0           0      1,106,412    pass_274e66a.rst
+place, ff167f3          placement      -0.218     -0.747     0.030     not run     n/a    1,015,678    pass_ff167f3.rst
+cts, ff167f3            clock tree     +0.005     0.000      0.018     not run     n/a    1,070,823    pass_ff167f3.rst
+global route, ff167f3   global route   -0.726     -9.152     0.017     0           n/a    1,079,120    pass_ff167f3.rst
+route, 09f70c4 tree     routing        -0.642     -2.323     0.022     0           0      not read     pass_ff167f3.rst
+route, ff167f3          routing        -0.602     not read   0.000     0           0      not read     pass_ff167f3.rst
+final, ff167f3          routed ECO     -0.413     -2.943     -0.046    0           0      1,080,130    pass_ff167f3.rst
+sign-off, ff167f3       GDS            -0.425     -2.012     -0.007    0           0      1,080,100    pass_ff167f3.rst
 ======================  =============  =========  =========  ========  ==========  =====  ===========  =======================

@@ -18,110 +18,111 @@ far. Each figure names the run record under runs/ and the commit whose sources m
 The design is flat, so the flat timing of the whole `signoff run` is the sign-off timing
 itself; no partition timing has to be added to it.
 
-The current figures come from `make signoff` in a fresh clone at 274e66a
-(runs/pass_274e66a.rst): the flow to GDS with two rounds of routed repair and the mend
-stage, the whole `signoff run` in both modes at the slow, typical and fast corners with
-extracted parasitics, and the project's own checks on it.
+The current figures come from `make signoff` in a fresh clone at ff167f3
+(runs/pass_ff167f3.rst): the flow to GDS with the repair at global route and one
+routed ECO, the views, the whole `signoff run` in both modes at the slow, typical and
+fast corners with extracted parasitics, and the project's own checks on it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner, extracted, both modes | 7.142 ns, no negative slack | func: WNS -0.318 ns on 1 endpoint (`mbist_fail[0]_reg/D`); shift: +14.328 ns | whole `signoff run`, 274e66a, runs/pass_274e66a.rst |
+| Core clock, slow corner, extracted, both modes | 7.142 ns, no negative slack | func: WNS -0.425 ns on 12 endpoints (`u_ted.best_reg` to the S11 error registers); shift: +14.246 ns | whole `signoff run`, ff167f3, runs/pass_ff167f3.rst |
 | `dc_clk` and `pclk`, extracted | 12.5 ns and 20 ns | met at every corner | same |
-| Hold, slow, typical and fast corners, both modes | 50 ps uncertainty, no negative slack | met; worst +0.017 ns at fast, in both modes | same |
-| Slew, capacitance, fanout | Liberty's limits | 26 slew and 4 capacitance pins over at slow, 10 and 3 at typical, 6 and 1 at fast | same |
-| Clock slew | 150 ps | 295 ps at one register clock pin at typical (`sb_bist_rd_data[34]_reg/CLK`) | same |
+| Hold, slow, typical and fast corners, both modes | 50 ps uncertainty, no negative slack | -0.007 ns on 2 endpoints at fast in both modes (`head_increment[5]` to `position_step[5]`); met at slow (+0.186) and typical (+0.098) | same |
+| Slew, capacitance, fanout | Liberty's limits | 1 slew pin (SB0 `A_ADDR[6]`, 0.806 ns against 0.595 at slow) and 1 capacitance pin (TB4 `A_DOUT[9]`, 64.4 fF against 64) | same |
+| Clock slew | 150 ps | met at every corner | same |
 | Antenna | no net over the ratio | none | same |
 | DRC and LVS | no violation | DRC 0, LVS pass, router 0 | same |
-| Static IR drop, peak workload | at most 1.6% per rail | 0.656% (7.87 mV) on VDD and 0.641% on VSS at 146.1 mW | same; runs/drop_routed.png |
-| Supply electromigration at 1.25 times peak | half the LEF's DC limit | Metal1 rails beside the taps at 1.073 mA/um (VSS) and 0.964 (VDD) against 0.5 (margin -114%); other layers pass, least margin 12.8% (TopVia1) | `make check_em` in that run |
-| Clock nets above the last buffer level | double width and spacing | rule on all 498 trunk nets; 21 segments (39.0 um) routed narrower | `make check_clocks` in that run |
-| Clock skew and insertion, slow corner | project bars: 5% and 25% of the period | clk 0.409 ns and 2.332 ns, over both bars; dc_clk 0.120 and 1.030 ns, pclk 0.039 and 0.823 ns | same |
-| Global route | no overflow | 0 on every layer | runs/pass_274e66a.rst, 274e66a |
-| Scan | eight chains, one clock each | 1,359 to 1,363 (clk), 282 (dc_clk), 729 (pclk), all shift in simulation | `make gate_scan` in that run |
+| Static IR drop, peak workload | at most 1.6% per rail | 0.51% on VDD and 0.53% on VSS at 134.8 mW | same; runs/drop_routed.png |
+| Supply electromigration at 1.25 times peak | half the LEF's DC limit | passes on every layer and via; least margin 7.3% (Metal1), TopVia1 25.3% | `make check_em` in that run; runs/em_centre_tap.png |
+| Clock nets above the last buffer level | double width and spacing | 68 clk trunk nets (clock gate outputs) without the rule; 13 segments (20.4 um) routed narrower | `make check_clocks` in that run |
+| Clock skew and insertion, slow corner | project bars: 5% and 25% of the period | clk 0.402 ns (bar 0.357) and 1.761 ns (bar 1.786); dc_clk 0.274 and 1.056 ns, pclk 0.174 and 0.866 ns | same |
+| Clock power, peak workload | none set | 27.8 mW of 134.8 mW in the clock group | power check of that run |
+| Global route | no overflow | 0 on every layer | runs/pass_ff167f3.rst |
+| Scan | eight chains, one clock each | 1,368 (clk), 282 (dc_clk), 729 (pclk), each ending in its own band; all shift in simulation | `make gate_scan` in that run |
 | Memory BIST on the final netlist | passes | passes; INJECT fails only SB0 | `make gate_mbist` in that run |
 | Four-state reset | no control output unknown | every control output known, `scan_out` included | `make gate_xcheck` in that run |
+| Hand-off views | read back against the specification and sign-off | abstract and constraints pass (views give sign-off WNS within 0.01 ns); the slow models' setup of 7 clk inputs lies up to 0.168 ns below sign-off's, against a 0.15 ns tolerance | `make check_views` in that run |
 | Throughput, peak workload | at least 995 bits per 1,000 cycles | 999.9 | bench run `workload`, same sign-off run |
-| Bit error rate at 6 dB Eb/N0 | bench bound 1e-2 | model 6.85e-3 (NUM_STATES 2); bench 6.76e-3 on RTL and netlists | runs/model_ber.rst; same sign-off run |
-| Size | about 31,000 cells (bar 62,000) | 40,623 synthesized, 39,260 logic cells | same sign-off run |
-| Starting utilization | 53% | 52.90% | `make check_clocks`, 274e66a |
+| Bit error rate at 6 dB Eb/N0 | bench bound 1e-2 | model 6.85e-3 (NUM_STATES 2); bench within the bound on RTL and netlists | runs/model_ber.rst; same sign-off run |
+| Input level | 300 to 1,000 LSB | bench run `input_level` at both ends passes | runs/model_levels.rst; same sign-off run |
+| Size | about 31,000 cells (bar 62,000) | 40,630 synthesized | same sign-off run |
+| Starting utilization | 53% | 52.97% | `make check_clocks`, ff167f3 |
 | Outline (frozen) | 3:2, long side east-west | 2,052.00 x 1,368.36 um | runs/place_745496f.rst |
-| Mutants | 85% of 30, 70% of 20 in control | 90% and 90% | same sign-off run |
-| Coverage | 90% of lines and branches | 99.38% and 97.69% | same sign-off run |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20; the two survivors are shown unobservable in the specification's test plan | same sign-off run; runs/survivors_25f6cee.rst |
+| Coverage | 90% of lines and branches | above both | same sign-off run |
 
 ## Status
 
-The design is not signed off. `make signoff` has rebuilt it in a fresh clone at 274e66a
-from synthesis to a routed GDS and made the whole `signoff run` on it in both modes at
-the slow, typical and fast corners with extracted parasitics, then the project's own
-checks (runs/pass_274e66a.rst). Its verdict was SIGNOFF FAIL: besides the open items below, two pending rows had gone
-stale (fast-corner hold and antenna, now met) and the recorded setup figure had moved.
-With signoff/pending brought to those results (499f374, no change to the layout), a
-second whole run with `--record` on the same GDS gave the same figures and SIGNOFF OPEN:
-27 checks pass, and slack, clocks and electrical fail only on pending items. Its
-figures are in runs/signoff.csv.
+The design is not signed off. `make signoff` has rebuilt it in a fresh clone at ff167f3
+from synthesis to a routed GDS and its views, made the whole `signoff run` on it and
+then the project's own checks (runs/pass_ff167f3.rst). Its verdict was SIGNOFF FAIL: 27 checks
+passed, DRC and LVS among them, and slack (the new hold misses), clocks (a pending
+row that nothing fails under any more) and record (cell area and power, both lower
+than recorded) failed, besides the open electrical items. signoff/pending has since
+been brought to these results (38bccab, no change to the layout). A second whole run with
+`--record` on the same GDS had not ended when these figures were written. The
+floorplan and view checks of `make signoff` were stopped before they gave a result and
+were run by hand on the same final database and views (runs/pass_ff167f3.rst).
 
-RTL freeze is declared: the RTL is that of commit 7040774, and the outline is fixed at
-2,052.00 x 1,368.36 um from a starting utilization of 52.90%. Later RTL changes need a
-reason from a report, a review or a failing test.
+This pass took together every change that restarts an early stage: the memory test's
+compare registered beside each macro and its bus registered per macro pair (an RTL
+change after freeze, from the sign-off report of 274e66a), the `clk` pin below the
+middle of its sinks and a tree built by script from the sinks up, tap windows in the
+grid, scan chains that end in their own band behind a `test_mode` gate, a wire model
+fitted to the extraction of 274e66a, repair at global route with margins, and one
+routed ECO in place of the two repair rounds and the mend stage.
 
 Closed:
-- specification, interface, design review and integration documents (doc/), the review
-  table R1 to R17 with its covering runs, the bit-true model and its BER records;
+- specification, interface, design review (R1 to R22) and integration documents (doc/),
+  the bit-true model and its BER and input-level records;
 - RTL at full size, NUM_STATES 2, and the self-checking testbench of twelve runs;
-  bench, gate simulation, equivalence, RTL match, mutants and coverage pass;
+  bench, gate simulation, equivalence, RTL match, mutants and coverage pass; three of
+  the five mutant survivors of 274e66a now fail a bench check, and the other two are
+  shown unobservable at every port;
 - constraints of `func` and `shift`, crossings listed by scheme and passing;
-- the flow from synthesis to GDS, one script per stage with a checkpoint each: scan
-  stitched by location with every chain ending on a register whose whole input cone has
-  a reset, clock trees within the fanout limit with the double rule on trunk nets,
-  global route without overflow, detailed route without violations, fill before
-  detailed routing, two rounds of routed repair on per-corner extracted parasitics, a
-  mend stage for nets left without wires, and the hand-off views (LEF abstract, Liberty
-  model per corner, netlist, SDC, SPEF);
-- hold at every corner in both modes, antenna, DRC, LVS, routing, grid, drop, power,
-  placement, macros, structure, crossings, SDC, exceptions and constraints checks of
-  `signoff`;
+- the flow from synthesis to GDS and views, one script per stage with a checkpoint
+  each; supply electromigration (`check_em` passes, 301 segments over before); clock
+  slew, insertion at both corners and skew at fast; memory test paths (the -0.318 ns
+  miss of 274e66a); the sample-buffer BIST slews;
+- DRC, LVS, antenna, routing, grid, drop, power, placement, macros, structure,
+  crossings, SDC, exceptions and constraints checks of `signoff`;
 - the project's own checks, each seen to fail on its bad input (`make gate_bad`,
-  `make check_layout_bad`), and `make signoff`, which runs the flow, the command and
-  those checks.
+  `make check_layout_bad`, `make check_floorplan_bad`, `make check_views_bad`,
+  `make mbist_faults_bad`).
 
 Open, each in signoff/pending with its figure:
-- setup at the slow corner on one path into `mbist_fail[0]_reg` (-0.318 ns), where an
-  `a221oi_1` drives 155 fF at a 3.0 ns slew, and 26 slew and 4 capacitance pins over at
-  the slow corner, with macro BIST address pins over the slew limit at the typical and
-  fast corners; these are nets that the last routing of the repair and the mend stage
-  lengthened, for a third repair round;
-- one register clock pin at 295 ps of slew at the typical corner, a register that the
-  tree builder hung 550 um from a level-7 trunk buffer;
-- electromigration of the Metal1 rails beside the taps, at twice the derated limit
-  (`check_em`);
-- clk skew and insertion over the project's bars, and 21 trunk segments routed under
-  double width (`check_clocks`).
+- setup at the slow corner, -0.425 ns on 12 endpoints from `u_ted.best_reg` into the
+  S11 error registers; the global route estimate was -0.726 ns after its repair, and
+  the routed ECO repairs setup by sizing only;
+- hold at the fast corner, -0.007 ns on 2 endpoints in both modes, new after the
+  routed ECO;
+- one slew and one capacitance pin at macro pins (SB0 `A_ADDR[6]`, TB4 `A_DOUT[9]`);
+- clk skew at slow, 0.402 ns against 0.357; 68 clk trunk nets without the double-width
+  rule, and 13 segments routed under double width (`check_clocks`);
+- the slow timing models' setup of 7 clk inputs, up to 0.168 ns below sign-off's
+  against the view check's tolerance of 0.15 ns (`check_views`).
 
-The design is flat, so the flat timing of the `signoff run` is the sign-off timing
-itself.
+Not done: release 1.0. The block is not closed, so no release run was made and no
+tag was set.
 
 Known weaknesses, found by runs or by reading, and not yet answered:
-- The routed repair's incremental global route routes nothing once the database has
-  been read back: touched nets are routed again along their old guides, and new nets
-  get guides only where antenna repair routes globally. The mend stage gives the rest
-  guides by a whole global route and routes them, and with them the port, macro and
-  trunk-rule nets, whose read-back wires the detailed router breaks. Every such
-  reroute moves the extracted figures again, which is what leaves the setup and slew
-  misses above.
-  A probe on the mend stage's database that replaced the round's incremental global
-  route by a whole global route stopped the detailed router (DRT-0206, connectivity
-  break on 7 nets); it is not in the flow.
-- Three clk chains end on registers taken from chain 2, 1.3 to 1.6 mm from their walks'
-  ends, because few registers outside the register file have a closed reset cone.
-- Two mutant survivors of the draw change nothing at the ports and stay survivors: a
-  survivor RAM read enable stuck on, and extra traceback reads after a trace. The
-  specification's test plan gives the reason for each.
+- Repair at global route leaves chains of `rebuffer` cells (four in a row, 0.45 ns, on
+  the worst path), because `remove_buffers` on a globally routed database crashes the
+  global router (runs/closure_flow_274e66a.rst).
+- The routed ECO takes the wires off the trunk-rule clock nets and routes them again
+  after its hold repair; the global route then dropped the rule on 8 clock nets to
+  relieve congestion (GRT-0273). That is the likely cause of the new hold misses, not
+  traced path by path.
+- The flow times with the kit's standard-cell Liberty, sign-off with the installed
+  flow's older copy of it; on 274e66a the flow read setup 0.1 ns worse than sign-off.
+- Metal1 meets the electromigration limit with 7.3% margin, below the aim of 10%, on
+  short cell-pin pieces away from the taps.
 - Acquisition with a 2% nominal-rate error has a rare tail: 2 of 1,200 model runs at
   two states locked after more than 1,500 bits (runs/model_ber.rst).
-- The input level range (300 to 1,000 LSB) was run in the model at 6 dB Eb/N0 only,
-  without a carrier frequency offset (runs/model_levels.rst).
-- The flow takes the wire RC, extraction rules and GDS layer map of the kit's platform
-  files from `$FLOW_HOME` at run time.
+- The input level range was run in the model at 6 dB Eb/N0 only, without a carrier
+  frequency offset (runs/model_levels.rst).
+- The flow takes the wire RC rules of its placement model, the extraction rules and the
+  GDS layer map of the kit's platform files from `$FLOW_HOME` at run time.
 - The congestion map is drawn from the global router's guides, which are widened by a
   gcell on each side, so it shows relative demand, not the router's own usage.
 
