@@ -123,6 +123,10 @@ Known weaknesses, found by runs or by reading, and not yet answered:
   frequency offset (runs/model_levels.rst).
 - The flow takes the wire RC rules of its placement model, the extraction rules and the
   GDS layer map of the kit's platform files from `$FLOW_HOME` at run time.
+- The stage stamps hold the build folder's path as given (FLOW_DIR), so a target called
+  on the same build under another spelling of that path, or from another checkout,
+  finds every stage out of date and rebuilds the flow; `make pin_table` and the view
+  and floorplan checks depend on the final database and do so too.
 - The congestion map is drawn from the global router's guides, which are widened by a
   gcell on each side, so it shows relative demand, not the router's own usage.
 
