@@ -190,7 +190,13 @@ slew row, which nothing fails under any more, and record on two figures of
 runs/signoff.csv that moved for the better (cell area 1,080,100 against 1,106,400 um2,
 power 134.8 against 146.1 mW). signoff/pending was then brought to these results
 (38bccab, no change to the layout), and a second whole run with ``--record`` on the
-same GDS was started (build/signoff/full2). That run had not ended when this record was written.
+same GDS was started (build/signoff/full2). It gave the same figures and the verdict below, and wrote
+its figures to runs/signoff.csv::
+
+    SIGNOFF OPEN cyanite_sync (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, record
+
+Slack and electrical fail only on items of signoff/pending, and DRC passed again
+(2,596 s).
 
 Electromigration
 ----------------

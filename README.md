@@ -60,7 +60,9 @@ passed, DRC and LVS among them, and slack (the new hold misses), clocks (a pendi
 row that nothing fails under any more) and record (cell area and power, both lower
 than recorded) failed, besides the open electrical items. signoff/pending has since
 been brought to these results (38bccab, no change to the layout). A second whole run with
-`--record` on the same GDS had not ended when these figures were written. The
+`--record` on the same GDS gave the same figures and SIGNOFF OPEN: 28 checks pass,
+and slack and electrical fail only on pending items. Its figures are in
+runs/signoff.csv. The
 floorplan and view checks of `make signoff` were stopped before they gave a result and
 were run by hand on the same final database and views (runs/pass_ff167f3.rst).
 
