@@ -122,8 +122,49 @@ synchronized inside the block.
 the three clocks run at 25 MHz. Each ``scan_out[k]`` is gated by ``test_mode``, so it
 is low in functional operation and may be left unconnected or taken to a test pad.
 
+Clocks and resets
+=================
+
+The block takes three clocks, which are asynchronous to each other and need no
+relationship at the chip level: ``clk`` at 140 MHz (7.142 ns), ``dc_clk`` at 80 MHz
+(12.5 ns) and ``pclk`` at 50 MHz (20 ns). Every crossing is synchronized inside the
+block. The ``clk`` tree starts at its pin on the south edge (x = 1,016.16 um) and
+reaches the registers 1.36 to 1.76 ns later at the slow corner and 0.61 to 0.91 ns at
+the fast corner (runs/pass_ff167f3.rst). The port budgets count from the clock edge
+at the pin, so the chip needs no latency of its own for them.
+
+The three resets (``rst_n``, ``dc_rst_n``, ``presetn``) are active low, asserted
+asynchronously and released inside the block through two flip-flops of their own
+clock. They may be applied and released in any order, each with its clock running.
+After ``rst_n`` or ``presetn`` is released, the block reloads its core registers from
+the APB register file, and every channel stays disabled until CTRL has arrived
+(*cyanite-sync Specification*, section Resets).
+
+Memory test
+===========
+
+The memory test is run over APB. Writing 1 to MBIST_CTRL[0] (START, address 0x014)
+starts it, with MBIST_CTRL[1] (INJECT) set to prove the compare path. During the test
+``s_axis_tready`` is low and the channels are idle, and they restart at its end. The
+test takes about 23 us at 140 MHz. MBIST_STATUS (0x018) then reads DONE at bit 0 and
+PASS at bit 1, with one fail bit per macro in bits 27:16. A test with INJECT must end
+with PASS low and only bit 16 (sample buffer macro 0) set (*cyanite-sync Interface*,
+register MBIST_STATUS).
+
+Scan
+====
+
+The block holds eight scan chains: chains 0 to 5 on ``clk`` (1,368 flops each), chain 6
+on ``dc_clk`` (282) and chain 7 on ``pclk`` (729). In shift mode ``scan_en`` and
+``test_mode`` are high and the three clocks run at 25 MHz (40 ns). The shift timing
+models at the slow and fast corners give the arcs of ``scan_in`` and ``scan_out``.
+``scan_en`` and ``test_mode`` must be held low in functional operation.
+
 Open items at hand-off
 ======================
 
-The open items of the block, with their figures, are those of the README and of the
-sign-off configuration's pending list.
+The block is not signed off. The open items at the layout of ff167f3 are the slow
+corner's setup (-0.425 ns on 12 endpoints), the fast corner's hold (-0.007 ns on two
+endpoints), one slew and one capacitance pin at macro pins, the ``clk`` skew at the
+slow corner (0.402 ns against 0.357) and the clock trunk rule. Their figures are those
+of the README and of the sign-off configuration's pending list.
