@@ -135,9 +135,9 @@ at the pin, so the chip needs no latency of its own for them.
 
 The three resets (``rst_n``, ``dc_rst_n``, ``presetn``) are active low, asserted
 asynchronously and released inside the block through two flip-flops of their own
-clock. They may be applied and released in any order, each with its clock running.
-After ``rst_n`` or ``presetn`` is released, the block reloads its core registers from
-the APB register file, and every channel stays disabled until CTRL has arrived
+clock, which must be running. After ``rst_n`` or ``presetn`` is released, the block
+reloads its core registers from the APB register file, and every channel stays
+disabled until CTRL has arrived. While ``presetn`` is low the core stays idle
 (*cyanite-sync Specification*, section Resets).
 
 Memory test
@@ -146,7 +146,8 @@ Memory test
 The memory test is run over APB. Writing 1 to MBIST_CTRL[0] (START, address 0x014)
 starts it, with MBIST_CTRL[1] (INJECT) set to prove the compare path. During the test
 ``s_axis_tready`` is low and the channels are idle, and they restart at its end. The
-test takes about 23 us at 140 MHz. MBIST_STATUS (0x018) then reads DONE at bit 0 and
+test ended about 23 us after the start in the gate-level simulation of the final
+netlist (``make gate_mbist``). MBIST_STATUS (0x018) then reads DONE at bit 0 and
 PASS at bit 1, with one fail bit per macro in bits 27:16. A test with INJECT must end
 with PASS low and only bit 16 (sample buffer macro 0) set (*cyanite-sync Interface*,
 register MBIST_STATUS).
