@@ -49,7 +49,7 @@ fast corners with extracted parasitics, and the project's own checks on it.
 | Starting utilization | 53% | 52.97% | `make check_clocks`, ff167f3 |
 | Outline (frozen) | 3:2, long side east-west | 2,052.00 x 1,368.36 um | runs/place_745496f.rst |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20; the two survivors are shown unobservable in the specification's test plan | same sign-off run; runs/survivors_25f6cee.rst |
-| Coverage | 90% of lines and branches | above both | same sign-off run |
+| Coverage | 90% of lines and branches | both met (`coverage` check passes; 10 points uncovered, listed in its uncovered.txt) | same sign-off run |
 
 ## Status
 
@@ -62,9 +62,9 @@ than recorded) failed, besides the open electrical items. signoff/pending has si
 been brought to these results (38bccab, no change to the layout). A second whole run with
 `--record` on the same GDS gave the same figures and SIGNOFF OPEN: 28 checks pass,
 and slack and electrical fail only on pending items. Its figures are in
-runs/signoff.csv. The
-floorplan and view checks of `make signoff` were stopped before they gave a result and
-were run by hand on the same final database and views (runs/pass_ff167f3.rst).
+runs/signoff.csv. The floorplan and view checks of `make signoff` were stopped before
+they gave a result and were run by hand on the same final database and views
+(runs/pass_ff167f3.rst). CI (`.ci/run`) passed on e8e0771.
 
 This pass took together every change that restarts an early stage: the memory test's
 compare registered beside each macro and its bus registered per macro pair (an RTL
