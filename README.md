@@ -114,7 +114,9 @@ Known weaknesses, found by runs or by reading, and not yet answered:
 - The routed ECO takes the wires off the trunk-rule clock nets and routes them again
   after its hold repair; the global route then dropped the rule on 8 clock nets to
   relieve congestion (GRT-0273). That is the likely cause of the new hold misses, not
-  traced path by path.
+  traced path by path. A second round of the same ECO, run as a probe, met hold but
+  lost 0.3 ns of setup, since it routes every port, macro and trunk-rule net again
+  (runs/probe_eco2_ff167f3.rst).
 - The flow times with the kit's standard-cell Liberty, sign-off with the installed
   flow's older copy of it; on 274e66a the flow read setup 0.1 ns worse than sign-off.
 - Metal1 meets the electromigration limit with 7.3% margin, below the aim of 10%, on
