@@ -14,7 +14,7 @@ for path in good.iterdir():
     if path.suffix in (".lef", ".v", ".spef", ".sdc") and not link.exists():
         link.symlink_to(path.resolve())
 
-# The functional SDC sources a helper of the installed tools and gives clk
+# The functional SDC sources a script of the installed tools and gives clk
 # a period 0.5 ns longer
 name = next(good.glob("*_func.sdc")).name
 text = (good / name).read_text()
@@ -24,4 +24,4 @@ if not changed:
     sys.exit("views_bad_constraints: no clk clock")
 (bad / name).unlink(missing_ok=True)
 (bad / name).write_text("source /opt/signoff/sdc.tcl\n" + text)
-print(f"{name}: sources the sign-off helper, clk period 0.5 ns longer")
+print(f"{name}: sources a sign-off script, clk period 0.5 ns longer")
