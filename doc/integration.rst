@@ -100,10 +100,11 @@ abstract     a tap source of the sign-off configuration off the tap points
              the specification's pin table or edges; a shape on TopMetal2 or in the
              keep-out; an obstruction over a pin; a block layer left open outside the
              keep-out
-models       a port that differs from the abstract and netlist; a derated
-             clock-to-output more than 0.15 ns from the sign-off figure at its corner,
-             or a derated setup more than 0.15 ns below it (sign-off's driver on the
-             ``clk`` port adds 0.16 ns at the slow corner)
+models       a port that differs from the abstract and netlist; a port arc that
+             sign-off's timing gives and the model lacks; a clock-to-output or setup
+             more than 0.03 ns from a timing run of the netlist on sign-off's
+             parasitics and libraries at its corner, with the model's port conditions
+             (0.1 ns input slew, no driving cell, no derate)
 constraints  an SDC that sources a file or does not read in OpenSTA with the netlist
              and SPEF, or a worst setup or hold slack more than 0.01 ns from sign-off's,
              at the slow and fast corners of either mode

@@ -7,6 +7,7 @@
 #         check_views.py constraints MODE CORNER VIEWS SIGNOFF LIBERTY...
 
 import fnmatch
+import os
 import re
 import subprocess
 import sys
@@ -17,14 +18,12 @@ from pathlib import Path
 # Tolerances
 # ---------------------------------------------------------------------------
 
-# The timer writes the models without the SDC's derates, so the check
-# applies the late derate to each arc, as the chip's timing must. The models
-# start at the pins with a 0.1 ns slew, while sign-off drives every port with
-# an sg13g2_buf_4, which adds 0.16 ns at the slow corner on the clk port. The
-# sign-off table gives a path from an input only where it is the worst path
-# of its endpoint, so its setup figure is a lower bound and the model may
-# exceed it.
-ARC_TOLERANCE_NS = 0.15
+# The models are written without the SDC's driving cells and derates, with
+# a 0.1 ns slew at every input, so each one is compared with a timing run of
+# the views' netlist on sign-off's parasitics and libraries under the same
+# conditions. The chip applies its own drivers and derates to the model.
+ARC_TOLERANCE_NS = 0.03
+INPUT_SLEW_NS = 0.1
 
 # The written SDC names one reference register for each clock, chosen at the
 # typical corner, where sign-off takes the register nearest the mean arrival
@@ -210,15 +209,16 @@ def lookup(table, load):
 
 
 def read_sdc(path):
-    """Periods, setup uncertainties, port delays {port: (clock, max)} and loads from a written SDC."""
+    """Periods, setup uncertainties, port delays {port: (clock, max, reference pin)} and loads from a written SDC."""
     text = Path(path).read_text().replace("\\\n", " ")
     periods = {name: float(period) for name, period in re.findall(r"^create_clock -name (\S+) -period (\S+)", text, re.M)}
     uncertainty = {name: float(value) for value, name in re.findall(r"^set_clock_uncertainty -setup (\S+) (\S+)", text, re.M)}
     delays = {}
-    for kind, value, clock, ports in re.findall(
-            r"^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -max .*?\[get_ports \{([^}]+)\}\]", text, re.M):
+    for kind, value, clock, pin, ports in re.findall(
+            r"^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -max .*?"
+            r"(?:-reference_pin \[get_pins \{([^}]+)\}\] )?\[get_ports \{([^}]+)\}\]", text, re.M):
         for port in ports.split():
-            delays[(kind, port)] = (clock, float(value))
+            delays[(kind, port)] = (clock, float(value), pin)
     loads = {}
     for value, ports in re.findall(r"^set_load -pin_load (\S+) \[get_ports \{([^}]+)\}\]", text, re.M):
         for port in ports.split():
@@ -386,8 +386,74 @@ def check_abstract(lef_path, config_path, specification_path):
 # Timing models
 # ---------------------------------------------------------------------------
 
+def port_timing(jobs):
+    """Reference arrivals and worst setup slack of every port, one timer session per model."""
+    running = []
+    for mode, corner, folder, netlist, sdc, spef, libraries in jobs:
+        lines, command = [], ""
+        for line in sdc.read_text().splitlines():
+            command += line + "\n"
+            if line.endswith("\\"):
+                continue
+            if not re.match(r"^\s*(set_driving_cell|set_timing_derate)\b", command):
+                lines.append(command.rstrip("\n"))
+            command = ""
+        ideal = folder / f"{mode}_{corner}_ports.sdc"
+        ideal.write_text("\n".join(lines) + "\n")
+        pins = sorted(set(re.findall(r"-reference_pin \[get_pins \{([^}]+)\}\]", sdc.read_text())))
+        script = "\n".join([*(f"read_liberty {lib}" for lib in libraries),
+                            f"read_verilog {netlist}", f"link_design {netlist.stem}",
+                            f"read_sdc {ideal}",
+                            f"set_input_transition {INPUT_SLEW_NS} [all_inputs]",
+                            "sta::set_analysis_type_cmd on_chip_variation",
+                            "sta::set_recovery_removal_checks_enabled 1",
+                            "sta::set_gated_clk_checks_enabled 1",
+                            f"read_spef {spef}",
+                            "report_worst_slack -max -digits 4",
+                            *(f'puts "REFERENCE {pin} [get_property [get_pins {{{pin}}}] arrival_max_rise]"' for pin in pins),
+                            "foreach port [all_inputs -no_clocks] {",
+                            "  set paths [find_timing_paths -from $port -path_delay max]",
+                            "  if {[llength $paths]} { puts \"INPUT [get_full_name $port] [get_property [lindex $paths 0] slack]\" }",
+                            "}",
+                            "foreach port [all_outputs] {",
+                            "  set paths [find_timing_paths -to $port -path_delay max]",
+                            "  if {[llength $paths]} { puts \"OUTPUT [get_full_name $port] [get_property [lindex $paths 0] slack]\" }",
+                            "}",
+                            "puts \"RESULT done\""])
+        path = folder / f"{mode}_{corner}_ports.tcl"
+        path.write_text(script + "\n")
+        log = folder / f"{mode}_{corner}_ports.log"
+        running.append((mode, corner, log, subprocess.Popen(["sta", "-no_init", "-no_splash", "-exit", str(path)],
+                                                            stdout=open(log, "w"), stderr=subprocess.STDOUT)))
+    found = {}
+    for mode, corner, log, process in running:
+        process.wait(timeout=3600)
+        output = log.read_text()
+        if process.returncode != 0 or "RESULT done" not in output:
+            fail(f"sta stopped on the port timing of {mode} at {corner} (see {log})")
+            continue
+        for line in output.splitlines():
+            if re.match(r"^(Error|\[ERROR)", line):
+                fail(f"sta: {line.strip()}")
+        references = {pin: float(value) for pin, value in re.findall(r"^REFERENCE (\S+) (\S+)", output, re.M)}
+        slacks = {}
+        for kind, port, value in re.findall(r"^(INPUT|OUTPUT) (\S+) (\S+)", output, re.M):
+            try:
+                slacks[(kind.lower(), port)] = float(value)
+            except ValueError:
+                fail(f"sta: {kind.lower()} {port} has slack {value} at {corner}")
+        found[(mode, corner)] = (references, slacks)
+    return found
+
+
 def check_models(views, signoff):
     views, signoff = Path(views), Path(signoff)
+    libraries = {}
+    for corner in SIGNOFF_CORNERS:
+        names = os.environ.get(f"VIEW_{corner.upper()}_LIBS", "").split()
+        if not names or not all(Path(name).exists() for name in names):
+            raise ValueError(f"VIEW_{corner.upper()}_LIBS names no libraries or a missing one")
+        libraries[corner] = names
     lef = list(views.glob("*.lef"))
     netlist = list(views.glob("*.v"))
     if len(lef) != 1 or len(netlist) != 1:
@@ -412,6 +478,18 @@ def check_models(views, signoff):
     if len(macros) != MACRO_COUNT:
         fail(f"netlist has {len(macros)} macro instances, against {MACRO_COUNT}")
 
+    folder = views.parent / f"{views.name}_check"
+    folder.mkdir(exist_ok=True)
+    jobs = []
+    for mode, corner in MODELS:
+        sdc = views / f"{header[1]}_{mode}.sdc"
+        spef = signoff / "parasitics" / f"{SIGNOFF_CORNERS[corner]}.spef"
+        for path in (sdc, spef):
+            if not path.exists():
+                raise ValueError(f"{path} is missing")
+        jobs.append((mode, corner, folder, netlist[0], sdc, spef, libraries[corner]))
+    timing = port_timing(jobs)
+
     for mode, corner in MODELS:
         path = views / f"{header[1]}_{mode}_{corner}.lib"
         if not path.exists():
@@ -422,55 +500,59 @@ def check_models(views, signoff):
         if cell != header[1] or expanded != signals:
             fail(f"{path.name}: cell {cell}, ports differ from the abstract: {sorted(expanded ^ signals)[:8]}")
 
-        timing = signoff / "timing" / mode / SIGNOFF_CORNERS[corner] / "sta.tsv"
-        references, _, rows = read_signoff(timing)
-        periods, uncertainty, delays, loads, late = read_sdc(views / f"{header[1]}_{mode}.sdc")
+        if (mode, corner) not in timing:
+            continue
+        references, slacks = timing[(mode, corner)]
+        periods, uncertainty, delays, loads, _ = read_sdc(views / f"{header[1]}_{mode}.sdc")
 
-        # Sign-off figures at the ports: clock-to-output of each output, and
-        # setup before the clock of each input that starts a reported path
+        # Clock-to-output of each output and setup before the clock of each
+        # input, from the worst path at each port
         arrival, setup = {}, {}
-        for fields in rows:
-            kind, slack = fields[2], float(fields[4])
-            end, start = fields[5], fields[6] if len(fields) > 6 else ""
-            if kind == "output setup" and ("output", end) in delays:
-                clock, delay = delays[("output", end)]
-                value = periods[clock] + references[clock] - delay - uncertainty[clock] - slack
-                arrival[end] = max(arrival.get(end, value), value)
-            elif kind == "setup" and ("input", start) in delays:
-                clock, delay = delays[("input", start)]
-                value = periods[clock] - uncertainty[clock] - references[clock] - delay - slack
-                setup[start] = max(setup.get(start, value), value)
+        for (kind, port), slack in slacks.items():
+            if (kind, port) not in delays:
+                continue
+            clock, delay, pin = delays[(kind, port)]
+            references.setdefault("", 0.0)
+            if pin not in references:
+                fail(f"{path.name}: no arrival at the reference pin {pin} of {port}")
+                continue
+            if kind == "output":
+                arrival[port] = periods[clock] + references[pin] - delay - uncertainty[clock] - slack
+            else:
+                setup[port] = periods[clock] - uncertainty[clock] - references[pin] - delay - slack
 
         differences = {"rising_edge": [], "setup_rising": []}
         for port, groups in arcs.items():
             for related, kind, tables in groups:
                 if kind == "rising_edge" and port in arrival and related == delays[("output", port)][0]:
-                    model = late * max(lookup(tables[group], loads.get(port, 0.0))
+                    model = max(lookup(tables[group], loads.get(port, 0.0))
                                        for group in ("cell_rise", "cell_fall") if group in tables)
                     figure = arrival[port]
                     wrong = abs(model - figure) > ARC_TOLERANCE_NS
                 elif kind == "setup_rising" and port in setup and related == delays[("input", port)][0]:
-                    model = late * max(values[-1] for values in (table[1] for table in tables.values()))
+                    model = max(values[-1] for values in (table[1] for table in tables.values()))
                     figure = setup[port]
-                    wrong = model < figure - ARC_TOLERANCE_NS
+                    wrong = abs(model - figure) > ARC_TOLERANCE_NS
                 else:
                     continue
                 differences[kind].append((model - figure, port))
                 if wrong:
-                    fail(f"{path.name}: {kind} {related} to {port} {model:.3f} ns, sign-off {figure:.3f} ns")
+                    fail(f"{path.name}: {kind} {related} to {port} {model:.3f} ns, timed {figure:.3f} ns")
         outputs, inputs = sorted(differences["rising_edge"]), sorted(differences["setup_rising"])
         if not outputs or not inputs:
             fail(f"{path.name}: {len(outputs)} outputs and {len(inputs)} inputs compared with sign-off")
         else:
             print(f"{path.name}: clock-to-output of {len(outputs)} outputs {outputs[0][0]:+.3f} ({outputs[0][1]}) "
-                  f"to {outputs[-1][0]:+.3f} ns from sign-off, setup of {len(inputs)} inputs {inputs[0][0]:+.3f} "
+                  f"to {outputs[-1][0]:+.3f} ns from the timing run, setup of {len(inputs)} inputs {inputs[0][0]:+.3f} "
                   f"({inputs[0][1]}) to {inputs[-1][0]:+.3f} ns")
         missing = [port for port in sorted(arrival) if not any(kind == "rising_edge" for _, kind, _ in arcs.get(port, []))]
         missing += [port for port in sorted(setup) if not any(kind == "setup_rising" for _, kind, _ in arcs.get(port, []))]
         for port in missing:
-            fail(f"{path.name}: no arc for {port}, which sign-off times")
-        print(f"{path.name}: {len(ports & {p for (k, p) in delays if k == 'input'}) - len(setup)} inputs start no "
-              "path of their own in the sign-off table and are not compared")
+            fail(f"{path.name}: no arc for {port}, which the timing run times")
+        untimed = sorted(port for kind, port in delays if (kind, port) not in slacks)
+        if untimed:
+            print(f"{path.name}: {len(untimed)} constrained ports start or end no timed path in this mode "
+                  f"({', '.join(untimed[:4])})")
     done("models")
 
 
