@@ -272,58 +272,71 @@ clock_tree_synthesis \
 # Trunk rule
 # ---------------------------------------------------------------------------
 
-# A clock net is a trunk when it drives anything but register and macro clock
-# pins: another tree buffer or a clock gate.
+# A clock net is a trunk when it drives a buffer, an inverter, a delay cell or
+# a clock gate's clock pin. Each tree is walked down from its port, since the
+# clock gates' own output nets are signal nets in the netlist and the rule
+# would otherwise miss them.
 create_ndr -name cys_clock_ndr -width {*2} -spacing {*2}
 set ndr [$block findNonDefaultRule cys_clock_ndr]
 
-proc is_sink {iterm} {
-  set master [[$iterm getInst] getMaster]
-  if {[$master isBlock]} {
-    return 1
+proc carries {iterm} {
+  if {![$iterm isInputSignal]} {
+    return 0
   }
-  # A dummy load of the tree builder (no output connected) balances a leaf
-  # net and makes no trunk of it.
-  set dummy 1
-  foreach other [[$iterm getInst] getITerms] {
+  set inst [$iterm getInst]
+  set driven 0
+  foreach other [$inst getITerms] {
     if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-      set dummy 0
+      set driven 1
     }
   }
-  if {$dummy} {
+  set master [[$inst getMaster] getName]
+  if {!$driven} {
+    return 0
+  }
+  if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
+      [string match sg13g2_dlygate* $master]} {
     return 1
   }
-  set mterm [$iterm getMTerm]
-  set pin [get_lib_pins -quiet "[$master getName]/[$mterm getName]"]
-  return [expr {[llength $pin] && [get_property [lindex $pin 0] is_register_clock]}]
+  return [expr {[$inst findITerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"}]
 }
 
 set trunks 0
 set leaves 0
 set mixed {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set trunk 0
-  set sinks_on_net 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
-      if {![is_sink $iterm]} {
+foreach clock {clk dc_clk pclk} {
+  set queue [list [[$block findBTerm $clock] getNet]]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set trunk 0
+    set sinks_on_net 0
+    foreach iterm [$net getITerms] {
+      if {[carries $iterm]} {
         set trunk 1
-      } else {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[$iterm isInputSignal]} {
         incr sinks_on_net
       }
     }
-  }
-  if {$trunk} {
-    $net setNonDefaultRule $ndr
-    incr trunks
-    if {$sinks_on_net} {
-      lappend mixed "[$net getName] ($sinks_on_net sinks)"
+    $net setSigType CLOCK
+    if {$trunk} {
+      $net setNonDefaultRule $ndr
+      incr trunks
+      if {$sinks_on_net} {
+        lappend mixed "[$net getName] ($sinks_on_net sinks)"
+      }
+    } else {
+      incr leaves
     }
-  } else {
-    incr leaves
   }
 }
 puts "clock nets: $trunks trunks with the double rule, $leaves leaf nets"
