@@ -55,13 +55,15 @@ report_worst_slack -min -digits 3
 # detailed routing. The global router follows every change and reroutes the
 # touched nets at the end of each round. Legalization after the first round
 # moves some upsized cells in the crowded channels by up to 160 um, so a
-# second round repairs what the new routes show. Rebuffer chains are left in
-# place: removing them once the design is routed globally crashes the router,
-# and inside the incremental route it grows past 30 GB.
+# second round repairs what the new routes show. Setup is repaired without
+# rebuffering: it strung over 30 rebuffer cells (4 ns) on one failing path
+# here, and the chains can't be removed afterwards, since removing them once
+# the design is routed globally crashes the router and inside the incremental
+# route it grows past 30 GB. The clock tree stage leaves no chains behind.
 foreach round {1 2} {
   global_route -start_incremental
   repair_design -slew_margin $::env(GROUTE_ELECTRICAL_MARGIN) -cap_margin $::env(GROUTE_ELECTRICAL_MARGIN)
-  repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -repair_tns 100
+  repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -repair_tns 100 -skip_buffering
   repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN)
   detailed_placement
   check_placement -verbose
