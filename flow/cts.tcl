@@ -197,7 +197,9 @@ if {![llength $late_sinks]} {
 
 # The detector's timing error products fill the whole stage from S9 to S10,
 # while the stage after them has over 0.7 ns to spare, so the S10 product
-# registers take their clock about 0.4 ns late. They form leaf clusters of
+# registers take their clock about 0.4 ns late. The S11 error registers do
+# too: the error sum from the best path's select fills its stage, and the
+# error output after them has over 5 ns to spare. They form leaf clusters of
 # their own, and each leaf buffer has a delay cell and a buffer ahead of it,
 # so the delay sits on no net that also clocks registers. Hold into these
 # registers is repaired below.
@@ -351,14 +353,36 @@ foreach entry [lrange $mixed 0 20] {
 # Core clock balance
 # ---------------------------------------------------------------------------
 
-# Branches that run short of the sparse areas' long wires arrive early, as
-# the estimate with the trunks' own rule shows. A branch whose registers
-# arrive more than the balance target ahead of the latest one gets a pad
-# cell ahead of it: the shortest that lifts its earliest register to the
-# target, within the room that its own latest register leaves.
+# Branches that run short of the sparse areas' long wires arrive early. A
+# branch whose registers arrive more than the balance target ahead of the
+# latest one gets a pad cell ahead of it: the shortest that lifts its
+# earliest register to the target, within the room that its own latest
+# register leaves.
+# Arrivals are judged on a global route of the tree, with the layers and
+# adjustments of the global route stage. The placement wire model of clock
+# nets is one fit over all of them, leaf nets included, and it put up to
+# 0.13 ns too much on the long double-width trunks of the eastern half, so
+# pads chosen on it left 0.40 ns of skew at sign-off.
 set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
+
+#   layer       adjustment
+set adjustments {
+    Metal2      0.65
+    Metal3      0.50
+    Metal4      0.15
+    Metal5      0.15
+    TopMetal1   0.15
+}
+foreach {layer adjustment} $adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# Routing is not timing driven here: each slack query would update the
+# placement estimate of every net the router has touched so far.
+global_route -congestion_iterations 50 -critical_nets_percentage 0
+estimate_parasitics -global_routing
 
 proc judged_arrivals {} {
   set arrivals [dict create]
@@ -454,11 +478,14 @@ proc pad_branches {nodes} {
 # First trunk buffers and gates first, then the leaf buffers, whose own
 # registers lie close together and leave a pad more room
 set pads 0
-pad_branches $gates_and_trunk1
-detailed_placement
-estimate_parasitics -placement
-pad_branches [concat $leaf_nodes $gated_leaves]
-detailed_placement
+foreach nodes [list $gates_and_trunk1 [concat $leaf_nodes $gated_leaves]] {
+  global_route -start_incremental
+  pad_branches $nodes
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+set routed_arrivals [lsort -real [dict values [judged_arrivals]]]
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -530,6 +557,10 @@ puts $report "clk clock gates:                 [llength $gates] ($clones clones)
 puts $report [format "clk arrivals at slow (ns):       %d pins, min %.3f, mean %.3f, max %.3f, skew %.3f" \
   [llength $arrivals] [lindex $arrivals 0] $mean [lindex $arrivals end] \
   [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+puts $report [format "clk arrivals, global route:      %d pins, min %.3f, mean %.3f, max %.3f, skew %.3f" \
+  [llength $routed_arrivals] [lindex $routed_arrivals 0] \
+  [expr {[tcl::mathop::+ {*}$routed_arrivals] / [llength $routed_arrivals]}] [lindex $routed_arrivals end] \
+  [expr {[lindex $routed_arrivals end] - [lindex $routed_arrivals 0]}]]
 puts $report [format "clock pin slew, worst (ns):      %.3f at %s" $worst_slew $worst_pin]
 close $report
 puts [exec cat $flow_dir/cts/clock_tree.rpt]

@@ -123,7 +123,7 @@ export CLOCK_LEAF_REACH    = 150
 # slow corner (ns), shortest first
 export CLOCK_BALANCE_TARGET = 0.22
 export CLOCK_PAD_CELLS     = sg13g2_buf_2 0.12 sg13g2_dlygate4sd1_1 0.22 sg13g2_dlygate4sd2_1 0.30
-export LATE_CLOCK_REGISTERS = u_detector.u_ted.s10_product_*_reg
+export LATE_CLOCK_REGISTERS = u_detector.u_ted.s10_product_*_reg u_detector.u_ted.s11_error_*_reg
 export LATE_CLOCK_BUFFER   = sg13g2_buf_4
 export LATE_CLOCK_DELAY    = sg13g2_dlygate4sd1_1
 
