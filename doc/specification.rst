@@ -905,15 +905,22 @@ cloned by location, and every clone keeps the gate's enable and test enable.
 
 The detector's timing error products (``u_detector.u_ted.s10_product_*``) take the
 whole stage from S9 to S10, while the stage that follows them has over 0.7 ns to spare.
-Their registers are therefore clocked about 0.4 ns late. They form leaf clusters of
-their own, each behind a ``sg13g2_dlygate4sd1_1`` delay cell and a ``sg13g2_buf_4``,
-and hold into them is repaired with the rest. The late branch is excluded from the
-skew figure of the tree.
+The S11 error registers (``u_detector.u_ted.s11_error_*``) end a stage that the error
+sum fills, and the error output after them has 5.7 ns to spare. Both groups of
+registers are therefore clocked about 0.4 ns late. They form leaf clusters of their
+own, each behind a ``sg13g2_dlygate4sd1_1`` delay cell and a ``sg13g2_buf_4``, and
+hold into them is repaired with the rest. The late branch is excluded from the skew
+figure of the tree.
 
 Branches in dense areas have short wires and arrive early. After the tree is built,
 each first trunk buffer, gate or leaf buffer whose registers arrive more than 0.22 ns
 ahead of the latest register gets a pad cell (``sg13g2_buf_2`` or a delay cell) ahead
-of it, within the room that its own latest register leaves.
+of it, within the room that its own latest register leaves. The arrivals are judged on
+a global route of the tree, which the clock tree script makes with the layers and
+adjustments of the global route stage and then discards. The placement model of clock
+wires is a single fit over all clock nets, leaf nets included, and it overstates the
+delay of the long double-width trunks by up to 0.13 ns, so pads chosen on it leave
+the eastern half of the tree early.
 
 The insertion budget of the ``clk`` tree is given below for the slow corner before
 derate, wire included, next to the latest path of the clock tree stage (placement of
@@ -942,8 +949,30 @@ spread of 0.229 ns (1.426 to 1.655 ns). With the parasitics of a global route of
 same database the spread was 0.317 ns (1.418 to 1.736 ns), where the tree of 274e66a
 read 0.424 ns against 0.409 ns at its sign-off.
 
-Every clock net above the leaf buffers is routed with a non-default rule of double
-width and double spacing, with trunks on Metal3 and Metal4.
+The spread of the ``clk`` arrivals at the slow corner is given below for the release
+of ff167f3 and for the tree of commit df8548b, without the late branch and the macros
+(8,146 register clock pins). The rows of df8548b come from its clock tree and global
+route stages, run on the placement of ff167f3. The global route row of each stage is
+a fresh global route of that stage's database.
+
+=====================  ==================  ========  =========  ========  ===========
+Database               Parasitics          Min (ns)  Mean (ns)  Max (ns)  Spread (ns)
+=====================  ==================  ========  =========  ========  ===========
+ff167f3, clock tree    placement           1.450     1.571      1.711     0.261
+ff167f3, clock tree    global route        1.367     1.513      1.685     0.319
+ff167f3, final         sign-off            1.359     1.511      1.761     0.402
+df8548b, clock tree    global route        1.468     1.588      1.704     0.236
+df8548b, global route  global route        1.468     1.587      1.708     0.240
+=====================  ==================  ========  =========  ========  ===========
+
+Per register, the sign-off arrivals of ff167f3 lie 0.147 ns below to 0.089 ns above
+the placement estimate of its clock tree stage, and 0.084 ns below to 0.098 ns above
+the global route estimate. The tree of df8548b carries 417 pad cells.
+
+Every clock net that drives a buffer, a delay cell or a clock gate is routed with a
+non-default rule of double width and double spacing, the clock gates' own output nets
+included, with trunks on Metal3 and Metal4. The clock tree script finds these nets by
+walking each tree down from its port.
 
 Power grid
 ==========
