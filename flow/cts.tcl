@@ -197,7 +197,9 @@ if {![llength $late_sinks]} {
 
 # The detector's timing error products fill the whole stage from S9 to S10,
 # while the stage after them has over 0.7 ns to spare, so the S10 product
-# registers take their clock about 0.4 ns late. They form leaf clusters of
+# registers take their clock about 0.4 ns late. The S11 error registers do
+# too: the error sum from the best path's select fills its stage, and the
+# error output after them has over 5 ns to spare. They form leaf clusters of
 # their own, and each leaf buffer has a delay cell and a buffer ahead of it,
 # so the delay sits on no net that also clocks registers. Hold into these
 # registers is repaired below.
@@ -272,58 +274,71 @@ clock_tree_synthesis \
 # Trunk rule
 # ---------------------------------------------------------------------------
 
-# A clock net is a trunk when it drives anything but register and macro clock
-# pins: another tree buffer or a clock gate.
+# A clock net is a trunk when it drives a buffer, an inverter, a delay cell or
+# a clock gate's clock pin. Each tree is walked down from its port, since the
+# clock gates' own output nets are signal nets in the netlist and the rule
+# would otherwise miss them.
 create_ndr -name cys_clock_ndr -width {*2} -spacing {*2}
 set ndr [$block findNonDefaultRule cys_clock_ndr]
 
-proc is_sink {iterm} {
-  set master [[$iterm getInst] getMaster]
-  if {[$master isBlock]} {
-    return 1
+proc carries {iterm} {
+  if {![$iterm isInputSignal]} {
+    return 0
   }
-  # A dummy load of the tree builder (no output connected) balances a leaf
-  # net and makes no trunk of it.
-  set dummy 1
-  foreach other [[$iterm getInst] getITerms] {
+  set inst [$iterm getInst]
+  set driven 0
+  foreach other [$inst getITerms] {
     if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-      set dummy 0
+      set driven 1
     }
   }
-  if {$dummy} {
+  set master [[$inst getMaster] getName]
+  if {!$driven} {
+    return 0
+  }
+  if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
+      [string match sg13g2_dlygate* $master]} {
     return 1
   }
-  set mterm [$iterm getMTerm]
-  set pin [get_lib_pins -quiet "[$master getName]/[$mterm getName]"]
-  return [expr {[llength $pin] && [get_property [lindex $pin 0] is_register_clock]}]
+  return [expr {[$inst findITerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"}]
 }
 
 set trunks 0
 set leaves 0
 set mixed {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set trunk 0
-  set sinks_on_net 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
-      if {![is_sink $iterm]} {
+foreach clock {clk dc_clk pclk} {
+  set queue [list [[$block findBTerm $clock] getNet]]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set trunk 0
+    set sinks_on_net 0
+    foreach iterm [$net getITerms] {
+      if {[carries $iterm]} {
         set trunk 1
-      } else {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[$iterm isInputSignal]} {
         incr sinks_on_net
       }
     }
-  }
-  if {$trunk} {
-    $net setNonDefaultRule $ndr
-    incr trunks
-    if {$sinks_on_net} {
-      lappend mixed "[$net getName] ($sinks_on_net sinks)"
+    $net setSigType CLOCK
+    if {$trunk} {
+      $net setNonDefaultRule $ndr
+      incr trunks
+      if {$sinks_on_net} {
+        lappend mixed "[$net getName] ($sinks_on_net sinks)"
+      }
+    } else {
+      incr leaves
     }
-  } else {
-    incr leaves
   }
 }
 puts "clock nets: $trunks trunks with the double rule, $leaves leaf nets"
@@ -338,14 +353,36 @@ foreach entry [lrange $mixed 0 20] {
 # Core clock balance
 # ---------------------------------------------------------------------------
 
-# Branches that run short of the sparse areas' long wires arrive early, as
-# the estimate with the trunks' own rule shows. A branch whose registers
-# arrive more than the balance target ahead of the latest one gets a pad
-# cell ahead of it: the shortest that lifts its earliest register to the
-# target, within the room that its own latest register leaves.
+# Branches that run short of the sparse areas' long wires arrive early. A
+# branch whose registers arrive more than the balance target ahead of the
+# latest one gets a pad cell ahead of it: the shortest that lifts its
+# earliest register to the target, within the room that its own latest
+# register leaves.
+# Arrivals are judged on a global route of the tree, with the layers and
+# adjustments of the global route stage. The placement wire model of clock
+# nets is one fit over all of them, leaf nets included, and it put up to
+# 0.13 ns too much on the long double-width trunks of the eastern half, so
+# pads chosen on it left 0.40 ns of skew at sign-off.
 set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
+
+#   layer       adjustment
+set adjustments {
+    Metal2      0.65
+    Metal3      0.50
+    Metal4      0.15
+    Metal5      0.15
+    TopMetal1   0.15
+}
+foreach {layer adjustment} $adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# Routing is not timing driven here: each slack query would update the
+# placement estimate of every net the router has touched so far.
+global_route -congestion_iterations 50 -critical_nets_percentage 0
+estimate_parasitics -global_routing
 
 proc judged_arrivals {} {
   set arrivals [dict create]
@@ -441,11 +478,14 @@ proc pad_branches {nodes} {
 # First trunk buffers and gates first, then the leaf buffers, whose own
 # registers lie close together and leave a pad more room
 set pads 0
-pad_branches $gates_and_trunk1
-detailed_placement
-estimate_parasitics -placement
-pad_branches [concat $leaf_nodes $gated_leaves]
-detailed_placement
+foreach nodes [list $gates_and_trunk1 [concat $leaf_nodes $gated_leaves]] {
+  global_route -start_incremental
+  pad_branches $nodes
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+set routed_arrivals [lsort -real [dict values [judged_arrivals]]]
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -517,6 +557,10 @@ puts $report "clk clock gates:                 [llength $gates] ($clones clones)
 puts $report [format "clk arrivals at slow (ns):       %d pins, min %.3f, mean %.3f, max %.3f, skew %.3f" \
   [llength $arrivals] [lindex $arrivals 0] $mean [lindex $arrivals end] \
   [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+puts $report [format "clk arrivals, global route:      %d pins, min %.3f, mean %.3f, max %.3f, skew %.3f" \
+  [llength $routed_arrivals] [lindex $routed_arrivals 0] \
+  [expr {[tcl::mathop::+ {*}$routed_arrivals] / [llength $routed_arrivals]}] [lindex $routed_arrivals end] \
+  [expr {[lindex $routed_arrivals end] - [lindex $routed_arrivals 0]}]]
 puts $report [format "clock pin slew, worst (ns):      %.3f at %s" $worst_slew $worst_pin]
 close $report
 puts [exec cat $flow_dir/cts/clock_tree.rpt]
