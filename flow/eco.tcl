@@ -25,6 +25,11 @@ set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE)
 set_thread_count $::env(ECO_THREADS)
 file mkdir $flow_dir/eco
+set start [clock seconds]
+
+proc elapsed {step} {
+  puts [format "eco step %-28s %6.1f min" $step [expr {([clock seconds] - $::start) / 60.0}]]
+}
 
 # ---------------------------------------------------------------------------
 # Extracted timing
@@ -52,134 +57,205 @@ proc worst_slacks {label} {
   return $line
 }
 set entry [worst_slacks "extracted, on entry"]
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+elapsed "entry timing"
 
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
 
-# Cells are resized, a few buffers added and hold buffers added on the
-# extracted figures. Every cell keeps its place but those that legalization
-# has to move or flip, and each net of a resized, added, moved or flipped cell
-# loses its wires. Read back from the database, the incremental global route
-# routes nothing, so the whole design is routed globally again below, which
-# gives a guide to every net without wires and leaves the others alone, and
-# the detailed router then routes only those nets.
+# Only new and changed cells may move, and only the nets whose pins changed
+# or moved lose their wires: the incremental global route destroys the wires
+# of every net that an edit touched, routes again those whose pins left their
+# grid cell, and the others keep their old guides. Every other net, the clock
+# trunks among them, keeps its detailed route.
 remove_fillers
 set places [dict create]
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
-# Routed detours around the macro strips leave some nets far longer than
-# placement estimated, with slews of up to 3 ns, so slew, capacitance and
-# fanout are repaired first, by buffering and sizing. Sign-off extracts with
-# the same rules and via resistances but scales the wire load by about 11% at
-# the slow corner, so the repairs here keep margins for that.
+# Clock nets and the cells that drive them are kept out of every repair, so
+# that hold buffers never land on the tree and its arrivals stay those of
+# the extraction.
+set clock_nets {}
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net isDoNotTouch]} {
+    continue
+  }
+  $net setDoNotTouch 1
+  lappend clock_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend clock_cells $inst
+    }
+  }
+}
+puts "kept out of repair: [llength $clock_nets] clock nets, [llength $clock_cells] clock cells"
+
+# Macro pins still over their slew or capacitance limit after repair get a
+# buffer of their own beside the pin: the tree of the net ahead of an input,
+# or the load behind an output, then hangs on the buffer.
+proc buffer_macro_pins {cell} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  set text [sta::redirect_string_end]
+  set violators {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      lappend violators $name
+    }
+  }
+  set count 0
+  set macros {}
+  foreach master $::env(MACROS) {
+    lappend macros {*}[get_cells -quiet -filter "ref_name==$master" *]
+  }
+  foreach macro $macros {
+    foreach pin [get_pins -of_objects $macro] {
+      set name [get_full_name $pin]
+      if {$name ni $violators} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set box [$iterm getBBox]
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      if {[$iterm isInputSignal]} {
+        insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+          -buffer_name eco_macro_buffer_$count -net_name eco_macro_net_$count
+      } else {
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -location $location \
+          -buffer_name eco_macro_buffer_$count -net_name eco_macro_net_$count
+      }
+      puts "macro pin buffered: $name"
+      incr count
+    }
+  }
+  return $count
+}
+
+# Sign-off extracts with the same rules and via resistances but scales the
+# wire load by about 11% at the slow corner, so the repairs here keep margins
+# for that. Setup is sized first, and the few endpoints left get buffers up
+# to a small share of the cell count, to avoid rebuffer chains.
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+  -skip_buffering -skip_gate_cloning
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+  -skip_gate_cloning -max_buffer_percent $::env(ECO_SETUP_BUFFER_PERCENT)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+puts "macro pins buffered: [buffer_macro_pins $::env(MACRO_FANOUT_BUFFER)]"
 set repaired [worst_slacks "estimated, after repair"]
-detailed_placement
-check_placement -verbose
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 
-set touched {}
+# Antenna repair adds diodes to clock nets too, so they are released here
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $clock_cells {
+  $inst setDoNotTouch 0
+}
+elapsed "repair"
+
+# Unchanged cells are locked while the new and resized ones are legalized
+set added 0
+set resized 0
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] eq \
-        [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+  if {![dict exists $places $name]} {
+    incr added
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend touched $net
-    }
+  lassign [dict get $places $name] location orient master
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
+puts "cells added: $added, resized: $resized"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
-# Pins of ports and macros lie off the routing grid, and the first detailed
-# route reached them with jogs that the router rejects as non-orthogonal when
-# it reads them back (DRT-1010), so their nets are routed again too.
-foreach bterm [$block getBTerms] {
-  if {[$bterm getNet] ne "NULL" && ![[$bterm getNet] isSpecial]} {
-    lappend touched [$bterm getNet]
-  }
-}
+set moved 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend touched $net
-    }
+  set name [$inst getName]
+  if {[dict exists $places $name] && [lindex [dict get $places $name] 0] ne [$inst getLocation]} {
+    incr moved
   }
 }
-# The router mends routed nets of a non-default rule badly when it reads them
-# back: the first round left 335 of them open and others short of minimum
-# area. Those nets are routed again from their guides. A leaf net whose only
-# other load is a dummy load of the tree builder is no trunk and drops the
-# rule.
-proc is_dummy_load {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+puts "cells moved by legalization: $moved"
+
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $flow_dir/eco/congestion.rpt
+elapsed "incremental global route"
+
+# A wire segment that steps in both x and y is read back as a non-orthogonal
+# wire and refused by the detailed router (DRT-1010). Such wires come from
+# the first route's jogs to off-grid port and macro pins. The nets found
+# lose their wires and are routed again along their guides.
+proc skewed_wire {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last ""
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == 12 || $opcode < 0} {
       return 0
     }
+    if {$opcode in {0 1 2 3}} {
+      set last ""
+    } elseif {$opcode in {4 5}} {
+      set point [$decoder getPoint]
+      if {$last ne "" && [lindex $point 0] != [lindex $last 0] && [lindex $point 1] != [lindex $last 1]} {
+        return 1
+      }
+      set last $point
+    }
   }
-  return 1
 }
 
-set leaves 0
+set skewed 0
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL"} {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL" && [skewed_wire $wire]} {
+    puts "non-orthogonal wire: [$net getName]"
+    odb::dbWire_destroy $wire
+    incr skewed
+  }
+}
+puts "nets with non-orthogonal wires: $skewed"
+
+set unrouted 0
+set clock_unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  lappend touched $net
-  set trunk 0
-  foreach iterm [$net getITerms] {
-    if {!([$iterm isInputSignal] || [$iterm getIoType] eq "INPUT")} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set pin [get_lib_pins -quiet "[[$inst getMaster] getName]/[[$iterm getMTerm] getName]"]
-    if {[[$inst getMaster] isBlock] || ([llength $pin] && [get_property [lindex $pin 0] is_register_clock])} {
-      continue
-    }
-    if {![is_dummy_load $inst]} {
-      set trunk 1
-      break
-    }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [$net getWire] ne "NULL"} {
+    continue
   }
-  if {!$trunk} {
-    $net setNonDefaultRule NULL
-    incr leaves
+  if {![llength [$net getGuides]]} {
+    error "no guide for [$net getName]"
+  }
+  incr unrouted
+  if {[$net getSigType] eq "CLOCK"} {
+    incr clock_unrouted
   }
 }
-puts "leaf nets without the double rule: $leaves"
-
-set touched [lsort -unique $touched]
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "nets rerouted: [llength $touched]"
-global_route -end_incremental
-
-# Whole global route with the settings of the global route stage
-foreach {layer adjustment} {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 50 -verbose \
-  -congestion_report_file $flow_dir/eco/congestion.rpt
-foreach net $touched {
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![llength [$net getGuides]]} {
-    error "global route gave no guide to [$net getName]"
-  }
-}
+puts "nets rerouted: $unrouted ($clock_unrouted clock nets)"
 
 # ---------------------------------------------------------------------------
 # Routing
@@ -189,6 +265,7 @@ detailed_route \
   -droute_end_iter $::env(ROUTE_END_ITERATION) \
   -output_drc $flow_dir/eco/drc.rpt \
   -verbose 1
+elapsed "detailed route"
 
 # Nets over the antenna ratio get diodes on the detailed routes, each round
 # followed by a detailed route of the changed nets, in this session, since
@@ -203,6 +280,64 @@ while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
   incr rounds
 }
 puts "antenna rounds after detailed routing: $rounds"
+elapsed "antenna rounds"
+
+# Read back from the database, the router drops segments of trunk-rule
+# wires, which can leave a net open at its port (ODB-0395 at extraction).
+# A path of one point and nothing else marks such a drop, and those nets
+# are routed again along their guides in this session, where the router
+# keeps its own wires.
+proc broken_wire {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set points -1
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode in {0 1 2 12} || $opcode < 0} {
+      if {$points == 1} {
+        return 1
+      }
+      if {$opcode == 12 || $opcode < 0} {
+        return 0
+      }
+      set points 0
+    } elseif {$opcode in {4 5}} {
+      incr points
+    } elseif {$opcode != 11} {
+      set points -1
+    }
+  }
+}
+
+proc broken_nets {block} {
+  set broken {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL" && [broken_wire $wire]} {
+      lappend broken $net
+    }
+  }
+  return $broken
+}
+
+set broken [broken_nets $block]
+set mended 0
+set passes 0
+while {[llength $broken] && $passes < 2} {
+  foreach net $broken {
+    puts "dropped segment, routed again: [$net getName]"
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr mended [llength $broken]
+  detailed_route \
+    -droute_end_iter $::env(ROUTE_END_ITERATION) \
+    -output_drc $flow_dir/eco/drc.rpt \
+    -verbose 1
+  set broken [broken_nets $block]
+  incr passes
+}
+puts "nets routed again for dropped segments: $mended, left: [llength $broken]"
+elapsed "wire check"
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
@@ -227,17 +362,46 @@ connect_supplies
 check_supplies
 
 write_stage eco
+elapsed "database written"
+
+# ---------------------------------------------------------------------------
+# Routed timing
+# ---------------------------------------------------------------------------
+
+# Extraction drops the router's patches in memory, so it runs only once the
+# database is written. Its capacitance is scaled per corner as in the
+# parasitics stage. A failure here leaves the database and is reported.
+set routed [format "%-24s %s" "extracted, routed" "not read"]
+set status [catch {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $flow_dir/eco/typical.spef
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef $flow_dir/eco/slow.spef
+  adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+  write_spef $flow_dir/eco/fast.spef
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $flow_dir/eco/$corner.spef
+  }
+  set routed [worst_slacks "extracted, routed"]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+} message]
+if {$status} {
+  puts "routed extraction failed: $message"
+}
+elapsed "routed timing"
 
 # ---------------------------------------------------------------------------
 # Summary
 # ---------------------------------------------------------------------------
 
 # The estimate of the global route stage comes first, for comparison with
-# the extraction of the detailed route. The final stage times the routed
+# the extractions of the detailed route. The final stage times the routed
 # repair on its own extraction.
 puts [exec cat $flow_dir/global_route/estimate.rpt]
 puts [format "%-24s %8s %8s %8s %8s" "worst slack (ns)" "setup" "setup" "hold" "hold"]
 puts [format "%-24s %8s %8s %8s %8s" "" "slow" "fast" "slow" "fast"]
 puts $entry
 puts $repaired
-
+puts $routed
+puts "cells added $added, resized $resized, moved $moved; nets rerouted $unrouted ($clock_unrouted clock); antenna rounds $rounds; routed again for dropped segments $mended, left [llength $broken]"
