@@ -97,9 +97,18 @@ foreach net [$block getNets] {
 puts "kept out of repair: [llength $clock_nets] clock nets, [llength $clock_cells] clock cells"
 
 # Macro pins still over their slew or capacitance limit after repair get a
-# buffer of their own beside the pin: the tree of the net ahead of an input,
-# or the load behind an output, then hangs on the buffer.
+# buffer of their own beside the pin, which then drives the tree of the net
+# ahead of an input or the load behind an output. Outputs are held to 58 fF
+# against the Liberty's 64 fF, since a pin that the flow's extraction passed
+# read 64.5 fF at sign-off.
 proc buffer_macro_pins {cell} {
+  set outputs {}
+  foreach master $::env(MACROS) {
+    foreach macro [get_cells -quiet -filter "ref_name==$master" *] {
+      lappend outputs {*}[get_pins -quiet -of_objects $macro -filter "direction==output"]
+    }
+  }
+  set_max_capacitance $::env(ECO_MACRO_OUTPUT_CAP) $outputs
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators -digits 3
   set text [sta::redirect_string_end]

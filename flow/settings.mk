@@ -156,6 +156,7 @@ export ECO_SETUP_MARGIN    = 0.10
 export ECO_HOLD_MARGIN     = 0.05
 # Setup buffers of the routed repair, percent of the cell count
 export ECO_SETUP_BUFFER_PERCENT = 0.1
+export ECO_MACRO_OUTPUT_CAP = 0.058
 export ECO_THREADS         = 8
 export ANTENNA_ROUNDS      = 3
 
