@@ -16,7 +16,15 @@ foreach {corner libraries} [list slow $::env(SLOW_LIBS) typical $::env(TYPICAL_L
     read_liberty -corner $corner $lib
   }
 }
-read_db $flow_dir/route/$top.odb
+# A second round reads the first round's database and extraction, and its
+# caller names both stages.
+if {![info exists ::eco_input]} {
+  set ::eco_input route
+  set ::eco_stage eco
+}
+set input $::eco_input
+set stage $::eco_stage
+read_db $flow_dir/$input/$top.odb
 read_constraints
 set_wire_model
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -24,7 +32,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE)
 set_thread_count $::env(ECO_THREADS)
-file mkdir $flow_dir/eco
+file mkdir $flow_dir/$stage
 set start [clock seconds]
 
 proc elapsed {step} {
@@ -36,7 +44,7 @@ proc elapsed {step} {
 # ---------------------------------------------------------------------------
 
 foreach corner {slow typical fast} {
-  read_spef -corner $corner $flow_dir/parasitics/route/$corner.spef
+  read_spef -corner $corner $flow_dir/parasitics/$input/$corner.spef
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -135,10 +143,10 @@ proc buffer_macro_pins {cell} {
       set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
       if {[$iterm isInputSignal]} {
         insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
-          -buffer_name eco_macro_buffer_$count -net_name eco_macro_net_$count
+          -buffer_name ${::eco_stage}_macro_buffer_$count -net_name ${::eco_stage}_macro_net_$count
       } else {
         insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -location $location \
-          -buffer_name eco_macro_buffer_$count -net_name eco_macro_net_$count
+          -buffer_name ${::eco_stage}_macro_buffer_$count -net_name ${::eco_stage}_macro_net_$count
       }
       puts "macro pin buffered: $name"
       incr count
@@ -147,14 +155,15 @@ proc buffer_macro_pins {cell} {
   return $count
 }
 
-# Sign-off extracts with the same rules and via resistances but scales the
-# wire load by about 11% at the slow corner, so the repairs here keep margins
-# for that. Setup is sized first, and the few endpoints left get buffers up
-# to a small share of the cell count, to avoid rebuffer chains.
+# Setup is sized first, while every net still carries its extracted
+# parasitics: a net that a repair adds has none and is timed with a wire
+# load model, which made the buffered paths look fast. The few endpoints left
+# after the electrical repair get buffers up to a small share of the cell
+# count, to avoid rebuffer chains.
 global_route -start_incremental
-repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -skip_buffering -skip_gate_cloning
+repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -skip_gate_cloning -max_buffer_percent $::env(ECO_SETUP_BUFFER_PERCENT)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -208,7 +217,7 @@ foreach inst [$block getInsts] {
 puts "cells moved by legalization: $moved"
 
 global_route -end_incremental -allow_congestion \
-  -congestion_report_file $flow_dir/eco/congestion.rpt
+  -congestion_report_file $flow_dir/$stage/congestion.rpt
 elapsed "incremental global route"
 
 # A wire segment that steps in both x and y is read back as a non-orthogonal
@@ -272,24 +281,10 @@ puts "nets rerouted: $unrouted ($clock_unrouted clock nets)"
 
 detailed_route \
   -droute_end_iter $::env(ROUTE_END_ITERATION) \
-  -output_drc $flow_dir/eco/drc.rpt \
+  -output_drc $flow_dir/$stage/drc.rpt \
   -verbose 1
 elapsed "detailed route"
 
-# Nets over the antenna ratio get diodes on the detailed routes, each round
-# followed by a detailed route of the changed nets, in this session, since
-# read back from the database the router rejects its jogs to off-grid pins.
-set rounds 0
-while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
-  repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
-  detailed_route \
-    -droute_end_iter $::env(ROUTE_END_ITERATION) \
-    -output_drc $flow_dir/eco/drc.rpt \
-    -verbose 1
-  incr rounds
-}
-puts "antenna rounds after detailed routing: $rounds"
-elapsed "antenna rounds"
 
 # Read back from the database, the router drops segments of trunk-rule
 # wires, which can leave a net open at its port (ODB-0395 at extraction).
@@ -329,24 +324,48 @@ proc broken_nets {block} {
   return $broken
 }
 
-set broken [broken_nets $block]
-set mended 0
-set passes 0
-while {[llength $broken] && $passes < 2} {
-  foreach net $broken {
-    puts "dropped segment, routed again: [$net getName]"
-    odb::dbWire_destroy [$net getWire]
+proc mend_dropped {} {
+  global block broken mended flow_dir stage
+  set broken [broken_nets $block]
+  set passes 0
+  while {[llength $broken] && $passes < 2} {
+    foreach net $broken {
+      puts "dropped segment, routed again: [$net getName]"
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr mended [llength $broken]
+    detailed_route \
+      -droute_end_iter $::env(ROUTE_END_ITERATION) \
+      -output_drc $flow_dir/$stage/drc.rpt \
+      -verbose 1
+    set broken [broken_nets $block]
+    incr passes
   }
-  incr mended [llength $broken]
+  puts "nets routed again for dropped segments: $mended, left: [llength $broken]"
+}
+
+set mended 0
+mend_dropped
+elapsed "wire check"
+
+# Nets over the antenna ratio get diodes on the detailed routes, each round
+# followed by a detailed route of the changed nets, in this session, since
+# read back from the database the router rejects its jogs to off-grid pins.
+# The rounds follow the wire check, because a trunk net with a dropped
+# segment reads as an antenna and took up to 16 diodes, over the fanout
+# limit of its buffer.
+set rounds 0
+while {[check_antennas] && $rounds < $::env(ANTENNA_ROUNDS)} {
+  repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_route \
     -droute_end_iter $::env(ROUTE_END_ITERATION) \
-    -output_drc $flow_dir/eco/drc.rpt \
+    -output_drc $flow_dir/$stage/drc.rpt \
     -verbose 1
-  set broken [broken_nets $block]
-  incr passes
+  incr rounds
 }
-puts "nets routed again for dropped segments: $mended, left: [llength $broken]"
-elapsed "wire check"
+puts "antenna rounds after detailed routing: $rounds"
+mend_dropped
+elapsed "antenna rounds"
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
@@ -366,11 +385,11 @@ if {[llength $open]} {
   error "[llength $open] nets without wires"
 }
 
-check_antennas -report_file $flow_dir/eco/antenna.rpt
+check_antennas -report_file $flow_dir/$stage/antenna.rpt
 connect_supplies
 check_supplies
 
-write_stage eco
+write_stage $stage
 elapsed "database written"
 
 # ---------------------------------------------------------------------------
@@ -384,13 +403,13 @@ set routed [format "%-24s %s" "extracted, routed" "not read"]
 set status [catch {
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $flow_dir/eco/typical.spef
+  write_spef $flow_dir/$stage/typical.spef
   adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-  write_spef $flow_dir/eco/slow.spef
+  write_spef $flow_dir/$stage/slow.spef
   adjust_rc -cc_factor 0.88 -gndc_factor 0.88
-  write_spef $flow_dir/eco/fast.spef
+  write_spef $flow_dir/$stage/fast.spef
   foreach corner {slow typical fast} {
-    read_spef -corner $corner $flow_dir/eco/$corner.spef
+    read_spef -corner $corner $flow_dir/$stage/$corner.spef
   }
   set routed [worst_slacks "extracted, routed"]
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3

@@ -8,7 +8,7 @@ source flow/common.tcl
 # follow its mean arrival.
 set ::clock_tree_built 1
 
-load_stage eco
+load_stage eco2
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------
@@ -35,8 +35,15 @@ write_verilog -include_pwr_gnd $flow_dir/final/${top}_power.v
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $flow_dir/final/$top.spef
-read_spef -corner slow $flow_dir/final/$top.spef
-read_spef -corner fast $flow_dir/final/$top.spef
+
+# Sign-off scales the capacitance by 1.12 at the slow corner and 0.88 at
+# the fast one, and the reports here follow it
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $flow_dir/final/slow.spef
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+write_spef $flow_dir/final/fast.spef
+read_spef -corner slow $flow_dir/final/slow.spef
+read_spef -corner fast $flow_dir/final/fast.spef
 
 # ---------------------------------------------------------------------------
 # Reports
