@@ -159,13 +159,15 @@ proc buffer_macro_pins {cell} {
 # parasitics: a net that a repair adds has none and is timed with a wire
 # load model, which made the buffered paths look fast. The few endpoints left
 # after the electrical repair get buffers up to a small share of the cell
-# count, to avoid rebuffer chains.
+# count, to avoid rebuffer chains. No buffer is removed, since removing one
+# rebuilds its net from global routes that a routed database lacks
+# (RSZ-0074).
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-  -skip_buffering -skip_gate_cloning
+  -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-  -skip_gate_cloning -max_buffer_percent $::env(ECO_SETUP_BUFFER_PERCENT)
+  -skip_buffer_removal -skip_gate_cloning -max_buffer_percent $::env(ECO_SETUP_BUFFER_PERCENT)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 puts "macro pins buffered: [buffer_macro_pins $::env(MACRO_FANOUT_BUFFER)]"
 set repaired [worst_slacks "estimated, after repair"]
