@@ -155,17 +155,18 @@ proc buffer_macro_pins {cell} {
   return $count
 }
 
-# Setup is sized first, while every net still carries its extracted
-# parasitics: a net that a repair adds has none and is timed with a wire
-# load model, which made the buffered paths look fast. The few endpoints left
-# after the electrical repair get buffers up to a small share of the cell
-# count, to avoid rebuffer chains. No buffer is removed, since removing one
-# rebuilds its net from global routes that a routed database lacks
-# (RSZ-0074).
+# Slew and capacitance are repaired first, then setup by sizing, and the few
+# endpoints left get buffers up to a small share of the cell count, to avoid
+# rebuffer chains. The nets that these repairs add carry no extracted
+# parasitics and are timed with a wire load model (EST-0027), which makes
+# their paths look fast, so a second round on the extraction of the first
+# takes what they hide. Setup repair removes no buffer: sizing ahead of the
+# electrical repair, or removing a buffer, makes the resizer rebuild a net
+# from global routes that the routed database lacks (RSZ-0074).
 global_route -start_incremental
+repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning
-repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -skip_buffer_removal -skip_gate_cloning -max_buffer_percent $::env(ECO_SETUP_BUFFER_PERCENT)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
