@@ -32,4 +32,9 @@ route, 09f70c4 tree     routing        -0.642     -2.323     0.022     0        
 route, ff167f3          routing        -0.602     not read   0.000     0           0      not read     pass_ff167f3.rst
 final, ff167f3          routed ECO     -0.413     -2.943     -0.046    0           0      1,080,130    pass_ff167f3.rst
 sign-off, ff167f3       GDS            -0.425     -2.012     -0.007    0           0      1,080,100    pass_ff167f3.rst
+cts, 5dff0ff            clock tree     -0.047     -0.053     0.026     not run     n/a    1,075,288    closure_5dff0ff.rst
+global route, 5dff0ff   global route   -0.353     -1.971     0.052     0           n/a    1,081,295    closure_5dff0ff.rst
+route, 5dff0ff          routing        -0.671     not read   0.000     0           0      not read     closure_5dff0ff.rst
+final, 5dff0ff          routed ECO     -0.109     -0.109     0.008     0           0      1,082,315    closure_5dff0ff.rst
+sign-off, 5dff0ff       GDS            -0.451     -0.920     0.031     0           stop   not read     closure_5dff0ff.rst
 ======================  =============  =========  =========  ========  ==========  =====  ===========  =======================
