@@ -106,8 +106,10 @@ models       a port that differs from the abstract and netlist; a port arc that
              parasitics and libraries at its corner, with the model's port conditions
              (0.1 ns input slew, no driving cell, no derate)
 constraints  an SDC that sources a file or does not read in OpenSTA with the netlist
-             and SPEF, or a worst setup or hold slack more than 0.01 ns from sign-off's,
-             at the slow and fast corners of either mode
+             and SPEF, or a worst setup or hold slack further from sign-off's than
+             0.01 ns plus the difference in arrival between the SDC's reference
+             register of a clock and sign-off's at that corner, at the slow and fast
+             corners of either mode
 ===========  ==========================================================================
 
 Timing at the ports

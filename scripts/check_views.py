@@ -27,7 +27,9 @@ INPUT_SLEW_NS = 0.1
 
 # The written SDC names one reference register for each clock, chosen at the
 # typical corner, where sign-off takes the register nearest the mean arrival
-# at each corner. Both read the same parasitics and libraries.
+# at each corner. Both read the same parasitics and libraries, so the port
+# paths' slacks may differ by the two registers' difference in arrival at
+# that corner, which the check adds to its tolerance.
 SLACK_TOLERANCE_NS = 0.01
 
 POSITION_TOLERANCE_UM = 0.005
@@ -560,6 +562,12 @@ def check_models(views, signoff):
 # Constraints
 # ---------------------------------------------------------------------------
 
+def reference_pins(path):
+    """Reference pin of each clock in a sign-off timing table."""
+    return {fields[1]: fields[2] for fields in (line.split("\t") for line in Path(path).read_text().splitlines())
+            if fields[0] == "reference"}
+
+
 def check_constraints(mode, corner, views, signoff, libraries):
     views, signoff = Path(views), Path(signoff)
     top = next(views.glob("*.lef")).stem
@@ -570,6 +578,12 @@ def check_constraints(mode, corner, views, signoff, libraries):
             raise ValueError(f"{path} is missing")
     if re.search(r"^\s*source\b", sdc.read_text(), re.M):
         fail(f"{sdc.name} sources another file")
+
+    table = signoff / "timing" / mode / SIGNOFF_CORNERS[corner] / "sta.tsv"
+    own = {clock: pin for clock, pin in re.findall(
+        r"^set_input_delay \S+ -clock \[get_clocks \{(\S+)\}\] .*?-reference_pin \[get_pins \{([^}]+)\}\]",
+        sdc.read_text(), re.M)}
+    theirs = reference_pins(table)
 
     # Sign-off's own settings of the timer. The SPEF is read after the SDC,
     # because the SDC's loads would not reach nets annotated before.
@@ -583,6 +597,8 @@ def check_constraints(mode, corner, views, signoff, libraries):
                         "report_worst_slack -max -digits 4",
                         "report_worst_slack -min -digits 4",
                         "report_checks -path_delay max -group_path_count 1 -format end",
+                        *(f'puts "ARRIVAL {pin} [get_property [get_pins {{{pin}}}] arrival_max_rise]"'
+                          for pin in sorted(set(own.values()) | set(theirs.values()))),
                         "puts \"RESULT done\""])
     # The session's script and log go beside the views, not among them
     folder = views.parent / f"{views.name}_check"
@@ -601,15 +617,23 @@ def check_constraints(mode, corner, views, signoff, libraries):
         if re.match(r"^(Error|Warning|\[ERROR|\[WARNING)", line):
             fail(f"sta: {line.strip()}")
     found = dict(re.findall(r"^worst slack (max|min) (\S+)", output, re.M))
-    _, worst, _ = read_signoff(signoff / "timing" / mode / SIGNOFF_CORNERS[corner] / "sta.tsv")
+    _, worst, _ = read_signoff(table)
+    arrivals = {pin: float(value) for pin, value in re.findall(r"^ARRIVAL (\S+) (\S+)", output, re.M)}
+    spread = 0.0
+    for clock, pin in own.items():
+        if clock not in theirs or pin not in arrivals or theirs[clock] not in arrivals:
+            fail(f"{mode} {corner}: no arrival at the reference registers of {clock}")
+            continue
+        spread = max(spread, abs(arrivals[pin] - arrivals[theirs[clock]]))
+    tolerance = SLACK_TOLERANCE_NS + spread
     for side, name in (("max", "setup"), ("min", "hold")):
         if side not in found or side not in worst:
             fail(f"{mode} {corner} {name}: no worst slack from sta or sign-off")
             continue
         views_slack, signoff_slack = float(found[side]), worst[side]
-        state = "" if abs(views_slack - signoff_slack) <= SLACK_TOLERANCE_NS else "FAIL "
+        state = "" if abs(views_slack - signoff_slack) <= tolerance else "FAIL "
         line = (f"{mode} {corner} {name}: worst slack {views_slack:.3f} ns from the views, "
-                f"{signoff_slack:.3f} ns at sign-off, tolerance {SLACK_TOLERANCE_NS} ns")
+                f"{signoff_slack:.3f} ns at sign-off, tolerance {tolerance:.3f} ns")
         if state:
             fail(line)
         else:
