@@ -132,8 +132,9 @@ The block takes three clocks, which are asynchronous to each other and need no
 relationship at the chip level: ``clk`` at 140 MHz (7.142 ns), ``dc_clk`` at 80 MHz
 (12.5 ns) and ``pclk`` at 50 MHz (20 ns). Every crossing is synchronized inside the
 block. The ``clk`` tree starts at its pin on the south edge (x = 1,016.16 um) and
-reaches the registers 1.36 to 1.76 ns later at the slow corner and 0.61 to 0.91 ns at
-the fast corner (runs/pass_ff167f3.rst). The port budgets count from the clock edge
+reaches the registers 1.39 to 1.68 ns later at the slow corner and 0.62 to 0.81 ns at
+the fast corner, and the registers clocked late on purpose 1.61 to 1.97 ns and 0.72 to
+0.86 ns (runs/pass_b0c1672.rst). The port budgets count from the clock edge
 at the pin, so the chip needs no latency of its own for them.
 
 The three resets (``rst_n``, ``dc_rst_n``, ``presetn``) are active low, asserted
@@ -167,8 +168,10 @@ models at the slow and fast corners give the arcs of ``scan_in`` and ``scan_out`
 Open items at hand-off
 ======================
 
-The block is not signed off. The open items at the layout of ff167f3 are the slow
-corner's setup (-0.425 ns on 12 endpoints), the fast corner's hold (-0.007 ns on two
-endpoints), one slew and one capacitance pin at macro pins, the ``clk`` skew at the
-slow corner (0.402 ns against 0.357) and the clock trunk rule. Their figures are those
-of the README and of the sign-off configuration's pending list.
+These notes and the views belong to release 1.0, built by ``make signoff`` at commit
+b0c1672 and tagged ``v1.0``. The block is not signed off. The open items of that
+layout are the slow corner's setup (-0.122 ns on one endpoint in traceback engine 2),
+the slew at the BIST address pin of two traceback macros (0.840 ns against 0.595 at
+the slow corner), the clock slew at one ``dc_clk`` register at the typical corner
+(172.9 ps against 150) and 17 short clock wire segments under double width. Their
+figures are those of the README and of the sign-off configuration's pending list.

@@ -37,4 +37,6 @@ global route, 5dff0ff   global route   -0.353     -1.971     0.052     0        
 route, 5dff0ff          routing        -0.671     not read   0.000     0           0      not read     closure_5dff0ff.rst
 final, 5dff0ff          routed ECO     -0.109     -0.109     0.008     0           0      1,082,315    closure_5dff0ff.rst
 sign-off, 5dff0ff       GDS            -0.451     -0.920     0.031     0           stop   not read     closure_5dff0ff.rst
+final, b0c1672          routed ECO x2  -0.239     -0.306     0.049     0           0      1,082,384    pass_b0c1672.rst
+sign-off, b0c1672       GDS            -0.122     -0.122     0.050     0           0      1,082,380    pass_b0c1672.rst
 ======================  =============  =========  =========  ========  ==========  =====  ===========  =======================
