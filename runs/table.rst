@@ -39,4 +39,5 @@ final, 5dff0ff          routed ECO     -0.109     -0.109     0.008     0        
 sign-off, 5dff0ff       GDS            -0.451     -0.920     0.031     0           stop   not read     closure_5dff0ff.rst
 final, b0c1672          routed ECO x2  -0.239     -0.306     0.049     0           0      1,082,384    pass_b0c1672.rst
 sign-off, b0c1672       GDS            -0.122     -0.122     0.050     0           0      1,082,380    pass_b0c1672.rst
+probe eco3, b0c1672     GDS, partial   +0.125     0.000      0.050     0           skip   not read     probe_eco3_b0c1672.rst
 ======================  =============  =========  =========  ========  ==========  =====  ===========  =======================

@@ -130,6 +130,10 @@ Known weaknesses, found by runs or by reading, and not yet answered:
 - The nets that a routed ECO round adds carry no extracted parasitics and are timed
   with a wire load model until the next extraction, so a round sizes against paths
   that look faster than they are. That left the one setup miss (runs/pass_b0c1672.rst).
+  Estimated parasitics cannot join the extraction in one session (EST-0104). A third
+  round, run as a probe on the release layout, met setup (+0.125 ns) and hold and
+  cleared the two slews, but left two Metal2 spacing violations on a clock gate's
+  output net that it had routed again (runs/probe_eco3_b0c1672.rst).
 - The ECO buffers macro inputs only where its own extraction shows a slew over the
   limit, with no margin, and missed two that sign-off reads over.
 - The detailed router drops segments of trunk-rule wires when it reads a routed
