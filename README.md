@@ -98,7 +98,7 @@ check_clocks failed on the narrow segments, and check_views failed by 0.004 ns o
 tolerance that its constraints part has since corrected (cd70dc5); run again on the same
 build, it passed. A whole run with `--record` on the same GDS gave SIGNOFF FAIL with
 clocks alone failing, and its figures are in runs/signoff.csv. CI (`.ci/run`) passed on
-90f052b with an unset HOME (7 passed, 0 failed).
+90f052b and on the release commit 84e6198, each with an unset HOME (7 passed, 0 failed).
 
 This pass balanced the `clk` tree on a global route of it and clocked the S11 error
 registers late, gave the trunk rule to every clock net that drives a buffer or gate,
