@@ -303,6 +303,63 @@ proc carries {iterm} {
   return [expr {[$inst findITerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"}]
 }
 
+# The tree builder of dc_clk and pclk leaves registers on nets that also
+# drive the next level's buffers or clock gates, where they see the trunk's
+# slew and every diode that antenna repair adds to it. Each such group of
+# registers gets a leaf buffer of its own, which also puts them one buffer
+# later, level with the other registers of their tree.
+set lifted 0
+foreach clock {dc_clk pclk} {
+  set queue [list [[$block findBTerm $clock] getNet]]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set trunk 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[carries $iterm]} {
+        set trunk 1
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {!$trunk || ![llength $sinks]} {
+      continue
+    }
+    set loads {}
+    set x 0.0
+    set y 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm in $sinks} {
+        lappend loads $pin
+        lassign [iterm_xy $iterm] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+      }
+    }
+    if {[llength $loads] != [llength $sinks]} {
+      error "cts: [llength $loads] of [llength $sinks] sinks of [$net getName] found"
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {$x / [llength $loads] / $dbu}] [expr {$y / [llength $loads] / $dbu}]]
+    insert_buffer -buffer_cell $::env(CLOCK_SINK_BUFFER) -load_pins $loads -location $location \
+      -buffer_name clock_sink_buffer_$lifted -net_name clock_sink_net_$lifted
+    puts "sinks lifted off trunk net [$net getName]: [llength $loads]"
+    incr lifted
+  }
+}
+puts "trunk nets whose registers got a leaf buffer: $lifted"
+
 set trunks 0
 set leaves 0
 set mixed {}

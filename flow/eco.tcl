@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/trunk_wires.tcl
 
 # Clocks are propagated through the built tree, and port budgets follow its
 # mean arrival.
@@ -130,6 +131,19 @@ proc buffer_macro_pins {cell} {
   set macros {}
   foreach master $::env(MACROS) {
     lappend macros {*}[get_cells -quiet -filter "ref_name==$master" *]
+  }
+  # Inputs are held to a margin below the slow corner's limit of 0.595 ns
+  # (the typical corner's 0.476 ns then holds too, its slews being about 0.6
+  # times as long): a round's own repairs, timed on their next extraction,
+  # took two BIST address pins from within the limit to 0.84 ns.
+  foreach macro $macros {
+    foreach pin [get_pins -of_objects $macro -filter "direction==input"] {
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set name [get_full_name $pin]
+      if {$slew > $::env(ECO_MACRO_INPUT_SLEW) && $name ni $violators} {
+        lappend violators $name
+      }
+    }
   }
   foreach macro $macros {
     foreach pin [get_pins -of_objects $macro] {
@@ -291,9 +305,10 @@ elapsed "detailed route"
 
 # Read back from the database, the router drops segments of trunk-rule
 # wires, which can leave a net open at its port (ODB-0395 at extraction).
-# A path of one point and nothing else marks such a drop, and those nets
-# are routed again along their guides in this session, where the router
-# keeps its own wires.
+# A path of one point and nothing else marks such a drop. Its tapers to
+# clock pins can also leave a Metal2 notch beside a double-width segment
+# (trunk_wires.tcl). Those nets are routed again along their guides in this
+# session, where the router keeps its own wires.
 proc broken_wire {wire} {
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
@@ -324,6 +339,11 @@ proc broken_nets {block} {
       lappend broken $net
     }
   }
+  foreach net [notched_nets $block] {
+    if {$net ni $broken} {
+      lappend broken $net
+    }
+  }
   return $broken
 }
 
@@ -331,9 +351,9 @@ proc mend_dropped {} {
   global block broken mended flow_dir stage
   set broken [broken_nets $block]
   set passes 0
-  while {[llength $broken] && $passes < 2} {
+  while {[llength $broken] && $passes < 3} {
     foreach net $broken {
-      puts "dropped segment, routed again: [$net getName]"
+      puts "dropped segment or notch, routed again: [$net getName]"
       odb::dbWire_destroy [$net getWire]
     }
     incr mended [llength $broken]
@@ -344,7 +364,7 @@ proc mend_dropped {} {
     set broken [broken_nets $block]
     incr passes
   }
-  puts "nets routed again for dropped segments: $mended, left: [llength $broken]"
+  puts "nets routed again for dropped segments or notches: $mended, left: [llength $broken]"
 }
 
 set mended 0
@@ -435,4 +455,4 @@ puts [format "%-24s %8s %8s %8s %8s" "" "slow" "fast" "slow" "fast"]
 puts $entry
 puts $repaired
 puts $routed
-puts "cells added $added, resized $resized, moved $moved; nets rerouted $unrouted ($clock_unrouted clock); antenna rounds $rounds; routed again for dropped segments $mended, left [llength $broken]"
+puts "cells added $added, resized $resized, moved $moved; nets rerouted $unrouted ($clock_unrouted clock); antenna rounds $rounds; routed again for dropped segments or notches $mended, left [llength $broken]"

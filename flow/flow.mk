@@ -23,6 +23,7 @@ GROUTE_DB      := $(FLOW_DIR)/global_route/$(TOP).odb
 ROUTE_DB       := $(FLOW_DIR)/route/$(TOP).odb
 ECO_DB         := $(FLOW_DIR)/eco/$(TOP).odb
 ECO2_DB        := $(FLOW_DIR)/eco2/$(TOP).odb
+ECO3_DB        := $(FLOW_DIR)/eco3/$(TOP).odb
 FINAL_DB       := $(FLOW_DIR)/final/$(TOP).odb
 FINAL_GDS      := $(FLOW_DIR)/final/$(TOP).gds
 FLOW_COMMON    := flow/common.tcl flow/report.tcl flow/repair.tcl $(WIRE_RC_TCL) $(CONSTRAINTS)
@@ -35,12 +36,15 @@ STAMP = $(FLOW_DIR)/stamps/$(1).md5
 $(FLOW_DIR)/stamps/synth.md5: FORCE
 	@flow/inputs.sh $@ flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES)
 
+$(FLOW_DIR)/stamps/eco.md5: FORCE
+	@flow/inputs.sh $@ flow/eco.tcl flow/trunk_wires.tcl $(FLOW_COMMON)
+
 $(FLOW_DIR)/stamps/%.md5: FORCE
 	@flow/inputs.sh $@ flow/$*.tcl $(FLOW_COMMON)
 
 FORCE:
 
-.PHONY: synth floorplan scan grid global_place place cts global_route route eco eco2 final gds views check_floorplan \
+.PHONY: synth floorplan scan grid global_place place cts global_route route eco eco2 eco3 final gds views check_floorplan \
         check_floorplan_bad flow_clean wire_rc_fit wire_rc_correlate
 
 synth: $(SYNTH_NETLIST)
@@ -54,6 +58,7 @@ global_route: $(GROUTE_DB)
 route: $(ROUTE_DB)
 eco: $(ECO_DB)
 eco2: $(ECO2_DB)
+eco3: $(ECO3_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
@@ -115,11 +120,15 @@ $(FLOW_DIR)/parasitics/%/slow.spef: $(call STAMP,parasitics) $(FLOW_DIR)/%/$(TOP
 $(ECO_DB): $(call STAMP,eco) $(call PARASITICS,route)
 	$(call run_stage,eco)
 
-# The second round runs the same script on the first round's extraction
+# The second and third rounds run the same script on the extraction of the
+# round before
 $(ECO2_DB): $(call STAMP,eco2) $(call STAMP,eco) $(call PARASITICS,eco)
 	$(call run_stage,eco2)
 
-$(FINAL_DB): $(call STAMP,final) $(ECO2_DB)
+$(ECO3_DB): $(call STAMP,eco3) $(call STAMP,eco) $(call PARASITICS,eco2)
+	$(call run_stage,eco3)
+
+$(FINAL_DB): $(call STAMP,final) $(ECO3_DB)
 	$(call run_stage,final)
 
 # The DEF is streamed with the kit's cell and macro layouts; the macros' bit
@@ -305,6 +314,6 @@ check_floorplan_bad: $(CHECK_DB)
 flow_clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/scan $(FLOW_DIR)/grid \
 	       $(FLOW_DIR)/global_place $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/global_route \
-	       $(FLOW_DIR)/route $(FLOW_DIR)/eco $(FLOW_DIR)/eco2 $(FLOW_DIR)/final \
+	       $(FLOW_DIR)/route $(FLOW_DIR)/eco $(FLOW_DIR)/eco2 $(FLOW_DIR)/eco3 $(FLOW_DIR)/final \
 	       $(FLOW_DIR)/parasitics $(FLOW_DIR)/views $(FLOW_DIR)/views_check $(FLOW_DIR)/stamps $(CHECK_DIR) \
 	       $(VIEW_BAD_DIR)

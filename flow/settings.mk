@@ -126,6 +126,8 @@ export CLOCK_PAD_CELLS     = sg13g2_buf_2 0.12 sg13g2_dlygate4sd1_1 0.22 sg13g2_
 export LATE_CLOCK_REGISTERS = u_detector.u_ted.s10_product_*_reg u_detector.u_ted.s11_error_*_reg
 export LATE_CLOCK_BUFFER   = sg13g2_buf_4
 export LATE_CLOCK_DELAY    = sg13g2_dlygate4sd1_1
+# dc_clk and pclk: buffer that takes the registers off a trunk net
+export CLOCK_SINK_BUFFER   = sg13g2_buf_4
 
 # ---------------------------------------------------------------------------
 # Routing
@@ -156,7 +158,10 @@ export ECO_SETUP_MARGIN    = 0.10
 export ECO_HOLD_MARGIN     = 0.05
 # Setup buffers of the routed repair, percent of the cell count
 export ECO_SETUP_BUFFER_PERCENT = 0.1
+# Macro pins that the routed repair buffers: output load (pF) and input slew
+# (ns) held below the Liberty limits
 export ECO_MACRO_OUTPUT_CAP = 0.058
+export ECO_MACRO_INPUT_SLEW = 0.55
 export ECO_THREADS         = 8
 export ANTENNA_ROUNDS      = 3
 
