@@ -895,7 +895,12 @@ drives each group from a ``sg13g2_buf_16`` at its middle. The last group is the 
 and a ``sg13g2_buf_16`` beside the pin drives the wire to it. Every register therefore
 lies behind the same number of drivers, and no net above the leaf buffers clocks a
 register or macro. The ``dc_clk`` and ``pclk`` trees are built by the tree builder
-with the same fanout limit.
+with the same fanout limit. The tree builder leaves a few registers on nets that also
+drive the next level's buffers or clock gates (two ``dc_clk`` nets with two registers
+each and five ``pclk`` nets with one at b0c1672). Such a register sees the slew of a
+trunk net, which antenna diodes can raise further, so the clock tree script gives each
+group of them a ``sg13g2_buf_4`` of its own; that also puts them one buffer later,
+level with the other registers of their tree.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``cys_clock_gate``. Their test enable
 is high when ``scan_en`` or ``test_mode`` is high. Each gate drives one leaf buffer

@@ -40,4 +40,5 @@ sign-off, 5dff0ff       GDS            -0.451     -0.920     0.031     0        
 final, b0c1672          routed ECO x2  -0.239     -0.306     0.049     0           0      1,082,384    pass_b0c1672.rst
 sign-off, b0c1672       GDS            -0.122     -0.122     0.050     0           0      1,082,380    pass_b0c1672.rst
 probe eco3, b0c1672     GDS, partial   +0.125     0.000      0.050     0           skip   not read     probe_eco3_b0c1672.rst
+probe notch, b0c1672    GDS, partial   +0.129     0.000      0.050     0           skip   not read     probe_notch_b0c1672.rst
 ======================  =============  =========  =========  ========  ==========  =====  ===========  =======================
