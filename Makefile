@@ -64,11 +64,13 @@ mbist_faults_bad:
 # the clock check on sign-off's own extraction. Every step runs even when an
 # earlier one fails; the target fails if any did.
 SIGNOFF_OUT := build/signoff/full
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 OWN_CHECKS  := gate_scan gate_xcheck gate_mbist check_em check_clocks check_floorplan check_views
 
 signoff: $(FINAL_GDS) views
 	@status=0; failed=""; \
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT) > build/signoff_full.log 2>&1 || { status=1; failed="signoff"; }; \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > build/signoff_full.log 2>&1 || { status=1; failed="signoff"; }; \
 	tail -n 60 build/signoff_full.log; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \

@@ -35,9 +35,15 @@ set_dont_use $::env(DONT_USE)
 # A net that a round adds has no wires until the next extraction, so the
 # round sees only its pin loads and picks the smallest buffer: at 211b84b,
 # repair_design's fanout buffers were sg13g2_buf_1 cells that then drove
-# 254 and 285 fF at 1.5 ns of slew on the worst path. The rounds buffer with
-# the larger cells only.
-set_dont_use $::env(ECO_DONT_USE)
+# 254 and 285 fF at 1.5 ns of slew on the worst path. The third round, which
+# reads those buffers at their extracted loads, sizes with the larger cells
+# only; that took the second round's database from -0.667 to -0.051 ns. In
+# all three rounds (137d454), sizing put delay cells in as fanout buffers
+# instead (sg13g2_dlygate4sd3_1 into 238 fF) and the rounds ended at -0.428,
+# -1.710 and -0.736 ns (runs/pass_137d454.rst).
+if {[info exists ::eco_large_buffers]} {
+  set_dont_use $::env(ECO_DONT_USE)
+}
 set_thread_count $::env(ECO_THREADS)
 file mkdir $flow_dir/$stage
 set start [clock seconds]

@@ -162,7 +162,8 @@ export ECO_SETUP_BUFFER_PERCENT = 0.1
 # (ns) held below the Liberty limits
 export ECO_MACRO_OUTPUT_CAP = 0.058
 export ECO_MACRO_INPUT_SLEW = 0.55
-# Buffers too weak for the unseen wires of the nets that a round adds
+# Buffers too weak for the unseen wires of the nets that a round adds, left
+# out of the third round
 export ECO_DONT_USE        = sg13g2_buf_1 sg13g2_buf_2
 export ECO_THREADS         = 8
 export ANTENNA_ROUNDS      = 3
