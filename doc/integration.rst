@@ -132,9 +132,9 @@ The block takes three clocks, which are asynchronous to each other and need no
 relationship at the chip level: ``clk`` at 140 MHz (7.142 ns), ``dc_clk`` at 80 MHz
 (12.5 ns) and ``pclk`` at 50 MHz (20 ns). Every crossing is synchronized inside the
 block. The ``clk`` tree starts at its pin on the south edge (x = 1,016.16 um) and
-reaches the registers 1.39 to 1.68 ns later at the slow corner and 0.62 to 0.81 ns at
-the fast corner, and the registers clocked late on purpose 1.61 to 1.97 ns and 0.72 to
-0.86 ns (runs/pass_b0c1672.rst). The port budgets count from the clock edge
+reaches the registers 1.39 to 1.69 ns later at the slow corner and 0.61 to 0.85 ns at
+the fast corner (``make check_clocks``, without the registers clocked about 0.4 ns late
+on purpose; runs/pass_137d454.rst). The port budgets count from the clock edge
 at the pin, so the chip needs no latency of its own for them.
 
 The three resets (``rst_n``, ``dc_rst_n``, ``presetn``) are active low, asserted
@@ -168,10 +168,10 @@ models at the slow and fast corners give the arcs of ``scan_in`` and ``scan_out`
 Open items at hand-off
 ======================
 
-These notes and the views belong to release 1.0, built by ``make signoff`` at commit
-b0c1672 and tagged ``v1.0``. The block is not signed off. The open items of that
-layout are the slow corner's setup (-0.122 ns on one endpoint in traceback engine 2),
-the slew at the BIST address pin of two traceback macros (0.840 ns against 0.595 at
-the slow corner), the clock slew at one ``dc_clk`` register at the typical corner
-(172.9 ps against 150) and 17 short clock wire segments under double width. Their
-figures are those of the README and of the sign-off configuration's pending list.
+These notes, the pin and tap tables and the views belong to the layout that
+``make signoff`` builds at commit 7ba70a0 (flow stages of 280d50d), which ``signoff``
+signs off (SIGNOFF PASS, runs/pass_137d454.rst). One item of the project's own checks
+stays open: 19 ``clk`` and 1 ``dc_clk`` short Metal2 wire segments of clock trunk nets,
+next to pins, are routed at the default width instead of double width. They do not
+change any timing figure of the views. Release 1.0 (tag ``v1.0``, commit b0c1672) had
+four open items, setup among them, and is superseded.

@@ -955,7 +955,7 @@ same database the spread was 0.317 ns (1.418 to 1.736 ns), where the tree of 274
 read 0.424 ns against 0.409 ns at its sign-off.
 
 The spread of the ``clk`` arrivals at the slow corner is given below for the layout
-of ff167f3, for the tree of commit df8548b and for the layout of b0c1672 built on it,
+of ff167f3, for the tree of commit df8548b and for the layouts of b0c1672 and 280d50d built on it,
 without the late branch and the macros (8,146 register clock pins). The rows of df8548b come from its clock tree and global
 route stages, run on the placement of ff167f3. The global route row of each stage is
 a fresh global route of that stage's database.
@@ -969,6 +969,7 @@ ff167f3, final         sign-off            1.359     1.511      1.761     0.402
 df8548b, clock tree    global route        1.468     1.588      1.704     0.236
 df8548b, global route  global route        1.468     1.587      1.708     0.240
 b0c1672, final         sign-off            1.392     1.529      1.678     0.285
+280d50d, final         sign-off            1.389     1.534      1.687     0.299
 =====================  ==================  ========  =========  ========  ===========
 
 Per register, the sign-off arrivals of ff167f3 lie 0.147 ns below to 0.089 ns above

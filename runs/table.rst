@@ -41,4 +41,8 @@ final, b0c1672          routed ECO x2  -0.239     -0.306     0.049     0        
 sign-off, b0c1672       GDS            -0.122     -0.122     0.050     0           0      1,082,380    pass_b0c1672.rst
 probe eco3, b0c1672     GDS, partial   +0.125     0.000      0.050     0           skip   not read     probe_eco3_b0c1672.rst
 probe notch, b0c1672    GDS, partial   +0.129     0.000      0.050     0           skip   not read     probe_notch_b0c1672.rst
+final, 137d454          routed ECO x3  -0.736     not read   0.046     0           0      not read     pass_137d454.rst
+sign-off, 137d454       GDS, partial   -0.598     -3.182     0.049     0           skip   not read     pass_137d454.rst
+final, 280d50d          routed ECO x3  -0.051     -0.062     0.052     0           0      not read     pass_137d454.rst
+sign-off, 280d50d       GDS            +0.158     0.000      0.049     0           0      1,082,807    pass_137d454.rst
 ======================  =============  =========  =========  ========  ==========  =====  ===========  =======================
