@@ -6,8 +6,9 @@ a stage and 14 for detailed routing. It started at 211b84b and built synthesis t
 second ECO round there. The rounds' results (below) led to 137d454 and then 280d50d;
 each time the clone was pulled and the call rebuilt the stages from the first ECO round
 on. The stage stamps of synthesis to the detailed route were unchanged by the pulls, so
-the final build is that of 280d50d. Figures are the flow's own unless marked as
-sign-off's.
+the final build is that of 280d50d. Two later pulls (2cd31d3, 7ba70a0) changed only the
+pending list, and the last call, ``make signoff SIGNOFF_ARGS=--record`` at 7ba70a0,
+found every stage up to date. Figures are the flow's own unless marked as sign-off's.
 
 Clock tree and global route
 ---------------------------

@@ -85,14 +85,16 @@ clock slew limit (runs/pass_b0c1672.rst). 1.1 supersedes it.
 
 ## Status
 
-**Signed off by `signoff`: SIGNOFF PASS.** `make signoff SIGNOFF_ARGS=--record` in a
-fresh clone at 7ba70a0 rebuilt the block from synthesis to a routed GDS and its views
-(flow stages of 280d50d), made the whole `signoff run` on it with `--record` and then
-the project's own checks (runs/pass_137d454.rst). The verdict was
+**Signed off by `signoff`: SIGNOFF PASS.** A fresh clone with an empty build folder was
+built by `make signoff` from synthesis to a routed GDS and its views. It was pulled four
+times during the pass, twice for flow changes (each rebuilt the stages from the first
+routed ECO round on) and twice for the pending list; the stamps of the other stages
+were unchanged, so the build is that of 280d50d's flow. The last call,
+`make signoff SIGNOFF_ARGS=--record` at 7ba70a0, found every stage up to date, made the
+whole `signoff run` with `--record` and then the project's own checks
+(runs/pass_137d454.rst). Its verdict was
 `SIGNOFF PASS cyanite_sync: 30 passed; not applicable: frozen, rebuilt, levels, record`,
-record being not applicable because that run wrote runs/signoff.csv. The clone had been
-pulled twice during the run; the stages that the pulls changed were rebuilt, and the
-stamps of the others were unchanged, so the build is that of 280d50d's flow.
+record being not applicable because that run wrote runs/signoff.csv.
 `signoff run --release` on the same build then gave SIGNOFF PASS as well (31 passed,
 record included). The `make signoff` target itself ended with `failed: check_clocks`,
 since one own check fails.
