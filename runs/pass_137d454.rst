@@ -280,7 +280,15 @@ OpenROAD has that taper on for every net, switchable only when the router is com
 the per-net switch (the OpenROAD change *drt: allow NDR auto-taper to be disabled per
 net*) is not in it, and turning it off for all nets costs pin access on standard cells,
 as that change's notes report. The count moves with each route (13 at ff167f3 with 68
-nets missing the rule, 17 at b0c1672 and 20 here); the item stays open in
+nets missing the rule, 17 at b0c1672 and 20 here).
+
+As a further attempt, the 19 nets were routed again on a copy of the final database
+(their wires destroyed, ``detailed_route`` with the flow's settings, 6 threads; not
+streamed or signed off, /var/cache/cyanite-taper). The listing then read 17 segments
+(39.7 um): the pad and gate pins came back with the same lengths (3.22 and 3.36 um at
+``clock_pad_156``, ``223``, ``251``, ``262`` and ``u_output.g_entry[5]``'s clone), and
+trunk nets that the router touched beside them, not routed again by the probe, gained
+new ones. Routing again does not remove them, so the item stays open in
 signoff/pending.
 
 Release run
