@@ -9,7 +9,7 @@
 # width. The left panel is Metal1, the right Metal5. Colour runs from white
 # through yellow at half the derated limit to red at the limit, a segment
 # over the limit is black, and grey is no supply wire. The window defaults to
-# the centre tap.
+# the centre tap. The scale and each panel's limit are drawn below the panels.
 
 import csv
 import os
@@ -21,11 +21,15 @@ import numpy as np
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import bitmap_text  # noqa: E402
 from check_em import CURRENT_SCALE, lef_limits, supply_geometry  # noqa: E402
 
 LAYERS = ("Metal1", "Metal5")
 UM_PER_PIXEL = 0.25
 GAP_PIXELS = 12
+SCALE_PIXELS = 190
+TEXT_SIZE = 3
+NO_WIRE = (215, 215, 215)
 
 
 # ---------------------------------------------------------------------------
@@ -107,10 +111,60 @@ def colour(ratio):
     high = np.clip((ratio - 0.5) / 0.5, 0, 1)
     image[..., 1] = (255 - 255 * high).astype(np.uint8)
     image[..., 2] = (255 * (1 - low)).astype(np.uint8)
-    image[~known] = (215, 215, 215)
+    image[~known] = NO_WIRE
     image[ratio > 1] = (0, 0, 0)
-    image[0, :] = image[-1, :] = image[:, 0] = image[:, -1] = (0, 0, 0)
     return image
+
+
+def frame(image, top, left, bottom, right):
+    image[top, left:right] = image[bottom - 1, left:right] = (0, 0, 0)
+    image[top:bottom, left] = image[top:bottom, right - 1] = (0, 0, 0)
+
+
+def text(image, column, row, words, size=TEXT_SIZE):
+    bitmap_text.draw(image, column, row, words, size=size)
+
+
+def scale(panel_width, window, limits):
+    """Layer names under the panels, then the colour bar, as a strip of its own."""
+    x0, y0, x1, y1 = window
+    title = (f"Supply current density at {CURRENT_SCALE:g} x peak, % of the derated limit, "
+             f"window ({x0:.1f}, {y0:.1f}) to ({x1:.1f}, {y1:.1f}) um")
+    names = [f"{layer}, 100% = {limits[layer]:g} mA/um" for layer in LAYERS]
+    swatches = (((0, 0, 0), "over the limit"), (NO_WIRE, "no supply wire"))
+    glyph = 6 * TEXT_SIZE
+    bar_width, bar_height = 1000, 30
+    swatch_width = sum(bar_height + 16 + (len(label) + 4) * glyph for _, label in swatches)
+    width = max(2 * panel_width + GAP_PIXELS, len(title) * glyph + 24, 30 + bar_width + 80 + swatch_width)
+
+    # Names side by side where the panels are wide enough, else one a line
+    stacked = max(len(name) for name in names) * glyph + 24 > panel_width + GAP_PIXELS
+    row = 60 if not stacked else 30 * len(LAYERS) + 30
+    strip = np.full((SCALE_PIXELS + row - 60, width, 3), 255, dtype=np.uint8)
+    for index, name in enumerate(names):
+        if stacked:
+            text(strip, 12, 12 + 30 * index, name)
+        else:
+            text(strip, index * (panel_width + GAP_PIXELS) + 12, 12, name)
+
+    text(strip, 12, row, title)
+
+    left, bar_top = 30, row + 42
+    strip[bar_top:bar_top + bar_height, left:left + bar_width] = colour(
+        np.tile(np.linspace(0, 1, bar_width), (bar_height, 1)))
+    frame(strip, bar_top - 1, left - 1, bar_top + bar_height + 1, left + bar_width + 1)
+    for percent in range(0, 101, 25):
+        column = left + min(bar_width - 1, percent * bar_width // 100)
+        strip[bar_top + bar_height:bar_top + bar_height + 10, column - 1:column + 2] = (0, 0, 0)
+        text(strip, column - len(str(percent)) * glyph // 2 + TEXT_SIZE, bar_top + bar_height + 16, f"{percent}%")
+
+    column = left + bar_width + 80
+    for swatch, label in swatches:
+        strip[bar_top:bar_top + bar_height, column:column + bar_height] = swatch
+        frame(strip, bar_top - 1, column - 1, bar_top + bar_height + 1, column + bar_height + 1)
+        text(strip, column + bar_height + 16, bar_top + 3, label)
+        column += bar_height + 16 + (len(label) + 4) * glyph
+    return strip
 
 
 def chunk(kind, data):
@@ -158,8 +212,14 @@ def main():
     for net in ("VDD", "VSS"):
         draw_net(block, os.path.join(ir_dir, f"{net}.current.csv"), window, limits, panels, worst)
 
-    gap = np.full((height, GAP_PIXELS, 3), 255, dtype=np.uint8)
-    write_png(png_path, np.concatenate([colour(panels["Metal1"]), gap, colour(panels["Metal5"])], axis=1))
+    strip = scale(width, window, limits)
+    image = np.full((height + strip.shape[0], strip.shape[1], 3), 255, dtype=np.uint8)
+    for index, layer in enumerate(LAYERS):
+        left = index * (width + GAP_PIXELS)
+        image[:height, left:left + width] = colour(panels[layer])
+        frame(image, 0, left, height, left + width)
+    image[height:] = strip
+    write_png(png_path, image)
 
     print(f"window ({window[0]:.2f}, {window[1]:.2f}) to ({window[2]:.2f}, {window[3]:.2f}) um, "
           f"{UM_PER_PIXEL} um a pixel, current x{CURRENT_SCALE}")

@@ -2,26 +2,69 @@
 # layout_picture.py   PNG of a placed database, coloured by unit
 # ---------------------------------------------------------------------------
 # Run as: openroad -python -exit scripts/layout_picture.py DATABASE PNG [CONFIG]
+#           [--mark FILE | --mark-new START_DATABASE] [--mark-label TEXT]
 
+import argparse
 import collections
 import struct
 import sys
 import tomllib
 import zlib
+from pathlib import Path
 
 import numpy as np
 import odb
 
-database_path, png_path = sys.argv[1], sys.argv[2]
-config_path = sys.argv[3] if len(sys.argv) > 3 else "signoff/cyanite_sync.toml"
-width_px = 1200
-legend_px = 250
+sys.path.insert(0, str(Path(__file__).parent))
+import bitmap_text  # noqa: E402
+
+parser = argparse.ArgumentParser(prog="layout_picture.py")
+parser.add_argument("database")
+parser.add_argument("png")
+parser.add_argument("config", nargs="?", default="signoff/cyanite_sync.toml")
+marking = parser.add_mutually_exclusive_group()
+marking.add_argument("--mark", metavar="FILE", help="instance names to mark, one a line")
+marking.add_argument("--mark-new", metavar="START_DATABASE", help="mark every instance that START_DATABASE lacks")
+parser.add_argument("--mark-label", metavar="TEXT", help="legend text of the marked cells")
+arguments = parser.parse_args(sys.argv[1:])
+database_path, png_path, config_path = arguments.database, arguments.png, arguments.config
 
 database = odb.dbDatabase.create()
 odb.read_db(database, database_path)
 block = database.getChip().getBlock()
 units_per_um = block.getDbUnitsPerMicron()
 die = block.getDieArea()
+instances = [instance for instance in block.getInsts() if not instance.getMaster().isFiller()]
+
+# Cells to mark
+marked, mark_label = [], None
+if arguments.mark:
+    names = {instance.getName() for instance in instances}
+    with open(arguments.mark) as listing:
+        wanted = [words[0] for words in (line.split("#")[0].split() for line in listing) if words]
+    unknown = [name for name in wanted if name not in names]
+    if unknown:
+        sys.exit(f"{arguments.mark}: {len(unknown)} not in {database_path}: {' '.join(unknown[:5])}")
+    wanted = set(wanted)
+    marked = [instance for instance in instances if instance.getName() in wanted]
+    mark_label = arguments.mark_label or "marked cells"
+elif arguments.mark_new:
+    start = odb.dbDatabase.create()
+    odb.read_db(start, arguments.mark_new)
+    start_names = {instance.getName() for instance in start.getChip().getBlock().getInsts()}
+    marked = [instance for instance in instances if instance.getName() not in start_names]
+    gone = len(start_names - {instance.getName() for instance in block.getInsts()})
+    print(f"{len(marked)} cells not in {arguments.mark_new}, {gone} of its instances not here")
+    mark_label = arguments.mark_label or "new cells"
+
+unplaced = [instance.getName() for instance in marked if not instance.isPlaced()]
+if unplaced:
+    print(f"{len(unplaced)} marked cells are not placed and not drawn, first {unplaced[0]}")
+marked = [instance for instance in marked if instance.isPlaced()]
+mark_entry = f"{mark_label} ({len(marked)})" if mark_label else ""
+
+width_px = 1200
+legend_px = max(250, 54 + 12 * len(mark_entry))
 scale = width_px / die.dx()
 height_px = int(die.dy() * scale) + 1
 image = np.full((height_px, width_px + legend_px, 3), 255, dtype=np.uint8)
@@ -65,7 +108,6 @@ def driven_nets(instance):
 # Cells keep their unit's prefix only where synthesis kept a register or a
 # named wire. The rest, and every buffer that the flow added, take the unit
 # that most of their neighbours on small signal nets belong to.
-instances = [instance for instance in block.getInsts() if not instance.getMaster().isFiller()]
 unit = {}
 for instance in instances:
     nets = driven_nets(instance)
@@ -129,6 +171,22 @@ def ring(x, y, radius, colour, width=2):
     image[:, :width_px][(distance >= radius - width) & (distance <= radius)] = colour
 
 
+# The square leaves the marked cell visible inside it, so that cells of
+# a cluster can still be told apart.
+def mark(x, y, half, colour):
+    column, row = pixel(x, y)
+
+    def region(size):
+        return (slice(max(row - size, 0), min(row + size + 1, height_px)),
+                slice(max(column - size, 0), min(column + size + 1, width_px)))
+
+    inside = image[region(half - 4)].copy()
+    image[region(half)] = (0, 0, 0)
+    image[region(half - 1)] = colour
+    image[region(half - 3)] = (0, 0, 0)
+    image[region(half - 4)] = inside
+
+
 def line(start, end, colour):
     (x0, y0), (x1, y1) = pixel(*start), pixel(*end)
     steps = max(abs(x1 - x0), abs(y1 - y0), 1)
@@ -183,12 +241,37 @@ else:
 square(*pin_point, 5, (255, 255, 255))
 print(f"clk pin at ({pin_point[0] / units_per_um:.1f}, {pin_point[1] / units_per_um:.1f}) um")
 
-# Supply taps from the sign-off configuration
-sources = tomllib.loads(open(config_path).read())["power"]["sources"]
+
+def power_sources(path):
+    config = tomllib.loads(open(path).read())
+    if "sources" in config.get("power", {}):
+        return config["power"]["sources"]
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        found = power_sources(name)
+        if found:
+            return found
+    return None
+
+
+# Supply taps from the sign-off configuration or a file that it includes
+sources = power_sources(config_path)
+if sources is None:
+    sys.exit(f"{config_path}: no [power] sources in it or its includes")
 tap_colours = {"VDD": (255, 0, 0), "VSS": (0, 0, 255)}
 for net_name, points in sources.items():
     for _, x, y in points:
         square(x * units_per_um, y * units_per_um, 4, tap_colours.get(net_name, (0, 0, 0)))
+
+# Marked cells
+mark_colour = (255, 0, 255)
+for instance in marked:
+    fill(instance.getBBox(), mark_colour)
+for instance in marked:
+    box = instance.getBBox()
+    mark((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2, 8, mark_colour)
+if mark_label:
+    print(f"{len(marked)} cells marked as {mark_label}")
 
 # Die outline
 image[0, :width_px] = image[-1, :width_px] = image[:, 0] = image[:, width_px - 1] = (0, 0, 0)
@@ -197,35 +280,27 @@ image[0, :width_px] = image[-1, :width_px] = image[:, 0] = image[:, width_px - 1
 # Legend
 # ---------------------------------------------------------------------------
 
-# 5 x 7 glyphs, one byte a column, the top row in bit 0
-glyphs = {
-    "A": "7c1211127c", "B": "7f49494936", "C": "3e41414122", "D": "7f4141221c", "E": "7f49494941",
-    "F": "7f09090901", "G": "3e4149497a", "H": "7f0808087f", "I": "00417f4100", "J": "2040413f01",
-    "K": "7f08142241", "L": "7f40404040", "M": "7f021c027f", "N": "7f0408107f", "O": "3e4141413e",
-    "P": "7f09090906", "Q": "3e4151215e", "R": "7f09192946", "S": "2649494932", "T": "01017f0101",
-    "U": "3f4040403f", "V": "1f2040201f", "W": "3f4038403f", "X": "6314081463", "Y": "0708700807",
-    "Z": "6151494543", " ": "0000000000", "-": "0808080808", "(": "001c224100", ")": "0041221c00",
-}
 
 
 def text(column, row, words, colour=(0, 0, 0), size=2):
-    for index, character in enumerate(words.upper()):
-        columns = bytes.fromhex(glyphs.get(character, glyphs[" "]))
-        for offset, bits in enumerate(columns):
-            for bit in range(7):
-                if bits >> bit & 1:
-                    x = column + (index * 6 + offset) * size
-                    y = row + bit * size
-                    image[y:y + size, x:x + size] = colour
+    bitmap_text.draw(image, column, row, words.upper(), colour, size)
 
 
 entries = [(colour, label) for colour, label in zip(colours, labels)]
 entries += [(keepout_colour, "PLL keep-out"), (tap_colours["VDD"], "VDD tap"), (tap_colours["VSS"], "VSS tap"),
             ((255, 255, 255), "clk pin"), (None, "clock root")]
+if mark_label:
+    entries.append((mark_colour, mark_entry))
 row = 20
 for colour, label in entries:
     column = width_px + 16
-    if colour is None:
+    if colour == mark_colour:
+        image[row:row + 18, column:column + 18] = (0, 0, 0)
+        image[row + 1:row + 17, column + 1:column + 17] = mark_colour
+        image[row + 3:row + 15, column + 3:column + 15] = (0, 0, 0)
+        image[row + 4:row + 14, column + 4:column + 14] = (255, 255, 255)
+        image[row + 7:row + 11, column + 7:column + 11] = mark_colour
+    elif colour is None:
         rows, columns = np.ogrid[:18, :18]
         mask = np.abs(np.sqrt((rows - 8.5) ** 2 + (columns - 8.5) ** 2) - 7) <= 1.5
         image[row:row + 18, column:column + 18][mask] = (0, 0, 0)
