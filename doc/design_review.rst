@@ -311,3 +311,74 @@ double width and are listed (R20), and ``make signoff`` reached GDS from a globa
 route estimate of -0.726 ns (R21). For R22 the bench memory test runs pass and
 ``gate_mbist`` on the final netlist passes, while sign-off hold at the fast corner
 misses by 7 ps on two timing recovery endpoints, not at the per-pair registers.
+
+
+Polarity change
+===============
+
+The plan for the output data polarity control of release 1.2, made as an ECO on the
+signed-off 1.1 layout, was read before the change was made. The findings are listed
+below. The minor ones were fixed in the plan as well: the bridge order keeps CTRL
+last, the old-polarity word count is given with and without other waiting writes,
+the new flip-flops are scan flip-flops stitched into a chain of their own clock
+(synthesis maps no scan flops, and the scan stage cannot run on a database with a
+power grid), and the new ``clk`` flip-flops take a leaf net with a free slot under
+the fanout limit of 8, or a new leaf buffer on a trunk net with the trunk rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R23
+     - high
+     - Inversion at the output register with the core's present INVERT. With
+       ``m_axis_tready`` low, the 16 FIFO entries and the output register fill with
+       words written under polarity 0. A write then sets INVERT, and up to 17 words
+       that were finished under the old setting leave inverted.
+     - INVERT is applied at the output FIFO's write data, where a word's polarity is
+       decided. The specification counts the words that can still leave with the old
+       polarity.
+     - Bench runs ``pacing`` and ``vectors``: POLARITY written while
+       ``m_axis_tready`` holds the FIFO full, first and last word of each polarity
+       checked exactly
+   * - R24
+     - high
+     - Resynthesis of the changed registers' fan-in cones. The kit has no enable
+       flip-flop, so the cones of ``m_axis_tdata``, ``prdata`` and the bridge's held
+       data run back through the FIFO read mux and the ``m_axis_tready`` path. Copying
+       them would replace several hundred placed cells and rebuild a 3.7 ns path.
+     - A scripted netlist edit adds only the new logic and rewires the nets it cuts.
+       Equivalence proves the edit against the patched RTL, and the frozen targets
+       come from a trial run of the edit.
+     - Sign-off ``equiv`` and ``frozen`` on the ECO layout, the trial's added cells
+       and rerouted nets in its run record
+   * - R25
+     - high
+     - Repair of the ECO run like a routed repair round, on every endpoint under the
+       setup margin. It resizes detector cells far from the change, legalization
+       moves them, and ``frozen`` placement fails. The plan also allowed moved cells
+       among its targets while keeping placement.
+     - Repair is limited to the new cells and their nets and resizes in place. Zero
+       moved cells is a target, and a removed or resized start cell is listed under
+       ``except`` with its reason.
+     - Sign-off ``frozen`` (placement) on the ECO layout, slack at every corner
+   * - R26
+     - high
+     - An ECO configuration that changes only ``files.synth`` keeps the block's
+       design file. Bench, coverage, mutants and ``rtl`` then run on the 1.1 RTL and
+       bench, ``rtl`` fails on the changed registers, and no polarity test runs.
+     - The ECO configuration has its own design file, naming the patched copy of
+       the sources and bench that make builds before the run.
+     - The ECO configuration's ``design``, ``bench``, ``coverage``, ``mutants``,
+       ``rtl`` and ``equiv`` checks
+   * - R27
+     - high
+     - A configuration must include the locked limits of its own name, and only the
+       block's were locked. The ECO configuration could never pass ``lock``.
+     - Locked limits under the ECO configuration's name, with the block's bars.
+     - ``signoff lock`` and the ``lock`` check of both configurations in CI

@@ -252,7 +252,7 @@ While ``presetn`` is low, accesses are ignored.
 Register map
 ------------
 
-The registers are listed below. Registers up to 0x018 are global. The per-channel
+The registers are listed below. Registers up to 0x01C are global. The per-channel
 registers of channel c (0 to 7) lie at 0x100 + 0x20*c. Any other address is unmapped.
 
 ==================  ================  ======  ===========
@@ -265,6 +265,7 @@ Address             Register          Access  Reset
 0x010               FLAGS             RW1C    0x00000000
 0x014               MBIST_CTRL        RW      0x00000000
 0x018               MBIST_STATUS      RO      0x00000000
+0x01C               POLARITY          RW      0x00000000
 0x100 + 0x20*c      RATE_c            RW      0x00020000
 0x104 + 0x20*c      TIMING_GAIN_c     RW      0x00000B04
 0x108 + 0x20*c      PHASE_GAIN_c      RW      0x00000001
@@ -352,6 +353,12 @@ table.
      - RO
      - Mismatch per macro, bits 16 to 19 sample buffer macros 0 to 3, bits 20 to 27
        survivor macros 0 to 7. Cleared when a test starts
+   * - POLARITY
+     - [7:0]
+     - INVERT
+     - RW
+     - Every data bit of channel c's output words is inverted when bit c is 1.
+       ``m_axis_tid`` and ``m_axis_tuser`` are not affected
    * - RATE_c
      - [17:0]
      - RATE
@@ -385,21 +392,26 @@ table.
      - Phase lock threshold
 
 A change of RATE_c, a gain or a threshold applies from the channel's next valid slot
-and does not restart it. A change of LIMIT applies at once.
+and does not restart it. A change of LIMIT applies at once. A change of INVERT applies
+to whole words, from the next word that enters the output FIFO, and does not restart
+the channel (specification, section `Data polarity`). POLARITY is added in release
+1.2; in release 1.1 its address is unmapped.
 
 Crossing and latency
 --------------------
 
 The register file in ``pclk`` is the copy that software reads. A write to a core
-register (CTRL, STARVE_LIMIT, MBIST_CTRL, FLAGS and the per-channel registers) crosses
-to the core as address and data through ``cys_cfg_bridge``, one register at a time,
+register (CTRL, STARVE_LIMIT, POLARITY, MBIST_CTRL, FLAGS and the per-channel
+registers) crosses to the core as address and data through ``cys_cfg_bridge``, one register at a time,
 and changes only that register. It takes effect in the core within 16 ``pclk``
 cycles of its access phase when no other core write is waiting. When writes follow
 faster, each waiting register crosses once with its latest value, and W1C writes to
 FLAGS that wait together are merged. Registers that wait together cross in a fixed
 order, the 32 per-channel registers first, then MBIST_CTRL, FLAGS and STARVE_LIMIT,
 and CTRL last, so settings written together with an enable reach the core ahead of
-it. Software that needs any other order leaves 16 ``pclk`` cycles between the writes.
+it. POLARITY shares the transfer of STARVE_LIMIT (bridge index 34, one below CTRL's)
+and travels in its bits [23:16], so a write of either register sends both with the
+register file's current values. Software that needs any other order leaves 16 ``pclk`` cycles between the writes.
 
 When either side leaves reset, the bridge reloads every core register from the
 register file in the same way and in the same order. A reload carries no START and no

@@ -648,6 +648,60 @@ clears its lock flags and drops its partial output word. Its beats are therefore
 accepted and dropped without setting OVERFLOW. Setting the bit restarts the channel
 at the next word to be written, and acquisition starts from there.
 
+Data polarity
+-------------
+
+Range units receive transmitters of both precoding conventions. With the other
+convention every decided bit of a channel comes out inverted, and the frame
+synchronizer cannot find its marker. Bit c of POLARITY (INVERT, address 0x01C, reset 0)
+inverts every data bit of channel c's output words. ``m_axis_tid`` and ``m_axis_tuser``
+are not changed. A change of INVERT does not restart the channel, and its lock flags,
+its partial word and its place in the payload are kept. POLARITY is added in release
+1.2.
+
+INVERT is applied to whole words, at the write data of the output FIFO. A word takes
+the value of INVERT that the core holds in the cycle in which the word is written into
+the FIFO. Words already in the FIFO and in the output register keep the polarity they
+were written with, and the ``m_axis_tready`` path and the output register are those of
+release 1.1. INVERT is not applied at the output register, because up to 17 words of a
+channel (16 FIFO entries and the output register) can wait there behind a low
+``m_axis_tready``.
+
+The write crosses to the core in the STARVE_LIMIT transfer of the configuration
+bridge (bridge index 34, one below CTRL's), bits [23:16], so INVERT reaches the core
+like the other core registers and ahead of a CTRL written with it. The words of a
+channel that can still leave with the old polarity after the access phase of the write
+are the words queued in the FIFO and the output register, at most 17, and the words
+that the channel writes into the FIFO before the new value reaches the core. The
+traceback engine holds one finished word in its word register and at most one more in
+its result register, and at the peak workload a channel closes one word in 256 core cycles
+(1.83 us). The bound therefore follows from the time the transfer takes.
+
+=====================================  =================  ===================
+Writes waiting in the bridge           INVERT in the      Old-polarity words
+                                       core after         of a channel, most
+=====================================  =================  ===================
+None                                   16 ``pclk``        20 (17 + 2 + 1)
+All 34 registers below index 34, and   576 ``pclk``       26 (17 + 2 + 7)
+one transfer in flight                 (11.52 us)
+=====================================  =================  ===================
+
+The second row allows 16 ``pclk`` cycles for each of the 36 transfers and assumes
+that no further write arrives meanwhile. A write to a register below index 34 that
+arrives while POLARITY waits crosses first. With ``m_axis_tready`` held low and the
+FIFO full, no word is written while the transfer crosses, so exactly the 17 queued
+words leave with the old polarity and every later word of every channel with the new
+one. The ``pacing`` and ``vectors`` runs check this case word by word.
+
+The core copy of INVERT is cleared by a core reset and reloaded from the register
+file with the other core registers when the core leaves reset. Channels stay disabled
+until the reload has delivered CTRL, after POLARITY, so no word is written with a
+stale INVERT after a core reset. An APB reset clears the register file's copy, and
+the reload that follows its release clears the core's in the STARVE_LIMIT transfer,
+within 36 transfers (576 ``pclk`` cycles) of the release. The channels keep running
+meanwhile, and words written before that transfer keep the old polarity, as after a
+write.
+
 
 Memories
 ========
@@ -1255,12 +1309,19 @@ runs are listed below.
      - All eight channels at 17.5 Mb/s within 40 ppm, in real time. All channels lock,
        no beat is held off and no flag is set. Prints ``FIGURE bits_per_kcycle N``
        (delivered bits per 1,000 core cycles over 300 us, between output beat
-       boundaries, at least 995) and gives the activity for power.
+       boundaries, at least 995) and gives the activity for power. From release 1.2
+       POLARITY is 0x96 from the start, changes to 0x81 in traffic after the
+       throughput window and to 0x7E behind a burst of writes to every lower
+       register, and each channel switches exactly once within the bound of section
+       `Data polarity`_.
    * - ``pacing``
      - One channel 100 ppm fast, ``m_axis_tready`` random at 50% for 40 us and then
        held off five times for 3 us. No beat is held off and no flag is set. Two
        channels carry identical samples, one of them in bursts of four beats that put
-       bubbles in its slots, and must deliver identical words and lock flags.
+       bubbles in its slots, and must deliver identical words and lock flags. From
+       release 1.2 POLARITY is 0xC3, so the twins' words are exact complements, and
+       changes to 0x3C while ``m_axis_tready`` has held the FIFO full for 6 us: the 17
+       queued words keep the old polarity and every later word has the new one.
    * - ``overflow``
      - One channel 10% fast. Only that channel sets OVERFLOW, the flag stays set after
        the channel is back at its rate, a W1C write clears it, and the other channels
@@ -1273,11 +1334,15 @@ runs are listed below.
      - ``rst_n`` alone in mid-traffic, 2 ns and 5 us long. ``s_axis_tready`` falls
        within three ``dc_clk`` edges, all channels re-acquire without setting a flag,
        a written register survives, and a beat and an APB read are presented in the
-       first cycle after the release.
+       first cycle after the release. From release 1.2 the first read is of POLARITY,
+       set before the reset, and after re-lock its complement is written and every
+       channel must switch, which shows that the reload brought the core copy back.
    * - ``dc_reset``
      - ``dc_rst_n`` alone in mid-traffic, 3 ns and 5 us long. ``s_axis_tready`` falls
        at once and stays low in the first ``dc_clk`` cycle after the release, all
        channels re-acquire, and an APB read in the first ``pclk`` cycle completes.
+       From release 1.2 that read is of POLARITY, and the core copy is shown to have
+       stayed in the same way as in ``core_reset``.
    * - ``apb_reset``
      - Register map, unmapped addresses and read-only registers. Every read-write
        register is written with its own pattern in address order and with the
@@ -1288,10 +1353,15 @@ runs are listed below.
        that channel only. A disabled channel stops sending and sets no flag.
        ``presetn`` alone in mid-traffic then restores the reset values, the core
        follows them (the channel runs again), and a read in the first ``pclk`` cycle
-       after the release completes.
+       after the release completes. From release 1.2 POLARITY is in both register
+       passes and reads 0 at power-up, the first read after the release is of
+       POLARITY, and with 0xD7 set in traffic before the reset, the words of the
+       inverted channels return to plain within 26 words of the release.
    * - ``apb_write_in_core_reset``
      - RATE of one channel written while ``rst_n`` is low and of another in the first
        ``pclk`` cycle after its release. Both channels then run at the written rate.
+       From release 1.2 a POLARITY write while ``rst_n`` is low reaches the core in
+       the reload.
    * - ``starve``
      - A 2 us input gap sets no flag at the default limit and sets STARVED at a limit
        of 16 slots. A channel without input for 30 us loses its lock flags while the
@@ -1322,7 +1392,10 @@ runs are listed below.
        is random with holds of up to 3 us and an occasional hold of up to 4.5 us, so
        bubbles for lack of input and of room fall at random. Every word and its lock
        flags equal the model's, no other word is sent, no flag is set, and LOCK_STATUS
-       ends with the flags of each channel's last step.
+       ends with the flags of each channel's last step. From release 1.2 POLARITY and
+       then CTRL are written back to back with CTRL 0 through the power-up reload,
+       POLARITY changes from 0x69 to 0x96 behind a full FIFO and back in traffic, and
+       every word equals the model's word with the channel's INVERT applied.
 
 Sign-off's mutants check runs these runs on mutants of the RTL. Two mutants of the
 traceback of channel 5 change nothing that a port can see, so no run catches them.
