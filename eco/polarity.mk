@@ -4,6 +4,8 @@
 
 # The ECO builds in its own folder from the 1.1 database of the third routed
 # repair round. Release 1.1 keeps its sources and flow scripts unchanged.
+include flow/polarity_settings.mk
+
 POLARITY_DIR      := build/polarity
 POLARITY_SRC      := $(POLARITY_DIR)/src
 POLARITY_PATCHES  := eco/polarity_rtl.patch eco/polarity_bench.patch
@@ -51,12 +53,13 @@ $(POLARITY_SYNTH): $(POLARITY_SRC)/ready
 # ---------------------------------------------------------------------------
 
 $(call POLARITY_STAMP,polarity): FORCE
-	@flow/inputs.sh $@ flow/polarity.tcl flow/trunk_wires.tcl $(FLOW_COMMON)
+	@flow/inputs.sh $@ flow/polarity.tcl flow/polarity_settings.mk flow/trunk_wires.tcl $(FLOW_COMMON)
 
-$(POLARITY_DB): $(call POLARITY_STAMP,polarity) $(ECO3_DB)
+$(POLARITY_DB): $(call POLARITY_STAMP,polarity) $(ECO3_DB) $(call PARASITICS,eco3)
 	@mkdir -p $(dir $@)
 	@rm -f $@
-	FLOW_DIR=$(POLARITY_DIR) START_DB=$(ECO3_DB) $(OPENROAD) flow/polarity.tcl > $(dir $@)polarity.log 2>&1; \
+	FLOW_DIR=$(POLARITY_DIR) START_DB=$(ECO3_DB) START_SPEF_DIR=$(dir $(call PARASITICS,eco3)) \
+	  $(OPENROAD) flow/polarity.tcl > $(dir $@)polarity.log 2>&1; \
 	  status=$$?; tail -n 16 $(dir $@)polarity.log; if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 	@test -f $@
 
