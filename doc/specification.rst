@@ -1179,7 +1179,8 @@ last register holds after reset. In shift mode ``test_mode`` passes the chain to
 implementation constraints leave ``test_mode`` free and do not time its path through
 the gates to ``scan_out``, because the functional and shift modes both hold
 ``test_mode`` constant, so the path exists in neither. The macros are not on
-a chain and are tested by the memory test.
+a chain and are tested by the memory test. Release 1.2 adds eight flops to chain 1
+and eight to chain 7 (section `Polarity ECO`_).
 
 
 Memory test
@@ -1273,6 +1274,49 @@ has settled, so PASS and the fail bits are final when DONE is read.
 A test takes three ``clk`` cycles longer than at freeze, when DONE came seven edges
 after the last read. The registers and their behaviour as seen from APB are unchanged.
 
+
+
+Polarity ECO
+============
+
+Release 1.2 adds POLARITY (section `Data polarity`_) as a functional ECO on the
+signed-off layout of release 1.1. The RTL, constraints and flow scripts of 1.1 are
+not changed, and ``make`` still rebuilds its database. The RTL, model and bench
+changes are patches that make applies to a copy of the sources.
+
+The change is a scripted edit of the database of the third routed repair round. It
+adds only the new logic and rewires the nets that it cuts: the next state of
+``pending[34]``, ``pslverr``, ``prdata[7:0]`` and ``held_data[23:16]``, the STARVE_LIMIT
+gate's load strobe, and the head of each FIFO data bit's buffer tree, where an XNOR
+with the selected INVERT bit is inserted. The 16 new flip-flops are scan flip-flops,
+eight on ``pclk`` in chain 7 and eight on ``clk`` in chain 1, each inserted into one
+link between two neighbouring flops of its chain, so those chains are eight flops
+longer than in release 1.1. Each group is clocked from a new leaf buffer on a trunk
+net of its clock, because no leaf net within 60 um had eight free slots. New pins on
+the reset, scan enable and grant trees join a net of the tree with a free slot under
+the fanout limit of 8. New cells are placed in free sites near their loads with every
+start cell locked, only new cells are sized, and only nets whose pins changed are
+routed again. A resynthesis of the changed cones is not used, because the kit has no
+enable flip-flop and the cones of the FIFO, ``prdata`` and the bridge's held data run
+back through several hundred placed cells.
+
+The targets of the ECO are listed below. They were set from a trial run of the edit
+(runs/trial_polarity.rst), which added 107 cells and changed the wires of 546 nets,
+with room for antenna diodes and for the buffers that the trial showed at the heads of
+the FIFO data trees. The sign-off configuration of the ECO compares the ECO layout with
+the final database of release 1.1 and holds these figures as its goals.
+
+================================  ==========  ==========================================
+Figure                            Target      Reason
+================================  ==========  ==========================================
+Cells added                       120 most    107 in the trial, up to 4 drive buffers
+Cells removed                     0           the edit only adds
+Cells resized                     0           repair sizes new cells only
+Cells moved                       0           start cells are locked
+Nets rerouted                     600 most    546 in the trial, the router's neighbours
+                                              and the trunk mending included
+Ports, pins, pin order, outline   unchanged   the chip's view of the block
+================================  ==========  ==========================================
 
 Reference model
 ===============

@@ -624,10 +624,24 @@ foreach root $data_roots {
   lappend ::rewired [format "%-48s %-36s -> %s" \
     "[[$source getInst] getName]/[[$source getMTerm] getName]" [$root getName] [$word getName]]
   hook $xnor B $word
-  hook $xnor Y $root
   $xnor setLocation {*}[[$source getInst] getLocation]
   lappend anchored $xnor
   lappend xnors $xnor
+
+  # The kit's XNOR has one drive only. Where the tree's head has more than
+  # one load, a buffer beside the XNOR drives it, which was 0.2 ns quicker
+  # at the slow corner on the routed trial.
+  if {[llength [$root getITerms]] > 1} {
+    set drive [cell sg13g2_buf_4 invert_drive_$bit]
+    set inverted [net invert_xnor_${bit}_out]
+    hook $xnor Y $inverted
+    hook $drive A $inverted
+    hook $drive X $root
+    $drive setLocation {*}[[$source getInst] getLocation]
+    lappend anchored $drive
+  } else {
+    hook $xnor Y $root
+  }
   incr bit
 }
 
@@ -636,7 +650,9 @@ elapsed "core side"
 # One grant[2] mux for each group of eight XNORs, grouped by place, so
 # that the late grant[1:0] pass a single mux after the 4:1 muxes. grant[2]
 # reaches the four through a buffer of their own, since its tree has one
-# free slot.
+# free slot. The four keep drive 2 outside the sizing below: each drives
+# eight XNORs across the FIFO's width, a wire that the placement estimate
+# misses (0.15 ns slower at drive 1 on the routed trial).
 proc split_by_place {insts limit} {
   if {[llength $insts] <= $limit} {
     return [list $insts]
@@ -660,7 +676,7 @@ set upper [net invert_grant_net]
 hook $grant_buffer X $upper
 set index 0
 foreach group [split_by_place $xnors 8] {
-  set mux [cell sg13g2_mux2_1 invert_select_$index]
+  set mux [cell sg13g2_mux2_2 invert_select_$index]
   set branch [net invert_select_${index}_net]
   hook $mux A0 [lindex $halves 0]
   hook $mux A1 [lindex $halves 1]
@@ -1202,7 +1218,8 @@ foreach pass {1 2} {
   foreach inst $added {
     set current [[$inst getMaster] getName]
     set sizes [family $current]
-    if {[llength $sizes] < 2 || [string match *_leaf_buffer [$inst getName]]} {
+    if {[llength $sizes] < 2 || [string match *_leaf_buffer [$inst getName]] ||
+        [string match invert_select_\[0-9\]* [$inst getName]]} {
       continue
     }
     set best $current

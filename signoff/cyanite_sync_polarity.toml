@@ -33,3 +33,28 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/polarity_wrong_channel.patch"
 fails = "bench"
+
+# ---------------------------------------------------------------------------
+# Targets of the ECO
+# ---------------------------------------------------------------------------
+
+# Set from the trial run of the edit (specification, section Polarity ECO)
+[[goal]]
+figure = "cells_added"
+max    = 120
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 600
