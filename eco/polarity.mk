@@ -63,6 +63,9 @@ $(POLARITY_DB): $(call POLARITY_STAMP,polarity) $(ECO3_DB) $(call PARASITICS,eco
 	  status=$$?; tail -n 16 $(dir $@)polarity.log; if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 	@test -f $@
 
+$(call POLARITY_STAMP,final): FORCE
+	@flow/inputs.sh $@ flow/final.tcl $(FLOW_COMMON)
+
 # The block's final stage loads the stage eco3 of its folder, so the ECO
 # database stands in that place in the ECO's folder.
 $(POLARITY_FINAL_DB): $(call POLARITY_STAMP,final) $(POLARITY_DB)
