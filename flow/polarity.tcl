@@ -732,11 +732,13 @@ proc nearest_point {net point} {
   return [list $best $best_point]
 }
 
+# A port's own net is left out: an input port meets logic only through its
+# input buffer, which sign-off's electrical check holds to.
 proc nearest_slot {root point} {
   set best ""
   set best_distance ""
   foreach net [tree_nets $root] {
-    if {[fanout $net] >= $::fanout_limit} {
+    if {[fanout $net] >= $::fanout_limit || [llength [$net getBTerms]]} {
       continue
     }
     set d [lindex [nearest_point $net $point] 0]
@@ -1296,16 +1298,8 @@ foreach net [$block getNets] {
 }
 puts "nets to route: $unrouted"
 
-detailed_route \
-  -droute_end_iter $::env(ROUTE_END_ITERATION) \
-  -output_drc $out/drc.rpt \
-  -verbose 1
-elapsed "detailed route"
-
-# Read back from the database, the router drops segments of trunk-rule
-# wires, and its tapers to clock pins can leave a Metal2 notch beside a
-# double-width segment. Those nets are routed again in this session, as in
-# the routed repair rounds.
+# Read back from the database, a wire whose path holds a single point has
+# lost a segment.
 proc broken_wire {wire} {
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
@@ -1328,8 +1322,34 @@ proc broken_wire {wire} {
   }
 }
 
-# Only wires that differ from the start are judged: the release database's
-# own wires passed its sign-off as they are.
+# Wires that already read so in the release database, before any routing
+set start_broken [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL" && [broken_wire $wire]} {
+    dict set start_broken [$net getName] 1
+  }
+}
+set start_notched [dict create]
+foreach net [notched_nets $block] {
+  dict set start_notched [$net getName] 1
+}
+puts "start wires read as broken: [dict size $start_broken], notched: [dict size $start_notched]"
+
+detailed_route \
+  -droute_end_iter $::env(ROUTE_END_ITERATION) \
+  -output_drc $out/drc.rpt \
+  -verbose 1
+elapsed "detailed route"
+
+# Read back from the database, the router drops segments of trunk-rule
+# wires, and its tapers to clock pins can leave a Metal2 notch beside a
+# double-width segment. Those nets are routed again in this session, as in
+# the routed repair rounds.
+# A wire is judged if it differs from the start or was not broken there:
+# the release database's own wires passed its sign-off as they are. The
+# router can also rebuild a wire of the same length and segment count, so
+# the signature alone does not clear a wire.
 proc changed_wire {net} {
   set wire [$net getWire]
   set name [$net getName]
@@ -1340,12 +1360,13 @@ proc broken_nets {block} {
   set broken {}
   foreach net [$block getNets] {
     set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL" && [changed_wire $net] && [broken_wire $wire]} {
+    if {![$net isSpecial] && $wire ne "NULL" && [broken_wire $wire] &&
+        (![dict exists $::start_broken [$net getName]] || [changed_wire $net])} {
       lappend broken $net
     }
   }
   foreach net [notched_nets $block] {
-    if {$net ni $broken && [changed_wire $net]} {
+    if {$net ni $broken && (![dict exists $::start_notched [$net getName]] || [changed_wire $net])} {
       lappend broken $net
     }
   }
