@@ -11,8 +11,10 @@ import os
 import re
 import subprocess
 import sys
-import tomllib
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).parent))
+import signoff_config  # noqa: E402
 
 # ---------------------------------------------------------------------------
 # Tolerances
@@ -263,7 +265,6 @@ def bus_name(pin):
 
 def check_abstract(lef_path, config_path, specification_path):
     width, height, pins, obstructions = read_lef(lef_path)
-    config = tomllib.loads(Path(config_path).read_text())
     specification = Path(specification_path).read_text()
 
     # Outline and keep-out
@@ -278,7 +279,7 @@ def check_abstract(lef_path, config_path, specification_path):
 
     # Supply taps
     supplies = {name: pin for name, pin in pins.items() if pin[1] in ("POWER", "GROUND")}
-    sources = config.get("power", {}).get("sources", {})
+    sources = signoff_config.power_sources(config_path) or {}
     if sorted(supplies) != ["VDD", "VSS"] or sorted(sources) != ["VDD", "VSS"]:
         fail(f"supply pins {sorted(supplies)} and tap sources {sorted(sources)}, against VDD and VSS")
     taps = [(2 * i + 1) * width / 10 for i in range(5)]

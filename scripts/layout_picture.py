@@ -8,7 +8,6 @@ import argparse
 import collections
 import struct
 import sys
-import tomllib
 import zlib
 from pathlib import Path
 
@@ -17,6 +16,7 @@ import odb
 
 sys.path.insert(0, str(Path(__file__).parent))
 import bitmap_text  # noqa: E402
+import signoff_config  # noqa: E402
 
 parser = argparse.ArgumentParser(prog="layout_picture.py")
 parser.add_argument("database")
@@ -242,20 +242,8 @@ square(*pin_point, 5, (255, 255, 255))
 print(f"clk pin at ({pin_point[0] / units_per_um:.1f}, {pin_point[1] / units_per_um:.1f}) um")
 
 
-def power_sources(path):
-    config = tomllib.loads(open(path).read())
-    if "sources" in config.get("power", {}):
-        return config["power"]["sources"]
-    included = config.get("include", [])
-    for name in [included] if isinstance(included, str) else included:
-        found = power_sources(name)
-        if found:
-            return found
-    return None
-
-
 # Supply taps from the sign-off configuration or a file that it includes
-sources = power_sources(config_path)
+sources = signoff_config.power_sources(config_path)
 if sources is None:
     sys.exit(f"{config_path}: no [power] sources in it or its includes")
 tap_colours = {"VDD": (255, 0, 0), "VSS": (0, 0, 255)}

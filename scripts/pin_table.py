@@ -7,10 +7,12 @@ import csv
 import re
 import sys
 import textwrap
-import tomllib
 from pathlib import Path
 
 import odb
+
+sys.path.insert(0, str(Path(__file__).parent))
+import signoff_config  # noqa: E402
 
 database_path, signoff, config_path, run, pins_output, taps_output = sys.argv[1:7]
 
@@ -63,7 +65,9 @@ pins.sort()
 # the stripe's own current at both ends of the window, and every via that the
 # stripe feeds inside it. The window holds no other source of the rail.
 window = 10.0
-sources = tomllib.loads(Path(config_path).read_text())["power"]["sources"]
+sources = signoff_config.power_sources(config_path)
+if sources is None:
+    sys.exit(f"{config_path}: no [power] sources in it or its includes")
 currents = {}
 for net, points in sources.items():
     segments = []
