@@ -16,3 +16,20 @@ cyanite_sync,setup_slack_ns,0.158317
 cyanite_sync,synth_cells,40630
 cyanite_sync,timed_endpoints,43984
 cyanite_sync,wire_length_um,2.59868e+06
+cyanite_sync_polarity,bench_bits_per_kcycle,999.9
+cyanite_sync_polarity,bench_cycles,49096
+cyanite_sync_polarity,bench_window_end_ns,337345
+cyanite_sync_polarity,bench_window_start_ns,37345
+cyanite_sync_polarity,cell_area_um2,1.08524e+06
+cyanite_sync_polarity,core_area_um2,2.75606e+06
+cyanite_sync_polarity,die_area_um2,2.80787e+06
+cyanite_sync_polarity,excepted_endpoints,856
+cyanite_sync_polarity,exceptions,22
+cyanite_sync_polarity,hold_slack_ns,0.051779
+cyanite_sync_polarity,max_delays_ns,47.142
+cyanite_sync_polarity,period_ns,7.142
+cyanite_sync_polarity,power_mw,136.016
+cyanite_sync_polarity,setup_slack_ns,0.158385
+cyanite_sync_polarity,synth_cells,40515
+cyanite_sync_polarity,timed_endpoints,44080
+cyanite_sync_polarity,wire_length_um,2.61769e+06

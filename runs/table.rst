@@ -45,4 +45,10 @@ final, 137d454          routed ECO x3  -0.736     not read   0.046     0        
 sign-off, 137d454       GDS, partial   -0.598     -3.182     0.049     0           skip   not read     pass_137d454.rst
 final, 280d50d          routed ECO x3  -0.051     -0.062     0.052     0           0      not read     pass_137d454.rst
 sign-off, 280d50d       GDS            +0.158     0.000      0.049     0           0      1,082,807    pass_137d454.rst
+trial, 8e72583          polarity ECO   -0.178     not read   0.048     not run     0      not read     trial_polarity.rst
+polarity, d1f4c70       polarity ECO   -0.051     not read   0.048     not run     0      1,085,233    pass_polarity.rst
+sign-off, d1f4c70 ECO   GDS            +0.158     0.000      0.053     not run     2      1,085,233    pass_polarity.rst
+sign-off, 1.1 rebuilt   GDS            +0.158     0.000      0.049     0           0      1,082,807    pass_polarity.rst
+polarity, 8efb829       polarity ECO   -0.051     not read   0.048     not run     0      1,085,238    pass_polarity.rst
+sign-off, 8efb829 ECO   GDS            +0.158     0.000      0.052     not run     0      1,085,238    pass_polarity.rst
 ======================  =============  =========  =========  ========  ==========  =====  ===========  =======================
