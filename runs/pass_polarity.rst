@@ -46,6 +46,30 @@ segments of, as the repair rounds do (27 minutes). Its own extraction::
     FIFO data, on entry           0.219    4.350
     FIFO data, routed            -0.041    4.227
 
+The cells it added are listed below. The stage's sizing took two of the four XNOR
+drive buffers down to ``sg13g2_buf_1`` and ``sg13g2_buf_2`` (bits 14 and 18).
+
+=====================  ====  =====================  ====
+Master                 Used  Master                 Used
+=====================  ====  =====================  ====
+sg13g2_xnor2_1         32    sg13g2_buf_2           3
+sg13g2_sdfrbpq_1       16    sg13g2_buf_4           2
+sg13g2_a21o_1          16    sg13g2_buf_8           2
+sg13g2_mux2_1          16    sg13g2_inv_1           2
+sg13g2_mux2_2          4     sg13g2_mux4_1          2
+sg13g2_and2_1          2     sg13g2_and3_1          2
+sg13g2_and4_1          2     sg13g2_nand2_1         2
+sg13g2_nor3_1          2     sg13g2_nor4_1          2
+sg13g2_buf_1           1     nand3, nor2, nor2b     3
+=====================  ====  =====================  ====
+
+The edit rewired the D pins of ``u_cfg_bridge.pending[34]``, ``pslverr``,
+``prdata[7:0]`` and ``u_cfg_bridge.held_data[23:16]`` onto new gates that take the old
+next state, moved the driver of each of the 32 FIFO data trees onto a net of its own in
+front of its XNOR, and hung new loads on free slots of the APB inputs' buffer trees,
+the reset, scan enable and grant trees, the STARVE_LIMIT gate's enable and
+``cfg_data[23:16]``. It removed no cell.
+
 The new ``pclk`` flip-flops were stitched between ``u_apb_regs.lock_level[114]`` and
 ``lock_level[242]`` in chain 7, the ``clk`` ones between ``rate[124]`` and
 ``rate[142]`` in chain 1. Each group is clocked from a new ``sg13g2_buf_8`` leaf buffer

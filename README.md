@@ -9,7 +9,11 @@ decided bits leave over AXI4-Stream in 32-bit words, and an APB register file se
 loop gains, rates and lock levels. The block holds four two-port 256x32 sample-buffer
 SRAMs and eight single-port 256x16 survivor SRAMs.
 
-![Routed layout, cells coloured by unit](runs/layout_routed.png)
+Release 1.2 adds a per-channel output data polarity control (POLARITY) as a
+functional ECO on the signed-off layout of release 1.1. Both releases are built by
+`make signoff` and both are signed off.
+
+![Release 1.2 layout, cells coloured by unit, the ECO's 116 new cells marked](runs/layout_polarity.png)
 
 ## Targets and results
 
@@ -18,8 +22,11 @@ far. Each figure names the run record under runs/ and the commit whose sources m
 The design is flat, so the flat timing of the whole `signoff run` is the sign-off timing
 itself; no partition timing has to be added to it.
 
-The current figures come from `make signoff SIGNOFF_ARGS=--record` in a fresh clone at
-7ba70a0, whose flow stages are those of 280d50d (runs/pass_137d454.rst): the flow to GDS
+The table holds release 1.1's figures; release 1.2 changes them as its section below
+shows. They come from `make signoff SIGNOFF_ARGS=--record` in a fresh clone at
+7ba70a0, whose flow stages are those of 280d50d (runs/pass_137d454.rst), and the same
+layout was rebuilt and signed off again with identical figures at 8efb829
+(runs/pass_polarity.rst): the flow to GDS
 with the repair at global route and three routed ECO rounds, the views, the whole
 `signoff run` in both modes at the slow, typical and fast corners with extracted
 parasitics, and the project's own checks on it. That run wrote runs/signoff.csv.
@@ -51,6 +58,80 @@ parasitics, and the project's own checks on it. That run wrote runs/signoff.csv.
 | Outline (frozen) | 3:2, long side east-west | 2,052.00 x 1,368.36 um | runs/place_745496f.rst |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20; the two survivors are shown unobservable in the specification's test plan | same sign-off run; runs/survivors_25f6cee.rst |
 | Coverage | 90% of lines and branches | both met (`coverage` check passes) | same sign-off run |
+
+## Release 1.2
+
+Release 1.2 is the layout, views and notes that `make signoff` builds at commit 8efb829
+from the release 1.1 database; the tag `v1.2` marks the commit that adds this README's
+figures and the run records to it. It adds the POLARITY register (0x01C, INVERT in bits
+[7:0], reset 0): bit c inverts every data bit of channel c's output words, applied as a
+word is written into the output FIFO, without a restart and without touching
+`m_axis_tid` or `m_axis_tuser` (doc/specification.rst, section Data polarity; doc/interface.rst).
+POLARITY crosses to the core in the STARVE_LIMIT transfer, below CTRL in the bridge
+order, and is reloaded with the other core registers after either reset.
+
+The change is an ECO, not a new run of the flow. The RTL, model and bench changes are
+patches (eco/polarity_rtl.patch, eco/polarity_bench.patch) that make applies to a copy
+of the sources under build/polarity/src/, and the release 1.1 sources, constraints and
+flow scripts are unchanged. flow/polarity.tcl edits the database of the third routed
+repair round: it adds 16 scan flip-flops and the decode, read-back, bridge index, select
+and 32 XNORs, rewires the nets that they cut, places the new cells in free sites with
+every start cell locked, sizes only new cells, and routes again only nets whose pins
+changed (specification, section Polarity ECO). The ECO has its own sign-off
+configuration (signoff/cyanite_sync_polarity.toml, with its locked limits and its own
+design file eco/design.json), whose `equiv` check compares the ECO layout with the
+patched RTL's synthesis and whose `frozen` check compares it with the 1.1 final
+database.
+
+The ECO's frozen figures against its targets, set from a trial run of the edit before
+sign-off (runs/trial_polarity.rst), from the whole `signoff run` of the ECO
+configuration in `make signoff SIGNOFF_ARGS=--record` at 8efb829 (runs/pass_polarity.rst):
+
+| Figure | Target | Trial (8e72583) | Release 1.2 |
+|---|---|---|---|
+| Cells added | at most 120 | 107 | 111 |
+| Cells removed | 0 | 0 | 0 |
+| Cells resized | 0 | 0 | 0 |
+| Cells moved | 0 | 0 | 0 |
+| Nets rerouted | at most 600 | 546 | 562 |
+| Ports, pins, pin order, outline, placement | unchanged | pass | pass |
+
+The antenna repair added 5 diodes besides, which `frozen` does not count as cells; the
+layout picture marks 116 new instances.
+
+Release 1.2 against release 1.1, both from the same `make signoff` call at 8efb829
+(sign-off's figures, slack in ns):
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Setup, func slow / typical / fast | +0.158 / 1.775 / 2.471 | +0.158 / 1.775 / 2.471 |
+| Hold, func slow / typical / fast | 0.209 / 0.108 / 0.059 | 0.209 / 0.108 / 0.059 |
+| Setup, shift slow / typical / fast | 14.462 / 17.914 / 19.773 | 14.445 / 17.875 / 19.765 |
+| Hold, shift slow / typical / fast | 0.209 / 0.107 / 0.049 | 0.209 / 0.107 / 0.052 |
+| Placed cells, standard-cell area | 56,675, 1,082,807 um2 | 56,791, 1,085,238 um2 |
+| Power at the peak workload, clock group | 135.8 mW, 29.0 mW | 136.0 mW, 29.0 mW |
+| Static drop VDD / VSS | 0.512% / 0.526% | 0.512% / 0.527% |
+| EM least margin, Metal1 VDD / VSS | 4.8% / 9.1% | 4.7% / 8.5% |
+| EM least margin, TopVia1 VDD / VSS | 26.0% / 25.0% | 25.8% / 24.9% |
+| clk skew and insertion, slow | 0.299, 1.687 ns | 0.300, 1.689 ns |
+| Worst clock pin slew, typical | 148.4 ps | 148.4 ps |
+| DRC, LVS, antenna, routing | 0, pass, pass, pass | 0, pass, pass, pass |
+
+The new logic's own paths have margin: the FIFO's write data, which now passes an XNOR,
+read -0.041 ns at slow on the flow's own extraction against the block's -0.051 ns there,
+and sign-off's worst setup path is the same as in 1.1. The 1.2 verdicts:
+`SIGNOFF PASS cyanite_sync_polarity: 31 passed; not applicable: rebuilt, levels, record`
+in `make signoff`, and `signoff run --release` on the same build
+(build/signoff/release_polarity): `SIGNOFF PASS cyanite_sync_polarity: 32 passed; not applicable: rebuilt, levels`, record included, under the release bars, which let no item stay open.
+
+Release 1.1 is still built: `make all` builds its database, GDS and views under
+build/flow/ as at 7ba70a0, and `make signoff` signs it off before the ECO (below). The
+ECO's views lie under build/polarity/ with the same names (`make polarity_views`), and
+doc/integration.rst is brought to 1.2.
+
+One item of the project's own checks stays open on the 1.2 layout, as on 1.1:
+19 clk segments (43.2 um) and 1 dc_clk segment (1.5 um) of trunk-rule nets under double
+width (`check_clocks`, signoff/pending).
 
 ## Release 1.1
 
@@ -85,35 +166,43 @@ clock slew limit (runs/pass_b0c1672.rst). 1.1 supersedes it.
 
 ## Status
 
-**Signed off by `signoff`: SIGNOFF PASS.** A fresh clone with an empty build folder was
-built by `make signoff` from synthesis to a routed GDS and its views. It was pulled four
-times during the pass, twice for flow changes (each rebuilt the stages from the first
-routed ECO round on) and twice for the pending list; the stamps of the other stages
-were unchanged, so the build is that of 280d50d's flow. The last call,
-`make signoff SIGNOFF_ARGS=--record` at 7ba70a0, found every stage up to date, made the
-whole `signoff run` with `--record` and then the project's own checks
-(runs/pass_137d454.rst). Its verdict was
-`SIGNOFF PASS cyanite_sync: 30 passed; not applicable: frozen, rebuilt, levels, record`,
-record being not applicable because that run wrote runs/signoff.csv.
-`signoff run --release` on the same build then gave SIGNOFF PASS as well (31 passed,
-record included). The `make signoff` target itself ended with `failed: check_clocks`,
-since one own check fails.
-Of the own checks, gate_scan, gate_xcheck, gate_mbist, check_em, check_floorplan and
-check_views pass, and check_clocks fails on 20 narrow trunk segments, its one open item
-(below). CI (`.ci/run`) passed on 7ba70a0 with an unset HOME (8 passed, 0 failed); the
-later commits add records, pictures, tables and text only.
+**Both releases signed off by `signoff`: SIGNOFF PASS.** On a new machine, a fresh
+checkout with an empty build folder built release 1.1 with `make all` at e15b337, and
+`make` then built the ECO stages of release 1.2 from its third routed repair round
+(runs/pass_polarity.rst). The last call, `make signoff SIGNOFF_ARGS=--record` at
+8efb829, found every stage up to date and made the whole `signoff run` of both
+configurations, each followed by the project's own checks on its layout:
+`SIGNOFF PASS cyanite_sync: 30 passed; not applicable: frozen, rebuilt, levels, record`
+and `SIGNOFF PASS cyanite_sync_polarity: 31 passed; not applicable: rebuilt, levels,
+record`, record being not applicable because the call wrote runs/signoff.csv.
+`signoff run --release` on the ECO configuration then gave `SIGNOFF PASS cyanite_sync_polarity: 32 passed; not applicable: rebuilt, levels`. The target
+itself ended with `failed: check_clocks check_views polarity`: check_clocks fails on both
+layouts on its one open item (below), and check_views failed its abstract on 1.1
+because the tap sources had moved into the shared configuration part, which the view
+check did not follow; 30052a6 mends that, and `make check_views` on the same build then
+passed, as it did in the call's ECO part, which ran after the mend. Of the own checks,
+gate_scan, gate_xcheck, gate_mbist, check_em, check_floorplan and check_views pass on
+both layouts. CI (`.ci/run`) passed on bbd7c70 in a fresh clone with HOME unset (9 passed, 0 failed); the later commit adds text to the records and this README only.
 
-This pass took the registers that the tree builder left on `dc_clk` and `pclk` trunk
-nets onto leaf buffers of their own, added a third routed ECO round that sizes with
-`sg13g2_buf_4` and larger, held macro inputs to 0.55 ns at slow in the ECO, and routes
-again any trunk-rule net whose Metal2 taper leaves a notch beside its double-width
-wire. Against b0c1672, setup at slow went from -0.122 ns on 1 endpoint to +0.158 ns,
-the two BIST slew pins and the clock slew miss (172.9 ps) are gone (worst clock pin
-148.4 ps), and routing stays clean.
+This session made release 1.2: the POLARITY register in the specification, interface
+and design review (R23 to R27), the RTL, model and bench patches, the ECO stage, its
+trial and targets, its sign-off configuration with two planted faults, and the
+sign-off of both releases. The trial and the first sign-off of the ECO found four
+faults of the stage, each mended before the last call: an extraction in the stage's own
+session stopped the router, the select at drive 1 lost 0.15 ns on wires that the
+placement estimate missed, a gated clock net rebuilt by the router at its old length
+was left open, and new gates joined APB input ports ahead of their buffers
+(runs/trial_polarity.rst, runs/pass_polarity.rst).
 
 Closed:
-- specification, interface, design review (R1 to R22) and integration documents (doc/),
+- specification, interface, design review (R1 to R27) and integration documents (doc/),
   the bit-true model and its BER and input-level records;
+- release 1.2: POLARITY as a functional ECO on the 1.1 layout, its patches, stage,
+  trial, targets and sign-off configuration, met on every target; bench cases for
+  POLARITY's reset value and read-back, inverted and plain channels at full rate, a
+  change behind a full FIFO with the exact first and last word of each polarity, a write
+  with CTRL, each reset alone and an access in the first cycle after each; mutants
+  (29 of 30, 19 of 20) and coverage of the patched RTL;
 - RTL at full size, NUM_STATES 2, and the self-checking testbench of twelve runs;
   bench, gate simulation, equivalence, RTL match, mutants and coverage pass; three of
   the five mutant survivors of 274e66a now fail a bench check, and the other two are
@@ -128,12 +217,31 @@ Closed:
   `make check_layout_bad`, `make check_floorplan_bad`, `make check_views_bad`,
   `make mbist_faults_bad`, and the ECO's notch finder in `tests/cases/trunk_notch.tcl`).
 
-Open, in signoff/pending with its figure: 19 clk segments (47.1 um) and 1 dc_clk
-segment (1.5 um) of trunk-rule nets under double width (`check_clocks`). They are the
-detailed router's tapers at Metal2 pins, which the installed OpenROAD cannot switch off
-per net (runs/pass_137d454.rst).
+Open, in signoff/pending with its figure: 19 clk segments (47.1 um on 1.1, 43.2 um on
+1.2) and 1 dc_clk segment (1.5 um) of trunk-rule nets under double width
+(`check_clocks`, a row for each layout). They are the detailed router's tapers at Metal2
+pins, which the installed OpenROAD cannot switch off per net (runs/pass_137d454.rst).
+No limit of the locked files was found to misstate the requirements.
 
 Known weaknesses, found by runs or by reading, and not yet answered:
+- The bench cannot tell at the ports whether POLARITY crosses ahead of a CTRL written
+  with it, since a channel's first word comes about 5.5 us after its restart, longer
+  than any transfer; the same holds for the core copy's clear by a core reset, which
+  the reload always overwrites before CTRL. A mutant that resets the core copy to ones
+  is therefore unobservable.
+- The specification's bounds on old-polarity words (20 alone, 26 with every lower
+  register waiting) are far from tight: the bench saw 0 to 3 in traffic, and the case of
+  all 34 lower registers waiting cannot be reached through APB, since a transfer (about
+  3 pclk cycles) nearly keeps up with back-to-back writes.
+- With `--seed 2`, the mutants check draws survivors in the existing logic (the patched
+  bench catches 21 of 30, the 1.1 bench 20 of 30); none lies in the new logic. The
+  default draw passes.
+- The ECO stage sizes new cells on placement estimates, which missed the select's long
+  wires in the trial; the select muxes are therefore held at drive 2. The FIFO's write
+  data reads -0.041 ns at slow on the flow's own extraction, below the 0.219 ns it had
+  in 1.1, while sign-off's worst path stays elsewhere at +0.158 ns.
+- The ECO's detailed router rebuilds wires it was not asked to touch (562 nets differ,
+  of 234 with changed pins), and mends 227 trunk nets whose segments it dropped.
 - The nets that a routed ECO round adds carry no extracted parasitics until the next
   extraction, so a round sizes and buffers against paths that look faster than they
   are; estimated parasitics cannot join the extraction in one session (EST-0104). The
@@ -178,10 +286,12 @@ Known weaknesses, found by runs or by reading, and not yet answered:
 | constraints/ | SDC of the functional and scan-shift modes |
 | flow/ | Yosys and OpenROAD scripts, one per stage, their settings and make targets |
 | scripts/ | the project's own checks, GDS streaming and the layout and congestion pictures |
-| signoff/ | sign-off configuration, locked limits and the list of open items |
+| signoff/ | sign-off configurations of the block and of the polarity ECO, their shared part, locked limits and the list of open items |
+| eco/ | release 1.2: the RTL, model and bench patches, the ECO's design file and make targets |
 | doc/ | specification, interface and design review |
 | runs/ | run table and records of the runs that decided something |
 | tests/cases/ | inputs written for the project's own checks, bad inputs included |
+| tests/faults/ | faults planted by sign-off's `faults` check |
 
 ## Tools
 
@@ -198,7 +308,8 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the function checks of `signoff` (lock, design, bench, mutants, coverage), the
-flow through global placement, `signoff run --early` on that database and the floorplan
+ECO configuration's lock, design and bench on the patched sources, the flow through
+global placement, `signoff run --early` on that database and the floorplan
 check, and ends with a line `N passed, N failed`. Other targets:
 
 | Target | Result |
@@ -210,7 +321,9 @@ check, and ends with a line `N passed, N failed`. Other targets:
 | `make pin_table` | the pin and tap current tables of doc/integration.rst, from the final database and the sign-off run |
 | `make mbist_faults`, `make mbist_faults_bad` | the memory test with a fault at the last read of each macro, on the RTL |
 | `make wire_rc_fit`, `make wire_rc_correlate` | the wire model fitted to a routed database's extraction, and its correlation |
-| `make signoff` | the flow to GDS and the views, the whole `signoff run`, then the project's own checks; `SIGNOFF_ARGS=--record` writes the run's figures to runs/signoff.csv |
+| `make signoff` | release 1.1's flow to GDS and views, the polarity ECO of release 1.2 on it, then for each layout the whole `signoff run` of its configuration and the project's own checks; `SIGNOFF_ARGS=--record` writes the runs' figures to runs/signoff.csv |
+| `make test_polarity` | lock, design and bench checks of the ECO configuration on the patched sources |
+| `make polarity_src`, `make polarity_synth`, `make polarity`, `make polarity_final`, `make polarity_gds`, `make polarity_views`, `make polarity_signoff` | release 1.2: the patched copy of the sources, its synthesis, the ECO stage on the third repair round's database, its final database, GDS and views under build/polarity/, and its sign-off with the own checks |
 | `make gate`, `make check_em`, `make check_clocks`, `make check_floorplan` | the project's own checks, one at a time |
 | `make gate_bad`, `make check_layout_bad` | the same checks on their bad inputs, which must fail |
 | `make check_floorplan` | floorplan and scan targets on the placed database |
