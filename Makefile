@@ -6,7 +6,7 @@ SHELL       := /bin/bash
 CONFIG      := signoff/cyanite_sync.toml
 PYTHON      ?= python3
 
-.PHONY: all test test_polarity ci model signoff clean
+.PHONY: all test ci model signoff clean
 
 all: gds views
 
@@ -16,9 +16,6 @@ all: gds views
 
 test:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
-
-test_polarity: polarity_src
-	signoff run $(POLARITY_CONFIG) --only lock,design,bench --out build/signoff/bench_polarity
 
 model:
 	$(PYTHON) model/ber.py
@@ -58,22 +55,20 @@ mbist_faults_bad:
 -include flow/flow.mk
 -include scripts/gate.mk
 -include scripts/layout_checks.mk
--include eco/polarity.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The whole sign-off run on the release 1.1 layout and then on the polarity
-# ECO layout of release 1.2, each followed by the project's own checks, the
-# clock check on sign-off's own extraction. Every step runs even when an
+# The whole sign-off run on the layout, followed by the project's own checks,
+# the clock check on sign-off's own extraction. Every step runs even when an
 # earlier one fails; the target fails if any did.
 SIGNOFF_OUT := build/signoff/full
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 OWN_CHECKS  := gate_scan gate_xcheck gate_mbist check_em check_clocks check_floorplan check_views
 
-signoff: $(FINAL_GDS) views $(POLARITY_GDS) $(POLARITY_SYNTH) polarity_views
+signoff: $(FINAL_GDS) views
 	@status=0; failed=""; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > build/signoff_full.log 2>&1 || { status=1; failed="signoff"; }; \
 	tail -n 60 build/signoff_full.log; \
@@ -83,7 +78,6 @@ signoff: $(FINAL_GDS) views $(POLARITY_GDS) $(POLARITY_SYNTH) polarity_views
 	    SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	    SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || { status=1; failed="$$failed $$check"; }; \
 	done; \
-	$(MAKE) --no-print-directory polarity_signoff || { status=1; failed="$$failed polarity"; }; \
 	echo "failed:$${failed:- none}"; exit $$status
 
 # ---------------------------------------------------------------------------

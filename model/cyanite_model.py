@@ -475,7 +475,8 @@ class Traceback:
 
 class Receiver:
     def __init__(self, num_states=4, rate=0x20000,
-                 timing_gain=None, phase_gain=None, lock_level=None, open_loop=False):
+                 timing_gain=None, phase_gain=None, lock_level=None, open_loop=False,
+                 invert=False):
         if timing_gain is None:
             timing_gain = f.timing_gain_default()
         if phase_gain is None:
@@ -487,6 +488,14 @@ class Receiver:
         self.loop = LoopFilter(timing_gain & 0xF, (timing_gain >> 8) & 0xF)
         self.traceback = Traceback(num_states)
         self.open_loop = open_loop
+        # POLARITY's INVERT bit of this channel: every data bit of a word is
+        # inverted as the word is closed (the block applies it at the output
+        # FIFO's write). It may be changed between calls of run(), or between
+        # words through set_invert(), and does not restart the channel.
+        self.invert = bool(invert)
+
+    def set_invert(self, invert):
+        self.invert = bool(invert)
 
     def restart(self, start_sample=1):
         self.front.restart(start_sample)
@@ -507,6 +516,8 @@ class Receiver:
             ted, survivors, best = self.detector.step(y0, y1, ym, record)
             self.loop.push(0 if self.open_loop else ted)
             word = self.traceback.push(survivors, best)
+            if word is not None and self.invert:
+                word = [b ^ 1 for b in word]
             if word is not None:
                 decided.extend(word)
             locks.append((self.detector.timing_lock, self.detector.phase_lock))

@@ -135,6 +135,7 @@ module cyanite_sync
   logic [NUM_CHANNELS*32-1:0] lock_level;
   logic                       mbist_start;
   logic                       mbist_inject;
+  logic [NUM_CHANNELS-1:0]    invert;
   logic [NUM_CHANNELS-1:0]    overflow_event;
   logic [NUM_CHANNELS-1:0]    starved_event;
   logic [NUM_CHANNELS-1:0]    lock_timing;
@@ -209,6 +210,7 @@ module cyanite_sync
     .lock_level     (lock_level),
     .mbist_start    (mbist_start),
     .mbist_inject   (mbist_inject),
+    .invert         (invert),
     .overflow_event (overflow_event),
     .starved_event  (starved_event),
     .lock_timing    (lock_timing),
@@ -469,6 +471,7 @@ module cyanite_sync
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_enable   (test_enable),
+    .invert        (invert),
     .word_valid    (word_valid),
     .word_data     (word_data),
     .word_user     (word_user),

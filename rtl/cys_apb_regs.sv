@@ -35,6 +35,8 @@ module cys_apb_regs
 
   // Transfer index of each core register. Channel registers come first, so
   // settings written together with CTRL reach the core ahead of the enable.
+  // POLARITY travels in the STARVE_LIMIT transfer (bits [23:16]), so its
+  // index lies below CTRL's and a write of either sends both.
   localparam logic [5:0] INDEX_MBIST_CTRL   = 6'd32;
   localparam logic [5:0] INDEX_FLAGS        = 6'd33;
   localparam logic [5:0] INDEX_STARVE_LIMIT = 6'd34;
@@ -52,12 +54,14 @@ module cys_apb_regs
   logic        write_starve;
   logic        write_flags;
   logic        write_mbist;
+  logic        write_polarity;
   logic        launch_flags;
   logic        launch_mbist;
 
   logic [7:0]  ctrl;
   logic [15:0] starve_limit;
   logic        inject;
+  logic [NUM_CHANNELS-1:0] polarity;
   logic        start_pending;
   logic        start_inflight;
   logic [1:0]  start_settle;
@@ -88,12 +92,13 @@ module cys_apb_regs
   // slave waits for pready and then gets its data, instead of stale zeros.
   assign capture    = psel & ~(penable & pready);
   assign is_channel = word[9:6] == ADDR_CHANNEL_BASE[9:6] && word[2] == 1'b0;
-  assign mapped     = word <= ADDR_MBIST_STATUS || is_channel;
+  assign mapped     = word <= ADDR_POLARITY || is_channel;
   assign writable   = is_channel
                     || word == ADDR_CTRL
                     || word == ADDR_STARVE_LIMIT
                     || word == ADDR_FLAGS
-                    || word == ADDR_MBIST_CTRL;
+                    || word == ADDR_MBIST_CTRL
+                    || word == ADDR_POLARITY;
 
   always_comb begin
     if (is_channel) begin
@@ -102,7 +107,7 @@ module cys_apb_regs
       index = INDEX_MBIST_CTRL;
     end else if (word == ADDR_FLAGS) begin
       index = INDEX_FLAGS;
-    end else if (word == ADDR_STARVE_LIMIT) begin
+    end else if (word == ADDR_STARVE_LIMIT || word == ADDR_POLARITY) begin
       index = INDEX_STARVE_LIMIT;
     end else begin
       index = INDEX_CTRL;
@@ -117,6 +122,7 @@ module cys_apb_regs
   assign write_starve = write_pulse & (word == ADDR_STARVE_LIMIT);
   assign write_flags  = write_pulse & (word == ADDR_FLAGS);
   assign write_mbist  = write_pulse & (word == ADDR_MBIST_CTRL);
+  assign write_polarity = write_pulse & (word == ADDR_POLARITY);
 
   // ---------------------------------------------------------------------------
   // Register file
@@ -137,6 +143,15 @@ module cys_apb_regs
       if (write_mbist) begin
         inject <= pwdata[1];
       end
+    end
+  end
+
+  // INVERT, one bit a channel
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      polarity <= '0;
+    end else if (write_polarity) begin
+      polarity <= pwdata[NUM_CHANNELS-1:0];
     end
   end
 
@@ -269,6 +284,7 @@ module cys_apb_regs
         INDEX_STARVE_LIMIT: begin
           send_addr       = ADDR_STARVE_LIMIT;
           send_data[15:0] = starve_limit;
+          send_data[23:16] = polarity;
         end
         default: begin
           send_addr       = ADDR_CTRL;
@@ -323,6 +339,9 @@ module cys_apb_regs
         ADDR_MBIST_STATUS: begin
           read_value[27:16] = status_word[46:35];
           read_value[1:0]   = status_word[33:32] & {2{~start_busy}};
+        end
+        ADDR_POLARITY: begin
+          read_value[NUM_CHANNELS-1:0] = polarity;
         end
         default: begin
         end

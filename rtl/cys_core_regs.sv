@@ -25,6 +25,7 @@ module cys_core_regs
   output logic [NUM_CHANNELS*32-1:0]  lock_level,
   output logic                        mbist_start,
   output logic                        mbist_inject,
+  output logic [NUM_CHANNELS-1:0]     invert,
 
   // Events and status sources
   input  logic [NUM_CHANNELS-1:0]     overflow_event,
@@ -103,6 +104,16 @@ module cys_core_regs
       mbist_inject <= 1'b0;
     end else begin
       mbist_inject <= cfg_data[1];
+    end
+  end
+
+  // INVERT arrives in the STARVE_LIMIT transfer, bits [23:16]. It is loaded
+  // through an enable on the free-running clock, not a gate of its own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      invert <= '0;
+    end else if (write_starve) begin
+      invert <= cfg_data[16 +: NUM_CHANNELS];
     end
   end
 

@@ -9,6 +9,9 @@ module cys_output
   input  logic                        rst_n,
   input  logic                        test_enable,
 
+  // Data polarity per channel, applied as a word enters the FIFO
+  input  logic [NUM_CHANNELS-1:0]     invert,
+
   // Finished words from the traceback
   input  logic [NUM_CHANNELS-1:0]     word_valid,
   input  logic [NUM_CHANNELS*32-1:0]  word_data,
@@ -84,7 +87,10 @@ module cys_output
 
   assign incoming.user    = word_user[2*grant +: 2];
   assign incoming.channel = grant;
-  assign incoming.data    = word_data[32*grant +: 32];
+  // A word's polarity is decided as it is written into the FIFO: the words
+  // already queued and the output register keep the polarity they were
+  // written with.
+  assign incoming.data    = word_data[32*grant +: 32] ^ {32{invert[grant]}};
 
   for (genvar e = 0; e < OUTPUT_DEPTH; e++) begin : g_entry
     entry_t value;

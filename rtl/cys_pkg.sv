@@ -25,6 +25,7 @@ package cys_pkg;
   localparam logic [9:0] ADDR_FLAGS        = 10'h004;
   localparam logic [9:0] ADDR_MBIST_CTRL   = 10'h005;
   localparam logic [9:0] ADDR_MBIST_STATUS = 10'h006;
+  localparam logic [9:0] ADDR_POLARITY     = 10'h007;
   localparam logic [9:0] ADDR_CHANNEL_BASE = 10'h040;
 
   // Per-channel registers: word offset within the 8-word channel window

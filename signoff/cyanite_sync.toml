@@ -19,3 +19,13 @@ gds   = "build/flow/final/cyanite_sync.gds"
 [[fault]]
 patch = "tests/faults/async_ready.patch"
 fails = "bench"
+
+# Output data polarity: inverting at the output FIFO's read side, and
+# applying one channel's INVERT bit to another channel's words
+[[fault]]
+patch = "tests/faults/polarity_at_output.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/polarity_wrong_channel.patch"
+fails = "bench"
