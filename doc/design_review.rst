@@ -382,3 +382,91 @@ the fanout limit of 8, or a new leaf buffer on a trunk net with the trunk rule.
        block's were locked. The ECO configuration could never pass ``lock``.
      - Locked limits under the ECO configuration's name, with the block's bars.
      - ``signoff lock`` and the ``lock`` check of both configurations in CI
+
+
+Release 1.3
+===========
+
+The plan for release 1.3, a new implementation of the 1.2 function with less power
+and with spare cells, was read against the requirements, the rest of the plan and the
+1.2 RTL, flow scripts, run records and Liberty before any change was made. Its power
+figures were estimates from the typical Liberty, since the 1.2 power report had not
+yet been split by unit and cell kind. The findings are listed below. The outline,
+keep-out, taps and macro places rebuild as before, and a new clock gate fits the
+insertion budget, since it hangs on one leaf buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R28
+     - high
+     - In 1.2 only ``clk`` is placed by rule, and every other pin is placed again after
+       global placement at the slot nearest its cells. A new synthesis, fixed spare
+       cells and new sizing move those cells, so pins move and change order, and
+       ``frozen`` fails on pins and pin order only at sign-off, after the whole build.
+       A DEF with only the die area and the pins has no rows, so the core outline
+       cannot be compared either.
+     - The floorplan places every pin, ``clk`` included, at the layer, shape and
+       place of a committed pins-and-outline DEF of the 1.2 layout (die area, rows and
+       pins), and no pin is placed again.
+     - ``frozen`` of the 1.2 layout against the DEF, which must pass; CI's floorplan
+       check of every pin against the DEF on the placed database; ``frozen`` on the 1.3
+       layout
+   * - R29
+     - high
+     - The power budget counted savings that 1.2 already has. The survivor macros are
+       enabled only when busy (about 44 of 256 cycles), the sample buffer reads in
+       nearly every cycle, and the configuration copies, FIFO entries and traceback
+       registers are already gated. RTL changes would give about 1.5 mW, and a 14 mW
+       saving would have needed about a fifth of all the power left in reach.
+     - 1.3 changes no RTL. The target is 125.0 mW, from the clock tree and from sizing
+       and buffering. The specification, section Power, splits the 1.2 sign-off power
+       by group, unit and cell kind before any change, corrects the estimates with it
+       (85.5 mW of macros and flip-flops out of reach) and budgets each lever.
+     - The budget against the 1.2 sign-off power report (runs/budget_1p3.rst); power of
+       a trial layout with only the tree and sizing changes; sign-off ``power`` on the
+       1.3 layout
+   * - R30
+     - high
+     - The 1.2 ``clk`` tree is balanced by 423 pads (272 ``buf_2`` and 151 delay
+       cells), and a branch that arrives more than 0.34 ns early gets a delay cell. Without the delay pads the clock stage's skew is at
+       least 0.34 ns, about 0.42 ns at sign-off against the 0.357 ns bar. Taking the
+       delay off the late S10 and S11 branch would cost the S9 to S10 stage about
+       0.4 ns against 0.158 ns of block margin.
+     - The tree is balanced by construction: a trunk from the root at the sink
+       centroid, clusters of like size and wire length, and leaf buffers sized to
+       their loads. Buffers, not delay cells, pad what remains. The late branch keeps
+       its delay, and skew has its own line in the clock budget.
+     - Arrival spread of the clock tree stage on a global route; ``check_clocks`` skew
+       and insertion at the slow and fast corners; setup at the slow corner on the S10
+       and S11 endpoints
+   * - R31
+     - medium
+     - A spare flip-flop with a tied clock pin is an unclocked register to the timer,
+       so sign-off's ``constrained`` fails while the flow's own check passes it. The
+       scan chain check fails on flip-flops that lie in no chain. A group has about 38
+       tied inputs, beyond one tie cell's fanout limit of 8.
+     - Each group's flip-flops are clocked through a spare clock gate with its enable
+       tied low, on a leaf net with a free slot. The chain check skips spares by name.
+       Tie cells drive at most 8 inputs each.
+     - ``signoff run --early`` on the placed database; ``constrained`` and
+       ``electrical`` in the whole run; the spare-cell check
+   * - R32
+     - medium
+     - With RTL changes allowed, ``equiv`` and ``rtl`` compare the layout only with the
+       changed RTL, so an enable that dropped a reload transfer would pass both and
+       rest on the bench alone, which cannot observe some core behaviour. The
+       slack correlation and the spare-cell rules were set as goals, which can bound
+       only sign-off's own figures, so ``goals`` would fail.
+     - No RTL change, so ``equiv`` and ``rtl`` hold the 1.3 layout to the 1.2
+       function. Goals are set only on sign-off figures (``power_mw``,
+       ``clock_slew_ps``). Slack correlation, spare cells and EM margin are the
+       project's own checks, under keys without a colon.
+     - ``equiv`` and ``rtl`` on the 1.3 layout; ``signoff validate`` of the 1.3
+       configuration; the own checks, each seen to fail once on a bad input

@@ -984,7 +984,8 @@ the eastern half of the tree early.
 The insertion budget of the ``clk`` tree is given below for the slow corner before
 derate, wire included, next to the latest path of the clock tree stage (placement of
 commit ab4b253, tree of commit 579c5b2, placement parasitics with the trunks' rule,
-late derate of 5% included).
+late derate of 5% included). Skew has a line of its own, with the stage's spread of
+the register arrivals beside it.
 
 =================  ================  =======  ======  ===========  ===============
 Level              Cell              Drivers  Loads   Budget (ns)  Latest path (ns)
@@ -997,6 +998,7 @@ Trunk 2            ``buf_16``        78       8       0.26         0.264
 Trunk 1 or gate    ``buf_16``, gate  413      8, 1    0.17         0.170
 Leaf               ``buf_8``         1,110    8       0.16         0.137
 Total                                                 1.64         1.655
+Skew                                                  0.357        0.229
 =================  ================  =======  ======  ===========  ===============
 
 The budget of 1.64 ns is 1.72 ns with the late derate, within the insertion bar of
@@ -1274,6 +1276,175 @@ has settled, so PASS and the fail bits are final when DONE is read.
 A test takes three ``clk`` cycles longer than at freeze, when DONE came seven edges
 after the last read. The registers and their behaviour as seen from APB are unchanged.
 
+
+
+Power
+=====
+
+Release 1.2
+-----------
+
+The power of the block is sign-off's figure at the typical corner (1.20 V, 25 C),
+with the activity of the bench run ``workload`` over its measurement window (37,345 to
+337,345 ns, all eight channels at full rate). The figures of release 1.2 come from the
+power check of ``make signoff`` at 8efb829, split by scripts/power_breakdown.py from
+sign-off's report, its per-instance power table and its netlist of the layout. The
+full tables and the lines they rest on are kept in runs/budget_1p3.rst. The power by
+sign-off group is given below. Leakage is 14.9 uW in all at this corner.
+
+=============  =============  ==============  ==========
+Group          Internal (mW)  Switching (mW)  Total (mW)
+=============  =============  ==============  ==========
+Clock          17.515         11.480          28.997
+Sequential     55.255         4.670           59.931
+Combinational  8.311          13.194          21.510
+Macro          25.494         0.083           25.578
+Total          106.575        29.427          136.016
+=============  =============  ==============  ==========
+
+Sign-off's sequential group holds every flip-flop together with the internal power
+of its clock pin. Its clock group holds only the tree's buffers, pads and dummy loads
+and the clock gates. The power by cell kind is given below. Tie, antenna and fill
+cells take no power.
+
+=================================================  =======  ==========
+Cell kind                                          Cells    Total (mW)
+=================================================  =======  ==========
+Flip-flops on free-running ``clk`` leaves          6,501    57.111
+Flip-flops behind ``clk`` gates                    1,715    0.176
+Flip-flops on ``dc_clk`` and ``pclk``              1,019    2.644
+Sample buffer macros, 2P                           4        22.668
+Survivor macros, 1P                                8        2.910
+``clk`` leaf buffers, ``buf_8``                    851      14.821
+``clk`` trunk buffers, ``buf_16``                  255      8.847
+``clk`` pads, ``buf_2``                            272      1.082
+``clk`` pads, delay cells                          151      0.828
+Other ``clk`` tree cells                           296      0.430
+``dc_clk`` and ``pclk`` trees                      197      2.438
+Clock gates                                        257      0.550
+Repair buffers                                     6,247    5.122
+Hold buffers                                       633      0.509
+Port and macro pin buffers                         290      0.059
+Logic of the detector, filters and interpolator    21,292   14.700
+Other logic                                        8,839    1.121
+Total                                                       136.016
+=================================================  =======  ==========
+
+Every flip-flop is ``sg13g2_sdfrbpq_1``. Before this split, typical Liberty tables
+had put the twelve macros at about 27.5 mW and the context flip-flops at about 39 mW,
+plus about 5 mW at their clock pins. The macros take 25.6 mW, of which the four sample buffer macros, read in nearly
+every cycle, take 22.7 mW. The flip-flops take 59.9 mW. The Liberty gives a clock
+pin of ``sg13g2_sdfrbpq_1`` 0.0107 pJ on each edge at a 30 ps slew while its data is
+held, 3.0 uW at 140.02 MHz, so the clock pins of the 6,501 free-running ``clk``
+flip-flops take about 19.5 mW and those on ``dc_clk`` and ``pclk`` 1.3 mW. The
+flip-flops therefore take about 20.8 mW at their clock pins and 39.1 mW for their
+data and outputs. Without a change of the RTL, about 85.5 mW of macros and flip-flops
+is out of reach, and the saving must come from the 50.5 mW of the clock and
+combinational groups.
+
+Budget of release 1.3
+---------------------
+
+Release 1.3 changes no RTL. Its levers and their estimated savings are listed below,
+largest first, from the 1.2 sign-off figures above. They take the block to 124.9 mW,
+within the target of 125.0 mW.
+
+====================  ================================================  ===========  ==========
+Lever                 Change                                            Saving (mW)  Power (mW)
+====================  ================================================  ===========  ==========
+Release 1.2           sign-off at 8efb829                                            136.0
+Clock tree            ``clk`` leaf buffers sized to load, ``buf_8`` to   5.3          130.8
+                      ``buf_4`` (851 leaves and 12 macro leaves)
+Clock tree            ``clk`` trunk levels 1 and 2 sized to load,        2.8          128.0
+                      ``buf_16`` to ``buf_8`` (237 buffers)
+Clock tree            ``dc_clk`` and ``pclk`` trees sized to load, no    1.2          126.8
+                      dummy loads
+Clock tree            no delay cell as a pad (151 cells)                 0.8          125.9
+Clock tree            about 57 fewer trunk buffers at levels 1 and 2     0.7          125.2
+Sizing and buffering  correlated timing, 50 ps setup guard band, power  0.5          124.8
+                      recovery
+Scan flip-flop        none: every flip-flop of 1.2 has Q only            0.0          124.8
+Spare cells           clock pins of 50 closed spare gates, leakage       -0.2         124.9
+Total                                                                    11.1         124.9
+====================  ================================================  ===========  ==========
+
+The estimates rest on the measured split of each instance's power and on the
+internal power tables and input capacitances of the typical Liberty
+(``sg13g2_stdcell_typ_1p20V_25C``, as sign-off reads it). A load is taken from an
+instance's measured switching power as P / (V^2 f), and energies are given for
+one clock cycle (rising and falling output) at 1.20 V and 140.02 MHz unless stated.
+
+- Leaf buffers. A leaf drives 35.2 fF on average (eight clock pins of 2.94 fF and
+  13 fF of wire) from a 33 ps slew. There ``buf_8`` takes 73.8 fJ, 10.3 uW (the leaves
+  measure 10.3 uW each), and ``buf_4`` 37.2 fJ, 5.2 uW, so the 863 leaves save
+  4.42 mW. The ``buf_4`` input is 3.70 fF against 8.57 fF, which takes 4.86 fF x
+  (1.2 V)^2 x 140.02 MHz = 0.98 uW off the trunk net for each leaf, 0.85 mW in
+  all. At the heaviest leaf (66 fF) ``buf_4`` gives a transition of 81 ps and adds
+  about 21 ps of delay on average.
+- Trunk sizing. A level 1 buffer drives 65.6 fF on average, 41 fF once its leaves are
+  ``buf_4``, and a level 2 buffer 57 fF. There ``buf_16`` takes 145 fJ (measured
+  20.4 uW a buffer) and ``buf_8`` 74 fJ, 10.3 uW, with transitions of at most 50 and
+  84 ps, so the 237 buffers save 2.36 mW. Their inputs drop from 17.05 to 8.57 fF,
+  another 0.41 mW on the nets above. Levels 3 to 5 drive 166 to 240 fF and keep
+  ``buf_16``.
+- Fewer trunk buffers. Level 1 carries 872 loads on 160 buffers (5.45 each) and
+  level 2 carries 160 buffers and 257 gates on 77. With clusters of seven loads on
+  average, level 1 needs 125 buffers and level 2 needs 55, so 57 ``buf_8`` go, each
+  10.3 uW inside and 1.7 uW at its input, 0.68 mW. Their wire is counted as kept.
+- ``dc_clk`` and ``pclk`` trees. The tree builder used ``buf_16`` at every level of
+  both. Their 129 leaves as ``buf_4`` and 46 upper buffers as ``buf_8``, at 80 and
+  50 MHz, save 1.20 mW, and dropping the 15 dummy loads saves 0.03 mW.
+- Pads. The 151 delay cells take 0.83 mW (5.5 uW each) and are dropped, while the 272
+  ``buf_2`` pads (4.0 uW each) are counted as kept. If every branch that had a delay
+  cell still needs a ``buf_2`` pad, this line falls to 0.23 mW.
+- Sizing and buffering. The flow timed with the kit's Liberty and sign-off with the
+  installed flow's copy, and the flow's final slack read -0.051 ns where sign-off read
+  +0.158 ns, so the flow repaired paths that sign-off calls met. The repair buffers
+  take 5.12 mW, of which 3.88 mW is the switching of the wires they drive, which stays
+  whoever drives them. Their own internal power is 1.24 mW: 0.77 mW in ``buf_1`` and
+  0.47 mW in 924 buffers of drive 2 and above. The 198 logic cells of drive 2 and
+  above take 0.07 mW inside. The estimate takes a quarter of the ``buf_1`` repair
+  buffers as removed (0.19 mW) and half the internal power of the cells of drive 2
+  and above as recovered by downsizing (0.27 mW), 0.46 mW in all. The 633 hold
+  buffers (0.51 mW) are counted as kept.
+- Scan flip-flop. All 9,235 flip-flops of 1.2 are ``sg13g2_sdfrbpq_1``, which has no
+  inverted output, so this lever saves nothing.
+- Spare cells. Each group's spare clock gate hangs on a ``clk`` leaf with its enable
+  tied low. Its clock pin takes 15.1 fJ, 2.1 uW (the 257 gates of 1.2 measure 2.13 uW
+  each), and its 4.98 fF input adds 1.0 uW on the leaf net. The spare flip-flops'
+  clock pins and the tied inputs do not switch, and a group leaks 4.2 nW at typical.
+  About 50 groups cost 0.16 mW.
+
+The budget leaves 0.1 mW. Not counted are leaves light enough for ``buf_2`` (286 leaves
+stay under an 80 ps transition with it, about 0.7 mW more) and fewer ``buf_2`` pads. A
+trial layout with only the tree and sizing changes is measured at the same workload
+and window before a full run.
+
+Targets of release 1.3
+----------------------
+
+The targets of release 1.3 are listed below. Power and clock-pin slew are goals of
+the block's sign-off configuration, and the others are judged by the project's own
+checks.
+
+=========================  =============================================  ==========================
+Figure                     Target                                         Release 1.2
+=========================  =============================================  ==========================
+Power, peak workload       at most 125.0 mW, same workload and window     136.0 mW
+Clock-pin slew, typical    at most 142.5 ps, with no dummy load           148.4 ps, 15 dummy loads
+``clk`` skew, slow         at most 0.357 ns, section `Clock tree`_        0.300 ns
+``clk`` insertion, slow    at most 1.786 ns, section `Clock tree`_        1.689 ns
+Flow's setup slack, slow   within 0.05 ns of sign-off's                   -0.051 against +0.158 ns
+Supply EM least margin     at least 10% on every layer and via at 1.25    4.7%, Metal1, about 10 um
+                           times peak current                             south of the keep-out edge
+Spare cells                about 1.5% of the cells, in groups of about    none
+                           16, every standard cell within 150 um of a
+                           group
+=========================  =============================================  ==========================
+
+A spare group holds two scan flip-flops, two 2-input multiplexers, four NAND2, four
+NOR2, four inverters and two 4x buffers, with a spare clock gate for its flip-flops
+and the tie cells of its inputs.
 
 
 Polarity ECO
