@@ -30,18 +30,9 @@ write_verilog -include_pwr_gnd $flow_dir/final/${top}_power.v
 # Extraction
 # ---------------------------------------------------------------------------
 
-# Nominal extraction rules of the installed flow for this kit; sign-off
-# extracts again with its own corners.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $flow_dir/final/$top.spef
-
-# Sign-off scales the capacitance by 1.12 at the slow corner and 0.88 at
-# the fast one, and the reports here follow it
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $flow_dir/final/slow.spef
-adjust_rc -cc_factor 0.88 -gndc_factor 0.88
-write_spef $flow_dir/final/fast.spef
+# Sign-off's extraction and corner files, each read at its own corner
+source flow/parasitics.tcl
+write_parasitics $flow_dir/final
 read_spef -corner slow $flow_dir/final/slow.spef
 read_spef -corner fast $flow_dir/final/fast.spef
 

@@ -37,6 +37,18 @@ proc write_summary {stage} {
     puts $report [format "%-8s %-12s %s" $clock "hold, fast" [clock_slack $clock min fast]]
   }
 
+  # Worst setup over every path group at slow, the figure that the
+  # correlation check compares with sign-off's
+  set worst ""
+  foreach end [find_timing_paths -path_delay max -corner slow] {
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  puts $report ""
+  puts $report [format "%-30s %.3f" "worst setup, slow (ns)" $worst]
+
   # Area against the free core (core less keep-out)
   set cell_area  0.0
   set macro_area 0.0
