@@ -249,8 +249,10 @@ foreach lower [lrange $column 0 end-1] upper [lrange $column 1 end] {
     [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}] $widened]
 }
 
-# Keep-out corner: the stripes end at the keep-out, and the rows below its
-# south-west corner carry current around it, so Metal5 is widened there too.
+# Keep-out edge: the TopMetal1 stripes under the keep-out stop at its south
+# edge and carry less load than those west of it, so current runs west in
+# the rows below the edge. Metal5 is widened in a band below the whole edge
+# and three pitches past its west end.
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if {[[$box getTechLayer] getName] ne "TopMetal1"} {
@@ -260,9 +262,9 @@ foreach obstruction [$block getObstructions] {
   set widened 0
   foreach net {VDD VSS} {
     incr widened [lindex [open_window [$block findNet $net] [expr {[$box xMin] - $reach}] \
-      [expr {[$box xMin] + $reach}] $y0 [$box yMin]] 1]
+      [$box xMax] $y0 [$box yMin]] 1]
   }
-  puts [format "keep-out corner at %.2f, %.2f: %d Metal5 stripes widened" \
+  puts [format "keep-out edge from %.2f, %.2f: %d Metal5 stripes widened" \
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $widened]
 }
 
