@@ -163,44 +163,6 @@ proc check_crossings {} {
 }
 
 # ---------------------------------------------------------------------------
-# Pins
-# ---------------------------------------------------------------------------
-
-# Each side takes the ports that match its patterns. The regions (edge, low
-# and high coordinate in um) come from the floorplan and are kept in the
-# database, so that later stages can place the pins again.
-proc constrain_pins {regions} {
-  set block [ord::get_db_block]
-  dict for {side region} $regions {
-    set patterns $::env(PINS_[string toupper $side])
-    set names {}
-    foreach bterm [$block getBTerms] {
-      foreach pattern $patterns {
-        if {[string match $pattern [$bterm getName]]} {
-          lappend names [$bterm getName]
-          break
-        }
-      }
-    }
-    lassign $region edge low high
-    set_io_pin_constraint -pin_names $names -region [format "%s:%.2f-%.2f" $edge $low $high]
-    if {[odb::dbStringProperty_find $block "pin_region_$side"] eq "NULL"} {
-      odb::dbStringProperty_create $block "pin_region_$side" $region
-    }
-  }
-}
-
-# Constraints kept by the floorplan
-proc restore_pin_constraints {} {
-  set block [ord::get_db_block]
-  set regions [dict create]
-  foreach side {west east south} {
-    dict set regions $side [[odb::dbStringProperty_find $block "pin_region_$side"] getValue]
-  }
-  constrain_pins $regions
-}
-
-# ---------------------------------------------------------------------------
 # Supplies
 # ---------------------------------------------------------------------------
 

@@ -16,8 +16,51 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------------------
-# Outline
+# Outline and pins
 # ---------------------------------------------------------------------------
+
+# Die, rows, macros and every signal pin as release 1.2 has them, from the
+# committed pins-and-outline DEF, so that the block stays a drop-in for it.
+# The core is the rows' bounding box, and the rows are already cut at the
+# keep-out and the macro halos. The DEF's supply pins have no port in the
+# netlist and are skipped (ODB-0247); the grid makes them.
+set pins_def flow/pins_outline.def
+read_def -floorplan_initialize $pins_def
+
+# The macros are placed again below by their own rule, which must give the
+# DEF's places. They are unplaced first, since place_macro takes a macro's
+# own old place for an overlap (MPL-0041).
+set release_places [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst isPlaced]} {
+    dict set release_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+    $inst setPlacementStatus UNPLACED
+  }
+}
+
+# Every port placed and fixed, and no signal pin of the DEF left over
+set file [open $pins_def]
+set def_pins [regexp -all -line {^\s*- \S+ \+ NET \S+ \+ DIRECTION} [read $file]]
+close $file
+set pin_errors {}
+foreach bterm [$block getBTerms] {
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    lappend pin_errors "[$bterm getName] has no pin in $pins_def"
+  }
+  foreach pin $pins {
+    if {[$pin getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend pin_errors "[$bterm getName] is [$pin getPlacementStatus]"
+    }
+  }
+}
+if {$def_pins != [llength [$block getBTerms]]} {
+  lappend pin_errors "$pins_def has $def_pins signal pins, the netlist [llength [$block getBTerms]] ports"
+}
+if {[llength $pin_errors]} {
+  puts [join $pin_errors "\n"]
+  error "pins differ from $pins_def"
+}
 
 # Cell and macro area of the synthesized netlist (um2)
 set cell_area  0.0
@@ -37,53 +80,19 @@ foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite CoreSite]
   }
 }
-set site_width   [expr {double([$site getWidth]) / $dbu}]
-set row_height   [expr {double([$site getHeight]) / $dbu}]
-set margin_x     [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
-set margin_y     [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
-set aspect       $::env(ASPECT_RATIO)
-set keepout_w    $::env(KEEPOUT_WIDTH)
-set keepout_h    $::env(KEEPOUT_HEIGHT)
-set target       $::env(UTILIZATION)
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set keepout_w  $::env(KEEPOUT_WIDTH)
+set keepout_h  $::env(KEEPOUT_HEIGHT)
 
-# The die width is a multiple of 12 um, so that W/10 and the stripe pitch
-# W/50 fall on the 5 nm grid and W on the site grid, and the core holds whole
-# rows. The width whose starting utilization, (cells + macros) / (core less
-# keep-out), lies closest to the target is taken.
-proc snapped_height {width} {
-  global aspect margin_y row_height
-  set rows [expr {round(($width / $aspect - 2 * $margin_y) / $row_height)}]
-  return [expr {$rows * $row_height + 2 * $margin_y}]
-}
-
-proc utilization_at {width} {
-  global margin_x margin_y keepout_w keepout_h cell_area macro_area
-  set height [snapped_height $width]
-  set core [expr {($width - 2 * $margin_x) * ($height - 2 * $margin_y)}]
-  set keepout_x0 [expr {floor((1 - $keepout_w) * $width / 0.005) * 0.005}]
-  set keepout_y0 [expr {floor((1 - $keepout_h) * $height / 0.005) * 0.005}]
-  set keepout [expr {($width - $margin_x - $keepout_x0) * ($height - $margin_y - $keepout_y0)}]
-  return [expr {($cell_area + $macro_area) / ($core - $keepout)}]
-}
-
-set die_width 0
-set error 1.0
-for {set width 600.0} {$width <= 6000.0} {set width [expr {$width + 12.0}]} {
-  if {abs([utilization_at $width] - $target) < $error} {
-    set error [expr {abs([utilization_at $width] - $target)}]
-    set die_width $width
-  }
-}
-set die_height [snapped_height $die_width]
-
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$die_width - $margin_x}]
-set core_y1 [expr {$die_height - $margin_y}]
-
-initialize_floorplan -site CoreSite \
-  -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+set die        [$block getDieArea]
+set core       [$block getCoreArea]
+set die_width  [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+set core_x0    [expr {double([$core xMin]) / $dbu}]
+set core_y0    [expr {double([$core yMin]) / $dbu}]
+set core_x1    [expr {double([$core xMax]) / $dbu}]
+set core_y1    [expr {double([$core yMax]) / $dbu}]
 
 # ---------------------------------------------------------------------------
 # Tracks
@@ -120,18 +129,6 @@ foreach layer [$tech getLayers] {
   odb::dbObstruction_create $block $layer \
     [expr {round($keepout_x0 * $dbu)}] [expr {round($keepout_y0 * $dbu)}] \
     [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
-}
-
-# Rows stop short of the keep-out
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= round($keepout_y0 * $dbu) || [$box xMax] <= round($keepout_x0 * $dbu)} {
-    continue
-  }
-  set sites [expr {int((round($keepout_x0 * $dbu) - [$box xMin]) / [$site getWidth])}]
-  odb::dbRow_create $block [$row getName] $site [$box xMin] [$box yMin] [$row getOrient] \
-    HORIZONTAL $sites [$site getWidth]
-  odb::dbRow_destroy $row
 }
 
 # ---------------------------------------------------------------------------
@@ -181,7 +178,6 @@ foreach name $buffer_macros orient {MX R0 MX R0} gap $gaps {
   place_macro -macro_name $name -location [list $column_x $y] -orientation $orient -exact
   set y [snap_up [expr {$y + $buffer_h + $gap}] $row_height $core_y0]
 }
-set column_y1 $y
 
 # Survivor block: flush with the south and east core edges, TB0 to TB3 (MX)
 # on the south edge and TB4 to TB7 (R0) across the channel above them
@@ -193,10 +189,8 @@ for {set column 3} {$column >= 0} {incr column -1} {
     -orientation MX -exact
   place_macro -macro_name [lindex $survivor_macros [expr {$column + 4}]] -location [list $x $upper_y] \
     -orientation R0 -exact
-  set survivor_x0 $x
   set x [snap_down [expr {$x - $halo - $survivor_w}] $site_width $core_x0]
 }
-set survivor_y1 [expr {$upper_y + $survivor_h}]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -221,6 +215,13 @@ proc overlap {a b} {
   return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
+proc halo_box {inst} {
+  global halo
+  lassign [box_um $inst] x0 y0 x1 y1
+  return [list [expr {$x0 - $halo + 0.001}] [expr {$y0 - $halo + 0.001}] \
+    [expr {$x1 + $halo - 0.001}] [expr {$y1 + $halo - 0.001}]]
+}
+
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -239,91 +240,38 @@ foreach inst $macros {
   if {[overlap [list $x0 $y0 $x1 $y1] $keepout]} {
     lappend illegal "[$inst getName] enters the keep-out"
   }
-  set halo_box [list [expr {$x0 - $halo + 0.001}] [expr {$y0 - $halo + 0.001}] \
-    [expr {$x1 + $halo - 0.001}] [expr {$y1 + $halo - 0.001}]]
   foreach other $macros {
-    if {$other ne $inst && [overlap $halo_box [box_um $other]]} {
+    if {$other ne $inst && [overlap [halo_box $inst] [box_um $other]]} {
       lappend illegal "[$other getName] lies within the halo of [$inst getName]"
+    }
+  }
+  set place [list {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $release_places [$inst getName]]} {
+    lappend illegal "[$inst getName] has no place in $pins_def"
+  } elseif {$place ne [dict get $release_places [$inst getName]]} {
+    lappend illegal "[$inst getName] lies at $place, $pins_def at [dict get $release_places [$inst getName]]"
+  }
+}
+
+# The rows come cut for the macro places of release 1.2, so a row in a halo
+# means that a macro has moved
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_box [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  if {[overlap $row_box $keepout]} {
+    lappend illegal "[$row getName] enters the keep-out"
+  }
+  foreach inst $macros {
+    if {[overlap $row_box [halo_box $inst]]} {
+      lappend illegal "[$row getName] enters the halo of [$inst getName]"
     }
   }
 }
 if {[llength $illegal]} {
-  puts [join $illegal "\n"]
+  puts [join [lrange $illegal 0 40] "\n"]
   error "[llength $illegal] macro placement errors"
 }
-
-# Rows are cut under the macros and their halos
-cut_rows -halo_width_x $halo -halo_width_y $halo
-
-# ---------------------------------------------------------------------------
-# Pins
-# ---------------------------------------------------------------------------
-
-# West: sample input beside the buffer column. East: bit output between the
-# survivor block and the keep-out. South: APB, core clock and test, west of
-# the survivor block.
-set pin_regions [dict create \
-  west  [list left   [expr {$core_y0 + $::env(COLUMN_BOTTOM)}] $column_y1] \
-  east  [list right  [expr {$survivor_y1 + $halo}] [expr {$keepout_y0 - $halo}]] \
-  south [list bottom [expr {$core_x0 + $halo}] [expr {$survivor_x0 - $halo}]]]
-
-# Core clock pin below the centroid of its sinks, at most as far east as the
-# south region reaches. Registers are not placed yet and spread over the rows,
-# so the centroid of the row area stands in for them, while the macro clock
-# pins count at their own places. place_pin leaves the pin FIRM, so the pin
-# placer keeps it here in this stage and in global placement.
-proc clock_sinks {net registers_name macro_pins_name} {
-  upvar $registers_name registers $macro_pins_name macro_pins
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set gated [$inst findITerm GCLK]
-    if {$gated ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
-      if {[$gated getNet] ne "NULL"} {
-        clock_sinks [$gated getNet] registers macro_pins
-      }
-    } elseif {[[$inst getMaster] isBlock]} {
-      lappend macro_pins [lrange [$iterm getAvgXY] 1 2]
-    } else {
-      incr registers
-    }
-  }
-}
-
-set registers  0
-set macro_pins {}
-clock_sinks [[$block findBTerm clk] getNet] registers macro_pins
-
-set row_area 0.0
-set row_x    0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set area [expr {double([$box dx]) * [$box dy]}]
-  set row_area [expr {$row_area + $area}]
-  set row_x [expr {$row_x + $area * ([$box xMin] + [$box xMax]) / 2.0}]
-}
-set sum_x [expr {$registers * $row_x / $row_area}]
-foreach point $macro_pins {
-  set sum_x [expr {$sum_x + [lindex $point 0]}]
-}
-set centroid_x [expr {$sum_x / ($registers + [llength $macro_pins]) / $dbu}]
-
-set pin_layer    [$tech findLayer $::env(PIN_LAYER_V)]
-set pin_pitch    [expr {double([$pin_layer getPitchX]) / $dbu}]
-set pin_width    [expr {2.0 * [$pin_layer getWidth] / $dbu}]
-set pin_depth    [expr {double($::env(CLOCK_PIN_DEPTH))}]
-set south_east   [expr {[lindex [dict get $pin_regions south] 2] - $pin_pitch}]
-set clock_pin_x  [expr {floor(min($centroid_x, $south_east) / $pin_pitch) * $pin_pitch}]
-place_pin -pin_name clk -layer $::env(PIN_LAYER_V) \
-  -location [list $clock_pin_x [expr {$pin_depth / 2}]] \
-  -pin_size [list $pin_width $pin_depth]
-puts [format "clk pin at x = %.2f um: sink centroid %.2f um (%d registers, %d macro pins), region ends at %.2f um" \
-  $clock_pin_x $centroid_x $registers [llength $macro_pins] [lindex [dict get $pin_regions south] 2]]
-
-constrain_pins $pin_regions
-place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V)
 
 # ---------------------------------------------------------------------------
 # Report
@@ -346,7 +294,9 @@ foreach {label value} [list \
   "cell area (um2)"           [format "%.0f" $cell_area] \
   "macro area (um2)"          [format "%.0f" $macro_area] \
   "free core area (um2)"      [format "%.0f" [expr {$core_area - $keepout_area}]] \
-  "starting utilization"      [format "%.4f" $utilization]] {
+  "starting utilization"      [format "%.4f" $utilization] \
+  "rows"                      [llength [$block getRows]] \
+  "pins"                      [format "%d, from %s" [llength [$block getBTerms]] $pins_def]] {
   puts $report [format "%-26s %s" $label $value]
 }
 close $report

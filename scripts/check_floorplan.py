@@ -34,6 +34,9 @@ CHAIN_CLOCKS          = ["clk"] * 6 + ["dc_clk", "pclk"]
 ROUTING_LAYERS        = ("Metal2", "TopMetal1")
 CHIP_LAYERS           = {"TopMetal2", "TopVia2"}
 
+# Die, rows, macros and pins of release 1.2, which the block must keep
+PINS_OUTLINE          = "flow/pins_outline.def"
+
 PIN_SIDES = {
     "west":  ["s_axis_*", "dc_clk", "dc_rst_n"],
     "east":  ["m_axis_*"],
@@ -306,6 +309,134 @@ def check_layers(block, dbu):
 
 
 # ---------------------------------------------------------------------------
+# Release outline and pins
+# ---------------------------------------------------------------------------
+
+DEF_ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
+               "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
+
+
+def read_outline(path):
+    """Die, rows, components and pins of the pins-and-outline DEF, in DEF
+    units. Each pin is a set of (layer, x0, y0, x1, y1) boxes."""
+    outline = {"units": None, "die": None, "rows": [], "components": {}, "pins": {}, "directions": {}}
+    with open(path) as handle:
+        text = "\n".join(line.split("#", 1)[0] for line in handle)
+    section = None
+    for statement in text.split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+        if section and words[:2] == ["END", section]:
+            section = None
+            words = words[2:]
+            if not words:
+                continue
+        if words[0] in ("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN") or words == ["END", "DESIGN"]:
+            continue
+        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            outline["units"] = numbers[0]
+        elif words[0] == "DIEAREA" and len(numbers) == 4:
+            outline["die"] = tuple(numbers)
+        elif words[0] == "ROW" and len(words) == 13 and words[6:12:2] == ["DO", "BY", "STEP"]:
+            x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
+            outline["rows"].append((words[2], x, y, words[5], count, step))
+        elif words[0] in ("COMPONENTS", "PINS") and len(words) == 2:
+            section = words[0]
+        elif section == "COMPONENTS" and words[0] == "-" and words[3:5] == ["+", "FIXED"] and len(numbers) == 2:
+            outline["components"][words[1]] = (numbers[0], numbers[1], words[-1])
+        elif section == "PINS" and words[0] == "-" and "DIRECTION" in words:
+            name = words[1]
+            outline["directions"][name] = words[words.index("DIRECTION") + 1]
+            boxes = set()
+            for port in " ".join(words).split("+ PORT")[1:]:
+                match = re.search(r"\+ FIXED \( (-?\d+) (-?\d+) \) N$", port.strip())
+                if match is None:
+                    raise ValueError(f"pin {name} has a port without a FIXED N place")
+                x, y = int(match.group(1)), int(match.group(2))
+                for layer, x0, y0, x1, y1 in re.findall(
+                        r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+                    boxes.add((layer, x + int(x0), y + int(y0), x + int(x1), y + int(y1)))
+            if not boxes:
+                raise ValueError(f"pin {name} has no shape")
+            outline["pins"][name] = boxes
+        else:
+            raise ValueError(f"unparsed statement '{' '.join(words)[:60]}'")
+    if outline["units"] is None or outline["die"] is None or not outline["rows"] or not outline["pins"]:
+        raise ValueError("units, die area, rows or pins are missing")
+    return outline
+
+
+def check_release(block, dbu):
+    try:
+        outline = read_outline(PINS_OUTLINE)
+    except (OSError, ValueError, IndexError) as error:
+        fail(f"outline: cannot read {PINS_OUTLINE}: {error}")
+        return
+    if outline["units"] != dbu:
+        fail(f"outline: {PINS_OUTLINE} has {outline['units']} units per micron, the database {dbu}")
+        return
+
+    def um(box):
+        return "(" + ", ".join(f"{value / dbu:.3f}" for value in box) + ")"
+
+    def shape(entry):
+        return f"{entry[0]} {um(entry[1:])}"
+
+    # Die, and the core as the bounding box of the rows
+    die = block.getDieArea()
+    die = (die.xMin(), die.yMin(), die.xMax(), die.yMax())
+    if die != outline["die"]:
+        fail(f"outline: die {um(die)} differs from {PINS_OUTLINE} {um(outline['die'])}")
+    if not block.getRows():
+        fail("rows: the database has none")
+        return
+    height = block.getRows()[0].getSite().getHeight()
+    rows = set(outline["rows"])
+    core = (min(row[1] for row in rows), min(row[2] for row in rows),
+            max(row[1] + row[4] * row[5] for row in rows), max(row[2] for row in rows) + height)
+    box = block.getCoreArea()
+    box = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    if box != core:
+        fail(f"outline: core {um(box)} differs from {PINS_OUTLINE} {um(core)}")
+    ours = {(row.getSite().getName(), *row.getOrigin(), DEF_ORIENTS[row.getOrient()],
+             row.getSiteCount(), row.getSpacing()) for row in block.getRows()}
+    if ours != rows:
+        fail(f"rows: {len(ours - rows)} rows of the database and {len(rows - ours)} of "
+             f"{PINS_OUTLINE} have no match")
+
+    # Macros at their release places
+    macros = {inst.getName(): (*inst.getLocation(), DEF_ORIENTS[inst.getOrient()])
+              for inst in block.getInsts() if inst.getMaster().isBlock()}
+    for name in sorted(set(macros) | set(outline["components"])):
+        if macros.get(name) != outline["components"].get(name):
+            fail(f"macro {name}: at {macros.get(name)}, {PINS_OUTLINE} has {outline['components'].get(name)}")
+
+    # Every pin, supplies included, with the same shapes on the same layers
+    equal = 0
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        release = outline["pins"].get(name)
+        boxes = {(box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                 for pin in bterm.getBPins() for box in pin.getBoxes()}
+        if release is None:
+            fail(f"pin {name}: not in {PINS_OUTLINE}")
+        elif bterm.getIoType() != outline["directions"][name]:
+            fail(f"pin {name}: {bterm.getIoType()}, {outline['directions'][name]} in {PINS_OUTLINE}")
+        elif boxes != release:
+            found = [f"has {shape(entry)}" for entry in sorted(boxes - release)[:1]]
+            lost = [f"lacks {shape(entry)}" for entry in sorted(release - boxes)[:1]]
+            fail(f"pin {name}: differs from {PINS_OUTLINE} ({', '.join(found + lost)})")
+        else:
+            equal += 1
+    for name in sorted(set(outline["pins"]) - {bterm.getName() for bterm in block.getBTerms()}):
+        fail(f"pin {name}: in {PINS_OUTLINE}, not in the database")
+    print(f"release outline: {equal} of {len(outline['pins'])} pins, {len(rows)} rows and "
+          f"{len(outline['components'])} macros in {PINS_OUTLINE}")
+
+
+# ---------------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------------
 
@@ -493,6 +624,7 @@ def main():
     check_keepout(block, dbu, keepout)
     macros = check_macros(block, dbu, core, keepout)
     check_pins(block, dbu, die, macros)
+    check_release(block, dbu)
     check_taps(block, dbu, die)
     check_layers(block, dbu)
     check_chains(block)

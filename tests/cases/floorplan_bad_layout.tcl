@@ -31,6 +31,20 @@ odb::dbBox_create $pin [$tech findLayer Metal2] $x [expr {[$die yMax] - 400}] \
   [expr {$x + 200}] [$die yMax]
 $pin setPlacementStatus PLACED
 
+# Output pin moved four Metal3 tracks north along its own edge, which only
+# the comparison with the release pins finds
+set bterm [$block findBTerm "m_axis_tdata\[5\]"]
+set box   [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+set layer [$box getTechLayer]
+set shift [expr {4 * [$layer getPitchY]}]
+set moved [list [$box xMin] [expr {[$box yMin] + $shift}] [$box xMax] [expr {[$box yMax] + $shift}]]
+foreach pin [$bterm getBPins] {
+  odb::dbBPin_destroy $pin
+}
+set pin [odb::dbBPin_create $bterm]
+odb::dbBox_create $pin $layer {*}$moved
+$pin setPlacementStatus FIRM
+
 # Supply strap on the chip's TopMetal2
 set strap [odb::dbSWire_create [$block findNet VDD] ROUTED]
 odb::dbSBox_create $strap [$tech findLayer TopMetal2] 0 [expr {[$die yMax] / 2}] \
