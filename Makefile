@@ -55,6 +55,9 @@ mbist_faults_bad:
 -include flow/flow.mk
 -include scripts/gate.mk
 -include scripts/layout_checks.mk
+-include scripts/pins.mk
+-include scripts/correlation.mk
+-include scripts/spares.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -66,7 +69,8 @@ mbist_faults_bad:
 SIGNOFF_OUT := build/signoff/full
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-OWN_CHECKS  := gate_scan gate_xcheck gate_mbist check_em check_clocks check_floorplan check_views
+OWN_CHECKS  := gate_scan gate_xcheck gate_mbist check_em check_clocks check_floorplan check_views \
+               check_correlation check_spares
 
 signoff: $(FINAL_GDS) views
 	@status=0; failed=""; \

@@ -263,6 +263,7 @@ clock_tree_synthesis \
   -clk_nets $other_nets \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \
+  -dont_use_dummy_load \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
@@ -489,8 +490,9 @@ proc pad_branches {nodes} {
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
   set floor [expr {$latest - $::env(CLOCK_BALANCE_TARGET)}]
   foreach node $nodes {
-    set input [lindex $node 2]
-    set inst [$input getInst]
+    lassign $node inst_name term_name
+    set inst [$block findInst $inst_name]
+    set input [$inst findITerm $term_name]
     set times {}
     foreach sink [branch_sinks $inst] {
       if {[dict exists $arrivals $sink]} {
@@ -517,25 +519,144 @@ proc pad_branches {nodes} {
     if {$chosen eq ""} {
       continue
     }
-    set pad [odb::dbInst_create $block [$db findMaster $chosen] "clock_pad_${pads}_buffer"]
-    set net [clock_net "clock_pad_${pads}_net"]
-    $net setNonDefaultRule $ndr
-    set parent [$input getNet]
-    $input disconnect
-    $input connect $net
-    [$pad findITerm X] connect $net
-    [$pad findITerm A] connect $parent
-    $pad setLocation {*}[$inst getLocation]
-    $pad setPlacementStatus PLACED
-    incr pads
+    lassign [split $chosen *] cell count
+    if {$count eq ""} {
+      set count 1
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      set pad [odb::dbInst_create $block [$db findMaster $cell] "clock_pad_${pads}_buffer"]
+      set net [clock_net "clock_pad_${pads}_net"]
+      lappend ::pad_nets $net
+      set parent [$input getNet]
+      $input disconnect
+      $input connect $net
+      [$pad findITerm X] connect $net
+      [$pad findITerm A] connect $parent
+      $pad setLocation {*}[$inst getLocation]
+      $pad setPlacementStatus PLACED
+      set input [$pad findITerm A]
+      incr pads
+    }
   }
-  puts "clk balance: $pads pad cells, latest arrival [format %.3f $latest] ns, floor [format %.3f $floor] ns"
+  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+  puts "clk balance: $pads pad cells, arrivals before [format %.3f $earliest] to [format %.3f $latest] ns,\
+    floor [format %.3f $floor] ns"
 }
+
+# ---------------------------------------------------------------------------
+# Clock buffer sizing
+# ---------------------------------------------------------------------------
+
+# Tree buffers are built large and then take the smallest size whose loads
+# still see a slew within CLOCK_SIZE_SLEW at the slow corner, on the global
+# route of the tree, from the leaves up, since a smaller leaf lightens the
+# net above it. Only the leaves and the first two trunk levels of clk are
+# sized: a weaker buffer higher up adds insertion delay that the bar can't
+# spare.
+# The dc_clk and pclk trees are sized at every level. The pin buffer, pads
+# and the late branch keep their cells.
+proc load_slew {name} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]]] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+proc tree_depths {} {
+  set block [ord::get_db_block]
+  set depths [dict create]
+  foreach clock {clk dc_clk pclk} {
+    set queue [list [list [[$block findBTerm $clock] getNet] 0]]
+    while {[llength $queue]} {
+      set queue [lassign $queue entry]
+      lassign $entry net depth
+      foreach iterm [$net getITerms] {
+        if {![carries $iterm]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $depths [$inst getName]]} {
+          continue
+        }
+        dict set depths [$inst getName] $depth
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [list [$output getNet] [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+  }
+  return $depths
+}
+
+proc size_clock_buffers {} {
+  set block [ord::get_db_block]
+  set depths [tree_depths]
+  set order [lsort -integer -decreasing -stride 2 -index 1 $depths]
+  set sizes [dict create]
+  foreach {name depth} $order {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master]} {
+      continue
+    }
+    set candidates {}
+    foreach {pattern masters} $::env(CLOCK_SIZES) {
+      if {[string match $pattern $name]} {
+        set candidates [split $masters ,]
+        break
+      }
+    }
+    set chosen $master
+    foreach candidate $candidates {
+      if {$candidate eq $master} {
+        break
+      }
+      replace_cell [get_cells $name] $candidate
+      if {[load_slew $name] <= $::env(CLOCK_SIZE_SLEW)} {
+        set chosen $candidate
+        break
+      }
+    }
+    if {[[$inst getMaster] getName] ne $chosen} {
+      replace_cell [get_cells $name] $chosen
+    }
+    dict incr sizes "$master to $chosen"
+  }
+  dict for {change count} $sizes {
+    puts "clock buffers sized, $change: $count"
+  }
+}
+
+# Sizing swaps masters, so the pad step finds its nodes by name
+proc node_names {nodes} {
+  return [lmap node $nodes {
+    set iterm [lindex $node 2]
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]
+}
+set pad_groups [list [node_names $gates_and_trunk1] [node_names [concat $leaf_nodes $gated_leaves]]]
+
+global_route -start_incremental
+size_clock_buffers
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# ---------------------------------------------------------------------------
+# Balance pads
+# ---------------------------------------------------------------------------
 
 # First trunk buffers and gates first, then the leaf buffers, whose own
 # registers lie close together and leave a pad more room
 set pads 0
-foreach nodes [list $gates_and_trunk1 [concat $leaf_nodes $gated_leaves]] {
+set ::pad_nets {}
+foreach nodes $pad_groups {
   global_route -start_incremental
   pad_branches $nodes
   detailed_placement
@@ -543,6 +664,12 @@ foreach nodes [list $gates_and_trunk1 [concat $leaf_nodes $gated_leaves]] {
   estimate_parasitics -global_routing
 }
 set routed_arrivals [lsort -real [dict values [judged_arrivals]]]
+
+# The pad nets take the trunk rule only now: with it, the incremental global
+# route of the second pass stopped on a heap underflow (GRT-0183).
+foreach net $::pad_nets {
+  $net setNonDefaultRule $ndr
+}
 
 # ---------------------------------------------------------------------------
 # Repair

@@ -41,9 +41,10 @@ set_dont_use $::env(DONT_USE)
 # all three rounds (137d454), sizing put delay cells in as fanout buffers
 # instead (sg13g2_dlygate4sd3_1 into 238 fF) and the rounds ended at -0.428,
 # -1.710 and -0.736 ns (runs/pass_137d454.rst).
-if {[info exists ::eco_large_buffers]} {
-  set_dont_use $::env(ECO_DONT_USE)
-}
+# Every round now sizes with the larger buffers only, so no round adds a
+# buffer that a later one must upsize. Delay cells are barred as well while
+# slew and setup are repaired, and freed again for hold.
+set_dont_use $::env(ECO_DONT_USE)
 set_thread_count $::env(ECO_THREADS)
 file mkdir $flow_dir/$stage
 set start [clock seconds]
@@ -195,7 +196,9 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -skip_buffer_removal -skip_gate_cloning -max_buffer_percent $::env(ECO_SETUP_BUFFER_PERCENT)
+unset_dont_use $::env(ECO_HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+set_dont_use $::env(ECO_HOLD_CELLS)
 puts "macro pins buffered: [buffer_macro_pins $::env(MACRO_FANOUT_BUFFER)]"
 set repaired [worst_slacks "estimated, after repair"]
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3

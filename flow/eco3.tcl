@@ -7,5 +7,4 @@
 # input slews that the second had left (runs/probe_eco3_b0c1672.rst).
 set ::eco_input eco2
 set ::eco_stage eco3
-set ::eco_large_buffers 1
 source flow/eco.tcl

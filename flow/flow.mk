@@ -16,6 +16,7 @@ SYNTH_NETLIST  := $(FLOW_DIR)/synth/$(TOP).v
 FLOORPLAN_DB   := $(FLOW_DIR)/floorplan/$(TOP).odb
 SCAN_DB        := $(FLOW_DIR)/scan/$(TOP).odb
 GRID_DB        := $(FLOW_DIR)/grid/$(TOP).odb
+SPARES_DB      := $(FLOW_DIR)/spares/$(TOP).odb
 GLOBAL_DB      := $(FLOW_DIR)/global_place/$(TOP).odb
 PLACE_DB       := $(FLOW_DIR)/place/$(TOP).odb
 CTS_DB         := $(FLOW_DIR)/cts/$(TOP).odb
@@ -39,18 +40,28 @@ $(FLOW_DIR)/stamps/synth.md5: FORCE
 $(FLOW_DIR)/stamps/eco.md5: FORCE
 	@flow/inputs.sh $@ flow/eco.tcl flow/trunk_wires.tcl $(FLOW_COMMON)
 
+$(FLOW_DIR)/stamps/floorplan.md5: FORCE
+	@flow/inputs.sh $@ flow/floorplan.tcl flow/pins_outline.def $(FLOW_COMMON)
+
+$(FLOW_DIR)/stamps/cts.md5: FORCE
+	@flow/inputs.sh $@ flow/cts.tcl flow/spares_clock.tcl $(FLOW_COMMON)
+
+$(FLOW_DIR)/stamps/final.md5: FORCE
+	@flow/inputs.sh $@ flow/final.tcl flow/parasitics.tcl $(FLOW_COMMON)
+
 $(FLOW_DIR)/stamps/%.md5: FORCE
 	@flow/inputs.sh $@ flow/$*.tcl $(FLOW_COMMON)
 
 FORCE:
 
-.PHONY: synth floorplan scan grid global_place place cts global_route route eco eco2 eco3 final gds views check_floorplan \
+.PHONY: synth floorplan scan grid spares global_place place cts global_route route eco eco2 eco3 final gds views check_floorplan \
         check_floorplan_bad flow_clean wire_rc_fit wire_rc_correlate
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
 grid: $(GRID_DB)
+spares: $(SPARES_DB)
 global_place: $(GLOBAL_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
@@ -93,7 +104,10 @@ $(SCAN_DB): $(call STAMP,scan) $(FLOORPLAN_DB)
 $(GRID_DB): $(call STAMP,grid) $(SCAN_DB)
 	$(call run_stage,grid)
 
-$(GLOBAL_DB): $(call STAMP,global_place) $(GRID_DB)
+$(SPARES_DB): $(call STAMP,spares) $(GRID_DB)
+	$(call run_stage,spares)
+
+$(GLOBAL_DB): $(call STAMP,global_place) $(SPARES_DB)
 	$(call run_stage,global_place)
 
 $(PLACE_DB): $(call STAMP,place) $(GLOBAL_DB)
@@ -308,11 +322,12 @@ check_floorplan_bad: $(CHECK_DB)
 	@$(CHECK_PYTHON) $(CHECK_DIR)/bad_layout.odb flow/settings.mk \
 	  > $(CHECK_DIR)/bad_layout.log 2>&1; status=$$?; grep '^FAIL' $(CHECK_DIR)/bad_layout.log; \
 	  test $$status -eq 1 && grep -q '^FAIL macro' $(CHECK_DIR)/bad_layout.log && \
-	  grep -q '^FAIL pin' $(CHECK_DIR)/bad_layout.log && grep -q '^FAIL layers' $(CHECK_DIR)/bad_layout.log
+	  grep -q '^FAIL pin' $(CHECK_DIR)/bad_layout.log && grep -q '^FAIL layers' $(CHECK_DIR)/bad_layout.log && \
+	  grep -q '^FAIL pin m_axis_tdata\[5\]: differs from flow/pins_outline.def' $(CHECK_DIR)/bad_layout.log
 	@echo "floorplan check failed on every bad input, as it must"
 
 flow_clean:
-	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/scan $(FLOW_DIR)/grid \
+	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/scan $(FLOW_DIR)/grid $(FLOW_DIR)/spares \
 	       $(FLOW_DIR)/global_place $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/global_route \
 	       $(FLOW_DIR)/route $(FLOW_DIR)/eco $(FLOW_DIR)/eco2 $(FLOW_DIR)/eco3 $(FLOW_DIR)/final \
 	       $(FLOW_DIR)/parasitics $(FLOW_DIR)/views $(FLOW_DIR)/views_check $(FLOW_DIR)/stamps $(CHECK_DIR) \

@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 
-load_stage grid
+load_stage spares
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------
@@ -70,15 +70,10 @@ foreach net [$block getNets] {
 # Placement
 # ---------------------------------------------------------------------------
 
-# Cells first with the floorplan's pins, then the pins again along their
-# edges from where their cells landed, then the final placement.
-global_placement -skip_io -density $::env(PLACE_DENSITY)
-restore_pin_constraints
-place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V)
-
-# The timing-driven rebuffering stops on the split nets' drivers as well
-# (RSZ-2008), so they are held for this step only. Their branches have
-# fanout 8 and the trunk four loads.
+# Pins stay where the floorplan fixed them, so the cells are placed once
+# around them. The timing-driven rebuffering stops on the split nets'
+# drivers as well (RSZ-2008), so they are held for this step only. Their
+# branches have fanout 8 and the trunk four loads.
 foreach net $split_list {
   $net setDoNotTouch 1
 }

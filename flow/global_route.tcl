@@ -73,6 +73,18 @@ foreach round {1 2} {
   report_worst_slack -min -digits 3
 }
 
+# Power recovery: cells on paths with slack beyond the setup margin are sized
+# down at both corners, and hold is checked again after it.
+global_route -start_incremental
+repair_timing -recover_power 100 -setup_margin $::env(GROUTE_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $flow_dir/global_route/congestion_recovery.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 # Each antenna violation gets a diode; the reroute is incremental.
 repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
 check_placement -verbose

@@ -11,9 +11,13 @@ export TECH_LEF           = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
 export CELL_LEF           = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 export MACROS             = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 export MACRO_LEFS         = $(foreach m,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
-export SLOW_LIBS          = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+# Standard cells are timed with the Liberty files that sign-off reads, the
+# installed flow's copy of the kit's, at every stage; the SRAMs keep the
+# kit's own models, as in sign-off.
+export CELL_LIB_DIR       = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+export SLOW_LIBS          = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
                             $(foreach m,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
-export FAST_LIBS          = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+export FAST_LIBS          = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
                             $(foreach m,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 
 # Clock gates come only from their wrapper and scan flops only from the scan
@@ -80,11 +84,14 @@ export TM1_SPACING        = 2.0
 export TAP_COUNT          = 5
 export TM1_PER_TAP        = 10
 # Half-height of each tap's window from the west, sized from the tap's own
-# current; a window of 0 leaves the tap's grid as pdngen made it
-export TAP_WINDOWS        = 0 0 80 76 76
+# current; a window of 0 leaves the tap's grid as pdngen made it. Tap 3's
+# reaches its farthest rail over 0.45 mA/um in 1.2 (102.1 um) plus two rows.
+export TAP_WINDOWS        = 0 0 80 110 76
 export TAP_M5_WIDTH       = 6.4
 export TAP_M5_PITCHES     = 3
-export KEEPOUT_M5_HEIGHT  = 24
+# Band of wide Metal5 below the keep-out's south edge: four pitches, so that
+# the current around its corner is shared by four stripes of each net
+export KEEPOUT_M5_HEIGHT  = 96
 
 # ---------------------------------------------------------------------------
 # Scan
@@ -93,6 +100,24 @@ export KEEPOUT_M5_HEIGHT  = 24
 export SCAN_CHAINS        = clk clk clk clk clk clk dc_clk pclk
 export SCAN_OUT_GATE      = sg13g2_and2_1
 export MACRO_FANOUT_BUFFER = sg13g2_buf_4
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Each group holds these cells and one clock gate for its flops, with tie
+# cells, packed into a block of rows (width in um). Groups are spread so
+# that every row point lies within the reach (um) of one.
+export SPARE_PREFIX        = spare
+export SPARE_CELLS         = sg13g2_sdfrbpq_1 2 sg13g2_mux2_1 2 sg13g2_nand2_1 4 sg13g2_nor2_1 4 \
+                             sg13g2_inv_1 4 sg13g2_buf_4 2
+export SPARE_CLOCK_GATE    = sg13g2_slgcp_1
+export SPARE_GROUPS        = 56
+export SPARE_REACH         = 150
+export SPARE_BLOCK_WIDTH   = 26
+export SPARE_BLOCK_ROWS    = 4
+# Liberty's fanout limit, for the tie cells and the clk leaf nets
+export SPARE_FANOUT        = 8
 
 # ---------------------------------------------------------------------------
 # Placement
@@ -122,7 +147,20 @@ export CLOCK_LEAF_REACH    = 150
 # clk balance: spread aimed at (ns), and pad cells with their delay at the
 # slow corner (ns), shortest first
 export CLOCK_BALANCE_TARGET = 0.22
-export CLOCK_PAD_CELLS     = sg13g2_buf_2 0.12 sg13g2_dlygate4sd1_1 0.22 sg13g2_dlygate4sd2_1 0.30
+# Pads are buffers only, one to three in a chain (cell*count). At the slow
+# corner sg13g2_buf_1 delays as much as sg13g2_buf_2 into a single buffer or
+# gate input, at less power.
+export CLOCK_PAD_CELLS     = sg13g2_buf_1 0.12 sg13g2_buf_1*2 0.24 sg13g2_buf_1*3 0.36
+# Tree buffers by name, and the sizes they may take, smallest first, while
+# their loads' slew at the slow corner stays within CLOCK_SIZE_SLEW (ns)
+export CLOCK_SIZES         = clock_leaf_* sg13g2_buf_1,sg13g2_buf_2,sg13g2_buf_4 \
+                             clock_gated_* sg13g2_buf_1,sg13g2_buf_2,sg13g2_buf_4 \
+                             clock_macro_* sg13g2_buf_4 \
+                             clock_trunk1_* sg13g2_buf_8 \
+                             clock_trunk2_* sg13g2_buf_8 \
+                             clock_sink_buffer_* sg13g2_buf_2 \
+                             clkbuf_* sg13g2_buf_2,sg13g2_buf_4,sg13g2_buf_8
+export CLOCK_SIZE_SLEW     = 0.16
 export LATE_CLOCK_REGISTERS = u_detector.u_ted.s10_product_*_reg u_detector.u_ted.s11_error_*_reg
 export LATE_CLOCK_BUFFER   = sg13g2_buf_4
 export LATE_CLOCK_DELAY    = sg13g2_dlygate4sd1_1
@@ -144,7 +182,7 @@ export ROUTE_THREADS       = 14
 # Margins of the repair on the global routes: percent of the slew and
 # capacitance limits, and ns of setup and hold slack
 export GROUTE_ELECTRICAL_MARGIN = 15
-export GROUTE_SETUP_MARGIN = 0.10
+export GROUTE_SETUP_MARGIN = 0.05
 export GROUTE_HOLD_MARGIN  = 0.05
 
 # ---------------------------------------------------------------------------
@@ -154,7 +192,7 @@ export GROUTE_HOLD_MARGIN  = 0.05
 # Margins of the routed repair: percent of the slew and capacitance limits,
 # and ns of setup and hold slack
 export ECO_ELECTRICAL_MARGIN = 20
-export ECO_SETUP_MARGIN    = 0.10
+export ECO_SETUP_MARGIN    = 0.05
 export ECO_HOLD_MARGIN     = 0.05
 # Setup buffers of the routed repair, percent of the cell count
 export ECO_SETUP_BUFFER_PERCENT = 0.1
@@ -162,13 +200,15 @@ export ECO_SETUP_BUFFER_PERCENT = 0.1
 # (ns) held below the Liberty limits
 export ECO_MACRO_OUTPUT_CAP = 0.058
 export ECO_MACRO_INPUT_SLEW = 0.55
-# Buffers too weak for the unseen wires of the nets that a round adds, left
-# out of the third round
-export ECO_DONT_USE        = sg13g2_buf_1 sg13g2_buf_2
+# Buffers too weak for the unseen wires of the nets that a round adds, and
+# delay cells, which sizing would take as fanout buffers; the delay cells
+# serve hold repair alone
+export ECO_HOLD_CELLS      = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+export ECO_DONT_USE        = sg13g2_buf_1 sg13g2_buf_2 $(ECO_HOLD_CELLS)
 export ECO_THREADS         = 8
 export ANTENNA_ROUNDS      = 3
 
 # The typical corner, loaded by the routed repair alone
-export TYPICAL_LIBS        = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+export TYPICAL_LIBS        = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
                             $(foreach m,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 export RCX_RULES           = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
