@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/repair.tcl
+source flow/spares_clock.tcl
 
 load_stage place
 set block [ord::get_db_block]
@@ -122,7 +123,7 @@ set gated_leaves {}
 set clones 0
 foreach gate [$block getInsts] {
   set output [$gate findITerm GCLK]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [spare_cell $gate]} {
     continue
   }
   set registers {}
@@ -171,8 +172,11 @@ set sinks {}
 set late_sinks {}
 set macro_sinks [dict create]
 foreach iterm [$port_net getITerms] {
-  if {![$iterm isInputSignal] || [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+  if {![$iterm isInputSignal] || ([[$iterm getInst] findITerm GCLK] ne "NULL" && ![spare_cell [$iterm getInst]])} {
     continue
+  }
+  if {[spare_cell [$iterm getInst]]} {
+    [$iterm getInst] setDoNotTouch 0
   }
   set node [concat [iterm_xy $iterm] [list $iterm]]
   if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -244,6 +248,7 @@ $pin_buffer setLocation [$pin_box xMin] [$core yMin]
 $pin_buffer setPlacementStatus PLACED
 puts "clk tree: [llength $sinks] ungated sinks and [llength $gates] gates, nodes by level $counts,\
   root at [format "%.1f %.1f" [um [lindex $nodes 0 0]] [um [lindex $nodes 0 1]]] um"
+hang_spare_gates
 
 detailed_placement
 
@@ -294,7 +299,7 @@ proc carries {iterm} {
     }
   }
   set master [[$inst getMaster] getName]
-  if {!$driven} {
+  if {!$driven || [spare_cell $inst]} {
     return 0
   }
   if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
@@ -446,7 +451,7 @@ proc judged_arrivals {} {
   set arrivals [dict create]
   foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[string match RM_* [get_property $cell ref_name]]} {
+    if {[string match RM_* [get_property $cell ref_name]] || [string match $::env(SPARE_PREFIX)_* [get_full_name $cell]]} {
       continue
     }
     set late 0
@@ -720,7 +725,7 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     set worst_pin [get_full_name $pin]
   }
   set cell [get_cells -of_objects $pin]
-  if {[string match RM_* [get_property $cell ref_name]]} {
+  if {[string match RM_* [get_property $cell ref_name]] || [string match $::env(SPARE_PREFIX)_* [get_full_name $cell]]} {
     continue
   }
   set late 0

@@ -174,7 +174,7 @@ proc remove_dead_drivers {net} {
 # Scan flops by clock domain, with their places
 set domains [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL"} {
+  if {[$inst findITerm SCD] eq "NULL" || [string match $::env(SPARE_PREFIX)_* [$inst getName]]} {
     continue
   }
   set root [clock_root [$inst findITerm CLK]]

@@ -39,6 +39,8 @@ TAPER_LENGTH          = 3.0
 # from CLK to GCLK. Any other input on a clock net is a sink.
 REPEATERS             = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")
 CLOCK_GATES           = ("sg13g2_slgcp_", "sg13g2_lgcp_")
+# Spare cells: their gates are sinks of a leaf net, their flops never clocked
+SPARE_PREFIX          = os.environ.get("SPARE_PREFIX", "spare") + "_"
 
 failures = []
 
@@ -60,6 +62,8 @@ def outputs(inst):
 def carries(iterm):
     name = iterm.getInst().getMaster().getName()
     if not iterm.isInputSignal() or not outputs(iterm.getInst()):
+        return False
+    if iterm.getInst().getName().startswith(SPARE_PREFIX):
         return False
     if name.startswith(REPEATERS):
         return True
@@ -299,6 +303,8 @@ def check_tree(design, corner):
         arrivals, macros, late = {}, [], []
         for row in rows.splitlines():
             name, cell, arrival = row.split()
+            if name.strip("{}").startswith(SPARE_PREFIX):
+                continue
             master = database.findMaster(cell)
             if master is not None and master.isBlock():
                 macros.append(float(arrival))

@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 import fnmatch
+import os
 import re
 import sys
 
@@ -554,7 +555,9 @@ def source_flop(iterm):
 
 
 def check_chains(block):
-    flops = [inst for inst in block.getInsts() if is_scan_flop(inst)]
+    # Spare flops are in no chain
+    spare = os.environ.get("SPARE_PREFIX", "spare") + "_"
+    flops = [inst for inst in block.getInsts() if is_scan_flop(inst) and not inst.getName().startswith(spare)]
     domain = {inst.getName(): clock_root(inst.findITerm("CLK")) for inst in flops}
     placed = set()
     for chain, clock in enumerate(CHAIN_CLOCKS):

@@ -14,6 +14,7 @@ CHAIN_CLOCKS = ["clk"] * 6 + ["dc_clk", "pclk"]
 BENCH        = "tb/gate/gate_scan_tb.sv"
 EXTRA_BITS   = 100
 TIMEOUT      = 900
+SPARE_PREFIX = "spare_"
 
 
 # ---------------------------------------------------------------------------
@@ -98,8 +99,10 @@ def trace(netlist):
         chains.append({"chain": chain, "clock": CHAIN_CLOCKS[chain], "flops": flops,
                        "inverted": inverted, "complete": problem is None})
 
-    # Full scan: every scan flop lies on exactly one chain
-    missing = [f.name for f in netlist.flops() if f.name not in placed]
+    # Full scan: every scan flop lies on exactly one chain. Spare flops have
+    # their scan inputs tied and lie on none.
+    missing = [f.name for f in netlist.flops()
+               if f.name not in placed and not f.name.startswith(SPARE_PREFIX)]
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain, first {missing[0]}")
     return chains, problems

@@ -1,0 +1,288 @@
+# ---------------------------------------------------------------------------
+# check_spares.py   Spare cell groups against the flow's settings
+# ---------------------------------------------------------------------------
+
+import math
+import re
+import sys
+from collections import defaultdict
+
+import odb
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+
+
+# ---------------------------------------------------------------------------
+# Settings
+# ---------------------------------------------------------------------------
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        text = handle.read().replace("\\\n", " ")
+    for line in text.splitlines():
+        match = re.match(r"\s*(?:export\s+)?([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2).split()
+    needed = ["SPARE_PREFIX", "SPARE_CELLS", "SPARE_CLOCK_GATE", "SPARE_GROUPS", "SPARE_REACH",
+              "SPARE_FANOUT", "TIE_LOW", "TIE_HIGH", "MACRO_HALO"]
+    missing = [name for name in needed if name not in settings]
+    if missing:
+        raise SystemExit(f"settings: {', '.join(missing)} missing from {path}")
+    return settings
+
+
+# ---------------------------------------------------------------------------
+# Geometry
+# ---------------------------------------------------------------------------
+
+def box_um(box, dbu):
+    return (box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu)
+
+
+def overlap(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def centre(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def farthest(points, centres):
+    # Largest distance from a point to its nearest group, through a grid of
+    # buckets of the groups
+    size = 100.0
+    buckets = defaultdict(list)
+    for x, y in centres:
+        buckets[(int(x // size), int(y // size))].append((x, y))
+    worst, where = 0.0, None
+    for x, y in points:
+        bx, by = int(x // size), int(y // size)
+        best = math.inf
+        ring = 0
+        while ring * size < best + size and ring < 40:
+            for i in range(bx - ring, bx + ring + 1):
+                for j in range(by - ring, by + ring + 1):
+                    if max(abs(i - bx), abs(j - by)) != ring:
+                        continue
+                    for gx, gy in buckets.get((i, j), ()):
+                        best = min(best, math.hypot(x - gx, y - gy))
+            ring += 1
+        if best > worst:
+            worst, where = best, (x, y)
+    return worst, where
+
+
+def row_points(block, dbu):
+    points = []
+    for row in block.getRows():
+        x0, y0, x1, y1 = box_um(row.getBBox(), dbu)
+        count = int((x1 - x0) / 2.0)
+        points += [(x0 + 2.0 * i, (y0 + y1) / 2) for i in range(count + 1)]
+        points.append((x1, (y0 + y1) / 2))
+    return points
+
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+def driver_master(iterm):
+    net = iterm.getNet()
+    if net is None:
+        return None
+    for other in net.getITerms():
+        if other.isOutputSignal():
+            return other.getInst().getMaster().getName()
+    return None
+
+
+def input_pins(inst):
+    return [i for i in inst.getITerms()
+            if i.getMTerm().getIoType() == "INPUT" and i.getMTerm().getSigType() in ("SIGNAL", "CLOCK")]
+
+
+def check_group(name, insts, settings, clock_tree, port_net):
+    tie_low, tie_high = settings["TIE_LOW"][0], settings["TIE_HIGH"][0]
+    gate_master = settings["SPARE_CLOCK_GATE"][0]
+    fanout = int(settings["SPARE_FANOUT"][0])
+    cells = settings["SPARE_CELLS"]
+    wanted = {cells[i]: int(cells[i + 1]) for i in range(0, len(cells), 2)}
+    wanted[gate_master] = 1
+
+    by_master = defaultdict(list)
+    for inst in insts:
+        by_master[inst.getMaster().getName()].append(inst)
+    for master, count in wanted.items():
+        if len(by_master[master]) != count:
+            fail(f"{name}: {len(by_master[master])} of {count} {master}")
+    extra = set(by_master) - set(wanted) - {tie_low, tie_high}
+    if extra:
+        fail(f"{name}: cells of {sorted(extra)}, which the settings do not name")
+
+    for inst in insts:
+        if not inst.isPlaced() or not inst.isFixed():
+            fail(f"{inst.getName()}: status {inst.getPlacementStatus()}, not fixed in place")
+        if not inst.isDoNotTouch():
+            fail(f"{inst.getName()}: not dont_touch")
+
+    # Inputs: flop and gate pins tied low but RESET_B, every other input tied
+    gates = by_master[gate_master]
+    for inst in insts:
+        master = inst.getMaster().getName()
+        if master in (tie_low, tie_high):
+            continue
+        for iterm in input_pins(inst):
+            pin = iterm.getMTerm().getName()
+            if iterm.getMTerm().getSigType() == "CLOCK":
+                continue
+            driver = driver_master(iterm)
+            if driver not in (tie_low, tie_high):
+                fail(f"{inst.getName()}/{pin}: driven by {driver or 'nothing'}, not by a tie cell")
+            elif inst.findITerm("CLK") is not None:
+                expected = tie_high if pin == "RESET_B" else tie_low
+                if driver != expected:
+                    fail(f"{inst.getName()}/{pin}: tied by {driver}, must be {expected}")
+
+    # Tie cells within the fanout limit
+    for inst in by_master[tie_low] + by_master[tie_high]:
+        for iterm in inst.getITerms():
+            if iterm.isOutputSignal() and iterm.getNet() is not None:
+                loads = [i for i in iterm.getNet().getITerms() if i.isInputSignal()]
+                if len(loads) > fanout:
+                    fail(f"{inst.getName()}: {len(loads)} loads, over the fanout limit of {fanout}")
+
+    # Outputs open, the gate's GCLK aside
+    for inst in insts:
+        master = inst.getMaster().getName()
+        for iterm in inst.getITerms():
+            if not iterm.isOutputSignal() or master in (tie_low, tie_high, gate_master):
+                continue
+            net = iterm.getNet()
+            if net is not None and len(net.getITerms()) + len(net.getBTerms()) > 1:
+                fail(f"{inst.getName()}/{iterm.getMTerm().getName()}: drives {net.getName()}")
+
+    # Flop clocks behind the group's gate, whose CLK is on clk
+    if len(gates) != 1:
+        return
+    gate = gates[0]
+    gated = gate.findITerm("GCLK").getNet()
+    flops = [inst for inst in insts if inst.findITerm("CLK") is not None and inst != gate]
+    if gated is None:
+        fail(f"{gate.getName()}: GCLK drives nothing")
+    else:
+        clocked = {i.getInst().getName() for i in gated.getITerms() if i.isInputSignal()}
+        if clocked != {inst.getName() for inst in flops}:
+            fail(f"{gate.getName()}: GCLK clocks {sorted(clocked)}, not the group's flops")
+    clock_net = gate.findITerm("CLK").getNet()
+    if clock_net is None:
+        fail(f"{gate.getName()}/CLK: open")
+    elif clock_tree:
+        drivers = [i.getInst().getName() for i in clock_net.getITerms() if i.isOutputSignal()]
+        loads = [i for i in clock_net.getITerms() if i.isInputSignal()]
+        if not drivers or not re.fullmatch(r"clock_leaf_\d+_buffer", drivers[0]):
+            fail(f"{gate.getName()}/CLK: on {clock_net.getName()}, not on a clk leaf net")
+        elif len(loads) > fanout:
+            fail(f"{gate.getName()}/CLK: leaf net {clock_net.getName()} has {len(loads)} loads, "
+                 f"over the fanout limit of {fanout}")
+    elif clock_net != port_net:
+        fail(f"{gate.getName()}/CLK: on {clock_net.getName()}, not on the clk port net before the tree")
+
+
+def main():
+    if len(sys.argv) != 3:
+        print("usage: check_spares.py DB SETTINGS")
+        return 2
+    settings = read_settings(sys.argv[2])
+    prefix = settings["SPARE_PREFIX"][0]
+    reach = float(settings["SPARE_REACH"][0])
+    halo = float(settings["MACRO_HALO"][0])
+
+    database = odb.dbDatabase.create()
+    if odb.read_db(database, sys.argv[1]) is None:
+        print(f"cannot read {sys.argv[1]}")
+        return 2
+    block = database.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    insts = list(block.getInsts())
+    clock_tree = any(re.fullmatch(r"clock_leaf_\d+_buffer", inst.getName()) for inst in insts)
+    port = block.findBTerm("clk")
+    port_net = port.getNet() if port is not None else None
+
+    # Groups by name
+    groups = defaultdict(list)
+    pattern = re.compile(re.escape(prefix) + r"_(\d+)_\w+$")
+    for inst in insts:
+        match = pattern.match(inst.getName())
+        if match:
+            groups[int(match.group(1))].append(inst)
+        elif inst.getName().startswith(prefix + "_"):
+            fail(f"{inst.getName()}: spare name without a group number")
+    count = int(settings["SPARE_GROUPS"][0])
+    if len(groups) != count:
+        fail(f"groups: {len(groups)}, the settings ask for {count}")
+    for number in sorted(groups):
+        check_group(f"{prefix}_{number:02d}", groups[number], settings, clock_tree, port_net)
+
+    # Keep-out and macro halos
+    core = block.getCoreArea()
+    keepouts = [box_um(b.getBBox(), dbu) for b in block.getBlockages()
+                if not b.isSoft() and b.getBBox().xMax() >= core.xMax() and b.getBBox().yMax() >= core.yMax()]
+    if not keepouts:
+        fail("keep-out: no placement blockage holds the core's northeast corner")
+    halos = []
+    for inst in insts:
+        if inst.getMaster().isBlock():
+            x0, y0, x1, y1 = box_um(inst.getBBox(), dbu)
+            halos.append((inst.getName(), (x0 - halo, y0 - halo, x1 + halo, y1 + halo)))
+    for number in sorted(groups):
+        for inst in groups[number]:
+            box = box_um(inst.getBBox(), dbu)
+            if any(overlap(box, keepout) for keepout in keepouts):
+                fail(f"{inst.getName()}: in the keep-out")
+            for macro, area in halos:
+                if overlap(box, area):
+                    fail(f"{inst.getName()}: within {halo:g} um of {macro}")
+
+    # Spread: every row point and every placed standard cell within reach
+    # of a group's centre
+    centres = []
+    for number in sorted(groups):
+        boxes = [box_um(inst.getBBox(), dbu) for inst in groups[number]]
+        centres.append(centre((min(b[0] for b in boxes), min(b[1] for b in boxes),
+                               max(b[2] for b in boxes), max(b[3] for b in boxes))))
+    if centres:
+        cells = [centre(box_um(inst.getBBox(), dbu)) for inst in insts
+                 if inst.isPlaced() and not inst.getMaster().isBlock() and not inst.getMaster().isFiller()
+                 and not inst.getName().startswith(prefix + "_")]
+        for what, points in (("row point", row_points(block, dbu)), ("standard cell", cells)):
+            if not points:
+                print(f"spread: no placed {what}s")
+                continue
+            worst, where = farthest(points, centres)
+            print(f"spread: {len(points)} {what}s, farthest {worst:.1f} um from a group, "
+                  f"at ({where[0]:.1f}, {where[1]:.1f})")
+            if worst > reach:
+                fail(f"spread: a {what} at ({where[0]:.1f}, {where[1]:.1f}) is {worst:.1f} um "
+                     f"from every group, over {reach:g} um")
+
+    spares = sum(len(g) for g in groups.values())
+    logic = sum(1 for g in groups.values() for inst in g
+                if inst.getMaster().getName() not in (settings["TIE_LOW"][0], settings["TIE_HIGH"][0]))
+    others = sum(1 for inst in insts if not inst.getMaster().isBlock() and not inst.getMaster().isFiller()
+                 and not inst.getName().startswith(prefix + "_"))
+    print(f"groups: {len(groups)}, {spares} spare cells ({logic} without ties), "
+          f"{100.0 * logic / max(others, 1):.2f}% of {others} other cells, "
+          f"gate clocks {'on clk leaf nets' if clock_tree else 'on the clk port net (no tree yet)'}")
+    for message in failures:
+        print(f"FAIL {message}")
+    print(f"spare check: {len(failures)} failures")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
