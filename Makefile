@@ -58,6 +58,7 @@ mbist_faults_bad:
 -include scripts/pins.mk
 -include scripts/correlation.mk
 -include scripts/spares.mk
+-include scripts/power.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off

@@ -28,8 +28,11 @@ TOP_LEVEL = "top level"
 # split by the trunk level in the name, the clock that reaches the cell
 # (and whether through a clock gate) or the unit that the cell serves.
 RULES = [
-    ("Scan flip-flops, Q only, {clock}", "flip-flops", "sequential", r"sg13g2_sdfrbpq_\d+", r".*"),
-    ("Other flip-flops, {clock}",     "flip-flops", "sequential",    r"sg13g2_(?!sdfrbpq_)\w*df\w*", r".*"),
+    ("Scan flip-flops, Q only, {clock}", "flip-flops", "sequential", r"sg13g2_sdfrbpq_\d+", r"(?!spare_).*"),
+    ("Other flip-flops, {clock}",     "flip-flops", "sequential",    r"sg13g2_(?!sdfrbpq_)\w*df\w*", r"(?!spare_).*"),
+    ("Spare flip-flops",              "other",      "sequential",    r"sg13g2_sdfrbpq_\d+", r"spare_\d+_\w+"),
+    ("Spare clock gates",             "other",      "clock",         r"sg13g2_slgcp_1", r"spare_\d+_\w+"),
+    ("Spare logic and tie cells",     "other",      "combinational", r"sg13g2_(?!sdfrbpq_|slgcp_)\w+", r"spare_\d+_\w+"),
     ("Sample buffer macros, 2P",      "macros",     "macro",         r"RM_IHPSG13_2P_\w+", r".*"),
     ("Survivor macros, 1P",           "macros",     "macro",         r"RM_IHPSG13_1P_\w+", r".*"),
     ("clk pin buffer",                "clock",      "clock",         r"sg13g2_buf_\d+", r"clock_pin_buffer"),
@@ -54,7 +57,7 @@ RULES = [
     ("Logic, {unit}",                 "logic",      "combinational",
      r"sg13g2_(?!dlygate|tie|antenna|fill|slgcp|sdf)\w+",
      r"_\d+_|u_\w+\..+|(invert|polarity|scan_out)_(?!p?clk_leaf)\w+"),
-    ("Tie cells",                     "other",      "combinational", r"sg13g2_tie(hi|lo)", r".*"),
+    ("Tie cells",                     "other",      "combinational", r"sg13g2_tie(hi|lo)", r"(?!spare_).*"),
     ("Antenna diodes",                "other",      "combinational", r"sg13g2_antennanp", r"ANTENNA_\d+"),
     ("Fill cells",                    "other",      "combinational", r"sg13g2_fill_\d+", r"FILLER_\d+_\d+"),
 ]
