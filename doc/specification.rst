@@ -915,8 +915,17 @@ Soft placement blockages are placed at the channel mouths.
 Pins
 ----
 
-The pins are placed on three edges, as listed below. Signal routing uses Metal2 to
-TopMetal1.
+Release 1.3 is a pin-for-pin drop-in for release 1.2, so its floorplan takes the die,
+the core, the rows, the macro places and every pin from the 1.2 layout of commit
+8efb829. They are held in a pins-and-outline DEF, flow/pins_outline.def, which
+scripts/pins_def.py writes from that layout (``make pins_def``). The floorplan script
+reads the DEF first, and every pin, ``clk`` included, is then FIRM at its layer, shape
+and place. The macros are placed again by the rule of section `Placement`_, and the
+stage stops unless each lands on the DEF's place and orientation. No later stage
+places a pin.
+
+The pins lie on three edges, as listed below, on Metal2 on the south edge and on
+Metal3 on the west and east edges. Signal routing uses Metal2 to TopMetal1.
 
 =====  ===================================================  =====  ==========================
 Edge   Ports                                                Pins   Span (um)
@@ -927,34 +936,153 @@ South  ``clk``, ``rst_n``, APB, ``test_mode``, ``scan_*``   103    x 28 to 1,017
 North  none                                                 0
 =====  ===================================================  =====  ==========================
 
+The floorplan check compares the die, the core (the rows' bounding box), the rows, the
+macro places and the set, direction, layers and shapes of the pins, VDD and VSS
+included, with the DEF, and fails on any difference. Sign-off's frozen comparison
+holds the ports, pins, pin order and outline of the layout to the same DEF (table
+``[frozen]`` of signoff/cyanite_sync.toml). The DEF passes that comparison against the
+1.2 layout itself (runs/pins_def.rst).
+
+
+Spare cells
+===========
+
+The layout carries 56 groups of spare cells for later metal-only changes. Each group
+holds the cells below, packed into a block of four rows, 25.92 x 15.12 um.
+
+==================  =====  ======================================================
+Cell                Count  Inputs
+==================  =====  ======================================================
+sg13g2_sdfrbpq_1    2      D, SCD and SCE low, RESET_B high, CLK from the gate
+sg13g2_slgcp_1      1      GATE and SCE low, CLK on a ``clk`` leaf net
+sg13g2_mux2_1       2      A0, A1 and S low
+sg13g2_nand2_1      4      A and B low
+sg13g2_nor2_1       4      A and B low
+sg13g2_inv_1        4      A low
+sg13g2_buf_4        2      A low
+sg13g2_tielo        5      36 inputs, at most 8 on each
+sg13g2_tiehi        1      2 inputs
+==================  =====  ======================================================
+
+Every logic input is tied, with at most 8 inputs on a tie cell (the Liberty fanout
+limit), and every output but the gate's is open. The 56 groups hold 1,400 cells, of
+which 1,008 are spare logic cells, 56 are clock gates and 336 are tie cells. The
+logic cells are 1.8% of the 56,800 cells of the 1.2 layout. Cells are named
+``spare_NN_KIND_N`` (``spare_07_nand2_3``), the gate ``spare_NN_gate``, the tie nets
+``spare_NN_low_N`` and ``spare_NN_high_N``, and the gated clock ``spare_NN_clock``.
+
+The spare stage runs between the power grid and global placement. It places the
+groups FIRM on the free rows, which the floorplan has already cut at the keep-out and
+the macro halos, and marks every spare cell and net dont_touch, so that no later
+repair, sizing or tie fanout repair changes them. The groups are seeded farthest first
+from the core's centre and then moved towards the farthest row point that each
+serves, so that every point of every row lies within 150 um of a group's centre. On
+the floorplan of release 1.1, which 1.3 shares, the farthest row point lies 142.2 um
+from a group, and so does the farthest placed cell up to the clock tree stage
+(runs/spares.rst).
+
+The gate's GATE and SCE are tied low, so its GCLK stays low and the group's flip-flops
+never see an edge, while their clock pins stay on the ``clk`` network behind it. The
+timer lists them as ``clk`` registers without an arrival, and every arrival figure of
+the flow and its checks leaves out cells named ``spare_*``. The clock tree script
+takes each gate's CLK into a leaf cluster as a sink, like a register (section `Clock
+tree`_), and hangs a gate that no cluster took on the nearest leaf net with a free
+slot. A spare gate does not make its leaf net a trunk. The spare flip-flops are in no
+scan chain, and the scan, floorplan and clock checks skip them by name. A later change
+brings a flip-flop into use by tying its gate's GATE high in metal, without touching
+the tree.
+
+A metal-only change must clear dont_touch on each spare cell that it uses and on each
+net that it rewires before the edit, because the database refuses any change to the
+connections of a dont_touch cell or net.
+
+``make check_spares`` holds any later database to these rules: the cells of each
+group, their FIRM status and dont_touch, each input on a tie cell of the right level,
+the tie fanout, the open outputs, the flip-flops behind their own gate, the gate's CLK
+on the ``clk`` port net before the tree and on a leaf net after it, no cell in the
+keep-out or a macro halo, and every row point and placed standard cell within 150 um
+of a group. ``make check_spares_bad`` shows it failing on a group that has lost an
+inverter and on a group moved out of reach.
+
 
 Clock tree
 ==========
 
-The ``clk`` pin is placed by the floorplan script on the south edge, below the
-centroid of the clock sinks and as far east as the south pin span reaches. The
-centroid is estimated from the row area and the macro clock pins at x = 1,045 um, east
-of the span's end at the survivor block's halo, so the pin stands at x = 1,016.16 um.
-It is twice the Metal2 width and 1.44 um deep, so a trunk of double width can land on
+The ``clk`` pin stands on the south edge at x = 1,016.16 um, where the pins-and-outline
+DEF of section `Pins`_ holds it. That place was given by the rule of the earlier
+releases, which put the pin below the centroid of the clock sinks as far east as the
+south pin span reaches. The centroid, estimated from the row area and the macro clock
+pins, lies at x = 1,045 um, east of the span's end at the survivor block's halo. The
+pin is twice the Metal2 width and 1.44 um deep, so a trunk of double width can land on
 it.
 
 The tree is built by the clock tree script from the sinks upwards, one level at a
-time. Registers are cut into clusters of at most 8, no wider than 150 um, each driven
-by a ``sg13g2_buf_8`` leaf buffer at the middle of its cluster. The clock pins of each
-macro get a leaf buffer of their own. Clock nets keep to Metal3 and Metal4, which the
-macros block, so a wide cluster would detour round them. Each higher level cuts the
-drivers below it into groups of at most 8 through the middle of their longer side, so
-that a group in a sparse area holds fewer drivers rather than reaching further, and
-drives each group from a ``sg13g2_buf_16`` at its middle. The last group is the root,
-and a ``sg13g2_buf_16`` beside the pin drives the wire to it. Every register therefore
-lies behind the same number of drivers, and no net above the leaf buffers clocks a
-register or macro. The ``dc_clk`` and ``pclk`` trees are built by the tree builder
-with the same fanout limit. The tree builder leaves a few registers on nets that also
-drive the next level's buffers or clock gates (two ``dc_clk`` nets with two registers
-each and five ``pclk`` nets with one at b0c1672). Such a register sees the slew of a
-trunk net, which antenna diodes can raise further, so the clock tree script gives each
-group of them a ``sg13g2_buf_4`` of its own; that also puts them one buffer later,
-level with the other registers of their tree.
+time. Registers and the spare clock gates are cut into clusters of at most 8, no wider
+than 150 um, by even cuts across the longer side, and each cluster is driven by a leaf
+buffer at its middle. The clock pins of each macro get a leaf buffer of their own.
+Clock nets keep to Metal3 and Metal4, which the macros block, so a wide cluster would
+detour round them. Each higher level cuts the drivers below it into groups of at most
+8 through the middle of their longer side, so that a group in a sparse area holds
+fewer drivers rather than reaching further, and drives each group from a trunk buffer
+at its middle. The last group is the root, and a ``sg13g2_buf_16`` beside the pin
+drives the wire to it. Every register therefore lies behind the same number of
+drivers, and no net above the leaf buffers clocks a register or macro.
+
+Every tree buffer is built large, ``sg13g2_buf_8`` at the ``clk`` leaves and
+``sg13g2_buf_16`` in the ``clk`` trunk and in the ``dc_clk`` and ``pclk`` trees. It is
+then sized down by name to the smallest of its allowed sizes (CLOCK_SIZES in
+flow/settings.mk) that keeps the slew at each of its loads within 0.16 ns at the slow
+corner (CLOCK_SIZE_SLEW). The slews are judged on a global route of the tree, and the
+leaves are sized first, since a smaller leaf lightens the net above it. The third and
+higher trunk levels, the root and the pin buffer keep ``sg13g2_buf_16``, because a
+weaker buffer there adds insertion delay that the bar cannot spare. The sizes allowed
+are listed below, with the cells that the trial of the 1.3 tree chose (clock tree
+script of commit b6d978e on the placement of release 1.1, without spare cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 20 28
+
+   * - Buffers
+     - Names
+     - Sizes
+     - Trial
+   * - ``clk`` leaves and gated leaves
+     - ``clock_leaf_*``, ``clock_gated_*``
+     - ``buf_1``, ``buf_2``, ``buf_4``
+     - 66 ``buf_1``, 877 ``buf_2``, 165 ``buf_4``
+   * - ``clk`` macro leaves
+     - ``clock_macro_*``
+     - ``buf_4``
+     - 12 ``buf_4``
+   * - ``clk`` trunk levels 1 and 2
+     - ``clock_trunk1_*``, ``clock_trunk2_*``
+     - ``buf_8``
+     - 237 ``buf_8``
+   * - ``clk`` trunk levels 3 and up, pin buffer
+     - ``clock_trunk3_*`` and above, ``clock_pin_buffer``
+     - ``buf_16``, not sized
+     - 19 ``buf_16``
+   * - ``dc_clk`` and ``pclk`` trees
+     - ``clkbuf_*``
+     - ``buf_2``, ``buf_4``, ``buf_8``
+     - 150 ``buf_2``, 19 ``buf_4``, 2 left at ``buf_16``
+   * - ``dc_clk`` and ``pclk`` delay buffers
+     - ``delaybuf_*``
+     - ``buf_16``, not sized
+     - 4 ``buf_16``
+   * - Registers lifted off a trunk net
+     - ``clock_sink_buffer_*``
+     - ``buf_2``
+     - 3 ``buf_2``
+
+The ``dc_clk`` and ``pclk`` trees are built by the tree builder with the same fanout
+limit and without dummy loads (``-dont_use_dummy_load``). The tree builder leaves a
+few registers on nets that also drive the next level's buffers or clock gates (two
+``dc_clk`` nets with two registers each and five ``pclk`` nets with one at b0c1672).
+Such a register sees the slew of a trunk net, which antenna diodes can raise further,
+so the clock tree script gives each group of them a buffer of its own. That also puts
+them one buffer later, level with the other registers of their tree.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``cys_clock_gate``. Their test enable
 is high when ``scan_en`` or ``test_mode`` is high. Each gate drives one leaf buffer
@@ -968,52 +1096,84 @@ The S11 error registers (``u_detector.u_ted.s11_error_*``) end a stage that the 
 sum fills, and the error output after them has 5.7 ns to spare. Both groups of
 registers are therefore clocked about 0.4 ns late. They form leaf clusters of their
 own, each behind a ``sg13g2_dlygate4sd1_1`` delay cell and a ``sg13g2_buf_4``, and
-hold into them is repaired with the rest. The late branch is excluded from the skew
-figure of the tree.
+hold into them is repaired with the rest. These cells are not sized, and the delay
+cell is no pad, because the branch's delay is part of the design. The late branch is
+excluded from the skew figure of the tree.
 
-Branches in dense areas have short wires and arrive early. After the tree is built,
-each first trunk buffer, gate or leaf buffer whose registers arrive more than 0.22 ns
-ahead of the latest register gets a pad cell (``sg13g2_buf_2`` or a delay cell) ahead
-of it, within the room that its own latest register leaves. The arrivals are judged on
-a global route of the tree, which the clock tree script makes with the layers and
-adjustments of the global route stage and then discards. The placement model of clock
-wires is a single fit over all clock nets, leaf nets included, and it overstates the
-delay of the long double-width trunks by up to 0.13 ns, so pads chosen on it leave
-the eastern half of the tree early.
+Branches in dense areas have short wires and arrive early. After the tree is built and
+sized, each first trunk buffer or gate, and then each leaf buffer, whose registers
+arrive more than 0.22 ns ahead of the latest register gets a pad ahead of it, within
+the room that its own latest register leaves. A pad is a chain of one to three
+``sg13g2_buf_1`` (0.12, 0.24 or 0.36 ns at the slow corner), the shortest that lifts
+the branch's earliest register to that floor. At the slow corner a ``sg13g2_buf_1``
+into one buffer or gate input delays as much as a ``sg13g2_buf_2``, at less power, so
+pads are buffers only and no delay cell is used. The arrivals are judged on a global
+route of the tree, which the clock tree script makes with the layers and adjustments
+of the global route stage and then discards. The placement model of clock wires is a
+single fit over all clock nets, leaf nets included, and it overstates the delay of
+the long double-width trunks by up to 0.13 ns, so pads chosen on it leave the eastern
+half of the tree early.
 
 The insertion budget of the ``clk`` tree is given below for the slow corner before
-derate, wire included, next to the latest path of the clock tree stage (placement of
-commit ab4b253, tree of commit 579c5b2, placement parasitics with the trunks' rule,
-late derate of 5% included). Skew has a line of its own, with the stage's spread of
-the register arrivals beside it.
+derate, wire included, with the cells of release 1.3 and a line of its own for skew.
+The measured figures of each level in the 1.3 layout are kept in its run record
+(runs/pass_1p3.rst).
 
-=================  ================  =======  ======  ===========  ===============
-Level              Cell              Drivers  Loads   Budget (ns)  Latest path (ns)
-=================  ================  =======  ======  ===========  ===============
-Port and pin       ``buf_16``        1        1       0.21         0.213
-Root               ``buf_16``        1        3       0.22         0.228
-Trunk 4            ``buf_16``        3        8       0.28         0.286
-Trunk 3            ``buf_16``        14       8       0.34         0.357
-Trunk 2            ``buf_16``        78       8       0.26         0.264
-Trunk 1 or gate    ``buf_16``, gate  413      8, 1    0.17         0.170
-Leaf               ``buf_8``         1,110    8       0.16         0.137
-Total                                                 1.64         1.655
-Skew                                                  0.357        0.229
-=================  ================  =======  ======  ===========  ===============
+=================  ==================================  =============  ===========
+Level              Cell                                Loads at most  Budget (ns)
+=================  ==================================  =============  ===========
+Port and pin       ``buf_16``                          1              0.21
+Root               ``buf_16``                          8              0.22
+Trunk 4            ``buf_16``                          8              0.28
+Trunk 3            ``buf_16``                          8              0.34
+Trunk 2            ``buf_8``                           8              0.28
+Trunk 1 or gate    ``buf_8``, gate                     8, 1           0.18
+Leaf               ``buf_1``, ``buf_2`` or ``buf_4``   8              0.19
+Total                                                                  1.70
+Skew                                                                   0.357
+=================  ==================================  =============  ===========
 
-The budget of 1.64 ns is 1.72 ns with the late derate, within the insertion bar of
-1.786 ns (25% of the period). Five levels follow the root at the fanout limit of 8, and
-a gate with its leaf buffer takes the place of a first trunk buffer and a leaf buffer
-(0.168 and 0.154 ns before derate on a gated path of the same run). The skew bar of
-0.357 ns (5% of the period) is held by the equal depth and the pads. The stage read a
-spread of 0.229 ns (1.426 to 1.655 ns). With the parasitics of a global route of the
-same database the spread was 0.317 ns (1.418 to 1.736 ns), where the tree of 274e66a
-read 0.424 ns against 0.409 ns at its sign-off.
+The budget of 1.70 ns is 1.785 ns with the late derate of 5%, at the insertion bar of
+1.786 ns (25% of the period). Five levels follow the root at the fanout limit of 8,
+and a gate with its leaf buffer takes the place of a first trunk buffer and a leaf
+buffer. The levels that keep ``buf_16`` keep the budget of the 1.1 and 1.2 tree, and
+the three sized levels share what is left under the bar, 0.65 ns against 0.59 ns with
+``buf_16`` trunks and ``buf_8`` leaves. The 1.2 budget of 1.64 ns therefore grows by
+0.06 ns, which was its margin under the bar. Pads stand only on branches that arrive
+early and take no part of the budget. The skew bar of 0.357 ns (5% of the period) is
+held by the equal depth and the pads.
 
-The spread of the ``clk`` arrivals at the slow corner is given below for the layout
-of ff167f3, for the tree of commit df8548b and for the layouts of b0c1672 and 280d50d built on it,
-without the late branch and the macros (8,146 register clock pins). The rows of df8548b come from its clock tree and global
-route stages, run on the placement of ff167f3. The global route row of each stage is
+The arrivals of the trial of the 1.3 tree (clock tree script of b6d978e on the
+placement of release 1.1, without spare cells) are given below at the slow corner for
+the 8,146 register clock pins without the late branch and the macros. The global
+route is the clock tree script's own route of the tree, and the last row is the
+stage's placement estimate after its repair.
+
+==========================  ============  ========  =========  ========  ===========
+Step                        Parasitics    Min (ns)  Mean (ns)  Max (ns)  Spread (ns)
+==========================  ============  ========  =========  ========  ===========
+Sized, before pads          global route  1.238     n/a        1.755     0.517
+After 593 pads              global route  1.536     1.621      1.755     0.219
+End of the stage            placement     1.448     1.654      1.785     0.336
+==========================  ============  ========  =========  ========  ===========
+
+The worst register clock pin slew of that trial is 0.172 ns at the slow corner and
+106.9 ps at the typical corner. At the workload activity of the 1.2 sign-off and on
+placement parasitics, scripts/power_estimate.tcl gives the whole block 122.6 mW with
+this tree, against 135.1 mW with the tree of release 1.1 on the same placement.
+
+The tree of releases 1.1 and 1.2, with ``buf_16`` trunks, ``buf_8`` leaves and pads of
+``sg13g2_buf_2`` and delay cells, read 1.655 ns on its latest path at its clock tree
+stage (placement of commit ab4b253, tree of commit 579c5b2) and a spread of 0.229 ns
+(1.426 to 1.655 ns). With the parasitics of a global route of the same database the
+spread was 0.317 ns (1.418 to 1.736 ns), where the tree of 274e66a read 0.424 ns
+against 0.409 ns at its sign-off.
+
+The spread of the ``clk`` arrivals of earlier layouts, all with that tree, is kept
+below at the slow corner for the layout of ff167f3, for the tree of commit df8548b and
+for the layouts of b0c1672 and 280d50d built on it, without the late branch and the
+macros (8,146 register clock pins). The rows of df8548b come from its clock tree and
+global route stages, run on the placement of ff167f3. The global route row of each stage is
 a fresh global route of that stage's database.
 
 =====================  ==================  ========  =========  ========  ===========
@@ -1110,20 +1270,37 @@ Tap   x (um)        First pass      Farthest rail over   Half-height
 0     205.2         26.9 / 26.6     none                 no window
 1     615.6         27.2 / 26.5     none                 no window
 2     1,026.0       25.0 / 25.8     71.8                 80
-3     1,436.4       22.3 / 22.9     68.0                 76
+3     1,436.4       22.3 / 22.9     68.0, 102.1 in 1.2   110
 4     1,846.8       18.7 / 17.4     68.0                 76
 ====  ============  ==============  ===================  ============
 
+Tap 3's window was raised from 76 to 110 um for release 1.3. In the 1.2 sign-off two
+VSS rails just outside its south-west corner read 0.457 and 0.446 mA/um at 1.25 times
+the workload current, and the same rule on those currents (the farthest such rail at
+102.1 um from the centerline, plus two rows) gives 109.6 um.
+
 Two other places carry lateral current on their rails. The rows in the channels
 between the macros of the sample-buffer column carry tap 0's current west to the input
-strip, and the rows below the keep-out's south-west corner carry current around the
-keep-out, where the stripes end. In each channel Metal5 is widened from the core's
-west edge to tap 0's stripe pair, and below the keep-out corner over 24 um and three
-pitches either side of its west edge, in the same way and without taking rails off a
-stripe.
+strip, and the rows below the keep-out carry current west and around its corner,
+because the TopMetal1 stripes under the keep-out end at its south edge and carry less
+load than those west of it. In each channel Metal5 is widened from the core's west
+edge to tap 0's stripe pair. Below the keep-out it is widened in a band 96 um high
+(four Metal5 pitches) under the whole south edge, from three TopMetal1 pitches west of
+the corner to the east edge, so that four wide stripes of each net share the current.
+Both are built in the same way as the tap windows and take no rails off a stripe.
 
-The wide Metal5 takes about 62,000 um2 of Metal5 tracks from signal routing, mostly
-in the three tap windows.
+Up to release 1.2 the window below the keep-out was 24 um high and reached three
+pitches either side of its west edge, so one wide stripe of each net carried the
+current around the corner. The least Metal1 margin of the 1.2 sign-off, 4.7% at 1.25
+times the peak current, lay on a VDD rail 9.45 um below the keep-out's south edge,
+under that one stripe. With the band and tap 3's taller window, the same currents on
+the 1.2 placement leave that rail 17% and every Metal1 segment at least 11.7%
+(runs/em_keepout.rst).
+
+The wide Metal5 takes about 88,000 um2 of Metal5 tracks from signal routing, mostly in
+the three tap windows and the band below the keep-out. The band and the taller window
+add about 26,000 um2 to the earlier 62,000 um2, which is 1.4% of the Metal5 tracks that
+the global router counts.
 
 Static drop
 -----------
@@ -1155,6 +1332,50 @@ TopVia1           1.4 mA a cut    0.7 mA a cut    3.9 mA at a tap, at least 6 cu
 Current crowds at the taps and along the keep-out edge, where the TopMetal1 stripes
 end. The via arrays there are sized for current. The checked figures are those of the
 run records.
+
+
+Timing closure
+==============
+
+Every stage of the flow times the standard cells with the Liberty files that sign-off
+reads, the installed flow's copy of the kit's files, and the SRAMs with the kit's own
+models, as sign-off does. The extraction sets the kit's cut resistances and derives
+the slow and fast corners from the nominal extraction by the capacitance unit, again
+as sign-off does. On the 1.2 layout the flow then reads the same worst setup slack at
+slow as sign-off, +0.158 ns, where the kit's own Liberty, whose capacitance ranges
+load late paths more heavily, had read -0.051 ns (runs/correlation.rst). The repair
+steps therefore work on the slack that sign-off will measure, and the flow's final
+slack is held to sign-off's by the target of section `Targets of release 1.3`_.
+
+The margins of each repair step are listed below. Slew and capacitance margins are
+percentages of the Liberty limits, and setup and hold margins are slack. The last
+column names the cells that a step leaves out besides those that the flow never uses
+(clock gates outside their wrapper, latches and tri-state drivers among them).
+
+=========================  ===========  =========  ========  ======================
+Step                       Slew and     Setup      Hold      Cells also left out
+                           capacitance  (ns)       (ns)
+=========================  ===========  =========  ========  ======================
+Placement, clock tree      none         0          0.03      none
+Global route, two rounds   15%          0.05       0.05      none
+Power recovery             none         0.05       0.05      none
+Routed rounds 1 to 3       20%          0.05       0.05      ``buf_1``, ``buf_2``,
+                                                             delay cells
+=========================  ===========  =========  ========  ======================
+
+Setup is repaired to a guard band of 50 ps at global route and in the routed rounds
+(GROUTE_SETUP_MARGIN and ECO_SETUP_MARGIN). After the two repair rounds of the global
+route stage, a power recovery step (``repair_timing -recover_power 100``) sizes down
+cells on paths with more slack than the guard band, and hold is repaired again after
+it.
+
+A routed repair round times the nets that it adds without extracted wires, so it
+sees only their pin loads and would choose the smallest buffer for them. Every routed
+round therefore leaves out ``sg13g2_buf_1`` and ``sg13g2_buf_2`` (ECO_DONT_USE), so
+that no round adds a buffer that a later round must upsize. The delay cells
+(ECO_HOLD_CELLS) are left out while slew and setup are repaired, because sizing would
+take them as fanout buffers, and are used by hold repair alone. Up to release 1.2
+only the third round left out the small buffers.
 
 
 Scan
