@@ -32,6 +32,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE)
+unset_dont_use $::env(REPAIR_FLOPS)
 # A net that a round adds has no wires until the next extraction, so the
 # round sees only its pin loads and picks the smallest buffer: at 211b84b,
 # repair_design's fanout buffers were sg13g2_buf_1 cells that then drove

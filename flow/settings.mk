@@ -184,6 +184,10 @@ export ROUTE_THREADS       = 14
 export GROUTE_ELECTRICAL_MARGIN = 15
 export GROUTE_SETUP_MARGIN = 0.05
 export GROUTE_HOLD_MARGIN  = 0.05
+# Scan flops come only from the scan stage, but the repairs after placement
+# may size one up: a traceback state register drives about 0.2 pF of mux
+# selects across its survivor macro, which no drive-1 output meets.
+export REPAIR_FLOPS        = sg13g2_sdfrbpq_2
 
 # ---------------------------------------------------------------------------
 # Routed repair
