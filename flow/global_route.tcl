@@ -53,33 +53,43 @@ report_worst_slack -min -digits 3
 
 # Slew, capacitance, setup and hold are repaired on the routed lengths with
 # the margins of the routing settings, so the estimate meets timing before
-# detailed routing. The second round first recovers power on paths with
-# slack beyond the setup margin; recovery sizes down without regard to slew
-# (a fanout buffer into 255 fF went from sg13g2_buf_4 to sg13g2_buf_1), so
-# the electrical and setup repairs follow it. Each round ends with
-# legalization and a new global
-# route of every net: the router's incremental mode stopped inside the second
-# round on an edge usage that had wrapped below zero (GRT-0229, usage 65535),
-# and legalization after a round moves some upsized cells in the crowded
-# channels by up to 160 um, which the next round repairs. Setup is repaired
-# without rebuffering: it strung over 30 rebuffer cells (4 ns) on one failing
-# path here, and the chains can't be removed afterwards, since removing them
-# once the design is routed globally crashes the router. The clock tree stage
-# leaves no chains behind.
-foreach round {1 2 3} {
-  if {$round == 2} {
-    repair_timing -recover_power 100 -setup_margin $::env(GROUTE_SETUP_MARGIN)
-  }
+# detailed routing. The global router follows every change and reroutes the
+# touched nets at the end of each round; a full new route of every net moved
+# the long traceback state nets across the survivor macros by up to 1.3 ns
+# from one round to the next. Legalization after the first round moves some
+# upsized cells in the crowded channels by up to 160 um, so a second round
+# repairs what the new routes show. Setup is repaired without rebuffering: it
+# strung over 30 rebuffer cells (4 ns) on one failing path here, and the
+# chains can't be removed afterwards, since removing them once the design is
+# routed globally crashes the router. Buffer removal is left out as well:
+# with it the incremental router stopped on an edge usage that had wrapped
+# below zero (GRT-0229, usage 65535).
+proc repair_round {name} {
+  global_route -start_incremental
   repair_design -slew_margin $::env(GROUTE_ELECTRICAL_MARGIN) -cap_margin $::env(GROUTE_ELECTRICAL_MARGIN)
-  repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -repair_tns 100 -skip_buffering
+  repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN) -repair_tns 100 -skip_buffering \
+    -skip_buffer_removal
   repair_timing -hold -hold_margin $::env(GROUTE_HOLD_MARGIN)
   detailed_placement
   check_placement -verbose
-  global_route -congestion_iterations 50 -congestion_report_file $flow_dir/global_route/congestion_repair$round.rpt
+  global_route -end_incremental -congestion_report_file $::flow_dir/global_route/congestion_$name.rpt
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
 }
+
+repair_round repair1
+repair_round repair2
+
+# Power recovery sizes cells down on paths with slack beyond the setup
+# margin, without regard to slew (a fanout buffer into 255 fF went from
+# sg13g2_buf_4 to sg13g2_buf_1), so a third round repairs after it.
+global_route -start_incremental
+repair_timing -recover_power 100 -setup_margin $::env(GROUTE_SETUP_MARGIN) -skip_buffer_removal
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/global_route/congestion_recovery.rpt
+estimate_parasitics -global_routing
+repair_round repair3
 
 # Each antenna violation gets a diode; the reroute is incremental.
 repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
