@@ -1358,7 +1358,8 @@ Step                       Slew and     Setup      Hold      Cells also left out
 =========================  ===========  =========  ========  ======================
 Placement, clock tree      none         0          0.03      none
 Global route, two rounds   15%          0.05       0.05      none
-Power recovery             none         0.05       0.05      none
+Power recovery             none         0.05       none      none
+Global route, third round  15%          0.05       0.05      none
 Routed rounds 1 to 3       20%          0.05       0.05      ``buf_1``, ``buf_2``,
                                                              delay cells
 =========================  ===========  =========  ========  ======================
@@ -1366,8 +1367,16 @@ Routed rounds 1 to 3       20%          0.05       0.05      ``buf_1``, ``buf_2`
 Setup is repaired to a guard band of 50 ps at global route and in the routed rounds
 (GROUTE_SETUP_MARGIN and ECO_SETUP_MARGIN). After the two repair rounds of the global
 route stage, a power recovery step (``repair_timing -recover_power 100``) sizes down
-cells on paths with more slack than the guard band, and hold is repaired again after
-it.
+cells on paths with more slack than the guard band. It does so without regard to slew
+(a fanout buffer into 255 fF went from ``buf_4`` to ``buf_1``), so a third round of
+electrical, setup and hold repair follows it. Every round runs inside the global
+router's incremental mode, which reroutes only the nets that it touched. Routing every
+net again after each round moved the long state nets of the traceback engines, which
+cross their survivor macros, by up to 1.3 ns of slack from one round to the next. Buffer
+removal is left out of these rounds, since with it the incremental router stopped on an
+edge usage that had wrapped below zero (GRT-0229). The repairs after placement may size
+a scan flip-flop up to ``sg13g2_sdfrbpq_2`` (REPAIR_FLOPS), because a traceback state
+register drives about 0.2 pF of multiplexer selects.
 
 A routed repair round times the nets that it adds without extracted wires, so it
 sees only their pin loads and would choose the smallest buffer for them. Every routed
