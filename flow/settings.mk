@@ -209,6 +209,11 @@ export ECO_MACRO_INPUT_SLEW = 0.55
 # serve hold repair alone
 export ECO_HOLD_CELLS      = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export ECO_DONT_USE        = sg13g2_buf_1 sg13g2_buf_2 $(ECO_HOLD_CELLS)
+# Loads of a failing clk path farther than this from their driver (um) get a
+# buffer of their own in the third round, from the worst paths up to the count
+export ECO_ISOLATE_REACH   = 100
+export ECO_ISOLATE_PATHS   = 200
+export ECO_ISOLATE_BUFFER  = sg13g2_buf_4
 export ECO_THREADS         = 8
 export ANTENNA_ROUNDS      = 3
 

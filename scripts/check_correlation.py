@@ -11,7 +11,7 @@ import sys
 # section Targets of release 1.3)
 TOLERANCE_NS = 0.05
 
-FLOW_LINE = re.compile(r"^worst setup, slow \(ns\)\s+(-?\d+\.\d+)\s*$")
+FLOW_LINE = re.compile(r"^worst setup, slow, func \(ns\)\s+(-?\d+\.\d+)\s*$")
 FIGURE    = "setup_slack_func_slow_1p08V_125C_ns"
 
 
@@ -23,7 +23,7 @@ def flow_slack(path):
             if match:
                 found.append(float(match.group(1)))
     if len(found) != 1:
-        raise ValueError(f"{path}: {len(found)} 'worst setup, slow (ns)' lines, expected one")
+        raise ValueError(f"{path}: {len(found)} 'worst setup, slow, func (ns)' lines, expected one")
     return found[0]
 
 
