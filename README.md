@@ -9,11 +9,32 @@ decided bits leave over AXI4-Stream in 32-bit words, and an APB register file se
 loop gains, rates and lock levels. The block holds four two-port 256x32 sample-buffer
 SRAMs and eight single-port 256x16 survivor SRAMs.
 
-Release 1.2 adds a per-channel output data polarity control (POLARITY) as a
-functional ECO on the signed-off layout of release 1.1. Both releases are built by
-`make signoff` and both are signed off.
+Release 1.3 is a new implementation of the release 1.2 function that takes less power
+at the peak workload, carries spare cells for later metal-only ECOs and replaces 1.2 at
+the chip pin for pin. Releases 1.1 and 1.2 are signed off and can be rebuilt from the
+commits that built them (section Releases).
 
-![Release 1.2 layout, cells coloured by unit, the ECO's 116 new cells marked](runs/layout_polarity.png)
+![Release 1.3 layout, cells coloured by unit, the 56 spare-cell groups marked](runs/layout_1p3.png)
+
+## Releases
+
+Each release is named by the commit whose `make signoff` built it and signed it off.
+The tag marks the commit that adds the README's figures and the run records to it.
+
+| Release | Built and signed off at | Tag | Content | Verdict |
+|---|---|---|---|---|
+| 1.0 | b0c1672 | `v1.0` | first full layout | not signed off (runs/pass_b0c1672.rst) |
+| 1.1 | 7ba70a0 (flow stages of 280d50d) | `v1.1` | the block | SIGNOFF PASS, release bars included |
+| 1.2 | 8efb829 | `v1.2` | POLARITY register, a functional ECO on the 1.1 layout | SIGNOFF PASS, release bars included |
+| 1.3 | @@COMMIT@@ | `v1.3` | new implementation of the 1.2 function for power, with spare cells | @@VERDICT@@ |
+
+To rebuild 1.1 or 1.2, clone the repository, check out 7ba70a0 or 8efb829, point
+build/ at an empty folder and run `make signoff`. At 8efb829 that builds 1.1 first and
+then the polarity ECO of 1.2 on its third routed repair round, and signs off both. The
+sources of 1.2 are those of 7ba70a0 with eco/polarity_rtl.patch and
+eco/polarity_bench.patch of that commit applied. An old commit's `lock` check compares
+the project with the lock of its own time, which held no bench; the lock of 1.3 holds
+the 1.2 bench, so an old commit is judged against the lock that it was signed off with.
 
 ## Targets and results
 
