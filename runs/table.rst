@@ -51,4 +51,11 @@ sign-off, d1f4c70 ECO   GDS            +0.158     0.000      0.053     not run  
 sign-off, 1.1 rebuilt   GDS            +0.158     0.000      0.049     0           0      1,082,807    pass_polarity.rst
 polarity, 8efb829       polarity ECO   -0.051     not read   0.048     not run     0      1,085,238    pass_polarity.rst
 sign-off, 8efb829 ECO   GDS            +0.158     0.000      0.052     not run     0      1,085,238    pass_polarity.rst
+place, 1.3 d47a849      placement      -0.043     -0.076     0.025     not run     n/a    1,033,938    pass_1p3.rst
+cts, 1.3 d47a849        clock tree     +0.050     0.000      0.027     not run     n/a    1,063,933    pass_1p3.rst
+global route, 1.3       global route   -0.286     -1.423     0.056     0           n/a    1,069,001    pass_1p3.rst
+route, 1.3              routing        -0.215     not read   0.039     0           0      not read     pass_1p3.rst
+eco1, 1.3               routed ECO     -0.385     not read   0.030     0           0      not read     pass_1p3.rst
+eco2, 1.3               routed ECO     -0.523     not read   0.045     0           0      not read     pass_1p3.rst
+final, 1.3 d47a849      routed ECO x3  +0.057     not read   0.050     0           0      1,070,650    pass_1p3.rst
 ======================  =============  =========  =========  ========  ==========  =====  ===========  =======================

@@ -18,6 +18,9 @@ import odb
 CURRENT_SCALE = 1.25
 LIMIT_SHARE   = 0.5
 
+# Least margin under the limit that every layer and via must keep (percent)
+MARGIN_TARGET = 10.0
+
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 
@@ -243,6 +246,9 @@ def check_net(block, path, limits, kinds):
         unit = "mA/cut" if kinds.get(layer) == "CUT" else "mA/um"
         margin = 100 * (1 - density / limits[layer])
         print(f"{layer:10s} {density:9.3f} {limits[layer]:7.3f} {margin:7.1f}%   {text}  ({unit})")
+        if 0 <= margin < MARGIN_TARGET:
+            fail(f"{layer} of {net_name}: least margin {margin:.1f}% at {text.split(' at ')[-1]}, "
+                 f"under the target of {MARGIN_TARGET:g}%")
     if rows == 0:
         fail(f"{path}: no currents")
     for text in unparsed[:10]:

@@ -37,15 +37,19 @@ check_clocks:
 # ---------------------------------------------------------------------------
 
 # Each check must fail on its bad input with the finding that the input
-# holds; a crash or a pass fails the target. The current file holds one
-# Metal5 segment over its limit and nothing else, and the database loses the
-# rule of one trunk net.
+# holds; a crash or a pass fails the target. One current file holds a Metal5
+# segment over its limit and nothing else, the other the same segment at 5%
+# under it, and the database loses the rule of one trunk net.
 check_layout_bad:
 	@mkdir -p $(LAYOUT_CHECK_DIR)
 	@$(EM_CHECK) tests/cases/em_over_limit/layout.def tests/cases/em_over_limit/VDD.current.csv \
 	  > $(LAYOUT_CHECK_DIR)/em_bad.log 2>&1; status=$$?; grep '^FAIL' $(LAYOUT_CHECK_DIR)/em_bad.log; \
 	  test $$status -eq 1 && test $$(grep -c '^FAIL' $(LAYOUT_CHECK_DIR)/em_bad.log) -eq 1 && \
 	  grep -q '^FAIL Metal5 ' $(LAYOUT_CHECK_DIR)/em_bad.log
+	@$(EM_CHECK) tests/cases/em_over_limit/layout.def tests/cases/em_thin_margin/VDD.current.csv \
+	  > $(LAYOUT_CHECK_DIR)/em_thin.log 2>&1; status=$$?; grep '^FAIL' $(LAYOUT_CHECK_DIR)/em_thin.log; \
+	  test $$status -eq 1 && test $$(grep -c '^FAIL' $(LAYOUT_CHECK_DIR)/em_thin.log) -eq 1 && \
+	  grep -q '^FAIL Metal5 of VDD: least margin 5.0% .*under the target of 10%' $(LAYOUT_CHECK_DIR)/em_thin.log
 	ODB=$(ODB) BAD_DB=$(LAYOUT_CHECK_DIR)/clocks_no_rule.odb \
 	  openroad -no_init -no_splash -exit tests/cases/clocks_no_rule.tcl > $(LAYOUT_CHECK_DIR)/clocks_bad_edit.log 2>&1
 	@net=$$(sed -n 's/^stripped //p' $(LAYOUT_CHECK_DIR)/clocks_bad_edit.log); \
