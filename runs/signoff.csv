@@ -1,21 +1,21 @@
 name,figure,value
 cyanite_sync,bench_bits_per_kcycle,999.9
-cyanite_sync,bench_cycles,46990
-cyanite_sync,bench_window_end_ns,335505
-cyanite_sync,bench_window_start_ns,35505
-cyanite_sync,cell_area_um2,1.08281e+06
+cyanite_sync,bench_cycles,49096
+cyanite_sync,bench_window_end_ns,337345
+cyanite_sync,bench_window_start_ns,37345
+cyanite_sync,cell_area_um2,1.07065e+06
 cyanite_sync,core_area_um2,2.75606e+06
 cyanite_sync,die_area_um2,2.80787e+06
 cyanite_sync,excepted_endpoints,856
 cyanite_sync,exceptions,22
-cyanite_sync,hold_slack_ns,0.049046
+cyanite_sync,hold_slack_ns,0.050271
 cyanite_sync,max_delays_ns,47.142
 cyanite_sync,period_ns,7.142
-cyanite_sync,power_mw,135.769
-cyanite_sync,setup_slack_ns,0.158317
-cyanite_sync,synth_cells,40630
-cyanite_sync,timed_endpoints,43984
-cyanite_sync,wire_length_um,2.59868e+06
+cyanite_sync,power_mw,123.184
+cyanite_sync,setup_slack_ns,0.05713
+cyanite_sync,synth_cells,40515
+cyanite_sync,timed_endpoints,44092
+cyanite_sync,wire_length_um,2.66411e+06
 cyanite_sync_polarity,bench_bits_per_kcycle,999.9
 cyanite_sync_polarity,bench_cycles,49096
 cyanite_sync_polarity,bench_window_end_ns,337345
