@@ -6,12 +6,10 @@ The block is delivered as one hardened macro, ``cyanite_sync``, with the views b
 It is placed on the chip's five supply taps as it is, and the chip adds nothing inside
 its outline but the TopMetal2 straps.
 
-Release 1.2 is the layout of the polarity ECO on release 1.1: the same ports, pins,
-pin order, outline and cell places, with the POLARITY register at 0x01C added
-(*cyanite-sync Interface*, section Register map). A chip that takes 1.1 can take 1.2
-in its place. Its views carry the same names under build/polarity/ and are built by
-``make polarity_views``. The figures of these notes are those of release 1.2 unless a
-sentence names 1.1.
+Release 1.3 is a new layout of the release 1.2 function for lower power, with spare
+cells for later metal-only changes. Its ports, pins, pin order, outline, keep-out, taps
+and macro places are those of 1.2 (flow/pins_outline.def), so a chip that takes 1.2
+can take 1.3 in its place. The figures of these notes are those of release 1.3.
 
 Outline and layers
 ==================
@@ -43,9 +41,8 @@ for this feed. The supply is 1.20 V nominal.
 Views
 =====
 
-``make gds views`` builds every view of release 1.1 from the committed sources, and
-``make polarity_views`` those of release 1.2. The files are listed below, under
-build/flow/ for 1.1 and build/polarity/ for 1.2.
+``make gds views`` builds every view of release 1.3 from the committed sources. The
+files are listed below, under build/flow/.
 
 =====================================  =================================================
 File                                   Content
@@ -140,9 +137,9 @@ The block takes three clocks, which are asynchronous to each other and need no
 relationship at the chip level: ``clk`` at 140 MHz (7.142 ns), ``dc_clk`` at 80 MHz
 (12.5 ns) and ``pclk`` at 50 MHz (20 ns). Every crossing is synchronized inside the
 block. The ``clk`` tree starts at its pin on the south edge (x = 1,016.16 um) and
-reaches the registers 1.39 to 1.69 ns later at the slow corner and 0.61 to 0.85 ns at
-the fast corner in both releases (``make check_clocks``, without the registers clocked
-about 0.4 ns late on purpose; runs/pass_137d454.rst, runs/pass_polarity.rst). The port budgets count from the clock edge
+reaches the registers 1.38 to 1.67 ns later at the slow corner and 0.58 to 0.78 ns at
+the fast corner (``make check_clocks``, without the registers clocked about 0.4 ns
+late on purpose; runs/pass_1p3.rst). The port budgets count from the clock edge
 at the pin, so the chip needs no latency of its own for them.
 
 The three resets (``rst_n``, ``dc_rst_n``, ``presetn``) are active low, asserted
@@ -167,9 +164,9 @@ register MBIST_STATUS).
 Scan
 ====
 
-The block holds eight scan chains: chains 0 to 5 on ``clk`` (1,368 flops each, and
-1,376 in chain 1 of release 1.2), chain 6 on ``dc_clk`` (282) and chain 7 on ``pclk``
-(729, and 737 in release 1.2). In shift mode ``scan_en`` and
+The block holds eight scan chains: chains 0 to 5 on ``clk`` (1,369 or 1,370 flops
+each), chain 6 on ``dc_clk`` (282) and chain 7 on ``pclk`` (737). The 112 spare
+flip-flops are in no chain. In shift mode ``scan_en`` and
 ``test_mode`` are high and the three clocks run at 25 MHz (40 ns). The shift timing
 models at the slow and fast corners give the arcs of ``scan_in`` and ``scan_out``.
 ``scan_en`` and ``test_mode`` must be held low in functional operation.
@@ -177,12 +174,12 @@ models at the slow and fast corners give the arcs of ``scan_in`` and ``scan_out`
 Open items at hand-off
 ======================
 
-These notes, the pin and tap tables and the views belong to the release 1.2 layout,
-which ``make signoff`` builds at commit 8efb829 from the release 1.1 database, and which
-``signoff`` signs off (SIGNOFF PASS, runs/pass_polarity.rst). One item of the project's
-own checks stays open on both layouts: 19 ``clk`` and 1 ``dc_clk`` short Metal2 wire
-segments of clock trunk nets, next to pins, are routed at the default width instead of
-double width (43.2 um and 1.5 um in 1.2). They do not change any timing figure of the
-views. Release 1.1 (tag ``v1.1``, layout of 7ba70a0, runs/pass_137d454.rst) is signed
-off as well and is still built by ``make all``. Release 1.0 (tag ``v1.0``, commit
-b0c1672) had four open items, setup among them, and is superseded.
+These notes, the pin and tap tables and the views belong to the release 1.3 layout,
+built by the flow of d47a849 and signed off by ``make signoff`` started at 2c01b5e
+(SIGNOFF PASS, runs/pass_1p3.rst). One item of the project's own checks stays open: 21
+``clk`` and 1 ``pclk`` short Metal2 wire segments of clock trunk nets, next to pins,
+are routed at the default width instead of double width (51.5 um and 1.7 um). They do
+not change any timing figure of the views. Releases 1.1 (tag ``v1.1``, 7ba70a0) and 1.2
+(tag ``v1.2``, 8efb829) are signed off as well and are rebuilt from their commits.
+Release 1.0 (tag ``v1.0``, commit b0c1672) had four open items, setup among them, and
+is superseded.
