@@ -173,7 +173,8 @@ EM, TopMetal1                54.5% / 56.6%         61.2% / 62.6%
 DRC, LVS, antenna, routing   0, pass, pass, pass   0, pass, pass, pass
 ===========================  ====================  ====================
 
-The EM margins are of 1.25 times the workload's peak current against half the LEF's
+The static drop is drawn in runs/drop_1p3.png (scripts/drop_map.py), worst 0.484% of
+1.20 V at the west edge. The global route had no overflow on any layer. The EM margins are of 1.25 times the workload's peak current against half the LEF's
 limit (scripts/check_em.py). Metal2, Metal3 and Via1 to Via3 keep over 93%. The Metal1
 minimum of 1.2, 9.45 um under the keep-out's south edge, is gone with the wider band of
 Metal5 there (runs/em_keepout.rst); the new minimum is a VDD rail segment at

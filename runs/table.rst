@@ -5,7 +5,9 @@ Each row is one run that decided something. Times are in ns at the slow corner f
 setup and the fast corner for hold; the area is the standard-cell area. The route and
 eco1 rows are the flow's own figures on its per-corner extraction of that database,
 read at the start of the next repair round, and the final row those of the final
-stage's own extraction.
+stage's own extraction. The 1.3 rows from route to eco2 are the flow's own mode, which
+also times ``scan_en`` and ``test_mode`` against clock gates and resets; its final row
+is the functional mode, as sign-off times it.
 
 ======================  =============  =========  =========  ========  ==========  =====  ===========  =======================
 Run                     Stage reached  WNS clk    TNS clk    Hold      Overflow    DRC    Area (um2)   Record
