@@ -26,7 +26,7 @@ The tag marks the commit that adds the README's figures and the run records to i
 | 1.0 | b0c1672 | `v1.0` | first full layout | not signed off (runs/pass_b0c1672.rst) |
 | 1.1 | 7ba70a0 (flow stages of 280d50d) | `v1.1` | the block | SIGNOFF PASS, release bars included |
 | 1.2 | 8efb829 | `v1.2` | POLARITY register, a functional ECO on the 1.1 layout | SIGNOFF PASS, release bars included |
-| 1.3 | @@COMMIT@@ | `v1.3` | new implementation of the 1.2 function for power, with spare cells | @@VERDICT@@ |
+| 1.3 | 2c01b5e (flow of d47a849) | `v1.3` | new implementation of the 1.2 function for power, with spare cells | SIGNOFF PASS, release bars included |
 
 To rebuild 1.1 or 1.2, clone the repository, check out 7ba70a0 or 8efb829, point
 build/ at an empty folder and run `make signoff`. At 8efb829 that builds 1.1 first and
@@ -38,51 +38,110 @@ the 1.2 bench, so an old commit is judged against the lock that it was signed of
 
 ## Targets and results
 
-The table below holds the specification's targets against the figures measured so
-far. Each figure names the run record under runs/ and the commit whose sources made it.
-The design is flat, so the flat timing of the whole `signoff run` is the sign-off timing
-itself; no partition timing has to be added to it.
+The table below holds the specification's targets against the figures of release 1.3.
+They come from `make signoff SIGNOFF_ARGS=--record`, started at 2c01b5e on the build of
+the flow of d47a849 (runs/pass_1p3.rst): the flow to GDS with three repair rounds at
+global route and three routed ECO rounds, the views, the whole `signoff run` in both
+modes at the slow, typical and fast corners with extracted parasitics, and the
+project's own checks on it. That run wrote runs/signoff.csv. The design is flat, so the
+flat timing of the whole `signoff run` is the sign-off timing itself.
 
-The table holds release 1.1's figures; release 1.2 changes them as its section below
-shows. They come from `make signoff SIGNOFF_ARGS=--record` in a fresh clone at
-7ba70a0, whose flow stages are those of 280d50d (runs/pass_137d454.rst), and the same
-layout was rebuilt and signed off again with identical figures at 8efb829
-(runs/pass_polarity.rst): the flow to GDS
-with the repair at global route and three routed ECO rounds, the views, the whole
-`signoff run` in both modes at the slow, typical and fast corners with extracted
-parasitics, and the project's own checks on it. That run wrote runs/signoff.csv.
-
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, extracted, both modes | 7.142 ns, no negative slack | met: func +0.158 ns, shift +14.462 ns | whole `signoff run`, 7ba70a0 (flow 280d50d), runs/pass_137d454.rst |
+| Core clock, slow corner, extracted, both modes | 7.142 ns, no negative slack | met: func +0.057 ns, shift +13.920 ns | whole `signoff run`, runs/pass_1p3.rst |
 | `dc_clk` and `pclk`, extracted | 12.5 ns and 20 ns | met at every corner | same |
-| Hold, slow, typical and fast corners, both modes | 50 ps uncertainty, no negative slack | met: +0.209 ns at slow, +0.107 at typical, +0.049 at fast | same |
+| Hold, slow, typical and fast corners, both modes | 50 ps uncertainty, no negative slack | met: +0.192 ns at slow, +0.115 at typical, +0.050 at fast | same |
 | Slew, capacitance, fanout | Liberty's limits | met at every corner | same |
-| Clock slew | 150 ps | met: 148.4 ps at typical at `u_sample_buffer.flush_ack_reg` (1% margin) | same |
+| Clock-pin slew, typical | 150 ps; 142.5 ps and no dummy load for 1.3 | met: 111.5 ps, no dummy load | same (goal) |
+| Power, peak workload | at most 125.0 mW for 1.3 | 123.18 mW (1.2: 136.02 mW) | same (goal) |
 | Antenna | no net over the ratio | none | same |
 | DRC and LVS | no violation | DRC 0, LVS pass, router 0 | same |
-| Static IR drop, peak workload | at most 1.6% per rail | 0.51% on VDD and 0.53% on VSS at 135.8 mW | same; runs/drop_routed.png |
-| Supply electromigration at 1.25 times peak | half the LEF's DC limit | passes on every layer and via; least margin 4.8% (Metal1 on VDD, a cell-pin segment away from the taps), TopVia1 25.0% | `make check_em` in that run; runs/em_centre_tap.png |
-| Clock nets above the last buffer level | double width and spacing | every trunk net carries the rule; 19 clk segments (47.1 um) and 1 dc_clk segment (1.5 um) routed narrower, the router's tapers at Metal2 pins | `make check_clocks` in that run |
-| Clock skew and insertion, slow corner | project bars: 5% and 25% of the period | clk 0.299 ns (bar 0.357) and 1.687 ns (bar 1.786); dc_clk 0.267 and 1.186 ns, pclk 0.047 and 0.844 ns | same |
-| Clock power, peak workload | none set | 29.0 mW of 135.8 mW in the clock group | power check of that run |
-| Global route | no overflow | 0 on every layer | runs/pass_137d454.rst |
-| Scan | eight chains, one clock each | 1,368 flops on each of six clk chains, 282 (dc_clk), 729 (pclk), each ending in its own band; all shift in simulation | `make gate_scan` in that run |
+| Static IR drop, peak workload | at most 1.6% per rail | 0.48% on the worst rail | same |
+| Supply electromigration at 1.25 times peak | half the LEF's DC limit, 10% margin for 1.3 | least margin 17.0% (Metal1, VDD); TopVia1 29.6% | `make check_em` in that run |
+| Clock nets above the last buffer level | double width and spacing | every trunk net carries the rule; 21 clk segments (51.5 um) and 1 pclk segment (1.7 um) routed narrower, the router's tapers at Metal2 pins | `make check_clocks` in that run; open |
+| Clock skew and insertion, slow corner | 5% and 25% of the period | clk 0.285 ns (bar 0.357) and 1.667 ns (bar 1.786); dc_clk 0.470 ns, pclk 0.169 ns | same |
+| Flow's final setup slack, slow | within 0.05 ns of sign-off's | +0.057 against +0.057 ns | `make check_correlation` in that run |
+| Spare cells | about 1.5% in groups of about 16, every cell within 150 um | 56 groups, 1,064 cells and their ties (1.89%), farthest cell 142.9 um | `make check_spares` in that run |
+| Pins and outline | those of 1.2 | equal: `frozen` passes ports, pins, pin order and outline against flow/pins_outline.def | same |
+| Global route | no overflow | 0 on every layer | runs/pass_1p3.rst |
+| Scan | eight chains, one clock each | 1,369 or 1,370 flops on each of six clk chains, 282 (dc_clk), 737 (pclk); all shift in simulation | `make gate_scan` in that run |
 | Memory BIST on the final netlist | passes | passes; INJECT fails only SB0 | `make gate_mbist` in that run |
-| Four-state reset | no control output unknown | every control output known, `scan_out` included | `make gate_xcheck` in that run |
-| Hand-off views | read back against the specification and sign-off | abstract, models and constraints pass: models within 0.027 ns of a timing run under their own port conditions, the views give sign-off's worst slacks within 0.012 ns | `make check_views` in that run |
+| Four-state reset | no control output unknown | every control output known | `make gate_xcheck` in that run |
+| Hand-off views | read back against the specification and sign-off | abstract, models and constraints pass; the views give sign-off's worst slacks within 0.003 ns | `make check_views` in that run |
 | Throughput, peak workload | at least 995 bits per 1,000 cycles | 999.9 | bench run `workload`, same sign-off run |
 | Bit error rate at 6 dB Eb/N0 | bench bound 1e-2 | model 6.85e-3 (NUM_STATES 2); bench within the bound on RTL and netlists | runs/model_ber.rst; same sign-off run |
 | Input level | 300 to 1,000 LSB | bench run `input_level` at both ends passes | runs/model_levels.rst; same sign-off run |
-| Size | about 31,000 cells (bar 62,000) | 40,630 synthesized | same sign-off run |
-| Starting utilization | 53% | 52.97% | `make check_clocks`, ff167f3 |
-| Outline (frozen) | 3:2, long side east-west | 2,052.00 x 1,368.36 um | runs/place_745496f.rst |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20; the two survivors are shown unobservable in the specification's test plan | same sign-off run; runs/survivors_25f6cee.rst |
-| Coverage | 90% of lines and branches | both met (`coverage` check passes) | same sign-off run |
+| Size | about 31,000 cells (bar 62,000) | 40,515 synthesized | same sign-off run |
+| Outline (frozen) | 3:2, long side east-west | 2,052.00 x 1,368.36 um | same |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 | same sign-off run |
+| Coverage | 90% of lines and branches | 99.2% and 97.5% | same sign-off run |
+
+## Release 1.3
+
+Release 1.3 is the layout, views and notes that the flow of d47a849 builds from the 1.2
+RTL, signed off by `make signoff` started at 2c01b5e; the tag `v1.3` marks the commit
+that adds this README's figures and the run records to it. No RTL changed: the polarity
+patches of 1.2 are folded into rtl/, model/ and tb/, the synthesis equals 1.2's netlist,
+and `equiv` and `rtl` hold the layout to the 1.2 function. 1.2 took 136.0 mW at the peak
+workload, 29.0 mW of it in the clock tree, and the block runs at 125 C in sealed units,
+so 1.3 takes the power out of the implementation (specification, section Power):
+
+- Timing that sign-off agrees with: every stage reads sign-off's standard-cell Liberty
+  and extraction corners. The kit's own Liberty, which the flow read up to 1.2, loads
+  late paths by its capacitance ranges, and the flow over-repaired against -0.051 ns
+  where sign-off read +0.158 ns (runs/correlation.rst).
+- Clock tree: every tree buffer is sized down to the smallest that keeps its loads'
+  slew within 0.16 ns at slow, leaves to buf_1, buf_2 or buf_4 and the first two trunk
+  levels to buf_8; pads are buf_1 chains instead of delay cells; the dc_clk and pclk
+  trees have no dummy load. The late S10 and S11 branch keeps its delay.
+- Sizing: setup is repaired to a 50 ps guard band, a power recovery step follows the
+  global route repair, the routed rounds bar small buffers and delay cells outside hold
+  repair, and the third round gives far loads of failing paths a buffer of their own.
+- Supply EM: the wide Metal5 band under the keep-out's south edge now runs its whole
+  length, four pitches deep (runs/em_keepout.rst).
+- Spare cells: 56 groups for later metal-only ECOs (runs/spares.rst).
+- Pins and outline come from flow/pins_outline.def, a DEF of the 1.2 layout, so 1.3 is a
+  drop-in for 1.2 (runs/pins_def.rst).
+
+A trial of the tree and sizing on the 1.1 placement estimated 122.6 mW before the full
+run (runs/trial_1p3.rst). Release 1.3 against release 1.2 (sign-off's figures of
+`make signoff` at 8efb829 and of the 1.3 run; slack in ns):
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Power at the peak workload | 136.02 mW | 123.18 mW |
+| Clock, sequential, combinational, macro group | 29.00, 59.93, 21.51, 25.58 mW | 16.62, 59.41, 21.57, 25.58 mW |
+| Internal, switching, leakage | 106.57, 29.43, 0.015 mW | 95.11, 28.06, 0.014 mW |
+| Clock tree cells, repair buffers | 28.45, 5.69 mW | 16.06, 5.39 mW |
+| Units: sample buffer, matched filters, detector, interpolator, timing recovery, traceback | 25.46, 19.83, 19.01, 15.72, 9.28, 6.44 mW | 25.43, 19.64, 18.95, 15.83, 9.31, 6.34 mW |
+| Setup, func slow / typical / fast | +0.158 / 1.775 / 2.471 | +0.057 / 1.830 / 2.552 |
+| Hold, func slow / typical / fast | 0.209 / 0.108 / 0.059 | 0.192 / 0.115 / 0.050 |
+| Setup, shift slow / typical / fast | 14.445 / 17.875 / 19.765 | 13.920 / 17.592 / 19.625 |
+| Hold, shift slow / typical / fast | 0.209 / 0.107 / 0.052 | 0.192 / 0.115 / 0.050 |
+| Worst clock-pin slew, typical | 148.4 ps | 111.5 ps |
+| clk skew and insertion, slow | 0.300, 1.689 ns | 0.285, 1.667 ns |
+| clk tree | 255 buf_16 trunk, 1,120 buf_8 leaves, 423 pads (151 delay cells), 15 dummy loads | 15 buf_16 and 232 buf_8 trunk, 1,124 leaves (buf_1 to buf_4, one buf_8), 377 buf_1 pads |
+| EM least margin, Metal1 VDD / VSS | 4.7% / 8.5% | 17.0% / 26.9% |
+| EM, Metal4, Via4, Metal5, TopVia1, TopMetal1 (VDD) | 40.4%, 84.4%, 31.7%, 25.8%, 54.5% | 44.0%, 85.4%, 35.9%, 30.4%, 61.2% |
+| Static drop, worst rail | 0.527% | 0.484% |
+| Placed cells, standard-cell area | 56,791, 1,085,238 um2 | 57,756, 1,070,650 um2 |
+| Spare cells | none | 56 groups, 1,400 cells with ties and gates |
+| Pins, pin order, outline | | equal to 1.2 |
+
+The 1.3 verdicts: `SIGNOFF PASS cyanite_sync: 31 passed; not applicable: rebuilt,
+levels, record` in `make signoff`, and `signoff run --release` on the same build
+(build/signoff/release): `SIGNOFF PASS cyanite_sync: 32 passed; not applicable: rebuilt,
+levels`, record included, under the release bars, which let no sign-off item stay
+open. Of the project's own checks, gate_scan,
+gate_xcheck, gate_mbist, check_em, check_floorplan, check_views, check_correlation and
+check_spares pass; check_clocks fails on its open item (below). The setup margin at
+slow fell from 0.158 to 0.057 ns, since the flow now stops at a 50 ps guard band on
+sign-off's own timing. doc/integration.rst and its pin and tap tables are brought to
+1.3; the views keep their names under build/flow/views/.
 
 ## Release 1.2
 
-Release 1.2 is the layout, views and notes that `make signoff` builds at commit 8efb829
+Release 1.2 is the layout, views and notes that `make signoff` built at commit 8efb829
 from the release 1.1 database; the tag `v1.2` marks the commit that adds this README's
 figures and the run records to it. It adds the POLARITY register (0x01C, INVERT in bits
 [7:0], reset 0): bit c inverts every data bit of channel c's output words, applied as a
@@ -91,17 +150,18 @@ word is written into the output FIFO, without a restart and without touching
 POLARITY crosses to the core in the STARVE_LIMIT transfer, below CTRL in the bridge
 order, and is reloaded with the other core registers after either reset.
 
-The change is an ECO, not a new run of the flow. The RTL, model and bench changes are
-patches (eco/polarity_rtl.patch, eco/polarity_bench.patch) that make applies to a copy
-of the sources under build/polarity/src/, and the release 1.1 sources, constraints and
-flow scripts are unchanged. flow/polarity.tcl edits the database of the third routed
+The change was an ECO, not a new run of the flow. At 8efb829 the RTL, model and bench
+changes were patches (eco/polarity_rtl.patch, eco/polarity_bench.patch) that make
+applied to a copy of the sources under build/polarity/src/, with the release 1.1
+sources, constraints and flow scripts unchanged; 1.3 folds them into the sources.
+flow/polarity.tcl of that commit edited the database of the third routed
 repair round: it adds 16 scan flip-flops and the decode, read-back, bridge index, select
 and 32 XNORs, rewires the nets that they cut, places the new cells in free sites with
-every start cell locked, sizes only new cells, and routes again only nets whose pins
-changed (specification, section Polarity ECO). The ECO has its own sign-off
-configuration (signoff/cyanite_sync_polarity.toml, with its locked limits and its own
-design file eco/design.json), whose `equiv` check compares the ECO layout with the
-patched RTL's synthesis and whose `frozen` check compares it with the 1.1 final
+every start cell locked, sized only new cells, and routed again only nets whose pins
+changed (specification, section Polarity ECO). The ECO had its own sign-off
+configuration (signoff/cyanite_sync_polarity.toml, whose locked limits file stays in
+signoff/, and its own design file eco/design.json), whose `equiv` check compared the ECO layout with the
+patched RTL's synthesis and whose `frozen` check compared it with the 1.1 final
 database.
 
 The ECO's frozen figures against its targets, set from a trial run of the edit before
@@ -145,29 +205,24 @@ and sign-off's worst setup path is the same as in 1.1. The 1.2 verdicts:
 in `make signoff`, and `signoff run --release` on the same build
 (build/signoff/release_polarity): `SIGNOFF PASS cyanite_sync_polarity: 32 passed; not applicable: rebuilt, levels`, record included, under the release bars, which let no item stay open.
 
-Release 1.1 is still built: `make all` builds its database, GDS and views under
-build/flow/ as at 7ba70a0, and `make signoff` signs it off before the ECO (below). The
-ECO's views lie under build/polarity/ with the same names (`make polarity_views`), and
-doc/integration.rst is brought to 1.2.
-
-One item of the project's own checks stays open on the 1.2 layout, as on 1.1:
+One item of the project's own checks stayed open on the 1.2 layout, as on 1.1:
 19 clk segments (43.2 um) and 1 dc_clk segment (1.5 um) of trunk-rule nets under double
-width (`check_clocks`, signoff/pending).
+width (`check_clocks`).
 
 ## Release 1.1
 
-Release 1.1 is the layout, views and notes that `make signoff` builds at commit 7ba70a0
+Release 1.1 is the layout, views and notes that `make signoff` built at commit 7ba70a0
 (flow stages of 280d50d); the tag `v1.1` marks the commit that adds this README's
 figures and the run records to it. Between the two, the RTL, constraints and flow
 scripts are unchanged. `signoff run --release` on the same build (build/signoff/release)
 gave `SIGNOFF PASS cyanite_sync: 31 passed; not applicable: frozen, rebuilt, levels`,
 record included, under the release bars, which let no item stay open.
 
-One item of the project's own checks is open: 19 clk segments (47.1 um) and 1 dc_clk
+One item of the project's own checks stayed open: 19 clk segments (47.1 um) and 1 dc_clk
 segment (1.5 um) of trunk-rule nets are routed under double width, the router's tapers
 at Metal2 pins (`check_clocks`, runs/pass_137d454.rst).
 
-What 1.1 contains: the RTL (rtl/), constraints of both modes (constraints/), the GDS
+What a release contains: the RTL (rtl/), constraints of both modes (constraints/), the GDS
 with the kit's cell and SRAM layouts, and the views of doc/integration.rst: LEF
 abstract, Liberty models of the functional mode at the slow, typical and fast corners
 and of the shift mode at slow and fast, the final netlist, SPEF per corner and a
@@ -187,110 +242,94 @@ clock slew limit (runs/pass_b0c1672.rst). 1.1 supersedes it.
 
 ## Status
 
-**Both releases signed off by `signoff`: SIGNOFF PASS.** On a new machine, a fresh
-checkout with an empty build folder built release 1.1 with `make all` at e15b337, and
-`make` then built the ECO stages of release 1.2 from its third routed repair round
-(runs/pass_polarity.rst). The last call, `make signoff SIGNOFF_ARGS=--record` at
-8efb829, found every stage up to date and made the whole `signoff run` of both
-configurations, each followed by the project's own checks on its layout:
-`SIGNOFF PASS cyanite_sync: 30 passed; not applicable: frozen, rebuilt, levels, record`
-and `SIGNOFF PASS cyanite_sync_polarity: 31 passed; not applicable: rebuilt, levels,
-record`, record being not applicable because the call wrote runs/signoff.csv.
-`signoff run --release` on the ECO configuration then gave `SIGNOFF PASS cyanite_sync_polarity: 32 passed; not applicable: rebuilt, levels`. The target
-itself ended with `failed: check_clocks check_views polarity`: check_clocks fails on both
-layouts on its one open item (below), and check_views failed its abstract on 1.1
-because the tap sources had moved into the shared configuration part, which the view
-check did not follow; 30052a6 mends that, and `make check_views` on the same build then
-passed, as it did in the call's ECO part, which ran after the mend. Of the own checks,
-gate_scan, gate_xcheck, gate_mbist, check_em, check_floorplan and check_views pass on
-both layouts. CI (`.ci/run`) passed on bbd7c70 in a fresh clone with HOME unset (9 passed, 0 failed); the later commit adds text to the records and this README only.
+**Release 1.3 signed off by `signoff`: SIGNOFF PASS.** Its figures come from
+`make signoff SIGNOFF_ARGS=--record`, started at 2c01b5e on the build of the flow of
+d47a849 in this checkout's build folder: `SIGNOFF PASS cyanite_sync: 31 passed; not
+applicable: rebuilt, levels, record`, record being not applicable because the call
+wrote runs/signoff.csv, with both goals met (power 123.18 mW, clock-pin slew
+111.5 ps). `signoff run --release` on the same build then gave `SIGNOFF PASS cyanite_sync: 32
+passed; not applicable: rebuilt, levels`. The target
+ended with `failed: check_clocks`, the open item below; the other own checks passed.
+The EM check of that call ran the script of 62229cc, which adds the 10% margin target.
+CI (`.ci/run`) passed on a885588 in a fresh clone with HOME unset (12 passed, 0
+failed); the later commits change this README only.
 
-This session made release 1.2: the POLARITY register in the specification, interface
-and design review (R23 to R27), the RTL, model and bench patches, the ECO stage, its
-trial and targets, its sign-off configuration with two planted faults, and the
-sign-off of both releases. The trial and the first sign-off of the ECO found four
-faults of the stage, each mended before the last call: an extraction in the stage's own
-session stopped the router, the select at drive 1 lost 0.15 ns on wires that the
-placement estimate missed, a gated clock net rebuilt by the router at its old length
-was left open, and new gates joined APB input ports ahead of their buffers
-(runs/trial_polarity.rst, runs/pass_polarity.rst).
+The build was made stage by stage over the work on 1.3, not in one call from a clean
+checkout, and every stage ran with the scripts of d47a849: `make signoff` found each
+stage up to date except the final stage, whose script had changed after its stamp was
+taken, and ran that one again. A `make signoff` from a clean clone was not run; the
+stage times of this build add up to about three hours at 8 threads (detailed routing
+at 14), of which sign-off's DRC takes 27 minutes.
 
 Closed:
-- specification, interface, design review (R1 to R27) and integration documents (doc/),
-  the bit-true model and its BER and input-level records;
-- release 1.2: POLARITY as a functional ECO on the 1.1 layout, its patches, stage,
-  trial, targets and sign-off configuration, met on every target; bench cases for
-  POLARITY's reset value and read-back, inverted and plain channels at full rate, a
-  change behind a full FIFO with the exact first and last word of each polarity, a write
-  with CTRL, each reset alone and an access in the first cycle after each; mutants
-  (29 of 30, 19 of 20) and coverage of the patched RTL;
+- release 1.3: the polarity patches folded into the sources, with the locked 1.2
+  bench; power at 123.18 mW against 125.0; the power budget from the 1.2 sign-off by
+  group, unit and cell kind (specification, section Power; runs/budget_1p3.rst);
+  timing that sign-off agrees with (runs/correlation.rst) and its check; the clock tree
+  and sizing, tried before the full run (runs/trial_1p3.rst); the supply EM margin at
+  17.0% (runs/em_keepout.rst) and its 10% check; spare cells and their check
+  (runs/spares.rst); pins and outline from the 1.2 DEF, with `frozen` and CI's
+  floorplan check (runs/pins_def.rst); design review rows R28 to R32;
+- release 1.2: POLARITY as a functional ECO on the 1.1 layout, signed off at 8efb829;
 - RTL at full size, NUM_STATES 2, and the self-checking testbench of twelve runs;
-  bench, gate simulation, equivalence, RTL match, mutants and coverage pass; three of
-  the five mutant survivors of 274e66a now fail a bench check, and the other two are
-  shown unobservable at every port;
+  bench, gate simulation, equivalence, RTL match, mutants and coverage pass;
 - constraints of `func` and `shift`, crossings listed by scheme and passing;
 - the flow from synthesis to GDS and views, one script per stage with a checkpoint
   each; setup and hold at every corner in both modes; slew, capacitance and fanout;
   clock slew; supply electromigration; memory test paths;
 - every check of `signoff`: DRC, LVS, antenna, routing, grid, drop, power, placement,
-  macros, structure, crossings, SDC, exceptions, constraints, slack, electrical, clocks;
+  macros, structure, crossings, SDC, exceptions, constraints, slack, electrical,
+  clocks, frozen, goals;
 - the project's own checks, each seen to fail on its bad input (`make gate_bad`,
   `make check_layout_bad`, `make check_floorplan_bad`, `make check_views_bad`,
-  `make mbist_faults_bad`, and the ECO's notch finder in `tests/cases/trunk_notch.tcl`).
+  `make check_spares_bad`, `make check_correlation_bad`, `make power_breakdown_bad`,
+  `make mbist_faults_bad`, and the notch finder in `tests/cases/trunk_notch.tcl`).
 
-Open, in signoff/pending with its figure: 19 clk segments (47.1 um on 1.1, 43.2 um on
-1.2) and 1 dc_clk segment (1.5 um) of trunk-rule nets under double width
-(`check_clocks`, a row for each layout). They are the detailed router's tapers at Metal2
-pins, which the installed OpenROAD cannot switch off per net (runs/pass_137d454.rst).
-No limit of the locked files was found to misstate the requirements.
+Open, in signoff/pending with its figure: 21 clk segments (51.5 um) and 1 pclk segment
+(1.7 um) of trunk-rule nets under double width on the 1.3 layout (`check_clocks`). They
+are the detailed router's tapers at Metal2 pins, which the installed OpenROAD cannot
+switch off per net, as on 1.1 and 1.2 (runs/pass_137d454.rst). No limit of the locked
+files was found to misstate the requirements.
 
 Known weaknesses, found by runs or by reading, and not yet answered:
-- The bench cannot tell at the ports whether POLARITY crosses ahead of a CTRL written
-  with it, since a channel's first word comes about 5.5 us after its restart, longer
-  than any transfer; the same holds for the core copy's clear by a core reset, which
-  the reload always overwrites before CTRL. A mutant that resets the core copy to ones
-  is therefore unobservable.
-- The specification's bounds on old-polarity words (20 alone, 26 with every lower
-  register waiting) are far from tight: the bench saw 0 to 3 in traffic, and the case of
-  all 34 lower registers waiting cannot be reached through APB, since a transfer (about
-  3 pclk cycles) nearly keeps up with back-to-back writes.
-- With `--seed 2`, the mutants check draws survivors in the existing logic (the patched
-  bench catches 21 of 30, the 1.1 bench 20 of 30); none lies in the new logic. The
-  default draw passes.
-- The ECO stage sizes new cells on placement estimates, which missed the select's long
-  wires in the trial; the select muxes are therefore held at drive 2. The FIFO's write
-  data reads -0.041 ns at slow on the flow's own extraction, below the 0.219 ns it had
-  in 1.1, while sign-off's worst path stays elsewhere at +0.158 ns.
-- The ECO's detailed router rebuilds wires it was not asked to touch (562 nets differ,
-  of 234 with changed pins), and mends 227 trunk nets whose segments it dropped.
+- Setup at slow has 0.057 ns of margin at sign-off and hold at fast 0.050 ns: the flow
+  now stops at its guard bands on sign-off's own timing, where 1.2 had 0.158 ns of
+  setup from repairing against the kit's Liberty.
+- Each traceback engine's state chain lies in the channel at its survivor macro, while
+  every multiplexer of it also drives a result register beyond the macro. The chain
+  missed setup by 0.10 ns after two routed rounds; the third round's far-load buffers (7
+  of them) mend it, but the placement that splits the engines stays.
+- The flow's own mode times `scan_en` and `test_mode` against clock gates and resets,
+  which sign-off's modes hold by case analysis, and those paths read down to -0.523 ns
+  in the routed rounds, where the repair spends effort that sign-off does not need. The
+  correlation check compares the functional mode alone.
+- The power recovery step at global route sizes cells down without regard to slew, so a
+  third repair round follows it, and it saved about 0.3 mW. Buffer removal is left out
+  of the global route repair, since with it the incremental router stopped on a wrapped
+  edge usage (GRT-0229).
+- The spare cells are 1.89% of the cells, above the aim of about 1.5%, because the
+  150 um rule takes 56 groups, four of them in the survivor channel.
+- The pads of the clk tree (377 buf_1) still balance the clock gates' branches, which a
+  gate with its small leaf buffer makes early; the first two trunk levels at buf_8 left
+  them so.
 - The nets that a routed ECO round adds carry no extracted parasitics until the next
   extraction, so a round sizes and buffers against paths that look faster than they
-  are; estimated parasitics cannot join the extraction in one session (EST-0104). The
-  flow takes three rounds for it, and the first two still put `sg13g2_buf_1` fanout
-  buffers on long nets that the third sizes up (-1.092, -0.667 and -0.051 ns at the
-  flow's extraction). Leaving the small buffers out of every round made sizing use
-  delay cells as fanout buffers instead (137d454, -0.598 ns at sign-off); leaving the
-  delay cells out of setup repair too reached -0.088 ns in two rounds in a probe that
-  was not taken to sign-off (runs/pass_137d454.rst).
-- Setup at slow has 0.158 ns of margin at sign-off, where the flow's own final
-  extraction read -0.051 ns; the flow's extraction and sign-off's differ by 0.12 to
-  0.22 ns on these paths.
-- The worst clock pin slew is 148.4 ps against 150 at `u_sample_buffer.flush_ack_reg`:
-  its sink buffer also drives the tree builder's dummy load 320 um away.
+  are; estimated parasitics cannot join the extraction in one session (EST-0104).
+- The bench cannot tell at the ports whether POLARITY crosses ahead of a CTRL written
+  with it, nor see the core copy's clear by a core reset; a mutant that resets the core
+  copy to ones is therefore unobservable. The specification's bounds on old-polarity
+  words (20 alone, 26 with every lower register waiting) are far from tight.
+- With `--seed 2`, the mutants check draws survivors in logic older than 1.2; the
+  default draw passes.
 - The detailed router drops segments of trunk-rule wires when it reads a routed
-  database, so each ECO round routes those nets again (215 to 239 nets); their wires
-  are then not those of the first detailed route, and its tapers can leave Metal2
-  notches, which the round finds and routes again.
-- The EM margin of Metal1 on VDD is 4.8%, below the aim of 10%, at a cell-pin segment
-  away from the taps.
-- The flow times with the kit's standard-cell Liberty, sign-off with the installed
-  flow's older copy of it.
+  database, so each ECO round routes those nets again (148 to 160 nets in 1.3).
 - Acquisition with a 2% nominal-rate error has a rare tail: 2 of 1,200 model runs at
   two states locked after more than 1,500 bits (runs/model_ber.rst).
 - The input level range was run in the model at 6 dB Eb/N0 only, without a carrier
   frequency offset (runs/model_levels.rst).
-- The flow takes the wire RC rules of its placement model, the extraction rules and the
-  GDS layer map of the kit's platform files from `$FLOW_HOME` at run time.
+- The flow takes its standard-cell Liberty, the wire RC rules of its placement model,
+  the extraction rules and the GDS layer map from the installed flow's platform files
+  under `$FLOW_HOME` at run time.
 - The stage stamps hold the build folder's path as given (FLOW_DIR) and the thread
   count, so a target called on the same build under another spelling of that path or
   another THREADS finds every stage out of date and rebuilds the flow.
