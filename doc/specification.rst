@@ -1928,13 +1928,27 @@ listed below.
        PASS and set only the fail bit of SB0.
    * - ``check_em``
      - Every supply wire and via current of sign-off's drop analysis, times 1.25,
-       against half the technology LEF's DC current limit (section `Electromigration`_).
+       against half the technology LEF's DC current limit (section `Electromigration`_),
+       with at least 10% of margin on every layer and via.
    * - ``check_clocks``
      - Starting utilization within 0.5 points of 53%. For each clock at the slow and
        fast corners, the spread of register clock arrivals at most 5% of the period and
        the latest arrival at most 25% of the period, macros and the late branch of
-       section `Clock tree`_ reported but not judged. Every trunk net carries the double
-       width and spacing rule and is routed at that width.
+       section `Clock tree`_ reported but not judged, and spare flip-flops skipped by
+       name. Every trunk net carries the double width and spacing rule and is routed at
+       that width.
+   * - ``check_floorplan``
+     - Die, core, rows, macro places and every pin (layer, shape and place) equal to
+       flow/pins_outline.def, pins on their edges, scan chains within one clock each,
+       spare flip-flops in no chain.
+   * - ``check_correlation``
+     - The final stage's worst setup slack at slow in the functional mode within
+       0.05 ns of sign-off's.
+   * - ``check_spares``
+     - Count and kinds of the spare groups, their places outside the keep-out and
+       halos, every standard cell within 150 um of a group, tie fanout at most 8,
+       outputs open, flip-flops behind a spare gate with its enable tied low, the gate
+       on a clk leaf net, no spare in a scan chain.
 
 The skew bar keeps the spread within the margin that a stage has left after its 5.8 ns
 of logic. The insertion bar holds the cost of the 5% derates on the unshared part of a
