@@ -252,7 +252,7 @@ passed; not applicable: rebuilt, levels`. The target
 ended with `failed: check_clocks`, the open item below; the other own checks passed.
 The EM check of that call ran the script of 62229cc, which adds the 10% margin target.
 CI (`.ci/run`) passed on a885588 in a fresh clone with HOME unset (12 passed, 0
-failed); the later commits change this README only.
+failed); the later commits change the README and the specification only.
 
 The build was made stage by stage over the work on 1.3, not in one call from a clean
 checkout, and every stage ran with the scripts of d47a849: `make signoff` found each
