@@ -470,3 +470,80 @@ insertion budget, since it hangs on one leaf buffer.
        project's own checks, under keys without a colon.
      - ``equiv`` and ``rtl`` on the 1.3 layout; ``signoff validate`` of the 1.3
        configuration; the own checks, each seen to fail once on a bad input
+
+
+Release 1.4
+===========
+
+The plan for release 1.4, bus error reporting and reset defaults in the APB register
+file made as a metal-only ECO on the signed-off 1.3 layout, was read against the
+requirements, the rest of the plan, the 1.3 RTL of the register file and the
+configuration bridge, the spare-cell and pass records, the flow settings and
+sign-off's notes on ECOs before any change was made. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R33
+     - high
+     - The frozen comparison and the GDS XOR both hold the ECO to a 1.3 layout rebuilt
+       by the same run. A rebuild that places one cell or filler differently from
+       the signed-off layout passes both, and the new metal then matches no base that
+       was taped out. The 1.3 pass record already shows routed-round stamps older
+       than the scripts that ran them.
+     - Per-layer digests of the signed-off 1.3 GDS and the cell places of its final
+       DEF are committed, and the ECO stage stops before the edit unless the rebuilt
+       base equals them.
+     - The base check at the start of the ECO stage, seen to stop once on a changed
+       base; ``make signoff`` from a clean checkout against the 1.3 figures
+   * - R34
+     - high
+     - An APB reset alone in traffic. The reload sends the channel registers and the
+       STARVE_LIMIT transfer with POLARITY at their reset values, lowest index first,
+       and CTRL last at index 35, so running channels keep sending words with default
+       loop settings and plain polarity until CTRL = 0, the 36th transfer, reaches
+       the core. The plan also gave CTRL = 0 after either reset, while the reload after a
+       core reset alone sends the CTRL last written.
+     - The reset rule is stated per domain. The specification derives the window from
+       the bridge handshake (at most 5 words of a channel, the last within 7.5 us of
+       the release) and keeps the core reset's reload of the written CTRL.
+     - Bench runs ``apb_reset`` (each channel's last word within the window) and
+       ``core_reset`` (CTRL 0x7F back after the reload)
+   * - R35
+     - high
+     - Routing a changed net again removes its wires first. A ``pclk`` leaf on Metal3
+       and Metal4 with the clock rule, and the APB reset, ``scan_en`` and APB input
+       nets, which can reach TopMetal1, lose or gain shapes on Via3 and above, so the
+       frozen layers fail and the XOR shows more than five changed masks.
+     - A changed net keeps all of its wires. A removed connection is cut on Metal1 to
+       Metal3 beside its pin, only the new branches are routed, on Metal2 and Metal3
+       from an existing shape, and every other wire is held as a special wire.
+     - Sign-off ``frozen`` (layers from Via3 up) on the ECO layout; the mask list
+   * - R36
+     - high
+     - Hold at the fast corner is 0.050 ns in both modes on 1.3, exactly the repair
+       margin, and the ECO cannot add a hold buffer. A scan link from a flop on
+       another ``pclk`` leaf, or a leaf slowed by its new sink, takes paths below
+       zero with nothing left to mend them.
+     - The new flop's chain neighbours come from its own leaf, a spare buffer or a
+       pair of spare inverters is the delay where a link lacks hold, and the hold of
+       the new paths is a target set from the trial edit.
+     - Hold at fast in both modes in the ECO's whole ``signoff run``; the trial
+       record
+   * - R37
+     - medium
+     - The ``pclk`` leaf with a free slot nearest a spare group chosen for its
+       distance to the logic can lie a few hundred um away. Spare gates hung on leaves
+       after the tree saw up to 409 um of wire and 0.477 ns of slew at slow, and the
+       1.3 ``pclk`` leaves are sized to their present loads against a 150 ps bar at
+       typical.
+     - The group for BUS_ERROR is chosen by the length of the branch from its flop to
+       a ``pclk`` leaf with a free slot (about 50 um at most), and the leaf's slew and
+       the ``pclk`` skew are read on the trial edit.
+     - Sign-off clock slew on the ECO layout; ``check_clocks`` ``pclk`` skew

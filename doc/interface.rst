@@ -137,7 +137,8 @@ and released in their own domain.
      - out
      - 1
      - ``pclk``
-     - 1 in the access phase of an access to an unmapped address
+     - 1 in the access phase of an access to an unmapped address, and from release
+       1.4 of a write to a read-only register
    * - ``test_mode``
      - in
      - 1
@@ -245,9 +246,11 @@ The APB port follows AMBA 3 APB with 32-bit data. A transfer has a setup phase
 (``psel`` high, ``penable`` low) and an access phase (``psel`` and ``penable`` high),
 and ``pready`` is always 1, so every transfer ends in its access phase. ``prdata`` is
 defined in the access phase of a read. An access to an unmapped address sets
-``pslverr`` in its access phase, a write to it is ignored and a read returns 0. Writes
-to read-only registers and fields are ignored without error. Reserved bits read 0.
-While ``presetn`` is low, accesses are ignored.
+``pslverr`` in its access phase, a write to it is ignored and a read returns 0. From
+release 1.4 a write to a read-only register (ID, LOCK_STATUS, MBIST_STATUS) also sets
+``pslverr`` and is ignored, and every transfer that ends with ``pslverr`` sets
+BUS_ERROR in FLAGS. Writes to read-only fields of writable registers are ignored
+without error. Reserved bits read 0. While ``presetn`` is low, accesses are ignored.
 
 Register map
 ------------
@@ -258,8 +261,8 @@ registers of channel c (0 to 7) lie at 0x100 + 0x20*c. Any other address is unma
 ==================  ================  ======  ===========
 Address             Register          Access  Reset
 ==================  ================  ======  ===========
-0x000               ID                RO      0x43590001
-0x004               CTRL              RW      0x000000FF
+0x000               ID                RO      0x43590002
+0x004               CTRL              RW      0x00000000
 0x008               STARVE_LIMIT      RW      0x00000040
 0x00C               LOCK_STATUS       RO      0x00000000
 0x010               FLAGS             RW1C    0x00000000
@@ -274,8 +277,9 @@ Address             Register          Access  Reset
 
 The reset values of TIMING_GAIN_c, PHASE_GAIN_c and LOCK_LEVEL_c are the loop defaults
 of the reference model, which its generator writes into ``cys_coeff_pkg``. The table
-gives the values of the present package. The fields are described in the following
-table.
+gives the values of the present package. The reset values of ID and CTRL are those of
+release 1.4. Up to release 1.3 ID reads 0x43590001 and CTRL resets to 0x000000FF. The
+fields are described in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -290,14 +294,16 @@ table.
      - [31:0]
      - ID
      - RO
-     - Block identifier 0x43590001
+     - Block identifier 0x43590002, the revision of release 1.4. A write ends with
+       ``pslverr``
    * - CTRL
      - [7:0]
      - ENABLE
      - RW
      - Channel c runs when bit c is 1. Setting a bit restarts the channel. A disabled
        channel restarts in each of its slots, so its lock flags are clear, its
-       partial word is dropped and its beats are dropped without OVERFLOW
+       partial word is dropped and its beats are dropped without OVERFLOW. Reset 0,
+       so no channel runs until software sets its bit
    * - STARVE_LIMIT
      - [15:0]
      - LIMIT
@@ -309,7 +315,8 @@ table.
      - [7:0]
      - TIMING_LOCK
      - RO
-     - Timing lock of channel c in bit c
+     - Timing lock of channel c in bit c. A write to LOCK_STATUS ends with
+       ``pslverr``
    * - LOCK_STATUS
      - [15:8]
      - PHASE_LOCK
@@ -325,6 +332,13 @@ table.
      - STARVED
      - RW1C
      - Channel c restarted for lack of input samples
+   * - FLAGS
+     - [16]
+     - BUS_ERROR
+     - RW1C
+     - A transfer ended with ``pslverr``. Set at the end of its access phase, cleared
+       by a FLAGS write with bit 16 set, reset by ``presetn``. Held in the register
+       file alone
    * - MBIST_CTRL
      - [0]
      - START
@@ -346,7 +360,8 @@ table.
      - [1]
      - PASS
      - RO
-     - The last test found no mismatch. Valid with DONE
+     - The last test found no mismatch. Valid with DONE. A write to MBIST_STATUS
+       ends with ``pslverr``
    * - MBIST_STATUS
      - [27:16]
      - FAIL
@@ -395,7 +410,9 @@ A change of RATE_c, a gain or a threshold applies from the channel's next valid 
 and does not restart it. A change of LIMIT applies at once. A change of INVERT applies
 to whole words, from the next word that enters the output FIFO, and does not restart
 the channel (specification, section `Data polarity`). POLARITY is added in release
-1.2; in release 1.1 its address is unmapped.
+1.2; in release 1.1 its address is unmapped. BUS_ERROR, the errors on writes to
+read-only registers and the reset values of ID and CTRL are those of release 1.4; in
+release 1.3 bit 16 of FLAGS reads 0 and those writes end without error.
 
 Crossing and latency
 --------------------
@@ -419,6 +436,15 @@ flag clear other than those written and not yet sent. A core reset disables ever
 channel in the core until the reload has delivered CTRL, so no channel runs on values
 that the register file does not hold. While ``presetn`` is low no reload takes place,
 and the channels stay disabled.
+
+After a core reset alone the reload delivers the CTRL that software last wrote. After
+an APB reset, alone or with the others, it delivers the reset value 0, so the channels
+that were running stop when CTRL's transfer arrives, last in the reload. Until then
+they run with the reset values of the registers sent ahead of CTRL. Each running
+channel sends at most 5 words after the rising edge of ``presetn``, the last within
+7.5 us of it (*cyanite-sync Specification*, section 4.4, Reload window). Software
+writes CTRL after power-on and after each APB reset. BUS_ERROR does not cross, and a
+FLAGS write with only bit 16 set sends no core flag clear.
 
 LOCK_STATUS, FLAGS, MBIST_STATUS and the running state of the memory test form a
 status word, which ``cys_status_bridge`` samples as a whole in ``clk`` and loads at
@@ -472,6 +498,13 @@ cases are listed below.
        affected.
    * - APB access to an unmapped address
      - ``pslverr`` is 1 in the access phase. A write is ignored and a read returns 0.
+       From release 1.4 BUS_ERROR is set at the end of the access phase.
+   * - APB write to a read-only register (release 1.4)
+     - ``pslverr`` is 1 in the access phase, the write is ignored and BUS_ERROR is
+       set. A write to a read-only field of a writable register ends without error.
+   * - A transfer that ends with ``pslverr`` and a clear of BUS_ERROR
+     - Cannot meet. One transfer ends at a time, and a FLAGS write never ends with an
+       error.
    * - W1C write of a flag and a new event of that flag
      - The event wins and the flag stays set.
    * - START while a test runs

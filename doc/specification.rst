@@ -212,7 +212,9 @@ hold. Until then the input of every channel is dropped as for a disabled channel
 (section `Channel enable`_). While ``presetn`` is held low no reload takes place, and
 the core stays idle. The APB register file keeps its contents and APB accesses
 continue. A write to a core register during a core reset is held by the register file
-and reaches the core in the reload.
+and reaches the core in the reload. The reload delivers the CTRL that software last
+wrote, or the reset value if CTRL has not been written since the last APB reset, so
+after a core reset alone the channels run as they did before it.
 
 Input reset
 -----------
@@ -233,6 +235,74 @@ block ignores APB accesses while it is low. When ``presetn`` is released,
 ``cys_cfg_bridge`` reloads all core registers from the register file in the same
 order, so the core runs on the reset values from then on and readback matches the
 core. Traffic continues without a flush.
+
+From release 1.4 CTRL resets to 0x00000000, where release 1.3 reset it to 0x000000FF.
+The reload after an APB reset, alone or together with the other resets, therefore
+ends with CTRL = 0, and every channel stops when that transfer reaches the core. The
+reload sends the 32 channel registers, MBIST_CTRL, FLAGS and the STARVE_LIMIT transfer
+(with POLARITY) at their reset values first, and CTRL last (bridge index 35, the 36th
+transfer). A channel that was running keeps going until then, with the default loop
+settings, starvation limit and lock thresholds and with plain polarity. When ``rst_n``
+is low as well, the channels are already disabled and nothing is sent in that window.
+
+Reload window
+-------------
+
+The window from the rising edge of ``presetn`` to the arrival of CTRL = 0 in the core
+follows from the handshake of ``cys_cfg_bridge``. Every crossing passes two flip-flops
+of the receiving clock and is acted on at the next edge. A transfer is launched on a
+``pclk`` edge, captured in ``clk`` after the request has crossed, and the next launch
+waits until the core's ready has gone low, the request has fallen and the ready has
+come back, so each transfer takes two ``pclk`` and two ``clk`` crossings. The steps are
+listed below in ``pclk`` cycles (20 ns) with ``clk`` at 7.142 ns. The first column
+assumes that every synchronizer takes its input at the first edge, and the second that
+each one resolves an edge late.
+
+==========================================  ===============  ===============
+Step                                        Cycles           Cycles, every
+                                                             synchronizer late
+==========================================  ===============  ===============
+Release to the first launch (reset and      4 to 5           7
+ready synchronizers, launch edge)
+Each further transfer (2 to 3 ``clk`` and   6 to 8           10
+2 to 3 ``pclk`` cycles each way)
+35 transfers up to CTRL's launch            210 to 280       350
+CTRL's launch to the core's enables         1.1 to 1.5       1.8
+(3 to 4 ``clk`` cycles)
+Total                                       215 to 287       359
+                                            (5.74 us)        (7.18 us)
+==========================================  ===============  ===============
+
+At the nominal rate a channel finishes one 32-bit word every 256 ``clk`` cycles
+(1.83 us). In 7.18 us (3.93 word periods) it finishes at most 4 words, and with
+``m_axis_tready`` high at most one more, finished before the release, can still wait
+in the output FIFO. A trace in progress when CTRL = 0 arrives is dropped, and a word
+already finished is still sent. The window is stated with a margin: each running
+channel sends at most 5 words after the rising edge of ``presetn``, the last of them
+within 7.5 us (375 ``pclk`` cycles) of it, and none after that until software sets its
+enable bit again. The bound assumes ``pclk`` at 50 MHz and ``clk`` at 140 MHz,
+``presetn`` low for at least two ``pclk`` cycles and released asynchronously, the
+window counted from its rising edge at the port, and no APB write to a core register
+during the reload. A write to a register below CTRL's index marks it again and delays
+CTRL by up to one transfer, and a write to CTRL itself is sent in CTRL's transfer with
+the written value.
+
+A simulation of the ``apb_reset`` run of the release 1.3 bench (commit 4873b69), with
+the bridge's launches, the core's transfers and the output FIFO's writes traced,
+launched the first transfer on the fifth ``pclk`` edge after the release and the
+others 6 or 7 cycles apart (6.66 on average). CTRL's transfer reached the core
+4.77 us (238.3 ``pclk`` cycles) after the release, and each of the seven running
+channels wrote 3 words into the FIFO in that time. The bench's clocks hold nearly the
+same phase over the window (five ``pclk`` cycles are 14.0014 ``clk`` cycles), so a
+single run does not reach the 8-cycle spacing of other phases.
+
+Software after a reset
+----------------------
+
+Channels start disabled. Software writes CTRL after power-on and after each APB reset.
+It may write the channel registers, STARVE_LIMIT and POLARITY first, since CTRL
+crosses last. After a core reset alone or an input reset, CTRL need not be written
+again.
 
 Flush handshake
 ---------------
@@ -646,7 +716,9 @@ A channel whose CTRL enable bit is 0 is not running, and each of its slots carri
 a restart token. The restart moves the channel's read word to the word being written,
 clears its lock flags and drops its partial output word. Its beats are therefore
 accepted and dropped without setting OVERFLOW. Setting the bit restarts the channel
-at the next word to be written, and acquisition starts from there.
+at the next word to be written, and acquisition starts from there. From release 1.4
+CTRL resets to 0, so after power-on every channel is disabled in this way until
+software sets its bit, and no word of an unconfigured channel is sent.
 
 Data polarity
 -------------
@@ -700,7 +772,24 @@ stale INVERT after a core reset. An APB reset clears the register file's copy, a
 the reload that follows its release clears the core's in the STARVE_LIMIT transfer,
 within 36 transfers (576 ``pclk`` cycles) of the release. The channels keep running
 meanwhile, and words written before that transfer keep the old polarity, as after a
-write.
+write. From release 1.4 the CTRL transfer that follows stops every channel (section
+`Reload window`_).
+
+Bus errors
+----------
+
+From release 1.4 a write to a read-only register (ID, LOCK_STATUS or MBIST_STATUS)
+ends with ``pslverr``, as an access to an unmapped address does, and is still
+ignored. Reads of these registers, and writes to the read-only fields of writable
+registers, end without error as before.
+
+BUS_ERROR (FLAGS bit 16) records that a transfer ended with ``pslverr``. It is set at
+the end of the access phase of every such transfer, cleared by a FLAGS write with bit
+16 set, and reset to 0 by ``presetn``. It is held in the APB register file alone and
+is not sent to the core, so a clear shows in the next read, and a core reset leaves it
+unchanged. A FLAGS write never ends with an error, so a set and a clear never meet.
+The core flags in bits [15:0], their W1C clear and their read mask are those of
+release 1.3, and a FLAGS write with only bit 16 set clears none of them.
 
 
 Memories
@@ -990,7 +1079,9 @@ tree`_), and hangs a gate that no cluster took on the nearest leaf net with a fr
 slot. A spare gate does not make its leaf net a trunk. The spare flip-flops are in no
 scan chain, and the scan, floorplan and clock checks skip them by name. A later change
 brings a flip-flop into use by tying its gate's GATE high in metal, without touching
-the tree.
+the tree. Release 1.4 instead moves the clock pin of the flop that it uses to a
+``pclk`` leaf net, since BUS_ERROR lives in the APB domain (section `Metal-only
+ECO`_).
 
 A metal-only change must clear dont_touch on each spare cell that it uses and on each
 net that it rewires before the edit, because the database refuses any change to the
@@ -1412,7 +1503,8 @@ implementation constraints leave ``test_mode`` free and do not time its path thr
 the gates to ``scan_out``, because the functional and shift modes both hold
 ``test_mode`` constant, so the path exists in neither. The macros are not on
 a chain and are tested by the memory test. Release 1.2 adds eight flops to chain 1
-and eight to chain 7 (section `Polarity ECO`_).
+and eight to chain 7 (section `Polarity ECO`_), and release 1.4 adds the BUS_ERROR
+flop to chain 7, which grows from 737 to 738 flops (section `Metal-only ECO`_).
 
 
 Memory test
@@ -1719,6 +1811,88 @@ Nets rerouted                     600 most    546 in the trial, the router's nei
 Ports, pins, pin order, outline   unchanged   the chip's view of the block
 ================================  ==========  ==========================================
 
+Metal-only ECO
+==============
+
+Release 1.4 adds the register changes of sections `APB reset`_, `Channel enable`_ and
+`Bus errors`_ and the ID 0x43590002 as a metal-only ECO on the signed-off layout of
+release 1.3 (SIGNOFF PASS at 2c01b5e, flow of d47a849), so that the base masks of 1.3
+are used again. The RTL, model and bench changes are patches in eco/ that make
+applies to a copy of the sources, and ``make`` still rebuilds 1.3 unchanged.
+
+Base
+----
+
+The edit must land on the base that was signed off. Per-layer digests of the signed-off
+1.3 GDS and the places of the cells of its final DEF (name, master, place and
+orientation) are committed, and the ECO stage compares the rebuilt 1.3 layout with
+them before it changes anything (``scripts/base_digest.py``). It stops on any
+difference, so a rebuild that differs from the signed-off layout in one cell or
+filler place never receives the new metal.
+
+Edit
+----
+
+The edit is a scripted stage on the database of the last routed round of 1.3, with
+its own checkpoint, extraction, GDS and views. No cell is added, removed, resized or
+moved, and every instance, spares included, keeps its name. The logic comes from the
+spare groups nearest the APB register file (inverters, NAND2, NOR2 and multiplexers),
+and BUS_ERROR takes one spare scan flip-flop. Its group is chosen by the length of the
+branch from the flop to a ``pclk`` leaf net with a free slot (about 50 um at most).
+The flop's clock pin moves from its spare gate to that leaf net and its reset pin from
+its tie cell to the APB domain's reset net, and it is stitched into chain 7 between two
+flops of the same leaf, with its scan enable on that chain's ``scan_en`` net. A used
+spare input leaves its tie net, and the unused ones stay tied.
+
+Each CTRL flip-flop of 1.3 is a reset-to-0 flop that holds the inverse of its bit,
+because the kit has no set flop. The edit inverts its D input and its readers through
+spare inverters, so that it holds the true bit and resets to 0, while its scan path
+stays on its own Q. The registered ``pslverr`` gains the term for a write to a mapped
+address that is not writable, and the FLAGS read data gains bit 16.
+
+A net whose pins change keeps every wire that it has. A connection that is removed is
+cut on Metal1 to Metal3 next to its pin, and only the new branches are routed, on
+Metal2 and Metal3 from an existing shape of the net. Every other wire is held as a
+special wire from the DEF, since the detailed router would otherwise move neighbours
+and clock trunks. An antenna violation is mended by routing within those layers,
+never by a diode, which is a change of the base. Where a new link lacks hold at the
+fast corner, a spare buffer or a pair of spare inverters is the delay.
+
+Targets of release 1.4
+----------------------
+
+The targets of the ECO are listed below. The cell and net figures are goals of the
+ECO's sign-off configuration (signoff/cyanite_sync_metal.toml), which compares the ECO
+layout with the final database of 1.3. The net and hold targets were set from a trial
+run of the edit before it was taken to sign-off.
+
+=================================  ==============================================  ===================================
+Figure                             Target                                          Judged by
+=================================  ==============================================  ===================================
+Cells added, removed, resized      0 each                                          goals of the ECO configuration
+Cells moved                        0                                               goals, ``frozen`` base layers
+Nets whose wiring changes          at most NETS_REROUTED_TARGET                    goal of the ECO configuration
+Hold of the new paths, fast        at least HOLD_NEW_TARGET ns in ``func`` and     sign-off ``timing``
+                                   ``shift``
+Setup of the new ``pclk`` paths    at least 0.05 ns at every corner, both modes    sign-off ``timing``
+Masks that change                  at most Metal1, Via1, Metal2, Via2 and          per-layer XOR against the 1.3
+                                   Metal3, every layer below Metal1 and from       GDS, ``frozen`` layers
+                                   Via3 up identical
+Slew on the BUS_ERROR flop's leaf  clock pins at most 142.5 ps at typical, no      sign-off ``clock_slew_ps``
+                                   dummy load
+``pclk`` skew, slow and fast       at most 1.0 ns (5% of the period), 0.169 ns     ``check_clocks``
+                                   at slow in 1.3
+Chain 7 (``pclk``)                 738 flops, 737 in 1.3                           ``gate_scan``
+Ports, pins, pin order, outline    unchanged                                       ``frozen``
+=================================  ==============================================  ===================================
+
+The new paths are ``pclk`` paths (20 ns): from the APB inputs to the ``pslverr`` and
+``prdata`` registers, through CTRL into the configuration bridge, and the new scan
+link. Release 1.3 has 0.050 ns of hold at fast in both modes, the margin of its hold
+repair, and no hold buffer can be added, so the new links take their scan neighbours
+from the spare flop's own leaf.
+
+
 Reference model
 ===============
 
@@ -1742,7 +1916,8 @@ error rate above 1e-2. Below 20,000 checked bits the bound is 2e-2, because erro
 come in bursts and a short count scatters. The ``vectors`` run instead compares every
 output word and its ``m_axis_tuser`` exactly with the reference model. Each run is
 chosen by ``+test=NAME``, and all runs together take less than 40 s on the RTL. The
-runs are listed below.
+release 1.4 bench is the 1.3 bench with the changes of its patch, and from release 1.4
+every run writes CTRL after power-on. The runs are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1774,7 +1949,12 @@ runs are listed below.
        stopped, 96 single beats of one channel are discarded at known ``dc_clk`` edges
        and FLAGS is read 56 to 244 ns after each. No read whose access phase begins
        within one ``dc_clk``, four ``clk`` and three ``pclk`` cycles of its beat
-       (101 ns) may show the flag, and a read 1 us after the beat must show it.
+       (101 ns) may show the flag, and a read 1 us after the beat must show it. From
+       release 1.4 the run starts with 20 us of beats on every channel before CTRL is
+       written: no word leaves, FLAGS reads 0 and every beat is dropped without
+       OVERFLOW. Then an unmapped read sets BUS_ERROR, and FLAGS shows it beside the
+       OVERFLOW flag of the fast channel. Writes of 0 to bit 16 and of OVERFLOW bits
+       alone leave it set, and a write with bit 16 set clears it and no core flag.
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic, 2 ns and 5 us long. ``s_axis_tready`` falls
        within three ``dc_clk`` edges, all channels re-acquire without setting a flag,
@@ -1782,6 +1962,8 @@ runs are listed below.
        first cycle after the release. From release 1.2 the first read is of POLARITY,
        set before the reset, and after re-lock its complement is written and every
        channel must switch, which shows that the reload brought the core copy back.
+       From release 1.4 CTRL is 0x7F before the reset. After the reload channels 0 to
+       6 re-acquire, channel 7 sends no word, and CTRL reads 0x7F.
    * - ``dc_reset``
      - ``dc_rst_n`` alone in mid-traffic, 3 ns and 5 us long. ``s_axis_tready`` falls
        at once and stays low in the first ``dc_clk`` cycle after the release, all
@@ -1801,7 +1983,16 @@ runs are listed below.
        after the release completes. From release 1.2 POLARITY is in both register
        passes and reads 0 at power-up, the first read after the release is of
        POLARITY, and with 0xD7 set in traffic before the reset, the words of the
-       inverted channels return to plain within 26 words of the release.
+       inverted channels return to plain within 26 words of the release. From release
+       1.4 ID reads 0x43590002 and CTRL 0 at power-up. A write to each of ID,
+       LOCK_STATUS and MBIST_STATUS ends with ``pslverr``, changes no register and
+       sets BUS_ERROR, while reads of them and writes to read-only fields of writable
+       registers set nothing. After the APB reset each running channel sends at most 5
+       words, the last within 7.5 us of the release (section `Reload window`_), and
+       none in the next 20 us. The access in the first ``pclk`` cycle after the
+       release is a write to ID instead of the read of POLARITY, and it must end with
+       ``pslverr`` and set BUS_ERROR. CTRL is then written, and every channel
+       re-acquires with plain words.
    * - ``apb_write_in_core_reset``
      - RATE of one channel written while ``rst_n`` is low and of another in the first
        ``pclk`` cycle after its release. Both channels then run at the written rate.
@@ -1921,7 +2112,7 @@ listed below.
      - Four-state Icarus run from power-up through the three resets with idle inputs.
        No control output (``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tid``,
        ``m_axis_tuser``, ``pready``, ``pslverr``, ``scan_out``) may be unknown after
-       reset, and ID must read 0x43590001.
+       reset, and ID must read 0x43590001 (0x43590002 on the 1.4 layout).
    * - ``gate_mbist``
      - The March test through APB only on the final netlist with the kit's SRAM models.
        It must end with PASS and no fail bit, and a second test with INJECT must clear
@@ -1948,8 +2139,25 @@ listed below.
      - Count and kinds of the spare groups, their places outside the keep-out and
        halos, every standard cell within 150 um of a group, tie fanout at most 8,
        outputs open, flip-flops behind a spare gate with its enable tied low, the gate
-       on a clk leaf net, no spare in a scan chain.
+       on a clk leaf net, no spare in a scan chain. On the 1.4 layout it lists the
+       spares in use by name and holds the others to these rules.
+   * - Base check
+     - ``scripts/base_digest.py``, at the start of the ECO stage. The per-layer
+       digests of the rebuilt 1.3 GDS and the cell places of its final DEF must equal
+       the committed digests of the signed-off 1.3 layout, and the stage stops on any
+       difference.
+   * - Mask list
+     - ``scripts/mask_list.py``, a per-layer XOR of the 1.4 GDS against the 1.3 GDS.
+       Only Metal1, Via1, Metal2, Via2 and Metal3 may differ, and every layer below
+       Metal1 and from Via3 up must be identical. The changed layers make the mask
+       list of the hand-off.
 
 The skew bar keeps the spread within the margin that a stage has left after its 5.8 ns
 of logic. The insertion bar holds the cost of the 5% derates on the unshared part of a
 tree to about 2.5% of the period.
+
+The base check and the mask list run in the build of the ECO, and each must first be
+seen to fail on a bad input of its own in tests/cases/. Both move the ``ctrl[0]`` flop
+of the APB register file by one site, in a copy of the signed-off DEF for the base
+check and in a copy of the 1.3 GDS for the mask list, which must then report a
+changed layer below Metal1.
