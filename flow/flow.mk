@@ -216,6 +216,7 @@ $(VIEW_LIBS): $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_SDCS)
 # The views read back against the specification and the whole sign-off run
 # of the same layout. Every part runs even after another has failed.
 VIEW_SIGNOFF ?= build/signoff/full
+VIEW_CONFIG  ?= signoff/$(TOP).toml
 VIEW_CHECK   := $(PYTHON) scripts/check_views.py
 VIEW_BAD_DIR := $(FLOW_DIR)/check_views
 
@@ -223,7 +224,7 @@ VIEW_BAD_DIR := $(FLOW_DIR)/check_views
 
 check_views: $(VIEWS)
 	@status=0; \
-	$(VIEW_CHECK) abstract $(VIEW_LEF) signoff/$(TOP).toml doc/specification.rst || status=1; \
+	$(VIEW_CHECK) abstract $(VIEW_LEF) $(VIEW_CONFIG) doc/specification.rst || status=1; \
 	$(VIEW_CHECK) models $(VIEW_DIR) $(VIEW_SIGNOFF) || status=1; \
 	for mode in func shift; do \
 	  $(VIEW_CHECK) constraints $$mode slow $(VIEW_DIR) $(VIEW_SIGNOFF) $(VIEW_SLOW_LIBS) || status=1; \
@@ -250,7 +251,7 @@ pin_table: $(FINAL_DB)
 check_views_bad: $(VIEWS)
 	@rm -rf $(VIEW_BAD_DIR) && mkdir -p $(VIEW_BAD_DIR)
 	$(PYTHON) tests/cases/views_bad_abstract.py $(VIEW_LEF) $(VIEW_BAD_DIR)/moved.lef
-	@$(VIEW_CHECK) abstract $(VIEW_BAD_DIR)/moved.lef signoff/$(TOP).toml doc/specification.rst \
+	@$(VIEW_CHECK) abstract $(VIEW_BAD_DIR)/moved.lef $(VIEW_CONFIG) doc/specification.rst \
 	  > $(VIEW_BAD_DIR)/abstract_bad.log 2>&1; status=$$?; grep '^FAIL' $(VIEW_BAD_DIR)/abstract_bad.log; \
 	  test $$status -eq 1 && \
 	  grep -q '^FAIL VDD tap source .* lands on no VDD TopMetal1 stripe' $(VIEW_BAD_DIR)/abstract_bad.log && \

@@ -40,6 +40,7 @@ TAPER_LENGTH          = 3.0
 REPEATERS             = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")
 CLOCK_GATES           = ("sg13g2_slgcp_", "sg13g2_lgcp_")
 # Spare cells: their gates are sinks of a leaf net, their flops never clocked
+# unless a change has moved a flop's clock pin onto a leaf net
 SPARE_PREFIX          = os.environ.get("SPARE_PREFIX", "spare") + "_"
 
 failures = []
@@ -288,6 +289,40 @@ def load_timing(path, corner, spef):
     return tech, design
 
 
+def idle_spare(block, name):
+    # A spare flop whose clock pin still hangs on a spare gate
+    inst = block.findInst(name.strip("{}").replace("\\", "").rsplit("/", 1)[0])
+    if inst is None or not inst.getName().startswith(SPARE_PREFIX):
+        return False
+    clock = inst.findITerm("CLK")
+    net = clock.getNet() if clock is not None else None
+    drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()] if net else []
+    return not drivers or all(driver.getName().startswith(SPARE_PREFIX) for driver in drivers)
+
+
+def leaf_slews(design, block, clock, sinks, corner):
+    # Slew at every clock pin of each leaf net that holds a spare flop in use,
+    # reported against the clock's worst sink slew; sign-off's clock slew
+    # figure holds the bar at typical
+    pins = tcl(design, f"join [lmap pin [all_registers -rise_clock {clock} -edge_triggered -clock_pins] "
+                       "{list [get_full_name $pin] [get_property $pin slew_max]}] \\n")
+    slews = {name: float(value) for name, value in (row.split() for row in pins.splitlines())}
+    worst = max(slews.values())
+    for name in sinks:
+        inst = block.findInst(name.strip("{}").replace("\\", "").rsplit("/", 1)[0])
+        leaf = inst.findITerm("CLK").getNet()
+        names = [f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm in leaf.getITerms()
+                 if iterm.isInputSignal()]
+        values = [value for pin, value in slews.items()
+                  if pin.strip("{}").replace("\\", "") in names]
+        if not values:
+            fail(f"{clock} at {corner}: no slew on the clock pins of {leaf.getName()}")
+            continue
+        print(f"{'':7s} {corner:6s} {len(names):6d} {min(values):7.3f} {'':7s} {max(values):7.3f}"
+              f"           slew on {leaf.getName()}, leaf of {inst.getName()}; worst {clock} sink "
+              f"{worst:.3f}, not judged")
+
+
 def check_tree(design, corner):
     block = design.getBlock()
     database = block.getDataBase()
@@ -300,11 +335,13 @@ def check_tree(design, corner):
         rows = tcl(design, f"join [lmap pin [all_registers -rise_clock {clock} -edge_triggered -clock_pins] "
                            "{list [get_full_name $pin] [get_property [get_cells -of_objects $pin] ref_name] "
                            "[get_property $pin arrival_max_rise]}] \\n")
-        arrivals, macros, late = {}, [], []
+        arrivals, macros, late, spares = {}, [], [], []
         for row in rows.splitlines():
             name, cell, arrival = row.split()
             if name.strip("{}").startswith(SPARE_PREFIX):
-                continue
+                if idle_spare(block, name):
+                    continue
+                spares.append(name)
             master = database.findMaster(cell)
             if master is not None and master.isBlock():
                 macros.append(float(arrival))
@@ -330,6 +367,10 @@ def check_tree(design, corner):
         if late:
             print(f"{'':7s} {'':6s} {len(late):6d} {min(late):7.3f} {'':7s} {max(late):7.3f}"
                   f"           late branch of the specification, not judged")
+        if spares:
+            print(f"{'':7s} {'':6s} {len(spares):6d} {min(arrivals[s] for s in spares):7.3f} {'':7s} "
+                  f"{max(arrivals[s] for s in spares):7.3f}           spare flops in use, judged with the rest")
+            leaf_slews(design, block, clock, spares, corner)
         if skew > max_skew:
             fail(f"{clock} at {corner}: skew {skew:.3f} ns from {earliest} to {latest}, "
                  f"bar {max_skew:.3f} ns")

@@ -554,11 +554,27 @@ def source_flop(iterm):
     return None
 
 
+def idle_spare(inst, spare):
+    """A spare flop whose clock pin still hangs on its spare gate."""
+    if not inst.getName().startswith(spare):
+        return False
+    net = inst.findITerm("CLK").getNet()
+    driver = driver_of(net) if net is not None else None
+    return driver is None or driver.getInst().getName().startswith(spare)
+
+
 def check_chains(block):
-    # Spare flops are in no chain
+    # Idle spare flops are in no chain. A spare flop that a change has moved
+    # onto a clock leaf is held to the rules of any other flop.
     spare = os.environ.get("SPARE_PREFIX", "spare") + "_"
-    flops = [inst for inst in block.getInsts() if is_scan_flop(inst) and not inst.getName().startswith(spare)]
-    domain = {inst.getName(): clock_root(inst.findITerm("CLK")) for inst in flops}
+    scan_flops = [inst for inst in block.getInsts() if is_scan_flop(inst)]
+    idle = {inst.getName() for inst in scan_flops if idle_spare(inst, spare)}
+    flops = [inst for inst in scan_flops if inst.getName() not in idle]
+    domain = {inst.getName(): clock_root(inst.findITerm("CLK")) for inst in scan_flops}
+    for inst in flops:
+        if inst.getName().startswith(spare):
+            print(f"spare flop in use: {inst.getName()} on {inst.findITerm('CLK').getNet().getName()}, "
+                  f"clock {domain[inst.getName()]}")
     placed = set()
     for chain, clock in enumerate(CHAIN_CLOCKS):
         port = block.findBTerm(f"scan_in[{chain}]")
@@ -581,6 +597,8 @@ def check_chains(block):
             if inst.getName() in placed:
                 fail(f"chain {chain}: {inst.getName()} is stitched twice")
                 break
+            if inst.getName() in idle:
+                fail(f"chain {chain}: {inst.getName()} is an idle spare flop")
             placed.add(inst.getName())
             members.append(inst)
             net = inst.findITerm("Q").getNet()

@@ -106,7 +106,100 @@ def input_pins(inst):
             if i.getMTerm().getIoType() == "INPUT" and i.getMTerm().getSigType() in ("SIGNAL", "CLOCK")]
 
 
-def check_group(name, insts, settings, clock_tree, port_net):
+# ---------------------------------------------------------------------------
+# Spares in use
+# ---------------------------------------------------------------------------
+
+def in_use(insts, settings):
+    # A spare is in use when an input other than a clock has left its tie
+    # net, a flop's clock has left the group's gate, or an output drives a
+    # load. Tie cells and the gate's GCLK never count.
+    ties = (settings["TIE_LOW"][0], settings["TIE_HIGH"][0])
+    gate_master = settings["SPARE_CLOCK_GATE"][0]
+    gates = [inst for inst in insts if inst.getMaster().getName() == gate_master]
+    gated = gates[0].findITerm("GCLK").getNet() if len(gates) == 1 else None
+    used = []
+    for inst in insts:
+        master = inst.getMaster().getName()
+        if master in ties:
+            continue
+        inputs = [i for i in input_pins(inst) if i.getMTerm().getSigType() != "CLOCK"]
+        moved = any(driver_master(iterm) not in ties for iterm in inputs)
+        clock = inst.findITerm("CLK")
+        if clock is not None and master != gate_master and gated is not None and clock.getNet() is not None:
+            moved = moved or clock.getNet().getName() != gated.getName()
+        loads = master != gate_master and any(
+            len(iterm.getNet().getITerms()) + len(iterm.getNet().getBTerms()) > 1
+            for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None)
+        if moved or loads:
+            used.append(inst)
+    return used
+
+
+def clock_port(net):
+    # Port behind a net through buffers and inverters
+    for _ in range(32):
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName()
+        drivers = [i for i in net.getITerms() if i.isOutputSignal()]
+        if len(drivers) != 1 or drivers[0].getInst().findITerm("A") is None:
+            return None
+        net = drivers[0].getInst().findITerm("A").getNet()
+        if net is None:
+            return None
+    return None
+
+
+def scan_neighbour(net, pin):
+    # The scan flop on the other end of a chain link: the driver of the
+    # flop's SCD net, or the reader of its Q net
+    if net is None:
+        return None
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if inst.findITerm("SCD") is None:
+            continue
+        if pin == "Q" and iterm.isOutputSignal() or pin == "SCD" and iterm.getMTerm().getName() == "SCD":
+            return inst
+    return None
+
+
+def check_used_flop(inst, settings):
+    # A flop in use sits on a pclk leaf net within the fanout limit, linked
+    # into the chain between two flops of that leaf, and shares their reset
+    # and scan enable
+    fanout = int(settings["SPARE_FANOUT"][0])
+    name = inst.getName()
+    leaf = inst.findITerm("CLK").getNet()
+    if leaf is None or clock_port(leaf) != "pclk":
+        fail(f"{name}/CLK: on {leaf.getName() if leaf else 'no net'}, not on a pclk leaf net")
+        return
+    sinks = [i for i in leaf.getITerms() if i.isInputSignal()]
+    if len(sinks) > fanout:
+        fail(f"{name}/CLK: leaf net {leaf.getName()} has {len(sinks)} loads, over the fanout limit of {fanout}")
+    before = scan_neighbour(inst.findITerm("SCD").getNet(), "Q")
+    after = scan_neighbour(inst.findITerm("Q").getNet(), "SCD")
+    for role, other in (("scan input from", before), ("scan output to", after)):
+        if other is None:
+            fail(f"{name}: no {role} a scan flop")
+            continue
+        clock = other.findITerm("CLK").getNet()
+        if clock is None or clock.getName() != leaf.getName():
+            fail(f"{name}: {role} {other.getName()}, which is not on {leaf.getName()}")
+        for pin in ("RESET_B", "SCE"):
+            own, theirs = inst.findITerm(pin).getNet(), other.findITerm(pin).getNet()
+            if own is None or theirs is None or own.getName() != theirs.getName():
+                fail(f"{name}/{pin}: not on the net of {other.getName()}/{pin}")
+    print(f"{name}: on {leaf.getName()} ({len(sinks)} sinks), chain link "
+          f"{before.getName() if before else '?'} -> {name} -> {after.getName() if after else '?'}")
+
+
+# ---------------------------------------------------------------------------
+# Groups
+# ---------------------------------------------------------------------------
+
+def check_group(name, insts, settings, clock_tree, port_net, used=frozenset()):
     tie_low, tie_high = settings["TIE_LOW"][0], settings["TIE_HIGH"][0]
     gate_master = settings["SPARE_CLOCK_GATE"][0]
     fanout = int(settings["SPARE_FANOUT"][0])
@@ -134,7 +227,7 @@ def check_group(name, insts, settings, clock_tree, port_net):
     gates = by_master[gate_master]
     for inst in insts:
         master = inst.getMaster().getName()
-        if master in (tie_low, tie_high):
+        if master in (tie_low, tie_high) or inst.getName() in used:
             continue
         for iterm in input_pins(inst):
             pin = iterm.getMTerm().getName()
@@ -160,7 +253,7 @@ def check_group(name, insts, settings, clock_tree, port_net):
     for inst in insts:
         master = inst.getMaster().getName()
         for iterm in inst.getITerms():
-            if not iterm.isOutputSignal() or master in (tie_low, tie_high, gate_master):
+            if not iterm.isOutputSignal() or master in (tie_low, tie_high, gate_master) or inst.getName() in used:
                 continue
             net = iterm.getNet()
             if net is not None and len(net.getITerms()) + len(net.getBTerms()) > 1:
@@ -171,7 +264,8 @@ def check_group(name, insts, settings, clock_tree, port_net):
         return
     gate = gates[0]
     gated = gate.findITerm("GCLK").getNet()
-    flops = [inst for inst in insts if inst.findITerm("CLK") is not None and inst != gate]
+    flops = [inst for inst in insts
+             if inst.findITerm("CLK") is not None and inst != gate and inst.getName() not in used]
     if gated is None:
         fail(f"{gate.getName()}: GCLK drives nothing")
     else:
@@ -194,9 +288,11 @@ def check_group(name, insts, settings, clock_tree, port_net):
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: check_spares.py DB SETTINGS")
+    if len(sys.argv) not in (3, 5) or len(sys.argv) == 5 and \
+            (sys.argv[3] != "--in-use" or not sys.argv[4].isdigit()):
+        print("usage: check_spares.py DB SETTINGS [--in-use COUNT]")
         return 2
+    expected = int(sys.argv[4]) if len(sys.argv) == 5 else 0
     settings = read_settings(sys.argv[2])
     prefix = settings["SPARE_PREFIX"][0]
     reach = float(settings["SPARE_REACH"][0])
@@ -225,8 +321,21 @@ def main():
     count = int(settings["SPARE_GROUPS"][0])
     if len(groups) != count:
         fail(f"groups: {len(groups)}, the settings ask for {count}")
+    # Spares in use are listed and held to their own rules only when the run
+    # expects some; otherwise every spare keeps the rules of an unused one
+    used = {number: in_use(groups[number], settings) for number in sorted(groups)}
+    listed = sorted((inst for cells in used.values() for inst in cells), key=lambda inst: inst.getName())
+    for inst in listed:
+        outputs = [i.getNet().getName() for i in inst.getITerms() if i.isOutputSignal() and i.getNet() is not None]
+        print(f"in use: {inst.getName():24s} {inst.getMaster().getName():18s} {' '.join(outputs) or '-'}")
+    if len(listed) != expected:
+        fail(f"in use: {len(listed)} spare cells, the run expects {expected}")
     for number in sorted(groups):
-        check_group(f"{prefix}_{number:02d}", groups[number], settings, clock_tree, port_net)
+        check_group(f"{prefix}_{number:02d}", groups[number], settings, clock_tree, port_net,
+                    {inst.getName() for inst in used[number]} if expected else frozenset())
+        for inst in used[number] if expected else ():
+            if inst.findITerm("CLK") is not None and inst.getMaster().getName() != settings["SPARE_CLOCK_GATE"][0]:
+                check_used_flop(inst, settings)
 
     # Keep-out and macro halos
     core = block.getCoreArea()
@@ -277,7 +386,8 @@ def main():
                  and not inst.getName().startswith(prefix + "_"))
     print(f"groups: {len(groups)}, {spares} spare cells ({logic} without ties), "
           f"{100.0 * logic / max(others, 1):.2f}% of {others} other cells, "
-          f"gate clocks {'on clk leaf nets' if clock_tree else 'on the clk port net (no tree yet)'}")
+          f"gate clocks {'on clk leaf nets' if clock_tree else 'on the clk port net (no tree yet)'}, "
+          f"{len(listed)} in use")
     for message in failures:
         print(f"FAIL {message}")
     print(f"spare check: {len(failures)} failures")

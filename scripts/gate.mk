@@ -8,6 +8,14 @@ GATE_DB   ?= build/flow/final/cyanite_sync.odb
 PYTHON    ?= python3
 comma     := ,
 
+# Chain lengths and reset values of release 1.3, which the run of another
+# layout replaces with its own
+GATE_SCAN_LENGTHS ?= 1369,1369,1370,1369,1369,1370,282,737
+GATE_ID           ?= 43590001
+GATE_CTRL         ?= 000000ff
+GATE_ARGS_scan     = --lengths $(GATE_SCAN_LENGTHS)
+GATE_ARGS_xcheck   = --id $(GATE_ID) --ctrl $(GATE_CTRL)
+
 .PHONY: gate gate_scan gate_xcheck gate_mbist gate_bad gate_scan_bad gate_xcheck_bad gate_mbist_bad \
         gate_netlist gate_clean
 
@@ -18,10 +26,10 @@ gate: gate_scan gate_xcheck gate_mbist
 # ---------------------------------------------------------------------------
 
 gate_scan:
-	$(PYTHON) scripts/gate_scan.py $(NETLIST) $(GATE_DIR)/scan
+	$(PYTHON) scripts/gate_scan.py $(NETLIST) $(GATE_DIR)/scan $(GATE_ARGS_scan)
 
 gate_xcheck:
-	$(PYTHON) scripts/gate_xcheck.py $(NETLIST) $(GATE_DIR)/xcheck
+	$(PYTHON) scripts/gate_xcheck.py $(NETLIST) $(GATE_DIR)/xcheck $(GATE_ARGS_xcheck)
 
 gate_mbist:
 	$(PYTHON) scripts/gate_mbist.py $(NETLIST) $(GATE_DIR)/mbist
@@ -36,7 +44,7 @@ gate_mbist:
 define gate_bad_run
 	@rm -rf $(GATE_DIR)/$(1)_bad
 	$(PYTHON) tests/cases/gate_$(1)_bad.py $(NETLIST) $(GATE_DIR)/$(1)_bad/netlist_bad.v
-	@$(PYTHON) scripts/gate_$(1).py $(GATE_DIR)/$(1)_bad/netlist_bad.v $(GATE_DIR)/$(1)_bad \
+	@$(PYTHON) scripts/gate_$(1).py $(GATE_DIR)/$(1)_bad/netlist_bad.v $(GATE_DIR)/$(1)_bad $(GATE_ARGS_$(1)) \
 	  > $(GATE_DIR)/$(1)_bad/check.log 2>&1; status=$$?; \
 	  cat $(GATE_DIR)/$(1)_bad/result.txt 2>/dev/null || tail -n 5 $(GATE_DIR)/$(1)_bad/check.log; \
 	  test $$status -eq 1 && grep -qF '$(2)' $(GATE_DIR)/$(1)_bad/result.txt && \

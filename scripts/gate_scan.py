@@ -174,8 +174,22 @@ def measured_delay(chain, applied, seen, cycles, longest):
 # Main
 # ---------------------------------------------------------------------------
 
+def expected_lengths(arguments):
+    # --lengths L0,...,L7 from the run of the layout; without it no length
+    # is judged
+    if not arguments:
+        return None
+    if len(arguments) != 2 or arguments[0] != "--lengths":
+        raise SystemExit(f"usage: gate_scan.py NETLIST FOLDER [--lengths L0,...,L{CHAINS - 1}]")
+    lengths = arguments[1].split(",")
+    if len(lengths) != CHAINS or not all(length.isdigit() for length in lengths):
+        raise SystemExit(f"--lengths needs {CHAINS} chain lengths, not '{arguments[1]}'")
+    return [int(length) for length in lengths]
+
+
 def main():
     netlist_path, folder = sys.argv[1], sys.argv[2]
+    expected = expected_lengths(sys.argv[3:])
     started = time.time()
     failures = []
     report = []
@@ -200,8 +214,13 @@ def main():
         length = len(c["flops"])
         errors, first = compare(c["chain"], length, c["inverted"], applied, seen, cycles)
         unknown = sum(seen[i][CHAINS - 1 - c["chain"]] not in "01" for i in range(length, cycles))
-        verdict = "pass" if c["complete"] and errors == 0 else "FAIL"
+        wanted = expected[c["chain"]] if expected else length
+        if length != wanted:
+            failures.append(f"chain {c['chain']} holds {length} flops, expected {wanted}")
+        verdict = "pass" if c["complete"] and errors == 0 and length == wanted else "FAIL"
         line = f"chain {c['chain']}  {c['clock']:<7} {length:5d} flops  {verdict}"
+        if length != wanted:
+            line += f"  (expected {wanted})"
         if errors:
             delay = measured_delay(c["chain"], applied, seen, cycles, longest)
             found = f"output follows at delay {delay}" if delay is not None else "no delay reproduces the input"
@@ -215,6 +234,7 @@ def main():
     print("\n".join(report))
     print(f"{cycles} shift cycles, {time.time() - started:.0f} s")
     summary = "8 chains, lengths " + " ".join(str(len(c["flops"])) for c in chains) + \
+        (" as expected" if expected else "") + \
         f", {cycles} cycles, every scan_out equal to its scan_in delayed by the chain's length"
     finish(folder, "gate_scan", failures, summary)
 
