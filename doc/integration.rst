@@ -9,7 +9,15 @@ its outline but the TopMetal2 straps.
 Release 1.3 is a new layout of the release 1.2 function for lower power, with spare
 cells for later metal-only changes. Its ports, pins, pin order, outline, keep-out, taps
 and macro places are those of 1.2 (flow/pins_outline.def), so a chip that takes 1.2
-can take 1.3 in its place. The figures of these notes are those of release 1.3.
+can take 1.3 in its place.
+
+Release 1.4 adds bus error reporting and new reset defaults to the APB register file
+(section Registers) as a metal-only change of the signed-off 1.3 layout. Spare cells of
+1.3 are rewired, and every cell keeps its master, place and orientation. The ports,
+pins, pin order, outline, keep-out, taps and supply grid are those of 1.3, so a chip
+that takes 1.3 can take 1.4 in its place once its software writes CTRL (section
+Software after a reset). Figures that were measured on the 1.3 layout are marked as
+such.
 
 Outline and layers
 ==================
@@ -19,6 +27,15 @@ south-west corner. The block uses Metal1 to TopMetal1. TopMetal2 belongs to the 
 and may cross the whole outline. The north-east corner (x >= 1,641.60 um,
 y >= 1,026.27 um) is kept free of cells, signal wires and supply straps for the
 sample-clock PLL.
+
+Release 1.4 reuses every mask of release 1.3 except at most those of Metal1, Via1,
+Metal2, Via2 and Metal3. A connection that the change removes is cut next to its pin
+on Metal1 to Metal3, and Metal1 and Metal2 wires of tie nets and of nets that lose a
+pin are cleared around the pins that gain a connection. Only the new branches are
+routed, on Metal2 and Metal3, while every other wire is held in place. The layers that
+differ are found by a per-layer XOR of the 1.4 GDS against the 1.3 GDS
+(``make mask_list MASK_NEW=build/metal/final/cyanite_sync.gds``), which also requires
+every layer below Metal1 and every layer from Via3 up to be identical.
 
 Pins lie on the west, east and south edges, on Metal2 (south) and Metal3 (west and
 east), as listed in *cyanite-sync Specification*, section Pins. The north edge has no
@@ -41,8 +58,12 @@ for this feed. The supply is 1.20 V nominal.
 Views
 =====
 
-``make gds views`` builds every view of release 1.3 from the committed sources. The
-files are listed below, under build/flow/.
+``make metal_gds metal_views`` builds every view of release 1.4 from the committed
+sources. It starts from the 1.3 layout that the same call rebuilds, and it stops
+unless the GDS layers and cell places of that rebuild match the committed digests of
+the signed-off 1.3 layout. The layout is under build/metal/final/ and the other views
+under build/metal/views/, with the names listed below. ``make gds views`` builds
+release 1.3 in the same folders under build/flow/.
 
 =====================================  =================================================
 File                                   Content
@@ -138,16 +159,59 @@ relationship at the chip level: ``clk`` at 140 MHz (7.142 ns), ``dc_clk`` at 80 
 (12.5 ns) and ``pclk`` at 50 MHz (20 ns). Every crossing is synchronized inside the
 block. The ``clk`` tree starts at its pin on the south edge (x = 1,016.16 um) and
 reaches the registers 1.38 to 1.67 ns later at the slow corner and 0.58 to 0.78 ns at
-the fast corner (``make check_clocks``, without the registers clocked about 0.4 ns
-late on purpose; runs/pass_1p3.rst). The port budgets count from the clock edge
-at the pin, so the chip needs no latency of its own for them.
+the fast corner on the 1.3 layout (``make check_clocks``, without the registers
+clocked about 0.4 ns late on purpose; runs/pass_1p3.rst). The port budgets count from
+the clock edge at the pin, so the chip needs no latency of its own for them.
 
 The three resets (``rst_n``, ``dc_rst_n``, ``presetn``) are active low, asserted
 asynchronously and released inside the block through two flip-flops of their own
 clock, which must be running. After ``rst_n`` or ``presetn`` is released, the block
-reloads its core registers from the APB register file, and every channel stays
-disabled until CTRL has arrived. While ``presetn`` is low the core stays idle
-(*cyanite-sync Specification*, section Resets).
+reloads its core registers from the APB register file, CTRL last. While ``presetn`` is
+low, APB accesses are ignored and ``prdata`` is 0, and the core goes on with the
+registers that it holds (*cyanite-sync Specification*, section Resets).
+
+Registers
+=========
+
+The register map is given in *cyanite-sync Interface*, section Register map. Release
+1.4 changes the registers listed below, and every other register, field and reset
+value is that of 1.3.
+
+============  =======  ============================  ==================================
+Register      Address  Release 1.3                   Release 1.4
+============  =======  ============================  ==================================
+ID            0x000    0x43590001, write ignored     0x43590002, write ends with
+                                                     ``pslverr`` and is ignored
+CTRL          0x004    resets to 0x000000FF          resets to 0x00000000
+LOCK_STATUS   0x00C    write ignored                 write ends with ``pslverr`` and is
+                                                     ignored
+FLAGS         0x010    bit 16 reserved, reads 0      bit 16 BUS_ERROR, RW1C, reset to 0
+                                                     by ``presetn``
+MBIST_STATUS  0x018    write ignored                 write ends with ``pslverr`` and is
+                                                     ignored
+============  =======  ============================  ==================================
+
+BUS_ERROR is set at the end of every transfer that ends with ``pslverr``, which is an
+access to an unmapped address or a write to a read-only register. A FLAGS write with
+bit 16 set clears it. It is held on the APB side alone, so a core reset leaves it as
+it is. The core flags in bits [15:0] and their clear are unchanged, and a write of bit
+16 alone clears none of them. Writes to the read-only fields of writable registers
+still end without error (*cyanite-sync Specification*, section Bus errors).
+
+Software after a reset
+----------------------
+
+Channels start disabled. Software must write CTRL after power-on and after each APB
+reset. It may write the channel registers, STARVE_LIMIT and POLARITY first, since CTRL
+reaches the core last. Software written for 1.3, where CTRL reset to 0x000000FF, must
+add this write.
+
+After an APB reset alone, a channel that was running goes on with the reset values
+of the other registers until the reload's CTRL = 0 arrives. It sends at most 5 more
+words, the last within 7.5 us of the release of ``presetn``, and then nothing until
+its enable bit is set again (*cyanite-sync Specification*, section Reload window).
+After a core reset alone or an input reset, the reload brings back the CTRL last
+written, and CTRL need not be written again.
 
 Memory test
 ===========
@@ -155,7 +219,7 @@ Memory test
 The memory test is run over APB. Writing 1 to MBIST_CTRL[0] (START, address 0x014)
 starts it, with MBIST_CTRL[1] (INJECT) set to prove the compare path. During the test
 ``s_axis_tready`` is low and the channels are idle, and they restart at its end. The
-test ended about 23 us after the start in the gate-level simulation of the final
+test ended about 23 us after the start in the gate-level simulation of the 1.3 final
 netlist (``make gate_mbist``). MBIST_STATUS (0x018) then reads DONE at bit 0 and
 PASS at bit 1, with one fail bit per macro in bits 27:16. A test with INJECT must end
 with PASS low and only bit 16 (sample buffer macro 0) set (*cyanite-sync Interface*,
@@ -165,21 +229,24 @@ Scan
 ====
 
 The block holds eight scan chains: chains 0 to 5 on ``clk`` (1,369 or 1,370 flops
-each), chain 6 on ``dc_clk`` (282) and chain 7 on ``pclk`` (737). The 112 spare
-flip-flops are in no chain. In shift mode ``scan_en`` and
-``test_mode`` are high and the three clocks run at 25 MHz (40 ns). The shift timing
-models at the slow and fast corners give the arcs of ``scan_in`` and ``scan_out``.
-``scan_en`` and ``test_mode`` must be held low in functional operation.
+each), chain 6 on ``dc_clk`` (282) and chain 7 on ``pclk`` (738, and 737 in 1.3).
+Release 1.4 stitches the spare flip-flop that holds BUS_ERROR into chain 7, between
+two flops of its own clock leaf, and the other 111 spare flip-flops are in no chain.
+In shift mode ``scan_en`` and ``test_mode`` are high and the three clocks run at
+25 MHz (40 ns). The shift timing models at the slow and fast corners give the arcs of
+``scan_in`` and ``scan_out``. ``scan_en`` and ``test_mode`` must be held low in
+functional operation.
 
 Open items at hand-off
 ======================
 
-These notes, the pin and tap tables and the views belong to the release 1.3 layout,
-built by the flow of d47a849 and signed off by ``make signoff`` started at 2c01b5e
-(SIGNOFF PASS, runs/pass_1p3.rst). One item of the project's own checks stays open: 21
-``clk`` and 1 ``pclk`` short Metal2 wire segments of clock trunk nets, next to pins,
-are routed at the default width instead of double width (51.5 um and 1.7 um). They do
-not change any timing figure of the views. Releases 1.1 (tag ``v1.1``, 7ba70a0) and 1.2
-(tag ``v1.2``, 8efb829) are signed off as well and are rebuilt from their commits.
-Release 1.0 (tag ``v1.0``, commit b0c1672) had four open items, setup among them, and
-is superseded.
+The release 1.3 layout was built by the flow of d47a849 and signed off by the
+sign-off run started at 2c01b5e (SIGNOFF PASS, runs/pass_1p3.rst). The pin and tap
+tables are generated from that layout. Its pins are those of 1.4 as well, and the tap
+currents are figures of 1.3. One item of the project's own checks stays open on the
+1.3 layout: 21 ``clk`` and 1 ``pclk`` short Metal2 wire segments of clock trunk nets,
+next to pins, are routed at the default width instead of double width (51.5 um and
+1.7 um). They do not change any timing figure of the views. Releases 1.1 (tag
+``v1.1``, 7ba70a0) and 1.2 (tag ``v1.2``, 8efb829) are signed off as well and are
+rebuilt from their commits. Release 1.0 (tag ``v1.0``, commit b0c1672) had four open
+items, setup among them, and is superseded.

@@ -1837,43 +1837,62 @@ The edit is a scripted stage on the database of the last routed round of 1.3, wi
 its own checkpoint, extraction, GDS and views. No cell is added, removed, resized or
 moved, and every instance, spares included, keeps its name. The logic comes from the
 spare groups nearest the APB register file (inverters, NAND2, NOR2 and multiplexers),
-and BUS_ERROR takes one spare scan flip-flop. Its group is chosen by the length of the
-branch from the flop to a ``pclk`` leaf net with a free slot (about 50 um at most).
-The flop's clock pin moves from its spare gate to that leaf net and its reset pin from
-its tie cell to the APB domain's reset net, and it is stitched into chain 7 between two
-flops of the same leaf, with its scan enable on that chain's ``scan_en`` net. A used
-spare input leaves its tie net, and the unused ones stay tied.
+and BUS_ERROR takes one spare scan flip-flop. A spare gate with a pin under another
+net's Metal1 or Metal2 wire is passed over, since a new via cannot land on that pin.
+The flop is the spare flop with the shortest branch from its clock pin to a wire of a
+``pclk`` leaf net with a free slot. No spare flop lies within 50 um of such a leaf on
+the 1.3 layout, and the shortest branch is 64.6 um (``spare_29_sdfrbpq_0`` to
+``clknet_leaf_21_pclk``, four sinks), so the stage accepts up to 70 um and the leaf's
+slew and the ``pclk`` skew are checked. The flop's clock pin moves from its spare gate
+to that leaf net and its reset pin from its tie cell to the APB domain's reset net,
+and it is stitched into chain 7 between two flops of the same leaf, with its scan
+enable on that chain's ``scan_en`` net. The set and clear terms of BUS_ERROR are made
+next to the APB response flops and reach the flop, and its output comes back, through
+spare buffers. A used spare input leaves its tie net, and the unused ones stay tied.
 
 Each CTRL flip-flop of 1.3 is a reset-to-0 flop that holds the inverse of its bit,
-because the kit has no set flop. The edit inverts its D input and its readers through
-spare inverters, so that it holds the true bit and resets to 0, while its scan path
-stays on its own Q. The registered ``pslverr`` gains the term for a write to a mapped
+because the kit has no set flop. The edit puts a spare inverter in front of its D
+input and moves its Q pin, with the scan input of the next flop in the chain, to a
+net of its own. A second spare inverter from that net drives the old output net,
+whose wires to the readers stay as they are. The flop then holds the true bit and
+resets to 0, the readers see the same polarity as before, and the scan path stays on
+the flop's own Q. The registered ``pslverr`` gains the term for a write to a mapped
 address that is not writable, and the FLAGS read data gains bit 16.
 
-A net whose pins change keeps every wire that it has. A connection that is removed is
-cut on Metal1 to Metal3 next to its pin, and only the new branches are routed, on
-Metal2 and Metal3 from an existing shape of the net. Every other wire is held as a
-special wire from the DEF, since the detailed router would otherwise move neighbours
-and clock trunks. An antenna violation is mended by routing within those layers,
-never by a diode, which is a change of the base. Where a new link lacks hold at the
-fast corner, a spare buffer or a pair of spare inverters is the delay.
+A net whose pins change keeps its wires, with three exceptions. A connection that is
+removed is cut on Metal1 to Metal3 from its pin to the first junction, and the landing
+via of a pin that moves to another net goes with it, since its place is known to be
+clean. Where a pin gains a connection, the Metal1 and Metal2 wires that a spare tie
+net (within 1 um) or a changed net (within 0.3 um) has over it are removed to make room
+for the new via. Pieces left without a pin are removed, and pieces that still hold pins
+are joined again by new branches. New branches are routed on Metal2 and Metal3, with
+Via1 to the pins, from a pin of the net, because the router connects pins and not
+wires. Every other wire is held as a special wire in a scratch session read from the
+DEF, since the detailed router would otherwise move neighbours and clock trunks, and
+only the new branches are spliced into the layout. One pin, listed with its reason in
+eco/metal_anchors_skipped.txt, is never the start of a branch, because the router's
+access to it breaks the Metal2 spacing to a neighbour. The stage stops on any antenna
+violation, since a diode would change the base, and on any finding of the router.
+Where a new link lacks hold at the fast corner, a spare buffer or a pair of spare
+inverters is the delay.
 
 Targets of release 1.4
 ----------------------
 
 The targets of the ECO are listed below. The cell and net figures are goals of the
 ECO's sign-off configuration (signoff/cyanite_sync_metal.toml), which compares the ECO
-layout with the final database of 1.3. The net and hold targets were set from a trial
-run of the edit before it was taken to sign-off.
+layout with the final database of 1.3. The net and hold targets were set from the trial
+run of the edit (runs/trial_1p4.rst): 102 nets change their wiring there, and the least
+hold of a path through a used spare at fast is 0.251 ns (the new scan link).
 
 =================================  ==============================================  ===================================
 Figure                             Target                                          Judged by
 =================================  ==============================================  ===================================
 Cells added, removed, resized      0 each                                          goals of the ECO configuration
 Cells moved                        0                                               goals, ``frozen`` base layers
-Nets whose wiring changes          at most NETS_REROUTED_TARGET                    goal of the ECO configuration
-Hold of the new paths, fast        at least HOLD_NEW_TARGET ns in ``func`` and     sign-off ``timing``
-                                   ``shift``
+Nets whose wiring changes          at most 102                                     goal of the ECO configuration
+Hold of the new paths, fast        at least 0.200 ns in ``func`` and ``shift``     flow report of the new paths,
+                                                                                   sign-off ``timing``
 Setup of the new ``pclk`` paths    at least 0.05 ns at every corner, both modes    sign-off ``timing``
 Masks that change                  at most Metal1, Via1, Metal2, Via2 and          per-layer XOR against the 1.3
                                    Metal3, every layer below Metal1 and from       GDS, ``frozen`` layers
@@ -1916,8 +1935,10 @@ error rate above 1e-2. Below 20,000 checked bits the bound is 2e-2, because erro
 come in bursts and a short count scatters. The ``vectors`` run instead compares every
 output word and its ``m_axis_tuser`` exactly with the reference model. Each run is
 chosen by ``+test=NAME``, and all runs together take less than 40 s on the RTL. The
-release 1.4 bench is the 1.3 bench with the changes of its patch, and from release 1.4
-every run writes CTRL after power-on. The runs are listed below.
+release 1.4 bench is the 1.3 bench with the changes of its patch. Its APB master
+leaves ``paddr``, ``pwrite`` and ``pwdata`` at random values between transfers, so that
+a decode that is not qualified by ``psel`` shows in every run. The runs are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -1933,7 +1954,7 @@ every run writes CTRL after power-on. The runs are listed below.
        POLARITY is 0x96 from the start, changes to 0x81 in traffic after the
        throughput window and to 0x7E behind a burst of writes to every lower
        register, and each channel switches exactly once within the bound of section
-       `Data polarity`_.
+       `Data polarity`_. From release 1.4 the run first writes 0xFF to CTRL.
    * - ``pacing``
      - One channel 100 ppm fast, ``m_axis_tready`` random at 50% for 40 us and then
        held off five times for 3 us. No beat is held off and no flag is set. Two
@@ -1942,6 +1963,7 @@ every run writes CTRL after power-on. The runs are listed below.
        release 1.2 POLARITY is 0xC3, so the twins' words are exact complements, and
        changes to 0x3C while ``m_axis_tready`` has held the FIFO full for 6 us: the 17
        queued words keep the old polarity and every later word has the new one.
+       From release 1.4 the run first writes 0xFF to CTRL.
    * - ``overflow``
      - One channel 10% fast. Only that channel sets OVERFLOW, the flag stays set after
        the channel is back at its rate, a W1C write clears it, and the other channels
@@ -1950,11 +1972,12 @@ every run writes CTRL after power-on. The runs are listed below.
        and FLAGS is read 56 to 244 ns after each. No read whose access phase begins
        within one ``dc_clk``, four ``clk`` and three ``pclk`` cycles of its beat
        (101 ns) may show the flag, and a read 1 us after the beat must show it. From
-       release 1.4 the run starts with 20 us of beats on every channel before CTRL is
-       written: no word leaves, FLAGS reads 0 and every beat is dropped without
-       OVERFLOW. Then an unmapped read sets BUS_ERROR, and FLAGS shows it beside the
-       OVERFLOW flag of the fast channel. Writes of 0 to bit 16 and of OVERFLOW bits
-       alone leave it set, and a write with bit 16 set clears it and no core flag.
+       release 1.4 CTRL reads 0 at the start, and every channel sends beats for 20 us
+       before CTRL is written. At least 1,200 beats are taken in that time and none is
+       held off, no word leaves, and FLAGS and LOCK_STATUS read 0. Once the fast
+       channel has set OVERFLOW, an unmapped read sets BUS_ERROR, and FLAGS reads
+       exactly these two flags. The W1C write that clears OVERFLOW leaves BUS_ERROR
+       set, and a FLAGS write with bit 16 set then clears it.
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic, 2 ns and 5 us long. ``s_axis_tready`` falls
        within three ``dc_clk`` edges, all channels re-acquire without setting a flag,
@@ -1962,14 +1985,19 @@ every run writes CTRL after power-on. The runs are listed below.
        first cycle after the release. From release 1.2 the first read is of POLARITY,
        set before the reset, and after re-lock its complement is written and every
        channel must switch, which shows that the reload brought the core copy back.
-       From release 1.4 CTRL is 0x7F before the reset. After the reload channels 0 to
-       6 re-acquire, channel 7 sends no word, and CTRL reads 0x7F.
+       From release 1.4 the run first writes 0xFF to CTRL. Before the 5 us pulse CTRL
+       is written to 0xBF (channel 6 off) and an unmapped read sets BUS_ERROR. Among
+       the first reads after the release CTRL must read 0xBF. The other channels
+       re-acquire, channel 6 sends no word and its lock flags stay clear, and
+       BUS_ERROR is still set until it is cleared. CTRL = 0xFF then enables channel 6,
+       which locks.
    * - ``dc_reset``
      - ``dc_rst_n`` alone in mid-traffic, 3 ns and 5 us long. ``s_axis_tready`` falls
        at once and stays low in the first ``dc_clk`` cycle after the release, all
        channels re-acquire, and an APB read in the first ``pclk`` cycle completes.
        From release 1.2 that read is of POLARITY, and the core copy is shown to have
-       stayed in the same way as in ``core_reset``.
+       stayed in the same way as in ``core_reset``. From release 1.4 the run first
+       writes 0xFF to CTRL.
    * - ``apb_reset``
      - Register map, unmapped addresses and read-only registers. Every read-write
        register is written with its own pattern in address order and with the
@@ -1984,39 +2012,53 @@ every run writes CTRL after power-on. The runs are listed below.
        passes and reads 0 at power-up, the first read after the release is of
        POLARITY, and with 0xD7 set in traffic before the reset, the words of the
        inverted channels return to plain within 26 words of the release. From release
-       1.4 ID reads 0x43590002 and CTRL 0 at power-up. A write to each of ID,
-       LOCK_STATUS and MBIST_STATUS ends with ``pslverr``, changes no register and
-       sets BUS_ERROR, while reads of them and writes to read-only fields of writable
-       registers set nothing. After the APB reset each running channel sends at most 5
-       words, the last within 7.5 us of the release (section `Reload window`_), and
-       none in the next 20 us. The access in the first ``pclk`` cycle after the
-       release is a write to ID instead of the read of POLARITY, and it must end with
-       ``pslverr`` and set BUS_ERROR. CTRL is then written, and every channel
-       re-acquires with plain words.
+       1.4 ID reads 0x43590002 and CTRL and FLAGS read 0 at power-up. Reads of ID,
+       LOCK_STATUS, MBIST_STATUS and POLARITY, a write to the reserved bits of CTRL
+       and a FLAGS write of 0 leave BUS_ERROR clear. Each write and each read of an
+       unmapped address sets it, FLAGS writes of 0 and of every bit but bit 16 leave
+       it set, and a FLAGS write with bit 16 set clears it. A write to each of ID,
+       LOCK_STATUS and MBIST_STATUS ends with ``pslverr``, sets BUS_ERROR and changes
+       no register. With every channel starved, FLAGS reads BUS_ERROR beside the eight
+       STARVED flags, and the clear of BUS_ERROR leaves them set. Before the APB reset
+       an unmapped read sets BUS_ERROR, and ``presetn`` falls between ``pclk`` edges,
+       where ``prdata`` must be 0 within 1 ns. The running channels go on sending
+       while ``presetn`` is low (at least 2 words each in 6 us). The access in the
+       first ``pclk`` cycle after the release is a read of FLAGS instead of POLARITY,
+       and it must show BUS_ERROR reset. Each running channel then sends at most 5
+       words after the release, the last within 7.5 us of it (section
+       `Reload window`_), and none in the next 30 us, so the channels stop instead of
+       running again. Words of the inverted channels may keep their inversion only
+       among those 5 words. LOCK_STATUS and FLAGS then read 0. CTRL = 0xFF enables
+       every channel again, all lock (channel 5 at the default thresholds), and a
+       POLARITY write of 0xFF switches every channel once.
    * - ``apb_write_in_core_reset``
      - RATE of one channel written while ``rst_n`` is low and of another in the first
        ``pclk`` cycle after its release. Both channels then run at the written rate.
        From release 1.2 a POLARITY write while ``rst_n`` is low reaches the core in
-       the reload.
+       the reload. From release 1.4 the run first writes 0xFF to CTRL.
    * - ``starve``
      - A 2 us input gap sets no flag at the default limit and sets STARVED at a limit
        of 16 slots. A channel without input for 30 us loses its lock flags while the
-       others keep theirs, and re-acquires when its input returns.
+       others keep theirs, and re-acquires when its input returns. From release 1.4
+       the run first writes 0xFF to CTRL.
    * - ``mbist_traffic``
      - START during traffic. START reads 1 at once, ``s_axis_tready`` stays low during
        the test, DONE and PASS are set, and all channels re-acquire. Then a test
        passes, a test with INJECT sets only the fail bit of SB0 and clears PASS, and a
-       further test without INJECT passes.
+       further test without INJECT passes. From release 1.4 the run first writes
+       0xFF to CTRL.
    * - ``timing_offset``
      - Two channels whose RATE is 1% away from the true samples per bit, starting a
        quarter and a half sample late. All channels lock within 1.2 ms, with
-       ``m_axis_tready`` random at 80%.
+       ``m_axis_tready`` random at 80%. From release 1.4 the run first writes 0xFF to
+       CTRL.
    * - ``input_level``
      - Four channels at A = 300 with LOCK_LEVEL 0x02D00528 and PHASE_SHIFT 0, and four
        at A = 1,000 with the defaults (section `Input level`_). All channels lock
        within 800 us and no flag is set. Over the next 200 us, ten reads of
        LOCK_STATUS show every lock flag set, no word carries a cleared flag, and the
-       bit error rate of each group of four (14,000 bits) stays below 2e-2.
+       bit error rate of each group of four (14,000 bits) stays below 2e-2. From
+       release 1.4 the run first writes 0xFF to CTRL.
    * - ``vectors``
      - Recorded beats of eight channels, each with its own Eb/N0 (3 to 10 dB), input
        level (300 to 1,000), carrier phase, timing offset, clock offset and values in
@@ -2031,7 +2073,9 @@ every run writes CTRL after power-on. The runs are listed below.
        ends with the flags of each channel's last step. From release 1.2 POLARITY and
        then CTRL are written back to back with CTRL 0 through the power-up reload,
        POLARITY changes from 0x69 to 0x96 behind a full FIFO and back in traffic, and
-       every word equals the model's word with the channel's INVERT applied.
+       every word equals the model's word with the channel's INVERT applied. In
+       release 1.4 CTRL is already 0 at power-up, so that first write leaves it
+       unchanged.
 
 Sign-off's mutants check runs these runs on mutants of the RTL. Two mutants of the
 traceback of channel 5 change nothing that a port can see, so no run catches them.
@@ -2093,8 +2137,10 @@ check must then fail on SB0 to SB3.
 
 The project's own checks of the routed design cover what sign-off does not measure.
 ``make signoff`` runs them after the sign-off command, each on the final netlist or
-database, and each was seen to fail on a bad input of its own in tests/cases/. They are
-listed below.
+database, and each was seen to fail on a bad input of its own in tests/cases/. The
+figures that a check compares with the layout (chain lengths, ID and CTRL reset
+values, the count of spares in use) are settings of the run, so the same checks judge
+the 1.3 layout and the 1.4 ECO layout. They are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -2107,12 +2153,16 @@ listed below.
        shifts a random pattern through all eight chains in Icarus with ``scan_en`` and
        ``test_mode`` high and all clocks at 25 MHz. Every ``scan_out[k]`` must repeat
        its input after exactly the traced length, with no unknown bit and no net with
-       two drivers.
+       two drivers. Each traced length must equal the length given for the layout
+       (1,369, 1,369, 1,370, 1,369, 1,369, 1,370, 282 and 737 flops on 1.3, chain 7
+       738 on 1.4).
    * - ``gate_xcheck``
      - Four-state Icarus run from power-up through the three resets with idle inputs.
        No control output (``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tid``,
        ``m_axis_tuser``, ``pready``, ``pslverr``, ``scan_out``) may be unknown after
-       reset, and ID must read 0x43590001 (0x43590002 on the 1.4 layout).
+       reset. The run uses a copy of the gate-level bench with the layout's ID and a
+       read of CTRL after the read of ID, and both must read the values given for the
+       layout (0x43590001 and 0x000000FF on 1.3, 0x43590002 and 0x00000000 on 1.4).
    * - ``gate_mbist``
      - The March test through APB only on the final netlist with the kit's SRAM models.
        It must end with PASS and no fail bit, and a second test with INJECT must clear
@@ -2125,13 +2175,18 @@ listed below.
      - Starting utilization within 0.5 points of 53%. For each clock at the slow and
        fast corners, the spread of register clock arrivals at most 5% of the period and
        the latest arrival at most 25% of the period, macros and the late branch of
-       section `Clock tree`_ reported but not judged, and spare flip-flops skipped by
-       name. Every trunk net carries the double width and spacing rule and is routed at
-       that width.
+       section `Clock tree`_ reported but not judged. A spare flip-flop whose clock pin
+       is still on its spare gate is skipped. A spare flip-flop in use, clocked from a
+       leaf net, is judged as a sink like any other, and the slews at the clock pins
+       of its leaf are reported beside the clock's worst sink slew but not judged,
+       since sign-off's clock slew holds that bar. Every trunk net carries the double
+       width and spacing rule and is routed at that width.
    * - ``check_floorplan``
      - Die, core, rows, macro places and every pin (layer, shape and place) equal to
-       flow/pins_outline.def, pins on their edges, scan chains within one clock each,
-       spare flip-flops in no chain.
+       flow/pins_outline.def, pins on their edges, scan chains within one clock each
+       and every scan flop in exactly one chain. A spare flip-flop still clocked from
+       its spare gate must be in no chain. A spare flip-flop in use is listed with its
+       leaf net and clock and held to the rules of every other flop.
    * - ``check_correlation``
      - The final stage's worst setup slack at slow in the functional mode within
        0.05 ns of sign-off's.
@@ -2139,8 +2194,13 @@ listed below.
      - Count and kinds of the spare groups, their places outside the keep-out and
        halos, every standard cell within 150 um of a group, tie fanout at most 8,
        outputs open, flip-flops behind a spare gate with its enable tied low, the gate
-       on a clk leaf net, no spare in a scan chain. On the 1.4 layout it lists the
-       spares in use by name and holds the others to these rules.
+       on a clk leaf net, no spare in a scan chain. A spare is in use when an input
+       other than its clock has left its tie net, a flop's clock has left its group's
+       gate, or an output drives a load. The spares in use are listed by name, master
+       and output net, and their count must equal the count given for the layout
+       (none on 1.3). They are exempt from the rules of unused spares, and a flop in
+       use must sit on a ``pclk`` leaf net within the fanout limit, linked into its
+       chain between two flops of that leaf and on their reset and scan enable nets.
    * - Base check
      - ``scripts/base_digest.py``, at the start of the ECO stage. The per-layer
        digests of the rebuilt 1.3 GDS and the cell places of its final DEF must equal
