@@ -1859,20 +1859,23 @@ resets to 0, the readers see the same polarity as before, and the scan path stay
 the flop's own Q. The registered ``pslverr`` gains the term for a write to a mapped
 address that is not writable, and the FLAGS read data gains bit 16.
 
-A net whose pins change keeps its wires, with three exceptions. A connection that is
-removed is cut on Metal1 to Metal3 from its pin to the first junction, and the landing
-via of a pin that moves to another net goes with it, since its place is known to be
-clean. Where a pin gains a connection, the Metal1 and Metal2 wires that a spare tie
-net (within 1 um) or a changed net (within 0.3 um) has over it are removed to make room
-for the new via. Pieces left without a pin are removed, and pieces that still hold pins
-are joined again by new branches. New branches are routed on Metal2 and Metal3, with
-Via1 to the pins, from a pin of the net, because the router connects pins and not
-wires. Every other wire is held as a special wire in a scratch session read from the
-DEF, since the detailed router would otherwise move neighbours and clock trunks, and
-only the new branches are spliced into the layout. One pin, listed with its reason in
+A net whose pins change keeps its wires, with two exceptions. A connection that is
+removed is cut on Metal1 to Metal3 from its pin to the first junction. Where a pin gains
+a connection, the Metal1 and Metal2 wires that a spare tie net (within 1 um) or a changed
+net (within 0.3 um) has over it are removed to make room for the new via. Pieces left
+without a pin are removed, and pieces that still hold pins are joined again by new
+branches. New branches are routed on Metal2 and Metal3, with Via1 to the pins, from a
+pin of the net, because the router connects pins and not wires. The routing runs in a
+scratch session read from the DEF, in which every other wire is held as a special wire,
+since the detailed router would otherwise move neighbours and clock trunks, and only the
+new branches are spliced into the layout. The wires of a net that gains branches are
+held on a special net of their own, because the router routes no net that has wires,
+so a branch that lands on them (on the via of the pin where it starts, say) is a short
+to the router but one net in the layout. One pin, listed with its reason in
 eco/metal_anchors_skipped.txt, is never the start of a branch, because the router's
 access to it breaks the Metal2 spacing to a neighbour. The stage stops on any antenna
-violation, since a diode would change the base, and on any finding of the router.
+violation, since a diode would change the base, and on any finding of the router other
+than a short between a net and its own held wires.
 Where a new link lacks hold at the fast corner, a spare buffer or a pair of spare
 inverters is the delay.
 
@@ -1882,7 +1885,7 @@ Targets of release 1.4
 The targets of the ECO are listed below. The cell and net figures are goals of the
 ECO's sign-off configuration (signoff/cyanite_sync_metal.toml), which compares the ECO
 layout with the final database of 1.3. The net and hold targets were set from the trial
-run of the edit (runs/trial_1p4.rst): 102 nets change their wiring there, and the least
+run of the edit (runs/trial_1p4.rst): 101 nets change their wiring there, and the least
 hold of a path through a used spare at fast is 0.251 ns (the new scan link).
 
 =================================  ==============================================  ===================================
@@ -1890,7 +1893,7 @@ Figure                             Target                                       
 =================================  ==============================================  ===================================
 Cells added, removed, resized      0 each                                          goals of the ECO configuration
 Cells moved                        0                                               goals, ``frozen`` base layers
-Nets whose wiring changes          at most 102                                     goal of the ECO configuration
+Nets whose wiring changes          at most 101                                     goal of the ECO configuration
 Hold of the new paths, fast        at least 0.200 ns in ``func`` and ``shift``     flow report of the new paths,
                                                                                    sign-off ``timing``
 Setup of the new ``pclk`` paths    at least 0.05 ns at every corner, both modes    sign-off ``timing``

@@ -7,6 +7,7 @@ export METAL_LEAF_REACH   = 70
 export METAL_CUT_LAYERS   = Metal1 Metal2 Metal3
 export METAL_CLEARANCE    = 300
 export METAL_TIE_CLEARANCE = 1000
+export METAL_ROUTE_ITERATIONS = 20
 export METAL_ROUTE_BOTTOM = Metal2
 export METAL_GROUTE_BOTTOM = Metal2
 export METAL_ROUTE_TOP    = Metal3
@@ -30,7 +31,7 @@ METAL_THREADS  ?= 8
 
 ifneq ($(FLOW_DIR),$(METAL_DIR))
 
-.PHONY: metal_edit metal metal_final metal_gds metal_views metal_paths metal_base_bad
+.PHONY: metal_edit metal metal_final metal_gds metal_views metal_paths metal_picture metal_base_bad
 
 metal_edit: $(METAL_EDIT_DB)
 metal: $(METAL_DB)
@@ -72,7 +73,7 @@ metal_base_bad:
 # Wiring
 # ---------------------------------------------------------------------------
 
-$(METAL_CUT_DEF): scripts/metal_wires.py eco/metal_anchors_skipped.txt $(METAL_EDIT_DB)
+$(METAL_CUT_DEF): scripts/metal_wires.py eco/metal_anchors_skipped.txt eco/metal_layout.mk $(METAL_EDIT_DB)
 	$(PYTHON) scripts/metal_wires.py cut --def-in $(METAL_DIR)/metal/edit.def --changes $(METAL_DIR)/metal/changes.txt \
 	  --cut-layers "$(METAL_CUT_LAYERS)" --clearance $(METAL_CLEARANCE) --tie-clearance $(METAL_TIE_CLEARANCE) \
 	  --anchors-skipped eco/metal_anchors_skipped.txt --def-out $@.partial --plan $(METAL_DIR)/metal/plan.txt \
@@ -80,7 +81,7 @@ $(METAL_CUT_DEF): scripts/metal_wires.py eco/metal_anchors_skipped.txt $(METAL_E
 	@mv $@.partial $@
 
 $(call METAL_STAMP,route): FORCE
-	@flow/inputs.sh $@ flow/metal_route.py scripts/metal_wires.py
+	@flow/inputs.sh $@ flow/metal_route.py scripts/metal_wires.py eco/metal_layout.mk
 
 $(METAL_ROUTED): $(call METAL_STAMP,route) $(METAL_CUT_DEF)
 	@rm -f $@
@@ -142,5 +143,15 @@ $(METAL_DIR)/final/metal_paths.rpt: flow/metal_paths.tcl $(METAL_FINAL_DB)
 	@cat $@
 
 metal_paths: $(METAL_DIR)/final/metal_paths.rpt
+
+# Layout picture with the spare cells in use and the new wiring marked
+metal_picture: $(METAL_FINAL_DB)
+	@awk 'NR > 1 {print $$1}' $(METAL_DIR)/metal/spares_used.rpt > $(METAL_DIR)/metal/marked.txt
+	@sed -n 's/^metal: BUS_ERROR in \([^,]*\),.*/\1/p' $(METAL_DIR)/metal/edit.log >> $(METAL_DIR)/metal/marked.txt
+	$(PYTHON) scripts/metal_branches.py --routed $(METAL_ROUTED) --plan $(METAL_DIR)/metal/plan.txt \
+	  --segments $(METAL_DIR)/metal/branches.txt | tee $(METAL_DIR)/metal/branches.rpt
+	openroad -no_init -no_splash -threads 4 -exit -python scripts/layout_picture.py $(METAL_FINAL_DB) \
+	  runs/layout_1p4.png $(METAL_CONFIG) --mark $(METAL_DIR)/metal/marked.txt --mark-label "spare cells in use" \
+	  --wires $(METAL_DIR)/metal/branches.txt
 
 endif

@@ -18,8 +18,12 @@ env = os.environ
 # wires are marked FIXED, so in this scratch session every wire becomes a
 # special wire and only the new branches remain to be routed. The session
 # reads the DEF, since the same steps on the database crash. The global
-# router skips a net that has special wires, so those of a net that gains
-# branches are added after global routing.
+# router skips a net that has special wires, and the detailed router routes
+# no net that has wires and sees no special wire of a net that it routes,
+# so the wires of a net that gains branches are held on a special net of
+# their own (held_NAME). A branch that lands on them, on a kept pin's via
+# say, is then a short to the router but one net in the layout, so shorts
+# between a net and its held wires are no errors.
 tech = Tech()
 tech.readLef(env['TECH_LEF'])
 tech.readLef(env['CELL_LEF'])
@@ -39,6 +43,13 @@ for line in open(out + '/plan.txt'):
     words = line.split()
     if words and words[0] == 'route':
         routed[words[1]] = set(tuple(word.rsplit('/', 1)) for word in words[2:])
+
+# Pins that join a net in the edit
+joining = set()
+for line in open(out + '/changes.txt'):
+    words = line.split()
+    if words and words[0] == 'add':
+        joining.add((words[1], words[2], words[3]))
 
 # Patches are no paths, so the path iterator leaves them out
 _, nets, _ = split_nets(open(out + '/cut.def').readlines())
@@ -65,19 +76,68 @@ def hold(net, shapes):
         odb.dbSBox_create(swire, *shape, 'NONE')
 
 
+# The wires of a net that gains branches become pins of that net, one
+# block pin for each connected piece, so that the new branches start from
+# an existing shape of the net and every other net sees them. Cuts and
+# the layers above the new branches are held on a special net of their own.
+def boxes_of(shape):
+    if isinstance(shape[0], odb.dbTechLayer):
+        return [(shape[0], shape[1:])]
+    via, x, y = shape
+    found = []
+    for box in via.getBoxes():
+        layer = box.getTechLayer()
+        found.append((layer, (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())))
+    return found
+
+
+def anchor(net, shapes):
+    parts = [boxes_of(shape) for shape in shapes]
+    parent = list(range(len(parts)))
+
+    def find(i):
+        while parent[i] != i:
+            parent[i] = parent[parent[i]]
+            i = parent[i]
+        return i
+
+    for i in range(len(parts)):
+        for j in range(i + 1, len(parts)):
+            if any(a[0] == b[0] and a[1][0] <= b[1][2] and b[1][0] <= a[1][2] and a[1][1] <= b[1][3]
+                   and b[1][1] <= a[1][3] for a in parts[i] for b in parts[j]):
+                parent[find(i)] = find(j)
+    held = odb.dbNet_create(block, 'held_' + net.getName())
+    held.setSpecial()
+    swire = odb.dbSWire_create(held, 'ROUTED')
+    pieces = {}
+    for i, boxes in enumerate(parts):
+        for layer, (x0, y0, x1, y1) in boxes:
+            if layer.getName() in pin_layers:
+                pieces.setdefault(find(i), []).append((layer, x0, y0, x1, y1))
+            else:
+                odb.dbSBox_create(swire, layer, x0, y0, x1, y1, 'NONE')
+    for number, boxes in enumerate(pieces.values()):
+        term = odb.dbBTerm_create(net, 'anchor_%s_%d' % (net.getName(), number))
+        term.setIoType('INOUT')
+        pin = odb.dbBPin_create(term)
+        for layer, x0, y0, x1, y1 in boxes:
+            odb.dbBox_create(pin, layer, x0, y0, x1, y1)
+        pin.setPlacementStatus('FIRM')
+
+
+pin_layers = set(env['METAL_CUT_LAYERS'].split())
 held = 0
-later = {}
 for net in block.getNets():
     if net.getSigType() in ('POWER', 'GROUND'):
         continue
     name = net.getName()
-    if name in routed:
-        for iterm in list(net.getITerms()):
-            if (iterm.getInst().getName(), iterm.getMTerm().getName()) not in routed[name]:
-                iterm.disconnect()
     wire = net.getWire()
     if wire is None:
-        if name not in routed:
+        if name in routed:
+            for iterm in list(net.getITerms()):
+                if (iterm.getInst().getName(), iterm.getMTerm().getName()) not in routed[name]:
+                    iterm.disconnect()
+        else:
             net.setSpecial()
         continue
     shapes = []
@@ -96,12 +156,24 @@ for net in block.getNets():
     for layer, x0, y0, x1, y1 in patches.get(name, []):
         shapes.append((layers[layer], x0, y0, x1, y1))
     odb.dbWire_destroy(wire)
-    held += len(shapes)
+
+    # A kept pin stays a pin of the net if it joins it in the edit or if no
+    # wire of the net is left on it; otherwise the block pin of its piece
+    # stands for it
     if name in routed:
-        later[name] = shapes
+        metal = [box for shape in shapes for layer, box in boxes_of(shape) if layer.getName() == 'Metal1']
+        for iterm in list(net.getITerms()):
+            pin = (iterm.getInst().getName(), iterm.getMTerm().getName())
+            box = iterm.getBBox()
+            covered = any(x0 <= box.xMax() and box.xMin() <= x1 and y0 <= box.yMax() and box.yMin() <= y1
+                          for x0, y0, x1, y1 in metal)
+            if pin not in routed[name] or ((name,) + pin not in joining and covered):
+                iterm.disconnect()
+        anchor(net, shapes)
     else:
         hold(net, shapes)
         net.setSpecial()
+    held += len(shapes)
 print('metal_route: %d shapes held, %d nets to route' % (held, len(routed)))
 
 # ---------------------------------------------------------------------------
@@ -110,11 +182,6 @@ print('metal_route: %d shapes held, %d nets to route' % (held, len(routed)))
 
 design.evalTclString('set_routing_layers -signal %s-%s' % (env['METAL_GROUTE_BOTTOM'], env['METAL_ROUTE_TOP']))
 design.evalTclString('global_route -allow_congestion -verbose')
-
-# The held wires of a net that gains branches join it once it has its
-# guides, so that the detailed router takes them as its own
-for name, shapes in later.items():
-    hold(block.findNet(name), shapes)
 design.evalTclString('set_routing_layers -signal %s-%s' % (env['METAL_ROUTE_BOTTOM'], env['METAL_ROUTE_TOP']))
 design.evalTclString('detailed_route -output_drc %s/route_drc.rpt -verbose 1 -droute_end_iter %s' % (out, env.get('METAL_ROUTE_ITERATIONS', '64')))
 design.evalTclString('write_def %s/routed.def' % out)

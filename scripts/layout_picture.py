@@ -2,7 +2,7 @@
 # layout_picture.py   PNG of a placed database, coloured by unit
 # ---------------------------------------------------------------------------
 # Run as: openroad -python -exit scripts/layout_picture.py DATABASE PNG [CONFIG]
-#           [--mark FILE | --mark-new START_DATABASE] [--mark-label TEXT]
+#           [--mark FILE | --mark-new START_DATABASE] [--mark-label TEXT] [--wires FILE]
 
 import argparse
 import collections
@@ -26,6 +26,7 @@ marking = parser.add_mutually_exclusive_group()
 marking.add_argument("--mark", metavar="FILE", help="instance names to mark, one a line")
 marking.add_argument("--mark-new", metavar="START_DATABASE", help="mark every instance that START_DATABASE lacks")
 parser.add_argument("--mark-label", metavar="TEXT", help="legend text of the marked cells")
+parser.add_argument("--wires", metavar="FILE", help="segments to draw, LAYER X0 Y0 X1 Y1 in DBU a line")
 arguments = parser.parse_args(sys.argv[1:])
 database_path, png_path, config_path = arguments.database, arguments.png, arguments.config
 
@@ -62,9 +63,17 @@ if unplaced:
     print(f"{len(unplaced)} marked cells are not placed and not drawn, first {unplaced[0]}")
 marked = [instance for instance in marked if instance.isPlaced()]
 mark_entry = f"{mark_label} ({len(marked)})" if mark_label else ""
+wires = []
+if arguments.wires:
+    with open(arguments.wires) as listing:
+        for words in (line.split("#")[0].split() for line in listing):
+            if words:
+                wires.append(tuple(int(word) for word in words[1:5]))
+wire_length = sum(abs(x1 - x0) + abs(y1 - y0) for x0, y0, x1, y1 in wires) / units_per_um
+wire_entry = f"new wiring ({wire_length:.0f} um)"
 
 width_px = 1200
-legend_px = max(250, 54 + 12 * len(mark_entry))
+legend_px = max(250, 54 + 12 * len(mark_entry), 54 + 12 * len(wire_entry) if wires else 0)
 scale = width_px / die.dx()
 height_px = int(die.dy() * scale) + 1
 image = np.full((height_px, width_px + legend_px, 3), 255, dtype=np.uint8)
@@ -251,6 +260,11 @@ for net_name, points in sources.items():
     for _, x, y in points:
         square(x * units_per_um, y * units_per_um, 4, tap_colours.get(net_name, (0, 0, 0)))
 
+# New wiring, under the marked cells
+wire_colour = (0, 170, 0)
+for x0, y0, x1, y1 in wires:
+    line((x0, y0), (x1, y1), wire_colour)
+
 # Marked cells
 mark_colour = (255, 0, 255)
 for instance in marked:
@@ -279,6 +293,8 @@ entries += [(keepout_colour, "PLL keep-out"), (tap_colours["VDD"], "VDD tap"), (
             ((255, 255, 255), "clk pin"), (None, "clock root")]
 if mark_label:
     entries.append((mark_colour, mark_entry))
+if wires:
+    entries.append((wire_colour, wire_entry))
 row = 20
 for colour, label in entries:
     column = width_px + 16

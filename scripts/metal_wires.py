@@ -173,6 +173,32 @@ def components(graph, gone, pins, boxes, cut_layers):
     for number, (index, first, second) in enumerate(graph.edges):
         if number not in gone:
             parent[find(first)] = find(second)
+
+    # Wires that touch are joined even without a common point
+    half = 100
+    spans = {}
+    for number, (index, first, second) in enumerate(graph.edges):
+        if number in gone or first[0] != second[0]:
+            continue
+        spans.setdefault(first[0], []).append((min(first[1], second[1]) - half, min(first[2], second[2]) - half,
+                                               max(first[1], second[1]) + half, max(first[2], second[2]) + half,
+                                               first))
+    for number, (index, first, second) in enumerate(graph.edges):
+        if number not in gone and first[0] != second[0]:
+            for node in (first, second):
+                spans.setdefault(node[0], []).append((node[1] - 2 * half, node[2] - 2 * half,
+                                                      node[1] + 2 * half, node[2] + 2 * half, node))
+    for node, indices in graph.patches.items():
+        if any(number not in gone for number in graph.adjacent.get(node, [])):
+            for index in indices:
+                layer, taper, points, via, patch = graph.elements[index]
+                x, y = points[0]
+                spans.setdefault(layer, []).append((x + patch[0], y + patch[1], x + patch[2], y + patch[3], node))
+    for layer, items in spans.items():
+        for i, a in enumerate(items):
+            for b in items[i + 1:]:
+                if a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]:
+                    parent[find(a[4])] = find(b[4])
     pin_nodes = {pin: graph.pin_nodes(boxes[pin]) for pin in pins}
     for nodes in pin_nodes.values():
         for node in nodes[1:]:
@@ -233,23 +259,18 @@ def step_cut(args):
     created = {net for action, net, pin in moves if action == 'new'}
     removed = {}
     added = {}
-    joins = {}
     for action, net, pin in moves:
         if action == 'cut':
             removed.setdefault(net, []).append(pin)
         elif action == 'add':
             added.setdefault(net, []).append(pin)
-            joins[pin] = net
     landings = [(net, pin) for net, pins in added.items() for pin in pins]
     cut_layers = set(args.cut_layers.split())
     report = open(args.report, 'w')
 
     # First pass: cuts, cleared landings and the remaining pieces of every
-    # touched net. The via that landed a moved pin goes with the pin to its
-    # new net, since its place is known to be clean, unless the old net
-    # keeps the metal above it.
+    # touched net
     results = {}
-    transfers = {}
     failures = []
     for name, text in nets:
         tie = name.startswith(args.tie_prefix)
@@ -261,7 +282,6 @@ def step_cut(args):
         old_pins = [pin for pin in pins if pin not in new_pins]
         graph = Graph(elements)
         gone = set()
-        moved = set()
         for pin in removed.get(name, []):
             if pin in pins or not elements:
                 continue
@@ -271,13 +291,6 @@ def step_cut(args):
                 continue
             gone |= found
             report.write(f'cut {name} {pin[0]}/{pin[1]}: {len(found)} edges\n')
-            for node in graph.pin_nodes(boxes[pin]):
-                for number in graph.adjacent.get(node, []):
-                    index, first, second = graph.edges[number]
-                    top = second if first == node else first
-                    if number in found and first[0] != second[0] and pin in joins and \
-                            all(other in found for other in graph.adjacent.get(top, [])):
-                        moved.add((index, pin, top))
         if (name in removed or tie) and elements:
             for net, pin in landings:
                 if net == name:
@@ -293,21 +306,7 @@ def step_cut(args):
         groups, islands = components(graph, gone, old_pins, boxes, cut_layers) if elements else ([old_pins], set())
         gone |= islands
 
-        # A moved via must stand clear of the metal that its old net keeps
-        for index, pin, top in moved:
-            near = False
-            for number, (other, first, second) in enumerate(graph.edges):
-                if number in gone or first[0] != top[0] or second[0] != top[0]:
-                    continue
-                dx = max(min(first[1], second[1]) - top[1], 0, top[1] - max(first[1], second[1]))
-                dy = max(min(first[2], second[2]) - top[2], 0, top[2] - max(first[2], second[2]))
-                near = near or dx + dy < args.via_clearance
-            if near:
-                report.write(f'keep {name} {pin[0]}/{pin[1]}: via too near the wire that stays\n')
-                continue
-            transfers.setdefault(joins[pin], []).append(elements[index])
-            report.write(f'move {name} {pin[0]}/{pin[1]}: via to {joins[pin]}\n')
-        results[name] = (pins, options, elements, graph, gone, moved, new_pins, old_pins, groups)
+        results[name] = (pins, options, elements, graph, gone, new_pins, old_pins, groups)
 
     skipped = set()
     if args.anchors_skipped:
@@ -323,7 +322,7 @@ def step_cut(args):
         if name not in results:
             out.extend(text)
             continue
-        pins, options, elements, graph, gone, moved, new_pins, old_pins, groups = results[name]
+        pins, options, elements, graph, gone, new_pins, old_pins, groups = results[name]
 
         # Elements of removed edges go; a segment that lost part of its
         # length is written again as the parts that remain
@@ -346,7 +345,7 @@ def step_cut(args):
                 kept.append(element)
             else:
                 kept.extend(element_text(layer, taper, first[1:], second[1:]) for first, second in survivors[index])
-        out.extend(format_net(name, pins, options, kept + transfers.get(name, [])))
+        out.extend(format_net(name, pins, options, kept))
 
         # One old pin of each remaining piece, the nearest to the new pins or
         # the cleared place, anchors the branches that join them
@@ -382,18 +381,21 @@ def step_splice(args):
     for name, text in routed_nets:
         if name in plan:
             branches[name] = parse_net(''.join(text))[2]
-    missing = [name for name in plan if not branches.get(name)]
+    # A net that only joins pieces may find them touching already
+    joined = {net for action, net, pin in read_changes(args.changes)[0] if action in ('add', 'new')}
+    missing = [name for name in plan if not branches.get(name) and name in joined]
     moves, boxes = read_changes(args.changes)
     apart = []
 
-    # The router's own findings, except those between a net and its held
+    # The router's own findings, except shorts between a net and its held
     # wires, which are one net in the layout
     findings = []
     if args.drc:
         text = open(args.drc).read()
         for kind, sources, where in re.findall(r'violation type: (.*)\n\s*srcs:(.*)\n\s*bbox = (.*)', text):
             names = [word[4:] for word in sources.split() if word.startswith('net:')]
-            if len(names) == 2 and ('held_' + names[0] == names[1] or 'held_' + names[1] == names[0]):
+            if kind == 'Short' and len(names) == 2 and \
+                    ('held_' + names[0] == names[1] or 'held_' + names[1] == names[0]):
                 continue
             findings.append(f'{kind} {" ".join(names)} {where.strip()}')
     if findings:
@@ -483,7 +485,6 @@ def main():
     cut_parser.add_argument('--clearance', type=int, default=300)
     cut_parser.add_argument('--tie-prefix', default='spare_')
     cut_parser.add_argument('--tie-clearance', type=int, default=1000)
-    cut_parser.add_argument('--via-clearance', type=int, default=600)
     cut_parser.add_argument('--anchors-skipped', default='')
     cut_parser.add_argument('--def-out', required=True)
     cut_parser.add_argument('--plan', required=True)

@@ -60,7 +60,7 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The trial edit rewired 102 nets (specification, section Targets of release 1.4)
+# The trial edit rewired 101 nets (specification, section Targets of release 1.4)
 [[goal]]
 figure = "nets_rerouted"
-max    = 102
+max    = 101
