@@ -72,11 +72,19 @@ proc new_net {name} {
   return $net
 }
 
-# Nearest of several nets of the same function to a point, by their pins
+# Nearest of several nets of the same function to a point, by their pins,
+# among those whose driver has a free slot under Liberty's fanout limit
 proc nearest_net {function point} {
   set best ""
   foreach name [dict get $::functions $function] {
     set net [[ord::get_db_block] findNet $name]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      incr sinks [$iterm isInputSignal]
+    }
+    if {$sinks >= $::env(SPARE_FANOUT)} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       lassign [center $iterm] x y
       set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
@@ -84,6 +92,9 @@ proc nearest_net {function point} {
         set best [list $distance $net]
       }
     }
+  }
+  if {$best eq ""} {
+    error "metal: every net of $function is at the fanout limit"
   }
   return [lindex $best 1]
 }

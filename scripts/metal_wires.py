@@ -303,6 +303,20 @@ def step_cut(args):
                     report.write(f'clear {name} over {pin[0]}/{pin[1]}: {len(found)} edges\n')
         if not gone and name not in added:
             continue
+        # Dangling ends go too, down to the pins, since a via's pad alone
+        # breaks the minimum area; then the pieces that hold no pin
+        pin_nodes = {node for pin in pins for node in graph.pin_nodes(boxes[pin])}
+        while True:
+            dangling = set()
+            for node, numbers in graph.adjacent.items():
+                live = [number for number in numbers if number not in gone]
+                if len(live) == 1 and node not in pin_nodes:
+                    index, first, second = graph.edges[live[0]]
+                    if first[0] in cut_layers and second[0] in cut_layers:
+                        dangling.add(live[0])
+            if not dangling:
+                break
+            gone |= dangling
         groups, islands = components(graph, gone, old_pins, boxes, cut_layers) if elements else ([old_pins], set())
         gone |= islands
 
@@ -369,6 +383,55 @@ def step_cut(args):
         sys.exit('metal_wires: ' + '; '.join(failures))
 
 
+def split_segments(elements):
+    """Segments cut at every point where another element of the net meets
+    them, so that each branch starts at a vertex of the wire it joins; a
+    branch that starts inside a segment is otherwise a separate piece to
+    the extraction."""
+    points = {}
+    parsed = []
+    for element in elements:
+        words = element.replace('(', ' ( ').replace(')', ' ) ').split()
+        parsed.append(words)
+        layer, taper, vertices, via, patch = parse_element(element)
+        for vertex in vertices:
+            points.setdefault(layer, set()).add(vertex)
+            if via is not None:
+                points.setdefault(via_layers(layer)[1], set()).add(vertex)
+    out = []
+    for element, words in zip(elements, parsed):
+        layer, taper, vertices, via, patch = parse_element(element)
+        if via is not None or patch is not None or len(vertices) != 2:
+            out.append(element)
+            continue
+        groups = []
+        i = 0
+        while i < len(words):
+            if words[i] == '(':
+                close = words.index(')', i)
+                groups.append(words[i + 1:close])
+                i = close + 1
+            else:
+                i += 1
+        ends = [group[2] if len(group) > 2 else None for group in groups]
+        (x0, y0), (x1, y1) = vertices
+        inside = sorted((point for point in points.get(layer, ())
+                         if point not in vertices and min(x0, x1) <= point[0] <= max(x0, x1)
+                         and min(y0, y1) <= point[1] <= max(y0, y1)
+                         and (x0 == x1 == point[0] or y0 == y1 == point[1])),
+                        key=lambda point: abs(point[0] - x0) + abs(point[1] - y0))
+        if not inside:
+            out.append(element)
+            continue
+        chain = [(x0, y0)] + inside + [(x1, y1)]
+        for k, (first, second) in enumerate(zip(chain, chain[1:])):
+            start = ' %s' % ends[0] if k == 0 and ends[0] else ''
+            stop = ' %s' % ends[1] if k == len(chain) - 2 and ends[1] else ''
+            out.append('%s%s ( %d %d%s ) ( %d %d%s )' % (layer, ' TAPER' if taper else '', first[0], first[1],
+                                                          start, second[0], second[1], stop))
+    return out
+
+
 def step_splice(args):
     """New branches of the scratch session added to the nets of the cut DEF"""
     _, routed_nets, _ = split_nets(open(args.routed).readlines())
@@ -410,8 +473,9 @@ def step_splice(args):
             continue
         pins, options, elements = parse_net(''.join(text))
         pins = [tuple(pin) for pin in pins]
-        out.extend(format_net(name, pins, options, elements + branches[name]))
-        groups, _ = components(Graph(elements + branches[name]), set(), pins, boxes, set(LAYERS))
+        wiring = split_segments(elements + branches[name])
+        out.extend(format_net(name, pins, options, wiring))
+        groups, _ = components(Graph(wiring), set(), pins, boxes, set(LAYERS))
         if len(groups) > 1:
             apart.append('%s (%s)' % (name, ' | '.join(' '.join('%s/%s' % pin for pin in group) for group in groups)))
         lengths = {'Metal1': 0, 'Metal2': 0, 'Metal3': 0, 'Via1': 0, 'Via2': 0}
