@@ -192,6 +192,49 @@ proc drive {kinds point inputs net} {
   lappend ::changes [list add [$net getName] [$inst getName] $pin]
 }
 
+# Nearest net of a buffer tree, from the root of the given net, whose driver
+# has a free slot under the fanout limit
+proc free_copy {net point} {
+  set root $net
+  while 1 {
+    set driver [lindex [lmap iterm [$root getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set root [[[$driver getInst] findITerm A] getNet]
+  }
+  set nets [list $root]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  set best ""
+  foreach candidate $nets {
+    set sinks 0
+    foreach iterm [$candidate getITerms] {
+      incr sinks [$iterm isInputSignal]
+    }
+    if {$sinks >= $::env(SPARE_FANOUT)} {
+      continue
+    }
+    foreach iterm [$candidate getITerms] {
+      lassign [center $iterm] x y
+      set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $candidate]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "metal: no copy of [$net getName] has a free slot"
+  }
+  return [lindex $best 1]
+}
+
 # Driver of a net, which must be the named kind of cell
 proc driver {net master} {
   foreach iterm [$net getITerms] {
@@ -321,7 +364,7 @@ $flop setDoNotTouch 0
 [$flop findITerm Q] connect $bus_error
 lappend ::changes [list add [$bus_error getName] [$flop getName] Q]
 move_pin $flop CLK $leaf
-move_pin $flop RESET_B [pin_net $first RESET_B]
+move_pin $flop RESET_B [free_copy [pin_net $first RESET_B] [inst_center $flop]]
 move_pin $flop SCE [pin_net $first SCE]
 move_pin $flop SCD [pin_net $first Q]
 move_pin $second SCD $bus_error

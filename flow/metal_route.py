@@ -157,17 +157,17 @@ for net in block.getNets():
         shapes.append((layers[layer], x0, y0, x1, y1))
     odb.dbWire_destroy(wire)
 
-    # A kept pin stays a pin of the net if it joins it in the edit or if no
-    # wire of the net is left on it; otherwise the block pin of its piece
+    # A pin stays a pin of the net if it joins it in the edit or if no wire
+    # of the net is left on its shapes; otherwise the block pin of its piece
     # stands for it
     if name in routed:
         metal = [box for shape in shapes for layer, box in boxes_of(shape) if layer.getName() == 'Metal1']
         for iterm in list(net.getITerms()):
             pin = (iterm.getInst().getName(), iterm.getMTerm().getName())
-            box = iterm.getBBox()
-            covered = any(x0 <= box.xMax() and box.xMin() <= x1 and y0 <= box.yMax() and box.yMin() <= y1
+            covered = any(x0 <= rect.xMax() and rect.xMin() <= x1 and y0 <= rect.yMax() and rect.yMin() <= y1
+                          for layer, rect in iterm.getGeometries() if layer.getName() == 'Metal1'
                           for x0, y0, x1, y1 in metal)
-            if pin not in routed[name] or ((name,) + pin not in joining and covered):
+            if (name,) + pin not in joining and covered:
                 iterm.disconnect()
         anchor(net, shapes)
     else:

@@ -383,6 +383,54 @@ def step_cut(args):
         sys.exit('metal_wires: ' + '; '.join(failures))
 
 
+def bridges(old, new):
+    """Short segments from each end of a new branch that meets the old wire
+    inside a pad or a via's metal, not at a point of it, to the nearest old
+    point in line with it, so that the extraction joins them"""
+    points = {}
+    for element in old:
+        layer, taper, vertices, via, patch = parse_element(element)
+        for vertex in vertices:
+            points.setdefault(layer, set()).add(vertex)
+            if via is not None:
+                points.setdefault(via_layers(layer)[1], set()).add(vertex)
+    on_old = Graph(old)
+    added = []
+    for element in new:
+        layer, taper, vertices, via, patch = parse_element(element)
+        ends = [(layer, vertex) for vertex in vertices]
+        if via is not None:
+            ends += [(via_layers(layer)[1], vertex) for vertex in vertices]
+        for end_layer, (x, y) in ends:
+            if (x, y) in points.get(end_layer, ()):
+                continue
+            if any(a[0] == end_layer and min(a[1], b[1]) <= x <= max(a[1], b[1]) and
+                   min(a[2], b[2]) <= y <= max(a[2], b[2]) and (a[1] == b[1] == x or a[2] == b[2] == y)
+                   for index, a, b in on_old.edges if a[0] == b[0]):
+                continue
+            near = [(abs(px - x) + abs(py - y), px, py) for px, py in points.get(end_layer, ())
+                    if (px == x or py == y) and 0 < abs(px - x) + abs(py - y) <= 600]
+            if near:
+                distance, px, py = min(near)
+                added.append('%s ( %d %d ) ( %d %d )' % (end_layer, x, y, px, py))
+    return added
+
+
+def unique(elements):
+    """Each segment and via once, the first copy kept; a branch that runs
+    along an old segment of its own net repeats it, and the extraction does
+    not join the two copies"""
+    seen = set()
+    kept = []
+    for element in elements:
+        layer, taper, vertices, via, patch = parse_element(element)
+        key = (layer, via, tuple(sorted(vertices))) if patch is None else element
+        if key not in seen:
+            seen.add(key)
+            kept.append(element)
+    return kept
+
+
 def split_segments(elements):
     """Segments cut at every point where another element of the net meets
     them, so that each branch starts at a vertex of the wire it joins; a
@@ -473,7 +521,7 @@ def step_splice(args):
             continue
         pins, options, elements = parse_net(''.join(text))
         pins = [tuple(pin) for pin in pins]
-        wiring = split_segments(elements + branches[name])
+        wiring = unique(split_segments(elements + bridges(elements, branches[name]) + branches[name]))
         out.extend(format_net(name, pins, options, wiring))
         groups, _ = components(Graph(wiring), set(), pins, boxes, set(LAYERS))
         if len(groups) > 1:
