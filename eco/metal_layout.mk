@@ -100,7 +100,7 @@ $(call METAL_STAMP,db): FORCE
 
 $(METAL_DB): $(call METAL_STAMP,db) $(METAL_DEF)
 	@rm -f $@
-	FLOW_DIR=$(METAL_DIR) $(METAL_OPENROAD) flow/metal_db.tcl > $(METAL_DIR)/metal/db.log 2>&1; \
+	FLOW_DIR=$(METAL_DIR) START_DB=$(BASE_DB) $(METAL_OPENROAD) flow/metal_db.tcl > $(METAL_DIR)/metal/db.log 2>&1; \
 	  status=$$?; tail -n 8 $(METAL_DIR)/metal/db.log; if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 	@test -f $@
 

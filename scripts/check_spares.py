@@ -165,10 +165,24 @@ def scan_neighbour(net, pin):
     return None
 
 
+def buffer_root(net):
+    # The net at the root of the buffer tree that a net belongs to, so that
+    # a flop may take any copy of a reset or scan enable with a free slot
+    for _ in range(64):
+        drivers = [i for i in net.getITerms() if i.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("sg13g2_buf_"):
+            return net
+        source = drivers[0].getInst().findITerm("A").getNet()
+        if source is None:
+            return net
+        net = source
+    return net
+
+
 def check_used_flop(inst, settings):
     # A flop in use sits on a pclk leaf net within the fanout limit, linked
-    # into the chain between two flops of that leaf, and shares their reset
-    # and scan enable
+    # into the chain between two flops of that leaf, and on the buffer trees
+    # of their reset and scan enable
     fanout = int(settings["SPARE_FANOUT"][0])
     name = inst.getName()
     leaf = inst.findITerm("CLK").getNet()
@@ -189,8 +203,8 @@ def check_used_flop(inst, settings):
             fail(f"{name}: {role} {other.getName()}, which is not on {leaf.getName()}")
         for pin in ("RESET_B", "SCE"):
             own, theirs = inst.findITerm(pin).getNet(), other.findITerm(pin).getNet()
-            if own is None or theirs is None or own.getName() != theirs.getName():
-                fail(f"{name}/{pin}: not on the net of {other.getName()}/{pin}")
+            if own is None or theirs is None or buffer_root(own).getName() != buffer_root(theirs).getName():
+                fail(f"{name}/{pin}: not on the buffer tree of {other.getName()}/{pin}")
     print(f"{name}: on {leaf.getName()} ({len(sinks)} sinks), chain link "
           f"{before.getName() if before else '?'} -> {name} -> {after.getName() if after else '?'}")
 
