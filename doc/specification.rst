@@ -1886,7 +1886,8 @@ The targets of the ECO are listed below. The cell and net figures are goals of t
 ECO's sign-off configuration (signoff/cyanite_sync_metal.toml), which compares the ECO
 layout with the final database of 1.3. The net and hold targets were set from the trial
 run of the edit (runs/trial_1p4.rst): 101 nets change their wiring there, and the least
-hold of a path through a used spare at fast is 0.251 ns (the new scan link).
+hold of a path through a used spare at fast is 0.263 ns (the new scan link), and 0.269 ns
+on the layout that was signed off.
 
 =================================  ==============================================  ===================================
 Figure                             Target                                          Judged by

@@ -16,6 +16,23 @@ cyanite_sync,setup_slack_ns,0.05713
 cyanite_sync,synth_cells,40515
 cyanite_sync,timed_endpoints,44092
 cyanite_sync,wire_length_um,2.66411e+06
+cyanite_sync_metal,bench_bits_per_kcycle,999.9
+cyanite_sync_metal,bench_cycles,49104
+cyanite_sync_metal,bench_window_end_ns,337405
+cyanite_sync_metal,bench_window_start_ns,37405
+cyanite_sync_metal,cell_area_um2,1.07065e+06
+cyanite_sync_metal,core_area_um2,2.75606e+06
+cyanite_sync_metal,die_area_um2,2.80787e+06
+cyanite_sync_metal,excepted_endpoints,856
+cyanite_sync_metal,exceptions,22
+cyanite_sync_metal,hold_slack_ns,0.050249
+cyanite_sync_metal,max_delays_ns,47.142
+cyanite_sync_metal,period_ns,7.142
+cyanite_sync_metal,power_mw,123.351
+cyanite_sync_metal,setup_slack_ns,0.057122
+cyanite_sync_metal,synth_cells,40633
+cyanite_sync_metal,timed_endpoints,44098
+cyanite_sync_metal,wire_length_um,2.67732e+06
 cyanite_sync_polarity,bench_bits_per_kcycle,999.9
 cyanite_sync_polarity,bench_cycles,49096
 cyanite_sync_polarity,bench_window_end_ns,337345

@@ -60,4 +60,7 @@ route, 1.3              routing        -0.215     not read   0.039     0        
 eco1, 1.3               routed ECO     -0.385     not read   0.030     0           0      not read     pass_1p3.rst
 eco2, 1.3               routed ECO     -0.523     not read   0.045     0           0      not read     pass_1p3.rst
 final, 1.3 d47a849      routed ECO x3  +0.057     not read   0.050     0           0      1,070,650    pass_1p3.rst
+trial, 4972ce7          metal ECO      not read   not read   not read  0           0      1,070,650    trial_1p4.rst
+sign-off, 4972ce7       metal ECO      not read   not read   not read  0           12     1,070,650    trial_1p4.rst
+final, 1.4 71e9f3a      metal ECO      +0.057     not read   0.050     0           0      1,070,650    pass_1p4.rst
 ======================  =============  =========  =========  ========  ==========  =====  ===========  =======================
