@@ -9,12 +9,15 @@ decided bits leave over AXI4-Stream in 32-bit words, and an APB register file se
 loop gains, rates and lock levels. The block holds four two-port 256x32 sample-buffer
 SRAMs and eight single-port 256x16 survivor SRAMs.
 
-Release 1.3 is a new implementation of the release 1.2 function that takes less power
-at the peak workload, carries spare cells for later metal-only ECOs and replaces 1.2 at
-the chip pin for pin. Releases 1.1 and 1.2 are signed off and can be rebuilt from the
-commits that built them (section Releases).
+Release 1.4 adds bus error reporting and new reset defaults to the APB register file
+as a metal-only ECO on the release 1.3 layout: every cell, fill and tap of 1.3 stays in
+place, 35 spare cells are rewired, and only the Metal1, Via1, Metal2, Via2 and Metal3
+masks are cut again. Release 1.3 is a new implementation of the release 1.2 function
+that takes less power, carries the spare cells and replaces 1.2 pin for pin. Releases
+1.1 to 1.3 are signed off and can be rebuilt from the commits that built them (section
+Releases).
 
-![Release 1.3 layout, cells coloured by unit, the 56 spare-cell groups marked](runs/layout_1p3.png)
+![Release 1.4 layout, cells coloured by unit, the spare cells in use and the new wiring marked](runs/layout_1p4.png)
 
 ## Releases
 
@@ -27,8 +30,12 @@ The tag marks the commit that adds the README's figures and the run records to i
 | 1.1 | 7ba70a0 (flow stages of 280d50d) | `v1.1` | the block | SIGNOFF PASS, release bars included |
 | 1.2 | 8efb829 | `v1.2` | POLARITY register, a functional ECO on the 1.1 layout | SIGNOFF PASS, release bars included |
 | 1.3 | 2c01b5e (flow of d47a849) | `v1.3` | new implementation of the 1.2 function for power, with spare cells | SIGNOFF PASS, release bars included |
+| 1.4 | 71e9f3a (database attributes of ed0ffc2) | `v1.4` | bus error reporting and reset defaults, a metal-only ECO on the 1.3 layout | SIGNOFF PASS |
 
-To rebuild 1.1 or 1.2, clone the repository, check out 7ba70a0 or 8efb829, point
+`make signoff` at a commit of 1.4 builds 1.3 first (its flow is unchanged), checks it
+against the committed digests of the signed-off 1.3 base, and then builds and signs
+off the ECO; `make signoff_1p3` signs off the 1.3 layout of the same build with the 1.3
+configuration. To rebuild 1.1 or 1.2, clone the repository, check out 7ba70a0 or 8efb829, point
 build/ at an empty folder and run `make signoff`. At 8efb829 that builds 1.1 first and
 then the polarity ECO of 1.2 on its third routed repair round, and signs off both. The
 sources of 1.2 are those of 7ba70a0 with eco/polarity_rtl.patch and
@@ -75,6 +82,113 @@ flat timing of the whole `signoff run` is the sign-off timing itself.
 | Outline (frozen) | 3:2, long side east-west | 2,052.00 x 1,368.36 um | same |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 | same sign-off run |
 | Coverage | 90% of lines and branches | 99.2% and 97.5% | same sign-off run |
+
+## Release 1.4
+
+Release 1.4 answers a change request of the units' integrators in the APB register
+file (specification, sections Resets and Bus errors; doc/interface.rst):
+
+- CTRL resets to 0x00000000 with `presetn`, so that no channel of an unconfigured unit
+  sends words to the frame synchronizer after power-on. After an APB reset the reload
+  ends with CTRL = 0, and running channels send at most 5 words each (within 7.5 us)
+  before it arrives; after a core reset alone the reload restores the CTRL last
+  written, as in 1.3.
+- A write to ID, LOCK_STATUS or MBIST_STATUS ends with `pslverr` and is ignored.
+- FLAGS bit 16 is BUS_ERROR (RW1C, APB side alone), set at the end of every transfer
+  that ends with `pslverr`.
+- ID reads 0x43590002.
+
+Software must write CTRL after power-on and after each APB reset (doc/integration.rst,
+section Software after a reset).
+
+The change is made in metal only on the signed-off 1.3 layout, so that the 1.3 base
+masks are reused. The RTL, model and bench changes are patches in eco/ that make
+applies to a copy of the sources under build/metal/src; rtl/, model/ and tb/ stay the
+1.3 sources, and the locked bench is the 1.3 bench. The ECO stage (eco/metal_layout.mk)
+first checks the rebuilt 1.3 GDS and DEF against the committed digests of the
+signed-off base (eco/base_1p3.digest, runs/base_1p3.rst), then edits the netlist from
+spare cells by query (flow/metal.tcl), cuts the removed connections on Metal1 to
+Metal3, routes only the new branches on Metal2 and Metal3 in a scratch session in
+which every other wire is held, splices them into the DEF (scripts/metal_wires.py,
+flow/metal_route.py) and builds the database, extraction, GDS and views. The trial and
+the three changes of method that it took are in runs/trial_1p4.rst; the sign-off pass
+is runs/pass_1p4.rst.
+
+The ECO's own targets against the figures of the sign-off run (specification, section
+Targets of release 1.4):
+
+| Figure | Target | Release 1.4 |
+|---|---|---|
+| Cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 (`frozen`, goals) |
+| Nets whose wiring changes | at most 101, the trial's count | 101 |
+| Masks that change | at most Metal1, Via1, Metal2, Via2, Metal3; every other layer identical | exactly those five; every layer below Metal1 and from Via3 up has no difference |
+| Hold of the new paths, fast, both modes | at least 0.200 ns | 0.269 ns at least (the new scan link), `make metal_paths` |
+| Setup of the new `pclk` paths | at least 0.05 ns at every corner | 2.914 ns at least at slow; the block's worst stays 0.057 ns on `clk` |
+| Slew on the BUS_ERROR flop's leaf, typical | at most 142.5 ps | 142.1 ps, the block's worst clock pin (sign-off `clock_slew_ps`) |
+| `pclk` skew, slow and fast | at most 1.0 ns | 0.184 and 0.062 ns (1.3: 0.169 and 0.061) |
+| Chain 7 (`pclk`) | 738 flops | 738, every chain shifts (`gate_scan`) |
+| Ports, pins, pin order, outline, base layers | unchanged | unchanged (`frozen`) |
+
+Spare cells in use (35 of 1,064): 10 inverters, 10 NAND2, 8 NOR2, 4 MUX2, 2 buf_4 and
+one scan flop, all from groups 05, 13, 14, 28, 29, 39, 45 and 53 near the APB register
+file. BUS_ERROR is `spare_29_sdfrbpq_0`, clocked from `clknet_leaf_21_pclk` (64.6 um of
+branch, the shortest of any spare flop to a `pclk` leaf with a free slot; no spare
+flop lies within 50 um of one), reset from the APB reset tree, and stitched into the
+`pclk` chain between `u_cfg_bridge.pending[18]_reg` and `u_cfg_bridge.pending[17]_reg`.
+Each CTRL flop gained an inverter at its data input and one from its own Q net to its
+old output net, so that it holds the true bit and resets to 0. The cells by name:
+`spare_05_inv_0` to `_3`, `spare_05_nand2_1`, `_2`, `spare_05_nor2_0` to `_3`,
+`spare_13_buf_1`, `spare_14_mux2_0`, `spare_28_mux2_0`, `_1`, `spare_28_nand2_1` to `_3`,
+`spare_28_nor2_0` to `_2`, `spare_29_inv_2`, `_3`, `spare_29_nand2_1` to `_3`,
+`spare_29_sdfrbpq_0`, `spare_39_inv_0` to `_3`, `spare_39_nand2_1`, `spare_39_nor2_2`,
+`spare_45_mux2_1`, `spare_53_buf_0` and `spare_53_nand2_1` (runs/trial_1p4.rst gives each
+with its net and function; `check_spares` lists them on the layout).
+
+Mask list (`make mask_list`, per-layer XOR of the 1.4 GDS against the 1.3 GDS; every
+layer below Metal1 and from Via3 up has no difference):
+
+| Layer | XOR area |
+|---|---|
+| Metal1 | 0.438 um2 |
+| Via1 | 3.388 um2 |
+| Metal2 | 1,368.291 um2 |
+| Via2 | 29.773 um2 |
+| Metal3 | 1,518.578 um2 |
+| every other layer | 0 |
+
+Release 1.4 against release 1.3 (sign-off's figures of the two `make signoff` runs;
+slack in ns):
+
+| Figure | Release 1.3 | Release 1.4 |
+|---|---|---|
+| Setup, func slow / typical / fast | 0.057 / 1.830 / 2.552 | 0.057 / 1.830 / 2.552 |
+| Hold, func slow / typical / fast | 0.192 / 0.115 / 0.050 | 0.192 / 0.115 / 0.050 |
+| Setup, shift slow / typical / fast | 13.920 / 17.592 / 19.625 | 13.845 / 17.549 / 19.599 |
+| Hold, shift slow / typical / fast | 0.192 / 0.115 / 0.050 | 0.192 / 0.115 / 0.050 |
+| Power at the peak workload | 123.18 mW | 123.35 mW |
+| Clock, sequential, combinational, macro group | 16.62, 59.41, 21.57, 25.58 mW | 16.63, 59.56, 21.58, 25.58 mW |
+| Worst clock-pin slew, typical | 111.5 ps | 142.1 ps |
+| Static drop, worst rail | 0.484% | 0.484% |
+| Synthesized cells (of the RTL of record) | 40515 | 40633 |
+| Placed cells, standard-cell area | 57,756, 1,070,650 um2 | 57,756, 1,070,650 um2 |
+| New paths through spare cells, least setup at slow and hold at fast | | 2.914 ns and 0.269 ns |
+| `pclk` skew, slow and fast | 0.169, 0.061 ns | 0.184, 0.062 ns |
+| clk skew and insertion, slow | 0.285, 1.667 ns | 0.285, 1.667 ns |
+| EM least margin, Metal1 VDD / VSS | 17.0% / 26.9% | 16.9% / 26.9% |
+| EM, Metal4, Via4, Metal5, TopVia1, TopMetal1 (VDD) | 44.0%, 85.4%, 35.9%, 30.4%, 61.2% | 43.9%, 85.4%, 35.7%, 30.3%, 61.1% |
+| New wiring | | Metal2 6,603.2 um, Metal3 7,329.9 um, 180 Via1, 751 Via2 |
+
+The 1.4 verdict: `SIGNOFF PASS cyanite_sync_metal: 31 passed; not applicable: rebuilt,
+levels, record` in `make signoff SIGNOFF_ARGS=--record` at 71e9f3a, which wrote the
+configuration's rows of runs/signoff.csv (runs/pass_1p4.rst). `signoff run --release` on
+the ECO configuration had not ended at this commit. The bench,
+mutants (29 of 30, 19 of 20 in control) and coverage (99.4% of lines, 97.8% of
+branches) ran on the patched RTL in that run, and the two planted faults of the ECO fail
+the bench. Of the own checks on the ECO layout, gate_scan, gate_xcheck, gate_mbist,
+check_em, check_views, check_correlation and the mask list passed in that call;
+check_clocks failed on its open item, and check_floorplan and check_spares failed on
+attributes that the DEF of the database lost, which ed0ffc2 restores with no change of
+layout (both pass on it). doc/integration.rst is brought to 1.4.
 
 ## Release 1.3
 
@@ -242,34 +356,35 @@ clock slew limit (runs/pass_b0c1672.rst). 1.1 supersedes it.
 
 ## Status
 
-**Release 1.3 signed off by `signoff`: SIGNOFF PASS.** Its figures come from
-`make signoff SIGNOFF_ARGS=--record`, started at 2c01b5e on the build of the flow of
-d47a849 in this checkout's build folder: `SIGNOFF PASS cyanite_sync: 31 passed; not
-applicable: rebuilt, levels, record`, record being not applicable because the call
-wrote runs/signoff.csv, with both goals met (power 123.18 mW, clock-pin slew
-111.5 ps). `signoff run --release` on the same build then gave `SIGNOFF PASS cyanite_sync: 32
-passed; not applicable: rebuilt, levels`. The target
-ended with `failed: check_clocks`, the open item below; the other own checks passed.
-The EM check of that call ran the script of 62229cc, which adds the 10% margin target.
-CI (`.ci/run`) passed on a885588 in a fresh clone with HOME unset (12 passed, 0
-failed); the later commits change the README and the specification only.
+**Release 1.4 signed off by `signoff`: SIGNOFF PASS.** Its figures come from
+`make signoff SIGNOFF_ARGS=--record` at 71e9f3a in this checkout's build folder, on the
+1.3 build that the digests were taken from: `SIGNOFF PASS cyanite_sync_metal: 31 passed; not applicable: rebuilt, levels, record`, every goal met (cells added, removed, resized and moved 0, nets rerouted 101, throughput 999.9, outline); the own checks passed except check_clocks on its open item and check_floorplan and check_spares, which failed on database attributes and pass on the database of ed0ffc2 (no change of layout, runs/pass_1p4.rst). `signoff run --release` on the ECO configuration had not ended at this commit. CI was
+last run on a885588 (12 passed); the ECO configuration's function checks joined it at
+0d05e5f and have not run in CI yet.
 
-The build was made stage by stage over the work on 1.3, not in one call from a clean
-checkout, and every stage ran with the scripts of d47a849: `make signoff` found each
-stage up to date except the final stage, whose script had changed after its stamp was
-taken, and ran that one again. A `make signoff` from a clean clone was not run; the
-stage times of this build add up to about three hours at 8 threads (detailed routing
-at 14), of which sign-off's DRC takes 27 minutes.
+A clean clone of 3f785ad rebuilt 1.3 with `make signoff` in 163 min 54 s, with a DEF
+byte for byte that of the signed-off build, a GDS that passes the base check and
+sign-off figures equal to those of the signed-off run (runs/base_1p3.rst).
+The same clone, updated to 71e9f3a, ran `make signoff` for 1.4 in 40 min 47 s: the ECO
+stages made a DEF byte for byte that of this checkout, and its sign-off gave the same
+108 figures but the RTL simulation time. It failed `record` only, as runs/signoff.csv had
+no row of the ECO configuration before the run of this checkout wrote one, and its own
+checks failed as those of this checkout did at 71e9f3a. A clean clone at ed0ffc2 or
+later was started and had not ended at this commit.
+
+Release 1.3 stays signed off as recorded in section Release 1.3 (`make signoff_1p3`
+runs its configuration on the same build).
 
 Closed:
-- release 1.3: the polarity patches folded into the sources, with the locked 1.2
-  bench; power at 123.18 mW against 125.0; the power budget from the 1.2 sign-off by
-  group, unit and cell kind (specification, section Power; runs/budget_1p3.rst);
-  timing that sign-off agrees with (runs/correlation.rst) and its check; the clock tree
-  and sizing, tried before the full run (runs/trial_1p3.rst); the supply EM margin at
-  17.0% (runs/em_keepout.rst) and its 10% check; spare cells and their check
-  (runs/spares.rst); pins and outline from the 1.2 DEF, with `frozen` and CI's
-  floorplan check (runs/pins_def.rst); design review rows R28 to R32;
+- release 1.4: the four register changes in the specification and interface with the
+  reset rule per domain and the software note; RTL, model and bench as patches in eco/
+  (bench cases written from the specification's text; the twelve runs pass on the
+  patched RTL, three of them changed); mutants and coverage of the patched RTL at the
+  block's bars; the 1.3 base digests and their check, seen to stop the edit on a
+  changed base (runs/base_1p3.rst); the ECO stage with its trial (runs/trial_1p4.rst);
+  the mask list and its bad input; the ECO configuration with its goals; the own
+  checks on the ECO layout; design review rows R33 to R37;
+- release 1.3: power, spare cells and pins of 1.2 (section Release 1.3);
 - release 1.2: POLARITY as a functional ECO on the 1.1 layout, signed off at 8efb829;
 - RTL at full size, NUM_STATES 2, and the self-checking testbench of twelve runs;
   bench, gate simulation, equivalence, RTL match, mutants and coverage pass;
@@ -283,15 +398,34 @@ Closed:
 - the project's own checks, each seen to fail on its bad input (`make gate_bad`,
   `make check_layout_bad`, `make check_floorplan_bad`, `make check_views_bad`,
   `make check_spares_bad`, `make check_correlation_bad`, `make power_breakdown_bad`,
-  `make mbist_faults_bad`, and the notch finder in `tests/cases/trunk_notch.tcl`).
+  `make mbist_faults_bad`, `make base_check_bad`, `make metal_base_bad`,
+  `make mask_list_bad`, and the notch finder in `tests/cases/trunk_notch.tcl`).
 
 Open, in signoff/pending with its figure: 21 clk segments (51.5 um) and 1 pclk segment
-(1.7 um) of trunk-rule nets under double width on the 1.3 layout (`check_clocks`). They
-are the detailed router's tapers at Metal2 pins, which the installed OpenROAD cannot
-switch off per net, as on 1.1 and 1.2 (runs/pass_137d454.rst). No limit of the locked
-files was found to misstate the requirements.
+(1.7 um) of trunk-rule nets under double width (`check_clocks`), unchanged from 1.3 on
+the 1.4 layout since the ECO touches no trunk. They are the detailed router's tapers at
+Metal2 pins, which the installed OpenROAD cannot switch off per net, as on 1.1 and 1.2
+(runs/pass_137d454.rst). No limit of the locked files was found to misstate the
+requirements.
+
 
 Known weaknesses, found by runs or by reading, and not yet answered:
+- The BUS_ERROR flop's clock branch is 64.6 um, over the plan's 50 um, because no spare
+  flop lies nearer a `pclk` leaf with a free slot; its leaf's slew (142.1 ps at
+  typical) is now the block's worst clock pin, 0.4 ps under the 1.3 goal.
+- The ECO's logic reaches spare groups 150 to 300 um from the response flops
+  (`spare_13`, `spare_14`, `spare_45`, `spare_53`), since 254 spare cells have another
+  net's wire over a pin and are passed over; the new wiring is 13.9 mm long. Spare
+  groups placed clear of routing would serve a later ECO better.
+- The ECO's wiring step clears tie-net wire around new landings and joins the pieces
+  again, so 101 nets change, 23 of them tie nets and clock-gate nets of spare groups;
+  its connectivity guard approximates via pads, and `lvs` and `parasitics` of sign-off
+  are the checks of record.
+- The wiring step's anchor list (eco/metal_anchors_skipped.txt) was found in an earlier
+  attempt of the trial and has no effect on the final method, where a changed net's
+  wires are pins of their own.
+- A DEF does not carry database attributes, so the ECO database takes the floorplan's
+  starting areas and the spares' dont_touch from the 1.3 database by name.
 - Setup at slow has 0.057 ns of margin at sign-off and hold at fast 0.050 ns: the flow
   now stops at its guard bands on sign-off's own timing, where 1.2 had 0.158 ns of
   setup from repairing against the kit's Liberty.
@@ -346,11 +480,12 @@ Known weaknesses, found by runs or by reading, and not yet answered:
 | constraints/ | SDC of the functional and scan-shift modes |
 | flow/ | Yosys and OpenROAD scripts, one per stage, their settings and make targets, and the pins-and-outline DEF of the 1.2 layout (generated by scripts/pins_def.py) |
 | scripts/ | the project's own checks, GDS streaming and the layout and congestion pictures |
-| signoff/ | sign-off configuration of the block, its shared part, the locked limits (those of the release 1.2 ECO included, which the lock still compares) and the list of open items |
+| signoff/ | sign-off configurations of the block (1.3) and of the metal-only ECO (1.4), their shared part, the locked limits (those of the release 1.2 ECO included, which the lock still compares) and the list of open items |
 | doc/ | specification, interface and design review |
 | runs/ | run table and records of the runs that decided something |
 | tests/cases/ | inputs written for the project's own checks, bad inputs included |
 | tests/faults/ | faults planted by sign-off's `faults` check |
+| eco/ | release 1.4: RTL, model and bench patches, its design file and make targets, the digests of the signed-off 1.3 base (generated by scripts/base_digest.py) and the pins that never anchor a branch |
 
 ## Tools
 
@@ -367,7 +502,8 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the function checks of `signoff` (lock, design, bench, mutants, coverage),
-the memory test faults, the flow through global placement, `signoff run --early` on
+the 1.4 sources and the ECO configuration's lock, design and bench checks, the memory
+test faults, the flow through global placement, `signoff run --early` on
 that database, the floorplan check (every pin against the 1.2 outline DEF) and the
 spare-cell check on it, each check's bad input, and ends with a line
 `N passed, N failed`. Other targets:
@@ -381,7 +517,14 @@ spare-cell check on it, each check's bad input, and ends with a line
 | `make pin_table` | the pin and tap current tables of doc/integration.rst, from the final database and the sign-off run |
 | `make mbist_faults`, `make mbist_faults_bad` | the memory test with a fault at the last read of each macro, on the RTL |
 | `make wire_rc_fit`, `make wire_rc_correlate` | the wire model fitted to a routed database's extraction, and its correlation |
-| `make signoff` | the flow to GDS and views at 8 threads, then the whole `signoff run` and the project's own checks; `SIGNOFF_ARGS=--record` writes the run's figures to runs/signoff.csv |
+| `make signoff` | release 1.4: the 1.3 flow to GDS at 8 threads, the base check, the ECO, its views, the whole `signoff run` of signoff/cyanite_sync_metal.toml and the project's own checks and the mask list on the ECO layout; `SIGNOFF_ARGS=--record` writes the run's figures to runs/signoff.csv |
+| `make signoff_1p3` | the whole `signoff run` of the 1.3 configuration and the own checks on the 1.3 layout of the same build |
+| `make metal_src`, `make metal_synth` | the 1.4 sources (eco/metal_*.patch applied to a copy under build/metal/src) and their synthesis |
+| `make metal_edit`, `make metal`, `make metal_final`, `make metal_gds`, `make metal_views` | the ECO stages under build/metal/: edit, wiring and database, final stage, GDS, views |
+| `make metal_paths`, `make metal_picture` | slack through every spare cell in use; runs/layout_1p4.png |
+| `make metal_checks` | the project's own checks on the ECO layout |
+| `make base_check`, `make base_check_bad`, `make metal_base_bad` | the rebuilt 1.3 GDS and DEF against eco/base_1p3.digest, the same on a base with one cell moved, and the ECO edit stopping on that base |
+| `make mask_list MASK_NEW=...`, `make mask_list_bad` | the per-layer XOR against the 1.3 GDS, and the same on a GDS with a cell moved |
 | `make gate`, `make check_em`, `make check_clocks`, `make check_floorplan`, `make check_spares`, `make check_correlation` | the project's own checks, one at a time |
 | `make gate_bad`, `make check_layout_bad`, `make check_spares_bad`, `make check_correlation_bad`, `make power_breakdown_bad` | the same checks on their bad inputs, which must fail |
 | `make power_breakdown` | sign-off's power by group, unit and cell kind (the specification's power tables) |
