@@ -240,13 +240,21 @@ functional operation.
 Open items at hand-off
 ======================
 
-The release 1.3 layout was built by the flow of d47a849 and signed off by the
-sign-off run started at 2c01b5e (SIGNOFF PASS, runs/pass_1p3.rst). The pin and tap
-tables are generated from that layout. Its pins are those of 1.4 as well, and the tap
-currents are figures of 1.3. One item of the project's own checks stays open on the
-1.3 layout: 21 ``clk`` and 1 ``pclk`` short Metal2 wire segments of clock trunk nets,
-next to pins, are routed at the default width instead of double width (51.5 um and
-1.7 um). They do not change any timing figure of the views. Releases 1.1 (tag
+The release 1.4 layout was built and signed off by ``make signoff`` at 71e9f3a
+(``SIGNOFF PASS cyanite_sync_metal``, 31 passed, runs/pass_1p4.rst), on the release 1.3
+layout that was signed off at 2c01b5e (runs/pass_1p3.rst). Its masks differ from those
+of 1.3 on Metal1, Via1, Metal2, Via2 and Metal3 only (XOR areas 0.4, 3.4, 1,368.3, 29.8
+and 1,518.6 um2), and no cell was added, removed, resized or moved. The pin and tap
+tables are generated from the 1.3 layout; the pins are those of 1.4 as well, and the
+tap currents are figures of 1.3 (the 1.4 power at the peak workload is 123.35 mW
+against 123.18 mW, and the static drop 0.484% on the worst rail on both). The clock
+arrivals of ``clk`` are those of 1.3 on 1.4 too; ``pclk`` reaches its 738 registers 1.36
+to 1.54 ns after its pin at the slow corner and 0.50 to 0.56 ns at the fast corner. The
+gate-level memory test of the 1.4 netlist ends after 23 us, as on 1.3. One item of the
+project's own checks stays open on both layouts: 21 ``clk`` and 1 ``pclk`` short Metal2
+wire segments of clock trunk nets, next to pins, are routed at the default width
+instead of double width (51.5 um and 1.7 um). They do not change any timing figure of
+the views. Releases 1.1 (tag
 ``v1.1``, 7ba70a0) and 1.2 (tag ``v1.2``, 8efb829) are signed off as well and are
 rebuilt from their commits. Release 1.0 (tag ``v1.0``, commit b0c1672) had four open
 items, setup among them, and is superseded.
