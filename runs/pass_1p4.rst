@@ -45,6 +45,27 @@ up::
     Changed masks: Metal1 Via1 Metal2 Via2 Metal3 (5 of 13 wiring masks)
     MASK LIST PASS
 
+Bench on the patched RTL
+------------------------
+
+The twelve runs of the bench passed on the 1.4 RTL in the same run (``bench``, with
+mutants at 29 of 30 and 19 of 20 in control and coverage at 99.4% of lines and 97.8%
+of branches; the two faults of tests/faults/metal_*.patch fail the bench). Channels now
+start disabled, so eight runs (``workload``, ``pacing``, ``dc_reset``,
+``apb_write_in_core_reset``, ``starve``, ``mbist_traffic``, ``timing_offset``,
+``input_level``) write CTRL = 0xFF at the start and are otherwise those of 1.3, and
+``vectors`` is unchanged. Three runs changed with the function:
+
+- ``overflow`` sends 20 us of traffic to disabled channels first (no word, no flag) and
+  checks BUS_ERROR beside OVERFLOW in FLAGS;
+- ``core_reset`` writes CTRL = 0xBF before the pulse and checks that the reload brings
+  it back, channel 6 staying silent;
+- ``apb_reset`` expects the new reset values of ID and CTRL, pslverr on each read-only
+  write, the BUS_ERROR set and clear cases, and the reload window of at most 5 words
+  per channel; its 1.2 check that inverted channels return to plain polarity within 26
+  words no longer holds, because the channels now stop, and a POLARITY write after the
+  channels are enabled again takes its place.
+
 Own checks
 ----------
 
