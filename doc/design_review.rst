@@ -514,16 +514,18 @@ sign-off's notes on ECOs before any change was made. The findings are listed bel
        the bridge handshake (at most 5 words of a channel, the last within 7.5 us of
        the release) and keeps the core reset's reload of the written CTRL.
      - Bench runs ``apb_reset`` (each channel's last word within the window) and
-       ``core_reset`` (CTRL 0x7F back after the reload)
+       ``core_reset`` (CTRL 0xBF back after the reload)
    * - R35
      - high
      - Routing a changed net again removes its wires first. A ``pclk`` leaf on Metal3
        and Metal4 with the clock rule, and the APB reset, ``scan_en`` and APB input
        nets, which can reach TopMetal1, lose or gain shapes on Via3 and above, so the
        frozen layers fail and the XOR shows more than five changed masks.
-     - A changed net keeps all of its wires. A removed connection is cut on Metal1 to
-       Metal3 beside its pin, only the new branches are routed, on Metal2 and Metal3
-       from an existing shape, and every other wire is held as a special wire.
+     - A changed net keeps its wires, except those cut on Metal1 to Metal3 beside a
+       removed pin, those cleared on Metal1 and Metal2 where a new via lands and the
+       dangling ends that these leave. Only the new branches are routed, on Metal2
+       and Metal3 from an existing shape, and every other wire is held as a special
+       wire (runs/trial_1p4.rst).
      - Sign-off ``frozen`` (layers from Via3 up) on the ECO layout; the mask list
    * - R36
      - high
@@ -544,6 +546,7 @@ sign-off's notes on ECOs before any change was made. The findings are listed bel
        1.3 ``pclk`` leaves are sized to their present loads against a 150 ps bar at
        typical.
      - The group for BUS_ERROR is chosen by the length of the branch from its flop to
-       a ``pclk`` leaf with a free slot (about 50 um at most), and the leaf's slew and
-       the ``pclk`` skew are read on the trial edit.
+       a ``pclk`` leaf with a free slot (about 50 um at most; the shortest on the 1.3
+       layout is 64.6 um), and the leaf's slew and the ``pclk`` skew are read on the
+       trial edit.
      - Sign-off clock slew on the ECO layout; ``check_clocks`` ``pclk`` skew
