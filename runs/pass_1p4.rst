@@ -107,7 +107,9 @@ which the ECO configuration does not hold as a goal, and within the 150 ps bar.
 Not run
 -------
 
-``signoff run --release`` on the same build is recorded in the README. A clean clone of
+``signoff run --release`` on the ECO configuration, run on the database of ed0ffc2 (the
+same layout, with the attributes restored), gave ``SIGNOFF PASS cyanite_sync_metal: 32
+passed; not applicable: rebuilt, levels``, record included (build/signoff/metal_release). A clean clone of
 71e9f3a (1.3 built clean at 3f785ad in the same folder) ran ``make signoff`` in 40 min
 47 s and gave the same 108 sign-off figures but the RTL simulation time; its sign-off
 failed ``record`` only, since runs/signoff.csv had no row of the ECO configuration yet,

@@ -180,8 +180,10 @@ slack in ns):
 
 The 1.4 verdict: `SIGNOFF PASS cyanite_sync_metal: 31 passed; not applicable: rebuilt,
 levels, record` in `make signoff SIGNOFF_ARGS=--record` at 71e9f3a, which wrote the
-configuration's rows of runs/signoff.csv (runs/pass_1p4.rst). `signoff run --release` on
-the ECO configuration had not ended at this commit. The bench,
+configuration's rows of runs/signoff.csv (runs/pass_1p4.rst), and `signoff run --release`
+on the ECO configuration, run on the database of ed0ffc2 (build/signoff/metal_release):
+`SIGNOFF PASS cyanite_sync_metal: 32 passed; not applicable: rebuilt, levels`, record
+included, under the release bars. The bench,
 mutants (29 of 30, 19 of 20 in control) and coverage (99.4% of lines, 97.8% of
 branches) ran on the patched RTL in that run, and the two planted faults of the ECO fail
 the bench. Of the own checks on the ECO layout, gate_scan, gate_xcheck, gate_mbist,
@@ -358,9 +360,11 @@ clock slew limit (runs/pass_b0c1672.rst). 1.1 supersedes it.
 
 **Release 1.4 signed off by `signoff`: SIGNOFF PASS.** Its figures come from
 `make signoff SIGNOFF_ARGS=--record` at 71e9f3a in this checkout's build folder, on the
-1.3 build that the digests were taken from: `SIGNOFF PASS cyanite_sync_metal: 31 passed; not applicable: rebuilt, levels, record`, every goal met (cells added, removed, resized and moved 0, nets rerouted 101, throughput 999.9, outline); the own checks passed except check_clocks on its open item and check_floorplan and check_spares, which failed on database attributes and pass on the database of ed0ffc2 (no change of layout, runs/pass_1p4.rst). `signoff run --release` on the ECO configuration had not ended at this commit. CI was
-last run on a885588 (12 passed); the ECO configuration's function checks joined it at
-0d05e5f and have not run in CI yet.
+1.3 build that the digests were taken from: `SIGNOFF PASS cyanite_sync_metal: 31 passed; not applicable: rebuilt, levels, record`, every goal met (cells added, removed, resized and moved 0, nets rerouted 101, throughput 999.9, outline); the own checks passed except check_clocks on its open item and check_floorplan and check_spares, which failed on database attributes and pass on the database of ed0ffc2 (no change of layout, runs/pass_1p4.rst). `signoff run --release` on the ECO configuration, on the database of ed0ffc2 (same
+layout), gave `SIGNOFF PASS cyanite_sync_metal: 32 passed; not applicable: rebuilt,
+levels`. CI (`.ci/run`) passed on ae24f71 in a fresh clone with HOME unset (14 passed,
+0 failed), the ECO configuration's lock, design and bench checks included; the later
+commits change documents and records only.
 
 A clean clone of 3f785ad rebuilt 1.3 with `make signoff` in 163 min 54 s, with a DEF
 byte for byte that of the signed-off build, a GDS that passes the base check and
