@@ -87,6 +87,10 @@ The project's own checks ran on the ECO layout in the same call (``METAL_CHECK_A
   neighbours; it now takes it by buffer tree, since the edit picks the copy of the
   APB reset with a free slot.
 
+``make metal_checks`` on the database of ed0ffc2, with its views built again, then
+ran every own check: all passed except ``check_clocks`` on its open item
+(``failed (metal): check_clocks``).
+
 The clock check on sign-off's extraction, against 1.3:
 
 ===========================  ===================  ===================

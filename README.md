@@ -190,7 +190,7 @@ the bench. Of the own checks on the ECO layout, gate_scan, gate_xcheck, gate_mbi
 check_em, check_views, check_correlation and the mask list passed in that call;
 check_clocks failed on its open item, and check_floorplan and check_spares failed on
 attributes that the DEF of the database lost, which ed0ffc2 restores with no change of
-layout (both pass on it). doc/integration.rst is brought to 1.4.
+layout; `make metal_checks` on that database passes every own check but check_clocks. doc/integration.rst is brought to 1.4.
 
 ## Release 1.3
 
