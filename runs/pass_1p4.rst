@@ -108,8 +108,8 @@ The worst clock-pin slew at typical is that of the BUS_ERROR flop's leaf, which 
 drives a 64.6 um branch to the spare flop; it stays within the 1.3 goal of 142.5 ps,
 which the ECO configuration does not hold as a goal, and within the 150 ps bar.
 
-Not run
--------
+Release run and clean clone
+---------------------------
 
 ``signoff run --release`` on the ECO configuration, run on the database of ed0ffc2 (the
 same layout, with the attributes restored), gave ``SIGNOFF PASS cyanite_sync_metal: 32
@@ -117,4 +117,8 @@ passed; not applicable: rebuilt, levels``, record included (build/signoff/metal_
 71e9f3a (1.3 built clean at 3f785ad in the same folder) ran ``make signoff`` in 40 min
 47 s and gave the same 108 sign-off figures but the RTL simulation time; its sign-off
 failed ``record`` only, since runs/signoff.csv had no row of the ECO configuration yet,
-and its own checks failed as above.
+and its own checks failed as above. Updated to 5b00574, the clone ran ``make signoff``
+again in 44 min 44 s, redoing the ECO from the edit on: the same DEF byte for byte,
+``SIGNOFF PASS cyanite_sync_metal: 31 passed; not applicable: lock, rebuilt, levels`` (no
+lock beside the clone), the same figures but the RTL simulation time, the mask list
+passing and ``failed: check_clocks``, its open item, alone.

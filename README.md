@@ -373,8 +373,13 @@ The same clone, updated to 71e9f3a, ran `make signoff` for 1.4 in 40 min 47 s: t
 stages made a DEF byte for byte that of this checkout, and its sign-off gave the same
 108 figures but the RTL simulation time. It failed `record` only, as runs/signoff.csv had
 no row of the ECO configuration before the run of this checkout wrote one, and its own
-checks failed as those of this checkout did at 71e9f3a. A clean clone at ed0ffc2 or
-later was started and had not ended at this commit.
+checks failed as those of this checkout did at 71e9f3a. Updated again to 5b00574, the
+clone's `make signoff` redid the ECO from the edit on (its stage stamps had changed) in
+44 min 44 s: the same DEF byte for byte, `SIGNOFF PASS cyanite_sync_metal: 31 passed;
+not applicable: lock, rebuilt, levels` (no lock beside the clone), the same 108 figures
+but the RTL simulation time, the mask list passing, and `failed: check_clocks` only, its
+open item. The 1.3 rebuild and the two ECO calls of that clone took 164, 41 and 45 min
+at the pinned thread count.
 
 Release 1.3 stays signed off as recorded in section Release 1.3 (`make signoff_1p3`
 runs its configuration on the same build).
