@@ -14,8 +14,10 @@ all: gds views
 # Function
 # ---------------------------------------------------------------------------
 
+# Design and bench of the sources at both grades
 test:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench_140
+	signoff run signoff/cyanite_sync_150.toml --only lock,design,bench --out build/signoff/bench_150
 
 model:
 	$(PYTHON) model/ber.py
@@ -59,43 +61,26 @@ mbist_faults_bad:
 -include scripts/correlation.mk
 -include scripts/spares.mk
 -include scripts/power.mk
--include scripts/base.mk
--include eco/metal.mk
--include eco/metal_layout.mk
--include scripts/metal_checks.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The whole sign-off run on a layout, followed by the project's own checks,
-# the clock check on sign-off's own extraction. Every step runs even when an
-# earlier one fails; the target fails if any did. signoff judges release 1.4,
-# the metal-only ECO built on the 1.3 layout of the same call; signoff_1p3
-# judges that 1.3 layout with its own configuration.
+# The whole sign-off run on the layout of the 150 MHz grade, followed by the
+# project's own checks, the clock check on sign-off's own extraction. Every
+# step runs even when an earlier one fails; the target fails if any did.
+# Releases 1.1 to 1.4 are signed off from the commits that released them
+# (README, section Releases).
+CONFIG_150  := signoff/cyanite_sync_150.toml
 SIGNOFF_OUT := build/signoff/full
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 OWN_CHECKS  := gate_scan gate_xcheck gate_mbist check_em check_clocks check_floorplan check_views \
                check_correlation check_spares
 
-.PHONY: signoff_1p3
-
-signoff: $(METAL_GDS) $(METAL_SYNTH) metal_views metal_src
+signoff: $(FINAL_GDS) views
 	@status=0; failed=""; \
-	signoff run $(METAL_CONFIG) $(SIGNOFF_ARGS) --out $(METAL_SIGNOFF) > build/signoff_metal.log 2>&1 || { status=1; failed="signoff"; }; \
-	tail -n 60 build/signoff_metal.log; \
-	for check in $(OWN_CHECKS); do \
-	  echo "=== $$check (1.4)"; \
-	  $(MAKE) --no-print-directory $$check $(METAL_CHECK_ARGS) || { status=1; failed="$$failed $$check"; }; \
-	done; \
-	echo "=== mask_list (1.4)"; \
-	$(MAKE) --no-print-directory mask_list MASK_NEW=$(METAL_GDS) MASK_REPORT=$(METAL_DIR)/mask_list.rpt || { status=1; failed="$$failed mask_list"; }; \
-	echo "failed:$${failed:- none}"; exit $$status
-
-signoff_1p3: $(FINAL_GDS) views
-	@status=0; failed=""; \
-	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > build/signoff_full.log 2>&1 || { status=1; failed="signoff"; }; \
+	signoff run $(CONFIG_150) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > build/signoff_full.log 2>&1 || { status=1; failed="signoff"; }; \
 	tail -n 60 build/signoff_full.log; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
@@ -113,4 +98,4 @@ ci:
 	bash .ci/checks
 
 clean:
-	rm -rf build/flow build/metal build/signoff
+	rm -rf build/flow build/signoff

@@ -20,12 +20,18 @@ if {$mode ni {func shift flow}} {
 # Clocks
 # ---------------------------------------------------------------------------
 
-#   clock    func (ns)  shift (ns)
-set clock_periods {
-    clk        7.142      40.0
-    dc_clk    12.5        40.0
-    pclk      20.0        40.0
+# The core clock's functional period is the speed grade's, set by the
+# grade's file (constraints/grade_140.sdc or grade_150.sdc) read before this
+# one; the other clocks are the same in every grade.
+if {![info exists ::clk_period_ns]} {
+  error "cyanite_sync.sdc: no speed grade; read constraints/grade_*.sdc first"
 }
+
+#   clock    func (ns)  shift (ns)
+set clock_periods [list \
+    clk      $::clk_period_ns  40.0 \
+    dc_clk   12.5              40.0 \
+    pclk     20.0              40.0]
 
 foreach {clock func_period shift_period} $clock_periods {
   set period($clock) [expr {$mode eq "shift" ? $shift_period : $func_period}]

@@ -92,7 +92,11 @@ proc read_constraints {} {
     interp alias {} ::$query {} strict_query $query
   }
   set ::sdc_mode flow
-  set status [catch {read_sdc $::env(CONSTRAINTS)} message]
+  set status [catch {
+    foreach file $::env(CONSTRAINTS) {
+      read_sdc $file
+    }
+  } message]
   foreach query $queries {
     interp alias {} ::$query {}
     rename ::lenient_$query ::$query

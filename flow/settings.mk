@@ -3,6 +3,30 @@
 # ---------------------------------------------------------------------------
 
 # ---------------------------------------------------------------------------
+# Speed grade
+# ---------------------------------------------------------------------------
+
+# The core clock's period in ns: 6.666 for the 150 MHz grade (release 1.5,
+# the default), 7.142 for the 140 MHz grade of releases 1.1 to 1.4. The grade
+# picks the design file, the constraints' period file and the synthesis
+# target; every other setting is the same for both.
+CLOCK_PERIOD              ?= 6.666
+ifeq ($(CLOCK_PERIOD),6.666)
+GRADE                     := 150
+# ABC maps each stage to 4.6 ns, which leaves 0.74 ns of the 5.34 ns budget
+# for wires, as at 140 MHz
+GRADE_ABC_DELAY_PS        := 4600
+else ifeq ($(CLOCK_PERIOD),7.142)
+GRADE                     := 140
+# ABC maps each stage to 5.0 ns, which leaves 0.8 ns of the 5.8 ns budget
+# for wires.
+GRADE_ABC_DELAY_PS        := 5000
+else
+$(error CLOCK_PERIOD is $(CLOCK_PERIOD); the grades are 6.666 and 7.142)
+endif
+export CLOCK_PERIOD GRADE
+
+# ---------------------------------------------------------------------------
 # Kit
 # ---------------------------------------------------------------------------
 
@@ -25,19 +49,18 @@ export FAST_LIBS          = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export DONT_USE           = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
                             sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn*
 export THREADS            = 8
-export CONSTRAINTS        = constraints/cyanite_sync.sdc
+# The speed grade's file sets the core clock's period and comes first
+export CONSTRAINTS        = constraints/grade_$(GRADE).sdc constraints/cyanite_sync.sdc
 export WIRE_RC_TCL        = flow/wire_rc.tcl
 
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
 
-export DESIGN_JSON        = design.json
+export DESIGN_JSON        = design_$(GRADE).json
 export TOP                = cyanite_sync
 export SYNTH_CARRY        = han-carlson
-# ABC maps each stage to 5.0 ns, which leaves 0.8 ns of the 5.8 ns budget
-# for wires.
-export ABC_DELAY_PS       = 5000
+export ABC_DELAY_PS       = $(GRADE_ABC_DELAY_PS)
 export ABC_DRIVER         = sg13g2_buf_4
 export ABC_LOAD_FF        = 10
 export TIE_HIGH           = sg13g2_tiehi L_HI

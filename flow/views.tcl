@@ -15,8 +15,8 @@ file mkdir $folder
 
 set libraries [dict create slow $::env(VIEW_SLOW_LIBS) typical $::env(VIEW_TYPICAL_LIBS) fast $::env(VIEW_FAST_LIBS)]
 set mode_files [dict create \
-  func  [list $::env(CONSTRAINTS)] \
-  shift [list $::env(CONSTRAINTS) constraints/shift_resets.sdc]]
+  func  $::env(CONSTRAINTS) \
+  shift [concat $::env(CONSTRAINTS) constraints/shift_resets.sdc]]
 
 proc read_corner {corner} {
   if {![dict exists $::libraries $corner]} {

@@ -34,7 +34,7 @@ package cys_pkg;
   localparam logic [2:0] CH_PHASE_GAIN  = 3'd2;
   localparam logic [2:0] CH_LOCK_LEVEL  = 3'd3;
 
-  localparam logic [31:0] ID_VALUE      = 32'h4359_0001;
+  localparam logic [31:0] ID_VALUE      = 32'h4359_0002;
   localparam logic [17:0] RATE_DEFAULT  = 18'h2_0000;
 
 endpackage

@@ -280,7 +280,8 @@ def load_timing(path, corner, spef):
     # Functional mode with the tree's own latency
     tcl(design, "set ::sdc_mode func")
     tcl(design, "set ::clock_tree_built 1")
-    tcl(design, f"read_sdc {os.environ['CONSTRAINTS']}")
+    for sdc in os.environ["CONSTRAINTS"].split():
+        tcl(design, f"read_sdc {sdc}")
     tcl(design, f"source {os.environ['WIRE_RC_TCL']}")
     if spef:
         tcl(design, f"read_spef {spef}")

@@ -1,35 +1,28 @@
 # ---------------------------------------------------------------------------
-# cyanite_sync.toml   Sign-off configuration of the block
+# cyanite_sync.toml   Function of the 140 MHz grade
 # ---------------------------------------------------------------------------
 
+# The sources of record at the core clock of releases 1.1 to 1.4 (7.142 ns):
+# lock, design, bench, mutants and coverage. The layouts of that grade are
+# rebuilt and signed off from the commits that released them (README,
+# section Releases); main builds the 150 MHz grade's layout alone.
 include = ["signoff/cyanite_sync.limits.toml", "signoff/cyanite_sync_common.toml"]
-design  = "design.json"
-
-[files]
-synth = "build/flow/synth/cyanite_sync.v"
-odb   = "build/flow/final/cyanite_sync.odb"
-gds   = "build/flow/final/cyanite_sync.gds"
-
-# The layout replaces release 1.2 at the chip, so its ports, pins, pin order,
-# die and core are held to the pins-and-outline DEF of the 1.2 layout
-[frozen]
-start  = "flow/pins_outline.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 is a pin-for-pin drop-in for release 1.2 (layout of commit 8efb829)"
+design  = "design_140.json"
 
 # ---------------------------------------------------------------------------
-# Targets of release 1.3
+# Modes
 # ---------------------------------------------------------------------------
 
-# Power at the peak workload and window of release 1.2, and clock-pin slew at
-# typical 5% under the bar with no dummy load (specification, section Power)
-[[goal]]
-figure = "power_mw"
-max    = 125.0
+# One SDC serves both modes and reads SIGNOFF_MODE; the grade's file before
+# it sets the core clock, and the shift mode adds the crossings of its
+# bypassed resets
+[[mode]]
+name = "func"
+sdc  = ["constraints/grade_140.sdc", "constraints/cyanite_sync.sdc"]
 
-[[goal]]
-figure = "clock_slew_ps"
-max    = 142.5
+[[mode]]
+name = "shift"
+sdc  = ["constraints/grade_140.sdc", "constraints/cyanite_sync.sdc", "constraints/shift_resets.sdc"]
 
 # ---------------------------------------------------------------------------
 # Faults of this project
@@ -49,6 +42,16 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/polarity_wrong_channel.patch"
+fails = "bench"
+
+# Bus error reporting: BUS_ERROR cleared by any FLAGS write, and a write to
+# MBIST_STATUS answered without an error
+[[fault]]
+patch = "tests/faults/bus_error_clear.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/mbist_status_error.patch"
 fails = "bench"
 
 # ---------------------------------------------------------------------------

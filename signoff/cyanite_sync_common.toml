@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# cyanite_sync_common.toml   Macros, modes, crossings and power of both layouts
+# cyanite_sync_common.toml   Macros, scan, crossings and power of both grades
 # ---------------------------------------------------------------------------
 
 [[macro]]
@@ -7,20 +7,6 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-
-# ---------------------------------------------------------------------------
-# Modes
-# ---------------------------------------------------------------------------
-
-# One SDC serves both modes and reads SIGNOFF_MODE; the shift mode adds the
-# crossings of its bypassed resets
-[[mode]]
-name = "func"
-sdc  = ["constraints/cyanite_sync.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/cyanite_sync.sdc", "constraints/shift_resets.sdc"]
 
 # ---------------------------------------------------------------------------
 # Scan
