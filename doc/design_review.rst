@@ -550,3 +550,91 @@ sign-off's notes on ECOs before any change was made. The findings are listed bel
        layout is 64.6 um), and the leaf's slew and the ``pclk`` skew are read on the
        trial edit.
      - Sign-off clock slew on the ECO layout; ``check_clocks`` ``pclk`` skew
+
+
+Release 1.5
+===========
+
+The plan for release 1.5, a 150 MHz speed grade of the 1.4 function in two steps, was
+read against the requirements, the rest of the plan, the specification's clock tree
+budget and reload window, the testbench's source and checks, the constraints, the
+clock check and the run records of 1.3 and 1.4. No run was made for the reading. The
+1.4 testbench paces every channel at 8.75 Mbeat/s, so at 6.666 ns ``workload``
+delivers about 140/150 of a bit a cycle and fails its throughput bar. The plan's
+first step changes the source for that case. The input load (300 of 320
+Msample/s), the output hold-off within the 16-entry FIFO, the port budgets, the
+old-polarity word bounds, starvation timing, the constraints' uncertainty and
+crossing bounds, the static drop (about 0.53%) and the sign-off configuration's
+include and frozen table were found to hold. At 136.0 mW the supply EM margin falls
+to about 8.4% on Metal1 between SB0 and SB1, where Metal5 is already near its widest,
+and the plan's grid item was made to say so. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R38
+     - high
+     - ``check_clocks`` holds ``clk`` insertion to 25% and skew to 5% of the period,
+       1.667 and 0.333 ns at 6.666 ns. The 1.3 tree already reads 1.667 ns at slow,
+       the trees of 1.1 and 1.2 read 1.678 to 1.761 ns, and a tree without pad chains
+       returns to the 0.517 ns spread that the 1.3 trial had before its pads. A tree
+       upsized towards that of 1.2 costs about 12 mW (29.0 mW in the 1.2 clock group
+       against 16.6 mW in 1.3's), against a power bar with about 3% for sizing.
+     - The bars stay. The trial builds the ``clk`` tree on its placement against a
+       level-by-level budget of insertion and skew at 6.666 ns, with the clock group's
+       power beside it. The tree of the second step meets that budget with fewer
+       trunk levels at full fanout, and a pad is a single cell, not a chain.
+     - The tree budget of the trial record (runs/trial_150.rst); ``check_clocks`` on
+       the 1.5 layout
+   * - R39
+     - medium
+     - The reload window after an APB reset is set by the ``pclk`` crossings of the
+       configuration bridge, up to 7.18 us, while a word takes 256 x 6.666 ns =
+       1.707 us. A running channel can finish 5 words in the window and have one more
+       waiting in the output FIFO, so the 1.4 bound of 5 words within 7.5 us, and the
+       testbench's bound of 5, fail at some phases of the clocks. Scaling the window
+       with the core clock would be wrong as well.
+     - The specification works the window again at 150 MHz and states at most 6 words
+       within 7.5 us for the grade. The testbench takes its bound from the grade, and
+       the interface and integration notes give the new bound.
+     - ``apb_reset`` at 6.666 ns; the specification, section The 150 MHz grade
+       (reload window at 150 MHz)
+   * - R40
+     - medium
+     - The worst 1.3 paths lie in the timing recursion (sample-buffer read to
+       interpolator S2, +0.057 ns at 140 MHz in the sign-off of 2c01b5e and about
+       -0.40 ns at 150 MHz), the ring (rotator R1 to R2) and the output FIFO's grant.
+       A stage added in S0 to S15, as the plan allowed for feed-forward units, makes
+       correction k steer bit k+3 instead of k+2, unlike the bit-true model, and the
+       testbench counts output words exactly.
+     - No unit gains a stage where a latency or a word count depends on it. Paths are
+       fixed by moving logic between stages, by faster arithmetic in every unit on the
+       loops, by placement or by a planned late clock branch. The trial reports the
+       worst slack of every stage S0 to S15 and of the ring.
+     - The stage table of the trial record (runs/trial_150.rst); ``vectors`` and the
+       testbench at 6.666 ns
+   * - R41
+     - medium
+     - A source paced at the core clock over eight puts each channel 100 ppm above
+       18.75 Mb/s and the workload's +20 ppm channels above what the core serves, so
+       the runs no longer show the grade's real case, 18.75 Mb/s with its tolerance.
+       At 7.142 ns the source would run at 17.502 Mb/s and replay no 1.4 stimulus.
+     - The source paces at the grade's nominal rate (17.5 or 18.75 Mb/s, chosen from
+       the period), with each run's offsets relative to it. The specification states
+       the 100 ppm of headroom as the grade's rate limit, and the fast channel of
+       ``pacing`` stays inside it.
+     - The twelve runs at both periods; the table of testbench changes
+       (runs/bench_150.rst)
+
+R39 and R41 belong to the first step of release 1.5, which changes the specification
+and the testbench. They are closed when the twelve runs pass at both periods with the
+changes listed in runs/bench_150.rst. R38 and R40 stay open for the second step, the
+RTL and flow at 150 MHz. The trial record of the first step gives the tree budget and
+the stage slacks that they are worked against, and they close with ``check_clocks``
+on the 1.5 layout and with the testbench on the RTL of that step.

@@ -19,6 +19,9 @@ that takes 1.3 can take 1.4 in its place once its software writes CTRL (section
 Software after a reset). Figures that were measured on the 1.3 layout are marked as
 such.
 
+Release 1.5, a 150 MHz grade of the 1.4 function with the same ports, pins, outline,
+taps and registers, is not yet released. This document describes release 1.4.
+
 Outline and layers
 ==================
 
@@ -210,6 +213,8 @@ After an APB reset alone, a channel that was running goes on with the reset valu
 of the other registers until the reload's CTRL = 0 arrives. It sends at most 5 more
 words, the last within 7.5 us of the release of ``presetn``, and then nothing until
 its enable bit is set again (*cyanite-sync Specification*, section Reload window).
+In the 150 MHz grade the bound is 6 words within the same 7.5 us (*cyanite-sync
+Specification*, section Reload window at 150 MHz).
 After a core reset alone or an input reset, the reload brings back the CTRL last
 written, and CTRL need not be written again.
 

@@ -57,7 +57,7 @@ and released in their own domain.
      - in
      - 1
      -
-     - Core clock, 140 MHz
+     - Core clock, 140 MHz, or 150 MHz in the grade of release 1.5
    * - ``rst_n``
      - in
      - 1
@@ -203,7 +203,7 @@ buffer is full is discarded and sets the channel's OVERFLOW flag. Beats of a dis
 channel are accepted and dropped without a flag. After a core reset every channel is
 disabled until the register reload has delivered CTRL (section `Crossing and
 latency`_). At the nominal rate the eight channels need 70 million beats per second, 87.5% of the
-``dc_clk`` cycles.
+``dc_clk`` cycles, and 75 million, 93.75%, in the 150 MHz grade.
 
 
 Bit output
@@ -442,9 +442,12 @@ an APB reset, alone or with the others, it delivers the reset value 0, so the ch
 that were running stop when CTRL's transfer arrives, last in the reload. Until then
 they run with the reset values of the registers sent ahead of CTRL. Each running
 channel sends at most 5 words after the rising edge of ``presetn``, the last within
-7.5 us of it (*cyanite-sync Specification*, section 4.4, Reload window). Software
-writes CTRL after power-on and after each APB reset. BUS_ERROR does not cross, and a
-FLAGS write with only bit 16 set sends no core flag clear.
+7.5 us of it (*cyanite-sync Specification*, section 4.4, Reload window). In the
+150 MHz grade of release 1.5, which is not yet released, the bound is 6 words within
+the same 7.5 us, because the window is set by the ``pclk`` crossings while a word
+takes 1.707 us at 150 MHz (*cyanite-sync Specification*, section 22.4, Reload window
+at 150 MHz). Software writes CTRL after power-on and after each APB reset. BUS_ERROR
+does not cross, and a FLAGS write with only bit 16 set sends no core flag clear.
 
 LOCK_STATUS, FLAGS, MBIST_STATUS and the running state of the memory test form a
 status word, which ``cys_status_bridge`` samples as a whole in ``clk`` and loads at
@@ -458,6 +461,9 @@ phase begins within 101 ns of that transfer therefore never shows the flag. Whil
 core is in reset, the status word keeps its last value.
 
 These bounds hold with ``clk`` at 140 MHz, ``dc_clk`` at 80 MHz and ``pclk`` at 50 MHz.
+With ``clk`` at 150 MHz the reload bound is that of the grade given above, and a read
+whose access phase begins within 99 ns of a discarded beat never shows its OVERFLOW
+flag. The other bounds hold as they stand, since a faster ``clk`` only shortens them.
 
 
 Concurrent requests

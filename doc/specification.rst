@@ -14,7 +14,8 @@ eight-channel SOQPSK-TG telemetry receiver in IHP SG13G2. The downconverter deli
 each channel at two complex samples per bit. One datapath serves the channels in turn,
 one bit of one channel per cycle of the 140 MHz core clock, so each channel runs at up
 to 17.5 Mb/s. Decided bits leave in order, 32 to a word, towards the frame
-synchronizer.
+synchronizer. Release 1.5 adds a 150 MHz grade of the same function, at up to
+18.75 Mb/s a channel (section `The 150 MHz grade`_).
 
 The RTL is frozen at the sources of commit 7040774, and with it the outline of section
 `Outline`_ (2,052.00 x 1,368.36 um). A later change of the RTL needs a reason from a
@@ -140,9 +141,10 @@ before any deep logic, and ``m_axis_tready`` drives only a few gates.
 Clocks
 ======
 
-The three clocks are mutually asynchronous. Their functional figures are given in the
-following table. Hold uncertainty is 50 ps for each clock, and hold is met at the fast
-corner as well as the slow one.
+The three clocks are mutually asynchronous. Their functional figures in the 140 MHz
+grade are given in the following table, and the 150 MHz grade changes ``clk`` alone
+(section `The 150 MHz grade`_). Hold uncertainty is 50 ps for each clock, and hold is
+met at the fast corner as well as the slow one.
 
 ==========  =====  =========  ===========  ======================  =================================
 Clock       Pin    Frequency  Period (ns)  Setup uncertainty (ns)  Domain
@@ -285,7 +287,8 @@ enable bit again. The bound assumes ``pclk`` at 50 MHz and ``clk`` at 140 MHz,
 window counted from its rising edge at the port, and no APB write to a core register
 during the reload. A write to a register below CTRL's index marks it again and delays
 CTRL by up to one transfer, and a write to CTRL itself is sent in CTRL's transfer with
-the written value.
+the written value. With ``clk`` at 150 MHz the bound is 6 words (section `Reload
+window at 150 MHz`_).
 
 A simulation of the ``apb_reset`` run of the release 1.3 bench (commit 4873b69), with
 the bridge's launches, the core's transfers and the output FIFO's writes traced,
@@ -373,11 +376,11 @@ Rate limit
 ----------
 
 The core takes one bit of each channel in eight cycles, so the rate of a channel
-cannot exceed f_clk/8. At the signed-off period of 7.142 ns, f_clk is 140.0168 MHz
-and f_clk/8 is 17.5021 Mb/s, which is 120 ppm above the nominal 17.5 Mb/s. The actual
-``clk`` frequency, with its oscillator error, must be at least eight times the bit
-rate of the fastest channel. The rate offset of the transmitters and the error of the
-``clk`` oscillator must therefore stay within about 120 ppm together.
+cannot exceed f_clk/8. At the period of the 140 MHz grade, 7.142 ns, f_clk is
+140.0168 MHz and f_clk/8 is 17.5021 Mb/s, which is 120 ppm above the nominal 17.5 Mb/s.
+The actual ``clk`` frequency, with its oscillator error, must be at least eight times
+the bit rate of the fastest channel. The rate offset of the transmitters and the error
+of the ``clk`` oscillator must therefore stay within about 120 ppm together.
 
 At 17.5 Mb/s and two samples per bit, a channel sends 8.75 million beats per second,
 and the eight channels together occupy 87.5% of the ``dc_clk`` cycles.
@@ -385,6 +388,9 @@ and the eight channels together occupy 87.5% of the ``dc_clk`` cycles.
 A channel's sample buffer holds 31 words ahead of the read word (124 samples, 62 bits,
 3.5 us at full rate). It absorbs bubbles for a while, but at full rate the core wins
 back lost slots only at the channel's margin below f_clk/8.
+
+The figures of this section are those of the 140 MHz grade. Section `The 150 MHz
+grade`_ gives them with ``clk`` at 150 MHz.
 
 Output hold-off
 ---------------
@@ -806,9 +812,9 @@ Sample buffer     RM_IHPSG13_2P_256x32_c2_bm_bist   4      702.83 x 136.97   A w
 Survivor memory   RM_IHPSG13_1P_256x16_c2_bm_bist   8      236.80 x 118.78   one port on ``clk``
 ================  ================================  =====  ================  ==============================
 
-Read access at the slow corner is 5.3 ns (2P) and 5.0 ns (1P) of the 7.142 ns period,
-so ``DOUT`` goes straight into flip-flops beside the pins. All ``*_DLY`` pins are tied
-to 1. A macro does not define a read and a write of one address in the same cycle, and
+Read access at the slow corner is 5.3 ns (2P) and 5.0 ns (1P) of the 7.142 ns period
+of the 140 MHz grade, and of 6.666 ns in the 150 MHz grade, so ``DOUT`` goes straight
+into flip-flops beside the pins. All ``*_DLY`` pins are tied to 1. A macro does not define a read and a write of one address in the same cycle, and
 the rules below keep them apart.
 
 Sample buffer
@@ -1207,6 +1213,8 @@ half of the tree early.
 
 The insertion budget of the ``clk`` tree is given below for the slow corner before
 derate, wire included, with the cells of release 1.3 and a line of its own for skew.
+Budget and bars are those of the 140 MHz grade, and the bars of the 150 MHz grade are
+given in section `Clock tree, power and supply`_.
 The measured figures of each level in the 1.3 layout are kept in its run record
 (runs/pass_1p3.rst).
 
@@ -1916,6 +1924,200 @@ repair, and no hold buffer can be added, so the new links take their scan neighb
 from the spare flop's own leaf.
 
 
+The 150 MHz grade
+=================
+
+Release 1.5 is a speed grade of the release 1.4 function with ``clk`` at 150 MHz
+(6.666 ns), so that each channel runs at up to 18.75 Mb/s. Releases 1.1 to 1.4 form
+the 140 MHz grade, whose figures the other sections give. The function at the ports,
+the registers and their reset values are those of release 1.4, and ID reads
+0x43590002 as in release 1.4. The grade is a drop-in for release 1.4 at the chip. The
+outline, the PLL keep-out, every pin of flow/pins_outline.def, the taps and the macro
+places are kept, while synthesis and layout are new, so every mask is cut again.
+Release 1.5 is in development and not yet released, and the figures of this section
+are its targets.
+
+Clocks and port budgets
+-----------------------
+
+Only ``clk`` changes. The clocks of the grade are given below. Setup uncertainty is
+3% of each period and hold uncertainty 50 ps, and hold is met at the fast corner as
+well as the slow one (1.08 V, 125 C, with OCV).
+
+==========  =========  ===========  ======================  ==================
+Clock       Frequency  Period (ns)  Setup uncertainty (ns)  140 MHz grade
+==========  =========  ===========  ======================  ==================
+``clk``     150 MHz    6.666        0.200                   7.142 ns, 0.214 ns
+``dc_clk``  80 MHz     12.5         0.375                   unchanged
+``pclk``    50 MHz     20.0         0.6                     unchanged
+==========  =========  ===========  ======================  ==================
+
+The port budgets keep their values in ns, as listed below, so the bit output's 3.2 ns
+is now taken from a period of 6.666 ns. The shift mode of section `Modes`_ is
+unchanged.
+
+============  ==========  ===============  ===========
+Ports         Clock       In and out (ns)  Period (ns)
+============  ==========  ===============  ===========
+``s_axis_*``  ``dc_clk``  6.0              12.5
+``m_axis_*``  ``clk``     3.2              6.666
+APB           ``pclk``    8.0              20.0
+============  ==========  ===============  ===========
+
+The read access of the sample buffer and survivor macros (5.3 and 5.0 ns at the slow
+corner) still ends within the period, and ``DOUT`` still goes straight into
+flip-flops beside the pins.
+
+Rate limit and input load
+-------------------------
+
+At 6.666 ns, f_clk is 150.015 MHz and f_clk/8 is 18.7519 Mb/s, which is 100 ppm above
+the nominal 18.75 Mb/s. The rate limit of the grade is therefore 18.75 Mb/s with
+100 ppm of headroom. The rate offset of the transmitters and the error of the ``clk``
+oscillator must stay within 100 ppm together, where the 140 MHz grade allows about
+120 ppm (section `Rate limit`_). A channel at the limit is served exactly as fast as
+its samples arrive and cannot win back a lost slot.
+
+At 18.75 Mb/s and two samples per bit the eight channels send 300 Msample/s, or
+75 million beats per second. ``dc_clk`` at 80 MHz with four samples a beat carries
+320 Msample/s, so the input takes 93.75% of the ``dc_clk`` cycles. A 160 MHz grade
+would need all of them, which makes 150 MHz the fastest grade that the sample input
+can feed as it stands.
+
+Figures that follow the core clock
+----------------------------------
+
+The figures of the other sections that depend on the ``clk`` period are given below
+for both grades. At full rate a channel finishes one word in 256 ``clk`` cycles.
+
+========================================  =================  =================
+Figure                                    140 MHz grade      150 MHz grade
+========================================  =================  =================
+Word period of a channel                  1.83 us            1.707 us
+Sample buffer ahead of the read word      3.5 us             3.3 us
+(62 bits)
+Default starvation limit (65 slots)       3.71 us            3.47 us
+Output hold-off of 3 us                   420 cycles,        450 cycles,
+                                          13.1 words         14.1 words
+Read that cannot yet show a new OVERFLOW  access phase       access phase
+                                          within 101 ns      within 99 ns
+Old-polarity words of a channel, most     20 and 26          20 and 26
+Words of a running channel after an APB   5                  6
+reset, most
+========================================  =================  =================
+
+A hold-off of up to 3 us at full rate still makes no bubble, since an empty FIFO takes
+the 14.1 words with about two to spare. The OVERFLOW bound is one ``dc_clk``, four
+``clk`` and three ``pclk`` cycles, 12.5 + 26.7 + 60 = 99.2 ns. The old-polarity counts
+of section `Data polarity`_ hold, because the 576 ``pclk`` cycles of its second row
+(11.52 us) cover 6.75 word periods, against 6.30 at 140 MHz, and a channel still
+finishes at most 7 words in them.
+
+Reload window at 150 MHz
+------------------------
+
+The window after an APB reset follows the handshake of section `Reload window`_, and
+its steps are counted again below with ``clk`` at 6.666 ns. Only the core's half of
+each crossing changes. It takes 2 to 3 ``clk`` cycles, at most 3 x 6.666 =
+19.998 ns, and so ends before the next ``pclk`` edge, while at 7.142 ns it took up to
+21.4 ns and could cost a further ``pclk`` cycle each way. A transfer then takes
+exactly 6 ``pclk`` cycles when every synchronizer takes its input at the first edge. A
+ready that misses that edge by the 2 ps left is the case of a late synchronizer, which
+the second column counts.
+
+==========================================  ===============  ===============
+Step                                        Cycles           Cycles, every
+                                                             synchronizer late
+==========================================  ===============  ===============
+Release to the first launch (reset and      4 to 5           7
+ready synchronizers, launch edge)
+Each further transfer (2 to 3 ``clk`` and   6                10
+2 to 3 ``pclk`` cycles each way)
+35 transfers up to CTRL's launch            210              350
+CTRL's launch to the core's enables         1.0 to 1.3       1.7
+(3 to 4 ``clk`` cycles)
+Total                                       215 to 216.3     358.7
+                                            (4.33 us)        (7.17 us)
+==========================================  ===============  ===============
+
+The window is still set by the ``pclk`` crossings, at most 7.17 us against 7.18 us at
+140 MHz, so it does not scale with the core clock. A word now takes
+256 x 6.666 ns = 1.707 us, however. In 7.17 us (4.20 word periods) a running channel
+finishes at most 5 words, and with ``m_axis_tready`` high at most one more, finished
+before the release, can still wait in the output FIFO. In the 150 MHz grade each
+running channel therefore sends at most 6 words after the rising edge of ``presetn``,
+the last of them within 7.5 us (375 ``pclk`` cycles) of it, and none after that until
+software sets its enable bit again. The other conditions of the 140 MHz bound apply,
+with ``clk`` at 150 MHz. The software note of section `Software after a reset`_ is
+unchanged.
+
+Clock tree, power and supply
+----------------------------
+
+The bars of the grade are given below, beside the sign-off figures of the 140 MHz
+layouts (release 1.3 at 2c01b5e, release 1.4 at 71e9f3a). Skew and insertion are 5%
+and 25% of the period, as ``check_clocks`` holds them. Power and clock-pin slew are
+goals of the grade's sign-off configuration, and the EM margin is judged by
+``check_em``.
+
+=========================  ===========================================  =============================
+Figure                     Bar of the 150 MHz grade                     140 MHz layouts
+=========================  ===========================================  =============================
+``clk`` skew, slow         at most 0.333 ns                             0.285 ns (1.3, bar 0.357 ns)
+``clk`` insertion, slow    at most 1.667 ns                             1.667 ns (1.3, bar 1.786 ns)
+Clock-pin slew, typical    at most 142.5 ps, with no dummy load         142.1 ps (1.4)
+Power, peak workload       at most 136.0 mW                             123.35 mW (1.4)
+Supply EM least margin     at least 10% on every layer and via at       17.0%, Metal1 (1.3)
+                           1.25 times peak current
+Static drop, worst rail    at most 1.6% at peak power (2% at 1.25       0.484% (1.3 and 1.4)
+                           times peak)
+=========================  ===========================================  =============================
+
+The 1.3 tree already takes the whole insertion bar of the grade, and a tree upsized
+towards that of release 1.2 took 29.0 mW in the clock group where 1.3's takes 16.6 mW.
+The ``clk`` tree of the grade is therefore budgeted level by level for insertion and
+skew at 6.666 ns, with the clock group's power beside the budget. It keeps the late
+S10 and S11 branch of section `Clock tree`_, and a pad is a single cell rather than a
+chain.
+
+Release 1.4 takes 123.35 mW at the peak workload. Leakage is about 15 uW, so nearly
+all of it scales with the clock, and the same layout would take 123.35 x 150/140 =
+132.2 mW at 150 MHz. The bar adds 3.8 mW (about 3%) to that for the sizing that the
+clock tree and the shorter paths need.
+
+The least EM margin of release 1.3 lies on a Metal1 VDD rail at (145.5, 548.1) um, in
+the channel between SB0 and SB1. At 136.0 mW the current is 10.4% above the 123.18 mW
+of 1.3, which would leave that rail about 8.4% (1 - 0.830 x 1.104). Metal5 in that
+channel is already 6.4 um wide, against the 6.46 um that the neighbouring rails allow
+(section `Tap windows`_), so the grid of the grade carries the added current on more
+stripes or vias, within the same layers and taps. The static drop scales in the same
+way, from 0.484% to about 0.53% at the workload's own power, against 1.6%.
+
+Pipeline at 150 MHz
+-------------------
+
+The stages of sections `Timing recursion`_ and `Detector ring`_ are kept as they are.
+The ring closes in exactly eight cycles, correction k steers bit k+2, and the
+testbench counts output words exactly, so no unit gains a stage where a latency or a
+word count depends on it. A stage added in S0 to S15 would make correction k steer
+bit k+3, which the bit-true model does not do. Long paths are shortened instead by
+moving logic between stages, by faster arithmetic, by placement, or by a planned late
+clock branch where the next stage has slack, as for S10 and S11. A multicycle path
+needs a proof or a testbench assertion.
+
+Testbench at 150 MHz
+--------------------
+
+The testbench runs at the period of either grade (``+period_ns``). It paces each
+channel at the grade's nominal rate, 17.5 Mb/s at 7.142 ns, so that the stimulus of
+release 1.4 is replayed exactly, and 18.75 Mb/s at 6.666 ns, with each run's rate
+offsets taken relative to it. Every real-time figure that a run checks follows the
+grade, the reload bound above among them. The fast channel of ``pacing`` stays
+20 ppm inside the grade's rate limit, so it runs 100 ppm fast at 7.142 ns and 80 ppm
+fast at 6.666 ns. The throughput bar of ``workload``, at least 995 bits per 1,000
+``clk`` cycles, is the same in both grades.
+
+
 Reference model
 ===============
 
@@ -1942,7 +2144,8 @@ chosen by ``+test=NAME``, and all runs together take less than 40 s on the RTL. 
 release 1.4 bench is the 1.3 bench with the changes of its patch. Its APB master
 leaves ``paddr``, ``pwrite`` and ``pwdata`` at random values between transfers, so that
 a decode that is not qualified by ``psel`` shows in every run. The runs are listed
-below.
+below. Each run is made with ``clk`` at the period of either grade, and section
+`Testbench at 150 MHz`_ gives what changes at 6.666 ns.
 
 .. list-table::
    :header-rows: 1
