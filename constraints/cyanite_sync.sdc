@@ -2,9 +2,7 @@
 # cyanite_sync.sdc   Block constraints for functional and shift modes
 # ---------------------------------------------------------------------------
 
-# Mode: func or shift from sign-off, flow from the implementation scripts.
-# The flow leaves scan_en and test_mode free so that shift paths get hold
-# repair together with the functional ones.
+# Mode: func or shift, from sign-off or the implementation scripts
 if {[info exists ::sdc_mode]} {
   set mode $::sdc_mode
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -12,7 +10,7 @@ if {[info exists ::sdc_mode]} {
 } else {
   set mode func
 }
-if {$mode ni {func shift flow}} {
+if {$mode ni {func shift}} {
   error "cyanite_sync.sdc: unknown mode $mode"
 }
 
@@ -36,7 +34,9 @@ set clock_periods [list \
 foreach {clock func_period shift_period} $clock_periods {
   set period($clock) [expr {$mode eq "shift" ? $shift_period : $func_period}]
   create_clock -name $clock -period $period($clock) [get_ports $clock]
-  set_clock_uncertainty -setup [expr {0.03 * $period($clock)}] [get_clocks $clock]
+  # 3% of the period, to the ps: 0.200 ns at 6.666 ns, where the plain
+  # product falls 0.02 ps short of the specification's figure
+  set_clock_uncertainty -setup [expr {round(30.0 * $period($clock)) / 1000.0}] [get_clocks $clock]
   set_clock_uncertainty -hold 0.05 [get_clocks $clock]
 }
 
@@ -148,23 +148,8 @@ foreach clock $chain_clocks chain {0 1 2 3 4 5 6 7} {
 
 set test_controls [get_ports {scan_en test_mode}]
 
-# Flow only: the free test controls reach all three domains, so they are
-# bounded like asynchronous inputs instead of being timed against clk. Their
-# delay counts from the port's own edge, since a bound that ignores clock
-# latency still adds the latency of a reference pin.
-if {$mode eq "flow"} {
-  set_input_delay -clock clk -max [expr {0.4 * $period(clk)}] $test_controls
-  set_input_delay -clock clk -min 0.0                         $test_controls
-  set_max_delay -ignore_clock_latency $period(clk) -from $test_controls
-  set_false_path -hold -from $test_controls
-
-  # test_mode reaches scan_out through the chain end gates. Both sign-off
-  # modes hold it constant, so this path exists in the flow alone.
-  set_false_path -from [get_ports test_mode] -to [get_ports {scan_out[*]}]
-} else {
-  set_input_delay {*}$on_clk -max [expr {0.4 * $period(clk)}] $test_controls
-  set_input_delay {*}$on_clk -min 0.0                         $test_controls
-}
+set_input_delay {*}$on_clk -max [expr {0.4 * $period(clk)}] $test_controls
+set_input_delay {*}$on_clk -min 0.0                         $test_controls
 
 # ---------------------------------------------------------------------------
 # Resets

@@ -31,10 +31,10 @@ proc read_physical {} {
 }
 
 # Database of an earlier stage, with its constraints and wire model
-proc load_stage {stage} {
+proc load_stage {stage {mode func}} {
   read_libraries
   read_db $::flow_dir/$stage/$::top.odb
-  read_constraints
+  read_constraints $mode
   set_wire_model
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
@@ -55,9 +55,10 @@ proc set_wire_model {} {
 # Constraints
 # ---------------------------------------------------------------------------
 
-# The SDC is read in flow mode with every object query made strict: each
-# pattern must match on its own, so that a pattern that matches nothing stops
-# the stage instead of dropping part of a constraint with a warning.
+# The SDC is read in one of sign-off's modes, functional unless a stage
+# asks for shift, with every object query made strict: each pattern must
+# match on its own, so that a pattern that matches nothing stops the stage
+# instead of dropping part of a constraint with a warning.
 proc strict_query {query args} {
   set options {}
   set patterns {}
@@ -85,15 +86,19 @@ proc strict_query {query args} {
   return $found
 }
 
-proc read_constraints {} {
+proc read_constraints {{mode func}} {
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
     rename ::$query ::lenient_$query
     interp alias {} ::$query {} strict_query $query
   }
-  set ::sdc_mode flow
+  set ::sdc_mode $mode
+  set files $::env(CONSTRAINTS)
+  if {$mode eq "shift"} {
+    lappend files constraints/shift_resets.sdc
+  }
   set status [catch {
-    foreach file $::env(CONSTRAINTS) {
+    foreach file $files {
       read_sdc $file
     }
   } message]

@@ -443,8 +443,12 @@ foreach {layer adjustment} $adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 # Routing is not timing driven here: each slack query would update the
-# placement estimate of every net the router has touched so far.
-global_route -congestion_iterations 50 -critical_nets_percentage 0
+# placement estimate of every net the router has touched so far. With 50
+# congestion iterations the installed router stopped on the 150 MHz
+# placement with a heap underflow in its 3D maze search on the top clk trunk
+# net (GRT-0183, a fault of this OpenROAD version), and a second call in the
+# same session fails too, so this estimate runs 40.
+global_route -congestion_iterations 40 -critical_nets_percentage 0
 estimate_parasitics -global_routing
 
 proc judged_arrivals {} {

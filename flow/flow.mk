@@ -20,6 +20,7 @@ SPARES_DB      := $(FLOW_DIR)/spares/$(TOP).odb
 GLOBAL_DB      := $(FLOW_DIR)/global_place/$(TOP).odb
 PLACE_DB       := $(FLOW_DIR)/place/$(TOP).odb
 CTS_DB         := $(FLOW_DIR)/cts/$(TOP).odb
+SHIFT_HOLD_DB  := $(FLOW_DIR)/shift_hold/$(TOP).odb
 GROUTE_DB      := $(FLOW_DIR)/global_route/$(TOP).odb
 ROUTE_DB       := $(FLOW_DIR)/route/$(TOP).odb
 ECO_DB         := $(FLOW_DIR)/eco/$(TOP).odb
@@ -54,7 +55,7 @@ $(FLOW_DIR)/stamps/%.md5: FORCE
 
 FORCE:
 
-.PHONY: synth floorplan scan grid spares global_place place cts global_route route eco eco2 eco3 final gds views check_floorplan \
+.PHONY: synth floorplan scan grid spares global_place place cts shift_hold global_route route eco eco2 eco3 final gds views check_floorplan \
         check_floorplan_bad flow_clean wire_rc_fit wire_rc_correlate
 
 synth: $(SYNTH_NETLIST)
@@ -65,6 +66,7 @@ spares: $(SPARES_DB)
 global_place: $(GLOBAL_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
+shift_hold: $(SHIFT_HOLD_DB)
 global_route: $(GROUTE_DB)
 route: $(ROUTE_DB)
 eco: $(ECO_DB)
@@ -116,7 +118,10 @@ $(PLACE_DB): $(call STAMP,place) $(GLOBAL_DB)
 $(CTS_DB): $(call STAMP,cts) $(PLACE_DB)
 	$(call run_stage,cts)
 
-$(GROUTE_DB): $(call STAMP,global_route) $(CTS_DB)
+$(SHIFT_HOLD_DB): $(call STAMP,shift_hold) $(CTS_DB)
+	$(call run_stage,shift_hold)
+
+$(GROUTE_DB): $(call STAMP,global_route) $(SHIFT_HOLD_DB)
 	$(call run_stage,global_route)
 
 $(ROUTE_DB): $(call STAMP,route) $(GROUTE_DB)

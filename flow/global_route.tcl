@@ -8,7 +8,7 @@ source flow/common.tcl
 # follow its mean arrival.
 set ::clock_tree_built 1
 
-load_stage cts
+load_stage shift_hold
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE)
 unset_dont_use $::env(REPAIR_FLOPS)

@@ -14,11 +14,17 @@ set_dont_use $::env(DONT_USE)
 # ---------------------------------------------------------------------------
 
 # Every switching port gets its own buffer, the scan ports included now that
-# the chains are stitched
+# the chains are stitched. scan_en and test_mode are constant in both modes,
+# and port buffering and electrical repair pass over constant nets, which
+# left scan_en as one net of 9,238 pins. Their case analysis is lifted for
+# these two steps, so that they get their port buffers and fanout trees.
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 
 repair_design
+set_case_analysis 0 $test_controls
 estimate_parasitics -placement
 
 # Setup at the slow corner. Buffering moves leave chains of single-fanout
