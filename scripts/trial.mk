@@ -52,3 +52,34 @@ trial_paths_bad:
 	@grep -qxF 'u_detector.g_phase[0].u_phase.error[0]_reg' $(TRIAL_OUT)_bad/unmatched.txt
 	@test ! -f $(TRIAL_OUT)_bad/stages.rpt
 	@echo "trial_paths failed on its bad stage map, as it must"
+
+# ---------------------------------------------------------------------------
+# 150 MHz trial record
+# ---------------------------------------------------------------------------
+
+# Stage table of the global route, tree levels and clock power of the tree
+# stage and of the global route, and the two pictures of runs/trial_150.rst
+TRIAL_150_OUT ?= build/trial_150
+
+.PHONY: trial_150
+
+trial_150:
+	$(MAKE) --no-print-directory trial_paths TRIAL_DB=$(FLOW_DIR)/global_route/$(TOP).odb TRIAL_OUT=$(TRIAL_150_OUT)/paths
+	$(MAKE) --no-print-directory tree_levels TREE_DB=$(FLOW_DIR)/cts/$(TOP).odb TREE_OUT=$(TRIAL_150_OUT)/tree_cts
+	$(MAKE) --no-print-directory tree_levels TREE_DB=$(FLOW_DIR)/global_route/$(TOP).odb TREE_OUT=$(TRIAL_150_OUT)/tree_global_route
+	openroad -no_init -no_splash -threads 4 -exit -python scripts/layout_picture.py $(FLOW_DIR)/global_route/$(TOP).odb \
+	  runs/layout_trial_150.png signoff/cyanite_sync_150.toml
+	$(MAKE) --no-print-directory trial_shift TRIAL_DB=$(FLOW_DIR)/global_route/$(TOP).odb TRIAL_OUT=$(TRIAL_150_OUT)/shift
+	openroad -no_init -no_splash -threads 4 -exit -python scripts/congestion_map.py $(FLOW_DIR)/global_route/$(TOP).odb \
+	  runs/congestion_trial_150.png
+
+# Hold of the shift mode, which the flow repairs in its own stage
+.PHONY: trial_shift
+
+trial_shift:
+	@test -f $(TRIAL_DB) || { echo "trial_shift: no database $(TRIAL_DB)"; exit 1; }
+	@mkdir -p $(TRIAL_OUT)
+	TRIAL_DB=$(TRIAL_DB) TRIAL_OUT=$(TRIAL_OUT) THREADS=$(TRIAL_THREADS) \
+	  openroad -no_init -no_splash -threads $(TRIAL_THREADS) -exit scripts/trial_shift.tcl \
+	  > $(TRIAL_OUT)/trial_shift.log 2>&1 || { tail -n 20 $(TRIAL_OUT)/trial_shift.log; exit 1; }
+	@cat $(TRIAL_OUT)/shift_hold.rpt
