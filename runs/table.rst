@@ -7,7 +7,8 @@ eco1 rows are the flow's own figures on its per-corner extraction of that databa
 read at the start of the next repair round, and the final row those of the final
 stage's own extraction. The 1.3 rows from route to eco2 are the flow's own mode, which
 also times ``scan_en`` and ``test_mode`` against clock gates and resets; its final row
-is the functional mode, as sign-off times it.
+is the functional mode, as sign-off times it. The 150 MHz trial rows are at 6.666 ns,
+in the functional mode alone.
 
 ======================  =============  =========  =========  ========  ==========  =====  ===========  =======================
 Run                     Stage reached  WNS clk    TNS clk    Hold      Overflow    DRC    Area (um2)   Record
@@ -63,4 +64,7 @@ final, 1.3 d47a849      routed ECO x3  +0.057     not read   0.050     0        
 trial, 4972ce7          metal ECO      not read   not read   not read  0           0      1,070,650    trial_1p4.rst
 sign-off, 4972ce7       metal ECO      not read   not read   not read  0           12     1,070,650    trial_1p4.rst
 final, 1.4 71e9f3a      metal ECO      +0.057     not read   0.050     0           0      1,070,650    pass_1p4.rst
+trial 150, dac2165      placement      -0.378     -2.388     0.026     not run     n/a    1,029,757    trial_150.rst
+trial 150, dac2165      clock tree     -0.231     -1.041     0.028     not run     n/a    1,075,747    trial_150.rst
+trial 150, dac2165      global route   -0.863     -14.695    0.050     0           n/a    1,080,528    trial_150.rst
 ======================  =============  =========  =========  ========  ==========  =====  ===========  =======================

@@ -17,7 +17,7 @@ for states in 2 4 8; do
   python3 - "$dir" <<'PY'
 import json, sys
 folder = sys.argv[1]
-design = json.load(open("design.json"))
+design = json.load(open("design_150.json"))
 design["files"] = [f"{folder}/cys_pkg.sv" if f == "rtl/cys_pkg.sv" else f for f in design["files"]]
 json.dump(design, open(f"{folder}/design.json", "w"), indent=2)
 PY

@@ -9,13 +9,17 @@ decided bits leave over AXI4-Stream in 32-bit words, and an APB register file se
 loop gains, rates and lock levels. The block holds four two-port 256x32 sample-buffer
 SRAMs and eight single-port 256x16 survivor SRAMs.
 
-Release 1.4 adds bus error reporting and new reset defaults to the APB register file
-as a metal-only ECO on the release 1.3 layout: every cell, fill and tap of 1.3 stays in
-place, 35 spare cells are rewired, and only the Metal1, Via1, Metal2, Via2 and Metal3
-masks are cut again. Release 1.3 is a new implementation of the release 1.2 function
-that takes less power, carries the spare cells and replaces 1.2 pin for pin. Releases
-1.1 to 1.3 are signed off and can be rebuilt from the commits that built them (section
-Releases).
+Release 1.4 is the latest release and is signed off (tag `v1.4`). It added bus error
+reporting and new reset defaults to the APB register file as a metal-only ECO on the
+release 1.3 layout. Releases 1.1 to 1.4 form the 140 MHz grade and are rebuilt from the
+commits that signed them off (section Releases).
+
+**Main is on its way to release 1.5 and is not signed off.** Release 1.5 is a 150 MHz
+grade of the 1.4 function (core clock 6.666 ns, 18.75 Mb/s per channel), a drop-in for
+1.4 with the same outline, pins, taps and macro places and every mask new. Main holds
+its first step: the 1.4 sources folded into rtl/, model/ and tb/ as the sources of
+record, a bench that runs at either grade, the grade's specification, and a trial of
+the flow at 6.666 ns through global route (section Release 1.5, in development).
 
 ![Release 1.4 layout, cells coloured by unit, the spare cells in use and the new wiring marked](runs/layout_1p4.png)
 
@@ -30,22 +34,61 @@ The tag marks the commit that adds the README's figures and the run records to i
 | 1.1 | 7ba70a0 (flow stages of 280d50d) | `v1.1` | the block | SIGNOFF PASS, release bars included |
 | 1.2 | 8efb829 | `v1.2` | POLARITY register, a functional ECO on the 1.1 layout | SIGNOFF PASS, release bars included |
 | 1.3 | 2c01b5e (flow of d47a849) | `v1.3` | new implementation of the 1.2 function for power, with spare cells | SIGNOFF PASS, release bars included |
-| 1.4 | 71e9f3a (database attributes of ed0ffc2) | `v1.4` | bus error reporting and reset defaults, a metal-only ECO on the 1.3 layout | SIGNOFF PASS |
+| 1.4 | 71e9f3a (database attributes of ed0ffc2) | `v1.4` | bus error reporting and reset defaults, a metal-only ECO on the 1.3 layout | SIGNOFF PASS, release bars included |
+| 1.5 | | | 150 MHz grade of the 1.4 function | in development on main, not signed off |
 
-`make signoff` at a commit of 1.4 builds 1.3 first (its flow is unchanged), checks it
-against the committed digests of the signed-off 1.3 base, and then builds and signs
-off the ECO; `make signoff_1p3` signs off the 1.3 layout of the same build with the 1.3
-configuration. To rebuild 1.1 or 1.2, clone the repository, check out 7ba70a0 or 8efb829, point
-build/ at an empty folder and run `make signoff`. At 8efb829 that builds 1.1 first and
-then the polarity ECO of 1.2 on its third routed repair round, and signs off both. The
-sources of 1.2 are those of 7ba70a0 with eco/polarity_rtl.patch and
-eco/polarity_bench.patch of that commit applied. An old commit's `lock` check compares
-the project with the lock of its own time, which held no bench; the lock of 1.3 holds
-the 1.2 bench, so an old commit is judged against the lock that it was signed off with.
+A release of the 140 MHz grade is rebuilt from its own commit, not from main, whose
+flow now builds the 150 MHz grade and no longer holds the 1.4 ECO stage. Clone the
+repository, check out the commit of the table, point build/ at an empty folder and run
+`make signoff`:
+- 1.4: at 71e9f3a (or the tag `v1.4`), `make signoff` builds 1.3 first, checks it
+  against the committed digests of the signed-off 1.3 base, then builds and signs off
+  the ECO (about 164 and 45 minutes at the pinned thread count, runs/base_1p3.rst and
+  runs/pass_1p4.rst). The database of the release carries two attributes that the
+  DEF round trip lost, restored at ed0ffc2 with no change of layout.
+- 1.3: at 71e9f3a, `make signoff_1p3` signs off the 1.3 layout of the same build; at
+  2c01b5e, `make signoff` builds and signs off 1.3 alone.
+- 1.2: at 8efb829, `make signoff` builds 1.1 first and then the polarity ECO of 1.2 on
+  its third routed repair round, and signs off both.
+- 1.1: at 7ba70a0, `make signoff`.
+
+`signoff lock` at an old commit compares the project with today's lock, which also
+holds the limits of later configurations (signoff/cyanite_sync_150.limits.toml from
+1.5 on), so its `lock` check fails on files that the commit predates; each release was
+signed off against the lock of its own time. The sources of 1.4 are those of main's
+rtl/, model/ and tb/ at ecf76cc: the 1.4 patches folded in, 53 files equal to the
+patched copy of 71e9f3a, and a synthesis at 7.142 ns byte for byte the 1.4 netlist
+(runs/fold_1p4.rst).
+
+## Release 1.5, in development
+
+Release 1.5 is the 150 MHz grade of the 1.4 function (specification, section The
+150 MHz grade). Its first step has landed on main and nothing of it is signed off. The
+figures below come from the runs named in each row, on the commits given.
+
+| Item | Result | Run |
+|---|---|---|
+| Limits | signoff/cyanite_sync_150.limits.toml from the lock; `signoff lock` passes | ecf76cc |
+| Sources of record | the three 1.4 patches folded into rtl/, model/ and tb/; 53 files equal to the patched copy of 71e9f3a; synthesis at 7.142 ns writes the 1.4 netlist byte for byte (40,633 cells without the 12 macros) | runs/fold_1p4.rst |
+| Speed grade | `CLOCK_PERIOD` (6.666 by default, or 7.142) picks design_150.json or design_140.json, constraints/grade_150.sdc or grade_140.sdc and the synthesis target; signoff/cyanite_sync_150.toml is the grade's configuration, signoff/cyanite_sync.toml the 140 MHz function | ecf76cc |
+| Bench at either grade | the source paces each channel at 17.5 Mb/s at 7.142 ns (the 1.4 stimulus, line for line) and 18.75 Mb/s at 6.666 ns; the twelve runs pass at both periods (999.9 bits per 1,000 cycles at each); a source fixed at 8.75 Mbeat/s fails the workload run at 6.666 ns (933.2); mutants 29 of 30 and 19 of 20, coverage 99.4% of lines and 97.8% of branches at 6.666 ns | runs/bench_150.rst, 6c16f7f |
+| Specification | section The 150 MHz grade: clocks and budgets, input load and rate limit, clock bars, power 136.0 mW, EM, reload window of 6 words within 7.5 us; R38 to R41 in doc/design_review.rst | 6c16f7f |
+| Flow | functional mode under case analysis of `scan_en` and `test_mode`, as sign-off times it; shift-mode hold repaired in a stage of its own | dac2165 |
+| Trial at 6.666 ns | through global route on the 1.3 floorplan: `clk` -0.863 ns at slow on the estimate (35 endpoints, TNS -14.695), no overflow; worst stages S2 (-0.863), S9 (-0.525), S8 (-0.283) and the traceback state chain (-0.820); tree insertion 1.778 ns against 1.667 and skew 0.253 against 0.333; power estimate 135.6 mW against 136.0; `signoff run --early` on the placed database passes its 4 checks | runs/trial_150.rst, flow of dac2165 |
+
+The trial's record gives the RTL changes that the paths call for, none of which adds a
+stage: faster Booth sums in the detector's dot products (S8, S9), the interpolator's S2
+sums formed from the macro words with signs registered at S1, INVERT ahead of the
+output FIFO's grant, and five smaller ones. The next step makes them and the plan's
+flow changes (the clock tree within its level budget and without pad chains, the
+traceback state chains beside their macros, the spare groups and the supply grid)
+under a locked bench, and signs off release 1.5.
 
 ## Targets and results
 
-The table below holds the specification's targets against the figures of release 1.3.
+The table below holds the specification's targets against the figures of release 1.3,
+the last layout built by a flow of its own at 140 MHz (release 1.4 section for the
+ECO's figures).
 They come from `make signoff SIGNOFF_ARGS=--record`, started at 2c01b5e on the build of
 the flow of d47a849 (runs/pass_1p3.rst): the flow to GDS with three repair rounds at
 global route and three routed ECO rounds, the views, the whole `signoff run` in both
@@ -102,9 +145,10 @@ Software must write CTRL after power-on and after each APB reset (doc/integratio
 section Software after a reset).
 
 The change is made in metal only on the signed-off 1.3 layout, so that the 1.3 base
-masks are reused. The RTL, model and bench changes are patches in eco/ that make
-applies to a copy of the sources under build/metal/src; rtl/, model/ and tb/ stay the
-1.3 sources, and the locked bench is the 1.3 bench. The ECO stage (eco/metal_layout.mk)
+masks are reused. At 71e9f3a the RTL, model and bench changes were patches in eco/
+that make applied to a copy of the sources under build/metal/src, while rtl/, model/
+and tb/ stayed the 1.3 sources; main has since folded them in (runs/fold_1p4.rst), and
+the files named below are those of 71e9f3a. The ECO stage (eco/metal_layout.mk)
 first checks the rebuilt 1.3 GDS and DEF against the committed digests of the
 signed-off base (eco/base_1p3.digest, runs/base_1p3.rst), then edits the netlist from
 spare cells by query (flow/metal.tcl), cuts the removed connections on Metal1 to
@@ -358,13 +402,24 @@ clock slew limit (runs/pass_b0c1672.rst). 1.1 supersedes it.
 
 ## Status
 
-**Release 1.4 signed off by `signoff`: SIGNOFF PASS.** Its figures come from
-`make signoff SIGNOFF_ARGS=--record` at 71e9f3a in this checkout's build folder, on the
-1.3 build that the digests were taken from: `SIGNOFF PASS cyanite_sync_metal: 31 passed; not applicable: rebuilt, levels, record`, every goal met (cells added, removed, resized and moved 0, nets rerouted 101, throughput 999.9, outline); the own checks passed except check_clocks on its open item and check_floorplan and check_spares, which failed on database attributes and pass on the database of ed0ffc2 (no change of layout, runs/pass_1p4.rst). `signoff run --release` on the ECO configuration, on the database of ed0ffc2 (same
-layout), gave `SIGNOFF PASS cyanite_sync_metal: 32 passed; not applicable: rebuilt,
-levels`. CI (`.ci/run`) passed on ae24f71 in a fresh clone with HOME unset (14 passed,
-0 failed), the ECO configuration's lock, design and bench checks included; the later
-commits change documents and records only.
+**Main is not signed off.** It holds the first step of release 1.5 (section Release
+1.5, in development); its figures come from the commits named there. CI (`.ci/run`)
+passed on dac2165 in a fresh clone with HOME unset: 13 passed, 0 failed, in 13 min 28 s
+(the function of both grades with mutants and coverage at 6.666 ns, the flow of the
+150 MHz grade through global placement and `signoff run --early` of its
+configuration). The later commits add the trial's report targets, records and
+documents. [CI_LATER]
+
+**Release 1.4 is signed off by `signoff`: SIGNOFF PASS**, at 71e9f3a (tag `v1.4`). Its
+figures come from `make signoff SIGNOFF_ARGS=--record` at 71e9f3a on the 1.3 build
+that the digests were taken from: `SIGNOFF PASS cyanite_sync_metal: 31 passed; not
+applicable: rebuilt, levels, record`, every goal met (cells added, removed, resized and
+moved 0, nets rerouted 101, throughput 999.9, outline); the own checks passed except
+check_clocks on its open item and check_floorplan and check_spares, which failed on
+database attributes and pass on the database of ed0ffc2 (no change of layout,
+runs/pass_1p4.rst). `signoff run --release` on the ECO configuration, on the database
+of ed0ffc2 (same layout), gave `SIGNOFF PASS cyanite_sync_metal: 32 passed; not
+applicable: rebuilt, levels`. CI passed on ae24f71 with the ECO configuration's checks.
 
 A clean clone of 3f785ad rebuilt 1.3 with `make signoff` in 163 min 54 s, with a DEF
 byte for byte that of the signed-off build, a GDS that passes the base check and
@@ -385,6 +440,12 @@ Release 1.3 stays signed off as recorded in section Release 1.3 (`make signoff_1
 runs its configuration on the same build).
 
 Closed:
+- release 1.5, step 1: the grade's limits, the fold of the 1.4 sources with its proof,
+  the bench at either grade with its change table and its bad source, mutants and
+  coverage at 6.666 ns, the grade in the specification, R38 to R41, the flow's
+  functional timing under case analysis with shift-mode hold, the trial through
+  global route with its stage table, tree budget, power estimate and RTL plan, and CI
+  on both grades;
 - release 1.4: the four register changes in the specification and interface with the
   reset rule per domain and the software note; RTL, model and bench as patches in eco/
   (bench cases written from the specification's text; the twelve runs pass on the
@@ -407,8 +468,9 @@ Closed:
 - the project's own checks, each seen to fail on its bad input (`make gate_bad`,
   `make check_layout_bad`, `make check_floorplan_bad`, `make check_views_bad`,
   `make check_spares_bad`, `make check_correlation_bad`, `make power_breakdown_bad`,
-  `make mbist_faults_bad`, `make base_check_bad`, `make metal_base_bad`,
-  `make mask_list_bad`, and the notch finder in `tests/cases/trunk_notch.tcl`).
+  `make mbist_faults_bad`, `make bench_fixed_rate_bad`, `make trial_paths_bad`,
+  `make tree_levels_bad`, and the notch finder in `tests/cases/trunk_notch.tcl`;
+  `make base_check_bad`, `make metal_base_bad` and `make mask_list_bad` at 71e9f3a).
 
 Open, in signoff/pending with its figure: 21 clk segments (51.5 um) and 1 pclk segment
 (1.7 um) of trunk-rule nets under double width (`check_clocks`), unchanged from 1.3 on
@@ -417,8 +479,34 @@ Metal2 pins, which the installed OpenROAD cannot switch off per net, as on 1.1 a
 (runs/pass_137d454.rst). No limit of the locked files was found to misstate the
 requirements.
 
+Open for release 1.5: the RTL changes of the trial's plan and the flow items of the
+plan (the `clk` tree within its level budget, whose insertion reads 1.778 ns against
+1.667 on the trial, without pad chains; the traceback state chains beside their
+macros; the spare groups near the APB register file; the supply grid for EM at
+150 MHz), closure of the 35 failing endpoints, routing, and the whole `signoff run` of
+signoff/cyanite_sync_150.toml with its own checks. Design review R38 and R40 stay open
+until then.
 
-Known weaknesses, found by runs or by reading, and not yet answered:
+
+Known weaknesses, found by runs or by reading, and not yet answered. Those of the
+150 MHz trial come first; the rest are those of releases 1.3 and 1.4.
+- The trial's power estimate (135.6 mW against 136.0) and its tree figures rest on the
+  placement estimate of the wires and on the 1.3 run's activity scaled to 6.666 ns; the
+  register clock-pin power of ungated registers is taken from gated registers of the
+  same cell, since the timer ignores activity set on an ungated clock pin.
+- The S2 path loses 0.41 ns to clock skew and 1.65 ns to one `a22oi_1` that the global
+  route repair, run without buffering, cannot size past its load.
+- The tree stage's estimate route runs 40 congestion iterations where the global route
+  stage runs 50, since 50 met a fault of the installed router there (GRT-0183) on the
+  trial's placement.
+- Test-control fanout trees are built with their case analysis lifted at placement
+  alone; later repairs leave those nets as they are, since both modes hold them.
+- No bench run reaches the reload window's bound (2 words a channel at 6.666 ns, 3 at
+  7.142 ns), so the bound of 6 words rests on the specification's derivation.
+- `make bench_one` builds with the two-state clock-gate model of the memory test
+  bench, since the kit's own model needs its specify block's delayed nets.
+- The shift-mode hold of the trial's global route database (`make trial_shift`) is read
+  on the placement estimate.
 - The BUS_ERROR flop's clock branch is 64.6 um, over the plan's 50 um, because no spare
   flop lies nearer a `pclk` leaf with a free slot; its leaf's slew (142.1 ps at
   typical) is now the block's worst clock pin, 0.4 ps under the 1.3 goal.
@@ -442,10 +530,10 @@ Known weaknesses, found by runs or by reading, and not yet answered:
   every multiplexer of it also drives a result register beyond the macro. The chain
   missed setup by 0.10 ns after two routed rounds; the third round's far-load buffers (7
   of them) mend it, but the placement that splits the engines stays.
-- The flow's own mode times `scan_en` and `test_mode` against clock gates and resets,
-  which sign-off's modes hold by case analysis, and those paths read down to -0.523 ns
-  in the routed rounds, where the repair spends effort that sign-off does not need. The
-  correlation check compares the functional mode alone.
+- The flow of 1.3 and 1.4 timed `scan_en` and `test_mode` against clock gates and
+  resets in a mode of its own, which sign-off's modes hold by case analysis (down to
+  -0.523 ns in the routed rounds). Main's flow now times the functional mode as
+  sign-off does and repairs shift-mode hold in a stage of its own.
 - The power recovery step at global route sizes cells down without regard to slew, so a
   third repair round follows it, and it saved about 0.3 mW. Buffer removal is left out
   of the global route repair, since with it the incremental router stopped on a wrapped
@@ -486,15 +574,15 @@ Known weaknesses, found by runs or by reading, and not yet answered:
 | rtl/ | SystemVerilog of the block, one module per file |
 | tb/ | self-checking top-level testbench; tb/gate/ holds the benches of the gate-level checks |
 | model/ | bit-true Python reference model, BER and acquisition scripts, coefficient generator |
-| constraints/ | SDC of the functional and scan-shift modes |
+| constraints/ | SDC of the functional and scan-shift modes, and one file per speed grade with the core clock's period |
 | flow/ | Yosys and OpenROAD scripts, one per stage, their settings and make targets, and the pins-and-outline DEF of the 1.2 layout (generated by scripts/pins_def.py) |
-| scripts/ | the project's own checks, GDS streaming and the layout and congestion pictures |
-| signoff/ | sign-off configurations of the block (1.3) and of the metal-only ECO (1.4), their shared part, the locked limits (those of the release 1.2 ECO included, which the lock still compares) and the list of open items |
+| scripts/ | the project's own checks, the trial's reports (stage table, clock tree levels and their budget), single bench runs, GDS streaming and the layout and congestion pictures |
+| signoff/ | sign-off configurations of the 150 MHz grade and of the 140 MHz function, their shared part, the locked limits (those of the 1.2 and 1.4 ECOs included, which the lock still compares) and the list of open items |
 | doc/ | specification, interface and design review |
 | runs/ | run table and records of the runs that decided something |
 | tests/cases/ | inputs written for the project's own checks, bad inputs included |
 | tests/faults/ | faults planted by sign-off's `faults` check |
-| eco/ | release 1.4: RTL, model and bench patches, its design file and make targets, the digests of the signed-off 1.3 base (generated by scripts/base_digest.py) and the pins that never anchor a branch |
+| design_150.json, design_140.json | design files of the two grades (`clk` at 6.666 and 7.142 ns) |
 
 ## Tools
 
@@ -510,35 +598,31 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the function checks of `signoff` (lock, design, bench, mutants, coverage),
-the 1.4 sources and the ECO configuration's lock, design and bench checks, the memory
-test faults, the flow through global placement, `signoff run --early` on
-that database, the floorplan check (every pin against the 1.2 outline DEF) and the
-spare-cell check on it, each check's bad input, and ends with a line
+It runs the function checks of `signoff` on the 150 MHz configuration (lock, design,
+bench, mutants, coverage at 6.666 ns) and the design and bench checks of the 140 MHz
+one (7.142 ns), the memory test faults, the flow of the 150 MHz grade through global
+placement, `signoff run --early` of its configuration on that database, the floorplan
+check (every pin against the outline DEF) and the spare-cell check on it, each check's
+bad input, and ends with a line
 `N passed, N failed`. Other targets:
 
 | Target | Result |
 |---|---|
-| `make test` | lock, design and bench checks of `signoff` |
-| `make synth` ... `make route`, `make eco`, `make eco2`, `make eco3`, `make final`, `make gds` | flow stages, each leaving a checkpoint under build/flow/; `spares` places the spare cells between `grid` and `global_place`; `eco2` and `eco3` are the second and third routed ECO rounds |
+| `make test` | lock, design and bench checks of `signoff` at both grades |
+| `make synth` ... `make cts`, `make shift_hold`, `make global_route`, `make route`, `make eco`, `make eco2`, `make eco3`, `make final`, `make gds` | flow stages of the grade that `CLOCK_PERIOD` names (6.666 by default), each leaving a checkpoint under build/flow/; `spares` places the spare cells between `grid` and `global_place`; `shift_hold` repairs the shift mode's hold after the tree; `eco2` and `eco3` are the second and third routed ECO rounds |
+| `make trial_150` | the trial's reports on build/flow: stage table (`make trial_paths`), tree levels and clock power on the tree and global route databases (`make tree_levels`), shift-mode hold (`make trial_shift`), runs/layout_trial_150.png and runs/congestion_trial_150.png |
+| `make trial_paths_bad`, `make tree_levels_bad` | the stage table on a map that leaves registers unmatched, and the tree report on a budget without its leaf level, which must fail |
+| `make bench_one`, `make bench_fixed_rate_bad` | one bench run on the RTL with sign-off's Verilator options, and the workload run at 6.666 ns with a source fixed at 8.75 Mbeat/s, which must fail on its throughput |
 | `make views` | hand-off views of the final database under build/flow/views/ (doc/integration.rst) |
 | `make check_views`, `make check_views_bad` | the views read back against the specification and the sign-off run, and the same check on bad views |
 | `make pin_table` | the pin and tap current tables of doc/integration.rst, from the final database and the sign-off run |
 | `make mbist_faults`, `make mbist_faults_bad` | the memory test with a fault at the last read of each macro, on the RTL |
 | `make wire_rc_fit`, `make wire_rc_correlate` | the wire model fitted to a routed database's extraction, and its correlation |
-| `make signoff` | release 1.4: the 1.3 flow to GDS at 8 threads, the base check, the ECO, its views, the whole `signoff run` of signoff/cyanite_sync_metal.toml and the project's own checks and the mask list on the ECO layout; `SIGNOFF_ARGS=--record` writes the run's figures to runs/signoff.csv |
-| `make signoff_1p3` | the whole `signoff run` of the 1.3 configuration and the own checks on the 1.3 layout of the same build |
-| `make metal_src`, `make metal_synth` | the 1.4 sources (eco/metal_*.patch applied to a copy under build/metal/src) and their synthesis |
-| `make metal_edit`, `make metal`, `make metal_final`, `make metal_gds`, `make metal_views` | the ECO stages under build/metal/: edit, wiring and database, final stage, GDS, views |
-| `make metal_paths`, `make metal_picture` | slack through every spare cell in use; runs/layout_1p4.png |
-| `make metal_checks` | the project's own checks on the ECO layout |
-| `make base_check`, `make base_check_bad`, `make metal_base_bad` | the rebuilt 1.3 GDS and DEF against eco/base_1p3.digest, the same on a base with one cell moved, and the ECO edit stopping on that base |
-| `make mask_list MASK_NEW=...`, `make mask_list_bad` | the per-layer XOR against the 1.3 GDS, and the same on a GDS with a cell moved |
+| `make signoff` | the 150 MHz grade: the flow to GDS at 8 threads, the views, the whole `signoff run` of signoff/cyanite_sync_150.toml and the project's own checks; `SIGNOFF_ARGS=--record` writes the run's figures to runs/signoff.csv. Not yet run on main; releases 1.1 to 1.4 are signed off from their own commits (section Releases) |
 | `make gate`, `make check_em`, `make check_clocks`, `make check_floorplan`, `make check_spares`, `make check_correlation` | the project's own checks, one at a time |
 | `make gate_bad`, `make check_layout_bad`, `make check_spares_bad`, `make check_correlation_bad`, `make power_breakdown_bad` | the same checks on their bad inputs, which must fail |
 | `make power_breakdown` | sign-off's power by group, unit and cell kind (the specification's power tables) |
 | `make pins_def` | the pins-and-outline DEF from the 1.2 layout, when that layout is in build/polarity/ |
-| `make check_floorplan` | floorplan and scan targets on the placed database |
 | `make model` | the reference model's BER run |
 | `bash scripts/sizing.sh` | synthesis at NUM_STATES 2, 4 and 8 |
 
