@@ -118,10 +118,37 @@ Paths  From, to                                          Slack (ns)      Clock s
 =====  ================================================  ==============  ===========
 11     sample buffer S1 (``sb_bist_rd_data``) to         -0.863 to       0.29 to
        interpolator S2 (``s3_a2``, ``q_rows``)           -0.364          0.41 ns
-7      detector R1 S8 to timing error detector R2 S9     -0.525 to       0.01 to
-       (``u_ted.s10_product_*``)                         -0.305          0.07 ns
+7      timing error detector S8 (``s9_*_digits``) to     -0.525 to       0.01 to
+       its S9 products (``s10_product_*``)               -0.305          0.07 ns
 2      traceback engine 5 ``trace_state`` to itself      -0.820, -0.364  0.20 ns
 =====  ================================================  ==============  ===========
+
+The 20 paths one by one, with the skew between their clocks (ns):
+
+===  =======  ================================================================  ========================================================================  =====
+No.  Slack    Start (unit, stage)                                               End (unit, stage)                                                         Skew
+===  =======  ================================================================  ========================================================================  =====
+1    -0.863   sb_bist_rd_data[13] (u_sample_buffer S1)                          u_interpolator.g_point[1].g_component[1].s3_a2[13] (u_interpolator S2)    0.407
+2    -0.858   sb_bist_rd_data[13] (u_sample_buffer S1)                          u_interpolator.g_point[0].g_component[1].s3_a2[11] (u_interpolator S2)    0.376
+3    -0.830   sb_bist_rd_data[13] (u_sample_buffer S1)                          u_interpolator.g_point[0].g_component[1].s3_a2[13] (u_interpolator S2)    0.336
+4    -0.821   sb_bist_rd_data[13] (u_sample_buffer S1)                          u_interpolator.g_point[1].g_component[1].s3_a2[12] (u_interpolator S2)    0.409
+5    -0.820   u_traceback.g_engine[5].u_engine.trace_state (u_traceback trace)  u_traceback.g_engine[5].u_engine.trace_state (u_traceback trace)          0.200
+6    -0.764   sb_bist_rd_data[13] (u_sample_buffer S1)                          u_interpolator.g_point[1].g_component[1].s3_a2[11] (u_interpolator S2)    0.409
+7    -0.716   sb_bist_rd_data[13] (u_sample_buffer S1)                          u_interpolator.g_point[1].g_component[1].q_rows[140] (u_interpolator S2)  0.407
+8    -0.701   sb_bist_rd_data[13] (u_sample_buffer S1)                          u_interpolator.g_point[0].g_component[1].s3_a2[12] (u_interpolator S2)    0.329
+9    -0.576   sb_bist_rd_data[13] (u_sample_buffer S1)                          u_interpolator.g_point[1].g_component[1].q_rows[139] (u_interpolator S2)  0.394
+10   -0.533   sb_bist_rd_data[13] (u_sample_buffer S1)                          u_interpolator.g_point[1].g_component[1].q_rows[141] (u_interpolator S2)  0.406
+11   -0.525   u_detector.u_ted.s9_plus_digits[3] (u_detector.u_ted S8 R1)       u_detector.u_ted.s10_product_negative[17] (u_detector.u_ted S9 R2)        0.069
+12   -0.468   u_detector.u_ted.s9_plus_digits[3] (u_detector.u_ted S8 R1)       u_detector.u_ted.s10_product_negative[19] (u_detector.u_ted S9 R2)        0.011
+13   -0.464   u_detector.u_ted.s9_plus_digits[3] (u_detector.u_ted S8 R1)       u_detector.u_ted.s10_product_negative[18] (u_detector.u_ted S9 R2)        0.011
+14   -0.453   sb_bist_rd_data[13] (u_sample_buffer S1)                          u_interpolator.g_point[0].g_component[1].s3_a2[10] (u_interpolator S2)    0.329
+15   -0.444   u_detector.u_ted.s9_minus_digits[7] (u_detector.u_ted S8 R1)      u_detector.u_ted.s10_product_positive[18] (u_detector.u_ted S9 R2)        0.068
+16   -0.443   u_detector.u_ted.s9_minus_digits[7] (u_detector.u_ted S8 R1)      u_detector.u_ted.s10_product_positive[17] (u_detector.u_ted S9 R2)        0.068
+17   -0.434   sb_bist_rd_data[13] (u_sample_buffer S1)                          u_interpolator.g_point[1].g_component[1].s3_a2[10] (u_interpolator S2)    0.285
+18   -0.406   u_detector.u_ted.s9_minus_digits[7] (u_detector.u_ted S8 R1)      u_detector.u_ted.s10_product_positive[19] (u_detector.u_ted S9 R2)        0.068
+19   -0.364   u_traceback.g_engine[5].u_engine.trace_state (u_traceback trace)  u_traceback.g_engine[5].u_engine.result[31] (u_traceback trace)           0.393
+20   -0.305   u_detector.u_ted.s9_plus_digits[3] (u_detector.u_ted S8 R1)       u_detector.u_ted.s10_product_negative[16] (u_detector.u_ted S9 R2)        0.069
+===  =======  ================================================================  ========================================================================  =====
 
 The worst path shows the S2 problem. It starts at ``sb_bist_rd_data[13]`` at 2.176
 ns, and one ``a22oi_1`` of the window select then takes 1.652 ns on its global route
