@@ -407,8 +407,9 @@ clock slew limit (runs/pass_b0c1672.rst). 1.1 supersedes it.
 passed on dac2165 in a fresh clone with HOME unset: 13 passed, 0 failed, in 13 min 28 s
 (the function of both grades with mutants and coverage at 6.666 ns, the flow of the
 150 MHz grade through global placement and `signoff run --early` of its
-configuration). The later commits add the trial's report targets, records and
-documents. [CI_LATER]
+configuration). It passed again on a9d2bed, after the trial's report targets, records
+and documents were added: 13 passed, 0 failed, in 12 min 21 s. The later commits change
+records and documents only.
 
 **Release 1.4 is signed off by `signoff`: SIGNOFF PASS**, at 71e9f3a (tag `v1.4`). Its
 figures come from `make signoff SIGNOFF_ARGS=--record` at 71e9f3a on the 1.3 build
