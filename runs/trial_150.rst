@@ -6,7 +6,7 @@ the flow of commit dac2165 to global route, with every repair, on the 1.3 floorp
 ``make global_route`` (synthesis at an ABC target of 4.6 ns, floorplan, scan, grid,
 spares, global placement, placement, the ``clk`` tree, the shift-mode hold stage and
 the global route stage with its three repair rounds, antenna repair and fill) at 8
-threads, 21 min 55 s from placement on. The tables below come from ``make trial_150``
+threads, 21 min 55 s from the floorplan on. The tables below come from ``make trial_150``
 on that build (scripts/trial.mk: ``trial_paths``, ``tree_levels`` on the tree and
 global route databases, ``trial_shift``, and the two pictures). Slack is setup at the
 slow corner in ns, with the global router's estimate of the wires, unless a table
@@ -49,7 +49,7 @@ placement estimate:
 ``signoff run signoff/cyanite_sync_150.toml --early`` on the placed database gave
 ``SIGNOFF PARTIAL cyanite_sync_150: 4 passed`` (lock, constrained, exceptions, sdc;
 placement not applicable), 43,708 timed endpoints. Its first call, on the global
-placement of the same flow, failed ``sdc`` on the setup uncertainty of ``clk``: the
+placement of the stopped first run, failed ``sdc`` on the setup uncertainty of ``clk``: the
 product 0.03 x 6.666 = 0.19998 ns falls under the specification's 0.200 ns. The SDC
 now rounds the uncertainty to the ps.
 
