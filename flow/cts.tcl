@@ -230,7 +230,7 @@ while {[llength $nodes] > 1} {
     set nodes [concat $nodes $gates]
     set gates_and_trunk1 $nodes
   }
-  set nodes [drive_groups [split_nodes $nodes $limit middle] $trunk_master trunk$level]
+  set nodes [drive_groups [split_nodes $nodes $limit $::env(CLOCK_TRUNK_CUT)] $trunk_master trunk$level]
   lappend counts [llength $nodes]
   incr level
 }

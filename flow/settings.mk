@@ -165,6 +165,9 @@ export CTS_BUFFER_DISTANCE = 200
 export CLOCK_LEAF_BUFFER   = sg13g2_buf_8
 export CLOCK_TRUNK_BUFFER  = sg13g2_buf_16
 export CLOCK_LEVEL_FANOUT  = 8
+# Trunk groups cut through the middle of their side (middle), or into as few
+# groups as the fanout allows (even), which can save a trunk level
+export CLOCK_TRUNK_CUT    ?= middle
 # Longest side of a leaf cluster's bounding box (um)
 export CLOCK_LEAF_REACH    = 150
 # clk balance: spread aimed at (ns), and pad cells with their delay at the

@@ -307,14 +307,34 @@ multiplexers and result registers beside the survivor macro.
 9. Flow items of the plan
 -------------------------
 
-Of the plan's flow items, the trial carries the first alone: functional timing under
-case analysis with hold repaired in both modes (section 1). The clock tree without pad
+Of the plan's flow items, the trial carries the first: functional timing under case
+analysis with hold repaired in both modes (section 1). One step toward the second was
+judged at the tree stage. The trunk groups were cut into as few groups as the fanout
+limit allows (``make cts CLOCK_TRUNK_CUT=even`` on the same placement, in a folder of
+its own, with the flow of the commit that adds this table), where the trial cuts each side through its
+middle. The tree lost its fifth trunk level as the budget intends, but each level then
+drives loads spread wider, and its delay grew by up to 0.09 ns. The figures
+below are from ``make tree_levels`` at the tree stage, with the placement estimate.
+
+==============================  ==================  ==================
+Figure                          middle cut (trial)  even cut
+==============================  ==================  ==================
+Trunk buffers by level          158, 76, 14, 3, 1   109, 47, 6, 1
+Insertion, slow (ns)            1.759               1.838
+Skew, slow / fast (ns)          0.236 / 0.151       0.304 / 0.189
+Pads of ``sg13g2_buf_1``        729                 896
+Clock group power (mW)          18.8                18.4
+``clk`` setup after the tree    -0.231              -0.199
+==============================  ==================  ==================
+
+Fewer levels therefore do not shorten the tree by themselves: each level must also
+keep the 1.3 level's delay, with stronger trunk drivers or shorter branches, before the
+budget can hold. The flow keeps the middle cut by default. The clock tree without pad
 chains, the traceback state chains beside their survivor macros, the denser spare
 groups near the APB register file with their flops on a leaf within 50 um and no wire
 over a spare input pin on Metal1 or Metal2, and the grid's added stripes or vias for EM
-were not started, so the trial measures none of them. The tree table above gives the
-starting point of the first. EM and drop were not judged, since they need the routed
-layout.
+were not started, so the trial measures none of them. EM and drop were not judged,
+since they need the routed layout.
 
 10. Not run
 -----------
