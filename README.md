@@ -3,7 +3,8 @@
 cyanite-sync is the symbol synchronizer and reduced-state trellis detector of an
 eight-channel SOQPSK-TG telemetry receiver, implemented as one flat block
 (`cyanite_sync`) in IHP SG13G2. One datapath serves the eight channels in turn, one bit
-per cycle of the 140 MHz core clock, so each channel runs at up to 17.5 Mb/s. Samples
+per cycle of the 140 MHz core clock, so each channel runs at up to 17.5 Mb/s (150 MHz and
+18.75 Mb/s in the grade of release 1.5). Samples
 arrive over AXI4-Stream at two complex samples per bit on the downconverter clock,
 decided bits leave over AXI4-Stream in 32-bit words, and an APB register file sets the
 loop gains, rates and lock levels. The block holds four two-port 256x32 sample-buffer
@@ -74,7 +75,7 @@ figures below come from the runs named in each row, on the commits given.
 | Bench at either grade | the source paces each channel at 17.5 Mb/s at 7.142 ns (the 1.4 stimulus, line for line) and 18.75 Mb/s at 6.666 ns; the twelve runs pass at both periods (999.9 bits per 1,000 cycles at each); a source fixed at 8.75 Mbeat/s fails the workload run at 6.666 ns (933.2); mutants 29 of 30 and 19 of 20, coverage 99.4% of lines and 97.8% of branches at 6.666 ns | runs/bench_150.rst, 6c16f7f |
 | Specification | section The 150 MHz grade: clocks and budgets, input load and rate limit, clock bars, power 136.0 mW, EM, reload window of 6 words within 7.5 us; R38 to R41 in doc/design_review.rst | 6c16f7f |
 | Flow | functional mode under case analysis of `scan_en` and `test_mode`, as sign-off times it; shift-mode hold repaired in a stage of its own | dac2165 |
-| Trial at 6.666 ns | through global route on the 1.3 floorplan: `clk` -0.863 ns at slow on the estimate (35 endpoints, TNS -14.695), no overflow; worst stages S2 (-0.863), S9 (-0.525), S8 (-0.283) and the traceback state chain (-0.820); tree insertion 1.778 ns against 1.667 and skew 0.253 against 0.333; power estimate 135.6 mW against 136.0; `signoff run --early` on the placed database passes its 4 checks | runs/trial_150.rst, flow of dac2165 |
+| Trial at 6.666 ns | through global route on the 1.3 floorplan: `clk` -0.863 ns at slow on the estimate (35 endpoints, TNS -14.695), no overflow; worst stages S2 (-0.863), S9 (-0.525), S8 (-0.283) and the traceback state chain (-0.820); tree insertion 1.778 ns against 1.667 and skew 0.253 against 0.333; power estimate 135.6 mW against 136.0; `signoff run --early` on the placed database passes its 4 checks; trunk groups cut at the fanout limit (`CLOCK_TRUNK_CUT=even`, judged at the tree stage) drop a trunk level but read 1.838 ns and 0.304 ns, so the flow keeps the middle cut | runs/trial_150.rst, flow of dac2165 (the even cut: 9758fa2) |
 
 The trial's record gives the RTL changes that the paths call for, none of which adds a
 stage: faster Booth sums in the detector's dot products (S8, S9), the interpolator's S2
