@@ -409,8 +409,9 @@ passed on dac2165 in a fresh clone with HOME unset: 13 passed, 0 failed, in 13 m
 (the function of both grades with mutants and coverage at 6.666 ns, the flow of the
 150 MHz grade through global placement and `signoff run --early` of its
 configuration). It passed again on a9d2bed, after the trial's report targets, records
-and documents were added: 13 passed, 0 failed, in 12 min 21 s. The later commits change
-records and documents only.
+and documents were added (13 passed, 0 failed, in 12 min 21 s), and on 9758fa2, which
+adds the tree's trunk-cut setting (13 passed, 0 failed, in 14 min 13 s). The later
+commits change the README only.
 
 **Release 1.4 is signed off by `signoff`: SIGNOFF PASS**, at 71e9f3a (tag `v1.4`). Its
 figures come from `make signoff SIGNOFF_ARGS=--record` at 71e9f3a on the 1.3 build
