@@ -73,8 +73,7 @@ module cys_traceback_engine
   logic [STATE_BITS-1:0]      trace_state;
   logic [STATE_BITS-1:0]      middle_state;
   logic [STATE_BITS-1:0]      next_state;
-  logic [STATE_BITS-1:0]      upper_end     [NUM_STATES];
-  logic [HALF_STEPS-1:0]      upper_decided [NUM_STATES];
+  logic [HALF_STEPS-1:0]      upper_decided;
   logic [STATE_BITS-1:0]      lower_end     [NUM_STATES];
   logic [HALF_STEPS-1:0]      lower_decided [NUM_STATES];
   logic [STEPS_PER_WORD-1:0]  decided;
@@ -226,20 +225,23 @@ module cys_traceback_engine
 
   // The decided bit of a step is the MSB of its state, and the predecessor
   // is the state shifted up with the stored survivor bit entering at the
-  // bottom. Each half of the word is walked from every start state at once,
-  // from DOUT alone. The state register then selects the upper half's result
-  // and that half's end state selects the lower one's, so the loop through
-  // trace_state is two selects deep instead of a chain of STEPS_PER_WORD.
+  // bottom. The upper half of the word is walked from trace_state, while the
+  // lower half is walked from every start state at once from DOUT alone, and
+  // the upper half's end state selects its result. This halves the chain
+  // through trace_state without adding loads to the register.
+  always_comb begin
+    logic [STATE_BITS-1:0] state;
+    state = trace_state;
+    for (int f = STEPS_PER_WORD - 1; f >= HALF_STEPS; f--) begin
+      upper_decided[f-HALF_STEPS] = state[STATE_BITS-1];
+      state                       = STATE_BITS'({state, dout[f*NUM_STATES + int'(state)]});
+    end
+    middle_state = state;
+  end
+
   always_comb begin
     logic [STATE_BITS-1:0] state;
     for (int s = 0; s < NUM_STATES; s++) begin
-      state = STATE_BITS'(s);
-      for (int f = STEPS_PER_WORD - 1; f >= HALF_STEPS; f--) begin
-        upper_decided[s][f-HALF_STEPS] = state[STATE_BITS-1];
-        state                          = STATE_BITS'({state, dout[f*NUM_STATES + int'(state)]});
-      end
-      upper_end[s] = state;
-
       state = STATE_BITS'(s);
       for (int f = HALF_STEPS - 1; f >= 0; f--) begin
         lower_decided[s][f] = state[STATE_BITS-1];
@@ -249,10 +251,9 @@ module cys_traceback_engine
     end
   end
 
-  // Half selects
-  assign middle_state = upper_end[trace_state];
-  assign next_state   = lower_end[middle_state];
-  assign decided      = {upper_decided[trace_state], lower_decided[middle_state]};
+  // Lower half select
+  assign next_state = lower_end[middle_state];
+  assign decided    = {upper_decided, lower_decided[middle_state]};
 
   always_comb begin
     result_next = result >> STEPS_PER_WORD;
