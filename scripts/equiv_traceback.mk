@@ -31,3 +31,14 @@ equiv_traceback_bad:
 	  EQUIV_ENGINE=$(EQUIV_BAD_DIR)/rtl/cys_traceback_engine.sv
 	@grep -q "Failed to prove equivalence of partition cys_traceback_engine.result$$" $(EQUIV_BAD_DIR)/run.log
 	@echo "equiv_traceback failed on the wrong lower-half select, as it must"
+
+# Trace loop of each engine in a synthesized netlist, at the slow corner
+# without wires (OpenSTA)
+TRACE_NETLIST ?= $(SYNTH_NETLIST)
+
+.PHONY: traceback_paths
+
+traceback_paths:
+	@test -f $(TRACE_NETLIST) || { echo "traceback_paths: no netlist $(TRACE_NETLIST)"; exit 1; }
+	TRACE_NETLIST=$(TRACE_NETLIST) sta -no_init -no_splash -threads 2 -exit scripts/traceback_paths.tcl 2>&1 \
+	  | grep -v "^Warning"; exit $${PIPESTATUS[0]}
