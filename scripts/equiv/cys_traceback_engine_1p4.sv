@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// cys_traceback_engine.sv   Survivor memory and traceback of one channel
+// cys_traceback_engine_1p4.sv   Release 1.4 traceback engine, equivalence reference
 // ---------------------------------------------------------------------------
 
 module cys_traceback_engine
