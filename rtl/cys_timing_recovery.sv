@@ -112,7 +112,8 @@ module cys_timing_recovery
   // ---------------------------------------------------------------------------
 
   logic [2:0]              slot;
-  logic [2:0]              next_slot;
+  logic [NUM_CHANNELS-1:0] slot_select;
+  logic [NUM_CHANNELS-1:0] next_select;
   logic [NUM_CHANNELS-1:0] restart_pending;
   logic [NUM_CHANNELS-1:0] pending_next;
   context_t                head;
@@ -120,6 +121,9 @@ module cys_timing_recovery
   logic                    head_starve_due;
   logic [5:0]              write_word;
   logic [17:0]             head_increment;
+  logic                    enabled;
+  logic                    pending;
+  logic                    room;
   logic                    running;
   logic                    restart_request;
   logic                    lacking;
@@ -128,37 +132,46 @@ module cys_timing_recovery
   logic                    idle_restart;
   logic                    slot_valid;
 
-  assign next_slot = slot + 3'd1;
+  // The one-hot copy of the slot counter picks each slot's own bits with
+  // AND-OR terms, which are shallower than the counter's mux trees.
+  assign next_select = {slot_select[NUM_CHANNELS-2:0], slot_select[NUM_CHANNELS-1]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot <= '0;
+      slot        <= '0;
+      slot_select <= NUM_CHANNELS'(1);
     end else begin
-      slot <= next_slot;
+      slot        <= slot + 3'd1;
+      slot_select <= next_select;
+    end
+  end
+
+  always_comb begin
+    write_word = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      write_word = write_word | (sb_wr_word[6*c +: 6] & {6{slot_select[c]}});
     end
   end
 
   assign head            = ring[7];
-  assign write_word      = sb_wr_word[6*slot +: 6];
-  assign running         = core_run && chan_enable[slot];
-  assign restart_request = running && (restart_pending[slot] || core_restart);
+  assign enabled         = |(chan_enable & slot_select);
+  assign pending         = |(restart_pending & slot_select);
+  assign room            = |(tb_room & slot_select);
+  assign running         = core_run && enabled;
+  assign restart_request = running && (pending || core_restart);
   assign lacking         = running && !restart_request && !head_present;
   assign starve_restart  = lacking && head_starve_due;
 
   // A disabled channel restarts in every one of its slots, so its read
   // pointer follows the write pointer and its input is dropped without an
   // overflow, and its lock flags and partial word are cleared.
-  assign idle_restart    = core_run && !chan_enable[slot];
+  assign idle_restart    = core_run && !enabled;
   assign slot_restart    = restart_request || starve_restart || idle_restart;
-  assign slot_valid      = running && !restart_request && head_present && tb_room[slot];
+  assign slot_valid      = running && !restart_request && head_present && room;
 
   // Pending restarts
-  always_comb begin
-    pending_next = restart_pending | ~chan_enable | {NUM_CHANNELS{core_restart}};
-    if (restart_request) begin
-      pending_next[slot] = 1'b0;
-    end
-  end
+  assign pending_next = (restart_pending | ~chan_enable | {NUM_CHANNELS{core_restart}})
+                        & ~(slot_select & {NUM_CHANNELS{restart_request}});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -179,7 +192,13 @@ module cys_timing_recovery
   logic [5:0] next_window_end;
   logic [5:0] next_words_ahead;
 
-  assign next_write_word  = sb_wr_word[6*next_slot +: 6];
+  always_comb begin
+    next_write_word = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      next_write_word = next_write_word | (sb_wr_word[6*c +: 6] & {6{next_select[c]}});
+    end
+  end
+
   assign next_window_end  = 6'((ring[6].position[23:16] + 8'd3) >> 2);
   assign next_words_ahead = next_write_word - next_window_end;
 
@@ -269,7 +288,7 @@ module cys_timing_recovery
       rd_valid      <= slot_valid;
       rd_restart    <= slot_restart;
       rd_channel    <= slot;
-      starved_event <= starve_restart ? (NUM_CHANNELS'(1) << slot) : '0;
+      starved_event <= slot_select & {NUM_CHANNELS{starve_restart}};
     end
   end
 
@@ -414,9 +433,10 @@ module cys_timing_recovery
   // S15 queue push and next increment
   // ---------------------------------------------------------------------------
 
-  logic [2:0]         upcoming_slot;
-  logic [17:0]        upcoming_rate;
-  logic signed [19:0] rate_sum;
+  logic [NUM_CHANNELS-1:0] upcoming_select;
+  logic [17:0]             upcoming_rate;
+  logic [17:0]             rate_picked;
+  logic signed [19:0]      rate_sum;
 
   always_comb begin
     queue_context = ring[6];
@@ -433,10 +453,17 @@ module cys_timing_recovery
   // The increment of the next slot is formed here from the queue head, one
   // cycle ahead of S0, so that S0 only chooses the step. The rate is
   // selected a further cycle earlier.
-  assign upcoming_slot = slot + 3'd2;
+  assign upcoming_select = {slot_select[NUM_CHANNELS-3:0], slot_select[NUM_CHANNELS-1:NUM_CHANNELS-2]};
+
+  always_comb begin
+    rate_picked = '0;
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      rate_picked = rate_picked | (rate[18*c +: 18] & {18{upcoming_select[c]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
-    upcoming_rate <= rate[18*upcoming_slot +: 18];
+    upcoming_rate <= rate_picked;
   end
 
   assign rate_sum = 20'(prefix_sum(25'({2'b00, upcoming_rate}), 25'(queue_context.queue_head), 1'b0));
