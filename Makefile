@@ -64,6 +64,7 @@ mbist_faults_bad:
 -include scripts/bench.mk
 -include scripts/trial.mk
 -include scripts/tree.mk
+-include scripts/equiv_front.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off
