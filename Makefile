@@ -65,6 +65,7 @@ mbist_faults_bad:
 -include scripts/trial.mk
 -include scripts/tree.mk
 -include scripts/equiv_traceback.mk
+-include scripts/equiv_front.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off
