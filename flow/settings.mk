@@ -16,11 +16,13 @@ GRADE                     := 150
 # ABC maps each stage to 4.6 ns, which leaves 0.74 ns of the 5.34 ns budget
 # for wires, as at 140 MHz
 GRADE_ABC_DELAY_PS        := 4600
+GRADE_ABC_RESTRUCTURE     :=
 else ifeq ($(CLOCK_PERIOD),7.142)
 GRADE                     := 140
 # ABC maps each stage to 5.0 ns, which leaves 0.8 ns of the 5.8 ns budget
 # for wires.
 GRADE_ABC_DELAY_PS        := 5000
+GRADE_ABC_RESTRUCTURE     := dc2
 else
 $(error CLOCK_PERIOD is $(CLOCK_PERIOD); the grades are 6.666 and 7.142)
 endif
@@ -61,6 +63,10 @@ export DESIGN_JSON        = design_$(GRADE).json
 export TOP                = cyanite_sync
 export SYNTH_CARRY        = han-carlson
 export ABC_DELAY_PS       = $(GRADE_ABC_DELAY_PS)
+# AIG rewriting ahead of ABC's choice mapping, dc2 at 140 MHz as in releases
+# 1.1 to 1.4. At 150 MHz it is left out, because dc2 turns the prefix adders
+# into ripple chains that the choices cannot recover.
+export ABC_RESTRUCTURE   ?= $(GRADE_ABC_RESTRUCTURE)
 export ABC_DRIVER         = sg13g2_buf_4
 export ABC_LOAD_FF        = 10
 export TIE_HIGH           = sg13g2_tiehi L_HI

@@ -53,7 +53,7 @@ close $channel
 
 # Delay-oriented mapping with sizing to the stage target
 set delay $::env(ABC_DELAY_PS)
-set recipe [list strash dc2 "&get -n" "&dch -f" "&nf -D $delay" "&put" \
+set recipe [list strash {*}$::env(ABC_RESTRUCTURE) "&get -n" "&dch -f" "&nf -D $delay" "&put" \
   "buffer -p" "upsize -D $delay" "dnsize -D $delay" "stime -p"]
 abc -liberty $cell_lib -constr $constr -D $delay {*}$dont_use \
   -script "+[join $recipe {;}]"
