@@ -5,6 +5,7 @@
 source flow/common.tcl
 source flow/repair.tcl
 source flow/spares_clock.tcl
+source flow/late_groups.tcl
 
 load_stage place
 set block [ord::get_db_block]
@@ -78,8 +79,39 @@ proc clock_net {name} {
   return $net
 }
 
-# One buffer for each group, at the group's middle, driving it. Returns the
-# buffers' inputs as nodes of the next level.
+# Nodes may carry a fourth element, the longest wire from the node down to
+# its registers (dbu). A balanced driver stands where the longest wire
+# through it, to the node plus the node's own, is shortest. In rotated
+# coordinates (x + y, x - y) the Manhattan distance is the larger of the two
+# coordinate distances, so each coordinate is the middle of its own range.
+proc balanced {nodes} {
+  foreach axis {sum difference} {
+    set low {}
+    set high {}
+    foreach node $nodes {
+      lassign $node x y
+      set down [expr {[llength $node] > 3 ? [lindex $node 3] : 0}]
+      set value [expr {$axis eq "sum" ? $x + $y : $x - $y}]
+      lappend low [expr {$value - $down}]
+      lappend high [expr {$value + $down}]
+    }
+    set $axis [expr {([tcl::mathfunc::min {*}$low] + [tcl::mathfunc::max {*}$high]) / 2.0}]
+  }
+  return [list [expr {round(($sum + $difference) / 2.0)}] [expr {round(($sum - $difference) / 2.0)}]]
+}
+
+proc longest {nodes x y} {
+  set length 0
+  foreach node $nodes {
+    set down [expr {[llength $node] > 3 ? [lindex $node 3] : 0}]
+    set length [expr {max($length, abs($x - [lindex $node 0]) + abs($y - [lindex $node 1]) + $down)}]
+  }
+  return $length
+}
+
+# One buffer for each group, at the group's middle or balanced point (by
+# CLOCK_DRIVER_PLACE), driving it. Returns the buffers' inputs as nodes of
+# the next level.
 proc drive_groups {groups master level} {
   set block [ord::get_db_block]
   set inputs {}
@@ -93,10 +125,14 @@ proc drive_groups {groups master level} {
       [lindex $node 2] disconnect
       [lindex $node 2] connect $net
     }
-    lassign [middle $group] x y
+    if {$::env(CLOCK_DRIVER_PLACE) eq "balanced"} {
+      lassign [balanced $group] x y
+    } else {
+      lassign [middle $group] x y
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    lappend inputs [list $x $y [$buffer findITerm A]]
+    lappend inputs [list $x $y [$buffer findITerm A] [longest $group $x $y]]
     incr index
   }
   return $inputs
@@ -151,7 +187,7 @@ foreach gate [$block getInsts] {
     [lindex $leaf 2] connect [[$cell findITerm GCLK] getNet]
     $cell setLocation {*}[lrange $leaf 0 1]
     $cell setPlacementStatus PLACED
-    lappend gates [concat [lrange $leaf 0 1] [list [$cell findITerm CLK]]]
+    lappend gates [list {*}[lrange $leaf 0 1] [$cell findITerm CLK] [lindex $leaf 3]]
     lappend gated_leaves $leaf
     incr index
   }
@@ -169,7 +205,7 @@ set port_net [$clock_port getNet]
 $port_net setSigType CLOCK
 
 set sinks {}
-set late_sinks {}
+set late_sinks [dict create]
 set macro_sinks [dict create]
 foreach iterm [$port_net getITerms] {
   if {![$iterm isInputSignal] || ([[$iterm getInst] findITerm GCLK] ne "NULL" && ![spare_cell [$iterm getInst]])} {
@@ -183,37 +219,36 @@ foreach iterm [$port_net getITerms] {
     dict lappend macro_sinks [[$iterm getInst] getName] $node
     continue
   }
-  set late 0
-  foreach pattern $::env(LATE_CLOCK_REGISTERS) {
-    if {[string match $pattern [[$iterm getInst] getName]]} {
-      set late 1
-    }
-  }
-  if {$late} {
-    lappend late_sinks $node
+  set group [late_group_of [[$iterm getInst] getName]]
+  if {$group ne ""} {
+    dict lappend late_sinks $group $node
   } else {
     lappend sinks $node
   }
 }
-if {![llength $late_sinks]} {
-  error "no clk sinks match LATE_CLOCK_REGISTERS"
+foreach group [late_groups] {
+  if {![dict exists $late_sinks [lindex $group 0]]} {
+    error "late group [lindex $group 0] matches no ungated clk sink"
+  }
 }
 
-# The detector's timing error products fill the whole stage from S9 to S10,
-# while the stage after them has over 0.7 ns to spare, so the S10 product
-# registers take their clock about 0.4 ns late. The S11 error registers do
-# too: the error sum from the best path's select fills its stage, and the
-# error output after them has over 5 ns to spare. They form leaf clusters of
-# their own, and each leaf buffer has a delay cell and a buffer ahead of it,
-# so the delay sits on no net that also clocks registers. Hold into these
-# registers is repaired below.
+# Late groups take their clock after the registers that launch into them,
+# each by its own lateness, where the next stage has time to give (the
+# specification lists them). Each group forms leaf clusters of its own, and
+# each leaf buffer has a buffer and a delay cell ahead of it, so the delay
+# sits on no net that also clocks registers. The delay cells of a group get
+# their size once the tree is balanced, and hold into the groups is repaired
+# below.
 set late_master  [$db findMaster $::env(LATE_CLOCK_BUFFER)]
-set delay_master [$db findMaster $::env(LATE_CLOCK_DELAY)]
+set delay_master [$db findMaster [lindex $::env(LATE_CLOCK_DELAYS) 0]]
 set late_nodes {}
-foreach leaf [drive_groups [split_nodes $late_sinks $fanout even $reach] $late_master late] {
-  set index [llength $late_nodes]
-  set stage [lindex [drive_groups [list [list $leaf]] $late_master "late_stage_$index"] 0]
-  lappend late_nodes [lindex [drive_groups [list [list $stage]] $delay_master "late_delay_$index"] 0]
+dict for {group nodes} $late_sinks {
+  set index 0
+  foreach leaf [drive_groups [split_nodes $nodes $fanout even $reach] $late_master late_$group] {
+    set stage [lindex [drive_groups [list [list $leaf]] $late_master "late_${group}_stage_$index"] 0]
+    lappend late_nodes [lindex [drive_groups [list [list $stage]] $delay_master "late_${group}_delay_$index"] 0]
+    incr index
+  }
 }
 
 # Each macro's clock pins lie together on its pin edge and get a leaf
@@ -230,7 +265,9 @@ while {[llength $nodes] > 1} {
     set nodes [concat $nodes $gates]
     set gates_and_trunk1 $nodes
   }
-  set nodes [drive_groups [split_nodes $nodes $limit $::env(CLOCK_TRUNK_CUT)] $trunk_master trunk$level]
+  set trunk_reach [lindex $::env(CLOCK_TRUNK_REACH) [expr {min($level, [llength $::env(CLOCK_TRUNK_REACH)]) - 1}]]
+  set trunk_reach [expr {round($trunk_reach * [$block getDbUnitsPerMicron])}]
+  set nodes [drive_groups [split_nodes $nodes $limit $::env(CLOCK_TRUNK_CUT) $trunk_reach] $trunk_master trunk$level]
   lappend counts [llength $nodes]
   incr level
 }
@@ -458,13 +495,7 @@ proc judged_arrivals {} {
     if {[string match RM_* [get_property $cell ref_name]] || [string match $::env(SPARE_PREFIX)_* [get_full_name $cell]]} {
       continue
     }
-    set late 0
-    foreach pattern $::env(LATE_CLOCK_REGISTERS) {
-      if {[string match $pattern [get_full_name $cell]]} {
-        set late 1
-      }
-    }
-    if {!$late} {
+    if {[late_group_of [get_full_name $cell]] eq ""} {
       dict set arrivals [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
     }
   }
@@ -502,6 +533,12 @@ proc pad_branches {nodes} {
     lassign $node inst_name term_name
     set inst [$block findInst $inst_name]
     set input [$inst findITerm $term_name]
+
+    # A pad into a sg13g2_buf_16 input runs about twice its listed delay, and
+    # only a late branch is upsized to it, so such a branch takes no pad
+    if {[[$inst getMaster] getName] eq "sg13g2_buf_16"} {
+      continue
+    }
     set times {}
     foreach sink [branch_sinks $inst] {
       if {[dict exists $arrivals $sink]} {
@@ -528,24 +565,17 @@ proc pad_branches {nodes} {
     if {$chosen eq ""} {
       continue
     }
-    lassign [split $chosen *] cell count
-    if {$count eq ""} {
-      set count 1
-    }
-    for {set i 0} {$i < $count} {incr i} {
-      set pad [odb::dbInst_create $block [$db findMaster $cell] "clock_pad_${pads}_buffer"]
-      set net [clock_net "clock_pad_${pads}_net"]
-      lappend ::pad_nets $net
-      set parent [$input getNet]
-      $input disconnect
-      $input connect $net
-      [$pad findITerm X] connect $net
-      [$pad findITerm A] connect $parent
-      $pad setLocation {*}[$inst getLocation]
-      $pad setPlacementStatus PLACED
-      set input [$pad findITerm A]
-      incr pads
-    }
+    set pad [odb::dbInst_create $block [$db findMaster $chosen] "clock_pad_${pads}_buffer"]
+    set net [clock_net "clock_pad_${pads}_net"]
+    lappend ::pad_nets $net
+    set parent [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$pad findITerm X] connect $net
+    [$pad findITerm A] connect $parent
+    $pad setLocation {*}[$inst getLocation]
+    $pad setPlacementStatus PLACED
+    incr pads
   }
   set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
   puts "clk balance: $pads pad cells, arrivals before [format %.3f $earliest] to [format %.3f $latest] ns,\
@@ -561,9 +591,10 @@ proc pad_branches {nodes} {
 # route of the tree, from the leaves up, since a smaller leaf lightens the
 # net above it. Only the leaves and the first two trunk levels of clk are
 # sized: a weaker buffer higher up adds insertion delay that the bar can't
-# spare.
+# spare. A first or second trunk buffer whose net spans more than
+# CLOCK_TRUNK_WIRE keeps sg13g2_buf_16, so each driver is sized to its wire.
 # The dc_clk and pclk trees are sized at every level. The pin buffer, pads
-# and the late branch keep their cells.
+# and the late groups keep their cells.
 proc load_slew {name} {
   set worst 0.0
   foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]]] {
@@ -603,6 +634,12 @@ proc tree_depths {} {
   return $depths
 }
 
+# Half perimeter of the pins of an output's net (um)
+proc net_span {output} {
+  set box [[$output getNet] getTermBBox]
+  return [um [expr {[$box dx] + [$box dy]}]]
+}
+
 proc size_clock_buffers {} {
   set block [ord::get_db_block]
   set depths [tree_depths]
@@ -622,6 +659,10 @@ proc size_clock_buffers {} {
       }
     }
     set chosen $master
+    if {[string match clock_trunk* $name] && [net_span [$inst findITerm X]] > $::env(CLOCK_TRUNK_WIRE)} {
+      set candidates {}
+      lappend ::upsized [list $name $master [format "net span %.0f um" [net_span [$inst findITerm X]]]]
+    }
     foreach candidate $candidates {
       if {$candidate eq $master} {
         break
@@ -642,6 +683,91 @@ proc size_clock_buffers {} {
   }
 }
 
+# Branches that arrive after the insertion target take the next size up of
+# their highest driver that has one: the second trunk buffer first, then the
+# first and the leaf buffer below it, since a buffer higher up speeds more
+# registers for its power. A clock gate has one size, so a gated branch
+# passes from its leaf buffer to the trunk above its gate.
+set size_ladder {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc next_size {name} {
+  set master [get_property [get_cells $name] ref_name]
+  set largest ""
+  foreach {pattern cell} $::env(CLOCK_SPEED_SIZES) {
+    if {[string match $pattern $name]} {
+      set largest $cell
+      break
+    }
+  }
+  set index [lsearch $::size_ladder $master]
+  if {$largest eq "" || $index < 0 || $index >= [lsearch $::size_ladder $largest]} {
+    return ""
+  }
+  return [lindex $::size_ladder [expr {$index + 1}]]
+}
+
+proc clock_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set upsized {}
+
+proc speed_late_branches {} {
+  set upsized [dict create]
+  for {set round 1} {$round <= $::env(CLOCK_SPEED_ROUNDS)} {incr round} {
+    estimate_parasitics -global_routing
+    set chosen [dict create]
+    dict for {iterm arrival} [judged_arrivals] {
+      if {$arrival <= $::env(CLOCK_INSERTION_TARGET)} {
+        continue
+      }
+      set driver [clock_driver $iterm]
+      set highest ""
+      while {$driver ne "NULL" && [$driver getName] ne "clock_pin_buffer"} {
+        set name [$driver getName]
+        set next [next_size $name]
+        if {$next ne ""} {
+          set highest [list $name $next]
+        }
+        set input [clock_input $driver]
+        if {$input eq "NULL"} {
+          break
+        }
+        set driver [clock_driver $input]
+      }
+      if {$highest ne ""} {
+        dict set chosen {*}$highest
+      }
+    }
+    if {![dict size $chosen]} {
+      break
+    }
+    dict for {name next} $chosen {
+      dict incr upsized "[get_property [get_cells $name] ref_name] to $next"
+      lappend ::upsized [list $name $next "late branch, round $round"]
+      replace_cell [get_cells $name] $next
+    }
+  }
+  dict for {change count} $upsized {
+    puts "late branches upsized, $change: $count"
+  }
+}
+
 # Sizing swaps masters, so the pad step finds its nodes by name
 proc node_names {nodes} {
   return [lmap node $nodes {
@@ -653,6 +779,12 @@ set pad_groups [list [node_names $gates_and_trunk1] [node_names [concat $leaf_no
 
 global_route -start_incremental
 size_clock_buffers
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+speed_late_branches
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -672,6 +804,51 @@ foreach nodes $pad_groups {
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
+
+# ---------------------------------------------------------------------------
+# Late group delays
+# ---------------------------------------------------------------------------
+
+# Each group's delay cells take the size whose lateness, the group's mean
+# arrival less that of its launch registers, comes nearest the group's own,
+# on the balanced tree
+proc tune_late_groups {} {
+  set block [ord::get_db_block]
+  foreach group [late_groups] {
+    lassign $group name lateness
+    set cells {}
+    foreach inst [$block getInsts] {
+      if {[string match "clock_late_${name}_delay_*" [$inst getName]]} {
+        lappend cells [$inst getName]
+      }
+    }
+    set kept ""
+    foreach master $::env(LATE_CLOCK_DELAYS) {
+      foreach cell $cells {
+        replace_cell [get_cells $cell] $master
+      }
+      estimate_parasitics -global_routing
+      set figures [late_group_lateness $name]
+      set miss [expr {abs([dict get $figures lateness] - $lateness)}]
+      if {$kept eq "" || $miss < $kept_miss} {
+        set kept $master
+        set kept_miss $miss
+        set kept_figures $figures
+      }
+    }
+    foreach cell $cells {
+      replace_cell [get_cells $cell] $kept
+    }
+    puts [format "late group %s: %d delay cells of %s, lateness %.3f ns against %.3f, least %.3f" $name \
+      [llength $cells] $kept [dict get $kept_figures lateness] $lateness [dict get $kept_figures least]]
+  }
+}
+
+global_route -start_incremental
+tune_late_groups
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 set routed_arrivals [lsort -real [dict values [judged_arrivals]]]
 
 # The pad nets take the trunk rule only now: with it, the incremental global
@@ -732,13 +909,7 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   if {[string match RM_* [get_property $cell ref_name]] || [string match $::env(SPARE_PREFIX)_* [get_full_name $cell]]} {
     continue
   }
-  set late 0
-  foreach pattern $::env(LATE_CLOCK_REGISTERS) {
-    if {[string match $pattern [get_full_name $cell]]} {
-      set late 1
-    }
-  }
-  if {!$late} {
+  if {[late_group_of [get_full_name $cell]] eq ""} {
     lappend arrivals [get_property $pin arrival_max_rise]
   }
 }
@@ -755,5 +926,24 @@ puts $report [format "clk arrivals, global route:      %d pins, min %.3f, mean %
   [expr {[tcl::mathop::+ {*}$routed_arrivals] / [llength $routed_arrivals]}] [lindex $routed_arrivals end] \
   [expr {[lindex $routed_arrivals end] - [lindex $routed_arrivals 0]}]]
 puts $report [format "clock pin slew, worst (ns):      %.3f at %s" $worst_slew $worst_pin]
+foreach group [late_groups] {
+  lassign $group name lateness
+  set figures [late_group_lateness $name]
+  puts $report [format "late group %-9s at slow (ns): %d registers, lateness %.3f against %.3f, least %.3f" \
+    $name [dict get $figures count] [dict get $figures lateness] $lateness [dict get $figures least]]
+}
 close $report
 puts [exec cat $flow_dir/cts/clock_tree.rpt]
+
+# Clock cells above their level's size, for the power budget: a cell
+# upsized in several rounds is listed once, at its last size
+set report [open $flow_dir/cts/clock_upsized.rpt w]
+set last [dict create]
+foreach entry $upsized {
+  dict set last [lindex $entry 0] [lrange $entry 1 end]
+}
+dict for {name entry} $last {
+  puts $report [format "%-36s %-16s %s" $name [lindex $entry 0] [lindex $entry 1]]
+}
+close $report
+puts "clock cells upsized: [dict size $last] (cts/clock_upsized.rpt)"

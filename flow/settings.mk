@@ -165,6 +165,12 @@ export CTS_BUFFER_DISTANCE = 200
 export CLOCK_LEAF_BUFFER   = sg13g2_buf_8
 export CLOCK_TRUNK_BUFFER  = sg13g2_buf_16
 export CLOCK_LEVEL_FANOUT  = 8
+# Longest side of a trunk group (um) by level from the first up, the last
+# entry holding above; 0 leaves a level's groups to the fanout alone
+export CLOCK_TRUNK_REACH   = 0 0 500 700 0
+# Tree drivers stand at the middle of their loads (middle), or where the
+# longest wire through them down to a register is shortest (balanced)
+export CLOCK_DRIVER_PLACE ?= balanced
 # Trunk groups cut through the middle of their side (middle), or into as few
 # groups as the fanout allows (even), which can save a trunk level
 export CLOCK_TRUNK_CUT    ?= middle
@@ -173,23 +179,39 @@ export CLOCK_LEAF_REACH    = 150
 # clk balance: spread aimed at (ns), and pad cells with their delay at the
 # slow corner (ns), shortest first
 export CLOCK_BALANCE_TARGET = 0.22
-# Pads are buffers only, one to three in a chain (cell*count). At the slow
-# corner sg13g2_buf_1 delays as much as sg13g2_buf_2 into a single buffer or
-# gate input, at less power.
-export CLOCK_PAD_CELLS     = sg13g2_buf_1 0.12 sg13g2_buf_1*2 0.24 sg13g2_buf_1*3 0.36
+# A pad is one buffer, never a chain. At the slow corner sg13g2_buf_1
+# delays as much as sg13g2_buf_2 into a single buffer or gate input, at less
+# power.
+export CLOCK_PAD_CELLS     = sg13g2_buf_1 0.12
 # Tree buffers by name, and the sizes they may take, smallest first, while
 # their loads' slew at the slow corner stays within CLOCK_SIZE_SLEW (ns)
 export CLOCK_SIZES         = clock_leaf_* sg13g2_buf_1,sg13g2_buf_2,sg13g2_buf_4 \
                              clock_gated_* sg13g2_buf_1,sg13g2_buf_2,sg13g2_buf_4 \
                              clock_macro_* sg13g2_buf_4 \
-                             clock_trunk1_* sg13g2_buf_8 \
-                             clock_trunk2_* sg13g2_buf_8 \
+                             clock_trunk1_* sg13g2_buf_8,sg13g2_buf_16 \
+                             clock_trunk2_* sg13g2_buf_8,sg13g2_buf_16 \
                              clock_sink_buffer_* sg13g2_buf_2 \
                              clkbuf_* sg13g2_buf_2,sg13g2_buf_4,sg13g2_buf_8
 export CLOCK_SIZE_SLEW     = 0.16
-export LATE_CLOCK_REGISTERS = u_detector.u_ted.s10_product_*_reg u_detector.u_ted.s11_error_*_reg
+# First and second trunk buffers whose net spans more than this (um) keep
+# sg13g2_buf_16
+export CLOCK_TRUNK_WIRE    = 250
+# Latest arrival aimed at on the tree's global route (ns), and the largest
+# size that a late branch's drivers may take to reach it, in rounds
+export CLOCK_INSERTION_TARGET = 1.50
+export CLOCK_SPEED_SIZES   = clock_leaf_* sg13g2_buf_4 clock_gated_* sg13g2_buf_4 \
+                             clock_trunk1_* sg13g2_buf_16 clock_trunk2_* sg13g2_buf_16
+export CLOCK_SPEED_ROUNDS  = 4
+# Late groups: name, lateness against the group's launch registers (ns) and
+# register patterns joined by commas. The delay cells of each group take the
+# size of LATE_CLOCK_DELAYS, shortest first, that comes nearest its lateness.
+comma := ,
+export LATE_CLOCK_GROUPS   = product  0.40 u_detector.u_ted.s10_product_*_reg \
+                             error    0.40 u_detector.u_ted.s11_error_*_reg \
+                             recovery 0.30 u_timing_recovery.s15_*_reg,u_timing_recovery.head_increment*_reg
+export LATE_CLOCK_REGISTERS = $(subst $(comma), ,$(filter %_reg,$(LATE_CLOCK_GROUPS)))
 export LATE_CLOCK_BUFFER   = sg13g2_buf_4
-export LATE_CLOCK_DELAY    = sg13g2_dlygate4sd1_1
+export LATE_CLOCK_DELAYS   = sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 # dc_clk and pclk: buffer that takes the registers off a trunk net
 export CLOCK_SINK_BUFFER   = sg13g2_buf_4
 
