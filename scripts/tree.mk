@@ -13,7 +13,7 @@ TREE_LEVELS       := openroad -no_init -no_splash -threads 4 -exit scripts/tree_
 
 export TREE_DB TREE_OUT TREE_BUDGET TREE_SPEF_SLOW TREE_SPEF_FAST TREE_SPEF_TYPICAL POWER_ACTIVITY
 
-.PHONY: tree_levels tree_levels_bad
+.PHONY: tree_levels tree_levels_bad tree_levels_late_bad
 
 # ---------------------------------------------------------------------------
 # Levels
@@ -25,7 +25,7 @@ export TREE_DB TREE_OUT TREE_BUDGET TREE_SPEF_SLOW TREE_SPEF_FAST TREE_SPEF_TYPI
 # or unread input does.
 tree_levels:
 	@mkdir -p $(TREE_OUT)
-	@for step in slow fast typical report; do \
+	@for step in slow fast shift typical report; do \
 	  TREE_STEP=$$step $(TREE_LEVELS) > $(TREE_OUT)/$$step.log 2>&1 || { tail -n 12 $(TREE_OUT)/$$step.log; exit 1; }; \
 	done
 	@cat $(TREE_OUT)/tree_levels.rpt
@@ -43,3 +43,14 @@ tree_levels_bad:
 	  test $$status -ne 0 && grep -q '^tree_levels: tests/cases/tree_budget_bad.txt: no line for level leaf' \
 	  $(TREE_OUT)/bad/slow.log
 	@echo "tree levels failed on their bad budget, as they must"
+
+# The bad late groups hold a group whose patterns match no register. The
+# target must fail on it at its first step and name the group.
+tree_levels_late_bad:
+	@rm -rf $(TREE_OUT)/late_bad && mkdir -p $(TREE_OUT)/late_bad
+	@$(MAKE) --no-print-directory tree_levels TREE_OUT=$(TREE_OUT)/late_bad \
+	  LATE_CLOCK_GROUPS="$$(grep -v '^#' tests/cases/late_groups_bad.txt | tr '\n' ' ')" \
+	  > $(TREE_OUT)/late_bad/make.log 2>&1; status=$$?; cat $(TREE_OUT)/late_bad/make.log; \
+	  test $$status -ne 0 && grep -q '^tree_levels: late group stage16 matches no clk register' \
+	  $(TREE_OUT)/late_bad/slow.log
+	@echo "tree levels failed on their bad late groups, as they must"

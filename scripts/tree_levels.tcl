@@ -7,6 +7,8 @@
 # TREE_OUT; the report step joins them with the budget. The constraints are
 # read at global level, so every step runs inside a proc.
 
+source flow/late_groups.tcl
+
 proc fail {message} {
   puts stderr "tree_levels: $message"
   exit 1
@@ -188,12 +190,8 @@ proc walk_tree {} {
         continue
       } elseif {[is_spare $inst] && [is_gate $inst]} {
         set kind spare_gate
-      } else {
-        foreach pattern $::env(LATE_CLOCK_REGISTERS) {
-          if {[string match $pattern [string map {\\ {}} $name]]} {
-            set kind late
-          }
-        }
+      } elseif {[late_group_of $name] ne ""} {
+        set kind late
       }
       dict set ::sinks "$name/[[$iterm getMTerm] getName]" [dict create kind $kind inst $name master $master \
         parent $parent pads $pads above $above]
@@ -234,10 +232,14 @@ proc load_corner {corner} {
 
 # Functional mode with the tree's own latency, as sign-off and the clock
 # check time it
-proc load_timing {corner} {
-  set ::sdc_mode func
+proc load_timing {corner {mode func}} {
+  set ::sdc_mode $mode
   set ::clock_tree_built 1
-  foreach sdc $::env(CONSTRAINTS) {
+  set files $::env(CONSTRAINTS)
+  if {$mode eq "shift"} {
+    lappend files constraints/shift_resets.sdc
+  }
+  foreach sdc $files {
     read_sdc $sdc
   }
   source $::env(WIRE_RC_TCL)
@@ -262,16 +264,94 @@ proc pad_arrival {pads} {
 
 # One line for each tree cell and clock pin: the late arrival at its output
 # and at its parent's output (zero at the port), and after its pads
+# Every late group must clock some register of the tree
+proc check_groups {} {
+  if {[catch {late_groups} groups]} {
+    fail $groups
+  }
+  set found [dict create]
+  dict for {pin sink} $::sinks {
+    if {[dict get $sink kind] eq "late"} {
+      dict incr found [late_group_of [dict get $sink inst]]
+    }
+  }
+  foreach group $groups {
+    if {![dict exists $found [lindex $group 0]]} {
+      fail "late group [lindex $group 0] matches no clk register"
+    }
+  }
+  return $groups
+}
+
+# Lateness of each group against its launch registers
+proc write_lateness {path groups} {
+  set handle [open $path w]
+  puts $handle "#group\ttarget\tregisters\tlaunches\tmean\tlaunch_mean\tlaunch_max\tlateness\tleast"
+  foreach group $groups {
+    lassign $group name target
+    if {[catch {late_group_lateness $name} figures]} {
+      fail $figures
+    }
+    puts $handle [join [list $name $target [dict get $figures count] [dict get $figures launches] \
+      [dict get $figures mean] [dict get $figures launch_mean] [dict get $figures launch_max] \
+      [dict get $figures lateness] [dict get $figures least]] \t]
+  }
+  close $handle
+}
+
+# Hold paths into each late group from registers outside it: the links that
+# the group's lateness makes short, worst first
+proc write_links {path groups} {
+  set handle [open $path w]
+  puts $handle "#group\tstart\tend\tslack"
+  foreach group $groups {
+    set name [lindex $group 0]
+    lassign [late_group_pins $name] members
+    set inputs {}
+    foreach pin $members {
+      foreach input {D SCD} {
+        lappend inputs {*}[get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/$input]
+      }
+    }
+    set count 0
+    foreach end [find_timing_paths -path_delay min -to $inputs -group_path_count 1000 -endpoint_path_count 1] {
+      set start ""
+      foreach pin [[$end path] pins] {
+        if {[get_property $pin is_register_clock]} {
+          set start [get_full_name $pin]
+        }
+      }
+      if {$start eq ""} {
+        continue
+      }
+      if {[late_group_of [file dirname $start]] eq $name} {
+        continue
+      }
+      puts $handle [join [list $name $start [get_full_name [$end pin]] [expr {1e9 * [$end slack]}]] \t]
+      incr count
+    }
+    if {!$count} {
+      fail "no hold path into late group $name from outside it"
+    }
+  }
+  close $handle
+}
+
 proc timing_step {corner} {
   load_corner $corner
   walk_tree
   mark_judged
+  set groups [check_groups]
 
   # The tree's levels are checked against the budget before the parasitics
   # are read, which is the longest part of the session
   set budget [read_budget $::env(TREE_BUDGET)]
   check_coverage $budget [lsort -unique [lmap {name cell} $::cells {dict get $cell level}]]
   load_timing $corner
+  write_lateness $::env(TREE_OUT)/$corner.groups.tsv $groups
+  if {$corner eq "fast"} {
+    write_links $::env(TREE_OUT)/func.links.tsv $groups
+  }
 
   set arrivals [dict create port 0.0]
   dict for {name cell} $::cells {
@@ -390,7 +470,17 @@ proc power_step {} {
   load_corner typical
   walk_tree
   load_timing typical
-  read_activity $::env(POWER_ACTIVITY)
+
+  # POWER_ACTIVITY=none stands for a machine without the workload run. Every
+  # clock gate is then taken as enabled, which bounds the clock power from
+  # above, and data nets keep the timer's default activity, so only the
+  # clock figures of the report are meaningful.
+  if {$::env(POWER_ACTIVITY) eq "none"} {
+    set ::tree_activity_period $::env(CLOCK_PERIOD)
+    set ::tree_scale 1.0
+  } else {
+    read_activity $::env(POWER_ACTIVITY)
+  }
 
   # clk toggles at its own rate down to the clock gates, and each gated
   # branch as its gate's output did in the run, scaled. Clones share their
@@ -402,7 +492,9 @@ proc power_step {} {
       continue
     }
     set key [string map {\\ {} / .} [regsub {_clone_[0-9]+$} $name ""]].GCLK
-    if {[info exists ::so::activity($key)]} {
+    if {$::env(POWER_ACTIVITY) eq "none"} {
+      dict set ::gate_rates $name [rate ""]
+    } elseif {[info exists ::so::activity($key)]} {
       lassign $::so::activity($key) density duty
       dict set ::gate_rates $name [list [expr {$density * $::tree_scale}] $duty]
     } else {
@@ -512,7 +604,23 @@ proc power_step {} {
     puts $handle [join [list energy [llength [dict get $probes $master]] "" $master $energy] \t]
   }
   puts $handle [join [list unmeasured $unmeasured] \t]
-  puts $handle [join [list activity [llength $missing] [join $missing] $::tree_activity_period $::tree_scale] \t]
+
+  # Clock-pin slew of the registers at typical
+  set worst_slew 0.0
+  set worst_pin ""
+  dict for {pin sink} $::sinks {
+    if {[dict get $sink kind] ni {register late}} {
+      continue
+    }
+    set slew [get_property [get_pins $pin] slew_max_rise]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin $pin
+    }
+  }
+  puts $handle [join [list slew $worst_pin "" "" $worst_slew] \t]
+  puts $handle [join [list activity [llength $missing] [join $missing] $::tree_activity_period $::tree_scale \
+    $::env(POWER_ACTIVITY)] \t]
   close $handle
   puts [format "tree_levels: power of %d clk tree cells and %d register clock pins, activity of %.3f ns scaled by %.5f" \
     [dict size $::cells] [expr {[dict size $gated] + [llength $ungated]}] $::tree_activity_period $::tree_scale]
@@ -624,6 +732,11 @@ proc pad_summary {entries} {
   return [list [dict size $seen] $kinds $chains]
 }
 
+# A late group more than this short of its lateness is a finding (ns), and
+# so is a clock-pin slew at typical over the grade's goal (ns)
+set late_tolerance 0.05
+set slew_goal      0.1425
+
 proc say {args} {
   puts $::tree_report [join $args]
 }
@@ -655,13 +768,17 @@ proc report_step {} {
   foreach row [read_table $out/typical.tsv] {
     lassign $row kind name level master watts
     if {$kind eq "activity"} {
-      lassign $row kind missing_count missing activity_period scale
+      lassign $row kind missing_count missing activity_period scale activity_source
       continue
     } elseif {$kind eq "energy"} {
       lappend energies "[short $master] [format %.1f [expr {1e15 * $watts}]] fJ ($name registers)"
       continue
     } elseif {$kind eq "unmeasured"} {
       set unmeasured $name
+      continue
+    } elseif {$kind eq "slew"} {
+      set slew_pin $name
+      set slew_typical $watts
       continue
     }
     if {![string is double -strict $watts]} {
@@ -677,6 +794,9 @@ proc report_step {} {
   }
   if {![info exists activity_period]} {
     fail "$out/typical.tsv: no activity line"
+  }
+  if {![info exists slew_typical] || ![string is double -strict $slew_typical]} {
+    fail "$out/typical.tsv: no clock-pin slew"
   }
 
   set ::tree_report [open $out/tree_levels.rpt w]
@@ -765,6 +885,63 @@ proc report_step {} {
   }
   say ""
 
+  # Late groups: lateness is the group's mean arrival less the mean of the
+  # registers that launch into it, least is its earliest register against
+  # the latest launch
+  say "Late groups against their launch registers (late arrivals, ns)"
+  say ""
+  set format "%-10s %-6s %6s %9s %8s %8s %8s %9s %7s  %s"
+  say [format $format group corner target registers launches mean launch lateness least finding]
+  set slow_groups [read_table $out/slow.groups.tsv]
+  set fast_groups [read_table $out/fast.groups.tsv]
+  foreach {corner rows} [list slow $slow_groups fast $fast_groups] {
+    foreach row $rows {
+      lassign $row name target registers launches mean launch_mean launch_max lateness least
+      if {![string is double -strict $lateness] || ![string is double -strict $least]} {
+        fail "$out/$corner.groups.tsv: unread lateness in '$row'"
+      }
+      set mark ""
+      if {$corner eq "slow" && $lateness < $target - $::late_tolerance} {
+        set mark "SHORT of its lateness"
+        incr findings
+      }
+      say [format $format $name $corner $target $registers $launches [ns $mean] [ns $launch_mean] \
+        [ns $lateness] [ns $least] $mark]
+    }
+  }
+  say ""
+
+  # Links into the groups: hold at fast, worst first
+  say "Hold into the late groups at fast from registers outside them (ns)"
+  say ""
+  set format "%-10s %-6s %6s %8s  %s"
+  say [format $format group mode links "worst" "worst links"]
+  foreach mode {func shift} {
+    set links [dict create]
+    foreach row [read_table $out/$mode.links.tsv] {
+      lassign $row name start end slack
+      if {![string is double -strict $slack]} {
+        fail "$out/$mode.links.tsv: unread slack in '$row'"
+      }
+      dict lappend links $name [list $slack $start $end]
+    }
+    dict for {name rows} $links {
+      set rows [lsort -real -index 0 $rows]
+      set worst [lindex $rows 0 0]
+      set mark ""
+      if {$worst < 0} {
+        set mark ", HOLD MISSED"
+        incr findings
+      }
+      set shown [lmap row [lrange $rows 0 2] {
+        lassign $row slack start end
+        format "%s to %s %.3f" [file dirname $start] [file dirname $end] $slack
+      }]
+      say [format $format $name $mode [llength $rows] [ns $worst] "[join $shown {; }]$mark"]
+    }
+  }
+  say ""
+
   # Registers and macros
   say "Insertion and skew at the clock pins (late arrivals, ns)"
   say ""
@@ -797,9 +974,23 @@ proc report_step {} {
   }
   say ""
 
+  set finding ""
+  if {$slew_typical > $::slew_goal} {
+    set finding ", OVER"
+    incr findings
+  }
+  say [format "Worst register clock-pin slew at typical: %.1f ps at %s, goal %.1f ps%s" \
+    [expr {1e3 * $slew_typical}] $slew_pin [expr {1e3 * $::slew_goal}] $finding]
+  say ""
+
   # Clock power
-  say [format "Clock power at typical (mW), activity of the %.3f ns run scaled by %.5f to %s ns" \
-    $activity_period $scale $period]
+  if {$activity_source eq "none"} {
+    say [format "Clock power at typical (mW), no workload activity: clk at %s ns with every clock gate enabled" \
+      $period]
+  } else {
+    say [format "Clock power at typical (mW), activity of the %.3f ns run scaled by %.5f to %s ns" \
+      $activity_period $scale $period]
+  }
   say ""
   set tree 0.0
   foreach level $order {
@@ -819,10 +1010,14 @@ proc report_step {} {
   }
   set pins [figure $power pin 0.0]
   say [format "%-42s %8.3f" "clock group, as sign-off counts it" $group]
-  say [format "%-42s %8.3f" "clk register clock pins" $pins]
-  say [format "%-42s %8.3f" "clock group with register clock pins" [expr {$group + $pins}]]
-  say [format "%-42s %8.3f" "block total" [figure $power total 0.0]]
-  say "Energy per clock edge of the registers before the gates, by cell: [join $energies {, }]"
+
+  # The register figures rest on the data activity, so they need the run
+  if {$activity_source ne "none"} {
+    say [format "%-42s %8.3f" "clk register clock pins" $pins]
+    say [format "%-42s %8.3f" "clock group with register clock pins" [expr {$group + $pins}]]
+    say [format "%-42s %8.3f" "block total" [figure $power total 0.0]]
+    say "Energy per clock edge of the registers before the gates, by cell: [join $energies {, }]"
+  }
   if {$unmeasured} {
     say "Registers before the gates of a cell with no gated register to measure: $unmeasured"
   }
@@ -830,7 +1025,7 @@ proc report_step {} {
     say "Clock gates without a rate in the run, whose branches keep the scaled run's: $missing_count"
   }
   say ""
-  say "Levels over their budget: $findings"
+  say "Levels over their budget, late groups short and links missing hold: $findings"
   close $::tree_report
   puts [exec cat $out/tree_levels.rpt]
 }
@@ -839,9 +1034,20 @@ proc report_step {} {
 # Steps
 # ---------------------------------------------------------------------------
 
+# Hold of the links into the late groups at fast in the shift mode
+proc shift_step {} {
+  load_corner fast
+  walk_tree
+  set groups [check_groups]
+  load_timing fast shift
+  write_links $::env(TREE_OUT)/shift.links.tsv $groups
+  puts "tree_levels: hold into [llength $groups] late groups at fast in the shift mode"
+}
+
 switch -- $::env(TREE_STEP) {
   slow    { timing_step slow }
   fast    { timing_step fast }
+  shift   { shift_step }
   typical { power_step }
   report  { report_step }
   default { fail "unknown step $::env(TREE_STEP)" }
