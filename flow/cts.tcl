@@ -659,7 +659,8 @@ proc size_clock_buffers {} {
       }
     }
     set chosen $master
-    if {[string match clock_trunk* $name] && [net_span [$inst findITerm X]] > $::env(CLOCK_TRUNK_WIRE)} {
+    if {[llength $candidates] && [string match clock_trunk* $name] &&
+        [net_span [$inst findITerm X]] > $::env(CLOCK_TRUNK_WIRE)} {
       set candidates {}
       lappend ::upsized [list $name $master [format "net span %.0f um" [net_span [$inst findITerm X]]]]
     }
