@@ -19,10 +19,13 @@ export TREE_DB TREE_OUT TREE_BUDGET TREE_SPEF_SLOW TREE_SPEF_FAST TREE_SPEF_TYPI
 # Levels
 # ---------------------------------------------------------------------------
 
-# One session for each corner, then the report. Without SPEF files the
-# parasitics are the placement estimate, as in the clock check. A level over
-# its budget is marked in the report and does not fail the target; a missing
-# or unread input does.
+# One session for each corner and one for hold in the shift mode, then the
+# report. Without SPEF files the parasitics are the placement estimate, as in
+# the clock check. A level over its budget, a late group short of its
+# lateness or a link into one that misses hold is marked in the report and
+# does not fail the target; a missing or unread input does. Where no
+# sign-off activity file is at hand, POWER_ACTIVITY=none gives the clock
+# power with every clock gate enabled.
 tree_levels:
 	@mkdir -p $(TREE_OUT)
 	@for step in slow fast shift typical report; do \
