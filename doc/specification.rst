@@ -2076,9 +2076,46 @@ Static drop, worst rail    at most 1.6% at peak power (2% at 1.25       0.484% (
 The 1.3 tree already takes the whole insertion bar of the grade, and a tree upsized
 towards that of release 1.2 took 29.0 mW in the clock group where 1.3's takes 16.6 mW.
 The ``clk`` tree of the grade is therefore budgeted level by level for insertion and
-skew at 6.666 ns, with the clock group's power beside the budget. It keeps the late
-S10 and S11 branch of section `Clock tree`_, and a pad is a single cell rather than a
-chain.
+skew at 6.666 ns, with the clock group's power beside the budget. The budget
+(scripts/tree_budget.txt) is set on the clock tree stage's placement estimate and
+holds 1.500 ns of insertion and 0.280 ns of skew there, so that the extracted layout
+has 0.167 and 0.053 ns to move before it reaches the bars.
+
+The tree is built as in section `Clock tree`_, with the changes below.
+
+- Each buffer stands where the longest wire through it down to a register is
+  shortest, rather than at the middle of its loads.
+- The groups of the third and fourth trunk levels are held within 500 and 700 um,
+  so the root drives four buffers and no fourth-level net crosses the core.
+- A first or second trunk buffer whose net spans more than 250 um keeps
+  ``sg13g2_buf_16``.
+- A branch that still arrives after 1.50 ns on the tree's global route takes the
+  next size of its highest driver that has one, up to ``sg13g2_buf_16`` for a trunk
+  buffer and ``sg13g2_buf_4`` for a leaf buffer.
+- A pad is one ``sg13g2_buf_1``, and no branch into a ``sg13g2_buf_16`` takes one.
+
+Registers whose next stage has time to give are clocked late by design, in the
+groups listed below. Each group forms leaf clusters of its own behind a buffer and a
+delay cell. Its lateness is its mean clock arrival at the slow corner less the mean
+arrival of the registers that launch into it, and the delay cells of each group take
+the size (``sg13g2_buf_2`` or ``sg13g2_dlygate4sd1_1`` to ``sd3_1``) that brings it
+nearest the group's figure once the tree is balanced. A late group is a planned
+branch of the tree, not a multicycle path, so no timing exception is written for it.
+
+=========  ===============================================  =============  ========================
+Group      Registers                                        Lateness (ns)  Time taken from
+=========  ===============================================  =============  ========================
+product    ``u_detector.u_ted.s10_product_*``               0.40           S10 products to S11
+error      ``u_detector.u_ted.s11_error_*``                 0.40           error output
+recovery   ``u_timing_recovery.s15_*``, ``head_increment``  0.30           S15 queue push, and
+                                                                           ``head_increment`` to
+                                                                           ``position_step``
+=========  ===============================================  =============  ========================
+
+Lateness shortens hold on every link into a group, such as ``s14_valid`` to
+``s15_valid``. These links are repaired for hold at the fast corner with the rest, in
+the functional mode by the clock tree stage and in the shift mode by its own stage,
+and ``make tree_levels`` lists them with their slack in both modes.
 
 Release 1.4 takes 123.35 mW at the peak workload. Leakage is about 15 uW, so nearly
 all of it scales with the clock, and the same layout would take 123.35 x 150/140 =
