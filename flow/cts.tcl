@@ -534,7 +534,7 @@ proc pad_branches {nodes} {
     set inst [$block findInst $inst_name]
     set input [$inst findITerm $term_name]
 
-    # A pad into a sg13g2_buf_16 input runs about twice its listed delay, and
+    # A pad into a sg13g2_buf_16 input runs well past its listed delay, and
     # only a late branch is upsized to it, so such a branch takes no pad
     if {[[$inst getMaster] getName] eq "sg13g2_buf_16"} {
       continue

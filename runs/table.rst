@@ -67,4 +67,5 @@ final, 1.4 71e9f3a      metal ECO      +0.057     not read   0.050     0        
 trial 150, dac2165      placement      -0.378     -2.388     0.026     not run     n/a    1,029,757    trial_150.rst
 trial 150, dac2165      clock tree     -0.231     -1.041     0.028     not run     n/a    1,075,747    trial_150.rst
 trial 150, dac2165      global route   -0.863     -14.695    0.050     0           n/a    1,080,528    trial_150.rst
+tree 150, 10180fa       clock tree     -0.028     -0.091     0.017     not run     n/a    1,075,016    tree_150.rst
 ======================  =============  =========  =========  ========  ==========  =====  ===========  =======================
