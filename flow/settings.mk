@@ -209,6 +209,7 @@ comma := ,
 export LATE_CLOCK_GROUPS   = product  0.40 u_detector.u_ted.s10_product_*_reg \
                              error    0.40 u_detector.u_ted.s11_error_*_reg \
                              recovery 0.30 u_timing_recovery.s15_*_reg,u_timing_recovery.head_increment*_reg
+# Every late pattern, as the clock check reads them
 export LATE_CLOCK_REGISTERS = $(subst $(comma), ,$(filter %_reg,$(LATE_CLOCK_GROUPS)))
 export LATE_CLOCK_BUFFER   = sg13g2_buf_4
 export LATE_CLOCK_DELAYS   = sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1

@@ -66,6 +66,7 @@ Try  Change against the try before                    Trunk buffers      Slow (n
 7    try 6 aimed at 1.50 ns, no pad into ``buf_16``   159, 75, 14, 4, 1  1.680, 0.250  0.792, 0.140  22     25.28   -0.028, -0.091, 4    0.017
 8a   try 7 with the fourth level within 500 um        159, 75, 14, 8, 1  1.732, 0.267  0.824, 0.160  8      27.08   -0.059, -0.207, 7    0.017
 8b   try 7 with levels 3 and 4 within 400 and 600 um  159, 75, 14, 7, 1  1.754, 0.259  0.824, 0.146  59     26.62   -0.044, -0.184, 7    0.017
+9    try 7 aimed at 1.47 ns                           159, 75, 14, 4, 1  1.678, 0.285  0.781, 0.132  9      26.46   -0.044, -0.184, 7    0.017
 ===  ===============================================  =================  ============  ============  =====  ======  ===================  =====
 
 The tree's own global route gives a second view of the same trees: 1.765 and 0.227 ns
@@ -81,7 +82,11 @@ their listed 0.12 ns into inputs that the upsizing had made ``sg13g2_buf_16``, t
 the cause was not isolated. Try 7 sets no pad into a
 ``sg13g2_buf_16`` and upsizes only to 1.50 ns. Trying the fourth level within 500 um,
 or both upper levels tighter (tries 8a and 8b), made the root's net longer and the
-tree later. Try 7 is the tree of the flow.
+tree later. Aiming the upsizing at 1.47 ns (try 9) took 259 more cells up a size and
+1.2 mW for 0.002 ns of insertion and 0.035 ns more skew. The latest arrival before
+the pads stayed at 1.598 ns on the global route in both, so the latest branches
+already had every driver that the upsizing may touch at its largest size. Try 7 is the
+tree of the flow.
 
 3. Final tree by level
 ----------------------
