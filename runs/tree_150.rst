@@ -67,6 +67,8 @@ Try  Change against the try before                    Trunk buffers      Slow (n
 8a   try 7 with the fourth level within 500 um        159, 75, 14, 8, 1  1.732, 0.267  0.824, 0.160  8      27.08   -0.059, -0.207, 7    0.017
 8b   try 7 with levels 3 and 4 within 400 and 600 um  159, 75, 14, 7, 1  1.754, 0.259  0.824, 0.146  59     26.62   -0.044, -0.184, 7    0.017
 9    try 7 aimed at 1.47 ns                           159, 75, 14, 4, 1  1.678, 0.285  0.781, 0.132  9      26.46   -0.044, -0.184, 7    0.017
+10   try 7 with the even cut                          110, 47, 12, 5, 1  1.750, 0.305  0.829, 0.192  174    25.24   -0.083, -0.348, 6    0.027
+10b  try 10 with no trunk reach                       110, 47, 6, 1      1.722, 0.302  0.827, 0.189  331    23.69   -0.177, -0.856, 9    0.027
 ===  ===============================================  =================  ============  ============  =====  ======  ===================  =====
 
 The tree's own global route gives a second view of the same trees: 1.765 and 0.227 ns
@@ -85,8 +87,10 @@ or both upper levels tighter (tries 8a and 8b), made the root's net longer and t
 tree later. Aiming the upsizing at 1.47 ns (try 9) took 259 more cells up a size and
 1.2 mW for 0.002 ns of insertion and 0.035 ns more skew. The latest arrival before
 the pads stayed at 1.598 ns on the global route in both, so the latest branches
-already had every driver that the upsizing may touch at its largest size. Try 7 is the
-tree of the flow.
+already had every driver that the upsizing may touch at its largest size. The even
+cut with balanced places (tries 10 and 10b) dropped a trunk level without the reach,
+but its groups span more and the tree read 0.042 ns later than try 7 with 0.052 ns
+more skew, as the trial found with the middle places. Try 7 is the tree of the flow.
 
 3. Final tree by level
 ----------------------
