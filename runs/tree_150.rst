@@ -196,8 +196,10 @@ macro strips leave room, which the routers must then keep. That was not built.
 ---------------------------
 
 With every clock gate enabled, the clock group as sign-off counts it takes 25.40 mW,
-against 24.38 mW for try 0 (pads 0.07 mW against 2.07 mW). The cells above their
-level's size are listed in build/flow/cts/clock_upsized.rpt, 376 in all:
+against 24.38 mW for try 0 (pads 0.07 mW against 2.07 mW). The clock tree stage lists
+the cells above their level's size in build/flow/cts/clock_upsized.rpt. The run of
+10180fa also listed the 19 upper trunk buffers, which have no smaller size and which
+the script of 0e665e4 leaves out, so 376 cells remain:
 
 ===============================  ==============================  =====
 Cells                            Size                            Count
