@@ -56,7 +56,7 @@ $(FLOW_DIR)/stamps/%.md5: FORCE
 FORCE:
 
 .PHONY: synth floorplan scan grid spares global_place place cts shift_hold global_route route eco eco2 eco3 final gds views check_floorplan \
-        check_floorplan_bad flow_clean wire_rc_fit wire_rc_correlate
+        check_floorplan_bad flow_clean wire_rc_fit wire_rc_correlate wire_rc_fit_placement
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -304,6 +304,29 @@ wire_rc_correlate:
 	WIRE_RC_STEP=slacks WIRE_RC_MODEL="$(WIRE_RC_MODELS)" $(WIRE_RC_DATA) > $(WIRE_RC_OUT)/slacks.log 2>&1 || { tail -n 20 $(WIRE_RC_OUT)/slacks.log; exit 1; }
 	$(PYTHON) scripts/wire_rc_fit.py correlate --data $(WIRE_RC_OUT) \
 	  --models $(foreach m,$(WIRE_RC_MODELS),$(basename $(notdir $(m)))) | tee $(WIRE_RC_OUT)/correlation.rpt
+
+# Placement values of the wire model, fitted to the global route estimate of
+# a database after global route (this build's by default) with the committed
+# layer values. The model with the new placement values is written to the
+# output folder and committed by hand, and the worst endpoints' slack under
+# the placement estimate of both models is compared with the global route's.
+WIRE_RC_PLACE_DB  ?= $(GROUTE_DB)
+WIRE_RC_PLACE_OUT := $(FLOW_DIR)/wire_rc_placement
+WIRE_RC_PLACE_DATA = WIRE_RC_DB=$(WIRE_RC_PLACE_DB) WIRE_RC_SPEF=none WIRE_RC_OUT=$(WIRE_RC_PLACE_OUT) \
+                     $(OPENROAD) scripts/wire_rc_data.tcl
+
+wire_rc_fit_placement:
+	@mkdir -p $(WIRE_RC_PLACE_OUT)
+	WIRE_RC_STEP=placement $(WIRE_RC_PLACE_DATA) > $(WIRE_RC_PLACE_OUT)/placement.log 2>&1 || \
+	  { tail -n 20 $(WIRE_RC_PLACE_OUT)/placement.log; exit 1; }
+	$(PYTHON) scripts/wire_rc_fit.py fit_placement --data $(WIRE_RC_PLACE_OUT) --source "$(WIRE_RC_PLACE_DB)" \
+	  --base flow/wire_rc.tcl --model $(WIRE_RC_PLACE_OUT)/wire_rc.tcl
+	@cp flow/wire_rc.tcl $(WIRE_RC_PLACE_OUT)/wire_rc_committed.tcl
+	WIRE_RC_STEP=placement_slacks WIRE_RC_MODEL="$(WIRE_RC_PLACE_OUT)/wire_rc_committed.tcl $(WIRE_RC_PLACE_OUT)/wire_rc.tcl" \
+	  $(WIRE_RC_PLACE_DATA) > $(WIRE_RC_PLACE_OUT)/placement_slacks.log 2>&1 || \
+	  { tail -n 20 $(WIRE_RC_PLACE_OUT)/placement_slacks.log; exit 1; }
+	$(PYTHON) scripts/wire_rc_fit.py correlate --data $(WIRE_RC_PLACE_OUT) --reference global_route \
+	  --models wire_rc_committed wire_rc --worst 100 | tee $(WIRE_RC_PLACE_OUT)/correlation.rpt
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan check
