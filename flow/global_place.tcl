@@ -8,6 +8,203 @@ load_stage spares
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------
+# Placement regions
+# ---------------------------------------------------------------------------
+
+# Two register-to-register cones are given regions of their own for global
+# placement, so that none of their wires crosses a macro. They are found by
+# connectivity from the macros' data outputs, with the end registers taken
+# by instance name, so that they hold when the logic inside changes.
+set dbu  [$block getDbUnitsPerMicron]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set site [[lindex [$block getRows] 0] getSite]
+
+proc microns {value} {
+  return [format %.1f [expr {$value / double($::dbu)}]]
+}
+
+proc cell_area {insts} {
+  set area 0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    incr area [expr {[$master getWidth] * [$master getHeight]}]
+  }
+  return $area
+}
+
+proc db_insts {cells} {
+  set insts {}
+  foreach cell $cells {
+    lappend insts [sta::sta_to_db_inst $cell]
+  }
+  return [lsort -unique $insts]
+}
+
+# Registers whose data input a macro's outputs reach. Each macro is looked up
+# on its own, since a list of escaped names is not matched.
+proc macro_registers {macros} {
+  set outputs {}
+  foreach inst $macros {
+    lappend outputs {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  }
+  if {[llength $outputs] == 0} {
+    error "no outputs on [llength $macros] macros"
+  }
+  set ends {}
+  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+    if {[get_property $pin lib_pin_name] eq "D"} {
+      lappend ends [get_cells -of_objects $pin]
+    }
+  }
+  return $ends
+}
+
+# Registers named by pattern whose data input the given registers reach, and
+# the combinational cells between. Scan inputs are no part of a cone.
+proc register_cone {starts pattern} {
+  set outputs [get_pins -of_objects $starts -filter "direction == output"]
+  set ends {}
+  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $pin lib_pin_name] eq "D" && [string match $pattern [get_full_name $cell]]} {
+      lappend ends $cell
+    }
+  }
+  set ends [db_insts $ends]
+  set reached {}
+  foreach cell [get_fanout -from $outputs -flat -only_cells] {
+    dict set reached [get_full_name $cell] 1
+  }
+  set inputs {}
+  foreach inst $ends {
+    lappend inputs [get_pins [$inst getName]/D]
+  }
+  set cone {}
+  foreach cell [get_fanin -to $inputs -flat -only_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[dict exists $reached [get_full_name $cell]] && ![[$inst getMaster] isSequential]} {
+      lappend cone $inst
+    }
+  }
+  return [list $ends $cone]
+}
+
+# A region of global placement for the cells, whose width is set by their
+# area at the given density
+proc place_region {name insts x0 y0 x1 y1} {
+  set region [odb::dbRegion_create $::block $name]
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "region %-28s %5d cells %8.0f um2  (%s %s) (%s %s)" $name [llength $insts] \
+    [expr {[cell_area $insts] / double($::dbu) / $::dbu}] [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+  return $group
+}
+
+proc snap {value step} {
+  return [expr {int(ceil(double($value) / $step)) * $step}]
+}
+
+set buffer_macros {}
+set survivor_macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[string match $::env(SAMPLE_BUFFER_MACROS) [$inst getName]]} {
+    lappend buffer_macros $inst
+  } elseif {[string match $::env(SURVIVOR_MACROS) [$inst getName]]} {
+    lappend survivor_macros $inst
+  }
+}
+
+# Interpolator. The S2 window select and sums read all four sample-buffer
+# macros, whose read registers lie in the two channels of the column, so the
+# interpolator is placed east of the column, over its height. The trial put
+# the S2 cone in two bands on either side of the top macro, and one select
+# output there took 161 fF on its way around that macro. Its later stages
+# come along, since with the S2 cone alone they spread north and east and
+# S4 read -0.335 ns at global route.
+set column_x1 0
+set column_y0 ""
+set column_y1 ""
+foreach inst $buffer_macros {
+  set box [$inst getBBox]
+  set column_x1 [expr {max($column_x1, [$box xMax])}]
+  if {$column_y0 eq "" || [$box yMin] < $column_y0} {
+    set column_y0 [$box yMin]
+  }
+  if {$column_y1 eq "" || [$box yMax] > $column_y1} {
+    set column_y1 [$box yMax]
+  }
+}
+set read_registers [macro_registers $buffer_macros]
+set unit_registers {}
+foreach inst [$block getInsts] {
+  if {[string match $::env(INTERPOLATOR_CELLS) [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend unit_registers [get_cells [$inst getName]]
+  }
+}
+lassign [register_cone [concat $read_registers $unit_registers] $::env(INTERPOLATOR_CELLS)] ends cone
+set insts [concat $ends $cone]
+if {[llength $ends] == 0 || [llength $cone] == 0} {
+  error "no interpolator cone from the sample-buffer read registers to $::env(INTERPOLATOR_CELLS)"
+}
+set width [snap [expr {[cell_area $insts] / $::env(INTERPOLATOR_REGION_DENSITY) / ($column_y1 - $column_y0)}] \
+  [$site getWidth]]
+set x0 [expr {$column_x1 + $halo}]
+set groups [list [place_region interpolator $insts $x0 $column_y0 [expr {$x0 + $width}] $column_y1]]
+
+# Traceback state chains. Each engine's DOUT registers, its state chain and
+# the result registers that the chain loads are placed in the channel beside
+# its survivor macro's pins, in the half of the channel next to the macro,
+# centred on the DOUT pins.
+set depth [snap [expr {round($::env(TRACE_REGION_DEPTH) * $dbu)}] [$site getHeight]]
+foreach inst $survivor_macros {
+  set dout_registers [macro_registers [list $inst]]
+  lassign [register_cone $dout_registers $::env(TRACE_CHAIN_ENDS)] ends cone
+  set dout_insts [db_insts $dout_registers]
+  set chain {}
+  foreach end $ends {
+    if {$end ni $dout_insts} {
+      lappend chain $end
+    }
+  }
+  if {[llength $chain] == 0} {
+    error "no state chain from the DOUT registers of [$inst getName]"
+  }
+  set insts [concat $dout_insts $chain $cone]
+
+  set pins_x {}
+  set pins_y 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lassign [$iterm getAvgXY] found x y
+      lappend pins_x $x
+      incr pins_y $y
+    }
+  }
+  set pins_y [expr {$pins_y / [llength $pins_x]}]
+  set box [$inst getBBox]
+  if {$pins_y < ([$box yMin] + [$box yMax]) / 2} {
+    set y1 [expr {[$box yMin] - $halo}]
+    set y0 [expr {$y1 - $depth}]
+  } else {
+    set y0 [expr {[$box yMax] + $halo}]
+    set y1 [expr {$y0 + $depth}]
+  }
+  set width [snap [expr {[cell_area $insts] / $::env(TRACE_REGION_DENSITY) / $depth}] [$site getWidth]]
+  set centre [expr {([tcl::mathfunc::min {*}$pins_x] + [tcl::mathfunc::max {*}$pins_x]) / 2}]
+  set x0 [expr {max([$box xMin], $centre - $width / 2)}]
+  set x1 [expr {min([$box xMax], $x0 + $width)}]
+  set x0 [expr {$x1 - $width}]
+  set name trace_chain_[llength $groups]
+  lappend groups [place_region $name $insts $x0 $y0 $x1 $y1]
+}
+
+# ---------------------------------------------------------------------------
 # Ties
 # ---------------------------------------------------------------------------
 
@@ -77,9 +274,51 @@ foreach net [$block getNets] {
 foreach net $split_list {
   $net setDoNotTouch 1
 }
-global_placement -density $::env(PLACE_DENSITY) -timing_driven
+
+# Global placement counts every placement blockage against each region as
+# if it lay inside it (the keep-out's 135,483 um2 gave a region a density of
+# -0.38, and the placement diverged, GPL-0307). The rows stop at the
+# keep-out, so its blockage is lifted for this step and put back after.
+set blockages {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft] [$blockage getMaxDensity]]
+  odb::dbBlockage_destroy $blockage
+}
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -max_phi_coef 1.03
+foreach saved $blockages {
+  lassign $saved x0 y0 x1 y1 soft density
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  $blockage setMaxDensity $density
+  if {$soft} {
+    $blockage setSoft
+  }
+}
+
 foreach net $split_list {
   $net setDoNotTouch 0
+}
+
+# The regions bind global placement alone. Later repair places its buffers
+# freely, so the groups are removed, and each group's cells that legalization
+# leaves inside its region are reported.
+set placed {}
+foreach group $groups {
+  set region [$group getRegion]
+  set box [lindex [$region getBoundaries] 0]
+  set inside 0
+  foreach inst [$group getInsts] {
+    lassign [$inst getLocation] x y
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      incr inside
+    }
+  }
+  lappend placed [list [$group getName] [llength [$group getInsts]] $inside]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
 }
 
 # ---------------------------------------------------------------------------
@@ -293,4 +532,7 @@ detailed_placement
 check_placement
 
 puts [join $summary "\n"]
+foreach row $placed {
+  puts [format "region %-28s %5d cells, %5d inside after global placement" {*}$row]
+}
 write_stage global_place

@@ -150,6 +150,19 @@ export PLACE_DENSITY      = 0.62
 export HOLD_MARGIN        = 0.03
 export SETUP_MARGIN       = 0.0
 
+# Regions of global placement: the interpolator east of the sample-buffer
+# column, and each survivor macro's DOUT registers and state chain in the
+# channel beside its pins (depth in um). Each region is sized from its
+# cells' area at its density, below PLACE_DENSITY to leave room for the
+# buffers and sizing of the repairs.
+export SAMPLE_BUFFER_MACROS = u_sample_buffer*
+export SURVIVOR_MACROS      = u_traceback*
+export INTERPOLATOR_CELLS   = u_interpolator*
+export INTERPOLATOR_REGION_DENSITY = 0.55
+export TRACE_CHAIN_ENDS     = u_traceback*engine*
+export TRACE_REGION_DEPTH   = 20
+export TRACE_REGION_DENSITY = 0.50
+
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
