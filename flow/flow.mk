@@ -310,6 +310,9 @@ wire_rc_correlate:
 # layer values. The model with the new placement values is written to the
 # output folder and committed by hand, and the worst endpoints' slack under
 # the placement estimate of both models is compared with the global route's.
+# Reset recovery endpoints are left out of the comparison: one traceback
+# engine's reset net read -2.0 ns of recovery on the reference's route of the
+# S2 cone trial, a detour of that one net that no per-um value follows.
 WIRE_RC_PLACE_DB  ?= $(GROUTE_DB)
 WIRE_RC_PLACE_OUT := $(FLOW_DIR)/wire_rc_placement
 WIRE_RC_PLACE_DATA = WIRE_RC_DB=$(WIRE_RC_PLACE_DB) WIRE_RC_SPEF=none WIRE_RC_OUT=$(WIRE_RC_PLACE_OUT) \
@@ -326,7 +329,7 @@ wire_rc_fit_placement:
 	  $(WIRE_RC_PLACE_DATA) > $(WIRE_RC_PLACE_OUT)/placement_slacks.log 2>&1 || \
 	  { tail -n 20 $(WIRE_RC_PLACE_OUT)/placement_slacks.log; exit 1; }
 	$(PYTHON) scripts/wire_rc_fit.py correlate --data $(WIRE_RC_PLACE_OUT) --reference global_route \
-	  --models wire_rc_committed wire_rc --worst 100 | tee $(WIRE_RC_PLACE_OUT)/correlation.rpt
+	  --models wire_rc_committed wire_rc --worst 100 --exclude '*/RESET_B' | tee $(WIRE_RC_PLACE_OUT)/correlation.rpt
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan check

@@ -120,42 +120,35 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Interpolator. The S2 window select and sums read all four sample-buffer
+# Interpolator S2. The window select and the sums read all four sample-buffer
 # macros, whose read registers lie in the two channels of the column, so the
-# interpolator is placed east of the column, over its height. The trial put
-# the S2 cone in two bands on either side of the top macro, and one select
-# output there took 161 fF on its way around that macro. Its later stages
-# come along, since with the S2 cone alone they spread north and east and
-# S4 read -0.335 ns at global route.
+# cone is placed east of the column between the channels' mouths. The trial
+# put it in two bands on either side of the top macro, and one select output
+# there took 161 fF on its way around that macro. A region holding the whole
+# interpolator over the column's height placed better, but the tree stage's
+# estimate route then stopped twice on a clock trunk net (GRT-0183).
 set column_x1 0
-set column_y0 ""
-set column_y1 ""
+set mouth_y0 ""
+set mouth_y1 ""
 foreach inst $buffer_macros {
   set box [$inst getBBox]
   set column_x1 [expr {max($column_x1, [$box xMax])}]
-  if {$column_y0 eq "" || [$box yMin] < $column_y0} {
-    set column_y0 [$box yMin]
+  if {$mouth_y0 eq "" || [$box yMax] < $mouth_y0} {
+    set mouth_y0 [$box yMax]
   }
-  if {$column_y1 eq "" || [$box yMax] > $column_y1} {
-    set column_y1 [$box yMax]
+  if {$mouth_y1 eq "" || [$box yMin] > $mouth_y1} {
+    set mouth_y1 [$box yMin]
   }
 }
 set read_registers [macro_registers $buffer_macros]
-set unit_registers {}
-foreach inst [$block getInsts] {
-  if {[string match $::env(INTERPOLATOR_CELLS) [$inst getName]] && [[$inst getMaster] isSequential]} {
-    lappend unit_registers [get_cells [$inst getName]]
-  }
-}
-lassign [register_cone [concat $read_registers $unit_registers] $::env(INTERPOLATOR_CELLS)] ends cone
+lassign [register_cone $read_registers $::env(S2_CONE_ENDS)] ends cone
 set insts [concat $ends $cone]
 if {[llength $ends] == 0 || [llength $cone] == 0} {
-  error "no interpolator cone from the sample-buffer read registers to $::env(INTERPOLATOR_CELLS)"
+  error "no S2 cone from the sample-buffer read registers to $::env(S2_CONE_ENDS)"
 }
-set width [snap [expr {[cell_area $insts] / $::env(INTERPOLATOR_REGION_DENSITY) / ($column_y1 - $column_y0)}] \
-  [$site getWidth]]
+set width [snap [expr {[cell_area $insts] / $::env(S2_REGION_DENSITY) / ($mouth_y1 - $mouth_y0)}] [$site getWidth]]
 set x0 [expr {$column_x1 + $halo}]
-set groups [list [place_region interpolator $insts $x0 $column_y0 [expr {$x0 + $width}] $column_y1]]
+set groups [list [place_region s2_cone $insts $x0 $mouth_y0 [expr {$x0 + $width}] $mouth_y1]]
 
 # Traceback state chains. Each engine's DOUT registers, its state chain and
 # the result registers that the chain loads are placed in the channel beside
@@ -285,7 +278,7 @@ foreach blockage [$block getBlockages] {
   lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft] [$blockage getMaxDensity]]
   odb::dbBlockage_destroy $blockage
 }
-global_placement -density $::env(PLACE_DENSITY) -timing_driven -max_phi_coef 1.03
+global_placement -density $::env(PLACE_DENSITY) -timing_driven
 foreach saved $blockages {
   lassign $saved x0 y0 x1 y1 soft density
   set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]

@@ -148,17 +148,21 @@ export SPARE_FANOUT        = 8
 
 export PLACE_DENSITY      = 0.62
 export HOLD_MARGIN        = 0.03
-export SETUP_MARGIN       = 0.0
+# With the fitted wire model (make wire_rc_fit_placement) the placement
+# estimate still read the worst 100 data endpoints 0.19 to 0.23 ns above the
+# global route on average, the vias and pin access of short nets that no
+# per-um value holds, so placement repair aims that much higher.
+export SETUP_MARGIN       = 0.20
 
-# Regions of global placement: the interpolator east of the sample-buffer
-# column, and each survivor macro's DOUT registers and state chain in the
-# channel beside its pins (depth in um). Each region is sized from its
-# cells' area at its density, below PLACE_DENSITY to leave room for the
-# buffers and sizing of the repairs.
+# Regions of global placement: the interpolator's S2 cone east of the
+# sample-buffer column between the channel mouths, and each survivor macro's
+# DOUT registers and state chain in the channel beside its pins (depth in
+# um). Each region is sized from its cells' area at its density, below
+# PLACE_DENSITY to leave room for the buffers and sizing of the repairs.
 export SAMPLE_BUFFER_MACROS = u_sample_buffer*
 export SURVIVOR_MACROS      = u_traceback*
-export INTERPOLATOR_CELLS   = u_interpolator*
-export INTERPOLATOR_REGION_DENSITY = 0.55
+export S2_CONE_ENDS         = u_interpolator*
+export S2_REGION_DENSITY    = 0.50
 export TRACE_CHAIN_ENDS     = u_traceback*engine*
 export TRACE_REGION_DEPTH   = 20
 export TRACE_REGION_DENSITY = 0.50

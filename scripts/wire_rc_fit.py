@@ -15,6 +15,7 @@ correlate:     reads the endpoint slacks of wire_rc_data.tcl (slacks or
 """
 
 import argparse
+import fnmatch
 import re
 import sys
 import textwrap
@@ -249,10 +250,11 @@ def fit_placement(args):
     is_clock = numpy.array([net in clocks for net in nets])
     wired = lengths.sum(axis=1) > 0
 
-    # Capacitance per um is fitted to relative error, as in the layer fit.
-    # Resistance is fitted to the absolute totals, because the vias of short
-    # nets would otherwise set it and the long nets, whose resistance delays
-    # their loads, would read high.
+    # Both are fitted to the absolute totals by default. A per-um value cannot
+    # hold the vias and pin access of short nets, and fitted to relative
+    # error it set the long nets, whose wires delay their loads, too low: on
+    # the S2 cone trial the worst 100 data endpoints read +0.228 ns above the
+    # global route with absolute weights and +0.278 ns with the square root.
     cap_weight = cap ** (-args.weight / 2)
     res_weight = numpy.maximum(res, 1.0) ** (-args.res_weight / 2)
     wire = {}
@@ -270,10 +272,12 @@ def fit_placement(args):
     layers = {row[0]: (float(row[1]) * 1e3, float(row[2])) for row in blocks["wire_layers"]}
     vias = {row[0]: float(row[1]) * 1e3 for row in blocks["wire_vias"]}
     text = (f"Placement values fitted by scripts/wire_rc_fit.py (make wire_rc_fit_placement) to the "
-            f"global route estimate of {args.source} under the layer values above, per um of "
+            f"estimate of a new global route of {args.source} under the layer values above, per um of "
             f"horizontal and vertical Steiner length, so that placement repair sees the loads "
-            f"that the repair at global route will see. Capacitance is fitted with each net "
-            f"weighted by its value to the power -{args.weight / 2:g}, resistance to the totals.")
+            f"that the repair at global route will see. " +
+            ("Both are fitted to the totals, which the long nets govern." if args.weight == 0 else
+             f"Capacitance is fitted with each net weighted by its value to the power "
+             f"-{args.weight / 2:g}, resistance to the totals."))
     placement_header = ["# " + line for line in textwrap.wrap(text, 75)] + [""] + lines
     write_model(args, [layers[name][1] for name in LAYERS], [layers[name][0] for name in LAYERS],
                 [vias[name] for name in VIAS], wire, layer_header, placement_header)
@@ -353,9 +357,12 @@ def correlate(args):
     models = {name: read_slacks(folder / f"slacks_{name}.txt") for name in args.models}
     checks = [("max", "slow", "setup, slow"), ("max", "fast", "setup, fast"), ("min", "fast", "hold, fast")]
     for delay, corner, label in checks:
-        keys = sorted((key for key in extracted if key[:2] == (delay, corner)), key=extracted.get)
+        keys = sorted((key for key in extracted if key[:2] == (delay, corner)
+                       and not any(fnmatch.fnmatch(key[2], pattern) for pattern in args.exclude)),
+                      key=extracted.get)
         keys = [key for key in keys if all(key in slacks for slacks in models.values())]
-        print(f"\n{label}: {len(keys)} endpoints, estimated minus {args.reference} slack (ns)\n")
+        left_out = f", left out {' '.join(args.exclude)}" if args.exclude else ""
+        print(f"\n{label}: {len(keys)} endpoints{left_out}, estimated minus {args.reference} slack (ns)\n")
         header = f"{'endpoint':<64} {args.reference[:9]:>9}" + "".join(f" {name[-14:]:>14}" for name in args.models)
         print(header)
         for key in keys[:args.worst]:
@@ -400,13 +407,14 @@ def main():
     placing.add_argument("--source", required=True, help="name of the database, for the header")
     placing.add_argument("--base", required=True, help="model file whose layer values are kept")
     placing.add_argument("--model", required=True, help="wire model file to write")
-    placing.add_argument("--weight", type=float, default=0.5, help="capacitance: 0 absolute, 2 relative")
+    placing.add_argument("--weight", type=float, default=0.0, help="capacitance: 0 absolute, 2 relative")
     placing.add_argument("--res-weight", type=float, default=0.0, help="resistance: 0 absolute, 2 relative")
     correlation = commands.add_parser("correlate")
     correlation.add_argument("--data", required=True)
     correlation.add_argument("--models", nargs="+", required=True, help="slack file names, without slacks_")
     correlation.add_argument("--reference", default="extracted", help="slack file name of the reference")
     correlation.add_argument("--worst", type=int, default=20)
+    correlation.add_argument("--exclude", nargs="*", default=[], help="endpoint pin patterns left out")
     args = parser.parse_args()
     {"fit": fit, "fit_placement": fit_placement, "correlate": correlate}[args.command](args)
 
