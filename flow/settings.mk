@@ -148,11 +148,7 @@ export SPARE_FANOUT        = 8
 
 export PLACE_DENSITY      = 0.62
 export HOLD_MARGIN        = 0.03
-# With the fitted wire model (make wire_rc_fit_placement) the placement
-# estimate still read the worst 100 data endpoints 0.19 to 0.23 ns above the
-# global route on average, the vias and pin access of short nets that no
-# per-um value holds, so placement repair aims that much higher.
-export SETUP_MARGIN       = 0.20
+export SETUP_MARGIN       = 0.0
 
 # Regions of global placement: the interpolator's S2 cone east of the
 # sample-buffer column between the channel mouths, and each survivor macro's

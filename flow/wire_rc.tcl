@@ -8,27 +8,17 @@
 # nonnegative least squares fit of the extracted totals of every net to its
 # global route length on each layer and its via count, with each net weighted
 # by its extracted value to the power -0.25, so the values also hold the
-# detours of detailed routing. Capacitance is scaled per corner as sign-off
-# scales its extraction, resistance is not.
+# detours of detailed routing. The placement values are fitted to the Steiner
+# length alone. Capacitance is scaled per corner as sign-off scales its
+# extraction, resistance is not.
 
 # nets fitted: 56225 (1917 clock), left out unrouted: 25
 # tech LEF values, too few data: Metal1 TopMetal1 TopVia1
 # capacitance, global route  total  0.990  per net   +3.6% median   14.4% mean abs (longest tenth)
 # resistance, global route   total  0.998  per net   +9.2% median    9.1% mean abs (longest tenth)
+# capacitance, placement     total  0.977  per net   +2.5% median   15.0% mean abs (longest tenth)
+# resistance, placement      total  0.561  per net  -72.0% median   46.2% mean abs (longest tenth)
 # global route length per layer (mm): Metal1 0  Metal2 914  Metal3 1229  Metal4 359  Metal5 386  TopMetal1 10
-
-# Placement values fitted by scripts/wire_rc_fit.py (make
-# wire_rc_fit_placement) to the estimate of a new global route of the
-# database of the S2 cone trial (runs/place_150.rst) under the layer values
-# above, per um of horizontal and vertical Steiner length, so that placement
-# repair sees the loads that the repair at global route will see. Both are
-# fitted to the totals, which the long nets govern.
-
-# nets fitted: 59753 (2741 clock), left out unrouted or without wire: 0
-# capacitance, signal        total  1.007  per net   +0.6% median   10.7% mean abs (longest tenth)
-# resistance, signal         total  0.492  per net  -77.1% median   46.0% mean abs (longest tenth)
-# capacitance, clock         total  1.017  per net   +2.1% median   12.2% mean abs (longest tenth)
-# resistance, clock          total  0.602  per net  -59.7% median   33.3% mean abs (longest tenth)
 
 # Nominal values (kohm/um, pF/um, kohm per cut)
 #   layer        resistance     capacitance
@@ -48,11 +38,10 @@ set wire_vias {
     Via4         2.07927e-02
     TopVia1      4.00000e-03
 }
-#   net          horizontal                   vertical
-#                resistance   capacitance     resistance   capacitance
+#   net          resistance     capacitance
 set wire_placement {
-    signal       1.24154e-03  1.54756e-04     2.15759e-03  1.76850e-04
-    clock        2.21083e-03  1.31496e-04     1.90388e-03  1.83646e-04
+    signal       1.99900e-03    1.59265e-04
+    clock        2.47725e-03    1.37181e-04
 }
 
 #   corner       capacitance scale
@@ -74,8 +63,7 @@ foreach corner [sta::scenes] {
   foreach {via res} $wire_vias {
     set_layer_rc -corner $corner -via $via -resistance $res
   }
-  foreach {kind h_res h_cap v_res v_cap} $wire_placement {
-    set_wire_rc -corner $corner -$kind -h_resistance $h_res -h_capacitance [expr {$h_cap * $scale}] \
-      -v_resistance $v_res -v_capacitance [expr {$v_cap * $scale}]
+  foreach {kind res cap} $wire_placement {
+    set_wire_rc -corner $corner -$kind -resistance $res -capacitance [expr {$cap * $scale}]
   }
 }

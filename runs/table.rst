@@ -67,4 +67,10 @@ final, 1.4 71e9f3a      metal ECO      +0.057     not read   0.050     0        
 trial 150, dac2165      placement      -0.378     -2.388     0.026     not run     n/a    1,029,757    trial_150.rst
 trial 150, dac2165      clock tree     -0.231     -1.041     0.028     not run     n/a    1,075,747    trial_150.rst
 trial 150, dac2165      global route   -0.863     -14.695    0.050     0           n/a    1,080,528    trial_150.rst
+place 150, run 1        placement      -0.687     -5.989     0.032     not run     n/a    1,055,563    place_150.rst
+place 150, run 1        clock tree     -0.428     -14.230    0.030     not run     n/a    n/a          place_150.rst
+place 150, run 1        global route   -0.757     -28.766    0.006     0           n/a    1,098,033    place_150.rst
+place 150, run 3        placement      -0.360     -2.045     0.026     not run     n/a    1,050,169    place_150.rst
+place 150, run 5        placement      -0.777     -14.821    0.029     not run     n/a    1,055,814    place_150.rst
+place 150, run 5        global route   -1.003     -23.256    0.052     0           n/a    1,097,197    place_150.rst
 ======================  =============  =========  =========  ========  ==========  =====  ===========  =======================
