@@ -156,6 +156,19 @@ export PLACE_DENSITY      = 0.62
 export HOLD_MARGIN        = 0.03
 export SETUP_MARGIN       = 0.0
 
+# Regions of global placement: the interpolator's S2 cone east of the
+# sample-buffer column between the channel mouths, and each survivor macro's
+# DOUT registers and state chain in the channel beside its pins (depth in
+# um). Each region is sized from its cells' area at its density, below
+# PLACE_DENSITY to leave room for the buffers and sizing of the repairs.
+export SAMPLE_BUFFER_MACROS = u_sample_buffer*
+export SURVIVOR_MACROS      = u_traceback*
+export S2_CONE_ENDS         = u_interpolator*
+export S2_REGION_DENSITY    = 0.50
+export TRACE_CHAIN_ENDS     = u_traceback*engine*
+export TRACE_REGION_DEPTH   = 20
+export TRACE_REGION_DENSITY = 0.50
+
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------

@@ -69,4 +69,10 @@ trial 150, dac2165      clock tree     -0.231     -1.041     0.028     not run  
 trial 150, dac2165      global route   -0.863     -14.695    0.050     0           n/a    1,080,528    trial_150.rst
 traceback, 48e4029      global route   -0.604     -6.441     0.054     0           n/a    1,077,471    traceback_150.rst
 tree 150, 10180fa       clock tree     -0.028     -0.091     0.017     not run     n/a    1,075,016    tree_150.rst
+place 150, run 1        placement      -0.687     -5.989     0.032     not run     n/a    1,055,563    place_150.rst
+place 150, run 1        clock tree     -0.428     -14.230    0.030     not run     n/a    n/a          place_150.rst
+place 150, run 1        global route   -0.757     -28.766    0.006     0           n/a    1,098,033    place_150.rst
+place 150, run 3        placement      -0.360     -2.045     0.026     not run     n/a    1,050,169    place_150.rst
+place 150, run 5        placement      -0.777     -14.821    0.029     not run     n/a    1,055,814    place_150.rst
+place 150, run 5        global route   -1.003     -23.256    0.052     0           n/a    1,097,197    place_150.rst
 ======================  =============  =========  =========  ========  ==========  =====  ===========  =======================
