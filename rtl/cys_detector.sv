@@ -494,6 +494,8 @@ module cys_detector
     .best_sine      (s8_best_sine),
     .mid_i          (s8_mid_i),
     .mid_q          (s8_mid_q),
+    .best_ahead     (s9_context.best),
+    .imag01_ahead   (s9_imag01),
     .valid          (s10_token.valid),
     .channel        (s10_token.channel),
     .best           (s10_context.best),

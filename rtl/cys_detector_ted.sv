@@ -15,6 +15,10 @@ module cys_detector_ted
   input  logic signed [DET_BITS-1:0]                  mid_i,
   input  logic signed [DET_BITS-1:0]                  mid_q,
 
+  // S9 previous best state and rotated outputs, for the bias term
+  input  logic [STATE_BITS-1:0]                       best_ahead,
+  input  logic [NUM_STATES-1:0][BRANCH_BITS-1:0]      imag01_ahead,
+
   // S10 decisions and rotated outputs
   input  logic                                        valid,
   input  logic [2:0]                                  channel,
@@ -36,9 +40,10 @@ module cys_detector_ted
 );
 
   localparam int K             = STATE_BITS;
-  localparam int WEIGHT_BITS   = SINCOS_BITS + 1;
-  localparam int WEIGHT_DIGITS = (WEIGHT_BITS + 1) / 2;
-  localparam int RAW_BITS      = DET_BITS + WEIGHT_BITS + 2;
+  localparam int SINCOS_DIGITS = (SINCOS_BITS + 1) / 2;
+  localparam int MID_BITS      = DET_BITS + 1;
+  localparam int RAW_BITS      = DET_BITS + SINCOS_BITS + 3;
+  localparam int BIAS_BITS     = BRANCH_BITS + 5;
 
   function automatic logic greater(input logic [METRIC_BITS-1:0] a,
                                    input logic [METRIC_BITS-1:0] b);
@@ -47,44 +52,63 @@ module cys_detector_ted
     return (difference != '0) && !difference[METRIC_BITS-1];
   endfunction
 
+  // Kogge-Stone sum of two words and a carry, written out gate by gate so
+  // that synthesis keeps the parallel carries
+  function automatic logic [RAW_BITS-1:0] prefix_sum(input logic [RAW_BITS-1:0] a,
+                                                     input logic [RAW_BITS-1:0] b,
+                                                     input logic                carry_in);
+    logic [RAW_BITS-1:0] half;
+    logic [RAW_BITS-1:0] g;
+    logic [RAW_BITS-1:0] p;
+    half = a ^ b;
+    g    = a & b;
+    p    = half;
+    g[0] = g[0] | (p[0] & carry_in);
+    for (int span = 1; span < RAW_BITS; span = 2 * span) begin
+      for (int i = RAW_BITS - 1; i >= span; i--) begin
+        g[i] = g[i] | (p[i] & g[i - span]);
+        p[i] = p[i] & p[i - span];
+      end
+    end
+    return half ^ {g[RAW_BITS-2:0], carry_in};
+  endfunction
+
   // ---------------------------------------------------------------------------
-  // S8 weights
+  // S8 multipliers and midpoint sums
   // ---------------------------------------------------------------------------
 
-  // Re{ym exp(-j phase) (1 + j ahat)} is a two-term dot product with the
-  // weights c + s and c - s in either order. Both orders are formed at S9,
-  // ahead of the decision, so S10 and S11 only add, saturate and select.
-  logic signed [WEIGHT_BITS-1:0]     cosine_plus_sine;
-  logic signed [WEIGHT_BITS-1:0]     cosine_minus_sine;
-  logic [WEIGHT_DIGITS-1:0][2:0]     plus_digits;
-  logic [WEIGHT_DIGITS-1:0][2:0]     minus_digits;
-  logic [WEIGHT_DIGITS-1:0][2:0]     s9_plus_digits;
-  logic [WEIGHT_DIGITS-1:0][2:0]     s9_minus_digits;
-  logic signed [DET_BITS-1:0]        s9_mid_i;
-  logic signed [DET_BITS-1:0]        s9_mid_q;
-
-  assign cosine_plus_sine  = WEIGHT_BITS'(best_cosine) + WEIGHT_BITS'(best_sine);
-  assign cosine_minus_sine = WEIGHT_BITS'(best_cosine) - WEIGHT_BITS'(best_sine);
+  // Re{ym exp(-j phase) (1 + j ahat)} is ym_i (c + s) - ym_q (c - s) for
+  // ahat = +1 and ym_i (c - s) + ym_q (c + s) for ahat = -1. Both are formed
+  // as c (ym_i - ym_q) + s (ym_i + ym_q) and c (ym_i + ym_q) - s (ym_i - ym_q)
+  // instead, which take four Booth digits of the sine and cosine where the
+  // weights c + s and c - s would take five. Both signs are formed at S9,
+  // ahead of the decision.
+  logic [SINCOS_DIGITS-1:0][2:0] cosine_digits;
+  logic [SINCOS_DIGITS-1:0][2:0] sine_digits;
+  logic [SINCOS_DIGITS-1:0][2:0] s9_cosine_digits;
+  logic [SINCOS_DIGITS-1:0][2:0] s9_sine_digits;
+  logic signed [MID_BITS-1:0]    s9_mid_difference;
+  logic signed [MID_BITS-1:0]    s9_mid_total;
 
   cys_detector_booth #(
-    .B_BITS (WEIGHT_BITS)
-  ) u_plus (
-    .b      (cosine_plus_sine),
-    .digits (plus_digits)
+    .B_BITS (SINCOS_BITS)
+  ) u_cosine (
+    .b      (best_cosine),
+    .digits (cosine_digits)
   );
 
   cys_detector_booth #(
-    .B_BITS (WEIGHT_BITS)
-  ) u_minus (
-    .b      (cosine_minus_sine),
-    .digits (minus_digits)
+    .B_BITS (SINCOS_BITS)
+  ) u_sine (
+    .b      (best_sine),
+    .digits (sine_digits)
   );
 
   always_ff @(posedge clk) begin
-    s9_plus_digits  <= plus_digits;
-    s9_minus_digits <= minus_digits;
-    s9_mid_i        <= mid_i;
-    s9_mid_q        <= mid_q;
+    s9_cosine_digits  <= cosine_digits;
+    s9_sine_digits    <= sine_digits;
+    s9_mid_difference <= MID_BITS'(mid_i) - MID_BITS'(mid_q);
+    s9_mid_total      <= MID_BITS'(mid_i) + MID_BITS'(mid_q);
   end
 
   // ---------------------------------------------------------------------------
@@ -96,42 +120,74 @@ module cys_detector_ted
   logic signed [RAW_BITS-1:0] s10_product_positive;
   logic signed [RAW_BITS-1:0] s10_product_negative;
 
-  // ahat = +1: ym_i (c + s) - ym_q (c - s)
+  // ahat = +1: c (ym_i - ym_q) + s (ym_i + ym_q)
   cys_detector_dot #(
-    .A_BITS   (DET_BITS),
-    .B_BITS   (WEIGHT_BITS),
-    .SUM_BITS (RAW_BITS),
-    .SUBTRACT (1'b1)
+    .A_BITS   (MID_BITS),
+    .B_BITS   (SINCOS_BITS),
+    .SUM_BITS (RAW_BITS)
   ) u_positive (
-    .a0      (s9_mid_i),
-    .digits0 (s9_plus_digits),
-    .a1      (s9_mid_q),
-    .digits1 (s9_minus_digits),
+    .a0      (s9_mid_difference),
+    .digits0 (s9_cosine_digits),
+    .a1      (s9_mid_total),
+    .digits1 (s9_sine_digits),
     .addend0 (1'b0),
     .addend1 (1'b0),
     .addend2 (1'b0),
     .sum     (product_positive)
   );
 
-  // ahat = -1: ym_i (c - s) + ym_q (c + s)
+  // ahat = -1: c (ym_i + ym_q) - s (ym_i - ym_q)
   cys_detector_dot #(
-    .A_BITS   (DET_BITS),
-    .B_BITS   (WEIGHT_BITS),
-    .SUM_BITS (RAW_BITS)
+    .A_BITS   (MID_BITS),
+    .B_BITS   (SINCOS_BITS),
+    .SUM_BITS (RAW_BITS),
+    .SUBTRACT (1'b1)
   ) u_negative (
-    .a0      (s9_mid_i),
-    .digits0 (s9_minus_digits),
-    .a1      (s9_mid_q),
-    .digits1 (s9_plus_digits),
+    .a0      (s9_mid_total),
+    .digits0 (s9_cosine_digits),
+    .a1      (s9_mid_difference),
+    .digits1 (s9_sine_digits),
     .addend0 (1'b0),
     .addend1 (1'b0),
     .addend2 (1'b0),
     .sum     (product_negative)
   );
 
+  // ---------------------------------------------------------------------------
+  // S9 bias term of the previous best state
+  // ---------------------------------------------------------------------------
+
+  // The D0 filter also sees the D1 part of the signal, which biases the
+  // midpoint on every transition. 21/64 of the decided on-time amplitude
+  // (TED_KAPPA) cancels it and leaves the S-curve without a mean while the
+  // timing slips. With alpha nonzero the decided amplitude is ahat times the
+  // imaginary part, so the bias is added for one sign and subtracted for the
+  // other. 21 imag is formed here, so S10 only adds.
+  localparam int KAPPA_SHIFT = ROT_SHIFT - 6;
+
+  logic signed [BRANCH_BITS-1:0] imag_ahead;
+  logic [BIAS_BITS-1:0]          bias_sum;
+  logic [BIAS_BITS-1:0]          bias_carry;
+  logic signed [BIAS_BITS-1:0]   s10_bias;
+
+  assign imag_ahead = imag01_ahead[best_ahead];
+
+  // 21 imag = 16 imag + 4 imag + imag, one carry-save row and one adder
+  always_comb begin
+    logic [BIAS_BITS-1:0] sixteen;
+    logic [BIAS_BITS-1:0] four;
+    logic [BIAS_BITS-1:0] once;
+    sixteen    = BIAS_BITS'(imag_ahead) << 4;
+    four       = BIAS_BITS'(imag_ahead) << 2;
+    once       = BIAS_BITS'(imag_ahead);
+    bias_sum   = sixteen ^ four ^ once;
+    bias_carry = ((sixteen & four) | (sixteen & once) | (four & once)) << 1;
+  end
+
   always_ff @(posedge clk) begin
     s10_product_positive <= product_positive;
     s10_product_negative <= product_negative;
+    s10_bias             <= BIAS_BITS'(prefix_sum(RAW_BITS'(bias_sum), RAW_BITS'(bias_carry), 1'b0));
   end
 
   // ---------------------------------------------------------------------------
@@ -182,35 +238,22 @@ module cys_detector_ted
   // S10 error for both signs
   // ---------------------------------------------------------------------------
 
-  // The D0 filter also sees the D1 part of the signal, which biases the
-  // midpoint on every transition. 21/64 of the decided on-time amplitude
-  // (TED_KAPPA) cancels it and leaves the S-curve without a mean while the
-  // timing slips. With alpha nonzero the decided amplitude is ahat times the
-  // imaginary part, so the bias is added for one sign and subtracted for the
-  // other.
-  localparam int KAPPA_SHIFT = ROT_SHIFT - 6;
-
+  // The error saturates where the bits above TED_BITS after the shift are not
+  // all copies of its sign.
   function automatic logic signed [TED_BITS-1:0] saturate(input logic signed [RAW_BITS-1:0] raw);
-    logic signed [RAW_BITS-1:0] scaled;
-    scaled = raw >>> TED_SHIFT;
-    if (scaled > RAW_BITS'((1 << (TED_BITS - 1)) - 1)) begin
-      return {1'b0, {(TED_BITS - 1){1'b1}}};
-    end else if (scaled < -RAW_BITS'(1 << (TED_BITS - 1))) begin
-      return {1'b1, {(TED_BITS - 1){1'b0}}};
+    logic [RAW_BITS-TED_SHIFT-TED_BITS:0] upper;
+    upper = raw[RAW_BITS-1:TED_SHIFT+TED_BITS-1];
+    if (upper != '0 && upper != '1) begin
+      return {raw[RAW_BITS-1], {(TED_BITS - 1){!raw[RAW_BITS-1]}}};
     end
-    return scaled[TED_BITS-1:0];
+    return raw[TED_SHIFT +: TED_BITS];
   endfunction
 
-  // 42 imag = 32 imag + 8 imag + 2 imag
-  logic signed [RAW_BITS-1:0] imag_wide;
   logic signed [RAW_BITS-1:0] raw_positive;
   logic signed [RAW_BITS-1:0] raw_negative;
 
-  assign imag_wide    = RAW_BITS'(best_imag);
-  assign raw_positive = s10_product_positive + (imag_wide <<< (4 + KAPPA_SHIFT))
-                      + (imag_wide <<< (2 + KAPPA_SHIFT)) + (imag_wide <<< KAPPA_SHIFT);
-  assign raw_negative = s10_product_negative - (imag_wide <<< (4 + KAPPA_SHIFT))
-                      - (imag_wide <<< (2 + KAPPA_SHIFT)) - (imag_wide <<< KAPPA_SHIFT);
+  assign raw_positive = prefix_sum(s10_product_positive, RAW_BITS'(s10_bias) << KAPPA_SHIFT, 1'b0);
+  assign raw_negative = prefix_sum(s10_product_negative, ~(RAW_BITS'(s10_bias) << KAPPA_SHIFT), 1'b1);
 
   logic                       s11_valid;
   logic [2:0]                 s11_channel;
