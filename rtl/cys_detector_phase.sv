@@ -12,6 +12,27 @@ module cys_detector_phase
   output logic [PHASE_BITS-1:0]         phase_next
 );
 
+  // Kogge-Stone sum of two words and a carry, written out gate by gate so
+  // that synthesis keeps the parallel carries
+  function automatic logic [PHASE_BITS-1:0] prefix_sum(input logic [PHASE_BITS-1:0] a,
+                                                       input logic [PHASE_BITS-1:0] b,
+                                                       input logic                  carry_in);
+    logic [PHASE_BITS-1:0] half;
+    logic [PHASE_BITS-1:0] g;
+    logic [PHASE_BITS-1:0] p;
+    half = a ^ b;
+    g    = a & b;
+    p    = half;
+    g[0] = g[0] | (p[0] & carry_in);
+    for (int span = 1; span < PHASE_BITS; span = 2 * span) begin
+      for (int i = PHASE_BITS - 1; i >= span; i--) begin
+        g[i] = g[i] | (p[i] & g[i - span]);
+        p[i] = p[i] & p[i - span];
+      end
+    end
+    return half ^ {g[PHASE_BITS-2:0], carry_in};
+  endfunction
+
   logic signed [15:0]    error;
   logic signed [15:0]    step;
   logic                  round_up;
@@ -22,7 +43,6 @@ module cys_detector_phase
   assign step     = error >>> shift;
   assign round_up = (shift != 4'd0) && error[shift - 4'd1];
 
-  assign phase_next = valid ? phase_base + step[PHASE_BITS-1:0] + PHASE_BITS'(round_up)
-                            : phase_base;
+  assign phase_next = valid ? prefix_sum(phase_base, step[PHASE_BITS-1:0], round_up) : phase_base;
 
 endmodule
