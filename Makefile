@@ -66,6 +66,7 @@ mbist_faults_bad:
 -include scripts/tree.mk
 -include scripts/equiv_traceback.mk
 -include scripts/equiv_front.mk
+-include scripts/equiv_detector.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off
