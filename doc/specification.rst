@@ -462,14 +462,16 @@ that starts in cycle t falls in cycle t+n.
        registered as Booth digits, restart context
    * - S8
      - detector R1
-     - rotation, Booth digits of the previous best state's c + s and c - s
+     - rotation, Booth digits of the previous best state's cosine and sine, midpoint
+       difference and sum
    * - S9
      - detector R2
-     - branch metrics and candidates, both signs of the timing error product
+     - branch metrics and candidates, both signs of the timing error product, bias
+       term of the previous best state
    * - S10
      - detector R3
-     - add-compare-select, phase errors, timing error decision, bias term and
-       saturation of both timing errors
+     - add-compare-select, phase errors, timing error decision, bias added to both
+       timing errors and both saturated
    * - S11
      - detector R4
      - phase update, timing error selected (valid during S12), first level of the
@@ -502,7 +504,7 @@ R0     S7     scaling of y0, y0 + y1 and ym, sine and cosine of each state's pha
               Booth digits, restart context inserted
 R1     S8     rotation by each state's phase
 R2     S9     branch metrics and the two candidate metrics of each state, timing error
-              products for both decisions of the previous best state
+              products for both decisions of the previous best state, bias term
 R3     S10    add-compare-select, decision bits, phase error of each state, timing error
               decision, bias and saturation
 R4     S11    phase update, timing error selected, first level of the best-state search
