@@ -33,6 +33,41 @@ check_clocks:
 	exit $$status
 
 # ---------------------------------------------------------------------------
+# Grid estimate before routing
+# ---------------------------------------------------------------------------
+
+# The drop and supply currents of a placed database at the grade's power,
+# fed at the five taps, judged by the electromigration check against the
+# same database. Cell power is the timer's own estimate scaled to the power
+# target, with the workload's activity where POWER_ACTIVITY names it.
+GRID_EM_DB       ?= $(FLOW_DIR)/place/$(TOP).odb
+GRID_EM_OUT      ?= build/grid_em
+GRID_EM_POWER_MW ?= 136.0
+GRID_EM_VOLTS    ?= 1.2
+GRID_EM_TAPS     ?= $(FLOW_DIR)/grid/taps.rpt
+POWER_ACTIVITY   ?= build/signoff/full/activity/activity.tcl
+# Shares of the workload power by kind of cell (mW), from the power check of
+# the 1.2 sign-off (runs/budget_1p3.rst): macros, clock tree cells, clock
+# gates, flops behind a clock gate and the others, and the logic
+GRID_EM_SHARES   ?= sram_2p 22.668 sram_1p 2.910 clock_tree 28.447 clock_gate 0.550 gated_flop 0.176 \
+                    flop 59.755 logic 21.510
+
+.PHONY: grid_em
+
+grid_em:
+	@mkdir -p $(GRID_EM_OUT)
+	@for step in power solve; do \
+	  GRID_EM_STEP=$$step GRID_EM_DB=$(GRID_EM_DB) GRID_EM_OUT=$(GRID_EM_OUT) GRID_EM_POWER_MW=$(GRID_EM_POWER_MW) \
+	  GRID_EM_VOLTS=$(GRID_EM_VOLTS) GRID_EM_TAPS=$(GRID_EM_TAPS) GRID_EM_SHARES="$(GRID_EM_SHARES)" POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/grid_em.tcl > $(GRID_EM_OUT)/$$step.log 2>&1 || \
+	  { tail -n 20 $(GRID_EM_OUT)/$$step.log; exit 1; }; \
+	  grep '^grid_em:' $(GRID_EM_OUT)/$$step.log; \
+	done
+	openroad -no_init -no_splash -threads $(THREADS) -exit -python scripts/check_em.py $(TECH_LEF) $(GRID_EM_DB) \
+	  $(GRID_EM_OUT)/VDD.current.csv $(GRID_EM_OUT)/VSS.current.csv | tee $(GRID_EM_OUT)/check_em.log; \
+	  exit $${PIPESTATUS[0]}
+
+# ---------------------------------------------------------------------------
 # Bad inputs
 # ---------------------------------------------------------------------------
 
