@@ -222,6 +222,120 @@ foreach point $tap_points half $::env(TAP_WINDOWS) {
     [expr {double($x) / $dbu}] [lindex $report 0] [lindex $report 2] [lindex $report 1] [lindex $report 3]]
 }
 
+# Metal5 of a net that overlaps a box, stripes and via pads alike, as
+# {x0 y0 x1 y1}
+proc metal5_boxes {net x0 x1 y0 y1} {
+  set found {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      set boxes {}
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        lassign [$sbox getViaXY] x y
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [$layer getName] eq "Metal5"} {
+            lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          }
+        }
+      } elseif {[[$sbox getTechLayer] getName] eq "Metal5"} {
+        lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$bx1 > $x0 && $bx0 < $x1 && $by1 > $y0 && $by0 < $y1} {
+          lappend found $box
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Lowest and highest supply Metal5 whose middle lies over a channel's rows,
+# as the edge and its net, bottom first
+proc channel_metal5 {x0 x1 y0 y1} {
+  global block
+  set bottom ""
+  set top ""
+  foreach net {VDD VSS} {
+    foreach box [metal5_boxes [$block findNet $net] $x0 $x1 $y0 $y1] {
+      lassign $box bx0 by0 bx1 by1
+      set middle [expr {($by0 + $by1) / 2}]
+      if {$middle < $y0 || $middle > $y1} {
+        continue
+      }
+      if {$bottom eq "" || $by0 < [lindex $bottom 0]} {
+        set bottom [list $by0 $net]
+      }
+      if {$top eq "" || $by1 > [lindex $top 0]} {
+        set top [list $by1 $net]
+      }
+    }
+  }
+  return [concat $bottom $top]
+}
+
+# Stripe of one net from x0 to x1 and y0 to y1 with a via array on every
+# TopMetal1 stripe of the net that it spans. A rail stack's own TopVia1
+# under the array gives way to it.
+proc add_band_stripe {net x0 x1 y0 y1} {
+  global metal5 wide_via block m5_wide_space
+
+  # A TopMetal1 stripe of the net that the west end cuts is taken in whole
+  # where no Metal5 of the other net lies in the way, so that the stripe
+  # also carries current west of the halo.
+  set other [$block findNet [expr {[$net getName] eq "VDD" ? "VSS" : "VDD"}]]
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "TopMetal1" && [$sbox xMin] < $x0 &&
+          [$sbox xMax] > $x0 && [$sbox yMin] < $y0 && [$sbox yMax] > $y1 &&
+          ![llength [metal5_boxes $other [expr {[$sbox xMin] - $m5_wide_space}] $x0 \
+            [expr {$y0 - $m5_wide_space}] [expr {$y1 + $m5_wide_space}]]]} {
+        set x0 [$sbox xMin]
+      }
+    }
+  }
+
+  set wire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $wire $metal5 $x0 $y0 $x1 $y1 STRIPE
+  set crossings {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "TopMetal1" && [$sbox xMin] >= $x0 &&
+          [$sbox xMax] <= $x1 && [$sbox yMin] < $y0 && [$sbox yMax] > $y1} {
+        lappend crossings [list [$sbox xMin] [$sbox xMax]]
+      }
+    }
+  }
+  set replaced {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] && [via_bottom $sbox] eq "Metal5"} {
+        lassign [$sbox getViaXY] x y
+        foreach crossing $crossings {
+          if {$x >= [lindex $crossing 0] && $x <= [lindex $crossing 1] && $y >= $y0 && $y <= $y1} {
+            lappend replaced $sbox
+          }
+        }
+      }
+    }
+  }
+  foreach sbox $replaced {
+    odb::dbSBox_destroy $sbox
+  }
+  foreach crossing $crossings {
+    odb::dbSBox_create $wire $wide_via [expr {([lindex $crossing 0] + [lindex $crossing 1]) / 2}] \
+      [expr {($y0 + $y1) / 2}] STRIPE
+  }
+}
+
+set m5_wide_space [expr {round($::env(CHANNEL_M5_SPACING) * $dbu)}]
+
 # Column channels: the rows between two macros of the west column carry the
 # first tap's current to the input strip, so their Metal5 is widened from the
 # core's west edge to the first tap's stripe pair.
@@ -231,7 +345,7 @@ set column    {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[[$inst getMaster] isBlock] && [$box xMin] < $column_x1 && [$box xMax] > $column_x1} {
-    lappend column [list [$box yMin] [$box yMax]]
+    lappend column [list [$box yMin] [$box yMax] [$box xMin]]
   }
 }
 set column [lsort -integer -index 0 $column]
@@ -247,6 +361,32 @@ foreach lower [lrange $column 0 end-1] upper [lrange $column 1 end] {
   }
   puts [format "channel %.2f to %.2f: %d Metal5 stripes widened" \
     [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}] $widened]
+
+  # Halo bands. At the grade's power the widened rows alone leave the rails
+  # at the channel's west end too little margin, and their stripes are as
+  # wide as the rails' via stacks allow. More stripes of the same width go
+  # into the macro halos below and above the rows, where no rail or via
+  # stack lies, from the column's halo edge to the first tap's stripe pair,
+  # alternating nets outwards from the rows' outer stripes.
+  set x0 [expr {min([lindex $lower 2], [lindex $upper 2]) - $halo}]
+  set inner [channel_metal5 $x0 $column_x1 $y0 $y1]
+  set added 0
+  foreach {edge limit step} [list [lindex $inner 0] [lindex $lower 1] -1 [lindex $inner 2] [lindex $upper 0] 1] \
+          net [list [expr {[lindex $inner 1] eq "VDD" ? "VSS" : "VDD"}] [expr {[lindex $inner 3] eq "VDD" ? "VSS" : "VDD"}]] {
+    for {set n 0} {$n < $::env(CHANNEL_BAND_STRIPES)} {incr n} {
+      set near [expr {$edge + $step * $m5_wide_space}]
+      set far  [expr {$near + $step * $tap_width}]
+      if {$step * ($far - $limit) > 0} {
+        break
+      }
+      add_band_stripe [$block findNet $net] $x0 $column_x1 [expr {min($near, $far)}] [expr {max($near, $far)}]
+      incr added
+      set edge $far
+      set net [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+    }
+  }
+  puts [format "channel %.2f to %.2f: %d Metal5 stripes added in the halos" \
+    [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}] $added]
 }
 
 # Keep-out edge: the TopMetal1 stripes under the keep-out stop at its south

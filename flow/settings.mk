@@ -115,6 +115,10 @@ export TAP_M5_PITCHES     = 3
 # Band of wide Metal5 below the keep-out's south edge: four pitches, so that
 # the current around its corner is shared by four stripes of each net
 export KEEPOUT_M5_HEIGHT  = 96
+# Wide stripes added in the macro halos on either side of each column
+# channel's rows, and their spacing (the Metal5 rule at 6.4 um width)
+export CHANNEL_BAND_STRIPES = 2
+export CHANNEL_M5_SPACING  = 0.24
 
 # ---------------------------------------------------------------------------
 # Scan
