@@ -291,6 +291,68 @@ foreach x $gx y $gy {
   lappend final_y $cy
 }
 
+# ---------------------------------------------------------------------------
+# Control areas
+# ---------------------------------------------------------------------------
+
+# Most later changes land in the register files, the bridges and the output
+# unit's control, so more groups go into their areas. Each new group goes
+# farthest first to the area's row point that lies farthest from every
+# group so far, until the set number is placed.
+proc in_areas {x y areas} {
+  foreach {x0 y0 x1 y1} $areas {
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc area_points {step every areas} {
+  lassign [row_points $step $every] xs ys
+  set inside_x {}
+  set inside_y {}
+  foreach x $xs y $ys {
+    if {[in_areas $x $y $areas]} {
+      lappend inside_x $x
+      lappend inside_y $y
+    }
+  }
+  return [list $inside_x $inside_y]
+}
+
+set areas $::env(SPARE_AREAS)
+lassign [area_points 5.0 2 $areas] xs ys
+set distances [lmap {index distance} [nearest_groups $xs $ys $final_x $final_y] {set distance}]
+for {set n 0} {$n < $::env(SPARE_AREA_GROUPS)} {incr n} {
+  set far [lsearch -exact -real $distances [tcl::mathfunc::max {*}$distances]]
+  lassign [nearest_spot [lindex $xs $far] [lindex $ys $far] $spots $width $rows] x y bottom left
+  set spots [take_block $spots $bottom $left $width $rows]
+  lappend places [list $bottom $left]
+  lappend final_x $x
+  lappend final_y $y
+  set distances [lmap old $distances {index distance} [nearest_groups $xs $ys [list $x] [list $y]] {
+    expr {min($old, $distance)}
+  }]
+}
+
+lassign [area_points 2.0 1 $areas] xs ys
+set area_farthest 0.0
+set point 0
+foreach {index distance} [nearest_groups $xs $ys $final_x $final_y] {
+  if {$distance > $area_farthest} {
+    set area_farthest $distance
+    set far_point $point
+  }
+  incr point
+}
+puts [format "spare areas: %d groups added, farthest area point %.1f um from a group, at %.1f %.1f um" \
+  $::env(SPARE_AREA_GROUPS) $area_farthest [lindex $xs $far_point] [lindex $ys $far_point]]
+if {$area_farthest > $::env(SPARE_AREA_REACH)} {
+  error "spares: a point of the control areas lies [format %.1f $area_farthest] um from every group,\
+    over $::env(SPARE_AREA_REACH) um"
+}
+
 lassign [row_points 2.0 1] xs ys
 set farthest 0.0
 set point 0
@@ -371,6 +433,105 @@ foreach place $places {
   }
   incr group
 }
+
+# ---------------------------------------------------------------------------
+# Metal2 over the spares
+# ---------------------------------------------------------------------------
+
+# Rectangles of a box less its holes, as {x0 y0 x1 y1}: bands between the
+# holes' edges, and a band's pieces joined to the band below when they match
+proc box_less_holes {box holes} {
+  lassign $box bx0 by0 bx1 by1
+  set edges [list $by0 $by1]
+  foreach hole $holes {
+    lappend edges [expr {max($by0, min($by1, [lindex $hole 1]))}] [expr {max($by0, min($by1, [lindex $hole 3]))}]
+  }
+  set edges [lsort -integer -unique $edges]
+  set rects {}
+  set open {}
+  foreach y0 [lrange $edges 0 end-1] y1 [lrange $edges 1 end] {
+    set cuts {}
+    foreach hole $holes {
+      lassign $hole hx0 hy0 hx1 hy1
+      if {$hy0 < $y1 && $hy1 > $y0} {
+        lappend cuts [list [expr {max($bx0, $hx0)}] [expr {min($bx1, $hx1)}]]
+      }
+    }
+    set pieces {}
+    set x $bx0
+    foreach cut [lsort -integer -index 0 $cuts] {
+      lassign $cut cx0 cx1
+      if {$cx0 > $x} {
+        lappend pieces [list $x $cx0]
+      }
+      set x [expr {max($x, $cx1)}]
+    }
+    if {$x < $bx1} {
+      lappend pieces [list $x $bx1]
+    }
+    set next {}
+    foreach piece $pieces {
+      set found ""
+      foreach entry $open {
+        if {[lrange $entry 0 1] eq $piece && [lindex $entry 3] == $y0} {
+          set found $entry
+        }
+      }
+      if {$found ne ""} {
+        lappend next [list {*}$piece [lindex $found 2] $y1]
+      } else {
+        lappend next [list {*}$piece $y0 $y1]
+      }
+    }
+    foreach entry $open {
+      if {[lsearch -exact $next [list {*}[lrange $entry 0 1] [lindex $entry 2] $y1]] < 0} {
+        lappend rects [list [lindex $entry 0] [lindex $entry 2] [lindex $entry 1] [lindex $entry 3]]
+      }
+    }
+    set open $next
+  }
+  foreach entry $open {
+    lappend rects [list [lindex $entry 0] [lindex $entry 2] [lindex $entry 1] [lindex $entry 3]]
+  }
+  return $rects
+}
+
+# Metal2 is obstructed over every spare cell but a clearing around each pin
+# that is wired now, so that no other net can run over a spare's pins and a
+# metal-only change finds them free. The change removes the obstructions of
+# the cells that it uses before it routes. The clearing leaves room for a
+# via, its Metal2 and the spacing to the obstruction, and the rails' via
+# stacks stay clear of it. The obstructions take the layer's minimum width
+# for their spacing rule, so that a clearing needs only the least spacing.
+set tech     [$db getTech]
+set layer    [$tech findLayer $::env(SPARE_OBSTRUCTION_LAYER)]
+lassign $::env(SPARE_PIN_CLEARANCE) clear_x clear_y
+set clear_x  [expr {round($clear_x * $dbu)}]
+set clear_y  [expr {round($clear_y * $dbu)}]
+set rail     [expr {round($::env(SPARE_RAIL_CLEARANCE) * $dbu)}]
+set obstructions 0
+foreach inst [$block getInsts] {
+  if {![string match ${prefix}_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set holes {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    lappend holes [list [expr {[$pin xMin] - $clear_x}] [expr {[$pin yMin] - $clear_y}] \
+      [expr {[$pin xMax] + $clear_x}] [expr {[$pin yMax] + $clear_y}]]
+  }
+  set area [list [$box xMin] [expr {[$box yMin] + $rail}] [$box xMax] [expr {[$box yMax] - $rail}]]
+  foreach rect [box_less_holes $area $holes] {
+    set obstruction [odb::dbObstruction_create $block $layer {*}$rect]
+    $obstruction setEffectiveWidth [$layer getWidth]
+    incr obstructions
+  }
+}
+puts "spare obstructions: $obstructions on $::env(SPARE_OBSTRUCTION_LAYER)"
 
 # Supplies go first, since global connection skips dont_touch cells
 connect_supplies

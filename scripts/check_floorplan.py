@@ -164,13 +164,17 @@ def check_keepout(block, dbu, keepout):
             covered = True
     if not covered:
         fail("keep-out: no placement blockage covers it")
+    # The spares' Metal2 obstructions lie south-west of the keep-out too, so
+    # a blockage must also reach its north-east corner
     levels = range(tech.findLayer(ROUTING_LAYERS[0]).getRoutingLevel() - 1,
                    tech.findLayer(ROUTING_LAYERS[1]).getRoutingLevel() + 1)
     for level in levels:
         layer = tech.findRoutingLayer(level)
         if not any(obstruction.getBBox().getTechLayer() == layer and
                    box_um(obstruction.getBBox(), dbu)[0] <= keepout[0] + 0.01 and
-                   box_um(obstruction.getBBox(), dbu)[1] <= keepout[1] + 0.01
+                   box_um(obstruction.getBBox(), dbu)[1] <= keepout[1] + 0.01 and
+                   box_um(obstruction.getBBox(), dbu)[2] >= keepout[2] - 0.01 and
+                   box_um(obstruction.getBBox(), dbu)[3] >= keepout[3] - 0.01
                    for obstruction in block.getObstructions()):
             fail(f"keep-out: no routing blockage on {layer.getName()}")
 

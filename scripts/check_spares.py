@@ -2,10 +2,11 @@
 # check_spares.py   Spare cell groups against the flow's settings
 # ---------------------------------------------------------------------------
 
+import fnmatch
 import math
 import re
 import sys
-from collections import defaultdict
+from collections import defaultdict, deque
 
 import odb
 
@@ -29,7 +30,9 @@ def read_settings(path):
         if match:
             settings[match.group(1)] = match.group(2).split()
     needed = ["SPARE_PREFIX", "SPARE_CELLS", "SPARE_CLOCK_GATE", "SPARE_GROUPS", "SPARE_REACH",
-              "SPARE_FANOUT", "TIE_LOW", "TIE_HIGH", "MACRO_HALO"]
+              "SPARE_FANOUT", "TIE_LOW", "TIE_HIGH", "MACRO_HALO", "SPARE_AREAS", "SPARE_AREA_GROUPS",
+              "SPARE_AREA_REACH", "SPARE_AREA_CELLS", "SPARE_OBSTRUCTION_LAYER", "SPARE_CLOCK_NEIGHBOURS",
+              "SPARE_CLOCK_REACH"]
     missing = [name for name in needed if name not in settings]
     if missing:
         raise SystemExit(f"settings: {', '.join(missing)} missing from {path}")
@@ -210,6 +213,189 @@ def check_used_flop(inst, settings):
 
 
 # ---------------------------------------------------------------------------
+# Clock of the neighbours
+# ---------------------------------------------------------------------------
+
+def clock_source(net):
+    # Port behind a clock net, through buffers, inverters and clock gates
+    for _ in range(64):
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName()
+        drivers = [i for i in net.getITerms() if i.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        inst = drivers[0].getInst()
+        source = inst.findITerm("A") or inst.findITerm("CLK")
+        if source is None or source.getNet() is None:
+            return None
+        net = source.getNet()
+    return None
+
+
+def pin_xy(iterm):
+    found, x, y = iterm.getAvgXY()
+    if not found:
+        x, y = iterm.getInst().getLocation()
+    return x, y
+
+
+def is_buffer(master):
+    return master.startswith(("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate"))
+
+
+def check_gate_clock(gate, registers, settings, dbu):
+    prefix = settings["SPARE_PREFIX"][0] + "_"
+    # After the tree, the gate's CLK is on a leaf net of the clock that most
+    # of its nearest registers use, within reach of the leaf's nearest pin
+    count = int(settings["SPARE_CLOCK_NEIGHBOURS"][0])
+    reach = float(settings["SPARE_CLOCK_REACH"][0])
+    clock = gate.findITerm("CLK")
+    x, y = pin_xy(clock)
+    nearest = sorted(registers, key=lambda entry: abs(entry[0] - x) + abs(entry[1] - y))[:count]
+    votes = defaultdict(int)
+    for entry in nearest:
+        votes[entry[2]] += 1
+    wanted = max(votes, key=lambda name: votes[name]) if votes else None
+    net = clock.getNet()
+    if net is None:
+        fail(f"{gate.getName()}/CLK: open")
+        return None
+    source = clock_source(net)
+    drivers = [i.getInst().getMaster().getName() for i in net.getITerms() if i.isOutputSignal()]
+    loads = [i for i in net.getITerms() if i.isInputSignal()]
+    if source != wanted:
+        fail(f"{gate.getName()}/CLK: on {net.getName()} of {source}, while {votes[wanted]} of its "
+             f"{len(nearest)} nearest registers use {wanted}")
+    trunk = any(is_buffer(i.getInst().getMaster().getName()) or
+                (i.getInst().findITerm("GCLK") is not None and not i.getInst().getName().startswith(prefix))
+                for i in loads)
+    if not drivers or not is_buffer(drivers[0]) or trunk:
+        fail(f"{gate.getName()}/CLK: on {net.getName()}, which is not a leaf net of a built tree")
+    if len(loads) > int(settings["SPARE_FANOUT"][0]):
+        fail(f"{gate.getName()}/CLK: leaf net {net.getName()} has {len(loads)} loads, "
+             f"over the fanout limit of {settings['SPARE_FANOUT'][0]}")
+    others = [pin_xy(i) for i in net.getITerms() if i != clock]
+    distance = min((abs(px - x) + abs(py - y)) / dbu for px, py in others) if others else math.inf
+    if distance > reach:
+        fail(f"{gate.getName()}/CLK: {distance:.1f} um from the nearest pin of {net.getName()}, over {reach:g} um")
+    return source, distance
+
+
+# ---------------------------------------------------------------------------
+# Metal2 over the spares
+# ---------------------------------------------------------------------------
+
+STEP = 0.05
+MARGIN = 1.0
+
+
+def obstruction_index(block, layer, dbu):
+    index = defaultdict(list)
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        if box.getTechLayer().getName() != layer:
+            continue
+        rect = box_um(box, dbu)
+        for i in range(int(rect[0] // 10), int(rect[2] // 10) + 1):
+            for j in range(int(rect[1] // 10), int(rect[3] // 10) + 1):
+                index[(i, j)].append(rect)
+    return index
+
+
+def enclosed(pin, cell, index):
+    # Whether a wire on the layer can reach the pin from outside its cell:
+    # the free area around the pin, on a grid of STEP, must not reach
+    # MARGIN beyond the cell's box
+    x0, y0 = cell[0] - MARGIN, cell[1] - MARGIN
+    columns = int((cell[2] - cell[0] + 2 * MARGIN) / STEP) + 1
+    rows = int((cell[3] - cell[1] + 2 * MARGIN) / STEP) + 1
+    rects = set()
+    for i in range(int(x0 // 10), int((cell[2] + MARGIN) // 10) + 1):
+        for j in range(int(y0 // 10), int((cell[3] + MARGIN) // 10) + 1):
+            rects.update(index.get((i, j), ()))
+
+    def blocked(c, r):
+        x, y = x0 + c * STEP, y0 + r * STEP
+        return any(rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3] for rect in rects)
+
+    start = (int(((pin[0] + pin[2]) / 2 - x0) / STEP), int(((pin[1] + pin[3]) / 2 - y0) / STEP))
+    if blocked(*start):
+        return "under an obstruction"
+    seen = {start}
+    queue = deque([start])
+    while queue:
+        c, r = queue.popleft()
+        if c in (0, columns - 1) or r in (0, rows - 1):
+            return "open"
+        for step in ((1, 0), (-1, 0), (0, 1), (0, -1)):
+            point = (c + step[0], r + step[1])
+            if point not in seen and not blocked(*point):
+                seen.add(point)
+                queue.append(point)
+    return None
+
+
+def wire_shapes(net, layers, dbu):
+    # Metal of a routed net on the given layers, wires and via pads
+    wire = net.getWire()
+    shapes = []
+    if wire is None:
+        return shapes
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        item = odb.dbWirePathShape()
+        while paths.getNextShape(item):
+            shape = item.shape
+            boxes = odb.dbShape_getViaBoxes(shape) if shape.isVia() else [shape]
+            for box in boxes:
+                layer = box.getTechLayer()
+                if layer is not None and layer.getName() in layers:
+                    shapes.append((layer.getName(), (box.xMin() / dbu, box.yMin() / dbu,
+                                                     box.xMax() / dbu, box.yMax() / dbu)))
+    return shapes
+
+
+def check_covers(block, spares, dbu):
+    # No other net's wire over a spare's input pin on Metal1 or Metal2
+    layers = ("Metal1", "Metal2")
+    pins = defaultdict(list)
+    count = 0
+    for inst in spares:
+        for iterm in input_pins(inst):
+            own = iterm.getNet().getName() if iterm.getNet() is not None else None
+            for layer, rect in iterm.getGeometries():
+                if layer.getName() == "Metal1":
+                    box = (rect.xMin() / dbu, rect.yMin() / dbu, rect.xMax() / dbu, rect.yMax() / dbu)
+                    pins[(int(box[0] // 10), int(box[1] // 10))].append((box, own, iterm))
+            count += 1
+    covered = {}
+    routed = 0
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+            continue
+        routed += 1
+        bbox = net.getWire().getBBox()
+        if bbox is None:
+            continue
+        near = [entry for i in range(int(bbox.xMin() / dbu // 10) - 1, int(bbox.xMax() / dbu // 10) + 1)
+                for j in range(int(bbox.yMin() / dbu // 10) - 1, int(bbox.yMax() / dbu // 10) + 1)
+                for entry in pins.get((i, j), ()) if entry[1] != net.getName()]
+        if not near:
+            continue
+        for layer, shape in wire_shapes(net, layers, dbu):
+            for box, own, iterm in near:
+                if overlap(shape, box):
+                    name = f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+                    covered.setdefault(name, f"{net.getName()} on {layer}")
+    for name in sorted(covered):
+        fail(f"{name}: covered by {covered[name]}")
+    return count, routed, len(covered)
+
+
+# ---------------------------------------------------------------------------
 # Groups
 # ---------------------------------------------------------------------------
 
@@ -289,15 +475,7 @@ def check_group(name, insts, settings, clock_tree, port_net, used=frozenset()):
     clock_net = gate.findITerm("CLK").getNet()
     if clock_net is None:
         fail(f"{gate.getName()}/CLK: open")
-    elif clock_tree:
-        drivers = [i.getInst().getName() for i in clock_net.getITerms() if i.isOutputSignal()]
-        loads = [i for i in clock_net.getITerms() if i.isInputSignal()]
-        if not drivers or not re.fullmatch(r"clock_leaf_\d+_buffer", drivers[0]):
-            fail(f"{gate.getName()}/CLK: on {clock_net.getName()}, not on a clk leaf net")
-        elif len(loads) > fanout:
-            fail(f"{gate.getName()}/CLK: leaf net {clock_net.getName()} has {len(loads)} loads, "
-                 f"over the fanout limit of {fanout}")
-    elif clock_net != port_net:
+    elif not clock_tree and clock_net != port_net:
         fail(f"{gate.getName()}/CLK: on {clock_net.getName()}, not on the clk port net before the tree")
 
 
@@ -332,7 +510,7 @@ def main():
             groups[int(match.group(1))].append(inst)
         elif inst.getName().startswith(prefix + "_"):
             fail(f"{inst.getName()}: spare name without a group number")
-    count = int(settings["SPARE_GROUPS"][0])
+    count = int(settings["SPARE_GROUPS"][0]) + int(settings["SPARE_AREA_GROUPS"][0])
     if len(groups) != count:
         fail(f"groups: {len(groups)}, the settings ask for {count}")
     # Spares in use are listed and held to their own rules only when the run
@@ -393,6 +571,70 @@ def main():
                 fail(f"spread: a {what} at ({where[0]:.1f}, {where[1]:.1f}) is {worst:.1f} um "
                      f"from every group, over {reach:g} um")
 
+        # Control areas: their row points and the control logic's cells
+        # within the area reach
+        area_reach = float(settings["SPARE_AREA_REACH"][0])
+        numbers = [float(value) for value in settings["SPARE_AREAS"]]
+        areas = [numbers[i:i + 4] for i in range(0, len(numbers), 4)]
+        patterns = settings["SPARE_AREA_CELLS"]
+        control = [centre(box_um(inst.getBBox(), dbu)) for inst in insts
+                   if inst.isPlaced() and not inst.getName().startswith(prefix + "_") and
+                   any(fnmatch.fnmatchcase(inst.getName().replace("\\", ""), pattern) for pattern in patterns)]
+        inside = [point for point in row_points(block, dbu)
+                  if any(a[0] <= point[0] <= a[2] and a[1] <= point[1] <= a[3] for a in areas)]
+        for what, points in (("control area row point", inside), ("control cell", control)):
+            if not points:
+                fail(f"areas: no {what}s")
+                continue
+            worst, where = farthest(points, centres)
+            print(f"areas: {len(points)} {what}s, farthest {worst:.1f} um from a group, "
+                  f"at ({where[0]:.1f}, {where[1]:.1f})")
+            if worst > area_reach:
+                fail(f"areas: a {what} at ({where[0]:.1f}, {where[1]:.1f}) is {worst:.1f} um "
+                     f"from every group, over {area_reach:g} um")
+
+    # Metal2 over the spares closed around every input pin of a spare
+    layer = settings["SPARE_OBSTRUCTION_LAYER"][0]
+    index = obstruction_index(block, layer, dbu)
+    spare_cells = [inst for number in sorted(groups) for inst in groups[number]
+                   if inst.getMaster().getName() not in (settings["TIE_LOW"][0], settings["TIE_HIGH"][0])]
+    checked = 0
+    for inst in spare_cells:
+        for iterm in input_pins(inst):
+            state = enclosed(box_um(iterm.getBBox(), dbu), box_um(inst.getBBox(), dbu), index)
+            checked += 1
+            if state:
+                fail(f"{inst.getName()}/{iterm.getMTerm().getName()}: {state} on {layer}")
+    print(f"obstructions: {sum(1 for o in block.getObstructions() if o.getBBox().getTechLayer().getName() == layer)} "
+          f"on {layer}, {checked} spare input pins checked")
+
+    # Routed layouts: no other net's wire over a spare input pin
+    if any(net.getWire() is not None for net in block.getNets()):
+        pins, routed, covered = check_covers(block, spare_cells, dbu)
+        print(f"wires: {routed} routed nets, {covered} of {pins} spare input pins covered by another net")
+
+    # Clock trees built: each gate on its neighbours' clock
+    if clock_tree:
+        registers = []
+        for inst in insts:
+            clock = inst.findITerm("CLK")
+            if clock is None or inst.getName().startswith(prefix + "_") or inst.findITerm("GCLK") is not None \
+                    or inst.getMaster().isBlock() or clock.getNet() is None:
+                continue
+            source = clock_source(clock.getNet())
+            if source:
+                registers.append((*pin_xy(clock), source))
+        hooked = defaultdict(int)
+        longest = 0.0
+        for inst in spare_cells:
+            if inst.getMaster().getName() == settings["SPARE_CLOCK_GATE"][0]:
+                found = check_gate_clock(inst, registers, settings, dbu)
+                if found:
+                    hooked[found[0]] += 1
+                    longest = max(longest, found[1])
+        print(f"gate clocks: {', '.join(f'{n} on {c}' for c, n in sorted(hooked.items()))}, "
+              f"longest to the leaf's nearest pin {longest:.1f} um")
+
     spares = sum(len(g) for g in groups.values())
     logic = sum(1 for g in groups.values() for inst in g
                 if inst.getMaster().getName() not in (settings["TIE_LOW"][0], settings["TIE_HIGH"][0]))
@@ -400,7 +642,7 @@ def main():
                  and not inst.getName().startswith(prefix + "_"))
     print(f"groups: {len(groups)}, {spares} spare cells ({logic} without ties), "
           f"{100.0 * logic / max(others, 1):.2f}% of {others} other cells, "
-          f"gate clocks {'on clk leaf nets' if clock_tree else 'on the clk port net (no tree yet)'}, "
+          f"gate clocks {'on leaf nets' if clock_tree else 'on the clk port net (no tree yet)'}, "
           f"{len(listed)} in use")
     for message in failures:
         print(f"FAIL {message}")

@@ -12,8 +12,10 @@ SPARES_IN_USE  ?= 0
 check_spares: $(CHECK_DB)
 	$(SPARES_CHECK) $(CHECK_DB) flow/settings.mk --in-use $(SPARES_IN_USE)
 
-# The bad layout has lost one inverter of group 07, and group 00 has moved
-# 200 um south. The check must name both; a crash or a pass fails the target.
+# The bad layout has lost one inverter of group 07 and every control-area
+# group, group 00 has moved 200 um south, the obstructions over
+# spare_03_nand2_1 are gone and the clock gate of group 05 is on another
+# clock net. The check must name each; a crash or a pass fails the target.
 check_spares_bad: $(CHECK_DB)
 	@rm -rf $(SPARES_BAD_DIR) && mkdir -p $(SPARES_BAD_DIR)
 	CHECK_DB=$(CHECK_DB) BAD_DB=$(SPARES_BAD_DIR)/bad.odb \
@@ -23,5 +25,40 @@ check_spares_bad: $(CHECK_DB)
 	  > $(SPARES_BAD_DIR)/check.log 2>&1; \
 	  status=$$?; grep '^FAIL' $(SPARES_BAD_DIR)/check.log; \
 	  test $$status -eq 1 && grep -q '^FAIL spare_07: 3 of 4 sg13g2_inv_1' $(SPARES_BAD_DIR)/check.log && \
-	  grep -q '^FAIL spread: a standard cell at .* from every group, over 150 um' $(SPARES_BAD_DIR)/check.log
+	  grep -q '^FAIL spread: a standard cell at .* from every group, over 150 um' $(SPARES_BAD_DIR)/check.log && \
+	  grep -q '^FAIL areas: a control area row point at .* from every group, over 100 um' $(SPARES_BAD_DIR)/check.log && \
+	  grep -q '^FAIL spare_03_nand2_1/A: open on Metal2' $(SPARES_BAD_DIR)/check.log && \
+	  grep -q '^FAIL spare_03_nand2_1/B: open on Metal2' $(SPARES_BAD_DIR)/check.log && \
+	  grep -q '^FAIL spare_05_gate/CLK: ' $(SPARES_BAD_DIR)/check.log
 	@echo "spare check failed on its bad layout, as it must"
+
+# ---------------------------------------------------------------------------
+# Routed sample
+# ---------------------------------------------------------------------------
+
+# Detailed route of a window around spare groups of the control area, once
+# with the Metal2 obstructions and once without, each judged by the check's
+# count of spare input pins that another net's wire covers. With them it must
+# be none, and without them the check must name some, or the target fails.
+SAMPLE_DB      ?= $(FLOW_DIR)/cts/$(TOP).odb
+SAMPLE_WINDOW  ?= 440 40 640 180
+SAMPLE_OUT     ?= build/spares_sample
+
+.PHONY: spares_route_sample
+
+spares_route_sample: $(SAMPLE_DB)
+	@for obstructions in 1 0; do \
+	  mkdir -p $(SAMPLE_OUT)/$$obstructions; \
+	  SAMPLE_DB=$(SAMPLE_DB) SAMPLE_WINDOW="$(SAMPLE_WINDOW)" SAMPLE_OBSTRUCTIONS=$$obstructions \
+	    SAMPLE_OUT=$(SAMPLE_OUT)/$$obstructions openroad -no_init -no_splash -threads $(THREADS) -exit \
+	    scripts/spares_route_sample.tcl > $(SAMPLE_OUT)/$$obstructions/route.log 2>&1 || \
+	    { tail -n 20 $(SAMPLE_OUT)/$$obstructions/route.log; exit 1; }; \
+	  grep '^sample:' $(SAMPLE_OUT)/$$obstructions/route.log; \
+	  $(SPARES_CHECK) $(SAMPLE_OUT)/$$obstructions/sample.odb flow/settings.mk \
+	    > $(SAMPLE_OUT)/$$obstructions/check.log 2>&1; \
+	  grep '^wires:' $(SAMPLE_OUT)/$$obstructions/check.log || exit 1; \
+	done
+	@test $$(grep -c '^FAIL .*: covered by ' $(SAMPLE_OUT)/1/check.log) -eq 0
+	@test $$(grep -c '^FAIL .*: covered by ' $(SAMPLE_OUT)/0/check.log) -gt 0
+	@grep '^FAIL .*: covered by ' $(SAMPLE_OUT)/0/check.log | head -n 5
+	@echo "no spare input pin is covered with the obstructions, and the check names those covered without them"
