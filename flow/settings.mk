@@ -146,13 +146,12 @@ export SPARE_BLOCK_ROWS    = 4
 # Control areas (x0 y0 x1 y1 in um) that get more groups, found in the
 # placement: the APB register file, the bridges, the core registers, memory
 # test and flush control below the sample-buffer column, and the output
-# unit's pointers, grant and entry gates. Every point of their rows lies
-# within the area reach of a group.
+# unit's pointers, counter and grant. Every point of their rows, and every
+# cell of those units, lies within the area reach of a group.
 export SPARE_AREAS         = 150 7.56 1010 460 1540 400 1880 540
 export SPARE_AREA_CELLS    = u_apb_regs.* u_cfg_bridge.* u_status_bridge.* u_core_regs.* u_mbist.* \
                              u_apb_reset.* u_core_reset.* cfg_* flush_* u_output.count* \
-                             u_output.read_pointer* u_output.write_pointer* u_output.last_grant* \
-                             u_output.g_entry*u_gate
+                             u_output.read_pointer* u_output.write_pointer* u_output.last_grant*
 export SPARE_AREA_GROUPS   = 24
 export SPARE_AREA_REACH    = 100
 # Metal2 is obstructed over the spares but around their wired pins, with

@@ -572,13 +572,15 @@ def main():
                      f"from every group, over {reach:g} um")
 
         # Control areas: their row points and the control logic's cells
-        # within the area reach
+        # within the area reach. The clones of a clock gate that the tree
+        # builder places among its registers are tree cells, and left out.
         area_reach = float(settings["SPARE_AREA_REACH"][0])
         numbers = [float(value) for value in settings["SPARE_AREAS"]]
         areas = [numbers[i:i + 4] for i in range(0, len(numbers), 4)]
         patterns = settings["SPARE_AREA_CELLS"]
         control = [centre(box_um(inst.getBBox(), dbu)) for inst in insts
                    if inst.isPlaced() and not inst.getName().startswith(prefix + "_") and
+                   "_clone_" not in inst.getName() and
                    any(fnmatch.fnmatchcase(inst.getName().replace("\\", ""), pattern) for pattern in patterns)]
         inside = [point for point in row_points(block, dbu)
                   if any(a[0] <= point[0] <= a[2] and a[1] <= point[1] <= a[3] for a in areas)]
