@@ -121,6 +121,10 @@ export TAP_M5_PITCHES     = 3
 # Band of wide Metal5 below the keep-out's south edge: four pitches, so that
 # the current around its corner is shared by four stripes of each net
 export KEEPOUT_M5_HEIGHT  = 96
+# Wide stripes added in the macro halos on either side of each column
+# channel's rows, and their spacing (the Metal5 rule at 6.4 um width)
+export CHANNEL_BAND_STRIPES = 2
+export CHANNEL_M5_SPACING  = 0.24
 
 # ---------------------------------------------------------------------------
 # Scan
@@ -145,6 +149,26 @@ export SPARE_GROUPS        = 56
 export SPARE_REACH         = 150
 export SPARE_BLOCK_WIDTH   = 26
 export SPARE_BLOCK_ROWS    = 4
+# Control areas (x0 y0 x1 y1 in um) that get more groups, found in the
+# placement: the APB register file, the bridges, the core registers, memory
+# test and flush control below the sample-buffer column, and the output
+# unit's pointers, counter and grant. Every point of their rows, and every
+# cell of those units, lies within the area reach of a group.
+export SPARE_AREAS         = 150 7.56 1010 460 1540 400 1880 540
+export SPARE_AREA_CELLS    = u_apb_regs.* u_cfg_bridge.* u_status_bridge.* u_core_regs.* u_mbist.* \
+                             u_apb_reset.* u_core_reset.* cfg_* flush_* u_output.count* \
+                             u_output.read_pointer* u_output.write_pointer* u_output.last_grant*
+export SPARE_AREA_GROUPS   = 24
+export SPARE_AREA_REACH    = 100
+# Metal2 is obstructed over the spares but around their wired pins, with
+# this clearance (x and y, um) and off the rails and their via stacks
+export SPARE_OBSTRUCTION_LAYER = Metal2
+export SPARE_PIN_CLEARANCE = 0.25 0.45
+export SPARE_RAIL_CLEARANCE = 0.46
+# A group's gate hangs on a leaf of the clock that most of the nearest
+# registers use, within this reach (um) of the leaf's nearest pin
+export SPARE_CLOCK_NEIGHBOURS = 16
+export SPARE_CLOCK_REACH   = 50
 # Liberty's fanout limit, for the tie cells and the clk leaf nets
 export SPARE_FANOUT        = 8
 
