@@ -85,19 +85,22 @@ def write_counting(path, files):
     return path
 
 
-def write_duty_bind(path, netlist):
-    """Bind of the time-high monitor to every net at a macro pin. Only the
-    SRAMs' Liberty makes internal power depend on the state of other pins,
-    so the other nets are taken as high half the time."""
-    nets = sorted({net for instance in netlist.instances.values() if instance.cell.startswith("RM_")
-                   for bits in instance.pins.values() for net in bits if "'" not in net})
-    if not nets:
-        fail("the netlist has no macro")
-    joined = ",\n    ".join(net + " " if net.startswith("\\") else net for net in nets)
+def write_duty_bind(path, netlist, top_ports):
+    """Binds of the time-high monitor, 64 nets each, to every net at a cell
+    pin and every port bit, since the Liberty's internal power depends on the
+    state of other pins. Returns each net's number."""
+    nets = {net for instance in netlist.instances.values() for bits in instance.pins.values()
+            for net in bits if "'" not in net}
+    nets = sorted(nets | set(top_ports))
+    binds = []
+    for base in range(0, len(nets), 64):
+        group = nets[base:base + 64]
+        joined = ", ".join(net + " " if net.startswith("\\") else net for net in reversed(group))
+        binds.append(f"bind {TOP} power_duty #(.WIDTH({len(group)}), .BASE({base})) "
+                     f"u_power_duty_{base // 64} (.level({{{joined}}}));")
     with open(path, "w") as handle:
-        handle.write(f"bind {TOP} power_duty #(.WIDTH({len(nets)})) u_power_duty (.level({{\n    {joined}}}));\n")
-    # The first net of the concatenation is the top bit
-    return {net.lstrip("\\"): len(nets) - 1 - index for index, net in enumerate(nets)}
+        handle.write("\n".join(binds) + "\n")
+    return {net.lstrip("\\"): index for index, net in enumerate(nets)}
 
 
 def read_duty(path, bits, length_ns):
@@ -106,6 +109,8 @@ def read_duty(path, bits, length_ns):
         with open(path) as handle:
             for line in handle:
                 index, time_high = line.split()
+                if int(index) in high:
+                    fail(f"{path}: net {index} twice")
                 high[int(index)] = float(time_high)
     except (OSError, ValueError) as error:
         fail(f"{path}: {error}")
@@ -143,13 +148,14 @@ def read_counts(path):
 
 
 def pin_activity(netlist, cells, pins_of, top_ports, toggles, duty):
-    """Transitions of every pin bit, from its net, by instance. Constants
-    never switch; a net that the run did not count is left out."""
+    """Transitions and time high of every pin bit, from its net, by
+    instance. Constants never switch; a net that the run did not count is
+    left out."""
     found = collections.defaultdict(dict)
     lost = []
     for port in top_ports:
-        if port in toggles:
-            found[""][port] = (toggles[port], None)
+        if port in toggles and port in duty:
+            found[""][port] = (toggles[port], duty[port])
         else:
             lost.append(port)
     for instance in netlist.instances.values():
@@ -164,8 +170,8 @@ def pin_activity(netlist, cells, pins_of, top_ports, toggles, duty):
                 net = net.lstrip("\\")
                 if net in ("1'b0", "1'b1"):
                     found[name][bit] = (0, net == "1'b1")
-                elif net in toggles:
-                    found[name][bit] = (toggles[net], duty.get(net))
+                elif net in toggles and net in duty:
+                    found[name][bit] = (toggles[net], duty[net])
                 else:
                     lost.append(f"{name}/{bit} ({net})")
     return found, lost
@@ -176,9 +182,7 @@ def saif_name(name):
 
 
 def write_saif(path, activity, length_ps):
-    """One INSTANCE a cell and one NET entry a pin, with the share of the
-    time high where it was measured and half the time elsewhere."""
-    half = length_ps // 2
+    """One INSTANCE a cell and one NET entry a pin."""
     with open(path, "w") as handle:
         handle.write('(SAIFILE\n(SAIFVERSION "2.0")\n(DIRECTION "backward")\n(PROGRAM_NAME "power_activity.py")\n')
         handle.write(f"(DIVIDER / )\n(TIMESCALE 1 ps)\n(DURATION {length_ps})\n")
@@ -186,7 +190,7 @@ def write_saif(path, activity, length_ps):
         for instance in sorted(activity):
             rows = []
             for pin, (count, high) in sorted(activity[instance].items()):
-                up = half if high is None else round(length_ps * high)
+                up = round(length_ps * high)
                 rows.append(f"({saif_name(pin)} (T0 {length_ps - up}) (T1 {up}) (TC {count}))")
             nets = "\n".join(rows)
             if instance:
@@ -241,7 +245,7 @@ def main():
 
     # Build, with the bench's own files and sign-off's bench options
     parsed = gate_common.Netlist(netlist)
-    duty_bits = write_duty_bind(os.path.join(args.out, "duty_bind.sv"), parsed)
+    duty_bits = write_duty_bind(os.path.join(args.out, "duty_bind.sv"), parsed, top_ports)
     with open(args.bench) as handle:
         bench = json.load(handle)["bench"]
     if bench["top"] != SCOPE[1]:
@@ -263,11 +267,13 @@ def main():
 
     # Workload run from the project's root, as the bench reads its vectors there
     counts = os.path.abspath(os.path.join(args.out, "counts.dat"))
-    if os.path.exists(counts):
-        os.remove(counts)
+    duty_file = os.path.abspath(os.path.join(args.out, "duty.txt"))
+    for path in (counts, duty_file):
+        if os.path.exists(path):
+            os.remove(path)
     log = os.path.join(args.out, "run.log")
     run([os.path.join(objects, "bench"), "+verilator+seed+1", "+test=workload", f"+period_ns={args.period}",
-         f"+counts={counts}", f"+duty={os.path.abspath(os.path.join(args.out, 'duty.txt'))}"], log, 14400, cwd=ROOT)
+         f"+counts={counts}", f"+duty={duty_file}"], log, 14400, cwd=ROOT)
     finished = time.time()
 
     # The run must pass at the period asked for
@@ -297,7 +303,7 @@ def main():
 
     # SAIF of every connected pin bit
     toggles = read_counts(counts)
-    duty = read_duty(os.path.join(args.out, "duty.txt"), duty_bits, length)
+    duty = read_duty(duty_file, duty_bits, length)
     activity, lost = pin_activity(parsed, cells, pins_of, top_ports, toggles, duty)
     with open(os.path.join(args.out, "uncounted.txt"), "w") as handle:
         handle.write("".join(f"{pin}\n" for pin in lost))

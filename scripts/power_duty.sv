@@ -1,27 +1,33 @@
 // ---------------------------------------------------------------------------
-// power_duty.sv   Time high of the nets at the SRAM pins
+// power_duty.sv   Time high of a group of netlist nets
 // ---------------------------------------------------------------------------
 
 module power_duty #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 64,
+  parameter int BASE  = 0
 ) (
   input wire [WIDTH-1:0] level
 );
 
   real              high  [WIDTH];
   real              since [WIDTH];
-  logic [WIDTH-1:0] last;
+  logic [WIDTH-1:0] last  = '0;
+  bit               start = 1'b0;
   string            path;
 
+  // The first pass at time 0 takes the nets' starting levels, which need
+  // not differ from the simulator's own starting values and so raise no
+  // event of the nets
   initial begin
     foreach (high[i]) begin
       high[i]  = 0.0;
       since[i] = 0.0;
     end
-    last = '0;
+    start = 1'b1;
   end
 
-  always @(level) begin
+  // A change and its return within one time step add nothing
+  always @(level or start) begin
     for (int i = 0; i < WIDTH; i++) begin
       if (level[i] !== last[i]) begin
         if (last[i] === 1'b1)
@@ -32,13 +38,13 @@ module power_duty #(
     last = level;
   end
 
-  // One line a bit: index and time high in ns
+  // One line a net: its number and its time high in ns
   final begin
     int handle;
     if ($value$plusargs("duty=%s", path)) begin
-      handle = $fopen(path, "w");
+      handle = $fopen(path, "a");
       for (int i = 0; i < WIDTH; i++)
-        $fdisplay(handle, "%0d %0.3f", i, high[i] + (last[i] === 1'b1 ? $realtime - since[i] : 0.0));
+        $fdisplay(handle, "%0d %0.3f", BASE + i, high[i] + (last[i] === 1'b1 ? $realtime - since[i] : 0.0));
       $fclose(handle);
     end
   end
