@@ -471,7 +471,7 @@ Closed:
 - the project's own checks, each seen to fail on its bad input (`make gate_bad`,
   `make check_layout_bad`, `make check_floorplan_bad`, `make check_views_bad`,
   `make check_spares_bad`, `make check_correlation_bad`, `make power_breakdown_bad`,
-  `make mbist_faults_bad`, `make bench_fixed_rate_bad`, `make trial_paths_bad`,
+  `make power_estimate_bad`, `make mbist_faults_bad`, `make bench_fixed_rate_bad`, `make trial_paths_bad`,
   `make tree_levels_bad`, and the notch finder in `tests/cases/trunk_notch.tcl`;
   `make base_check_bad`, `make metal_base_bad` and `make mask_list_bad` at 71e9f3a).
 
@@ -496,7 +496,10 @@ Known weaknesses, found by runs or by reading, and not yet answered. Those of th
 - The trial's power estimate (135.6 mW against 136.0) and its tree figures rest on the
   placement estimate of the wires and on the 1.3 run's activity scaled to 6.666 ns; the
   register clock-pin power of ungated registers is taken from gated registers of the
-  same cell, since the timer ignores activity set on an ungated clock pin.
+  same cell, since the timer ignores activity set on an ungated clock pin. On its own
+  workload activity the same database reads 134.33 mW, 134.93 mW with the offset to
+  sign-off (`make power_estimate` at 2fe0e41, runs/power_estimate_150.rst), still on
+  the placement estimate of the wires.
 - The S2 path loses 0.41 ns to clock skew and 1.65 ns to one `a22oi_1` that the global
   route repair, run without buffering, cannot size past its load.
 - The tree stage's estimate route runs 40 congestion iterations where the global route
@@ -625,6 +628,7 @@ bad input, and ends with a line
 | `make gate`, `make check_em`, `make check_clocks`, `make check_floorplan`, `make check_spares`, `make check_correlation` | the project's own checks, one at a time |
 | `make gate_bad`, `make check_layout_bad`, `make check_spares_bad`, `make check_correlation_bad`, `make power_breakdown_bad` | the same checks on their bad inputs, which must fail |
 | `make power_breakdown` | sign-off's power by group, unit and cell kind (the specification's power tables) |
+| `make power_estimate`, `make power_estimate_bad` | workload power of a flow database (`ESTIMATE_DB`, global route by default) on its own gate-level workload run at typical, with the offset to sign-off against the grade's goal and the tables by group, unit and cell kind in build/power_estimate/budget.rst (runs/power_estimate_150.rst); and the same on an activity that annotates no cell pin, which must fail |
 | `make pins_def` | the pins-and-outline DEF from the 1.2 layout, when that layout is in build/polarity/ |
 | `make model` | the reference model's BER run |
 | `bash scripts/sizing.sh` | synthesis at NUM_STATES 2, 4 and 8 |
