@@ -51,7 +51,7 @@ RULES = [
     ("Clock gates",                   "clock",      "clock",         r"sg13g2_slgcp_1", r"u_\w+\..*u_gate(_clone_\d+)?"),
     ("Hold buffers",                  "repair",     "combinational", r"sg13g2_(buf_\d+|dlygate\w+)", r"hold\d+"),
     ("Repair buffers",                "repair",     "combinational", r"sg13g2_(buf_\d+|dlygate\w+)",
-     r"(place|fanout|rebuffer|wire|load_slew)\d+|eco_isolate_\d+"),
+     r"(place|fanout|rebuffer|wire|load_slew|max_cap)\d+|eco_isolate_\d+"),
     ("Macro pin buffers",             "repair",     "combinational", r"sg13g2_buf_\d+",
      r"eco\d*_macro_buffer_\d+|macro_fanout_\d+_\d+"),
     ("Port buffers",                  "repair",     "combinational", r"sg13g2_buf_\d+", r"(input|output)\d+"),
