@@ -1042,14 +1042,15 @@ holds the ports, pins, pin order and outline of the layout to the same DEF (tabl
 Spare cells
 ===========
 
-The layout carries 56 groups of spare cells for later metal-only changes. Each group
+The layout carries 80 groups of spare cells for later metal-only changes. Each group
 holds the cells below, packed into a block of four rows, 25.92 x 15.12 um.
 
 ==================  =====  ======================================================
 Cell                Count  Inputs
 ==================  =====  ======================================================
 sg13g2_sdfrbpq_1    2      D, SCD and SCE low, RESET_B high, CLK from the gate
-sg13g2_slgcp_1      1      GATE and SCE low, CLK on a ``clk`` leaf net
+sg13g2_slgcp_1      1      GATE and SCE low, CLK on a leaf net of the clock that
+                           its neighbours use
 sg13g2_mux2_1       2      A0, A1 and S low
 sg13g2_nand2_1      4      A and B low
 sg13g2_nor2_1       4      A and B low
@@ -1060,46 +1061,79 @@ sg13g2_tiehi        1      2 inputs
 ==================  =====  ======================================================
 
 Every logic input is tied, with at most 8 inputs on a tie cell (the Liberty fanout
-limit), and every output but the gate's is open. The 56 groups hold 1,400 cells, of
-which 1,008 are spare logic cells, 56 are clock gates and 336 are tie cells. The
-logic cells are 1.8% of the 56,800 cells of the 1.2 layout. Cells are named
+limit), and every output but the gate's is open. The 80 groups hold 2,000 cells, of
+which 1,440 are spare logic cells, 80 are clock gates and 480 are tie cells. The
+logic cells are 2.7% of the other cells of the 150 MHz placement. Cells are named
 ``spare_NN_KIND_N`` (``spare_07_nand2_3``), the gate ``spare_NN_gate``, the tie nets
 ``spare_NN_low_N`` and ``spare_NN_high_N``, and the gated clock ``spare_NN_clock``.
 
 The spare stage runs between the power grid and global placement. It places the
 groups FIRM on the free rows, which the floorplan has already cut at the keep-out and
 the macro halos, and marks every spare cell and net dont_touch, so that no later
-repair, sizing or tie fanout repair changes them. The groups are seeded farthest first
-from the core's centre and then moved towards the farthest row point that each
-serves, so that every point of every row lies within 150 um of a group's centre. On
-the floorplan of release 1.1, which 1.3 shares, the farthest row point lies 142.2 um
-from a group, and so does the farthest placed cell up to the clock tree stage
-(runs/spares.rst).
+repair, sizing or tie fanout repair changes them. The first 56 groups are seeded
+farthest first from the core's centre and then moved towards the farthest row point
+that each serves, so that every point of every row lies within 150 um of a group's
+centre. The farthest row point lies 142.2 um from a group, and so does the farthest
+placed cell (runs/spares.rst).
+
+Most later changes land in the control logic, so 24 more groups go into two control
+areas, found in the placement of the grade. The first, from (150, 7.56) to
+(1,010, 460) um, holds the APB register file, the configuration and status bridges,
+the core registers, the memory test, the reset synchronizers of ``rst_n`` and
+``presetn`` and the flush control. The second, from (1,540, 400) to (1,880, 540) um,
+holds the output unit's pointers, counter and grant. Each added
+group goes to the area's row point that lies farthest from every group so far, so
+that every row point of the areas and every cell of those units lies within 100 um of
+a group (runs/spares_150.rst).
+
+Metal2 is obstructed over every spare cell except a clearing around each pin that is
+wired, so that no other net's wire can run over a spare's pins on Metal1 or Metal2 and
+a metal-only change finds every input free. A clearing reaches 0.25 um beyond the pin
+across the Metal2 direction and 0.45 um along it, for a via, its Metal2 at the
+minimum area and the spacing to the obstruction. The obstructions keep 0.46 um off the
+cell's top and bottom edges, clear of the rails' via stacks, and take the layer's
+minimum width for their spacing rule. They are database obstructions that the routers
+honour, and they are not written to the GDS. On a routed sample they kept every other
+net off the spare inputs but left Metal2 violations on the spare tie nets, whose straps
+between clearings of one cell they block, so the clearings are not yet fit for a full
+route (runs/spares_150.rst).
 
 The gate's GATE and SCE are tied low, so its GCLK stays low and the group's flip-flops
-never see an edge, while their clock pins stay on the ``clk`` network behind it. The
-timer lists them as ``clk`` registers without an arrival, and every arrival figure of
-the flow and its checks leaves out cells named ``spare_*``. The clock tree script
-takes each gate's CLK into a leaf cluster as a sink, like a register (section `Clock
-tree`_), and hangs a gate that no cluster took on the nearest leaf net with a free
-slot. A spare gate does not make its leaf net a trunk. The spare flip-flops are in no
-scan chain, and the scan, floorplan and clock checks skip them by name. A later change
-brings a flip-flop into use by tying its gate's GATE high in metal, without touching
-the tree. Release 1.4 instead moves the clock pin of the flop that it uses to a
-``pclk`` leaf net, since BUS_ERROR lives in the APB domain (section `Metal-only
-ECO`_).
+never see an edge, while their clock pins stay on a clock network behind it. The
+timer lists them as registers without an arrival, and every arrival figure of the
+flow and its checks leaves out cells named ``spare_*``. Until the trees are built the
+gate's CLK sits on the ``clk`` port net. The clock tree script then hangs each gate on
+the clock that most of its 16 nearest registers use. A gate that the ``clk`` tree took
+into a leaf cluster stays there when the leaf's nearest other pin lies within 50 um,
+and otherwise moves to the nearest leaf of its clock with a free slot, if that is
+nearer. A gate of ``pclk`` or ``dc_clk`` is taken off the clock while that tree is
+built and hung on one of its leaves as soon as the tree builder returns, because the
+builder clusters a lone gate with registers far away. Where every leaf within 50 um is
+full, the gate gets a leaf of its own: a buffer like the nearest leaf's, beside the
+gate and driven by the same net, so that the gate arrives with its neighbours. That
+net must have a free slot. A spare gate does not make its leaf net a trunk. The spare flip-flops are in no scan chain, and the scan,
+floorplan and clock checks skip them by name. A later change brings a flip-flop into
+use by tying its gate's GATE high in metal, without touching the tree. Release 1.4
+instead moved the clock pin of the flop that it used to a ``pclk`` leaf net (section
+`Metal-only ECO`_).
 
 A metal-only change must clear dont_touch on each spare cell that it uses and on each
 net that it rewires before the edit, because the database refuses any change to the
-connections of a dont_touch cell or net.
+connections of a dont_touch cell or net. It removes the Metal2 obstructions over the
+cells that it uses before it routes.
 
 ``make check_spares`` holds any later database to these rules: the cells of each
 group, their FIRM status and dont_touch, each input on a tie cell of the right level,
 the tie fanout, the open outputs, the flip-flops behind their own gate, the gate's CLK
-on the ``clk`` port net before the tree and on a leaf net after it, no cell in the
-keep-out or a macro halo, and every row point and placed standard cell within 150 um
-of a group. ``make check_spares_bad`` shows it failing on a group that has lost an
-inverter and on a group moved out of reach.
+on the ``clk`` port net before the trees and after them on a leaf net of its
+neighbours' clock within 50 um of the leaf's nearest other pin, no cell in the
+keep-out or a macro halo, every row point and placed standard cell within 150 um of a
+group, every row point of the control areas and every cell of the control units within
+100 um, every spare input closed in by the Metal2 obstructions, and on a routed
+layout no other net's Metal1 or Metal2 over a spare input. ``make check_spares_bad``
+shows it failing on a group that has lost an inverter, a group moved out of reach,
+the control-area groups removed, a cell without its obstructions and a gate on
+another clock.
 
 
 Clock tree
@@ -1388,6 +1422,18 @@ edge to tap 0's stripe pair. Below the keep-out it is widened in a band 96 um hi
 the corner to the east edge, so that four wide stripes of each net share the current.
 Both are built in the same way as the tap windows and take no rails off a stripe.
 
+At the power of the 150 MHz grade the widened rows of the SB0 and SB1 channel leave its
+rails too little margin, and their stripes are already as wide as the rails' via
+stacks allow. Two more wide stripes therefore lie in each macro halo on either side of
+a column channel's rows, where neither rails nor via stacks lie. They alternate nets
+outwards from the rows' outermost Metal5, 0.24 um apart, and run from the column's
+halo edge to tap 0's stripe pair. Where the halo edge cuts a TopMetal1 stripe of their
+net, they reach across it unless Metal5 of the other net is in the way, so that they
+also carry the current that the channel passes to the input strip. Each carries a
+TopVia1 array of 7 by 5 cuts at every TopMetal1 stripe of its net that it spans. The
+SB0 and SB1 channel then holds three wide stripes of VDD and four of VSS
+(runs/grid_150.rst).
+
 Up to release 1.2 the window below the keep-out was 24 um high and reached three
 pitches either side of its west edge, so one wide stripe of each net carried the
 current around the corner. The least Metal1 margin of the 1.2 sign-off, 4.7% at 1.25
@@ -1399,7 +1445,8 @@ the 1.2 placement leave that rail 17% and every Metal1 segment at least 11.7%
 The wide Metal5 takes about 88,000 um2 of Metal5 tracks from signal routing, mostly in
 the three tap windows and the band below the keep-out. The band and the taller window
 add about 26,000 um2 to the earlier 62,000 um2, which is 1.4% of the Metal5 tracks that
-the global router counts.
+the global router counts. The halo stripes of the two column channels add about
+6,900 um2.
 
 Static drop
 -----------
@@ -2090,8 +2137,12 @@ the channel between SB0 and SB1. At 136.0 mW the current is 10.4% above the 123.
 of 1.3, which would leave that rail about 8.4% (1 - 0.830 x 1.104). Metal5 in that
 channel is already 6.4 um wide, against the 6.46 um that the neighbouring rails allow
 (section `Tap windows`_), so the grid of the grade carries the added current on more
-stripes or vias, within the same layers and taps. The static drop scales in the same
-way, from 0.484% to about 0.53% at the workload's own power, against 1.6%.
+stripes, the halo stripes of that section, within the same layers and taps. The static
+drop scales in the same way, from 0.484% to about 0.53% at the workload's own power,
+against 1.6%. On the grid estimate of a placed database at 136 mW, which reads harsher
+than sign-off, the channel's least Metal1 margin rises from -0.6% (VDD) and -29.0%
+(VSS) to 37.2% and 31.0% with them, and the drop is 0.44% and 0.50%
+(runs/grid_150.rst).
 
 Pipeline at 150 MHz
 -------------------

@@ -67,4 +67,6 @@ final, 1.4 71e9f3a      metal ECO      +0.057     not read   0.050     0        
 trial 150, dac2165      placement      -0.378     -2.388     0.026     not run     n/a    1,029,757    trial_150.rst
 trial 150, dac2165      clock tree     -0.231     -1.041     0.028     not run     n/a    1,075,747    trial_150.rst
 trial 150, dac2165      global route   -0.863     -14.695    0.050     0           n/a    1,080,528    trial_150.rst
+spares 150, c856143     placement      -0.159     -0.789     0.026     not run     n/a    1,049,331    spares_150.rst
+spares 150, c856143     clock tree     -0.025     -0.042     0.017     not run     n/a    1,084,792    spares_150.rst
 ======================  =============  =========  =========  ========  ==========  =====  ===========  =======================

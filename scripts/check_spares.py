@@ -349,12 +349,16 @@ def wire_shapes(net, layers, dbu):
         item = odb.dbWirePathShape()
         while paths.getNextShape(item):
             shape = item.shape
-            boxes = odb.dbShape_getViaBoxes(shape) if shape.isVia() else [shape]
-            for box in boxes:
-                layer = box.getTechLayer()
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                x, y = shape.getViaXY()
+                boxes = [(box.getTechLayer(), (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+                         for box in via.getBoxes()]
+            else:
+                boxes = [(shape.getTechLayer(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))]
+            for layer, box in boxes:
                 if layer is not None and layer.getName() in layers:
-                    shapes.append((layer.getName(), (box.xMin() / dbu, box.yMin() / dbu,
-                                                     box.xMax() / dbu, box.yMax() / dbu)))
+                    shapes.append((layer.getName(), tuple(value / dbu for value in box)))
     return shapes
 
 
@@ -377,15 +381,10 @@ def check_covers(block, spares, dbu):
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
             continue
         routed += 1
-        bbox = net.getWire().getBBox()
-        if bbox is None:
-            continue
-        near = [entry for i in range(int(bbox.xMin() / dbu // 10) - 1, int(bbox.xMax() / dbu // 10) + 1)
-                for j in range(int(bbox.yMin() / dbu // 10) - 1, int(bbox.yMax() / dbu // 10) + 1)
-                for entry in pins.get((i, j), ()) if entry[1] != net.getName()]
-        if not near:
-            continue
         for layer, shape in wire_shapes(net, layers, dbu):
+            near = [entry for i in range(int(shape[0] // 10) - 1, int(shape[2] // 10) + 1)
+                    for j in range(int(shape[1] // 10) - 1, int(shape[3] // 10) + 1)
+                    for entry in pins.get((i, j), ()) if entry[1] != net.getName()]
             for box, own, iterm in near:
                 if overlap(shape, box):
                     name = f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"

@@ -43,6 +43,9 @@ check_spares_bad: $(CHECK_DB)
 SAMPLE_DB      ?= $(FLOW_DIR)/cts/$(TOP).odb
 SAMPLE_WINDOW  ?= 440 40 640 180
 SAMPLE_OUT     ?= build/spares_sample
+# Three rounds of the detailed router, since its later rounds took over ten
+# minutes each on the window
+SAMPLE_ITERATIONS ?= 3
 
 .PHONY: spares_route_sample
 
@@ -50,7 +53,7 @@ spares_route_sample: $(SAMPLE_DB)
 	@for obstructions in 1 0; do \
 	  mkdir -p $(SAMPLE_OUT)/$$obstructions; \
 	  SAMPLE_DB=$(SAMPLE_DB) SAMPLE_WINDOW="$(SAMPLE_WINDOW)" SAMPLE_OBSTRUCTIONS=$$obstructions \
-	    SAMPLE_OUT=$(SAMPLE_OUT)/$$obstructions openroad -no_init -no_splash -threads $(THREADS) -exit \
+	    SAMPLE_OUT=$(SAMPLE_OUT)/$$obstructions SAMPLE_ITERATIONS=$(SAMPLE_ITERATIONS) openroad -no_init -no_splash -threads $(THREADS) -exit \
 	    scripts/spares_route_sample.tcl > $(SAMPLE_OUT)/$$obstructions/route.log 2>&1 || \
 	    { tail -n 20 $(SAMPLE_OUT)/$$obstructions/route.log; exit 1; }; \
 	  grep '^sample:' $(SAMPLE_OUT)/$$obstructions/route.log; \

@@ -12,11 +12,15 @@ set dbu   [$block getDbUnitsPerMicron]
 # Window
 # ---------------------------------------------------------------------------
 
-# Every cell outside the window and every port is taken off, so that the
-# router sees the window's own nets and the nets cut at its edge end there.
+# Every cell outside the window, every port and every net left with one pin
+# are taken off, so that the router sees the window's own nets and the nets
+# cut at its edge end there.
 lassign $::env(SAMPLE_WINDOW) x0 y0 x1 y1
 set window [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] \
   [expr {round($y1 * $dbu)}]]
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 set removed 0
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -30,7 +34,14 @@ foreach inst [$block getInsts] {
 }
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
-    $bterm disconnect
+    odb::dbBTerm_destroy $bterm
+  }
+}
+set dropped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] < 2} {
+    odb::dbNet_destroy $net
+    incr dropped
   }
 }
 puts "sample: [llength [$block getInsts]] cells kept in ($x0 $y0) to ($x1 $y1) um, $removed taken off"
@@ -55,5 +66,5 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
 global_route -allow_congestion -verbose
 file mkdir $::env(SAMPLE_OUT)
-detailed_route -output_drc $::env(SAMPLE_OUT)/drc.rpt -droute_end_iter $::env(ROUTE_END_ITERATION)
+detailed_route -output_drc $::env(SAMPLE_OUT)/drc.rpt -droute_end_iter $::env(SAMPLE_ITERATIONS)
 write_db $::env(SAMPLE_OUT)/sample.odb
