@@ -75,4 +75,6 @@ place 150, run 1        global route   -0.757     -28.766    0.006     0        
 place 150, run 3        placement      -0.360     -2.045     0.026     not run     n/a    1,050,169    place_150.rst
 place 150, run 5        placement      -0.777     -14.821    0.029     not run     n/a    1,055,814    place_150.rst
 place 150, run 5        global route   -1.003     -23.256    0.052     0           n/a    1,097,197    place_150.rst
+spares 150, c856143     placement      -0.159     -0.789     0.026     not run     n/a    1,049,331    spares_150.rst
+spares 150, c856143     clock tree     -0.025     -0.042     0.017     not run     n/a    1,084,792    spares_150.rst
 ======================  =============  =========  =========  ========  ==========  =====  ===========  =======================
