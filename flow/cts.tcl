@@ -465,6 +465,19 @@ foreach entry [lrange $mixed 0 20] {
 # pads chosen on it left 0.40 ns of skew at sign-off.
 set ::clock_tree_built 1
 read_constraints
+
+# The tree's own estimate routes run without the trunk rule, which is put
+# back after them. With it, the installed router's 3D maze search stopped on
+# a first-level trunk net of the 150 MHz placement at 20, 30 and 40
+# congestion iterations (GRT-0183, a fault of this OpenROAD version).
+set ruled_nets {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend ruled_nets $net
+    $net setNonDefaultRule NULL
+  }
+}
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_MIN_LAYER)-$::env(CLOCK_MAX_LAYER)
 
@@ -852,9 +865,8 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 set routed_arrivals [lsort -real [dict values [judged_arrivals]]]
 
-# The pad nets take the trunk rule only now: with it, the incremental global
-# route of the second pass stopped on a heap underflow (GRT-0183).
-foreach net $::pad_nets {
+# The trunk and pad nets take the trunk rule only now (GRT-0183, above)
+foreach net [concat $ruled_nets $::pad_nets] {
   $net setNonDefaultRule $ndr
 }
 
