@@ -631,6 +631,68 @@ and the plan's grid item was made to say so. The findings are listed below.
        ``pacing`` stays inside it.
      - The twelve runs at both periods; the table of testbench changes
        (runs/bench_150.rst)
+   * - R42
+     - high
+     - The trial's stage table was read at two stages. S2 read +0.015 ns at the tree
+       stage and -0.863 ns at global route, because the placement estimate of the
+       sample-buffer read nets, which detour round the macros, is far below the global
+       route's. An RTL change judged on the placement estimate can pass there and
+       fail on the layout.
+     - Every RTL change of the second step is judged by the flow through global route
+       at 6.666 ns, with the built tree and its repair rounds, and each stage S0 to
+       S15, the ring and every other unit of the trial's tables must read at least
+       +0.05 ns at slow there.
+     - The stage table of the step's global route record (runs/step2_150.rst) beside the
+       trial's
+   * - R43
+     - high
+     - Repair at global route that rebuffers strung over 30 cells on one path, and
+       removing them stopped the router (GRT-0229). Without rebuffering, the S2 path
+       kept one ``a22oi_1`` at 1.65 ns, since global route repair could not upsize it
+       past its load.
+     - Global route repair stays without buffering. The S2 load is mended in
+       placement: a region holds the S2 cone beside the sample-buffer read registers,
+       and placement repair buffers and sizes the read nets with a wire model fitted
+       to the global route's parasitics. The planned RTL change, S2 sums from the four
+       macro words, mapped no faster without wires (3.145 ns against 3.141 ns) for 596
+       more cells, so it was not taken. Synthesis without ``dc2`` ahead of ABC's
+       mapping took 0.37 ns from the cone instead.
+     - The placement record (runs/place_150.rst) and the S2 rows of runs/step2_150.rst
+   * - R44
+     - high
+     - The trial's tree read 1.759 ns of insertion at the tree stage, at the bar, and
+       1.3's read 1.757 ns there and 1.667 ns once extracted. A budget set on the
+       extracted basis lets the tree stage read at the bar and leaves no margin. The
+       trunk drivers from the third level up are ``buf_16`` already, and upsized
+       clock cells add to a power target with 3% for sizing.
+     - The budget is set on the tree stage's own basis, and the margin comes from the
+       wires: the pin-to-root segment and the top trunk on the least resistive free
+       layers. Every upsized clock cell is entered in the power budget, with the
+       clock group's power at each trial.
+     - The tree record (runs/tree_150.rst, ``make tree_levels``); ``check_clocks`` on the
+       1.5 layout
+   * - R45
+     - medium
+     - The trial's 135.6 mW is a placement estimate of the unchanged 1.4 netlist with
+       scaled activity from an older run. Nets that the step changes have no activity
+       there, and 1.3's estimate read about 0.6 mW under its sign-off figure, so the
+       first full run could miss 136.0 mW unseen.
+     - The step's netlist is estimated with its own workload activity at 6.666 ns,
+       plus that offset, in a budget by group before the first full run, with each
+       change's power weighed against the slack it buys.
+     - ``make power_estimate`` (runs/power_estimate_150.rst) on the step's global route
+       database
+   * - R46
+     - medium
+     - The 1.3 tree gives every late register the same delay. The trial's S9
+       captures still arrived 0.011 to 0.069 ns before their launches, and a late
+       branch creates direct links from the late group to its neighbours (such as
+       ``s14_valid`` to ``s15_valid``) with less hold than before.
+     - Each late group gets its own delay, set from its launch registers' arrival
+       after balancing. The clock check reports each group's lateness, and the direct
+       links are repaired and listed for hold at fast in both modes.
+     - The late-group lateness and hold links of ``make tree_levels`` (runs/tree_150.rst);
+       hold at fast in both modes on the 1.5 layout
 
 R39 and R41 belong to the first step of release 1.5, which changes the specification
 and the testbench. They are closed when the twelve runs pass at both periods with the

@@ -77,4 +77,7 @@ place 150, run 5        placement      -0.777     -14.821    0.029     not run  
 place 150, run 5        global route   -1.003     -23.256    0.052     0           n/a    1,097,197    place_150.rst
 spares 150, c856143     placement      -0.159     -0.789     0.026     not run     n/a    1,049,331    spares_150.rst
 spares 150, c856143     clock tree     -0.025     -0.042     0.017     not run     n/a    1,084,792    spares_150.rst
+step 2, 45a994f         clock tree     -0.002     -0.004     0.026     not run     n/a    n/a          step2_150.rst
+step 2, 45a994f         global route   +0.012     0.000      0.052     0           n/a    1,096,168    step2_150.rst
+step 2 V1, 45a994f      global route   -0.090     -0.166     0.050     0           n/a    n/a          step2_150.rst
 ======================  =============  =========  =========  ========  ==========  =====  ===========  =======================

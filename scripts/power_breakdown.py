@@ -47,6 +47,7 @@ RULES = [
     ("Polarity ECO leaf buffers",     "clock",      "clock",         r"sg13g2_buf_\d+", r"polarity_p?clk_leaf_buffer"),
     ("{clock} tree",                  "clock",      "clock",         r"sg13g2_buf_\d+", r"(clkbuf|delaybuf)_\w+"),
     ("{clock} sink buffers",          "clock",      "clock",         r"sg13g2_buf_\d+", r"clock_sink_buffer_\d+"),
+    ("Spare clock gate leaf buffers", "clock",      "clock",         r"sg13g2_buf_\d+", r"clock_spare_\d+_buffer"),
     ("{clock} dummy loads",           "clock",      "clock",         r"sg13g2_(buf|inv)_\d+", r"clkload\d+"),
     ("Clock gates",                   "clock",      "clock",         r"sg13g2_slgcp_1", r"u_\w+\..*u_gate(_clone_\d+)?"),
     ("Hold buffers",                  "repair",     "combinational", r"sg13g2_(buf_\d+|dlygate\w+)", r"hold\d+"),

@@ -60,6 +60,7 @@ trial_paths_bad:
 # Stage table of the global route, tree levels and clock power of the tree
 # stage and of the global route, and the two pictures of runs/trial_150.rst
 TRIAL_150_OUT ?= build/trial_150
+TRIAL_150_NAME ?= trial_150
 
 .PHONY: trial_150
 
@@ -67,11 +68,11 @@ trial_150:
 	$(MAKE) --no-print-directory trial_paths TRIAL_DB=$(FLOW_DIR)/global_route/$(TOP).odb TRIAL_OUT=$(TRIAL_150_OUT)/paths
 	$(MAKE) --no-print-directory tree_levels TREE_DB=$(FLOW_DIR)/cts/$(TOP).odb TREE_OUT=$(TRIAL_150_OUT)/tree_cts
 	$(MAKE) --no-print-directory tree_levels TREE_DB=$(FLOW_DIR)/global_route/$(TOP).odb TREE_OUT=$(TRIAL_150_OUT)/tree_global_route
-	openroad -no_init -no_splash -threads 4 -exit -python scripts/layout_picture.py $(FLOW_DIR)/global_route/$(TOP).odb \
-	  runs/layout_trial_150.png signoff/cyanite_sync_150.toml
+	openroad -no_init -no_splash -threads $(TRIAL_THREADS) -exit -python scripts/layout_picture.py $(FLOW_DIR)/global_route/$(TOP).odb \
+	  runs/layout_$(TRIAL_150_NAME).png signoff/cyanite_sync_150.toml
 	$(MAKE) --no-print-directory trial_shift TRIAL_DB=$(FLOW_DIR)/global_route/$(TOP).odb TRIAL_OUT=$(TRIAL_150_OUT)/shift
-	openroad -no_init -no_splash -threads 4 -exit -python scripts/congestion_map.py $(FLOW_DIR)/global_route/$(TOP).odb \
-	  runs/congestion_trial_150.png
+	openroad -no_init -no_splash -threads $(TRIAL_THREADS) -exit -python scripts/congestion_map.py $(FLOW_DIR)/global_route/$(TOP).odb \
+	  runs/congestion_$(TRIAL_150_NAME).png
 
 # Hold of the shift mode, which the flow repairs in its own stage
 .PHONY: trial_shift
