@@ -182,29 +182,37 @@ rose by 5.9 mW over the trial's. A second build from the tree stage on, with
 ``CLOCK_SPEED_ROUNDS=0`` on the same placement (V1 below), upsized 27 and gave back 4.9
 mW of it, at the cost of the tree and of setup.
 
-===============================  ==============  ==============  ==============
-Figure                           Trial           Step 2          V1, no speed
-                                                                 rounds
-===============================  ==============  ==============  ==============
-Estimate, workload (mW)          134.327         143.710         138.567
-Clock group (mW)                 19.286          25.231          20.332
-Sequential group (mW)            63.367          66.372          65.959
-Combinational group (mW)         23.598          24.052          24.219
-Macro group (mW)                 28.077          28.056          28.057
-Expected at sign-off (mW)        134.927         144.310         139.167
-Clock cells upsized              n/a             1,254           27
-Insertion, skew at the tree      1.759, 0.236    1.765, 0.282    1.829, 0.330
+===============================  ============  ============  ============  ============
+Figure                           Trial         Step 2        V1            V2
+===============================  ============  ============  ============  ============
+Estimate, workload (mW)          134.327       143.710       138.567       141.700
+Clock group (mW)                 19.286        25.231        20.332        23.564
+Sequential group (mW)            63.367        66.372        65.959        65.959
+Combinational group (mW)         23.598        24.052        24.219        24.119
+Macro group (mW)                 28.077        28.056        28.057        28.058
+Expected at sign-off (mW)        134.927       144.310       139.167       142.300
+Clock cells upsized              n/a           1,254         27            251
+Insertion, skew at the tree      1.759, 0.236  1.765, 0.282  1.829, 0.330  1.783, 0.289
 stage (ns)
-``clk`` setup at global route    -0.863          +0.046          -0.090
+``clk`` setup at global route    -0.863        +0.046        -0.090        -0.073
 (ns)
-===============================  ==============  ==============  ==============
+===============================  ============  ============  ============  ============
+
+V2 kept the speed rounds for the first and second trunk levels alone
+(``CLOCK_SPEED_SIZES`` without the leaf and gated leaf entries), so that the leaves
+kept the size that their slew gives: 224 trunk buffers went to ``buf_16`` and 27 other
+cells were upsized. Against V1, those trunk buffers bought 0.046 ns of insertion for
+3.2 mW, and the leaves of the step 2 build a further 0.018 ns for 1.7 mW. V2's only
+failing stage is S8 (-0.073 ns, 3 endpoints, a rotator path whose launch register sits
+on a branch 0.375 ns later than its capture), and every other stage and unit reads at
+least +0.050 ns (``make trial_paths`` on the V2 database).
 
 The trial's column is the estimate of runs/power_estimate_150.rst on the trial's
 global route database. The ungated ``clk`` flip-flops take 63.0 mW of V1's 138.6 mW
 (6,522 cells, almost all of it clock-pin power), and the 1,715 gated ones 0.3 mW. The
 sequential group is 2.6 mW above the trial's with 69 more flip-flops, which account for
-about 0.7 mW at 9.7 uW each; the rest was not traced. Neither build meets both the
-power goal and the clock bars. The levers that remain are the top of the tree (a
+about 0.7 mW at 9.7 uW each; the rest was not traced. No build meets both the power
+goal and the clock bars. The levers that remain are the top of the tree (a
 pre-route of the six top nets on TopMetal1 would take about 0.2 ns of insertion, which
 the speed rounds now buy with power) and the registers that hold their value yet see
 the clock, which need RTL clock gating.

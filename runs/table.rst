@@ -80,4 +80,5 @@ spares 150, c856143     clock tree     -0.025     -0.042     0.017     not run  
 step 2, 45a994f         clock tree     -0.002     -0.004     0.026     not run     n/a    n/a          step2_150.rst
 step 2, 45a994f         global route   +0.012     0.000      0.052     0           n/a    1,096,168    step2_150.rst
 step 2 V1, 45a994f      global route   -0.090     -0.166     0.050     0           n/a    n/a          step2_150.rst
+step 2 V2, 45a994f      global route   -0.073     -0.161     0.052     0           n/a    n/a          step2_150.rst
 ======================  =============  =========  =========  ========  ==========  =====  ===========  =======================

@@ -18,9 +18,11 @@ commits that signed them off (section Releases).
 **Main is on its way to release 1.5 and is not signed off.** Release 1.5 is a 150 MHz
 grade of the 1.4 function (core clock 6.666 ns, 18.75 Mb/s per channel), a drop-in for
 1.4 with the same outline, pins, taps and macro places and every mask new. Main holds
-its first step: the 1.4 sources folded into rtl/, model/ and tb/ as the sources of
-record, a bench that runs at either grade, the grade's specification, and a trial of
-the flow at 6.666 ns through global route (section Release 1.5, in development).
+its first step (the 1.4 sources folded into rtl/, model/ and tb/ as the sources of
+record, a bench that runs at either grade, the grade's specification) and the RTL and
+flow of its second, which meet setup at 6.666 ns through global route but miss the
+power goal and the clock insertion bar on the estimate (section Release 1.5, in
+development).
 
 ![Release 1.4 layout, cells coloured by unit, the spare cells in use and the new wiring marked](runs/layout_1p4.png)
 
@@ -77,13 +79,26 @@ figures below come from the runs named in each row, on the commits given.
 | Flow | functional mode under case analysis of `scan_en` and `test_mode`, as sign-off times it; shift-mode hold repaired in a stage of its own | dac2165 |
 | Trial at 6.666 ns | through global route on the 1.3 floorplan: `clk` -0.863 ns at slow on the estimate (35 endpoints, TNS -14.695), no overflow; worst stages S2 (-0.863), S9 (-0.525), S8 (-0.283) and the traceback state chain (-0.820); tree insertion 1.778 ns against 1.667 and skew 0.253 against 0.333; power estimate 135.6 mW against 136.0; `signoff run --early` on the placed database passes its 4 checks; trunk groups cut at the fanout limit (`CLOCK_TRUNK_CUT=even`, judged at the tree stage) drop a trunk level but read 1.838 ns and 0.304 ns, so the flow keeps the middle cut | runs/trial_150.rst, flow of dac2165 (the even cut: 9758fa2) |
 
-The trial's record gives the RTL changes that the paths call for, none of which adds a
-stage: faster Booth sums in the detector's dot products (S8, S9), the interpolator's S2
-sums formed from the macro words with signs registered at S1, INVERT ahead of the
-output FIFO's grant, and five smaller ones. The next step makes them and the plan's
-flow changes (the clock tree within its level budget and without pad chains, the
-traceback state chains beside their macros, the spare groups and the supply grid)
-under a locked bench, and signs off release 1.5.
+The second step's RTL and flow changes are on main, under the locked bench. Their
+figures come from the runs named in each row (flow of 45a994f unless a row says
+otherwise).
+
+| Item | Result | Run |
+|---|---|---|
+| Detector | dot products as one Dadda tree with a Kogge-Stone adder (S8, S9); S9 products from the midpoint difference and sum, with 21 imag01 formed in S9 (S10); `round_up` as the carry-in (S11); proved equal to the 1.4 forms | `make equiv_detector`, runs/detector_150.rst |
+| Timing recovery | one-hot slot select at S0 (+2.012 ns without wires, 1.4 +0.983); proved equal to 1.4 by induction with its invariant | `make equiv_front` |
+| Traceback | lower half-word traced from every start state; trace +0.218 ns at global route on that change alone (trial -0.820) | `make equiv_traceback`, runs/traceback_150.rst |
+| Synthesis | no `dc2` ahead of ABC's mapping at 150 MHz: S2 +0.37, S3 +0.60, S9 +0.42 ns without wires, 0.9% more area | runs/step2_150.rst |
+| Not taken | S2 sums from the four macro words (no faster without wires, 596 more cells); INVERT ahead of the output grant (placement holds the grant) | runs/step2_150.rst |
+| Bench on the merged RTL | twelve runs pass at 6.666 and 7.142 ns (999.9 bits per 1,000 cycles); at 6.666 ns mutants 29 of 30 and 19 of 20 (the two survivors of 1.4, in the traceback) and coverage 99.4% of lines and 97.8% of branches | `signoff run` of both configurations `--only lock,design,bench` and of the 150 MHz one `--only mutants,coverage`, on the RTL of 8c84031 (unchanged at 45a994f) |
+| Placement | S2 cone and traceback engine regions at global placement (S2 -0.863 to +0.065 ns on the 1.4 netlist) | runs/place_150.rst |
+| Clock tree | built level by level to a budget on the tree stage's basis (1.500 and 0.280 ns), single pads (no chains), late groups each with its own delay (TED products, TED error, S14/S15), hold of their links reported | runs/tree_150.rst |
+| Supply grid | two Metal5 stripes in the macro halos beside each column channel; on the pre-route estimate the SB0/SB1 channel's Metal1 margin goes from -0.6% to 37.2% | runs/grid_150.rst (estimate only) |
+| Spare cells | 80 groups, denser in the control areas; spare gates on their neighbours' clock within 50 um; Metal2 obstructions round the spare inputs, which a routed sample found too tight | runs/spares_150.rst |
+| Global route at 6.666 ns | every stage S0 to S15 and the ring met at slow (`clk` +0.046, `dc_clk` +0.012 ns), no overflow; S4, S8 and S11 under the +0.05 ns gate by at most 0.004 ns | runs/step2_150.rst |
+| Tree on the estimate | 1.774 ns insertion (bar 1.667, missed) and 0.287 ns skew (bar 0.333) | runs/step2_150.rst |
+| Power estimate | 143.710 mW on the workload, 144.310 mW expected at sign-off against 136.0 (missed); 138.567 mW without the tree's speed rounds (setup -0.090 ns, insertion 1.829 ns at the tree stage), 141.700 mW with them on the first two trunk levels alone (setup -0.073 ns in S8 alone) | `make power_estimate`, runs/step2_150.rst |
+| Detailed route | started and stopped after four passes (19,661 to 5,735 violations) | runs/step2_150.rst |
 
 ## Targets and results
 
@@ -403,15 +418,16 @@ clock slew limit (runs/pass_b0c1672.rst). 1.1 supersedes it.
 
 ## Status
 
-**Main is not signed off.** It holds the first step of release 1.5 (section Release
-1.5, in development); its figures come from the commits named there. CI (`.ci/run`)
-passed on dac2165 in a fresh clone with HOME unset: 13 passed, 0 failed, in 13 min 28 s
-(the function of both grades with mutants and coverage at 6.666 ns, the flow of the
-150 MHz grade through global placement and `signoff run --early` of its
-configuration). It passed again on a9d2bed, after the trial's report targets, records
-and documents were added (13 passed, 0 failed, in 12 min 21 s), and on 9758fa2, which
-adds the tree's trunk-cut setting (13 passed, 0 failed, in 14 min 13 s). The later
-commits change the README only.
+**Main is not signed off.** It holds the first step of release 1.5 and the RTL and
+flow of the second (section Release 1.5, in development); their figures come from the
+commits named there. CI (`.ci/run`) passed on 54a8762 in a fresh clone with HOME
+unset: 16 passed, 0 failed, in 20 min 25 s, beside a flow run on the same machine (the
+function of both grades with mutants and coverage at 6.666 ns, the memory test faults,
+the traceback equivalence and its bad input, the flow of the 150 MHz grade through
+global placement, `signoff run --early` of its configuration, the floorplan and spare
+checks, and the bad inputs of the correlation, power table and power estimate checks).
+Earlier, with 13 steps, it passed on dac2165, a9d2bed and 9758fa2. The later commits
+change the README and run records only.
 
 **Release 1.4 is signed off by `signoff`: SIGNOFF PASS**, at 71e9f3a (tag `v1.4`). Its
 figures come from `make signoff SIGNOFF_ARGS=--record` at 71e9f3a on the 1.3 build
@@ -443,6 +459,13 @@ Release 1.3 stays signed off as recorded in section Release 1.3 (`make signoff_1
 runs its configuration on the same build).
 
 Closed:
+- release 1.5, step 2, in part: the eight RTL items of the plan made or set aside with
+  their reasons (six made, each proved equal to its 1.4 form; S2 taken by synthesis and
+  placement instead; the output grant held by placement), the twelve runs, mutants and
+  coverage on the merged RTL, every stage met at global route, the placement regions,
+  the tree built by level with single pads and late groups with their own delay, the
+  channel stripes of the grid, the denser spare groups with their clock rule, the
+  power estimate on the database's own workload activity, and R42 to R46;
 - release 1.5, step 1: the grade's limits, the fold of the 1.4 sources with its proof,
   the bench at either grade with its change table and its bad source, mutants and
   coverage at 6.666 ns, the grade in the specification, R38 to R41, the flow's
@@ -482,13 +505,25 @@ Metal2 pins, which the installed OpenROAD cannot switch off per net, as on 1.1 a
 (runs/pass_137d454.rst). No limit of the locked files was found to misstate the
 requirements.
 
-Open for release 1.5: the RTL changes of the trial's plan and the flow items of the
-plan (the `clk` tree within its level budget, whose insertion reads 1.778 ns against
-1.667 on the trial, without pad chains; the traceback state chains beside their
-macros; the spare groups near the APB register file; the supply grid for EM at
-150 MHz), closure of the 35 failing endpoints, routing, and the whole `signoff run` of
-signoff/cyanite_sync_150.toml with its own checks. Design review R38 and R40 stay open
-until then.
+Open for release 1.5 (runs/step2_150.rst):
+- power: the estimate reads 143.710 mW on the workload, 144.310 mW expected at sign-off
+  against 136.0 mW. The tree's speed rounds add about 5 mW (3.2 mW for 224 trunk
+  buffers at `buf_16`, 1.7 mW for the leaves), and without them setup misses by
+  0.090 ns and the tree by more. The ungated `clk` registers take 63 mW, so
+  RTL clock gating of registers that hold their value is the larger lever;
+- clock insertion: 1.774 ns on the estimate against 1.667 ns. The pin, root and fourth
+  level take 0.912 ns; a pre-route of the six top nets on TopMetal1 was estimated at
+  about 0.2 ns less and is not built;
+- the spare obstructions on Metal2, which left router violations on a routed sample;
+  the detailed route of the step 2 database was stopped after four passes;
+- S4, S8 and S11 under the +0.05 ns gate by at most 0.004 ns, and the sample buffer's
+  write path (`dc_clk`) at +0.012 ns;
+- the detector's later form (rows as AND-OR selects, 250 fewer cells) is on its own
+  branch and not merged, since the runs above are of the merged form;
+- routing, extraction, the whole `signoff run` of signoff/cyanite_sync_150.toml with
+  its own checks, EM and drop on a routed layout, `make signoff` from a clean clone, the
+  1.5 hand-off views and integration notes, and the tag. Design review R38, R40 and R42
+  to R46 stay open until then.
 
 
 Known weaknesses, found by runs or by reading, and not yet answered. Those of the
@@ -500,11 +535,17 @@ Known weaknesses, found by runs or by reading, and not yet answered. Those of th
   workload activity the same database reads 134.33 mW, 134.93 mW with the offset to
   sign-off (`make power_estimate` at 2fe0e41, runs/power_estimate_150.rst), still on
   the placement estimate of the wires.
-- The S2 path loses 0.41 ns to clock skew and 1.65 ns to one `a22oi_1` that the global
-  route repair, run without buffering, cannot size past its load.
-- The tree stage's estimate route runs 40 congestion iterations where the global route
-  stage runs 50, since 50 met a fault of the installed router there (GRT-0183) on the
-  trial's placement.
+- The tree stage's estimate routes run without the trunk rule, since with it the
+  installed router stopped on GRT-0183 at 20, 30 and 40 congestion iterations; the
+  arrivals at a trunk's loads moved by under 1 ps with the rule off. The step 2 tree
+  stage was run once by hand with make's environment after that fault.
+- The worst `clk` path at global route has one `xor2_1` of 1.243 ns on a long net,
+  which the repair at global route, run without buffering, does not mend.
+- `make equiv_detector` and `make equiv_front` read the 1.4 forms from the git history,
+  so they fail in a shallow clone, and CI does not run them; `make equiv_traceback`
+  carries its reference and runs in CI.
+- The grid and spare records rest on estimates before routing; the grid estimate uses
+  the timer's toggle rates scaled to the 1.2 shares and is harsher than sign-off.
 - Test-control fanout trees are built with their case analysis lifted at placement
   alone; later repairs leave those nets as they are, since both modes hold them.
 - No bench run reaches the reload window's bound (2 words a channel at 6.666 ns, 3 at
@@ -616,7 +657,11 @@ bad input, and ends with a line
 |---|---|
 | `make test` | lock, design and bench checks of `signoff` at both grades |
 | `make synth` ... `make cts`, `make shift_hold`, `make global_route`, `make route`, `make eco`, `make eco2`, `make eco3`, `make final`, `make gds` | flow stages of the grade that `CLOCK_PERIOD` names (6.666 by default), each leaving a checkpoint under build/flow/; `spares` places the spare cells between `grid` and `global_place`; `shift_hold` repairs the shift mode's hold after the tree; `eco2` and `eco3` are the second and third routed ECO rounds |
-| `make trial_150` | the trial's reports on build/flow: stage table (`make trial_paths`), tree levels and clock power on the tree and global route databases (`make tree_levels`), shift-mode hold (`make trial_shift`), runs/layout_trial_150.png and runs/congestion_trial_150.png |
+| `make trial_150` | the trial's reports on build/flow: stage table (`make trial_paths`), tree levels and clock power on the tree and global route databases (`make tree_levels`), shift-mode hold (`make trial_shift`), runs/layout_trial_150.png and runs/congestion_trial_150.png (`TRIAL_150_NAME=step2_150` names the pictures of runs/step2_150.rst) |
+| `make equiv_detector`, `make equiv_front`, `make equiv_traceback` and their `_bad` targets | the rewritten detector arithmetic, timing recovery and traceback engine proved equal to their 1.4 forms, and each proof on a wrong copy, which must fail; the first two read the 1.4 forms from the git history |
+| `make grid_em` | the supply grid's drop and currents on a placed database before routing, judged by `check_em` (an estimate, runs/grid_150.rst) |
+| `make wire_rc_fit_placement` | the placement wire model fitted to a global route database (runs/place_150.rst) |
+| `make tree_levels_late_bad` | the tree report on a late-group table with a bad entry, which must fail |
 | `make trial_paths_bad`, `make tree_levels_bad` | the stage table on a map that leaves registers unmatched, and the tree report on a budget without its leaf level, which must fail |
 | `make bench_one`, `make bench_fixed_rate_bad` | one bench run on the RTL with sign-off's Verilator options, and the workload run at 6.666 ns with a source fixed at 8.75 Mbeat/s, which must fail on its throughput |
 | `make views` | hand-off views of the final database under build/flow/views/ (doc/integration.rst) |
