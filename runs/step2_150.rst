@@ -21,8 +21,10 @@ global route database.
 --------------------------
 
 The RTL changes keep every stage count, latency and word count of the specification.
-Each rewritten module was proved equal to its 1.4 form, and the twelve testbench runs
-pass at 6.666 and 7.142 ns on the merged RTL (``signoff run ... --only
+Each rewritten module was shown equal to its 1.4 form, by a proof where one decided and
+otherwise by 2,000,000 random comparisons (the detector's full-width dot products, its
+timing error detector and the whole detector, runs/detector_150.rst). The twelve
+testbench runs pass at 6.666 and 7.142 ns on the merged RTL (``signoff run ... --only
 lock,design,bench`` of both configurations: design 14 of 14, bench 17 of 17, 999.9 bits
 per 1,000 cycles at each).
 

@@ -85,7 +85,7 @@ otherwise).
 
 | Item | Result | Run |
 |---|---|---|
-| Detector | dot products as one Dadda tree with a Kogge-Stone adder (S8, S9); S9 products from the midpoint difference and sum, with 21 imag01 formed in S9 (S10); `round_up` as the carry-in (S11); proved equal to the 1.4 forms | `make equiv_detector`, runs/detector_150.rst |
+| Detector | dot products as one Dadda tree with a Kogge-Stone adder (S8, S9); S9 products from the midpoint difference and sum, with 21 imag01 formed in S9 (S10); `round_up` as the carry-in (S11); the phase update and the dot product at 4 by 4 bits proved equal to the 1.4 forms, the dot products at full width (no proof decided in 600 s) and the timing error detector and whole detector equal on 2,000,000 random operand sets or cycles each | `make equiv_detector`, runs/detector_150.rst |
 | Timing recovery | one-hot slot select at S0 (+2.012 ns without wires, 1.4 +0.983); proved equal to 1.4 by induction with its invariant | `make equiv_front` |
 | Traceback | lower half-word traced from every start state; trace +0.218 ns at global route on that change alone (trial -0.820) | `make equiv_traceback`, runs/traceback_150.rst |
 | Synthesis | no `dc2` ahead of ABC's mapping at 150 MHz: S2 +0.37, S3 +0.60, S9 +0.42 ns without wires, 0.9% more area | runs/step2_150.rst |
@@ -460,7 +460,8 @@ runs its configuration on the same build).
 
 Closed:
 - release 1.5, step 2, in part: the eight RTL items of the plan made or set aside with
-  their reasons (six made, each proved equal to its 1.4 form; S2 taken by synthesis and
+  their reasons (six made, each shown equal to its 1.4 form by proof or, for the
+  detector's full-width dot products and units, by 2,000,000 random comparisons; S2 taken by synthesis and
   placement instead; the output grant held by placement), the twelve runs, mutants and
   coverage on the merged RTL, every stage met at global route, the placement regions,
   the tree built by level with single pads and late groups with their own delay, the
@@ -658,7 +659,7 @@ bad input, and ends with a line
 | `make test` | lock, design and bench checks of `signoff` at both grades |
 | `make synth` ... `make cts`, `make shift_hold`, `make global_route`, `make route`, `make eco`, `make eco2`, `make eco3`, `make final`, `make gds` | flow stages of the grade that `CLOCK_PERIOD` names (6.666 by default), each leaving a checkpoint under build/flow/; `spares` places the spare cells between `grid` and `global_place`; `shift_hold` repairs the shift mode's hold after the tree; `eco2` and `eco3` are the second and third routed ECO rounds |
 | `make trial_150` | the trial's reports on build/flow: stage table (`make trial_paths`), tree levels and clock power on the tree and global route databases (`make tree_levels`), shift-mode hold (`make trial_shift`), runs/layout_trial_150.png and runs/congestion_trial_150.png (`TRIAL_150_NAME=step2_150` names the pictures of runs/step2_150.rst) |
-| `make equiv_detector`, `make equiv_front`, `make equiv_traceback` and their `_bad` targets | the rewritten detector arithmetic, timing recovery and traceback engine proved equal to their 1.4 forms, and each proof on a wrong copy, which must fail; the first two read the 1.4 forms from the git history |
+| `make equiv_detector`, `make equiv_front`, `make equiv_traceback` and their `_bad` targets | the rewritten detector arithmetic, timing recovery and traceback engine against their 1.4 forms (proofs, and random comparisons where the detector's proofs do not decide), and each check on a wrong copy, which must fail; the first two read the 1.4 forms from the git history |
 | `make grid_em` | the supply grid's drop and currents on a placed database before routing, judged by `check_em` (an estimate, runs/grid_150.rst) |
 | `make wire_rc_fit_placement` | the placement wire model fitted to a global route database (runs/place_150.rst) |
 | `make tree_levels_late_bad` | the tree report on a late-group table with a bad entry, which must fail |
