@@ -426,8 +426,9 @@ function of both grades with mutants and coverage at 6.666 ns, the memory test f
 the traceback equivalence and its bad input, the flow of the 150 MHz grade through
 global placement, `signoff run --early` of its configuration, the floorplan and spare
 checks, and the bad inputs of the correlation, power table and power estimate checks).
-Earlier, with 13 steps, it passed on dac2165, a9d2bed and 9758fa2. The later commits
-change the README and run records only.
+It passed again on d9a0ebf, after the detector's record and README changes (16 passed,
+0 failed, in 18 min 7 s). Earlier, with 13 steps, it passed on dac2165, a9d2bed and
+9758fa2. The later commits change the README only.
 
 **Release 1.4 is signed off by `signoff`: SIGNOFF PASS**, at 71e9f3a (tag `v1.4`). Its
 figures come from `make signoff SIGNOFF_ARGS=--record` at 71e9f3a on the 1.3 build
