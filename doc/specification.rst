@@ -1223,11 +1223,11 @@ and at most 8 registers behind it, and stands in place of a first trunk buffer. 
 gate with more registers, or with registers spread wider than a leaf cluster, is
 cloned by location, and every clone keeps the gate's enable and test enable.
 
-The detector's timing error products (``u_detector.u_ted.s10_product_*``) take the
-whole stage from S9 to S10, while the stage that follows them has over 0.7 ns to spare.
-The S11 error registers (``u_detector.u_ted.s11_error_*``) end a stage that the error
-sum fills, and the error output after them has 5.7 ns to spare. Both groups of
-registers are therefore clocked about 0.4 ns late. They form leaf clusters of their
+The detector's timing error products (``u_detector.u_ted.s10_product_*``) and the S11
+error registers (``u_detector.u_ted.s11_error_*``) are clocked about 0.4 ns late. In
+1.4 the products took the whole stage from S9 to S10 and the error sum filled its
+stage. The 1.5 arithmetic shortens both stages, and the late branches stay, since the
+stages after them have 0.7 ns and 5.7 ns to spare. They form leaf clusters of their
 own, each behind a ``sg13g2_dlygate4sd1_1`` delay cell and a ``sg13g2_buf_4``, and
 hold into them is repaired with the rest. These cells are not sized, and the delay
 cell is no pad, because the branch's delay is part of the design. The late branch is

@@ -520,8 +520,9 @@ Open for release 1.5 (runs/step2_150.rst):
   the detailed route of the step 2 database was stopped after four passes;
 - S4, S8 and S11 under the +0.05 ns gate by at most 0.004 ns, and the sample buffer's
   write path (`dc_clk`) at +0.012 ns;
-- the detector's later form (rows as AND-OR selects, 250 fewer cells) is on its own
-  branch and not merged, since the runs above are of the merged form;
+- a form of the detector's Booth rows as AND-OR selects (about 250 fewer cells) gained
+  no timing beyond ABC's spread and made global placement diverge on a trial build, so
+  it was dropped; the dot module's unused signed addends still cost its tree a stage;
 - routing, extraction, the whole `signoff run` of signoff/cyanite_sync_150.toml with
   its own checks, EM and drop on a routed layout, `make signoff` from a clean clone, the
   1.5 hand-off views and integration notes, and the tag. Design review R38, R40 and R42
