@@ -62,6 +62,7 @@ mbist_faults_bad:
 -include scripts/spares.mk
 -include scripts/power.mk
 -include scripts/power_estimate.mk
+-include scripts/power_gating.mk
 -include scripts/bench.mk
 -include scripts/trial.mk
 -include scripts/tree.mk
