@@ -47,6 +47,9 @@ $(FLOW_DIR)/stamps/floorplan.md5: FORCE
 $(FLOW_DIR)/stamps/cts.md5: FORCE
 	@flow/inputs.sh $@ flow/cts.tcl flow/spares_clock.tcl $(FLOW_COMMON)
 
+$(FLOW_DIR)/stamps/spares.md5: FORCE
+	@flow/inputs.sh $@ flow/spares.tcl flow/spare_obstructions.tcl $(FLOW_COMMON)
+
 $(FLOW_DIR)/stamps/final.md5: FORCE
 	@flow/inputs.sh $@ flow/final.tcl flow/parasitics.tcl $(FLOW_COMMON)
 

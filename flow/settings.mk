@@ -151,24 +151,32 @@ export SPARE_BLOCK_WIDTH   = 26
 export SPARE_BLOCK_ROWS    = 4
 # Control areas (x0 y0 x1 y1 in um) that get more groups, found in the
 # placement: the APB register file, the bridges, the core registers, memory
-# test and flush control below the sample-buffer column, and the output
-# unit's pointers, counter and grant. Every point of their rows, and every
-# cell of those units, lies within the area reach of a group.
-export SPARE_AREAS         = 150 7.56 1010 460 1540 400 1880 540
+# test and flush control below the sample-buffer column, the output unit's
+# pointers, counter and grant, and the core registers' north corner. Every
+# point of their rows, and every cell of those units, lies within the area
+# reach of a group.
+export SPARE_AREAS         = 150 7.56 1010 460 1540 400 1880 540 990 560 1060 620
 export SPARE_AREA_CELLS    = u_apb_regs.* u_cfg_bridge.* u_status_bridge.* u_core_regs.* u_mbist.* \
                              u_apb_reset.* u_core_reset.* cfg_* flush_* u_output.count* \
                              u_output.read_pointer* u_output.write_pointer* u_output.last_grant*
-export SPARE_AREA_GROUPS   = 24
+export SPARE_AREA_GROUPS   = 25
 export SPARE_AREA_REACH    = 100
-# Metal2 is obstructed over the spares but around their wired pins, with
-# this clearance (x and y, um) and off the rails and their via stacks
-export SPARE_OBSTRUCTION_LAYER = Metal2
+# Metal2 may be obstructed over the spares but around their wired pins,
+# with this clearance (x and y, um) and off the rails and their via stacks,
+# clearings closer than the gap (um) being joined. The layer is left empty:
+# with the obstructions the detailed route of the step 2 database still had
+# 3,188 violations in its fourth pass against 166 without (runs/spares_150.rst)
+export SPARE_OBSTRUCTION_LAYER =
 export SPARE_PIN_CLEARANCE = 0.25 0.45
+export SPARE_HOLE_GAP      = 0.6
 export SPARE_RAIL_CLEARANCE = 0.46
 # A group's gate hangs on a leaf of the clock that most of the nearest
 # registers use, within this reach (um) of the leaf's nearest pin
 export SPARE_CLOCK_NEIGHBOURS = 16
 export SPARE_CLOCK_REACH   = 50
+# Gates are hung this much (um) inside the reach, since repair and
+# legalisation after the tree moved two leaves' pins 1.2 and 2.5 um away
+export SPARE_CLOCK_MARGIN  = 5
 # Liberty's fanout limit, for the tie cells and the clk leaf nets
 export SPARE_FANOUT        = 8
 

@@ -100,7 +100,7 @@ proc net_distance {net x y skip} {
 proc hang_on_leaf {gate wanted leaves_name} {
   upvar $leaves_name leaves
   set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
-  set reach [expr {$::env(SPARE_CLOCK_REACH) * $dbu}]
+  set reach [expr {($::env(SPARE_CLOCK_REACH) - $::env(SPARE_CLOCK_MARGIN)) * $dbu}]
   set clock [$gate findITerm CLK]
   lassign [pin_xy $clock] x y
 

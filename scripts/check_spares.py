@@ -594,20 +594,24 @@ def main():
                 fail(f"areas: a {what} at ({where[0]:.1f}, {where[1]:.1f}) is {worst:.1f} um "
                      f"from every group, over {area_reach:g} um")
 
-    # Metal2 over the spares closed around every input pin of a spare
-    layer = settings["SPARE_OBSTRUCTION_LAYER"][0]
-    index = obstruction_index(block, layer, dbu)
+    # Metal2 over the spares closed around every input pin of a spare, where
+    # the flow obstructs it
     spare_cells = [inst for number in sorted(groups) for inst in groups[number]
                    if inst.getMaster().getName() not in (settings["TIE_LOW"][0], settings["TIE_HIGH"][0])]
-    checked = 0
-    for inst in spare_cells:
-        for iterm in input_pins(inst):
-            state = enclosed(box_um(iterm.getBBox(), dbu), box_um(inst.getBBox(), dbu), index)
-            checked += 1
-            if state:
-                fail(f"{inst.getName()}/{iterm.getMTerm().getName()}: {state} on {layer}")
-    print(f"obstructions: {sum(1 for o in block.getObstructions() if o.getBBox().getTechLayer().getName() == layer)} "
-          f"on {layer}, {checked} spare input pins checked")
+    if settings["SPARE_OBSTRUCTION_LAYER"]:
+        layer = settings["SPARE_OBSTRUCTION_LAYER"][0]
+        index = obstruction_index(block, layer, dbu)
+        checked = 0
+        for inst in spare_cells:
+            for iterm in input_pins(inst):
+                state = enclosed(box_um(iterm.getBBox(), dbu), box_um(inst.getBBox(), dbu), index)
+                checked += 1
+                if state:
+                    fail(f"{inst.getName()}/{iterm.getMTerm().getName()}: {state} on {layer}")
+        print(f"obstructions: {sum(1 for o in block.getObstructions() if o.getBBox().getTechLayer().getName() == layer)} "
+              f"on {layer}, {checked} spare input pins checked")
+    else:
+        print("obstructions: none set over the spares")
 
     # Routed layouts: no other net's wire over a spare input pin
     if any(net.getWire() is not None for net in block.getNets()):

@@ -14,8 +14,8 @@ check_spares: $(CHECK_DB)
 
 # The bad layout has lost one inverter of group 07 and every control-area
 # group, group 00 has moved 200 um south, the obstructions over
-# spare_03_nand2_1 are gone and the clock gate of group 05 is on another
-# clock net. The check must name each; a crash or a pass fails the target.
+# spare_03_nand2_1 are gone (where the flow sets them) and the clock gate of
+# group 05 is on another clock net. The check must name each; a crash or a pass fails the target.
 check_spares_bad: $(CHECK_DB)
 	@rm -rf $(SPARES_BAD_DIR) && mkdir -p $(SPARES_BAD_DIR)
 	CHECK_DB=$(CHECK_DB) BAD_DB=$(SPARES_BAD_DIR)/bad.odb \
@@ -27,8 +27,9 @@ check_spares_bad: $(CHECK_DB)
 	  test $$status -eq 1 && grep -q '^FAIL spare_07: 3 of 4 sg13g2_inv_1' $(SPARES_BAD_DIR)/check.log && \
 	  grep -q '^FAIL spread: a standard cell at .* from every group, over 150 um' $(SPARES_BAD_DIR)/check.log && \
 	  grep -q '^FAIL areas: a control area row point at .* from every group, over 100 um' $(SPARES_BAD_DIR)/check.log && \
-	  grep -q '^FAIL spare_03_nand2_1/A: open on Metal2' $(SPARES_BAD_DIR)/check.log && \
-	  grep -q '^FAIL spare_03_nand2_1/B: open on Metal2' $(SPARES_BAD_DIR)/check.log && \
+	  { test -z "$(SPARE_OBSTRUCTION_LAYER)" || \
+	    { grep -q '^FAIL spare_03_nand2_1/A: open on Metal2' $(SPARES_BAD_DIR)/check.log && \
+	      grep -q '^FAIL spare_03_nand2_1/B: open on Metal2' $(SPARES_BAD_DIR)/check.log; }; } && \
 	  grep -q '^FAIL spare_05_gate/CLK: ' $(SPARES_BAD_DIR)/check.log
 	@echo "spare check failed on its bad layout, as it must"
 
