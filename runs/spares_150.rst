@@ -179,3 +179,41 @@ main, so a placement that moves the control logic makes the check fail rather th
 stage follow it. No metal-only change was tried that removes the obstructions of the
 cells it uses and routes to them. The flow's global route and later stages did not
 run on this branch.
+
+7. Obstructions on the full route
+---------------------------------
+
+The detailed route of the step 2 database (``make route`` on the global route of
+45a994f, 14 threads) went 19,661, 6,802 and 6,394 violations over its first three
+passes, mostly Metal2 spacing and shorts, and was stopped in the fourth. The same
+global route was then routed again by a scratch script in two copies (8 and 6
+threads), one with the obstructions rebuilt with a clearing of 0.35 by 0.45 um and
+clearings closer than 0.6 um joined into one (6,640 rectangles, flow/spare_obstructions.tcl),
+and one with every spare obstruction taken off. The violations per pass read as
+follows.
+
+==========  =================  ===========================  ===============
+Pass        Obstructions, 1.5  Obstructions, joined         None
+                               clearings
+==========  =================  ===========================  ===============
+0           19,661             19,188                       16,708
+1           6,802              4,928                        3,815
+2           6,394              4,685                        3,476
+3           5,735 at 30%       3,188 at 70%, 8 min          166
+==========  =================  ===========================  ===============
+
+The route without obstructions follows the 1.3 layout's (15,401, 3,998, 3,659, 118,
+then none). With them, the fourth pass, where the router widens its rip-up, stalls on
+Metal2 around the spare cells. The 0.35 um clearing also reached the edges of narrow
+cells, and ``check_spares`` then read 1,360 inputs open on Metal2. With 0.25 by
+0.45 um and joined clearings (8,800 rectangles) the check passed again on the same
+database, but that form was not routed.
+
+The flow now leaves ``SPARE_OBSTRUCTION_LAYER`` empty, so the spare stage sets no
+obstruction and the check skips the enclosure. On a routed layout it still counts the
+spare inputs that another net's wire covers, and those fail. The same check run on the
+step 2 global route also failed a control cell at (1026.0, 587.8) um, 102.3 um from
+every group, and two spare gates 51.2 and 52.5 um from their leaves' nearest pins
+after repair. A fifth area box (990, 560) to (1060, 620) um with a 25th area group, and
+hanging the gates 5 um inside the reach (``SPARE_CLOCK_MARGIN``), answer those two at
+8121e6f.
