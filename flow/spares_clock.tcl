@@ -158,42 +158,48 @@ proc hang_on_leaf {gate wanted leaves_name} {
 }
 
 # Where every leaf of the clock within reach is full, the gate gets a leaf
-# of its own: a buffer like that of the nearest leaf, beside the gate and
-# driven by the same net, so that it arrives with its neighbours. That net
-# must have a free slot. Returns the new leaf net, or nothing.
+# of its own: a buffer like that of a near leaf, beside the gate and driven
+# by the same net, so that it arrives with its neighbours. The nearest leaf
+# whose driving net has a free slot is taken. Returns the new leaf net, or
+# nothing.
 proc own_leaf {gate wanted leaves} {
   set block [ord::get_db_block]
   set clock [$gate findITerm CLK]
   lassign [pin_xy $clock] x y
-  set nearest ""
+  set near {}
   foreach leaf $leaves {
     if {[lindex $leaf 1] ne $wanted} {
       continue
     }
     set distance [net_distance [lindex $leaf 0] $x $y $clock]
-    if {$distance ne "" && ($nearest eq "" || $distance < [lindex $nearest 1])} {
-      set nearest [list [lindex $leaf 0] $distance]
+    if {$distance ne ""} {
+      lappend near [list [lindex $leaf 0] $distance]
     }
   }
-  if {$nearest eq ""} {
-    return ""
-  }
+
+  # The nearest leaf whose driver's input net has a free slot
   set driver ""
-  foreach iterm [[lindex $nearest 0] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+  foreach leaf [lsort -integer -index 1 $near] {
+    foreach iterm [[lindex $leaf 0] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set candidate [$iterm getInst]
+      }
     }
+    set loads 0
+    foreach iterm [[[$candidate findITerm A] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads < $::env(SPARE_FANOUT)} {
+      set driver $candidate
+      break
+    }
+  }
+  if {$driver eq ""} {
+    return ""
   }
   set parent [[$driver findITerm A] getNet]
-  set loads 0
-  foreach iterm [$parent getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  if {$loads >= $::env(SPARE_FANOUT)} {
-    return ""
-  }
 
   set name [string map {_gate ""} [$gate getName]]
   set buffer [odb::dbInst_create $block [$driver getMaster] clock_${name}_buffer]

@@ -256,7 +256,10 @@ def check_gate_clock(gate, registers, settings, dbu):
     votes = defaultdict(int)
     for entry in nearest:
         votes[entry[2]] += 1
-    wanted = max(votes, key=lambda name: votes[name]) if votes else None
+    # A tie leaves every clock of the most votes right
+    most = max(votes.values()) if votes else 0
+    tied = sorted(name for name in votes if votes[name] == most)
+    wanted = tied[0] if tied else None
     net = clock.getNet()
     if net is None:
         fail(f"{gate.getName()}/CLK: open")
@@ -264,7 +267,7 @@ def check_gate_clock(gate, registers, settings, dbu):
     source = clock_source(net)
     drivers = [i.getInst().getMaster().getName() for i in net.getITerms() if i.isOutputSignal()]
     loads = [i for i in net.getITerms() if i.isInputSignal()]
-    if source != wanted:
+    if source not in tied:
         fail(f"{gate.getName()}/CLK: on {net.getName()} of {source}, while {votes[wanted]} of its "
              f"{len(nearest)} nearest registers use {wanted}")
     trunk = any(is_buffer(i.getInst().getMaster().getName()) or
