@@ -201,7 +201,16 @@ proc buffer_macro_pins {cell} {
 # electrical repair, or removing a buffer, makes the resizer rebuild a net
 # from global routes that the routed database lacks (RSZ-0074).
 global_route -start_incremental
+# A round may lift the test controls' case analysis for its electrical
+# repair, as placement does, since the tree's gate clones multiplied the
+# loads of their fanout trees after placement built them
+if {[info exists ::eco_test_controls]} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
 repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
+if {[info exists ::eco_test_controls]} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
@@ -257,6 +266,18 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cells moved by legalization: $moved"
+
+# Nets that a round names lose their wires and are routed again
+if {[info exists ::eco_reroute]} {
+  foreach name $::eco_reroute {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "eco: no routed net $name to route again"
+    }
+    odb::dbWire_destroy [$net getWire]
+    puts "routed again by name: $name"
+  }
+}
 
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $flow_dir/$stage/congestion.rpt
