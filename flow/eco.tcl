@@ -211,6 +211,48 @@ repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_
 if {[info exists ::eco_test_controls]} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
+
+# Drivers that repair_design leaves over their capacitance limit take the
+# next size of their cell, where the round asks for it: four outputs (three
+# sdfrbpq_1 flops and a hold buffer) stayed at 310 to 317 fF against 300 fF
+# through four rounds
+proc upsize_cap_violators {} {
+  set db [ord::get_db]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -digits 3
+  set text [sta::redirect_string_end]
+  set count 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name pin]} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "capacitance: no instance $name"
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_(\d+)$} $master -> base size]} {
+      continue
+    }
+    foreach larger {2 4 8 16} {
+      if {$larger > $size && [$db findMaster ${base}_$larger] ne "NULL"} {
+        $inst setDoNotTouch 0
+        $inst swapMaster [$db findMaster ${base}_$larger]
+        puts "capacitance: $name from $master to ${base}_$larger"
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}
+if {[info exists ::eco_upsize_cap]} {
+  puts "drivers upsized for capacitance: [upsize_cap_violators]"
+}
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
