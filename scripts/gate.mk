@@ -8,11 +8,11 @@ GATE_DB   ?= build/flow/final/cyanite_sync.odb
 PYTHON    ?= python3
 comma     := ,
 
-# Chain lengths and reset values of release 1.3, which the run of another
-# layout replaces with its own
-GATE_SCAN_LENGTHS ?= 1369,1369,1370,1369,1369,1370,282,737
-GATE_ID           ?= 43590001
-GATE_CTRL         ?= 000000ff
+# Chain lengths of the 150 MHz layout, as its scan stitch reports them at
+# global placement, and the reset values of ID and CTRL from release 1.4 on
+GATE_SCAN_LENGTHS ?= 1372,1373,1373,1373,1373,1373,282,738
+GATE_ID           ?= 43590002
+GATE_CTRL         ?= 00000000
 GATE_ARGS_scan     = --lengths $(GATE_SCAN_LENGTHS)
 GATE_ARGS_xcheck   = --id $(GATE_ID) --ctrl $(GATE_CTRL)
 
