@@ -6,21 +6,15 @@ The block is delivered as one hardened macro, ``cyanite_sync``, with the views b
 It is placed on the chip's five supply taps as it is, and the chip adds nothing inside
 its outline but the TopMetal2 straps.
 
-Release 1.3 is a new layout of the release 1.2 function for lower power, with spare
-cells for later metal-only changes. Its ports, pins, pin order, outline, keep-out, taps
-and macro places are those of 1.2 (flow/pins_outline.def), so a chip that takes 1.2
-can take 1.3 in its place.
-
-Release 1.4 adds bus error reporting and new reset defaults to the APB register file
-(section Registers) as a metal-only change of the signed-off 1.3 layout. Spare cells of
-1.3 are rewired, and every cell keeps its master, place and orientation. The ports,
-pins, pin order, outline, keep-out, taps and supply grid are those of 1.3, so a chip
-that takes 1.3 can take 1.4 in its place once its software writes CTRL (section
-Software after a reset). Figures that were measured on the 1.3 layout are marked as
-such.
-
-Release 1.5, a 150 MHz grade of the 1.4 function with the same ports, pins, outline,
-taps and registers, is not yet released. This document describes release 1.4.
+Release 1.5 is the 150 MHz grade of the release 1.4 function: ``clk`` at 6.666 ns,
+up to 18.75 Mb/s per channel, with the registers, reset values and ID (0x43590002) of
+1.4. It is a new layout, built from synthesis on, and every mask is new. Its ports,
+pins, pin order, outline, keep-out, taps and macro places are those of releases 1.2 to
+1.4 (flow/pins_outline.def), so a chip that takes 1.4 can take 1.5 in its place once
+its ``clk`` runs at up to 150 MHz and its timing reads the views of 1.5. This document
+describes release 1.5, which is not yet signed off (section `Open items at
+hand-off`_). The 140 MHz grade (releases 1.1 to 1.4) is rebuilt from the commits that
+released it, with the notes of those commits.
 
 Outline and layers
 ==================
@@ -30,15 +24,6 @@ south-west corner. The block uses Metal1 to TopMetal1. TopMetal2 belongs to the 
 and may cross the whole outline. The north-east corner (x >= 1,641.60 um,
 y >= 1,026.27 um) is kept free of cells, signal wires and supply straps for the
 sample-clock PLL.
-
-Release 1.4 reuses every mask of release 1.3 except at most those of Metal1, Via1,
-Metal2, Via2 and Metal3. A connection that the change removes is cut next to its pin
-on Metal1 to Metal3, and Metal1 and Metal2 wires of tie nets and of nets that lose a
-pin are cleared around the pins that gain a connection. Only the new branches are
-routed, on Metal2 and Metal3, while every other wire is held in place. The layers that
-differ are found by a per-layer XOR of the 1.4 GDS against the 1.3 GDS
-(``make mask_list MASK_NEW=build/metal/final/cyanite_sync.gds``), which also requires
-every layer below Metal1 and every layer from Via3 up to be identical.
 
 Pins lie on the west, east and south edges, on Metal2 (south) and Metal3 (west and
 east), as listed in *cyanite-sync Specification*, section Pins. The north edge has no
@@ -61,12 +46,9 @@ for this feed. The supply is 1.20 V nominal.
 Views
 =====
 
-``make metal_gds metal_views`` builds every view of release 1.4 from the committed
-sources. It starts from the 1.3 layout that the same call rebuilds, and it stops
-unless the GDS layers and cell places of that rebuild match the committed digests of
-the signed-off 1.3 layout. The layout is under build/metal/final/ and the other views
-under build/metal/views/, with the names listed below. ``make gds views`` builds
-release 1.3 in the same folders under build/flow/.
+``make gds views`` builds every view of release 1.5 from the committed sources, from
+synthesis on. The layout is under build/flow/final/ and the other views under
+build/flow/views/, with the names listed below.
 
 =====================================  =================================================
 File                                   Content
@@ -158,13 +140,21 @@ Clocks and resets
 =================
 
 The block takes three clocks, which are asynchronous to each other and need no
-relationship at the chip level: ``clk`` at 140 MHz (7.142 ns), ``dc_clk`` at 80 MHz
+relationship at the chip level: ``clk`` at 150 MHz (6.666 ns), ``dc_clk`` at 80 MHz
 (12.5 ns) and ``pclk`` at 50 MHz (20 ns). Every crossing is synchronized inside the
 block. The ``clk`` tree starts at its pin on the south edge (x = 1,016.16 um) and
-reaches the registers 1.38 to 1.67 ns later at the slow corner and 0.58 to 0.78 ns at
-the fast corner on the 1.3 layout (``make check_clocks``, without the registers
-clocked about 0.4 ns late on purpose; runs/pass_1p3.rst). The port budgets count from
-the clock edge at the pin, so the chip needs no latency of its own for them.
+reaches the registers 1.407 to 1.610 ns later at the slow corner and 0.600 to
+0.738 ns at the fast corner on the 1.5 layout (``make check_clocks`` on sign-off's
+extraction, without the 99 registers of the late groups that the specification clocks
+late on purpose, which read 1.744 to 2.026 ns at slow). ``dc_clk`` reaches its 282
+registers 1.344 to 1.664 ns after its pin at slow and ``pclk`` its 738 registers
+1.383 to 1.561 ns. The port budgets count from the clock edge at the pin, so the chip
+needs no latency of its own for them.
+
+The rate limit of the grade is 18.75 Mb/s per channel with 100 ppm of headroom: the
+transmitters' rate offset and the error of the ``clk`` source must stay within
+100 ppm together (*cyanite-sync Specification*, section Rate limit and input load).
+The input then takes 93.75% of the ``dc_clk`` cycles.
 
 The three resets (``rst_n``, ``dc_rst_n``, ``presetn``) are active low, asserted
 asynchronously and released inside the block through two flip-flops of their own
@@ -177,8 +167,8 @@ Registers
 =========
 
 The register map is given in *cyanite-sync Interface*, section Register map. Release
-1.4 changes the registers listed below, and every other register, field and reset
-value is that of 1.3.
+1.5 keeps the registers, fields and reset values of 1.4. Release 1.4 changed the
+registers listed below against 1.3, and every other register is that of 1.3.
 
 ============  =======  ============================  ==================================
 Register      Address  Release 1.3                   Release 1.4
@@ -224,7 +214,7 @@ Memory test
 The memory test is run over APB. Writing 1 to MBIST_CTRL[0] (START, address 0x014)
 starts it, with MBIST_CTRL[1] (INJECT) set to prove the compare path. During the test
 ``s_axis_tready`` is low and the channels are idle, and they restart at its end. The
-test ended about 23 us after the start in the gate-level simulation of the 1.3 final
+test ended 23 us after the start in the gate-level simulation of the 1.5 final
 netlist (``make gate_mbist``). MBIST_STATUS (0x018) then reads DONE at bit 0 and
 PASS at bit 1, with one fail bit per macro in bits 27:16. A test with INJECT must end
 with PASS low and only bit 16 (sample buffer macro 0) set (*cyanite-sync Interface*,
@@ -233,33 +223,40 @@ register MBIST_STATUS).
 Scan
 ====
 
-The block holds eight scan chains: chains 0 to 5 on ``clk`` (1,369 or 1,370 flops
-each), chain 6 on ``dc_clk`` (282) and chain 7 on ``pclk`` (738, and 737 in 1.3).
-Release 1.4 stitches the spare flip-flop that holds BUS_ERROR into chain 7, between
-two flops of its own clock leaf, and the other 111 spare flip-flops are in no chain.
-In shift mode ``scan_en`` and ``test_mode`` are high and the three clocks run at
-25 MHz (40 ns). The shift timing models at the slow and fast corners give the arcs of
-``scan_in`` and ``scan_out``. ``scan_en`` and ``test_mode`` must be held low in
-functional operation.
+The block holds eight scan chains: chains 0 to 5 on ``clk`` (1,372 flops in chain 0
+and 1,373 in each of the others), chain 6 on ``dc_clk`` (282) and chain 7 on ``pclk``
+(738). In release 1.5 the BUS_ERROR flip-flop is a register of the RTL and sits in
+chain 7 like the rest, and no spare flip-flop is in a chain. In shift mode
+``scan_en`` and ``test_mode`` are high and the three clocks run at 25 MHz (40 ns).
+The shift timing models at the slow and fast corners give the arcs of ``scan_in`` and
+``scan_out``. ``scan_en`` and ``test_mode`` must be held low in functional
+operation.
 
 Open items at hand-off
 ======================
 
-The release 1.4 layout was built and signed off by ``make signoff`` at 71e9f3a
-(``SIGNOFF PASS cyanite_sync_metal``, 31 passed, runs/pass_1p4.rst), on the release 1.3
-layout that was signed off at 2c01b5e (runs/pass_1p3.rst). Its masks differ from those
-of 1.3 on Metal1, Via1, Metal2, Via2 and Metal3 only (XOR areas 0.4, 3.4, 1,368.3, 29.8
-and 1,518.6 um2), and no cell was added, removed, resized or moved. The pin and tap
-tables are generated from the 1.3 layout; the pins are those of 1.4 as well, and the
-tap currents are figures of 1.3 (the 1.4 power at the peak workload is 123.35 mW
-against 123.18 mW, and the static drop 0.484% on the worst rail on both). The clock
-arrivals of ``clk`` are those of 1.3 on 1.4 too; ``pclk`` reaches its 738 registers 1.36
-to 1.54 ns after its pin at the slow corner and 0.50 to 0.56 ns at the fast corner. The
-gate-level memory test of the 1.4 netlist ends after 23 us, as on 1.3. One item of the
-project's own checks stays open on both layouts: 21 ``clk`` and 1 ``pclk`` short Metal2
-wire segments of clock trunk nets, next to pins, are routed at the default width
-instead of double width (51.5 um and 1.7 um). They do not change any timing figure of
-the views. Releases 1.1 (tag
-``v1.1``, 7ba70a0) and 1.2 (tag ``v1.2``, 8efb829) are signed off as well and are
-rebuilt from their commits. Release 1.0 (tag ``v1.0``, commit b0c1672) had four open
-items, setup among them, and is superseded.
+The release 1.5 layout was built and judged by ``make signoff`` on branch release-1.5
+at 81dc76c (runs/pass_1p5.rst), and it is not signed off: ``SIGNOFF FAIL
+cyanite_sync_150``, 27 checks passed and four failed. The views of that build pass
+``make check_views``, and the pin and tap tables above are generated from it. A chip
+team that takes these views must know the items below, each of which is listed in
+signoff/pending.
+
+- Power at the peak workload is 144.78 mW against the grade's 136.0 mW, so the tap
+  currents above are about 17% over those of 1.4.
+- The test-control net at the output FIFO's clock gates has 4.08 ns of slew at slow
+  against the Liberty's 2.507 ns. It is static in both modes, but a chip test that
+  toggles ``scan_en`` or ``test_mode`` must allow for it. Four outputs are 310 to
+  317 fF over their 300 fF limit.
+- One Metal2 notch of 0.18 um within a clock trunk net at (353.09, 1332.18) um breaks
+  rule M2.b. A fifth routed repair round on main answers it and the slew, and has not
+  yet been signed off.
+- Metal1 supply rails east of the fourth tap, near (1,753, 798) um, exceed the EM
+  limit by 16% at 1.25 times the peak current (the specification asks for 10% of
+  margin), while the static drop is 0.564% on the worst rail.
+- Two ``clk`` trunk segments (3.4 um) next to pins are routed at the default width
+  instead of double width.
+
+Releases 1.1 to 1.4 of the 140 MHz grade are signed off and rebuilt from their own
+commits (tags ``v1.1`` to ``v1.4``). Release 1.4 (71e9f3a) stays the signed-off
+release for a chip that runs ``clk`` at 140 MHz.

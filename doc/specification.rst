@@ -1044,8 +1044,9 @@ holds the ports, pins, pin order and outline of the layout to the same DEF (tabl
 Spare cells
 ===========
 
-The layout carries 80 groups of spare cells for later metal-only changes. Each group
-holds the cells below, packed into a block of four rows, 25.92 x 15.12 um.
+The layout carries 84 groups of spare cells for later metal-only changes (81 in the
+release 1.5 layout, section `Spare cells of release 1.5`_). Each group holds the
+cells below, packed into a block of four rows, 25.92 x 15.12 um.
 
 ==================  =====  ======================================================
 Cell                Count  Inputs
@@ -1063,11 +1064,11 @@ sg13g2_tiehi        1      2 inputs
 ==================  =====  ======================================================
 
 Every logic input is tied, with at most 8 inputs on a tie cell (the Liberty fanout
-limit), and every output but the gate's is open. The 80 groups hold 2,000 cells, of
-which 1,440 are spare logic cells, 80 are clock gates and 480 are tie cells. The
-logic cells are 2.7% of the other cells of the 150 MHz placement. Cells are named
-``spare_NN_KIND_N`` (``spare_07_nand2_3``), the gate ``spare_NN_gate``, the tie nets
-``spare_NN_low_N`` and ``spare_NN_high_N``, and the gated clock ``spare_NN_clock``.
+limit), and every output but the gate's is open. The 84 groups hold 2,100 cells, of
+which 1,512 are spare logic cells, 84 are clock gates and 504 are tie cells. Cells
+are named ``spare_NN_KIND_N`` (``spare_07_nand2_3``), the gate ``spare_NN_gate``, the
+tie nets ``spare_NN_low_N`` and ``spare_NN_high_N``, and the gated clock
+``spare_NN_clock``.
 
 The spare stage runs between the power grid and global placement. It places the
 groups FIRM on the free rows, which the floorplan has already cut at the keep-out and
@@ -1078,27 +1079,27 @@ that each serves, so that every point of every row lies within 150 um of a group
 centre. The farthest row point lies 142.2 um from a group, and so does the farthest
 placed cell (runs/spares.rst).
 
-Most later changes land in the control logic, so 24 more groups go into two control
+Most later changes land in the control logic, so 28 more groups go into three control
 areas, found in the placement of the grade. The first, from (150, 7.56) to
 (1,010, 460) um, holds the APB register file, the configuration and status bridges,
 the core registers, the memory test, the reset synchronizers of ``rst_n`` and
-``presetn`` and the flush control. The second, from (1,540, 400) to (1,880, 540) um,
-holds the output unit's pointers, counter and grant. Each added
-group goes to the area's row point that lies farthest from every group so far, so
-that every row point of the areas and every cell of those units lies within 100 um of
-a group (runs/spares_150.rst).
+``presetn`` and the flush control. The second, from (1,540, 400) to (1,880, 680) um,
+holds the output unit's pointers, counter and grant. The third, from (990, 560) to
+(1,060, 620) um, covers the core registers' north corner. Each added group goes to
+the area's row point that lies farthest from every group so far, so that every row
+point of the areas and every cell of those units lies within 100 um of a group. On
+the placement of 9eb7965 the farthest row point lies 90.2 um and the farthest control
+cell 79.1 um from a group (runs/spares_150.rst).
 
-Metal2 is obstructed over every spare cell except a clearing around each pin that is
-wired, so that no other net's wire can run over a spare's pins on Metal1 or Metal2 and
-a metal-only change finds every input free. A clearing reaches 0.25 um beyond the pin
-across the Metal2 direction and 0.45 um along it, for a via, its Metal2 at the
-minimum area and the spacing to the obstruction. The obstructions keep 0.46 um off the
-cell's top and bottom edges, clear of the rails' via stacks, and take the layer's
-minimum width for their spacing rule. They are database obstructions that the routers
-honour, and they are not written to the GDS. On a routed sample they kept every other
-net off the spare inputs but left Metal2 violations on the spare tie nets, whose straps
-between clearings of one cell they block, so the clearings are not yet fit for a full
-route (runs/spares_150.rst).
+Metal2 is not obstructed over the spares. Obstructions over every spare cell, with a
+clearing around each wired pin, kept every other net off the spare inputs on a routed
+sample, but on the whole layout the detailed router's fourth pass stalled on Metal2
+around them (3,188 violations at 70% of the pass, against 166 without them), so the
+flow leaves ``SPARE_OBSTRUCTION_LAYER`` empty (runs/spares_150.rst). Other nets'
+wires may therefore cross spare inputs on Metal1 and Metal2, and a metal-only change
+must reroute those nets where it uses such an input. flow/spare_obstructions.tcl
+keeps the obstructions, with the clearings of one cell joined where they come closer
+than 0.6 um, for a later flow that routes them.
 
 The gate's GATE and SCE are tied low, so its GCLK stays low and the group's flip-flops
 never see an edge, while their clock pins stay on a clock network behind it. The
@@ -1111,18 +1112,19 @@ and otherwise moves to the nearest leaf of its clock with a free slot, if that i
 nearer. A gate of ``pclk`` or ``dc_clk`` is taken off the clock while that tree is
 built and hung on one of its leaves as soon as the tree builder returns, because the
 builder clusters a lone gate with registers far away. Where every leaf within 50 um is
-full, the gate gets a leaf of its own: a buffer like the nearest leaf's, beside the
-gate and driven by the same net, so that the gate arrives with its neighbours. That
-net must have a free slot. A spare gate does not make its leaf net a trunk. The spare flip-flops are in no scan chain, and the scan,
-floorplan and clock checks skip them by name. A later change brings a flip-flop into
+full, the gate gets a leaf of its own: a buffer like a near leaf's, beside the gate
+and driven by the same net, so that the gate arrives with its neighbours. The nearest
+leaf whose driving net has a free slot is taken. Gates are hung 5 um inside the
+reach, since repair and legalisation move leaf pins after the tree. A spare gate does
+not make its leaf net a trunk. The spare flip-flops are in no scan chain, and the
+scan, floorplan and clock checks skip them by name. A later change brings a flip-flop into
 use by tying its gate's GATE high in metal, without touching the tree. Release 1.4
 instead moved the clock pin of the flop that it used to a ``pclk`` leaf net (section
 `Metal-only ECO`_).
 
 A metal-only change must clear dont_touch on each spare cell that it uses and on each
 net that it rewires before the edit, because the database refuses any change to the
-connections of a dont_touch cell or net. It removes the Metal2 obstructions over the
-cells that it uses before it routes.
+connections of a dont_touch cell or net.
 
 ``make check_spares`` holds any later database to these rules: the cells of each
 group, their FIRM status and dont_touch, each input on a tie cell of the right level,
@@ -1131,11 +1133,12 @@ on the ``clk`` port net before the trees and after them on a leaf net of its
 neighbours' clock within 50 um of the leaf's nearest other pin, no cell in the
 keep-out or a macro halo, every row point and placed standard cell within 150 um of a
 group, every row point of the control areas and every cell of the control units within
-100 um, every spare input closed in by the Metal2 obstructions, and on a routed
-layout no other net's Metal1 or Metal2 over a spare input. ``make check_spares_bad``
-shows it failing on a group that has lost an inverter, a group moved out of reach,
-the control-area groups removed, a cell without its obstructions and a gate on
-another clock.
+100 um, every spare input closed in by the Metal2 obstructions where the flow sets
+them, and on a routed layout no other net's Metal1 or Metal2 over a spare input. A
+gate whose 16 nearest registers split evenly between two clocks may hang on either.
+``make check_spares_bad`` shows it failing on a group that has lost an inverter, a
+group moved out of reach, the control-area groups removed and a gate on another
+clock, and on a cell without its obstructions where the flow sets them.
 
 
 Clock tree
@@ -1983,8 +1986,9 @@ the registers and their reset values are those of release 1.4, and ID reads
 0x43590002 as in release 1.4. The grade is a drop-in for release 1.4 at the chip. The
 outline, the PLL keep-out, every pin of flow/pins_outline.def, the taps and the macro
 places are kept, while synthesis and layout are new, so every mask is cut again.
-Release 1.5 is in development and not yet released, and the figures of this section
-are its targets.
+The figures of this section are the grade's targets. The release 1.5 layout, built at
+81dc76c, meets the clock bars and misses power, EM and three sign-off checks
+(runs/pass_1p5.rst), and it is not signed off.
 
 Clocks and port budgets
 -----------------------
@@ -2182,6 +2186,18 @@ against 1.6%. On the grid estimate of a placed database at 136 mW, which reads h
 than sign-off, the channel's least Metal1 margin rises from -0.6% (VDD) and -29.0%
 (VSS) to 37.2% and 31.0% with them, and the drop is 0.44% and 0.50%
 (runs/grid_150.rst).
+
+Spare cells of release 1.5
+--------------------------
+
+The release 1.5 layout was built with the spare settings of 8121e6f: 81 groups (56
+and 25 in the first control area and the output unit's area from (1,540, 400) to
+(1,880, 540) um, and a third area from (990, 560) to (1,060, 620) um), 1,539 spare
+cells without their ties, no Metal2 obstruction, and the gates hung on leaves within
+45 um where a leaf has a free slot. On that layout one control cell lies 101.9 um from
+every group, one gate 77.0 um from its leaf's nearest pin, and 49 of 3,321 spare
+inputs have another net's Metal2 over them (runs/pass_1p5.rst). The settings of
+section `Spare cells`_ answer the first two on main's placement.
 
 Pipeline at 150 MHz
 -------------------

@@ -81,4 +81,12 @@ step 2, 45a994f         clock tree     -0.002     -0.004     0.026     not run  
 step 2, 45a994f         global route   +0.012     0.000      0.052     0           n/a    1,096,168    step2_150.rst
 step 2 V1, 45a994f      global route   -0.090     -0.166     0.050     0           n/a    n/a          step2_150.rst
 step 2 V2, 45a994f      global route   -0.073     -0.161     0.052     0           n/a    n/a          step2_150.rst
+1.5, 8121e6f            clock tree     -0.007     -0.007     0.021     not run     n/a    1,094,089    pass_1p5.rst
+1.5, 8121e6f            global route   +0.015     0.000      0.050     0           n/a    1,097,135    pass_1p5.rst
+1.5, 8121e6f            routing        -0.703     not read   0.030     0           0      not read     pass_1p5.rst
+1.5, 8121e6f            routed ECO 1   -0.055     not read   0.052     0           0      not read     pass_1p5.rst
+1.5, 8401987            routed ECO 2   -0.022     not read   0.052     0           0      not read     pass_1p5.rst
+1.5, 8401987            routed ECO 3   -0.342     -7.859     0.052     0           0      not read     pass_1p5.rst
+1.5, 81dc76c            routed ECO 4   +0.010     0.000      0.052     0           0      1,100,190    pass_1p5.rst
+sign-off 1.5, 81dc76c   GDS            +0.010     0.000      0.052     0           2      1,100,190    pass_1p5.rst
 ======================  =============  =========  =========  ========  ==========  =====  ===========  =======================

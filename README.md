@@ -15,16 +15,19 @@ reporting and new reset defaults to the APB register file as a metal-only ECO on
 release 1.3 layout. Releases 1.1 to 1.4 form the 140 MHz grade and are rebuilt from the
 commits that signed them off (section Releases).
 
-**Main is on its way to release 1.5 and is not signed off.** Release 1.5 is a 150 MHz
-grade of the 1.4 function (core clock 6.666 ns, 18.75 Mb/s per channel), a drop-in for
-1.4 with the same outline, pins, taps and macro places and every mask new. Main holds
-its first step (the 1.4 sources folded into rtl/, model/ and tb/ as the sources of
-record, a bench that runs at either grade, the grade's specification) and the RTL and
-flow of its second, which meet setup at 6.666 ns through global route but miss the
-power goal and the clock insertion bar on the estimate (section Release 1.5, in
-development).
+**Release 1.5 is built but not signed off.** Release 1.5 is a 150 MHz grade of the
+1.4 function (core clock 6.666 ns, 18.75 Mb/s per channel), a drop-in for 1.4 with
+the same outline, pins, taps and macro places and every mask new. Its layout was built
+and judged at 81dc76c (branch release-1.5) by `make signoff`: setup and hold are met
+in both modes at every corner, and the `clk` tree meets its insertion and skew bars,
+but sign-off failed on a Metal2 notch of one clock trunk net (routing and DRC), on the
+slew of the test-control net at the output FIFO's clock gates and four loads over
+their capacitance limit (electrical), and on power (144.78 mW against 136.0). The
+project's EM check also fails on Metal1 rails east of the fourth tap (section Release
+1.5). Main carries a fifth routed repair round for the notch and the electrical misses,
+which has not yet been signed off, and no `v1.5` tag is set.
 
-![Release 1.4 layout, cells coloured by unit, the spare cells in use and the new wiring marked](runs/layout_1p4.png)
+![Release 1.5 layout (81dc76c), cells coloured by unit](runs/layout_1p5.png)
 
 ## Releases
 
@@ -38,7 +41,7 @@ The tag marks the commit that adds the README's figures and the run records to i
 | 1.2 | 8efb829 | `v1.2` | POLARITY register, a functional ECO on the 1.1 layout | SIGNOFF PASS, release bars included |
 | 1.3 | 2c01b5e (flow of d47a849) | `v1.3` | new implementation of the 1.2 function for power, with spare cells | SIGNOFF PASS, release bars included |
 | 1.4 | 71e9f3a (database attributes of ed0ffc2) | `v1.4` | bus error reporting and reset defaults, a metal-only ECO on the 1.3 layout | SIGNOFF PASS, release bars included |
-| 1.5 | | | 150 MHz grade of the 1.4 function | in development on main, not signed off |
+| 1.5 | 81dc76c (branch release-1.5) | | 150 MHz grade of the 1.4 function, every mask new | SIGNOFF FAIL: routing, drc, electrical, goals (runs/pass_1p5.rst); not released |
 
 A release of the 140 MHz grade is rebuilt from its own commit, not from main, whose
 flow now builds the 150 MHz grade and no longer holds the 1.4 ECO stage. Clone the
@@ -63,11 +66,84 @@ rtl/, model/ and tb/ at ecf76cc: the 1.4 patches folded in, 53 files equal to th
 patched copy of 71e9f3a, and a synthesis at 7.142 ns byte for byte the 1.4 netlist
 (runs/fold_1p4.rst).
 
-## Release 1.5, in development
+## Release 1.5
 
 Release 1.5 is the 150 MHz grade of the 1.4 function (specification, section The
-150 MHz grade). Its first step has landed on main and nothing of it is signed off. The
-figures below come from the runs named in each row, on the commits given.
+150 MHz grade). Its layout was built by `make signoff SIGNOFF_ARGS=--record` in a
+fresh clone on branch release-1.5, whose last commit 81dc76c holds the flow of every
+stage (runs/pass_1p5.rst). The build ran in three parts of 87, 45 and 68 minutes at
+the pinned thread count, since the second and fourth routed repair rounds were added
+on the way. The whole `signoff run` gave `SIGNOFF FAIL cyanite_sync_150 (not signed
+off): 27 passed; failed: routing, drc, electrical, goals`, and wrote the grade's rows
+of runs/signoff.csv.
+
+The grade's targets against that run:
+
+| Figure | Target | Release 1.5 at 81dc76c |
+|---|---|---|
+| Setup at slow, both modes | 6.666 ns, no negative slack | met: +0.010 ns (`dc_clk` write path), `clk` +0.016 ns |
+| Hold at every corner, both modes | 50 ps uncertainty | met: +0.052 ns at fast; removal +0.033 ns (shift) |
+| `clk` insertion and skew, slow | at most 1.667 and 0.333 ns | met: 1.610 and 0.204 ns (`check_clocks`) |
+| Clock-pin slew, typical | at most 142.5 ps, no dummy load | met: 109.3 ps |
+| Power, peak workload | at most 136.0 mW | missed: 144.78 mW |
+| Slew and capacitance | Liberty's limits | missed: 277 clock-gate SCE pins at 4.08 ns of slew against 2.507 ns; 4 outputs at 310 to 317 fF against 300 fF |
+| DRC and routing | no violation | missed: one 0.18 um Metal2 notch within `clock_trunk1_57_net` (M2.b, 2 markers) |
+| LVS, antenna | pass | pass |
+| Static drop | at most 1.6% per rail | met: 0.564% (VSS) |
+| Supply EM at 1.25 times peak | at least 10% | missed: Metal1 VDD -16.1% and VSS 2.6% east of the fourth tap; every other layer and via at least 15.4% |
+| Trunk rule | every trunk net double width | 2 clk segments (3.4 um) under it, the router's tapers (1.4: 21, 51.5 um) |
+| Flow's setup against sign-off's | within 0.05 ns | +0.010 against +0.010 ns |
+| Spare cells | every control cell within 100 um, gates within 50 um of their leaf, no other net over a spare input | 81 groups; one control cell at 101.9 um, one gate at 77.0 um and one on the minority clock; 49 of 3,321 inputs covered |
+| Scan, memory test, reset | eight chains shift, BIST passes, no unknown control output | chains of 1,372, 1,373 (five), 282 and 738 flops; BIST passes; see runs/pass_1p5.rst for the gate-level runs |
+| Throughput | at least 995 bits per 1,000 cycles | 999.9 |
+| Pins and outline | those of 1.4 | equal (`frozen`) |
+
+Release 1.5 against release 1.4 (sign-off's figures of the two `make signoff` runs;
+slack in ns):
+
+| Figure | Release 1.4 | Release 1.5 |
+|---|---|---|
+| Core clock | 7.142 ns | 6.666 ns |
+| Setup, func slow / typical / fast | 0.057 / 1.830 / 2.552 | 0.010 / 1.505 / 2.145 |
+| Hold, func slow / typical / fast | 0.192 / 0.115 / 0.050 | 0.216 / 0.120 / 0.052 |
+| Setup, shift slow / typical / fast | 13.845 / 17.549 / 19.599 | 13.780 / 17.452 / 19.507 |
+| Hold, shift slow / typical / fast | 0.192 / 0.115 / 0.050 | 0.216 / 0.120 / 0.052 |
+| clk insertion and skew, slow | 1.667, 0.285 ns (1.3 layout) | 1.610, 0.204 ns |
+| Worst clock-pin slew, typical | 142.1 ps | 109.3 ps |
+| Power at the peak workload | 123.35 mW | 144.78 mW |
+| Clock, sequential, combinational, macro group | 16.63, 59.56, 21.58, 25.58 mW | 25.30, 66.63, 24.78, 28.07 mW |
+| Synthesized cells | 40,633 | 39,898 |
+| Standard cells without fill, area | 57,756, 1,070,650 um2 | 57,829, 1,100,190 um2 |
+| Wire length | 2,677,320 um | 3,351,430 um |
+| Static drop, worst rail | 0.484% | 0.564% |
+| EM least margin | 16.9% (Metal1, VDD) | -16.1% (Metal1, VDD) |
+| Spare groups, spare cells without ties | 56, 1,064 | 81, 1,539 |
+| Scan chains | 1,369 or 1,370 (six), 282, 738 | 1,372, 1,373 (five), 282, 738 |
+| Build time | 164 min (1.3) and 45 min (ECO) | 200 min in three parts |
+
+The causes, from runs/pass_1p5.rst:
+- Power: the clock group takes 25.3 mW against 16.6 mW in 1.4, from the tree's speed
+  rounds (1,349 upsized clock cells) and 337 clock-gate clones. Three tree variants
+  missed the goal (runs/step2_150.rst), and gating the registers that hold their value
+  would save at most 2.6 mW (runs/power_gating_150.rst), since the datapath works on
+  every cycle.
+- Electrical: the test-control fanout trees are built at placement, before the clock
+  tree stage clones the output FIFO's gates from 16 to 224, and the routed rounds hold
+  the test controls by case analysis, so none rebuffers them.
+- Routing and DRC: the ECO's notch finder misses a notch between two Metal2 shapes of a
+  trunk-rule net.
+- EM: the grade's grid added Metal5 stripes in the sample-buffer channel, where 1.3 had
+  its least margin, but not east of the fourth tap, where the output unit and its
+  clock gates now draw the most current.
+- Spares: the control areas and gate hookup of the build follow an earlier placement.
+  Main's (9eb7965) meet their rules on main's placement and are not in this layout.
+
+Main (after 81dc76c) adds a fifth routed repair round (flow/eco5.tcl) that repairs the
+test-control nets with their case analysis lifted, upsizes the three flops over their
+load and routes the notched net again, and the gate-level checks' expectations of the
+grade (fb69ce0). That round has not been signed off.
+
+The first step's figures come from the runs named in each row, on the commits given.
 
 | Item | Result | Run |
 |---|---|---|
@@ -94,11 +170,11 @@ otherwise).
 | Placement | S2 cone and traceback engine regions at global placement (S2 -0.863 to +0.065 ns on the 1.4 netlist) | runs/place_150.rst |
 | Clock tree | built level by level to a budget on the tree stage's basis (1.500 and 0.280 ns), single pads (no chains), late groups each with its own delay (TED products, TED error, S14/S15), hold of their links reported | runs/tree_150.rst |
 | Supply grid | two Metal5 stripes in the macro halos beside each column channel; on the pre-route estimate the SB0/SB1 channel's Metal1 margin goes from -0.6% to 37.2% | runs/grid_150.rst (estimate only) |
-| Spare cells | 80 groups, denser in the control areas; spare gates on their neighbours' clock within 50 um; Metal2 obstructions round the spare inputs, which a routed sample found too tight | runs/spares_150.rst |
+| Spare cells | 80 groups, denser in the control areas; spare gates on their neighbours' clock within 50 um; Metal2 obstructions round the spare inputs, which a routed sample found too tight and the full route could not take, so the 1.5 flow sets none | runs/spares_150.rst |
 | Global route at 6.666 ns | every stage S0 to S15 and the ring met at slow (`clk` +0.046, `dc_clk` +0.012 ns), no overflow; S4, S8 and S11 under the +0.05 ns gate by at most 0.004 ns | runs/step2_150.rst |
 | Tree on the estimate | 1.774 ns insertion (bar 1.667, missed) and 0.287 ns skew (bar 0.333) | runs/step2_150.rst |
 | Power estimate | 143.710 mW on the workload, 144.310 mW expected at sign-off against 136.0 (missed); 138.567 mW without the tree's speed rounds (setup -0.090 ns, insertion 1.829 ns at the tree stage), 141.700 mW with them on the first two trunk levels alone (setup -0.073 ns in S8 alone) | `make power_estimate`, runs/step2_150.rst |
-| Detailed route | started and stopped after four passes (19,661 to 5,735 violations) | runs/step2_150.rst |
+| Detailed route | a route of the step 2 database stopped after four passes (19,661 to 5,735 violations), stalled on the spare obstructions; without them the 1.5 build routed clean in eight passes | runs/step2_150.rst, runs/spares_150.rst |
 
 ## Targets and results
 
@@ -143,6 +219,8 @@ flat timing of the whole `signoff run` is the sign-off timing itself.
 | Coverage | 90% of lines and branches | 99.2% and 97.5% | same sign-off run |
 
 ## Release 1.4
+
+![Release 1.4 layout, cells coloured by unit, the spare cells in use and the new wiring marked](runs/layout_1p4.png)
 
 Release 1.4 answers a change request of the units' integrators in the APB register
 file (specification, sections Resets and Bus errors; doc/interface.rst):
@@ -418,17 +496,22 @@ clock slew limit (runs/pass_b0c1672.rst). 1.1 supersedes it.
 
 ## Status
 
-**Main is not signed off.** It holds the first step of release 1.5 and the RTL and
-flow of the second (section Release 1.5, in development); their figures come from the
-commits named there. CI (`.ci/run`) passed on 54a8762 in a fresh clone with HOME
-unset: 16 passed, 0 failed, in 20 min 25 s, beside a flow run on the same machine (the
-function of both grades with mutants and coverage at 6.666 ns, the memory test faults,
-the traceback equivalence and its bad input, the flow of the 150 MHz grade through
-global placement, `signoff run --early` of its configuration, the floorplan and spare
-checks, and the bad inputs of the correlation, power table and power estimate checks).
-It passed again on d9a0ebf, after the detector's record and README changes (16 passed,
-0 failed, in 18 min 7 s). Earlier, with 13 steps, it passed on dac2165, a9d2bed and
-9758fa2. The later commits change the README only.
+**Main is not signed off, and release 1.5 is not signed off.** The 1.5 layout built at
+81dc76c (branch release-1.5) failed sign-off on routing, DRC, electrical and the power
+goal, and the project's EM, clock-rule and spare checks fail on it (section Release
+1.5, runs/pass_1p5.rst). Main adds to that flow the fifth routed round, the gate-level
+checks' expectations of the grade and the spare areas and gate hookup of 9eb7965;
+main's flow has not been run past global route, where its placement read `clk`
+-0.414 ns at one endpoint and `dc_clk` -0.104 ns.
+
+CI (`.ci/run`) passed on 27845c3 in a fresh clone with HOME unset: 16 passed, 0
+failed, in 18 min 58 s, beside the sign-off build on the same machine (the function of
+both grades with mutants and coverage at 6.666 ns, the memory test faults, the
+traceback equivalence and its bad input, the flow of the 150 MHz grade through global
+placement, `signoff run --early` of its configuration, the floorplan and spare checks,
+and the bad inputs of the correlation, power table and power estimate checks). It had
+passed on 9eb7965 (16 passed, 0 failed, in 23 min 24 s). The later commits change the
+gate-level checks' expectations, the run records and the documents.
 
 **Release 1.4 is signed off by `signoff`: SIGNOFF PASS**, at 71e9f3a (tag `v1.4`). Its
 figures come from `make signoff SIGNOFF_ARGS=--record` at 71e9f3a on the 1.3 build
@@ -460,6 +543,13 @@ Release 1.3 stays signed off as recorded in section Release 1.3 (`make signoff_1
 runs its configuration on the same build).
 
 Closed:
+- release 1.5, the layout in part: synthesis to GDS and views at 6.666 ns on the 1.4
+  outline, pins and macro places, with setup and hold met in both modes at every
+  corner, the `clk` tree within its insertion and skew bars (1.610 and 0.204 ns),
+  clock-pin slew 109.3 ps, LVS, antenna, drop, frozen, the twelve runs, mutants and
+  coverage, and the flow's slack within 0.000 ns of sign-off's (runs/pass_1p5.rst);
+  the spare obstructions' route trial and the clock gating probe
+  (runs/spares_150.rst, runs/power_gating_150.rst);
 - release 1.5, step 2, in part: the eight RTL items of the plan made or set aside with
   their reasons (six made, each shown equal to its 1.4 form by proof or, for the
   detector's full-width dot products and units, by 2,000,000 random comparisons; S2 taken by synthesis and
@@ -500,37 +590,56 @@ Closed:
   `make tree_levels_bad`, and the notch finder in `tests/cases/trunk_notch.tcl`;
   `make base_check_bad`, `make metal_base_bad` and `make mask_list_bad` at 71e9f3a).
 
-Open, in signoff/pending with its figure: 21 clk segments (51.5 um) and 1 pclk segment
-(1.7 um) of trunk-rule nets under double width (`check_clocks`), unchanged from 1.3 on
-the 1.4 layout since the ECO touches no trunk. They are the detailed router's tapers at
-Metal2 pins, which the installed OpenROAD cannot switch off per net, as on 1.1 and 1.2
-(runs/pass_137d454.rst). No limit of the locked files was found to misstate the
-requirements.
+Open, in signoff/pending with its figure and reason (runs/pass_1p5.rst):
+- `goals:power_mw`: 144.78 mW against 136.0 mW. The tree's speed rounds, its gate
+  clones and the faster datapath take it over; three tree variants and the gating of
+  registers that hold their value do not reach the goal;
+- `electrical`: 277 clock-gate SCE pins at 4.08 ns of slew (the test-control fanout
+  tree, built before the tree stage cloned the gates) and 4 outputs at 310 to 317 fF
+  against 300 fF; main's fifth routed round answers all but the delay cell `hold17876`,
+  which has no larger size, and is not yet signed off;
+- `routing` and `drc` (M2.b): one 0.18 um notch within `clock_trunk1_57_net`, which
+  the ECO's notch finder does not see; the fifth round routes the net again;
+- `check_em`: Metal1 VDD -16.1% and VSS 2.6% east of the fourth tap against 10%; the
+  grid needs stripes or via arrays there, which have not been made;
+- `check_clocks`: 2 clk trunk segments (3.4 um) under double width, the router's
+  tapers at Metal2 pins (21 segments, 51.5 um, on 1.3 and 1.4);
+- `check_spares`: 49 of 3,321 spare inputs under another net's Metal2 (no obstructions,
+  since they stalled the detailed route), one control cell 101.9 um from every group,
+  one spare gate 77.0 um from its leaf and one on the minority clock.
 
-Open for release 1.5 (runs/step2_150.rst):
-- power: the estimate reads 143.710 mW on the workload, 144.310 mW expected at sign-off
-  against 136.0 mW. The tree's speed rounds add about 5 mW (3.2 mW for 224 trunk
-  buffers at `buf_16`, 1.7 mW for the leaves), and without them setup misses by
-  0.090 ns and the tree by more. The ungated `clk` registers take 63 mW, so
-  RTL clock gating of registers that hold their value is the larger lever;
-- clock insertion: 1.774 ns on the estimate against 1.667 ns. The pin, root and fourth
-  level take 0.912 ns; a pre-route of the six top nets on TopMetal1 was estimated at
-  about 0.2 ns less and is not built;
-- the spare obstructions on Metal2, which left router violations on a routed sample;
-  the detailed route of the step 2 database was stopped after four passes;
-- S4, S8 and S11 under the +0.05 ns gate by at most 0.004 ns, and the sample buffer's
-  write path (`dc_clk`) at +0.012 ns;
+No limit of the locked files was found to misstate the requirements.
+
+Open for release 1.5 beyond the list:
+- sign-off of the fifth routed round, then `signoff run --release`, the tag, and
+  `make signoff` of one commit from an empty folder (the 1.5 build ran in three parts);
+- the grid east of the fourth tap;
+- the power goal, which needs a change of architecture or of the goal: the clock
+  group, and the datapath that works on every cycle;
+- main's spare areas and gate hookup (9eb7965) in a full build;
+- S4, S8 and S11 had read under the +0.05 ns gate at global route, and the sign-off
+  worst paths are the `dc_clk` write path of sample-buffer macro 0 (+0.010 ns) and the
+  output FIFO's bit 11 (+0.016 ns);
 - a form of the detector's Booth rows as AND-OR selects (about 250 fewer cells) gained
   no timing beyond ABC's spread and made global placement diverge on a trial build, so
   it was dropped; the dot module's unused signed addends still cost its tree a stage;
-- routing, extraction, the whole `signoff run` of signoff/cyanite_sync_150.toml with
-  its own checks, EM and drop on a routed layout, `make signoff` from a clean clone, the
-  1.5 hand-off views and integration notes, and the tag. Design review R38, R40 and R42
-  to R46 stay open until then.
+- design review R38, R40 and R42 to R46 stay open until the layout is signed off.
 
 
 Known weaknesses, found by runs or by reading, and not yet answered. Those of the
-150 MHz trial come first; the rest are those of releases 1.3 and 1.4.
+1.5 build come first, then those of the 150 MHz trial and of releases 1.3 and 1.4.
+- Each routed round judges the nets it adds without their wires, so its estimate can
+  be far from the next extraction: the third round of the 1.5 build estimated
+  +0.051 ns and extracted -0.342 ns after its far-load buffers, and the fourth round
+  was added to mend that.
+- The 1.5 build's rounds before each change kept their results, with their stamps
+  remade by hand, so no single commit has built the 1.5 layout from an empty folder.
+- The control areas and the spare gates' leaves are fixed ahead of placement and the
+  tree, so a change of placement can leave a control cell or a gate out of reach, as
+  on the 1.5 layout; main's wider areas met the rules on its own placement only.
+- The output FIFO's 16 clock gates became 224 in the tree stage, each with the
+  test-control and enable loads of a gate. The EM hotspot east of the fourth tap lies
+  under that area.
 - The trial's power estimate (135.6 mW against 136.0) and its tree figures rest on the
   placement estimate of the wires and on the 1.3 run's activity scaled to 6.666 ns; the
   register clock-pin power of ungated registers is taken from gated registers of the
@@ -659,7 +768,7 @@ bad input, and ends with a line
 | Target | Result |
 |---|---|
 | `make test` | lock, design and bench checks of `signoff` at both grades |
-| `make synth` ... `make cts`, `make shift_hold`, `make global_route`, `make route`, `make eco`, `make eco2`, `make eco3`, `make final`, `make gds` | flow stages of the grade that `CLOCK_PERIOD` names (6.666 by default), each leaving a checkpoint under build/flow/; `spares` places the spare cells between `grid` and `global_place`; `shift_hold` repairs the shift mode's hold after the tree; `eco2` and `eco3` are the second and third routed ECO rounds |
+| `make synth` ... `make cts`, `make shift_hold`, `make global_route`, `make route`, `make eco` to `make eco5`, `make final`, `make gds` | flow stages of the grade that `CLOCK_PERIOD` names (6.666 by default), each leaving a checkpoint under build/flow/; `spares` places the spare cells between `grid` and `global_place`; `shift_hold` repairs the shift mode's hold after the tree; `eco2` to `eco5` are the later routed repair rounds, the fifth with the test controls' case analysis lifted |
 | `make trial_150` | the trial's reports on build/flow: stage table (`make trial_paths`), tree levels and clock power on the tree and global route databases (`make tree_levels`), shift-mode hold (`make trial_shift`), runs/layout_trial_150.png and runs/congestion_trial_150.png (`TRIAL_150_NAME=step2_150` names the pictures of runs/step2_150.rst) |
 | `make equiv_detector`, `make equiv_front`, `make equiv_traceback` and their `_bad` targets | the rewritten detector arithmetic, timing recovery and traceback engine against their 1.4 forms (proofs, and random comparisons where the detector's proofs do not decide), and each check on a wrong copy, which must fail; the first two read the 1.4 forms from the git history |
 | `make grid_em` | the supply grid's drop and currents on a placed database before routing, judged by `check_em` (an estimate, runs/grid_150.rst) |
@@ -672,10 +781,11 @@ bad input, and ends with a line
 | `make pin_table` | the pin and tap current tables of doc/integration.rst, from the final database and the sign-off run |
 | `make mbist_faults`, `make mbist_faults_bad` | the memory test with a fault at the last read of each macro, on the RTL |
 | `make wire_rc_fit`, `make wire_rc_correlate` | the wire model fitted to a routed database's extraction, and its correlation |
-| `make signoff` | the 150 MHz grade: the flow to GDS at 8 threads, the views, the whole `signoff run` of signoff/cyanite_sync_150.toml and the project's own checks; `SIGNOFF_ARGS=--record` writes the run's figures to runs/signoff.csv. Not yet run on main; releases 1.1 to 1.4 are signed off from their own commits (section Releases) |
+| `make signoff` | the 150 MHz grade: the flow to GDS at 8 threads, the views, the whole `signoff run` of signoff/cyanite_sync_150.toml and the project's own checks; `SIGNOFF_ARGS=--record` writes the run's figures to runs/signoff.csv. Run for 1.5 on branch release-1.5 (runs/pass_1p5.rst), not on main's later flow; releases 1.1 to 1.4 are signed off from their own commits (section Releases) |
 | `make gate`, `make check_em`, `make check_clocks`, `make check_floorplan`, `make check_spares`, `make check_correlation` | the project's own checks, one at a time |
 | `make gate_bad`, `make check_layout_bad`, `make check_spares_bad`, `make check_correlation_bad`, `make power_breakdown_bad` | the same checks on their bad inputs, which must fail |
 | `make power_breakdown` | sign-off's power by group, unit and cell kind (the specification's power tables) |
+| `make power_gating`, `make power_gating_bad` | clock-pin power of every register and the saving of a clock gate per bank of registers that hold their value, from a power estimate's session (runs/power_gating_150.rst); and the same on a register table that does not match the netlist, which must fail |
 | `make power_estimate`, `make power_estimate_bad` | workload power of a flow database (`ESTIMATE_DB`, global route by default) on its own gate-level workload run at typical, with the offset to sign-off against the grade's goal and the tables by group, unit and cell kind in build/power_estimate/budget.rst (runs/power_estimate_150.rst); and the same on an activity that annotates no cell pin, which must fail |
 | `make pins_def` | the pins-and-outline DEF from the 1.2 layout, when that layout is in build/polarity/ |
 | `make model` | the reference model's BER run |
