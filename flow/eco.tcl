@@ -207,7 +207,11 @@ global_route -start_incremental
 if {[info exists ::eco_test_controls]} {
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
-repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
+# A round may size cells alone, so that no net gains wires that only its
+# next extraction would time
+if {![info exists ::eco_sizing_only]} {
+  repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
+}
 if {[info exists ::eco_test_controls]} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
@@ -255,8 +259,10 @@ if {[info exists ::eco_upsize_cap]} {
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -skip_buffering -skip_buffer_removal -skip_gate_cloning
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-  -skip_buffer_removal -skip_gate_cloning -max_buffer_percent $::env(ECO_SETUP_BUFFER_PERCENT)
+if {![info exists ::eco_sizing_only]} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+    -skip_buffer_removal -skip_gate_cloning -max_buffer_percent $::env(ECO_SETUP_BUFFER_PERCENT)
+}
 unset_dont_use $::env(ECO_HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_dont_use $::env(ECO_HOLD_CELLS)

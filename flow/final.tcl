@@ -8,7 +8,7 @@ source flow/common.tcl
 # follow its mean arrival.
 set ::clock_tree_built 1
 
-load_stage eco5
+load_stage eco6
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------

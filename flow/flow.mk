@@ -28,6 +28,7 @@ ECO2_DB        := $(FLOW_DIR)/eco2/$(TOP).odb
 ECO3_DB        := $(FLOW_DIR)/eco3/$(TOP).odb
 ECO4_DB        := $(FLOW_DIR)/eco4/$(TOP).odb
 ECO5_DB        := $(FLOW_DIR)/eco5/$(TOP).odb
+ECO6_DB        := $(FLOW_DIR)/eco6/$(TOP).odb
 FINAL_DB       := $(FLOW_DIR)/final/$(TOP).odb
 FINAL_GDS      := $(FLOW_DIR)/final/$(TOP).gds
 FLOW_COMMON    := flow/common.tcl flow/report.tcl flow/repair.tcl $(WIRE_RC_TCL) $(CONSTRAINTS)
@@ -60,7 +61,7 @@ $(FLOW_DIR)/stamps/%.md5: FORCE
 
 FORCE:
 
-.PHONY: synth floorplan scan grid spares global_place place cts shift_hold global_route route eco eco2 eco3 eco4 eco5 final gds views check_floorplan \
+.PHONY: synth floorplan scan grid spares global_place place cts shift_hold global_route route eco eco2 eco3 eco4 eco5 eco6 final gds views check_floorplan \
         check_floorplan_bad flow_clean wire_rc_fit wire_rc_correlate wire_rc_fit_placement
 
 synth: $(SYNTH_NETLIST)
@@ -79,6 +80,7 @@ eco2: $(ECO2_DB)
 eco3: $(ECO3_DB)
 eco4: $(ECO4_DB)
 eco5: $(ECO5_DB)
+eco6: $(ECO6_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 
@@ -160,7 +162,10 @@ $(ECO4_DB): $(call STAMP,eco4) $(call STAMP,eco) $(call PARASITICS,eco3)
 $(ECO5_DB): $(call STAMP,eco5) $(call STAMP,eco) $(call PARASITICS,eco4)
 	$(call run_stage,eco5)
 
-$(FINAL_DB): $(call STAMP,final) $(ECO5_DB)
+$(ECO6_DB): $(call STAMP,eco6) $(call STAMP,eco) $(call PARASITICS,eco5)
+	$(call run_stage,eco6)
+
+$(FINAL_DB): $(call STAMP,final) $(ECO6_DB)
 	$(call run_stage,final)
 
 # The DEF is streamed with the kit's cell and macro layouts; the macros' bit
@@ -374,6 +379,6 @@ check_floorplan_bad: $(CHECK_DB)
 flow_clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/scan $(FLOW_DIR)/grid $(FLOW_DIR)/spares \
 	       $(FLOW_DIR)/global_place $(FLOW_DIR)/place $(FLOW_DIR)/cts $(FLOW_DIR)/global_route \
-	       $(FLOW_DIR)/route $(FLOW_DIR)/eco $(FLOW_DIR)/eco2 $(FLOW_DIR)/eco3 $(FLOW_DIR)/eco4 $(FLOW_DIR)/eco5 $(FLOW_DIR)/final \
+	       $(FLOW_DIR)/route $(FLOW_DIR)/eco $(FLOW_DIR)/eco2 $(FLOW_DIR)/eco3 $(FLOW_DIR)/eco4 $(FLOW_DIR)/eco5 $(FLOW_DIR)/eco6 $(FLOW_DIR)/final \
 	       $(FLOW_DIR)/parasitics $(FLOW_DIR)/views $(FLOW_DIR)/views_check $(FLOW_DIR)/stamps $(CHECK_DIR) \
 	       $(VIEW_BAD_DIR)
