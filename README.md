@@ -140,8 +140,12 @@ The causes, from runs/pass_1p5.rst:
 
 Main (after 81dc76c) adds a fifth routed repair round (flow/eco5.tcl) that repairs the
 test-control nets with their case analysis lifted, upsizes the three flops over their
-load and routes the notched net again, and the gate-level checks' expectations of the
-grade (fb69ce0). That round has not been signed off.
+load and routes the notched net again, a sixth (flow/eco6.tcl) that repairs setup by
+sizing alone, and the gate-level checks' expectations of the grade (fb69ce0). On a
+copy of the 1.5 build, the fifth round's layout passed sign-off's routing check and
+left one load at 302.8 fF, with the slew misses gone, but read -0.021 ns of setup at
+one endpoint (`signoff run --only electrical,slack,routing,drc,goals`). The sixth
+round has not been signed off.
 
 The first step's figures come from the runs named in each row, on the commits given.
 
