@@ -143,9 +143,10 @@ test-control nets with their case analysis lifted, upsizes the three flops over 
 load and routes the notched net again, a sixth (flow/eco6.tcl) that repairs setup by
 sizing alone, and the gate-level checks' expectations of the grade (fb69ce0). On a
 copy of the 1.5 build, the fifth round's layout passed sign-off's routing check and
-left one load at 302.8 fF, with the slew misses gone, but read -0.021 ns of setup at
-one endpoint (`signoff run --only electrical,slack,routing,drc,goals`). The sixth
-round has not been signed off.
+left one load at 302.8 fF, with the slew misses gone, passed DRC, but read -0.021 ns
+of setup at one endpoint (`signoff run --only electrical,slack,routing,drc,goals`).
+The sixth round's flow read -0.002 ns there after its extraction, and its sign-off is
+under way.
 
 The first step's figures come from the runs named in each row, on the commits given.
 
@@ -508,14 +509,15 @@ checks' expectations of the grade and the spare areas and gate hookup of 9eb7965
 main's flow has not been run past global route, where its placement read `clk`
 -0.414 ns at one endpoint and `dc_clk` -0.104 ns.
 
-CI (`.ci/run`) passed on 27845c3 in a fresh clone with HOME unset: 16 passed, 0
-failed, in 18 min 58 s, beside the sign-off build on the same machine (the function of
+CI (`.ci/run`) passed on 3178b3b in a fresh clone with HOME unset: 16 passed, 0
+failed, in 21 min 21 s, beside a flow run on the same machine, and before it on
+27845c3 (18 min 58 s) (the function of
 both grades with mutants and coverage at 6.666 ns, the memory test faults, the
 traceback equivalence and its bad input, the flow of the 150 MHz grade through global
 placement, `signoff run --early` of its configuration, the floorplan and spare checks,
 and the bad inputs of the correlation, power table and power estimate checks). It had
 passed on 9eb7965 (16 passed, 0 failed, in 23 min 24 s). The later commits change the
-gate-level checks' expectations, the run records and the documents.
+README only.
 
 **Release 1.4 is signed off by `signoff`: SIGNOFF PASS**, at 71e9f3a (tag `v1.4`). Its
 figures come from `make signoff SIGNOFF_ARGS=--record` at 71e9f3a on the 1.3 build
