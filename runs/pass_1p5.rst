@@ -262,3 +262,28 @@ Not checked or open
 - The build was not repeated from an empty folder at 81dc76c; its first two parts ran
   earlier commits whose later changes leave those stages as they ran.
 - The strict antenna deck of the kit's notes was not run on the GDS.
+
+Fifth and sixth routed rounds
+-----------------------------
+
+The fifth round (flow/eco5.tcl, 394033c and 828c76b on a copy of this build, with
+the stamps of rounds 1 to 4 remade by hand since the change leaves them as they ran)
+repaired the test-control nets with their case analysis lifted (71 buffers in 55
+nets), upsized three ``sdfrbpq_1`` flops to ``sdfrbpq_2`` and routed
+``clock_trunk1_57_net`` again. ``signoff run --only electrical,slack,routing,drc,goals``
+on its final stage gave::
+
+    FAIL  electrical   17 of 19 items passed, 90 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst hold17876/X 302.8 fF (at most 300)
+    FAIL  slack        41 of 42 items passed, 91 s
+            fail setup/func/slow_1p08V_125C: -0.020642 ns (at least 0), u_output.last_grant[0]_reg/Q to u_output.g_entry[12].value[11]_reg/D; 1 of 19861 endpoints miss
+    PASS  routing      6 of 6 items passed, 277 s
+    PASS  drc          3 of 3 items passed, 1808 s
+
+The slew misses and the notch are gone, and the delay cell ``hold17876`` has no larger
+size. The round's reroutes moved the output FIFO's bit 11 path from +0.016 to
+-0.021 ns after an estimate of +0.054 ns. The sixth round (flow/eco6.tcl, 6bfc0ca)
+sizes cells alone on that extraction: it resized one cell and swapped the pins of
+four, and its own extraction read -0.002 ns on the same endpoint. (The ``goals``
+items of the ``--only`` run had no figures to judge, since the checks that make them
+were left out.)
