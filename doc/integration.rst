@@ -143,11 +143,11 @@ The block takes three clocks, which are asynchronous to each other and need no
 relationship at the chip level: ``clk`` at 150 MHz (6.666 ns), ``dc_clk`` at 80 MHz
 (12.5 ns) and ``pclk`` at 50 MHz (20 ns). Every crossing is synchronized inside the
 block. The ``clk`` tree starts at its pin on the south edge (x = 1,016.16 um) and
-reaches the registers 1.407 to 1.610 ns later at the slow corner and 0.600 to
-0.738 ns at the fast corner on the 1.5 layout (``make check_clocks`` on sign-off's
+reaches the registers 1.407 to 1.614 ns later at the slow corner and 0.600 to
+0.740 ns at the fast corner on the 1.5 layout (``make check_clocks`` on sign-off's
 extraction, without the 99 registers of the late groups that the specification clocks
-late on purpose, which read 1.744 to 2.026 ns at slow). ``dc_clk`` reaches its 282
-registers 1.344 to 1.664 ns after its pin at slow and ``pclk`` its 738 registers
+late on purpose, which read 1.746 to 2.027 ns at slow). ``dc_clk`` reaches its 282
+registers 1.341 to 1.661 ns after its pin at slow and ``pclk`` its 738 registers
 1.383 to 1.561 ns. The port budgets count from the clock edge at the pin, so the chip
 needs no latency of its own for them.
 
@@ -235,26 +235,22 @@ operation.
 Open items at hand-off
 ======================
 
-The release 1.5 layout was built and judged by ``make signoff`` on branch release-1.5
-at 81dc76c (runs/pass_1p5.rst), and it is not signed off: ``SIGNOFF FAIL
-cyanite_sync_150``, 27 checks passed and four failed. The views of that build pass
+The release 1.5 layout of record was built on branch release-1.5 and judged at
+6bfc0ca (runs/pass_1p5.rst), and it is not signed off: ``SIGNOFF FAIL
+cyanite_sync_150``, 28 checks passed and three failed. Its views pass
 ``make check_views``, and the pin and tap tables above are generated from it. A chip
 team that takes these views must know the items below, each of which is listed in
 signoff/pending.
 
 - Power at the peak workload is 144.78 mW against the grade's 136.0 mW, so the tap
   currents above are about 17% over those of 1.4.
-- The test-control net at the output FIFO's clock gates has 4.08 ns of slew at slow
-  against the Liberty's 2.507 ns. It is static in both modes, but a chip test that
-  toggles ``scan_en`` or ``test_mode`` must allow for it. Four outputs are 310 to
-  317 fF over their 300 fF limit.
-- One Metal2 notch of 0.18 um within a clock trunk net at (353.09, 1332.18) um breaks
-  rule M2.b. A fifth routed repair round on main answers it and the slew, and has not
-  yet been signed off.
+- One ``clk`` endpoint inside the block (the output FIFO's bit 11) misses setup at the
+  slow corner by 0.0016 ns. Every port path meets its budget.
+- One hold delay cell drives 302.8 fF against its 300 fF limit.
 - Metal1 supply rails east of the fourth tap, near (1,753, 798) um, exceed the EM
   limit by 16% at 1.25 times the peak current (the specification asks for 10% of
   margin), while the static drop is 0.564% on the worst rail.
-- Two ``clk`` trunk segments (3.4 um) next to pins are routed at the default width
+- Seven ``clk`` trunk segments (10.0 um) next to pins are routed at the default width
   instead of double width.
 
 Releases 1.1 to 1.4 of the 140 MHz grade are signed off and rebuilt from their own

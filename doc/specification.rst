@@ -1986,9 +1986,10 @@ the registers and their reset values are those of release 1.4, and ID reads
 0x43590002 as in release 1.4. The grade is a drop-in for release 1.4 at the chip. The
 outline, the PLL keep-out, every pin of flow/pins_outline.def, the taps and the macro
 places are kept, while synthesis and layout are new, so every mask is cut again.
-The figures of this section are the grade's targets. The release 1.5 layout, built at
-81dc76c, meets the clock bars and misses power, EM and three sign-off checks
-(runs/pass_1p5.rst), and it is not signed off.
+The figures of this section are the grade's targets. The release 1.5 layout, judged at
+6bfc0ca, meets the clock bars, misses power and EM, misses setup by 0.0016 ns at one
+endpoint and has one load over its limit (runs/pass_1p5.rst), and it is not signed
+off.
 
 Clocks and port budgets
 -----------------------

@@ -2,11 +2,14 @@ Release 1.5 sign-off run
 ========================
 
 Release 1.5 is the 150 MHz grade of the 1.4 function, built from synthesis to GDS and
-views by the flow of branch release-1.5 (81dc76c) and judged by the whole
-``signoff run`` of signoff/cyanite_sync_150.toml with the project's own checks, in one
-``make signoff SIGNOFF_ARGS=--record`` build. The layout is not signed off: the run
-ended ``SIGNOFF FAIL`` on four checks, and three own checks failed on the layout
-itself. Each failure is listed below and in signoff/pending with its figure.
+views by the flow of branch release-1.5 and judged by the whole ``signoff run`` of
+signoff/cyanite_sync_150.toml with the project's own checks. The layout of record is
+that of the sixth routed repair round (6bfc0ca, section `Sign-off of the sixth
+round`_). It is not signed off: its run ended ``SIGNOFF FAIL`` on slack (one endpoint
+at -0.0016 ns), electrical (one load at 302.8 fF) and the power goal, and three own
+checks failed on it. Each failure is listed in signoff/pending with its figure. The
+sections from Build to Layout give the first sign-off run, on the fourth round's
+layout (81dc76c).
 
 Build
 -----
@@ -287,3 +290,67 @@ sizes cells alone on that extraction: it resized one cell and swapped the pins o
 four, and its own extraction read -0.002 ns on the same endpoint. (The ``goals``
 items of the ``--only`` run had no figures to judge, since the checks that make them
 were left out.)
+
+Sign-off of the sixth round
+---------------------------
+
+The sixth round's final stage, GDS and views were built on the same copy, and the
+whole ``signoff run signoff/cyanite_sync_150.toml --record`` (35 min) and the project's
+own checks ran on them one after the other, as ``make signoff`` runs them. It gave::
+
+    FAIL  electrical   17 of 19 items passed, 90 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst hold17876/X 302.8 fF (at most 300)
+            fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst hold17876/X 302.8 fF (at most 300)
+    FAIL  slack        41 of 42 items passed, 94 s
+            fail setup/func/slow_1p08V_125C: -0.001573 ns (at least 0), u_output.last_grant[0]_reg/Q to u_output.g_entry[12].value[11]_reg/D; 1 of 19861 endpoints miss, by 0.001573 ns in all
+    PASS  routing, drc (no marker), lvs, antenna, ir, power, bench, mutants, coverage, frozen and the rest
+    FAIL  goals        4 of 5 items passed
+            fail power_mw: 144.78 (at most 136)
+    SIGNOFF FAIL cyanite_sync_150 (not signed off): 28 passed; failed: slack, electrical, goals; not applicable: rebuilt, levels, record
+
+The run replaced the grade's rows of runs/signoff.csv. Its own checks gave::
+
+    gate_scan PASS: 8 chains, lengths 1372 1373 1373 1373 1373 1373 282 738 as expected, 2846 cycles
+    gate_xcheck PASS: control outputs known after reset, ID reads 43590002, CTRL reads 00000000
+    gate_mbist PASS: March C- on 12 macros passes, with INJECT only sample buffer macro 0 fails
+    floorplan check: 0 failures; views: abstract, models and constraints pass
+    PASS setup at slow: flow -0.002 ns, sign-off -0.002 ns, gap +0.000 ns, within 0.05 ns
+    FAIL Metal1 of VDD: 3 segments over the limit of 0.5 (margin -16.1%); Metal1 of VSS 2.6%
+    FAIL rules: clk trunk nets have 7 wire segments (10.0 um) narrower than double width
+    clk     slow     8138   1.407   1.514   1.614   0.207   skew 0.333, insertion 1.667
+    clk     fast     8138   0.600   0.673   0.740   0.140
+    wires: 56684 routed nets, 49 of 3321 spare input pins covered by another net (and the same area and gate misses)
+
+The rounds against each other (sign-off's figures; slack in ns):
+
+=============================  ===================  ===================
+Figure                         Fourth round         Sixth round
+=============================  ===================  ===================
+Setup, func slow / typ / fast  +0.010 / 1.505 /     -0.002 / 1.501 /
+                               2.145                2.145
+Hold, func slow / typ / fast   0.216 / 0.120 /      0.216 / 0.121 /
+                               0.052                0.052
+Setup, shift slow / typ / fast 13.780 / 17.452 /    13.809 / 17.469 /
+                               19.507               19.517
+Slew misses, capacitance       277, 4               0, 1
+Routing and DRC markers        2 and 2              0 and 0
+Trunk-rule segments            2 (3.4 um)           7 (10.0 um)
+clk insertion, skew (slow)     1.610, 0.204         1.614, 0.207
+Power (mW)                     144.78               144.78
+Standard-cell area (um2)       1,100,190            1,101,360
+Wire length (um)               3,351,430            3,358,820
+EM, Metal1 VDD / VSS           -16.1% / 2.6%        -16.1% / 2.6%
+=============================  ===================  ===================
+
+The worst setup paths at slow::
+
+    -0.0016 clk     u_output.last_grant[0]_reg -> u_output.g_entry[12].value[11]_reg
+     0.0104 dc_clk  u_sample_buffer.g_macro[0].u_sram.wr_addr[6]_reg -> u_sample_buffer.u_wr_sync.d[33]_reg
+     0.0213 clk     u_output.last_grant[0]_reg -> u_output.g_entry[3].value[11]_reg
+
+The output FIFO's bit 11 is the path that every round moves: an ``xor2_1`` of the
+output grant drives a long wire to the 16 entries. It read +0.016 ns after the fourth
+round, -0.021 ns after the fifth and -0.0016 ns after the sixth. Placing a buffer at
+the gate's output, or moving the entries' input buffer towards it, is the change that
+the next round needs; sizing alone has no larger XOR left. The layout picture
+runs/layout_1p5.png is drawn from this round's final database.

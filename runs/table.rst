@@ -89,4 +89,7 @@ step 2 V2, 45a994f      global route   -0.073     -0.161     0.052     0        
 1.5, 8401987            routed ECO 3   -0.342     -7.859     0.052     0           0      not read     pass_1p5.rst
 1.5, 81dc76c            routed ECO 4   +0.010     0.000      0.052     0           0      1,100,190    pass_1p5.rst
 sign-off 1.5, 81dc76c   GDS            +0.010     0.000      0.052     0           2      1,100,190    pass_1p5.rst
+1.5, 394033c            routed ECO 5   -0.021     -0.021     0.052     0           0      not read     pass_1p5.rst
+1.5, 6bfc0ca            routed ECO 6   -0.002     -0.002     0.052     0           0      1,101,360    pass_1p5.rst
+sign-off 1.5, 6bfc0ca   GDS            -0.002     -0.002     0.052     0           0      1,101,360    pass_1p5.rst
 ======================  =============  =========  =========  ========  ==========  =====  ===========  =======================

@@ -17,17 +17,15 @@ commits that signed them off (section Releases).
 
 **Release 1.5 is built but not signed off.** Release 1.5 is a 150 MHz grade of the
 1.4 function (core clock 6.666 ns, 18.75 Mb/s per channel), a drop-in for 1.4 with
-the same outline, pins, taps and macro places and every mask new. Its layout was built
-and judged at 81dc76c (branch release-1.5) by `make signoff`: setup and hold are met
-in both modes at every corner, and the `clk` tree meets its insertion and skew bars,
-but sign-off failed on a Metal2 notch of one clock trunk net (routing and DRC), on the
-slew of the test-control net at the output FIFO's clock gates and four loads over
-their capacitance limit (electrical), and on power (144.78 mW against 136.0). The
-project's EM check also fails on Metal1 rails east of the fourth tap (section Release
-1.5). Main carries a fifth routed repair round for the notch and the electrical misses,
-which has not yet been signed off, and no `v1.5` tag is set.
+the same outline, pins, taps and macro places and every mask new. Its layout of
+record was built on branch release-1.5 and judged at 6bfc0ca by the steps of
+`make signoff`: routing, DRC, LVS, hold in both modes at every corner, the `clk`
+tree's insertion and skew bars and clock-pin slew are met, but sign-off fails on
+setup at one endpoint (-0.0016 ns), one load over its capacitance limit (302.8 against
+300 fF) and power (144.78 mW against 136.0). The project's EM check also fails on
+Metal1 rails east of the fourth tap (section Release 1.5). No `v1.5` tag is set.
 
-![Release 1.5 layout (81dc76c), cells coloured by unit](runs/layout_1p5.png)
+![Release 1.5 layout (6bfc0ca), cells coloured by unit](runs/layout_1p5.png)
 
 ## Releases
 
@@ -41,7 +39,7 @@ The tag marks the commit that adds the README's figures and the run records to i
 | 1.2 | 8efb829 | `v1.2` | POLARITY register, a functional ECO on the 1.1 layout | SIGNOFF PASS, release bars included |
 | 1.3 | 2c01b5e (flow of d47a849) | `v1.3` | new implementation of the 1.2 function for power, with spare cells | SIGNOFF PASS, release bars included |
 | 1.4 | 71e9f3a (database attributes of ed0ffc2) | `v1.4` | bus error reporting and reset defaults, a metal-only ECO on the 1.3 layout | SIGNOFF PASS, release bars included |
-| 1.5 | 81dc76c (branch release-1.5) | | 150 MHz grade of the 1.4 function, every mask new | SIGNOFF FAIL: routing, drc, electrical, goals (runs/pass_1p5.rst); not released |
+| 1.5 | 6bfc0ca (branch release-1.5) | | 150 MHz grade of the 1.4 function, every mask new | SIGNOFF FAIL: slack (one endpoint, -0.0016 ns), electrical (one load), goals (power) (runs/pass_1p5.rst); not released |
 
 A release of the 140 MHz grade is rebuilt from its own commit, not from main, whose
 flow now builds the 150 MHz grade and no longer holds the 1.4 ECO stage. Clone the
@@ -70,83 +68,79 @@ patched copy of 71e9f3a, and a synthesis at 7.142 ns byte for byte the 1.4 netli
 
 Release 1.5 is the 150 MHz grade of the 1.4 function (specification, section The
 150 MHz grade). Its layout was built by `make signoff SIGNOFF_ARGS=--record` in a
-fresh clone on branch release-1.5, whose last commit 81dc76c holds the flow of every
-stage (runs/pass_1p5.rst). The build ran in three parts of 87, 45 and 68 minutes at
-the pinned thread count, since the second and fourth routed repair rounds were added
-on the way. The whole `signoff run` gave `SIGNOFF FAIL cyanite_sync_150 (not signed
-off): 27 passed; failed: routing, drc, electrical, goals`, and wrote the grade's rows
-of runs/signoff.csv.
+fresh clone of branch release-1.5 (runs/pass_1p5.rst). The build ran in parts, since
+routed repair rounds were added on the way. The fourth round's layout (81dc76c, 200
+minutes from synthesis through its sign-off and own checks) gave `SIGNOFF FAIL: 27
+passed; failed: routing, drc, electrical, goals`. The fifth and sixth rounds were
+then built on a copy of that build, and the whole `signoff run --record` and the own
+checks of the sixth round's layout (6bfc0ca, the layout of record) gave
+`SIGNOFF FAIL cyanite_sync_150 (not signed off): 28 passed; failed: slack,
+electrical, goals`, and wrote the grade's rows of runs/signoff.csv. Each round kept
+the rounds before it as they ran, with their stage stamps remade by hand, so no single
+commit has built this layout from an empty folder.
 
-The grade's targets against that run:
+The grade's targets against the run of 6bfc0ca:
 
-| Figure | Target | Release 1.5 at 81dc76c |
+| Figure | Target | Release 1.5 at 6bfc0ca |
 |---|---|---|
-| Setup at slow, both modes | 6.666 ns, no negative slack | met: +0.010 ns (`dc_clk` write path), `clk` +0.016 ns |
+| Setup at slow, both modes | 6.666 ns, no negative slack | missed by 0.0016 ns at one endpoint of 19,861 (the output FIFO's bit 11); next worst +0.010 ns (`dc_clk` write path) |
 | Hold at every corner, both modes | 50 ps uncertainty | met: +0.052 ns at fast; removal +0.033 ns (shift) |
-| `clk` insertion and skew, slow | at most 1.667 and 0.333 ns | met: 1.610 and 0.204 ns (`check_clocks`) |
+| `clk` insertion and skew, slow | at most 1.667 and 0.333 ns | met: 1.614 and 0.207 ns (`check_clocks`) |
 | Clock-pin slew, typical | at most 142.5 ps, no dummy load | met: 109.3 ps |
 | Power, peak workload | at most 136.0 mW | missed: 144.78 mW |
-| Slew and capacitance | Liberty's limits | missed: 277 clock-gate SCE pins at 4.08 ns of slew against 2.507 ns; 4 outputs at 310 to 317 fF against 300 fF |
-| DRC and routing | no violation | missed: one 0.18 um Metal2 notch within `clock_trunk1_57_net` (M2.b, 2 markers) |
-| LVS, antenna | pass | pass |
+| Slew and capacitance | Liberty's limits | slew met; one delay cell at 302.8 fF against 300 fF |
+| DRC, routing, LVS, antenna | no violation | met |
 | Static drop | at most 1.6% per rail | met: 0.564% (VSS) |
 | Supply EM at 1.25 times peak | at least 10% | missed: Metal1 VDD -16.1% and VSS 2.6% east of the fourth tap; every other layer and via at least 15.4% |
-| Trunk rule | every trunk net double width | 2 clk segments (3.4 um) under it, the router's tapers (1.4: 21, 51.5 um) |
-| Flow's setup against sign-off's | within 0.05 ns | +0.010 against +0.010 ns |
+| Trunk rule | every trunk net double width | 7 clk segments (10.0 um) under it, the router's tapers (1.4: 21, 51.5 um) |
+| Flow's setup against sign-off's | within 0.05 ns | -0.002 against -0.002 ns |
 | Spare cells | every control cell within 100 um, gates within 50 um of their leaf, no other net over a spare input | 81 groups; one control cell at 101.9 um, one gate at 77.0 um and one on the minority clock; 49 of 3,321 inputs covered |
-| Scan, memory test, reset | eight chains shift, BIST passes, no unknown control output | chains of 1,372, 1,373 (five), 282 and 738 flops; BIST passes; see runs/pass_1p5.rst for the gate-level runs |
+| Scan, memory test, reset | eight chains shift, BIST passes, no unknown control output | met: chains of 1,372, 1,373 (five), 282 and 738 flops; BIST normal status after 23 us; ID 0x43590002 and CTRL 0 after reset |
 | Throughput | at least 995 bits per 1,000 cycles | 999.9 |
 | Pins and outline | those of 1.4 | equal (`frozen`) |
 
-Release 1.5 against release 1.4 (sign-off's figures of the two `make signoff` runs;
-slack in ns):
+Release 1.5 against release 1.4 (sign-off's figures of the two runs; slack in ns):
 
 | Figure | Release 1.4 | Release 1.5 |
 |---|---|---|
 | Core clock | 7.142 ns | 6.666 ns |
-| Setup, func slow / typical / fast | 0.057 / 1.830 / 2.552 | 0.010 / 1.505 / 2.145 |
-| Hold, func slow / typical / fast | 0.192 / 0.115 / 0.050 | 0.216 / 0.120 / 0.052 |
-| Setup, shift slow / typical / fast | 13.845 / 17.549 / 19.599 | 13.780 / 17.452 / 19.507 |
-| Hold, shift slow / typical / fast | 0.192 / 0.115 / 0.050 | 0.216 / 0.120 / 0.052 |
-| clk insertion and skew, slow | 1.667, 0.285 ns (1.3 layout) | 1.610, 0.204 ns |
+| Setup, func slow / typical / fast | 0.057 / 1.830 / 2.552 | -0.002 / 1.501 / 2.145 |
+| Hold, func slow / typical / fast | 0.192 / 0.115 / 0.050 | 0.216 / 0.121 / 0.052 |
+| Setup, shift slow / typical / fast | 13.845 / 17.549 / 19.599 | 13.809 / 17.469 / 19.517 |
+| Hold, shift slow / typical / fast | 0.192 / 0.115 / 0.050 | 0.216 / 0.121 / 0.052 |
+| clk insertion and skew, slow | 1.667, 0.285 ns (1.3 layout) | 1.614, 0.207 ns |
 | Worst clock-pin slew, typical | 142.1 ps | 109.3 ps |
 | Power at the peak workload | 123.35 mW | 144.78 mW |
-| Clock, sequential, combinational, macro group | 16.63, 59.56, 21.58, 25.58 mW | 25.30, 66.63, 24.78, 28.07 mW |
+| Clock, sequential, combinational, macro group | 16.63, 59.56, 21.58, 25.58 mW | 25.32, 66.62, 24.77, 28.07 mW |
 | Synthesized cells | 40,633 | 39,898 |
-| Standard cells without fill, area | 57,756, 1,070,650 um2 | 57,829, 1,100,190 um2 |
-| Wire length | 2,677,320 um | 3,351,430 um |
+| Standard-cell area | 1,070,650 um2 | 1,101,360 um2 |
+| Wire length | 2,677,320 um | 3,358,820 um |
 | Static drop, worst rail | 0.484% | 0.564% |
 | EM least margin | 16.9% (Metal1, VDD) | -16.1% (Metal1, VDD) |
 | Spare groups, spare cells without ties | 56, 1,064 | 81, 1,539 |
 | Scan chains | 1,369 or 1,370 (six), 282, 738 | 1,372, 1,373 (five), 282, 738 |
-| Build time | 164 min (1.3) and 45 min (ECO) | 200 min in three parts |
+| Build time | 164 min (1.3) and 45 min (ECO) | 200 min to the fourth round's sign-off, then about 130 min for the fifth and sixth rounds and their sign-off |
 
 The causes, from runs/pass_1p5.rst:
+- Setup: each routed round's reroutes move the output FIFO's bit 11 path, an
+  `xor2_1` of the output grant into a long wire (+0.016 ns after the fourth round,
+  -0.021 after the fifth, -0.0016 after the sixth). A buffer at the gate's output is
+  the change that the next round needs.
 - Power: the clock group takes 25.3 mW against 16.6 mW in 1.4, from the tree's speed
   rounds (1,349 upsized clock cells) and 337 clock-gate clones. Three tree variants
   missed the goal (runs/step2_150.rst), and gating the registers that hold their value
   would save at most 2.6 mW (runs/power_gating_150.rst), since the datapath works on
   every cycle.
-- Electrical: the test-control fanout trees are built at placement, before the clock
-  tree stage clones the output FIFO's gates from 16 to 224, and the routed rounds hold
-  the test controls by case analysis, so none rebuffers them.
-- Routing and DRC: the ECO's notch finder misses a notch between two Metal2 shapes of a
-  trunk-rule net.
+- The load over its limit is a hold delay cell with no larger size.
 - EM: the grade's grid added Metal5 stripes in the sample-buffer channel, where 1.3 had
   its least margin, but not east of the fourth tap, where the output unit and its
   clock gates now draw the most current.
 - Spares: the control areas and gate hookup of the build follow an earlier placement.
   Main's (9eb7965) meet their rules on main's placement and are not in this layout.
-
-Main (after 81dc76c) adds a fifth routed repair round (flow/eco5.tcl) that repairs the
-test-control nets with their case analysis lifted, upsizes the three flops over their
-load and routes the notched net again, a sixth (flow/eco6.tcl) that repairs setup by
-sizing alone, and the gate-level checks' expectations of the grade (fb69ce0). On a
-copy of the 1.5 build, the fifth round's layout passed sign-off's routing check and
-left one load at 302.8 fF, with the slew misses gone, passed DRC, but read -0.021 ns
-of setup at one endpoint (`signoff run --only electrical,slack,routing,drc,goals`).
-The sixth round's flow read -0.002 ns there after its extraction, and its sign-off is
-under way.
+- The fourth round's layout had also failed on a Metal2 notch within a clock trunk net
+  and on 277 slew misses at the output FIFO's clock-gate clones, whose test-control
+  tree placement had built before the tree stage cloned the gates. The fifth round
+  (flow/eco5.tcl) mends both.
 
 The first step's figures come from the runs named in each row, on the commits given.
 
@@ -501,13 +495,13 @@ clock slew limit (runs/pass_b0c1672.rst). 1.1 supersedes it.
 
 ## Status
 
-**Main is not signed off, and release 1.5 is not signed off.** The 1.5 layout built at
-81dc76c (branch release-1.5) failed sign-off on routing, DRC, electrical and the power
-goal, and the project's EM, clock-rule and spare checks fail on it (section Release
-1.5, runs/pass_1p5.rst). Main adds to that flow the fifth routed round, the gate-level
-checks' expectations of the grade and the spare areas and gate hookup of 9eb7965;
-main's flow has not been run past global route, where its placement read `clk`
--0.414 ns at one endpoint and `dc_clk` -0.104 ns.
+**Main is not signed off, and release 1.5 is not signed off.** The 1.5 layout of
+record, built at 6bfc0ca (branch release-1.5), fails sign-off on setup at one endpoint
+(-0.0016 ns), one load over its limit and the power goal, and the project's EM,
+clock-rule and spare checks fail on it (section Release 1.5, runs/pass_1p5.rst). Main
+holds the same flow plus the spare areas and gate hookup of 9eb7965; main's own
+placement has not been run past global route, where it read `clk` -0.414 ns at one
+endpoint and `dc_clk` -0.104 ns.
 
 CI (`.ci/run`) passed on 3178b3b in a fresh clone with HOME unset: 16 passed, 0
 failed, in 21 min 21 s, beside a flow run on the same machine, and before it on
@@ -550,10 +544,11 @@ runs its configuration on the same build).
 
 Closed:
 - release 1.5, the layout in part: synthesis to GDS and views at 6.666 ns on the 1.4
-  outline, pins and macro places, with setup and hold met in both modes at every
-  corner, the `clk` tree within its insertion and skew bars (1.610 and 0.204 ns),
-  clock-pin slew 109.3 ps, LVS, antenna, drop, frozen, the twelve runs, mutants and
-  coverage, and the flow's slack within 0.000 ns of sign-off's (runs/pass_1p5.rst);
+  outline, pins and macro places, with hold met in both modes at every corner and
+  setup at all but one endpoint, the `clk` tree within its insertion and skew bars
+  (1.614 and 0.207 ns), clock-pin slew 109.3 ps, routing, DRC, LVS, antenna, drop,
+  frozen, the twelve runs, mutants, coverage, the gate-level scan, memory test and
+  reset runs, and the flow's slack equal to sign-off's (runs/pass_1p5.rst);
   the spare obstructions' route trial and the clock gating probe
   (runs/spares_150.rst, runs/power_gating_150.rst);
 - release 1.5, step 2, in part: the eight RTL items of the plan made or set aside with
@@ -600,15 +595,12 @@ Open, in signoff/pending with its figure and reason (runs/pass_1p5.rst):
 - `goals:power_mw`: 144.78 mW against 136.0 mW. The tree's speed rounds, its gate
   clones and the faster datapath take it over; three tree variants and the gating of
   registers that hold their value do not reach the goal;
-- `electrical`: 277 clock-gate SCE pins at 4.08 ns of slew (the test-control fanout
-  tree, built before the tree stage cloned the gates) and 4 outputs at 310 to 317 fF
-  against 300 fF; main's fifth routed round answers all but the delay cell `hold17876`,
-  which has no larger size, and is not yet signed off;
-- `routing` and `drc` (M2.b): one 0.18 um notch within `clock_trunk1_57_net`, which
-  the ECO's notch finder does not see; the fifth round routes the net again;
+- `slack`: setup -0.0016 ns at one endpoint (the output FIFO's bit 11), which each
+  routed round moves;
+- `electrical`: one hold delay cell at 302.8 fF against 300 fF, with no larger size;
 - `check_em`: Metal1 VDD -16.1% and VSS 2.6% east of the fourth tap against 10%; the
   grid needs stripes or via arrays there, which have not been made;
-- `check_clocks`: 2 clk trunk segments (3.4 um) under double width, the router's
+- `check_clocks`: 7 clk trunk segments (10.0 um) under double width, the router's
   tapers at Metal2 pins (21 segments, 51.5 um, on 1.3 and 1.4);
 - `check_spares`: 49 of 3,321 spare inputs under another net's Metal2 (no obstructions,
   since they stalled the detailed route), one control cell 101.9 um from every group,
@@ -617,15 +609,16 @@ Open, in signoff/pending with its figure and reason (runs/pass_1p5.rst):
 No limit of the locked files was found to misstate the requirements.
 
 Open for release 1.5 beyond the list:
-- sign-off of the fifth routed round, then `signoff run --release`, the tag, and
-  `make signoff` of one commit from an empty folder (the 1.5 build ran in three parts);
+- a seventh round with a buffer on the bit-11 path and the delay cell replaced, then
+  `signoff run --release`, the tag, and `make signoff` of one commit from an empty
+  folder (the 1.5 build ran in parts);
 - the grid east of the fourth tap;
 - the power goal, which needs a change of architecture or of the goal: the clock
   group, and the datapath that works on every cycle;
 - main's spare areas and gate hookup (9eb7965) in a full build;
 - S4, S8 and S11 had read under the +0.05 ns gate at global route, and the sign-off
-  worst paths are the `dc_clk` write path of sample-buffer macro 0 (+0.010 ns) and the
-  output FIFO's bit 11 (+0.016 ns);
+  worst paths are the output FIFO's bit 11 (-0.0016 ns) and the `dc_clk` write path
+  of sample-buffer macro 0 (+0.010 ns);
 - a form of the detector's Booth rows as AND-OR selects (about 250 fewer cells) gained
   no timing beyond ABC's spread and made global placement diverge on a trial build, so
   it was dropped; the dot module's unused signed addends still cost its tree a stage;
@@ -774,7 +767,7 @@ bad input, and ends with a line
 | Target | Result |
 |---|---|
 | `make test` | lock, design and bench checks of `signoff` at both grades |
-| `make synth` ... `make cts`, `make shift_hold`, `make global_route`, `make route`, `make eco` to `make eco5`, `make final`, `make gds` | flow stages of the grade that `CLOCK_PERIOD` names (6.666 by default), each leaving a checkpoint under build/flow/; `spares` places the spare cells between `grid` and `global_place`; `shift_hold` repairs the shift mode's hold after the tree; `eco2` to `eco5` are the later routed repair rounds, the fifth with the test controls' case analysis lifted |
+| `make synth` ... `make cts`, `make shift_hold`, `make global_route`, `make route`, `make eco` to `make eco6`, `make final`, `make gds` | flow stages of the grade that `CLOCK_PERIOD` names (6.666 by default), each leaving a checkpoint under build/flow/; `spares` places the spare cells between `grid` and `global_place`; `shift_hold` repairs the shift mode's hold after the tree; `eco2` to `eco6` are the later routed repair rounds, the fifth with the test controls' case analysis lifted and the sixth by sizing alone |
 | `make trial_150` | the trial's reports on build/flow: stage table (`make trial_paths`), tree levels and clock power on the tree and global route databases (`make tree_levels`), shift-mode hold (`make trial_shift`), runs/layout_trial_150.png and runs/congestion_trial_150.png (`TRIAL_150_NAME=step2_150` names the pictures of runs/step2_150.rst) |
 | `make equiv_detector`, `make equiv_front`, `make equiv_traceback` and their `_bad` targets | the rewritten detector arithmetic, timing recovery and traceback engine against their 1.4 forms (proofs, and random comparisons where the detector's proofs do not decide), and each check on a wrong copy, which must fail; the first two read the 1.4 forms from the git history |
 | `make grid_em` | the supply grid's drop and currents on a placed database before routing, judged by `check_em` (an estimate, runs/grid_150.rst) |
@@ -787,7 +780,7 @@ bad input, and ends with a line
 | `make pin_table` | the pin and tap current tables of doc/integration.rst, from the final database and the sign-off run |
 | `make mbist_faults`, `make mbist_faults_bad` | the memory test with a fault at the last read of each macro, on the RTL |
 | `make wire_rc_fit`, `make wire_rc_correlate` | the wire model fitted to a routed database's extraction, and its correlation |
-| `make signoff` | the 150 MHz grade: the flow to GDS at 8 threads, the views, the whole `signoff run` of signoff/cyanite_sync_150.toml and the project's own checks; `SIGNOFF_ARGS=--record` writes the run's figures to runs/signoff.csv. Run for 1.5 on branch release-1.5 (runs/pass_1p5.rst), not on main's later flow; releases 1.1 to 1.4 are signed off from their own commits (section Releases) |
+| `make signoff` | the 150 MHz grade: the flow to GDS at 8 threads, the views, the whole `signoff run` of signoff/cyanite_sync_150.toml and the project's own checks; `SIGNOFF_ARGS=--record` writes the run's figures to runs/signoff.csv. Run for 1.5 on branch release-1.5 (runs/pass_1p5.rst), not on main's later spare settings; releases 1.1 to 1.4 are signed off from their own commits (section Releases) |
 | `make gate`, `make check_em`, `make check_clocks`, `make check_floorplan`, `make check_spares`, `make check_correlation` | the project's own checks, one at a time |
 | `make gate_bad`, `make check_layout_bad`, `make check_spares_bad`, `make check_correlation_bad`, `make power_breakdown_bad` | the same checks on their bad inputs, which must fail |
 | `make power_breakdown` | sign-off's power by group, unit and cell kind (the specification's power tables) |
