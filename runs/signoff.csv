@@ -20,19 +20,19 @@ cyanite_sync_150,bench_bits_per_kcycle,999.9
 cyanite_sync_150,bench_cycles,51951
 cyanite_sync_150,bench_window_end_ns,333605
 cyanite_sync_150,bench_window_start_ns,33605
-cyanite_sync_150,cell_area_um2,1.10136e+06
+cyanite_sync_150,cell_area_um2,1.10263e+06
 cyanite_sync_150,core_area_um2,2.75606e+06
 cyanite_sync_150,die_area_um2,2.80787e+06
-cyanite_sync_150,excepted_endpoints,856
+cyanite_sync_150,excepted_endpoints,860
 cyanite_sync_150,exceptions,22
-cyanite_sync_150,hold_slack_ns,0.033057
+cyanite_sync_150,hold_slack_ns,0.051743
 cyanite_sync_150,max_delays_ns,46.666
 cyanite_sync_150,period_ns,6.666
-cyanite_sync_150,power_mw,144.781
-cyanite_sync_150,setup_slack_ns,-0.001573
-cyanite_sync_150,synth_cells,39898
-cyanite_sync_150,timed_endpoints,44482
-cyanite_sync_150,wire_length_um,3.35882e+06
+cyanite_sync_150,power_mw,143.146
+cyanite_sync_150,setup_slack_ns,0.069451
+cyanite_sync_150,synth_cells,39904
+cyanite_sync_150,timed_endpoints,44382
+cyanite_sync_150,wire_length_um,3.30986e+06
 cyanite_sync_metal,bench_bits_per_kcycle,999.9
 cyanite_sync_metal,bench_cycles,49104
 cyanite_sync_metal,bench_window_end_ns,337405
