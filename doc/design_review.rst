@@ -701,11 +701,11 @@ RTL and flow at 150 MHz. The trial record of the first step gives the tree budge
 the stage slacks that they are worked against, and they close with ``check_clocks``
 on the 1.5 layout and with the testbench on the RTL of that step.
 
-The 1.5 layout judged at 6bfc0ca (runs/pass_1p5.rst) gives the figures that R38, R40
-and R42 to R46 close against. ``check_clocks`` reads ``clk`` at 1.407 to 1.614 ns and
-0.207 ns of skew at slow, within both bars, where the tree stage had read 1.757 ns
-(R38, R44). Every stage but one endpoint of the output FIFO met setup at sign-off,
-which misses by 0.0016 ns (R40, R42, R43), and hold at fast is +0.052 ns in both
-modes with the late groups' links repaired (R46). Sign-off's power is 144.78 mW
-against the 143.71 mW of the step's estimate and the goal of 136.0 mW (R45). The rows
-stay open, since that layout is not signed off.
+The 1.5 layout of record, judged by ``make signoff`` at 9a0d10a
+(runs/pass_3de1399.rst), gives the figures that R38, R40 and R42 to R46 close against.
+``check_clocks`` reads ``clk`` at 1.357 to 1.600 ns and 0.243 ns of skew at slow,
+within both bars (R38, R44). Every endpoint meets setup at sign-off (+0.069 ns at slow)
+(R40, R42, R43), and hold at fast is +0.052 ns in both modes with the late groups'
+links repaired (R46). Sign-off's power is 143.15 mW against the 143.71 mW of the
+step's estimate and the goal of 136.0 mW (R45). The rows stay open, since that layout
+is not signed off.

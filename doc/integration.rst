@@ -143,12 +143,12 @@ The block takes three clocks, which are asynchronous to each other and need no
 relationship at the chip level: ``clk`` at 150 MHz (6.666 ns), ``dc_clk`` at 80 MHz
 (12.5 ns) and ``pclk`` at 50 MHz (20 ns). Every crossing is synchronized inside the
 block. The ``clk`` tree starts at its pin on the south edge (x = 1,016.16 um) and
-reaches the registers 1.407 to 1.614 ns later at the slow corner and 0.600 to
-0.740 ns at the fast corner on the 1.5 layout (``make check_clocks`` on sign-off's
-extraction, without the 99 registers of the late groups that the specification clocks
-late on purpose, which read 1.746 to 2.027 ns at slow). ``dc_clk`` reaches its 282
-registers 1.341 to 1.661 ns after its pin at slow and ``pclk`` its 738 registers
-1.383 to 1.561 ns. The port budgets count from the clock edge at the pin, so the chip
+reaches the registers 1.357 to 1.600 ns later at the slow corner and 0.580 to
+0.726 ns at the fast corner on the 1.5 layout (``make check_clocks`` on sign-off's
+extraction in the run of 9a0d10a, without the 99 registers of the late groups that the
+specification clocks late on purpose, which read 1.770 to 1.856 ns at slow).
+``dc_clk`` reaches its 282 registers 1.467 to 1.664 ns after its pin at slow and
+``pclk`` its 738 registers 1.272 to 1.473 ns. The port budgets count from the clock edge at the pin, so the chip
 needs no latency of its own for them.
 
 The rate limit of the grade is 18.75 Mb/s per channel with 100 ppm of headroom: the
@@ -235,23 +235,27 @@ operation.
 Open items at hand-off
 ======================
 
-The release 1.5 layout of record was built on branch release-1.5 and judged at
-6bfc0ca (runs/pass_1p5.rst), and it is not signed off: ``SIGNOFF FAIL
-cyanite_sync_150``, 28 checks passed and three failed. Its views pass
-``make check_views``, and the pin and tap tables above are generated from it. A chip
-team that takes these views must know the items below, each of which is listed in
+The release 1.5 layout of record was built on branch rebuild-1.5 and judged by
+``make signoff`` at 9a0d10a (runs/pass_3de1399.rst), and it is not signed off:
+``SIGNOFF OPEN cyanite_sync_150``, 30 checks passed and the power goal open. Its views
+pass ``make check_views``, and the pin and tap tables above are generated from it. A
+chip team that takes these views must know the items below, each of which is listed in
 tb/pending.
 
-- Power at the peak workload is 144.78 mW against the grade's 136.0 mW, so the tap
-  currents above are about 17% over those of 1.4.
-- One ``clk`` endpoint inside the block (the output FIFO's bit 11) misses setup at the
-  slow corner by 0.0016 ns. Every port path meets its budget.
-- One hold delay cell drives 302.8 fF against its 300 fF limit.
-- Metal1 supply rails east of the fourth tap, near (1,753, 798) um, exceed the EM
-  limit by 16% at 1.25 times the peak current (the specification asks for 10% of
-  margin), while the static drop is 0.564% on the worst rail.
-- Seven ``clk`` trunk segments (10.0 um) next to pins are routed at the default width
+- Power at the peak workload is 143.15 mW against the grade's 136.0 mW, so the tap
+  currents above are about 16% over those of 1.4 (123.35 mW).
+- Three ``clk`` trunk segments (1.6 um) next to pins are routed at the default width
   instead of double width.
+- The spare cells miss the spare rules at a few places: one control cell lies 108.6 um
+  from every spare group (rule 100 um), one spare gate 50.8 um from its clock leaf
+  (rule 50 um), one spare gate hangs on ``pclk`` among ``clk`` registers, and 59 of
+  3,444 spare inputs lie under another net's Metal2. A later ECO there needs longer
+  wires or a cut of that wire.
+
+Setup and hold are met in both modes at every corner, slew and capacitance are within
+their limits, and the static drop (0.562%) and supply EM margin (11.2% at 1.25 times
+the peak current) meet the specification. The release carries the mended
+configuration bridge; the earlier 1.5 layout (6bfc0ca) does not, and must not be used.
 
 Releases 1.1 to 1.4 of the 140 MHz grade are signed off and rebuilt from their own
 commits (tags ``v1.1`` to ``v1.4``). Release 1.4 (71e9f3a) stays the signed-off

@@ -1052,8 +1052,8 @@ holds the ports, pins, pin order and outline of the layout to the same DEF (tabl
 Spare cells
 ===========
 
-The layout carries 84 groups of spare cells for later metal-only changes (81 in the
-release 1.5 layout, section `Spare cells of release 1.5`_). Each group holds the
+The layout carries 84 groups of spare cells for later metal-only changes (section
+`Spare cells of release 1.5`_ for the release 1.5 layout). Each group holds the
 cells below, packed into a block of four rows, 25.92 x 15.12 um.
 
 ==================  =====  ======================================================
@@ -1995,9 +1995,9 @@ the registers and their reset values are those of release 1.4, and ID reads
 outline, the PLL keep-out, every pin of flow/pins_outline.def, the taps and the macro
 places are kept, while synthesis and layout are new, so every mask is cut again.
 The figures of this section are the grade's targets. The release 1.5 layout, judged at
-6bfc0ca, meets the clock bars, misses power and EM, misses setup by 0.0016 ns at one
-endpoint and has one load over its limit (runs/pass_1p5.rst), and it is not signed
-off.
+9a0d10a, meets every target of the grade but power (143.15 mW against 136.0 mW), the
+trunk rule at three segments and the spare rules (runs/pass_3de1399.rst), and it is not
+signed off.
 
 Clocks and port budgets
 -----------------------
@@ -2199,14 +2199,16 @@ than sign-off, the channel's least Metal1 margin rises from -0.6% (VDD) and -29.
 Spare cells of release 1.5
 --------------------------
 
-The release 1.5 layout was built with the spare settings of 8121e6f: 81 groups (56
-and 25 in the first control area and the output unit's area from (1,540, 400) to
-(1,880, 540) um, and a third area from (990, 560) to (1,060, 620) um), 1,539 spare
-cells without their ties, no Metal2 obstruction, and the gates hung on leaves within
-45 um where a leaf has a free slot. On that layout one control cell lies 101.9 um from
-every group, one gate 77.0 um from its leaf's nearest pin, and 49 of 3,321 spare
-inputs have another net's Metal2 over them (runs/pass_1p5.rst). The settings of
-section `Spare cells`_ answer the first two on main's placement.
+The release 1.5 layout was built with the spare settings of this section: 84 groups,
+2,100 cells (1,596 without their ties), no Metal2 obstruction, and the gates hung on
+leaves within 45 um where a leaf has a free slot. On that layout (9a0d10a,
+runs/pass_3de1399.rst) one control cell, at (1,459.4, 516.0) um, lies 108.6 um from
+every group, one gate 50.8 um from its leaf's nearest pin, one gate hangs on ``pclk``
+where 9 of its 16 nearest registers use ``clk``, and 59 of 3,444 spare inputs have
+another net's Metal2 over them. The flow of main widens the output unit's area to
+(1,440, 400) to (1,880, 820) um with 32 groups, with which every control cell of
+main's own placement lies within reach (farthest 80.9 um); that change is not in the
+release 1.5 layout.
 
 Pipeline at 150 MHz
 -------------------

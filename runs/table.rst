@@ -97,4 +97,9 @@ sign-off 1.5, 6bfc0ca   GDS            -0.002     -0.002     0.052     0        
 1.5 mended, 3de1399     routed ECO 1   -0.135     not read   0.009     0           0      not read     pass_3de1399.rst
 1.5 mended, 3de1399     routed ECO 2   -0.487     not read   0.050     0           0      not read     pass_3de1399.rst
 1.5 mended, 3de1399     routed ECO 3   +0.070     0.000      0.051     0           0      not read     pass_3de1399.rst
+probe 1.5, fe94829      GDS (ECO 3)    +0.070     0.000      0.051     0           0      1,101,582    pass_3de1399.rst
+1.5 mended, fe94829     routed ECO 4   +0.070     0.000      0.052     0           0      not read     pass_3de1399.rst
+1.5 mended, fe94829     routed ECO 5   +0.070     0.000      0.052     0           0      not read     pass_3de1399.rst
+1.5 mended, fe94829     routed ECO 6   +0.069     0.000      0.052     0           0      1,102,634    pass_3de1399.rst
+sign-off 1.5, 9a0d10a   GDS            +0.069     0.000      0.052     0           0      1,102,634    pass_3de1399.rst
 ======================  =============  =========  =========  ========  ==========  =====  ===========  =======================

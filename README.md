@@ -15,19 +15,18 @@ reporting and new reset defaults to the APB register file as a metal-only ECO on
 release 1.3 layout. Releases 1.1 to 1.4 form the 140 MHz grade and are rebuilt from the
 commits that signed them off (section Releases).
 
-**Release 1.5 is built but not signed off.** Release 1.5 is a 150 MHz grade of the
-1.4 function (core clock 6.666 ns, 18.75 Mb/s per channel), a drop-in for 1.4 with
-the same outline, pins, taps and macro places and every mask new. Its layout of
-record was built on branch release-1.5 and judged at 6bfc0ca by the steps of
-`make signoff`: routing, DRC, LVS, hold in both modes at every corner, the `clk`
-tree's insertion and skew bars and clock-pin slew are met, but sign-off fails on
-setup at one endpoint (-0.0016 ns), one load over its capacitance limit (302.8 against
-300 fF) and power (144.78 mW against 136.0). The project's EM check also fails on
-Metal1 rails east of the fourth tap (section Release 1.5). No `v1.5` tag is set.
-That layout carries a fault of the configuration bridge, mended in the RTL at
-2a9e4e6, and the layout of the mended RTL has not been completed (section Status).
+**Release 1.5 is built but not signed off: its power misses the goal.** Release 1.5 is
+a 150 MHz grade of the 1.4 function (core clock 6.666 ns, 18.75 Mb/s per channel), a
+drop-in for 1.4 with the same outline, pins, taps and macro places and every mask new.
+Its layout of record carries the mended configuration bridge (2a9e4e6). It was built on
+branch rebuild-1.5 and judged by `make signoff SIGNOFF_ARGS=--record` at 9a0d10a:
+`SIGNOFF OPEN cyanite_sync_150 (not signed off): 30 passed; open: goals`. Setup, hold,
+slew, capacitance, routing, DRC, LVS, antenna, drop, the bench, mutants, coverage and
+every other check pass, and the power goal is missed (143.15 mW against 136.0). Two
+of the project's own checks fail: the clock rule (3 trunk segments, 1.6 um, under
+double width) and the spare rules (section Release 1.5). No `v1.5` tag is set.
 
-![Release 1.5 layout (6bfc0ca), cells coloured by unit](runs/layout_1p5.png)
+![Release 1.5 layout (9a0d10a), cells coloured by unit](runs/layout_9a0d10a.png)
 
 ## Releases
 
@@ -41,16 +40,20 @@ The tag marks the commit that adds the README's figures and the run records to i
 | 1.2 | 8efb829 | `v1.2` | POLARITY register, a functional ECO on the 1.1 layout | SIGNOFF PASS, release bars included |
 | 1.3 | 2c01b5e (flow of d47a849) | `v1.3` | new implementation of the 1.2 function for power, with spare cells | SIGNOFF PASS, release bars included |
 | 1.4 | 71e9f3a (database attributes of ed0ffc2) | `v1.4` | bus error reporting and reset defaults, a metal-only ECO on the 1.3 layout | SIGNOFF PASS, release bars included |
-| 1.5 | 6bfc0ca (branch release-1.5) | | 150 MHz grade of the 1.4 function, every mask new | SIGNOFF FAIL: slack (one endpoint, -0.0016 ns), electrical (one load), goals (power) (runs/pass_1p5.rst); not released |
+| 1.5 | 9a0d10a (branch rebuild-1.5, flow of fe94829) | | 150 MHz grade of the 1.4 function, every mask new, with the mended configuration bridge | SIGNOFF OPEN: goals (power 143.15 mW) (runs/pass_3de1399.rst); not released |
 
-Every release in the table was built before 2a9e4e6 and carries a fault of the
+Releases 1.0 to 1.4, and the earlier 1.5 layout of 6bfc0ca on branch release-1.5
+(runs/pass_1p5.rst), were built before 2a9e4e6 and carry a fault of the
 configuration bridge: a CTRL write whose transfer leaves the bridge as `rst_n` falls
 reaches the core after the release, ahead of the reload, and enables the written
 channels on the core's reset values of RATE, the loop gains, the lock thresholds,
 STARVE_LIMIT and INVERT until the reload has delivered them (runs/ctrl_reset_bug.rst).
 
 A release of the 140 MHz grade is rebuilt from its own commit, not from main, whose
-flow now builds the 150 MHz grade and no longer holds the 1.4 ECO stage. Clone the
+flow now builds the 150 MHz grade and no longer runs the 1.4 ECO stage. The scripts,
+patches and configurations of the 1.2 and 1.4 ECOs stay in the tree under eco/, outside
+the build and CI, each at its path of 8efb829 and 71e9f3a, where they run
+(eco/README.rst). Clone the
 repository, check out the commit of the table, point build/ at an empty folder and run
 `make signoff`:
 - 1.4: at 71e9f3a (or the tag `v1.4`), `make signoff` builds 1.3 first, checks it
@@ -75,35 +78,35 @@ patched copy of 71e9f3a, and a synthesis at 7.142 ns byte for byte the 1.4 netli
 ## Release 1.5
 
 Release 1.5 is the 150 MHz grade of the 1.4 function (specification, section The
-150 MHz grade). Its layout was built by `make signoff SIGNOFF_ARGS=--record` in a
-fresh clone of branch release-1.5 (runs/pass_1p5.rst). The build ran in parts, since
-routed repair rounds were added on the way. The fourth round's layout (81dc76c, 200
-minutes from synthesis through its sign-off and own checks) gave `SIGNOFF FAIL: 27
-passed; failed: routing, drc, electrical, goals`. The fifth and sixth rounds were
-then built on a copy of that build, and the whole `signoff run --record` and the own
-checks of the sixth round's layout (6bfc0ca, the layout of record) gave
-`SIGNOFF FAIL cyanite_sync_150 (not signed off): 28 passed; failed: slack,
-electrical, goals`, and wrote the grade's rows of runs/signoff.csv. Each round kept
-the rounds before it as they ran, with their stage stamps remade by hand, so no single
-commit has built this layout from an empty folder.
+150 MHz grade). Its layout of record is built from the RTL of 2a9e4e6, which mends the
+configuration bridge, by the flow of 3de1399 (runs/pass_3de1399.rst), on branch
+rebuild-1.5. `make signoff SIGNOFF_ARGS=--record` ran in a clone of that branch in two
+sessions: synthesis to the third routed round, then, at fe94829, rounds four to six,
+and at 9a0d10a the final stage, views, the whole `signoff run --record` and the own
+checks. make resumed from the first unfinished stage, since each stage's stamp holds
+the content of its inputs; the global placement was taken from a trial with the same
+scripts and settings. The run gave `SIGNOFF OPEN cyanite_sync_150 (not signed off): 30
+passed; open: goals` and wrote the grade's rows of runs/signoff.csv. No single call of
+`make signoff` from an empty folder has built this layout: the six routed rounds alone
+took 4.6 hours.
 
-The grade's targets against the run of 6bfc0ca:
+The grade's targets against the run of 9a0d10a:
 
-| Figure | Target | Release 1.5 at 6bfc0ca |
+| Figure | Target | Release 1.5 at 9a0d10a |
 |---|---|---|
-| Setup at slow, both modes | 6.666 ns, no negative slack | missed by 0.0016 ns at one endpoint of 19,861 (the output FIFO's bit 11); next worst +0.010 ns (`dc_clk` write path) |
-| Hold at every corner, both modes | 50 ps uncertainty | met: +0.052 ns at fast; removal +0.033 ns (shift) |
-| `clk` insertion and skew, slow | at most 1.667 and 0.333 ns | met: 1.614 and 0.207 ns (`check_clocks`) |
-| Clock-pin slew, typical | at most 142.5 ps, no dummy load | met: 109.3 ps |
-| Power, peak workload | at most 136.0 mW | missed: 144.78 mW |
-| Slew and capacitance | Liberty's limits | slew met; one delay cell at 302.8 fF against 300 fF |
+| Setup at slow, both modes | 6.666 ns, no negative slack | met: +0.069 ns (func; a memory-test read register into the interpolator), shift +13.066 ns |
+| Hold at every corner, both modes | 50 ps uncertainty | met: +0.052 ns at fast |
+| `clk` insertion and skew, slow | at most 1.667 and 0.333 ns | met: 1.357 to 1.600 ns, skew 0.243 ns (`check_clocks`) |
+| Clock-pin slew, typical | at most 142.5 ps, no dummy load | met: 105.2 ps |
+| Power, peak workload | at most 136.0 mW | missed: 143.15 mW |
+| Slew and capacitance | Liberty's limits | met |
 | DRC, routing, LVS, antenna | no violation | met |
-| Static drop | at most 1.6% per rail | met: 0.564% (VSS) |
-| Supply EM at 1.25 times peak | at least 10% | missed: Metal1 VDD -16.1% and VSS 2.6% east of the fourth tap; every other layer and via at least 15.4% |
-| Trunk rule | every trunk net double width | 7 clk segments (10.0 um) under it, the router's tapers (1.4: 21, 51.5 um) |
-| Flow's setup against sign-off's | within 0.05 ns | -0.002 against -0.002 ns |
-| Spare cells | every control cell within 100 um, gates within 50 um of their leaf, no other net over a spare input | 81 groups; one control cell at 101.9 um, one gate at 77.0 um and one on the minority clock; 49 of 3,321 inputs covered |
-| Scan, memory test, reset | eight chains shift, BIST passes, no unknown control output | met: chains of 1,372, 1,373 (five), 282 and 738 flops; BIST normal status after 23 us; ID 0x43590002 and CTRL 0 after reset |
+| Static drop | at most 1.6% per rail | met: 0.562% (VSS) |
+| Supply EM at 1.25 times peak | at least 10% | met: 11.2% (Metal1, VSS); TopVia1 16.7% |
+| Trunk rule | every trunk net double width | 3 clk segments (1.6 um) under it, the router's tapers (1.4: 21, 51.5 um) |
+| Flow's setup against sign-off's | within 0.05 ns | +0.069 against +0.069 ns |
+| Spare cells | every control cell within 100 um, gates within 50 um of their leaf, no other net over a spare input | 84 groups; one control cell at 108.6 um, one gate at 50.8 um and one on the minority clock; 59 of 3,444 inputs covered |
+| Scan, memory test, reset | eight chains shift, BIST passes, no unknown control output | met: chains of 1,373 (six), 282 and 738 flops; BIST passes; ID 0x43590002 and CTRL 0 after reset |
 | Throughput | at least 995 bits per 1,000 cycles | 999.9 |
 | Pins and outline | those of 1.4 | equal (`frozen`) |
 
@@ -112,43 +115,40 @@ Release 1.5 against release 1.4 (sign-off's figures of the two runs; slack in ns
 | Figure | Release 1.4 | Release 1.5 |
 |---|---|---|
 | Core clock | 7.142 ns | 6.666 ns |
-| Setup, func slow / typical / fast | 0.057 / 1.830 / 2.552 | -0.002 / 1.501 / 2.145 |
-| Hold, func slow / typical / fast | 0.192 / 0.115 / 0.050 | 0.216 / 0.121 / 0.052 |
-| Setup, shift slow / typical / fast | 13.845 / 17.549 / 19.599 | 13.809 / 17.469 / 19.517 |
-| Hold, shift slow / typical / fast | 0.192 / 0.115 / 0.050 | 0.216 / 0.121 / 0.052 |
-| clk insertion and skew, slow | 1.667, 0.285 ns (1.3 layout) | 1.614, 0.207 ns |
-| Worst clock-pin slew, typical | 142.1 ps | 109.3 ps |
-| Power at the peak workload | 123.35 mW | 144.78 mW |
-| Clock, sequential, combinational, macro group | 16.63, 59.56, 21.58, 25.58 mW | 25.32, 66.62, 24.77, 28.07 mW |
-| Synthesized cells | 40,633 | 39,898 |
-| Standard-cell area | 1,070,650 um2 | 1,101,360 um2 |
-| Wire length | 2,677,320 um | 3,358,820 um |
-| Static drop, worst rail | 0.484% | 0.564% |
-| EM least margin | 16.9% (Metal1, VDD) | -16.1% (Metal1, VDD) |
-| Spare groups, spare cells without ties | 56, 1,064 | 81, 1,539 |
-| Scan chains | 1,369 or 1,370 (six), 282, 738 | 1,372, 1,373 (five), 282, 738 |
-| Build time | 164 min (1.3) and 45 min (ECO) | 200 min to the fourth round's sign-off, then about 130 min for the fifth and sixth rounds and their sign-off |
+| Setup, func slow / typical / fast | 0.057 / 1.830 / 2.552 | 0.069 / 1.590 / 2.211 |
+| Hold, func slow / typical / fast | 0.192 / 0.115 / 0.050 | 0.153 / 0.102 / 0.052 |
+| Setup, shift slow / typical / fast | 13.845 / 17.549 / 19.599 | 13.066 / 17.130 / 19.335 |
+| Hold, shift slow / typical / fast | 0.192 / 0.115 / 0.050 | 0.153 / 0.102 / 0.052 |
+| clk insertion and skew, slow | 1.667, 0.285 ns (1.3 layout) | 1.600, 0.243 ns |
+| Worst clock-pin slew, typical | 142.1 ps | 105.2 ps |
+| Power at the peak workload | 123.35 mW | 143.15 mW |
+| Clock, sequential, combinational, macro group | 16.63, 59.56, 21.58, 25.58 mW | 24.06, 66.36, 24.68, 28.05 mW |
+| Synthesized cells | 40,633 | 39,904 |
+| Standard-cell area | 1,070,650 um2 | 1,102,634 um2 |
+| Wire length | 2,677,320 um | 3,309,860 um |
+| Static drop, worst rail | 0.484% | 0.562% |
+| EM least margin | 16.9% (Metal1, VDD) | 11.2% (Metal1, VSS) |
+| Spare groups, spare cells without ties | 56, 1,064 | 84, 1,596 |
+| Scan chains | 1,369 or 1,370 (six), 282, 738 | 1,373 (six), 282, 738 |
+| Build time | 164 min (1.3) and 45 min (ECO) | six routed rounds 4.6 h, final stage to own checks about 90 min, besides synthesis to routing |
 
-The causes, from runs/pass_1p5.rst:
-- Setup: each routed round's reroutes move the output FIFO's bit 11 path, an
-  `xor2_1` of the output grant into a long wire (+0.016 ns after the fourth round,
-  -0.021 after the fifth, -0.0016 after the sixth). A buffer at the gate's output is
-  the change that the next round needs.
-- Power: the clock group takes 25.3 mW against 16.6 mW in 1.4, from the tree's speed
-  rounds (1,349 upsized clock cells) and 337 clock-gate clones. Three tree variants
-  missed the goal (runs/step2_150.rst), and gating the registers that hold their value
-  would save at most 2.6 mW (runs/power_gating_150.rst), since the datapath works on
-  every cycle.
-- The load over its limit is a hold delay cell with no larger size.
-- EM: the grade's grid added Metal5 stripes in the sample-buffer channel, where 1.3 had
-  its least margin, but not east of the fourth tap, where the output unit and its
-  clock gates now draw the most current.
-- Spares: the control areas and gate hookup of the build follow an earlier placement.
-  Main's (9eb7965) meet their rules on main's placement and are not in this layout.
-- The fourth round's layout had also failed on a Metal2 notch within a clock trunk net
-  and on 277 slew misses at the output FIFO's clock-gate clones, whose test-control
-  tree placement had built before the tree stage cloned the gates. The fifth round
-  (flow/eco5.tcl) mends both.
+The causes, from runs/pass_3de1399.rst and the runs it names:
+- Power: the clock group takes 24.1 mW against 16.6 mW in 1.4, from the tree's speed
+  rounds and the clock-gate clones, and the datapath works on every cycle. Three tree
+  variants missed the goal (runs/step2_150.rst), and gating the registers that hold
+  their value would save at most 2.6 mW (runs/power_gating_150.rst).
+- Clock rule: the detailed router tapers non-default-rule wires at Metal2 pins, as on
+  every release.
+- Spares: the control areas and gate hookup are fixed ahead of placement and the tree.
+  This build was placed with the areas of 3de1399; main's wider output-unit area
+  (5ff8179) passes the area rule on main's placement only.
+- The output FIFO's word paths, the earlier layout's worst, are buffered by the first
+  routed round (far-load buffers), and the output FIFO's clock-gate clones get their
+  test-control slew from the fifth (flow/eco5.tcl).
+
+The earlier 1.5 layout (6bfc0ca, branch release-1.5, runs/pass_1p5.rst) was built
+before the bridge was mended and is superseded; it failed sign-off on setup at one
+endpoint (-0.0016 ns), one load over its limit and power (144.78 mW), and the EM check.
 
 The first step's figures come from the runs named in each row, on the commits given.
 
@@ -503,21 +503,24 @@ clock slew limit (runs/pass_b0c1672.rst). 1.1 supersedes it.
 
 ## Status
 
-**Main is not signed off, and release 1.5 is not signed off.** The 1.5 layout of
-record, built at 6bfc0ca (branch release-1.5), fails sign-off on setup at one endpoint
-(-0.0016 ns), one load over its limit and the power goal, and the project's EM,
-clock-rule and spare checks fail on it (section Release 1.5, runs/pass_1p5.rst). It
-also carries the CTRL fault of section Releases.
+Figures of this section come from the commits and runs named in each paragraph; the
+README itself is at the commit that adds it.
 
-The RTL on main holds the fix of that fault (2a9e4e6): the core_reset run of the bench,
-which failed on the earlier RTL at both periods, passes, with every other run, mutants
-(29 of 30 and 19 of 20) and coverage (99.4% of lines, 97.8% of branches) as before
-(runs/ctrl_reset_bug.rst). The layout of the mended RTL is being built on branch
-rebuild-1.5 (flow of 3de1399, own-check expectations of 32c1e8f) and has not been
-signed off: it has run through the third of its six routed repair rounds, whose own
-extraction meets setup (+0.070 ns at slow) and hold (+0.051 ns at fast) with no
-routing violation, on the flow's figures (runs/pass_3de1399.rst). Main differs from that branch in
-the spare areas only (5ff8179), which its placement needed for `make check_spares`.
+**Main is not signed off, and release 1.5 is not signed off.** The 1.5 layout of
+record, built from the mended RTL on branch rebuild-1.5 and judged by `make signoff
+SIGNOFF_ARGS=--record` at 9a0d10a, gave `SIGNOFF OPEN cyanite_sync_150 (not signed
+off): 30 passed; open: goals`: every check passes but the power goal (143.15 mW
+against 136.0). The project's own checks pass but check_clocks (3 trunk segments,
+1.6 um, under double width) and check_spares (section Release 1.5,
+runs/pass_3de1399.rst). Main's sources, constraints and flow scripts equal those of
+that branch but for the spare areas (5ff8179), which main's own placement needed for
+`make check_spares`, so a `make signoff` of main would build another placement.
+
+The RTL holds the fix of the CTRL fault of section Releases (2a9e4e6): the core_reset
+run of the bench, which failed on the earlier RTL at both periods, passes, with every
+other run, mutants (29 of 30 and 19 of 20) and coverage (99.4% of lines, 97.8% of
+branches) as before (runs/ctrl_reset_bug.rst), and again in the sign-off run of
+9a0d10a.
 
 CI (`.ci/run`) passed on 5ff8179 in a fresh clone with HOME unset: 16 passed, 0
 failed, in 43 min 42 s, beside a flow run on the same machine (the function of both
@@ -526,7 +529,7 @@ equivalence and its bad input, the trunk notch finder, the flow of the 150 MHz g
 through global placement, `signoff run --early` of its configuration, the floorplan
 and spare checks, and the bad inputs of the correlation, power table and power
 estimate checks). The later commits change the gate-level scan expectations, the
-documents and the run records.
+open items, the run records, the documents and the archived ECO files under eco/.
 
 **Release 1.4 is signed off by `signoff`: SIGNOFF PASS**, at 71e9f3a (tag `v1.4`). Its
 figures come from `make signoff SIGNOFF_ARGS=--record` at 71e9f3a on the 1.3 build
@@ -558,14 +561,19 @@ Release 1.3 stays signed off as recorded in section Release 1.3 (`make signoff_1
 runs its configuration on the same build).
 
 Closed:
-- release 1.5, the layout in part: synthesis to GDS and views at 6.666 ns on the 1.4
-  outline, pins and macro places, with hold met in both modes at every corner and
-  setup at all but one endpoint, the `clk` tree within its insertion and skew bars
-  (1.614 and 0.207 ns), clock-pin slew 109.3 ps, routing, DRC, LVS, antenna, drop,
-  frozen, the twelve runs, mutants, coverage, the gate-level scan, memory test and
-  reset runs, and the flow's slack equal to sign-off's (runs/pass_1p5.rst);
-  the spare obstructions' route trial and the clock gating probe
-  (runs/spares_150.rst, runs/power_gating_150.rst);
+- the CTRL fault of the configuration bridge: the mend in the RTL (2a9e4e6), the
+  core_reset run failing before it and passing after it at both periods, the true
+  reason of the reset bridge's crossing waiver, and the layout of the mended RTL built
+  and judged by `make signoff` at 9a0d10a (runs/ctrl_reset_bug.rst,
+  runs/pass_3de1399.rst);
+- release 1.5, the layout in all but power and two own checks: synthesis to GDS and
+  views at 6.666 ns on the 1.4 outline, pins and macro places, with setup and hold met
+  in both modes at every corner, slew and capacitance, the `clk` tree within its
+  insertion and skew bars (1.600 and 0.243 ns), clock-pin slew 105.2 ps, routing, DRC,
+  LVS, antenna, drop, EM (11.2%), frozen, the twelve runs, mutants, coverage, the
+  gate-level scan, memory test and reset runs, the views, and the flow's slack equal to
+  sign-off's (runs/pass_3de1399.rst); the spare obstructions' route trial and the
+  clock gating probe (runs/spares_150.rst, runs/power_gating_150.rst);
 - release 1.5, step 2, in part: the eight RTL items of the plan made or set aside with
   their reasons (six made, each shown equal to its 1.4 form by proof or, for the
   detector's full-width dot products and units, by 2,000,000 random comparisons; S2 taken by synthesis and
@@ -606,39 +614,25 @@ Closed:
   `make tree_levels_bad`, and the notch finder in `tests/cases/trunk_notch.tcl`;
   `make base_check_bad`, `make metal_base_bad` and `make mask_list_bad` at 71e9f3a).
 
-Open, in tb/pending with its figure and reason (runs/pass_1p5.rst):
-- `goals:power_mw`: 144.78 mW against 136.0 mW. The tree's speed rounds, its gate
+Open, in tb/pending with its figure and reason (runs/pass_3de1399.rst):
+- `goals:power_mw`: 143.15 mW against 136.0 mW. The tree's speed rounds, its gate
   clones and the faster datapath take it over; three tree variants and the gating of
   registers that hold their value do not reach the goal;
-- `slack`: setup -0.0016 ns at one endpoint (the output FIFO's bit 11), which each
-  routed round moves;
-- `electrical`: one hold delay cell at 302.8 fF against 300 fF, with no larger size;
-- `check_em`: Metal1 VDD -16.1% and VSS 2.6% east of the fourth tap against 10%; the
-  grid needs stripes or via arrays there, which have not been made;
-- `check_clocks`: 7 clk trunk segments (10.0 um) under double width, the router's
+- `check_clocks`: 3 clk trunk segments (1.6 um) under double width, the router's
   tapers at Metal2 pins (21 segments, 51.5 um, on 1.3 and 1.4);
-- `check_spares`: 49 of 3,321 spare inputs under another net's Metal2 (no obstructions,
-  since they stalled the detailed route), one control cell 101.9 um from every group,
-  one spare gate 77.0 um from its leaf and one on the minority clock.
+- `check_spares`: 59 of 3,444 spare inputs under another net's Metal2 (no obstructions,
+  since they stalled the detailed route), one control cell 108.6 um from every group,
+  one spare gate 50.8 um from its leaf and one on the minority clock.
 
 No limit of the locked files was found to misstate the requirements.
 
 Open for release 1.5 beyond the list:
-- the layout of the mended RTL: its build (branch rebuild-1.5) has to finish its
-  routed rounds, then the whole sign-off, the own checks and this README's figures
-  (runs/pass_3de1399.rst); each routed round of that build took about an hour, so
-  the six rounds alone exceed a session, and `make signoff` from an empty folder
-  takes longer than the five hours the release asks for;
-- a seventh round with a buffer on the bit-11 path and the delay cell replaced, then
-  `signoff run --release`, the tag, and `make signoff` of one commit from an empty
-  folder (the 1.5 build ran in parts);
-- the grid east of the fourth tap;
 - the power goal, which needs a change of architecture or of the goal: the clock
   group, and the datapath that works on every cycle;
-- main's spare areas and gate hookup (9eb7965) in a full build;
-- S4, S8 and S11 had read under the +0.05 ns gate at global route, and the sign-off
-  worst paths are the output FIFO's bit 11 (-0.0016 ns) and the `dc_clk` write path
-  of sample-buffer macro 0 (+0.010 ns);
+- `make signoff` of one commit from an empty folder, which takes longer than a
+  session (the six routed rounds alone took 4.6 hours) and than the five hours that
+  the release asks for; then `signoff run --release` and the tag;
+- main's spare areas and gate hookup (5ff8179) in a full build;
 - a form of the detector's Booth rows as AND-OR selects (about 250 fewer cells) gained
   no timing beyond ABC's spread and made global placement diverge on a trial build, so
   it was dropped; the dot module's unused signed addends still cost its tree a stage;
@@ -659,14 +653,25 @@ Known weaknesses, found by runs or by reading, and not yet answered. Those of th
   be far from the next extraction: the third round of the 1.5 build estimated
   +0.051 ns and extracted -0.342 ns after its far-load buffers, and the fourth round
   was added to mend that.
-- The 1.5 build's rounds before each change kept their results, with their stamps
-  remade by hand, so no single commit has built the 1.5 layout from an empty folder.
+- The 1.5 layout of record was built in two sessions, with its global placement taken
+  from a trial of the same scripts and settings, so no single call of `make signoff`
+  from an empty folder has built it; the six routed rounds alone take 4.6 hours.
+- The six routed rounds are fixed in the flow. On the layout of record the fourth and
+  sixth changed nothing, and the fifth routed `clock_trunk1_57_net` again by name for a
+  notch of the earlier layout that this one did not have; each round still routes the
+  160 to 166 trunk and clock nets that the router drops again.
+- The worst setup path of the layout of record (+0.069 ns) starts at a memory-test read
+  register, `sb_bist_rd_data[37]`, whose flop of the smallest size drives 240 fF at
+  1.5 ns of slew into the interpolator; the repair rounds did not size it, since the
+  path met setup.
 - The control areas and the spare gates' leaves are fixed ahead of placement and the
   tree, so a change of placement can leave a control cell or a gate out of reach, as
   on the 1.5 layout; main's wider areas met the rules on its own placement only.
 - The output FIFO's 16 clock gates became 224 in the tree stage, each with the
-  test-control and enable loads of a gate. The EM hotspot east of the fourth tap lies
-  under that area.
+  test-control and enable loads of a gate. On the earlier layout (6bfc0ca) the EM hotspot
+  east of the fourth tap lay under that area (-16.1%); the layout of record keeps
+  11.2% at its worst (Metal1 VSS, west of the first tap) with the same grid, and the
+  cause of the difference was not analysed.
 - The trial's power estimate (135.6 mW against 136.0) and its tree figures rest on the
   placement estimate of the wires and on the 1.3 run's activity scaled to 6.666 ns; the
   register clock-pin power of ungated registers is taken from gated registers of the
@@ -808,7 +813,7 @@ bad input, and ends with a line
 | `make pin_table` | the pin and tap current tables of doc/integration.rst, from the final database and the sign-off run |
 | `make mbist_faults`, `make mbist_faults_bad` | the memory test with a fault at the last read of each macro, on the RTL |
 | `make wire_rc_fit`, `make wire_rc_correlate` | the wire model fitted to a routed database's extraction, and its correlation |
-| `make signoff` | the 150 MHz grade: the flow to GDS at 8 threads, the views, the whole `signoff run` of signoff/cyanite_sync_150.toml and the project's own checks; `SIGNOFF_ARGS=--record` writes the run's figures to runs/signoff.csv. Run for 1.5 on branch release-1.5 (runs/pass_1p5.rst), not on main's later spare settings; releases 1.1 to 1.4 are signed off from their own commits (section Releases) |
+| `make signoff` | the 150 MHz grade: the flow to GDS at 8 threads, the views, the whole `signoff run` of signoff/cyanite_sync_150.toml and the project's own checks; `SIGNOFF_ARGS=--record` writes the run's figures to runs/signoff.csv. The 1.5 layout of record was built by it on branch rebuild-1.5 (runs/pass_3de1399.rst), whose spare areas differ from main's; releases 1.1 to 1.4 are signed off from their own commits (section Releases) |
 | `make gate`, `make check_em`, `make check_clocks`, `make check_floorplan`, `make check_spares`, `make check_correlation` | the project's own checks, one at a time |
 | `make gate_bad`, `make check_layout_bad`, `make check_spares_bad`, `make check_correlation_bad`, `make power_breakdown_bad` | the same checks on their bad inputs, which must fail |
 | `make power_breakdown` | sign-off's power by group, unit and cell kind (the specification's power tables) |
