@@ -152,14 +152,15 @@ export SPARE_BLOCK_ROWS    = 4
 # Control areas (x0 y0 x1 y1 in um) that get more groups, found in the
 # placement: the APB register file, the bridges, the core registers, memory
 # test and flush control below the sample-buffer column, the output unit's
-# pointers, counter and grant, and the core registers' north corner. Every
-# point of their rows, and every cell of those units, lies within the area
-# reach of a group.
-export SPARE_AREAS         = 150 7.56 1010 460 1440 400 1880 820 990 560 1060 620
+# pointers, counter and grant, and the core registers' north corner. These
+# are the areas of the release 1.5 layout; on its placement one output-unit
+# control cell lies 108.6 um from every group against the 100 um reach
+# (check_spares fails on it, tb/pending).
+export SPARE_AREAS         = 150 7.56 1010 460 1540 400 1880 680 990 560 1060 620
 export SPARE_AREA_CELLS    = u_apb_regs.* u_cfg_bridge.* u_status_bridge.* u_core_regs.* u_mbist.* \
                              u_apb_reset.* u_core_reset.* cfg_* flush_* u_output.count* \
                              u_output.read_pointer* u_output.write_pointer* u_output.last_grant*
-export SPARE_AREA_GROUPS   = 32
+export SPARE_AREA_GROUPS   = 28
 export SPARE_AREA_REACH    = 100
 # Metal2 may be obstructed over the spares but around their wired pins,
 # with this clearance (x and y, um) and off the rails and their via stacks,
