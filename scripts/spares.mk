@@ -7,7 +7,7 @@ SPARES_BAD_DIR  = $(FLOW_DIR)/check_spares
 # Spare cells that the layout's own changes have taken into use
 SPARES_IN_USE  ?= 0
 
-.PHONY: check_spares check_spares_bad
+.PHONY: check_spares check_spares_bad check_spares_listed check_spares_listed_bad
 
 check_spares: $(CHECK_DB)
 	$(SPARES_CHECK) $(CHECK_DB) flow/settings.mk --in-use $(SPARES_IN_USE)
@@ -32,6 +32,37 @@ check_spares_bad: $(CHECK_DB)
 	      grep -q '^FAIL spare_03_nand2_1/B: open on Metal2' $(SPARES_BAD_DIR)/check.log; }; } && \
 	  grep -q '^FAIL spare_05_gate/CLK: ' $(SPARES_BAD_DIR)/check.log
 	@echo "spare check failed on its bad layout, as it must"
+
+# The check against its listed misses: the FAIL lines that the check gives on
+# the global placement of the release 1.5 layout, which tb/pending lists. The
+# target passes only when the check ends and fails on exactly those lines, so a
+# miss that is not listed, or a listed one that no longer fails, fails it.
+SPARES_LISTED     ?= tb/spares_global_place.txt
+SPARES_LISTED_DIR  = $(FLOW_DIR)/check_spares_listed
+
+check_spares_listed: $(CHECK_DB)
+	@rm -rf $(SPARES_LISTED_DIR) && mkdir -p $(SPARES_LISTED_DIR)
+	@$(SPARES_CHECK) $(CHECK_DB) flow/settings.mk --in-use $(SPARES_IN_USE) \
+	  > $(SPARES_LISTED_DIR)/check.log 2>&1; \
+	  status=$$?; grep -v '^FAIL' $(SPARES_LISTED_DIR)/check.log; \
+	  grep -q '^spare check: [0-9]* failures$$' $(SPARES_LISTED_DIR)/check.log && test $$status -le 1 || \
+	    { echo "spare check did not end (status $$status)"; exit 1; }; \
+	  grep '^FAIL' $(SPARES_LISTED_DIR)/check.log | sort > $(SPARES_LISTED_DIR)/failed.txt; \
+	  grep '^FAIL' $(SPARES_LISTED) | sort > $(SPARES_LISTED_DIR)/listed.txt; \
+	  comm -23 $(SPARES_LISTED_DIR)/failed.txt $(SPARES_LISTED_DIR)/listed.txt | sed 's/^/not listed: /'; \
+	  comm -13 $(SPARES_LISTED_DIR)/failed.txt $(SPARES_LISTED_DIR)/listed.txt | sed 's/^/listed, not failed: /'; \
+	  cmp -s $(SPARES_LISTED_DIR)/failed.txt $(SPARES_LISTED_DIR)/listed.txt || exit 1; \
+	  sed 's/^/listed miss: /' $(SPARES_LISTED_DIR)/failed.txt
+
+# The same target on the bad layout of check_spares_bad must fail, and name
+# the misses that are not listed.
+check_spares_listed_bad: check_spares_bad
+	@if $(MAKE) --no-print-directory check_spares_listed CHECK_DB=$(SPARES_BAD_DIR)/bad.odb \
+	    SPARES_LISTED_DIR=$(SPARES_BAD_DIR)/listed > $(SPARES_BAD_DIR)/listed.log 2>&1; then \
+	  cat $(SPARES_BAD_DIR)/listed.log; echo "listed-miss check passed on the bad layout"; exit 1; fi
+	@grep '^not listed: \|^listed, not failed: ' $(SPARES_BAD_DIR)/listed.log
+	@grep -q '^not listed: FAIL spare_07: 3 of 4 sg13g2_inv_1' $(SPARES_BAD_DIR)/listed.log
+	@echo "listed-miss check failed on the bad layout, as it must"
 
 # ---------------------------------------------------------------------------
 # Routed sample
