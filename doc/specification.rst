@@ -2205,10 +2205,7 @@ leaves within 45 um where a leaf has a free slot. On that layout (9a0d10a,
 runs/pass_3de1399.rst) one control cell, at (1,459.4, 516.0) um, lies 108.6 um from
 every group, one gate 50.8 um from its leaf's nearest pin, one gate hangs on ``pclk``
 where 9 of its 16 nearest registers use ``clk``, and 59 of 3,444 spare inputs have
-another net's Metal2 over them. The flow of main widens the output unit's area to
-(1,440, 400) to (1,880, 820) um with 32 groups, with which every control cell of
-main's own placement lies within reach (farthest 80.9 um); that change is not in the
-release 1.5 layout.
+another net's Metal2 over them. The flow of main holds the same settings.
 
 Pipeline at 150 MHz
 -------------------

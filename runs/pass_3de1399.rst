@@ -74,7 +74,7 @@ parts, one east of the detector and one among the traceback engines to the south
 the word paths cross between them. A placement region for the output FIFO, as the
 interpolator's S2 cone has, would keep it in one part. A trial held every ``u_output`` cell in a region against
 the east edge, centred on the ``m_axis`` pins (377 by 302 um at a density of 0.55),
-on main's settings of 5ff8179: global placement converged at iteration 475, but
+on the settings of 5ff8179 (a wider output-unit spare area, not in this build): global placement converged at iteration 475, but
 placement then read ``clk`` -4.084 ns at 21 endpoints, on the interpolator's S3 to S4
 paths, whose cells the region had pushed apart. It was not taken. The first routed round now puts a buffer beside each such driver of a far
 load on a failing path (flow/eco.tcl). On the global-route database 16 of them took
@@ -246,8 +246,7 @@ The EM margin east of the fourth tap, which the earlier layout missed (-16.1% on
 VDD at (1,753.3, 797.6) um), is met on this placement: Metal1 VDD keeps 20.1% at
 (1,811.6, 767.0) um. The cause of the difference was not analysed, and the grid is the
 same. The spare
-areas of this build are those of 3de1399; main's wider output-unit area (5ff8179)
-passes the area rule on main's placement only.
+areas of this build are those of 3de1399, which main's flow holds from d1e1e1d on.
 
 Build time
 ----------

@@ -24,7 +24,9 @@ branch rebuild-1.5 and judged by `make signoff SIGNOFF_ARGS=--record` at 9a0d10a
 slew, capacitance, routing, DRC, LVS, antenna, drop, the bench, mutants, coverage and
 every other check pass, and the power goal is missed (143.15 mW against 136.0). Two
 of the project's own checks fail: the clock rule (3 trunk segments, 1.6 um, under
-double width) and the spare rules (section Release 1.5). No `v1.5` tag is set.
+double width) and the spare rules (section Release 1.5). No `v1.5` tag is set. The
+branch was not kept; main's sources, constraints and flow scripts, from d1e1e1d, are
+those that built the layout (section Release 1.5).
 
 ![Release 1.5 layout (9a0d10a), cells coloured by unit](runs/layout_9a0d10a.png)
 
@@ -90,6 +92,17 @@ passed; open: goals` and wrote the grade's rows of runs/signoff.csv. No single c
 `make signoff` from an empty folder has built this layout: the six routed rounds alone
 took 4.6 hours.
 
+The branch was not kept in this repository. Main's sources, constraints and flow
+scripts from d1e1e1d are those of 9a0d10a, so `make signoff` of main builds this
+layout: the spare areas are those of 3de1399, and main's other changes since 3de1399
+are documents, the gate-level scan expectations that 9a0d10a held too (32c1e8f), the
+CI steps and eco/, which the build does not read. A `make signoff` of d1e1e1d in a fresh clone with
+build/ on an empty folder gave, at every stage read so far, the figures of the layout
+of record to the last digit: global placement, placement, the tree, global route
+(-0.505 ns, no overflow, 4,391,337 um), detailed route and the first routed round
+(-0.135 ns) (runs/rebuild_d1e1e1d.rst). That run had not ended when this README was
+written, and its later stages are not read here.
+
 The grade's targets against the run of 9a0d10a:
 
 | Figure | Target | Release 1.5 at 9a0d10a |
@@ -139,9 +152,9 @@ The causes, from runs/pass_3de1399.rst and the runs it names:
   their value would save at most 2.6 mW (runs/power_gating_150.rst).
 - Clock rule: the detailed router tapers non-default-rule wires at Metal2 pins, as on
   every release.
-- Spares: the control areas and gate hookup are fixed ahead of placement and the tree.
-  This build was placed with the areas of 3de1399; main's wider output-unit area
-  (5ff8179) passes the area rule on main's placement only.
+- Spares: the control areas and gate hookup are fixed ahead of placement and the tree,
+  and the output unit's area, found on an earlier placement, leaves one of the unit's
+  control cells at (1,459.4, 516.0) um out of reach on this one.
 - The output FIFO's word paths, the earlier layout's worst, are buffered by the first
   routed round (far-load buffers), and the output FIFO's clock-gate clones get their
   test-control slew from the fifth (flow/eco5.tcl).
@@ -512,9 +525,11 @@ SIGNOFF_ARGS=--record` at 9a0d10a, gave `SIGNOFF OPEN cyanite_sync_150 (not sign
 off): 30 passed; open: goals`: every check passes but the power goal (143.15 mW
 against 136.0). The project's own checks pass but check_clocks (3 trunk segments,
 1.6 um, under double width) and check_spares (section Release 1.5,
-runs/pass_3de1399.rst). Main's sources, constraints and flow scripts equal those of
-that branch but for the spare areas (5ff8179), which main's own placement needed for
-`make check_spares`, so a `make signoff` of main would build another placement.
+runs/pass_3de1399.rst). Main's sources, constraints and flow scripts, from d1e1e1d,
+are those of that branch, so `make signoff` of main builds that layout; a run of it
+from an empty folder matched the record's figures through the first routed round and
+had not ended when this README was written (section Release 1.5,
+runs/rebuild_d1e1e1d.rst).
 
 The RTL holds the fix of the CTRL fault of section Releases (2a9e4e6): the core_reset
 run of the bench, which failed on the earlier RTL at both periods, passes, with every
@@ -608,7 +623,7 @@ Closed:
   clocks, frozen, goals;
 - the project's own checks, each seen to fail on its bad input (`make gate_bad`,
   `make check_layout_bad`, `make check_floorplan_bad`, `make check_views_bad`,
-  `make check_spares_bad`, `make check_correlation_bad`, `make power_breakdown_bad`,
+  `make check_spares_bad`, `make check_spares_listed_bad`, `make check_correlation_bad`, `make power_breakdown_bad`,
   `make power_estimate_bad`, `make mbist_faults_bad`, `make bench_fixed_rate_bad`, `make trial_paths_bad`,
   `make tree_levels_bad`, and the notch finder in `tests/cases/trunk_notch.tcl`;
   `make base_check_bad`, `make metal_base_bad` and `make mask_list_bad` at 71e9f3a).
@@ -631,7 +646,6 @@ Open for release 1.5 beyond the list:
 - `make signoff` of one commit from an empty folder, which takes longer than a
   session (the six routed rounds alone took 4.6 hours) and than the five hours that
   the release asks for; then `signoff run --release` and the tag;
-- main's spare areas and gate hookup (5ff8179) in a full build;
 - a form of the detector's Booth rows as AND-OR selects (about 250 fewer cells) gained
   no timing beyond ABC's spread and made global placement diverge on a trial build, so
   it was dropped; the dot module's unused signed addends still cost its tree a stage;
@@ -644,7 +658,9 @@ Known weaknesses, found by runs or by reading, and not yet answered. Those of th
   the mended netlist, one flop and a few gates more, stopped it at a region density
   of 0.50, and the density of 0.45 that converges was found on that netlist alone.
 - The control areas are fixed boxes, so each new placement can move a control cell
-  out of reach: the mended netlist needed the output unit's area widened twice.
+  out of reach: on the mended netlist's placement one output-unit control cell lies
+  108.6 um from every group, which CI's spare step takes as a listed miss
+  (tb/spares_global_place.txt).
 - The output FIFO's word paths hang on cells with no larger size (`xor2_1`,
   `o21ai_1`) that placement sets far from their loads; the first routed round buffers
   them, and placement does not.
