@@ -537,13 +537,15 @@ other run, mutants (29 of 30 and 19 of 20) and coverage (99.4% of lines, 97.8% o
 branches) as before (runs/ctrl_reset_bug.rst), and again in the sign-off run of
 9a0d10a.
 
-CI (`.ci/run`) passed on d6bf6df in a fresh clone with HOME unset: 16 passed, 0
-failed, in 34 min 53 s (the function of both grades with mutants and coverage at
+CI (`.ci/run`) passed on 2420abc in a fresh clone with HOME unset: 17 passed, 0
+failed, in 24 min 42 s (the function of both grades with mutants and coverage at
 6.666 ns, the memory test faults, the traceback equivalence and its bad input, the
 trunk notch finder, the flow of the 150 MHz grade through global placement, `signoff
-run --early` of its configuration, the floorplan and spare checks, and the bad inputs
-of the correlation, power table and power estimate checks). The later commits change
-the documents and run records only.
+run --early` of its configuration, the floorplan checks, the spare check against its
+listed miss, one control cell 108.6 um from every group (`make check_spares_listed`),
+and the bad inputs of the spare check and its comparison, the correlation, the power
+table and the power estimate). The later commits change the documents and run records
+only.
 
 **Release 1.4 is signed off by `signoff`: SIGNOFF PASS**, at 71e9f3a (tag `v1.4`). Its
 figures come from `make signoff SIGNOFF_ARGS=--record` at 71e9f3a on the 1.3 build
