@@ -36,6 +36,14 @@ route   violations            0                       0                       13
 1       entry                 -0.778                  -0.778                  38 min
 1       after repair, est.    -0.081 (98)             -0.081, count not read
 1       own extraction        -0.135                  -0.135, hold +0.009
+2       entry                 -0.135                  -0.135                  30 min
+2       after repair, est.    +0.061                  +0.061
+2       own extraction        -0.487 (9)              -0.487, hold +0.050
+2       changes               22 cells, 50 nets       22 cells, 50 nets
+3       entry                 -0.487                  -0.487                  30 min
+3       after repair, est.    +0.082                  +0.082
+3       own extraction        +0.070, hold +0.051     +0.070, hold +0.051
+3       changes               13 cells, 27 nets       13 cells, 27 nets
 ======  ====================  ======================  ======================  ======================
 
 Spare check on the global placement
@@ -57,5 +65,5 @@ fail, and with one more line in the list it fails on that line.
 Status
 ------
 
-The run had reached the second routed round when this record was written; the
+The run had reached the fourth routed round when this record was written; the
 later stages are not read here.

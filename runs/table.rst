@@ -104,4 +104,6 @@ probe 1.5, fe94829      GDS (ECO 3)    +0.070     0.000      0.051     0        
 sign-off 1.5, 9a0d10a   GDS            +0.069     0.000      0.052     0           0      1,102,634    pass_3de1399.rst
 main, d1e1e1d           global route   -0.505     -75.483    0.030     0           n/a    1,097,180    rebuild_d1e1e1d.rst
 main, d1e1e1d           routed ECO 1   -0.135     not read   0.009     0           0      not read     rebuild_d1e1e1d.rst
+main, d1e1e1d           routed ECO 2   -0.487     not read   0.050     0           0      not read     rebuild_d1e1e1d.rst
+main, d1e1e1d           routed ECO 3   +0.070     not read   0.051     0           0      not read     rebuild_d1e1e1d.rst
 ======================  =============  =========  =========  ========  ==========  =====  ===========  =======================
