@@ -44,6 +44,13 @@ route   violations            0                       0                       13
 3       after repair, est.    +0.082                  +0.082
 3       own extraction        +0.070, hold +0.051     +0.070, hold +0.051
 3       changes               13 cells, 27 nets       13 cells, 27 nets
+4       own extraction        +0.070, hold +0.052     +0.070, hold +0.052     20 min
+4       changes               none; 164 nets again    none; 164 nets again
+5       own extraction        +0.070, hold +0.052     +0.070, hold +0.052     31 min
+5       changes               65 cells, 87 nets       65 cells, 87 nets
+6       own extraction        +0.069, hold +0.052     +0.069, hold +0.052     18 min
+6       changes               none                    none; 166 nets again
+final   setup, cell area      +0.069, 1,102,634 um2   +0.069, 1,102,634 um2
 ======  ====================  ======================  ======================  ======================
 
 Spare check on the global placement
@@ -65,5 +72,5 @@ fail, and with one more line in the list it fails on that line.
 Status
 ------
 
-The run had reached the fourth routed round when this record was written; the
+The run had reached the sign-off run after the final stage, GDS and views when this record was written; the
 later stages are not read here.

@@ -106,4 +106,6 @@ main, d1e1e1d           global route   -0.505     -75.483    0.030     0        
 main, d1e1e1d           routed ECO 1   -0.135     not read   0.009     0           0      not read     rebuild_d1e1e1d.rst
 main, d1e1e1d           routed ECO 2   -0.487     not read   0.050     0           0      not read     rebuild_d1e1e1d.rst
 main, d1e1e1d           routed ECO 3   +0.070     not read   0.051     0           0      not read     rebuild_d1e1e1d.rst
+main, d1e1e1d           routed ECO 6   +0.069     not read   0.052     0           0      not read     rebuild_d1e1e1d.rst
+main, d1e1e1d           final          +0.069     0.000      0.052     0           0      1,102,634    rebuild_d1e1e1d.rst
 ======================  =============  =========  =========  ========  ==========  =====  ===========  =======================

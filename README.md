@@ -99,8 +99,9 @@ are documents, the gate-level scan expectations that 9a0d10a held too (32c1e8f),
 CI steps and eco/, which the build does not read. A `make signoff` of d1e1e1d in a fresh clone with
 build/ on an empty folder gave, at every stage read so far, the figures of the layout
 of record to the last digit: global placement, placement, the tree, global route
-(-0.505 ns, no overflow, 4,391,337 um), detailed route and the first three routed
-rounds (-0.135, -0.487 and +0.070 ns) (runs/rebuild_d1e1e1d.rst). That run had not ended when this README was
+(-0.505 ns, no overflow, 4,391,337 um), detailed route, the six routed rounds
+(-0.135, -0.487, +0.070, +0.070, +0.070 and +0.069 ns) and the final stage (+0.069 ns,
+1,102,634 um2) (runs/rebuild_d1e1e1d.rst). That run had not ended when this README was
 written, and its later stages are not read here.
 
 The grade's targets against the run of 9a0d10a:
@@ -527,7 +528,7 @@ against 136.0). The project's own checks pass but check_clocks (3 trunk segments
 1.6 um, under double width) and check_spares (section Release 1.5,
 runs/pass_3de1399.rst). Main's sources, constraints and flow scripts, from d1e1e1d,
 are those of that branch, so `make signoff` of main builds that layout; a run of it
-from an empty folder matched the record's figures through the third routed round and
+from an empty folder matched the record's figures through the final stage and
 had not ended when this README was written (section Release 1.5,
 runs/rebuild_d1e1e1d.rst).
 
