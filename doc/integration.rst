@@ -237,7 +237,9 @@ Open items at hand-off
 
 The release 1.5 layout of record was built on branch rebuild-1.5 and judged by
 ``make signoff`` at 9a0d10a (runs/pass_3de1399.rst), and it is not signed off:
-``SIGNOFF OPEN cyanite_sync_150``, 30 checks passed and the power goal open. Its views
+``SIGNOFF OPEN cyanite_sync_150``, 30 checks passed and the power goal open. ``make
+signoff`` of main at d1e1e1d builds the same layout from an empty folder, with the same
+verdict and the record's figures (runs/rebuild_d1e1e1d.rst). Its views
 pass ``make check_views``, and the pin and tap tables above are generated from it. A
 chip team that takes these views must know the items below, each of which is listed in
 tb/pending.

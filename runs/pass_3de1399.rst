@@ -254,7 +254,9 @@ Build time
 The routed rounds took 63.9, 50.7, 45.3, 32.4, 57.5 and 27.9 minutes (4.6 hours), and
 the final stage, GDS, views, sign-off and own checks about 90 minutes. With synthesis
 to routing that is more than one session, so ``make signoff`` of 9a0d10a from an empty
-folder has not been run. Its stages through the third round ran on the scripts of the
+folder has not been run. ``make signoff`` of d1e1e1d, whose sources, constraints and flow are
+those of 9a0d10a, built the same layout from an empty folder in 4 h 31 min
+(runs/rebuild_d1e1e1d.rst). Its stages through the third round ran on the scripts of the
 commits in the table of section Build; make at fe94829 found their stamps, which hold
 the content of each stage's inputs, up to date, so those scripts equal fe94829's, and
 the global placement is that of a trial with the same scripts and settings.

@@ -69,8 +69,61 @@ of tb/spares_global_place.txt. On the bad layout of ``make check_spares_bad`` it
 fails, naming the seven misses that are not listed and the listed one that did not
 fail, and with one more line in the list it fails on that line.
 
-Status
-------
+Sign-off
+--------
 
-The run had reached the sign-off run after the final stage, GDS and views when this record was written; the
-later stages are not read here.
+The same ``make signoff`` then ran the final stage, GDS and views, the whole
+``signoff run`` and the own checks. Its summary (build/signoff_full.log)::
+
+    PASS  slack        42 of 42 items passed, 119 s
+    PASS  electrical   19 of 19 items passed, 113 s
+    PASS  drc          3 of 3 items passed, 2240 s
+    OPEN  goals        4 of 5 items passed, 0 s
+            fail power_mw: 143.15 (at most 136) [open: ...]
+    PASS  faults       5 of 5 items passed, 346 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN cyanite_sync_150 (not signed off): 31 passed; open: goals; not applicable: rebuilt, levels
+
+Every other group passed as well (lock, size, placement, structure, antenna, grid,
+parasitics, corners, crossings, equiv, macros, design, frozen, clocks, constrained,
+exceptions, sdc, bench, gatesim, coverage, power, routing, rtl, ir, mutants, lvs).
+The record group compares the run's figures with the grade's rows of
+runs/signoff.csv, written by the run of the layout of record, and passed its 19 items.
+Each of the 17 rows equals the figure of this run's report.json to the row's
+precision: synthesized cells 39,904, cell area 1.10263e6 um2, wire length 3.30986e6 um,
+power 143.146 mW, setup +0.069451 ns and hold +0.051743 ns among them. The capacitance of
+``u_sample_buffer.g_macro[1].u_sram.u_macro/B_DOUT[29]`` is within its limit in both
+modes (electrical, 19 of 19), and no endpoint misses setup (slack, 42 of 42).
+
+The own checks gave the layout of record's results:
+
+==================  =======  ==========================================================
+Check               Result   Figures
+==================  =======  ==========================================================
+gate_scan           pass     chains of 1,373 (six), 282 and 738 flops
+gate_xcheck         pass     ID 0x43590002, CTRL 0 after reset
+gate_mbist          pass     March C- on 12 macros
+check_em            pass     least margin 11.2% (Metal1, VSS)
+check_clocks        fail     3 clk trunk segments (1.6 um) under double width; clk at
+                             slow 1.357 to 1.600 ns, skew 0.243 ns
+check_floorplan     pass
+check_views         pass
+check_correlation   pass     flow +0.069 ns, sign-off +0.069 ns
+check_spares        fail     84 groups; a control cell at (1,459.4, 516.0) um 108.6 um
+                             from every group; 59 of 3,444 spare inputs under another
+                             net's Metal2; spare_16_gate 50.8 um from its leaf;
+                             spare_76_gate on pclk where 9 of its 16 nearest
+                             registers use clk
+==================  =======  ==========================================================
+
+Both failures are those that tb/pending lists, and make ended with ``failed:
+check_clocks check_spares`` and status 2.
+
+Build time
+----------
+
+``make signoff`` ran from 17:35:44 to 22:07:07 UTC, 4 h 31 min, in one call from an
+empty folder: synthesis to global placement 7 min, placement to detailed route 40 min,
+the six routed rounds 2 h 48 min (38, 30, 30, 20, 31 and 18 min), the final stage, GDS
+and views 7 min, the sign-off run 43 min (DRC 37 min) and the own checks 7 min. The
+machine ran CI (25 min) beside the first hour of the build, and nothing else.

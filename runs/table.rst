@@ -108,4 +108,5 @@ main, d1e1e1d           routed ECO 2   -0.487     not read   0.050     0        
 main, d1e1e1d           routed ECO 3   +0.070     not read   0.051     0           0      not read     rebuild_d1e1e1d.rst
 main, d1e1e1d           routed ECO 6   +0.069     not read   0.052     0           0      not read     rebuild_d1e1e1d.rst
 main, d1e1e1d           final          +0.069     0.000      0.052     0           0      1,102,634    rebuild_d1e1e1d.rst
+sign-off, d1e1e1d       GDS            +0.069     0.000      0.052     0           0      1,102,634    rebuild_d1e1e1d.rst
 ======================  =============  =========  =========  ========  ==========  =====  ===========  =======================

@@ -25,8 +25,9 @@ slew, capacitance, routing, DRC, LVS, antenna, drop, the bench, mutants, coverag
 every other check pass, and the power goal is missed (143.15 mW against 136.0). Two
 of the project's own checks fail: the clock rule (3 trunk segments, 1.6 um, under
 double width) and the spare rules (section Release 1.5). No `v1.5` tag is set. The
-branch was not kept; main's sources, constraints and flow scripts, from d1e1e1d, are
-those that built the layout (section Release 1.5).
+branch was not kept; `make signoff` of main at d1e1e1d builds the same layout from an
+empty folder in one call of 4 h 31 min, with the same verdict and every recorded
+figure equal (runs/rebuild_d1e1e1d.rst).
 
 ![Release 1.5 layout (9a0d10a), cells coloured by unit](runs/layout_9a0d10a.png)
 
@@ -88,21 +89,24 @@ and at 9a0d10a the final stage, views, the whole `signoff run --record` and the 
 checks. make resumed from the first unfinished stage, since each stage's stamp holds
 the content of its inputs; the global placement was taken from a trial with the same
 scripts and settings. The run gave `SIGNOFF OPEN cyanite_sync_150 (not signed off): 30
-passed; open: goals` and wrote the grade's rows of runs/signoff.csv. No single call of
-`make signoff` from an empty folder has built this layout: the six routed rounds alone
-took 4.6 hours.
+passed; open: goals` and wrote the grade's rows of runs/signoff.csv.
 
 The branch was not kept in this repository. Main's sources, constraints and flow
 scripts from d1e1e1d are those of 9a0d10a, so `make signoff` of main builds this
 layout: the spare areas are those of 3de1399, and main's other changes since 3de1399
 are documents, the gate-level scan expectations that 9a0d10a held too (32c1e8f), the
-CI steps and eco/, which the build does not read. A `make signoff` of d1e1e1d in a fresh clone with
-build/ on an empty folder gave, at every stage read so far, the figures of the layout
-of record to the last digit: global placement, placement, the tree, global route
-(-0.505 ns, no overflow, 4,391,337 um), detailed route, the six routed rounds
-(-0.135, -0.487, +0.070, +0.070, +0.070 and +0.069 ns) and the final stage (+0.069 ns,
-1,102,634 um2) (runs/rebuild_d1e1e1d.rst). That run had not ended when this README was
-written, and its later stages are not read here.
+CI steps and eco/, which the build does not read. A `make signoff` of d1e1e1d in a
+fresh clone with build/ on an empty folder built the layout again in one call of
+4 h 31 min. Every stage gave the figures of the layout of record to the last digit:
+global placement, placement, the tree, global route (-0.505 ns, no overflow,
+4,391,337 um), detailed route, the six routed rounds (-0.135, -0.487, +0.070, +0.070,
++0.070 and +0.069 ns) and the final stage (+0.069 ns, 1,102,634 um2). Its sign-off
+run gave `SIGNOFF OPEN cyanite_sync_150 (not signed off): 31 passed; open: goals; not
+applicable: rebuilt, levels`: the record group passed its 19 items, each of the
+grade's 17 rows of runs/signoff.csv equals the run's figure to the row's precision
+(power 143.146 mW, wire length 3.30986e6 um), slack and electrical
+passed (setup +0.069 ns), and the own checks failed on check_clocks and check_spares
+alone, with the figures that tb/pending lists (runs/rebuild_d1e1e1d.rst).
 
 The grade's targets against the run of 9a0d10a:
 
@@ -144,7 +148,7 @@ Release 1.5 against release 1.4 (sign-off's figures of the two runs; slack in ns
 | EM least margin | 16.9% (Metal1, VDD) | 11.2% (Metal1, VSS) |
 | Spare groups, spare cells without ties | 56, 1,064 | 84, 1,596 |
 | Scan chains | 1,369 or 1,370 (six), 282, 738 | 1,373 (six), 282, 738 |
-| Build time | 164 min (1.3) and 45 min (ECO) | six routed rounds 4.6 h, final stage to own checks about 90 min, besides synthesis to routing |
+| Build time | 164 min (1.3) and 45 min (ECO) | `make signoff` from an empty folder 4 h 31 min at d1e1e1d, the six routed rounds 2 h 48 min of it |
 
 The causes, from runs/pass_3de1399.rst and the runs it names:
 - Power: the clock group takes 24.1 mW against 16.6 mW in 1.4, from the tree's speed
@@ -527,10 +531,10 @@ off): 30 passed; open: goals`: every check passes but the power goal (143.15 mW
 against 136.0). The project's own checks pass but check_clocks (3 trunk segments,
 1.6 um, under double width) and check_spares (section Release 1.5,
 runs/pass_3de1399.rst). Main's sources, constraints and flow scripts, from d1e1e1d,
-are those of that branch, so `make signoff` of main builds that layout; a run of it
-from an empty folder matched the record's figures through the final stage and
-had not ended when this README was written (section Release 1.5,
-runs/rebuild_d1e1e1d.rst).
+are those of that branch, so `make signoff` of main builds that layout: a run of it
+at d1e1e1d from an empty folder took 4 h 31 min and gave the same verdict, with the
+record group passing (all 17 recorded figures equal) and the same own-check failures
+(section Release 1.5, runs/rebuild_d1e1e1d.rst).
 
 The RTL holds the fix of the CTRL fault of section Releases (2a9e4e6): the core_reset
 run of the bench, which failed on the earlier RTL at both periods, passes, with every
@@ -646,9 +650,8 @@ No limit of the locked files was found to misstate the requirements.
 Open for release 1.5 beyond the list:
 - the power goal, which needs a change of architecture or of the goal: the clock
   group, and the datapath that works on every cycle;
-- `make signoff` of one commit from an empty folder, which takes longer than a
-  session (the six routed rounds alone took 4.6 hours) and than the five hours that
-  the release asks for; then `signoff run --release` and the tag;
+- `signoff run --release` and the tag, which wait for the power goal; `make signoff`
+  of d1e1e1d from an empty folder took 4 h 31 min (runs/rebuild_d1e1e1d.rst);
 - a form of the detector's Booth rows as AND-OR selects (about 250 fewer cells) gained
   no timing beyond ABC's spread and made global placement diverge on a trial build, so
   it was dropped; the dot module's unused signed addends still cost its tree a stage;
@@ -671,9 +674,9 @@ Known weaknesses, found by runs or by reading, and not yet answered. Those of th
   be far from the next extraction: the third round of the 1.5 build estimated
   +0.051 ns and extracted -0.342 ns after its far-load buffers, and the fourth round
   was added to mend that.
-- The 1.5 layout of record was built in two sessions, with its global placement taken
-  from a trial of the same scripts and settings, so no single call of `make signoff`
-  from an empty folder has built it; the six routed rounds alone take 4.6 hours.
+- The layout's figures were repeated on one machine of this kind with the flow's
+  pinned thread counts (8, detailed routing 14); runs with other thread counts or on
+  other machines were not compared with them.
 - The six routed rounds are fixed in the flow. On the layout of record the fourth and
   sixth changed nothing, and the fifth routed `clock_trunk1_57_net` again by name for a
   notch of the earlier layout that this one did not have; each round still routes the
