@@ -542,8 +542,8 @@ other run, mutants (29 of 30 and 19 of 20) and coverage (99.4% of lines, 97.8% o
 branches) as before (runs/ctrl_reset_bug.rst), and again in the sign-off run of
 9a0d10a.
 
-CI (`.ci/run`) passed on 2420abc in a fresh clone with HOME unset: 17 passed, 0
-failed, in 24 min 42 s (the function of both grades with mutants and coverage at
+CI (`.ci/run`) passed on 96e7a9a in a fresh clone with HOME unset: 17 passed, 0
+failed, in 24 min 21 s (the function of both grades with mutants and coverage at
 6.666 ns, the memory test faults, the traceback equivalence and its bad input, the
 trunk notch finder, the flow of the 150 MHz grade through global placement, `signoff
 run --early` of its configuration, the floorplan checks, the spare check against its
