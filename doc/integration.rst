@@ -223,11 +223,11 @@ register MBIST_STATUS).
 Scan
 ====
 
-The block holds eight scan chains: chains 0 to 5 on ``clk`` (1,372 flops in chain 0
-and 1,373 in each of the others), chain 6 on ``dc_clk`` (282) and chain 7 on ``pclk``
-(738). In release 1.5 the BUS_ERROR flip-flop is a register of the RTL and sits in
-chain 7 like the rest, and no spare flip-flop is in a chain. In shift mode
-``scan_en`` and ``test_mode`` are high and the three clocks run at 25 MHz (40 ns).
+The block holds eight scan chains: chains 0 to 5 on ``clk`` (1,373 flops each),
+chain 6 on ``dc_clk`` (282) and chain 7 on ``pclk`` (738). In release 1.5 the
+BUS_ERROR flip-flop is a register of the RTL and sits in chain 7 like the rest, and
+no spare flip-flop is in a chain. In shift mode ``scan_en`` and ``test_mode`` are
+high and the three clocks run at 25 MHz (40 ns).
 The shift timing models at the slow and fast corners give the arcs of ``scan_in`` and
 ``scan_out``. ``scan_en`` and ``test_mode`` must be held low in functional
 operation.

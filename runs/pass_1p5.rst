@@ -3,11 +3,14 @@ Release 1.5 sign-off run
 
 Release 1.5 is the 150 MHz grade of the 1.4 function, built from synthesis to GDS and
 views by the flow of branch release-1.5 and judged by the whole ``signoff run`` of
-signoff/cyanite_sync_150.toml with the project's own checks. The layout of record is
-that of the sixth routed repair round (6bfc0ca, section `Sign-off of the sixth
-round`_). It is not signed off: its run ended ``SIGNOFF FAIL`` on slack (one endpoint
-at -0.0016 ns), electrical (one load at 302.8 fF) and the power goal, and three own
-checks failed on it. Each failure is listed in signoff/pending with its figure. The
+signoff/cyanite_sync_150.toml with the project's own checks. This build's last layout
+is that of the sixth routed repair round (6bfc0ca, section `Sign-off of the sixth
+round`_). It was built before the configuration bridge was mended and is superseded
+by the release 1.5 layout of record (runs/pass_3de1399.rst), whose scan chain 0 holds
+1,373 flops; the chain lengths on this page are those of this build. It is not
+signed off: its run ended ``SIGNOFF FAIL`` on slack (one endpoint at -0.0016 ns),
+electrical (one load at 302.8 fF) and the power goal, and three own checks failed on
+it. Each failure is listed in signoff/pending with its figure. The
 sections from Build to Layout give the first sign-off run, on the fourth round's
 layout (81dc76c).
 
@@ -239,7 +242,7 @@ The layout keeps the die, core, rows, macro places and every pin of 1.2 to 1.4. 
 figures are given below.
 
 ===========================  ====================  ====================
-Figure                       Release 1.4           Release 1.5
+Figure                       Release 1.4           1.5, 81dc76c
 ===========================  ====================  ====================
 Synthesized cells            40,633                39,898
 Standard cells, no fill      57,756                57,829
